@@ -1,0 +1,152 @@
+..
+   ==================================================================
+   design_review.rst : plan review findings and their coverage
+   ==================================================================
+
+==============================
+Windsock-MFSR design review
+==============================
+
+The implementation plan was reviewed against the requirements before any
+design work, by working concrete cases through it: areas and pin counts
+against the floorplan, budgets across the boundaries and corners, the clock
+and power plans, and the design's own hazards. Findings R1 to R9 came from
+the first reading and R10 to R13 from a second reading of the plan. Every
+finding held and was fixed in the plan and the Windsock-MFSR specification.
+
+1. Findings
+===========
+
+The findings, their fixes and the runs that cover them are listed below.
+The runs are those of the testbench (workload, tiles, bands, order,
+disable, backpressure, resets, reset_sweep and errors) and the layout runs
+of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 33 33 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - High
+     - A unit at rows 540 to 1079 needs tile rows 33 and 34 for its last
+       eight rows, but only the tile rows that it touches (16 to 33) were
+       sent. 45 of 60 units miss records at their first or last rows, and
+       the lane waits for ever or reads a stale slot.
+     - Records cover tile rows ``floor((y0 - 16) / 32)`` to
+       ``floor((y0 + n - 17) / 32) + 1`` and tile columns -1 to 8, and the
+       sender replicates them beyond the frame edge.
+     - bands, tiles
+   * - R2
+     - High
+     - The input order was open. Records sent first fill the three record
+       slots behind samples and deadlock every lane, and units sent one
+       after another let one lane pace the input at 83 pixels per 1000
+       cycles against 474.
+     - The stream order and the acceptance windows are fixed: headers,
+       two tile rows of records, then input rows interleaved by lane, with
+       each later tile row after a given input row.
+     - workload (throughput figure), order (misordered record sets
+       ``ERROR.ORDER`` without a hang)
+   * - R3
+     - High
+     - A lane enable that is off at reset, or cleared by a merge reset,
+       closes the clock gate before the synchronous reset reaches the lane,
+       which restarts with random or stale state.
+     - Every clock gate is held open during its domain's reset and for the
+       depth of the reset pipeline after it, and the minimum reset length
+       counts these cycles.
+     - resets, reset_sweep, four-state reset simulation with lanes disabled
+   * - R4
+     - High
+     - A beat for a disabled lane meets a frozen ``in_ready``, so the input
+       hangs for every lane or the words are lost silently. A frozen
+       ``out_valid`` repeats a pixel record.
+     - Beats for a disabled lane are dropped with ``ERROR.DISABLED``. The
+       top masks a gated lane's ``in_ready`` and ``out_valid``, and a gate
+       closes only when its lane is idle.
+     - disable
+   * - R5
+     - High
+     - Stall and unit-done events carried as toggles into the 400 MHz
+       domain are lost when a lane stalls every cycle, and a merge reset
+       that clears a toggle raises a false event and interrupt.
+     - Counters and flags stay in the merge domain and are read as a
+       snapshot through the configuration handshake. The interrupt crosses
+       as a synchronized level.
+     - backpressure (exact stall counts), resets (merge reset alone, no
+       false unit done or interrupt)
+   * - R6
+     - High
+     - A configuration write just before or after a merge reset alone is
+       lost by the handshake, and the register reads back a value that the
+       lanes never use.
+     - A pending bit per shadow group is cleared only by a completed
+       handshake. The whole image is sent again after either reset,
+       ``STATUS.APPLIED`` shows it applied, and headers wait until then.
+     - resets, reset_sweep (writes in the first cycle after each reset and
+       during a merge reset alone)
+   * - R7
+     - High
+     - SRAM channels of 14 um cannot hold the window and shadow registers,
+       select, extract and hold buffers (about 370 um2 in 420 um2 of rows).
+     - The SRAMs stand in one row of four facing pairs with 16 um channels
+       that hold only the active windows and extract. The shadows sit at
+       the channel mouths, and the lane is about 200 x 66 um.
+     - lane placement run (density in each channel, SRAM read slack at the
+       slow corner)
+   * - R8
+     - High
+     - Lane power pins on M6 make the lane's abstract block M6 over all six
+       lanes, leaving too few tracks for the top's nets.
+     - The lane's grid ends on M5 with M5 power pins, so M6 and M7 stay
+       free over the lanes.
+     - top global route (no overflow), lane abstract (no M6 obstruction)
+   * - R9
+     - High
+     - At 1.5 to 2 W/mm2 with bumps 50 um apart and one feed point a bump,
+       the top alone drops 2.6 to 3.3%, over a 2% top share.
+     - The limit is shared as 2.25% at the top and 0.75% in the lane, each
+       bump is modelled as the points under its pad on the M9 straps, and
+       the bump pitch is stated in the specification.
+     - sign-off IR drop at both levels
+   * - R10
+     - High
+     - A prefetch at the row turnaround can read input row ``r + 4`` before
+       it is written, because that row may finish late in output row ``r``.
+     - The strip writer keeps a row-complete flag per frame and row slot.
+       A shadow is read only from complete rows, and the lane stalls at the
+       turnaround while its input is late.
+     - backpressure (input rows held to the end of their window), tiles
+   * - R11
+     - High
+     - A fabric reset in mid-unit deadlocks the merger if
+       ``s_axis_tready`` stays low until the new image is applied, because
+       the units in progress can then never finish.
+     - Units in progress finish with the settings that they started with
+       and keep accepting beats. Only the next headers wait for the new
+       image.
+     - resets, reset_sweep
+   * - R12
+     - High
+     - A register write during a configuration transfer is lost, yet
+       ``STATUS.APPLIED`` reports it applied.
+     - Each group has a changed flag, set by every write and cleared when
+       the image is captured, and the group is sent again while it is set.
+       ``STATUS.APPLIED`` is 1 only with no changed flag and no transfer
+       carrying an older image.
+     - resets, reset_sweep (writes in every cycle of a transfer)
+   * - R13
+     - High
+     - The record order contradicts the set of records that a unit needs.
+       For the bottom unit (``y0 = 1620``, ``n = 540``) the formula asks for
+       tile rows 50 to 67, but the order rule also places tile row 68 after
+       input row 2144. For a short unit (``y0 = 36``, ``n = 36``) tile row 2
+       has no place, because the first input row is 33.
+     - Only the tile rows in the formula's range are sent, and tile row
+       ``t + 1`` follows input row ``max(32 t, y0 - 3)``.
+     - bands (bottom unit), order (short unit)

@@ -1,0 +1,830 @@
+..
+   ==================================================================
+   specification.rst : Windsock-MFSR specification
+   ==================================================================
+
+==================================
+Windsock-MFSR merger specification
+==================================
+
+Windsock-MFSR merges each 3840 x 2160 Bayer frame with three aligned frames
+and writes one 36-bit RGB pixel for every output position at 60 frames per
+second. Every output pixel is the normalized sum of Gaussian-weighted 3 x 3
+Bayer neighborhoods taken from F = 4 frames. The merger is built as six
+copies of one merge lane (``mfsr_lane``) under a top (``mfsr``), closed in
+ASAP7 at 1.05 GHz on the restricted cell list.
+
+1. Parameters
+=============
+
+The fixed parameters of the design are listed below.
+
+=====================  ==========  =========================================
+Name                   Value       Meaning
+=====================  ==========  =========================================
+``FRAMES``             4           frames merged into one output (F)
+``LANES``              6           merge lanes
+``UNIT_COLUMNS``       256         output columns of a work unit
+``UNIT_ROWS_MAX``      540         largest row count of a work unit
+``BUFFER_SAMPLES``     320         samples buffered per input row and frame
+``BUFFER_ROWS``        8           input rows buffered per frame
+``TILE``               32          tile width and height in samples
+``SLOT_CYCLES``        12          merge cycles per output pixel (3F)
+=====================  ==========  =========================================
+
+2. Function
+===========
+
+2.1 Work unit
+-------------
+
+An output frame is cut into work units of 256 columns by ``n`` rows. A unit
+starts at frame column ``x0`` and frame row ``y0``. ``x0`` is a multiple of
+32, and ``n`` is a multiple of 3 from 3 to 540, so that every output beat is
+full. Output pixel ``(x, y)`` of the unit has ``x = x0 + c`` and
+``y = y0 + r`` with ``0 <= c < 256`` and ``0 <= r < n``.
+
+A unit reads input rows ``y0 - 3`` to ``y0 + n + 2`` of every frame, and in
+each row the 320 samples of columns ``x0 - 32`` to ``x0 + 287``. The sender
+replicates rows, columns and tile records beyond the frame edge, so a lane
+never tests a frame edge.
+
+2.2 Colour filter array
+-----------------------
+
+The colour of a sample depends on its frame position ``(X, Y)``, the CFA
+pattern register and the CFA phase of the unit header (``px``, ``py``).
+With ``cx = (X xor px) and 1`` and ``cy = (Y xor py) and 1`` the colour is
+read from the table below (0 is R, 1 is G, 2 is B).
+
+========  =========  =============  =============  =============  =============
+Pattern   Name       cy=0, cx=0     cy=0, cx=1     cy=1, cx=0     cy=1, cx=1
+========  =========  =============  =============  =============  =============
+0         RGGB       R              G              G              B
+1         GRBG       G              R              B              G
+2         GBRG       G              B              R              G
+3         BGGR       B              G              G              R
+========  =========  =============  =============  =============  =============
+
+2.3 Motion
+----------
+
+The motion of frame ``f`` at output pixel ``(x, y)`` is the offset of the
+tile that holds the pixel, tile column ``floor(x / 32)`` and tile row
+``floor(y / 32)``. The record offsets ``dx`` and ``dy`` are in 1/16 sample
+and are clamped to ``DX = min(max(dx, -496), 511)`` and
+``DY = min(max(dy, -32), 47)``, so that the integer offset lies in [-31, +31]
+horizontally and [-2, +2] vertically. Then ``ix = floor(DX / 16)``,
+``fx = DX - 16 ix``, ``iy = floor(DY / 16)`` and ``fy = DY - 16 iy``.
+
+The nine samples of frame ``f`` are ``s(f, X, Y)`` with ``X = x + ix + i``
+and ``Y = y + iy + j`` for ``i, j`` in {-1, 0, +1}. Their distances from the
+aligned position, in 1/16 sample, are ``u = 16 i - fx`` and ``v = 16 j - fy``.
+
+2.4 Kernel terms
+----------------
+
+The inverse covariance terms ``a``, ``b``, ``c`` and the robustness ``rob``
+are interpolated bilinearly between tile centres. Tile column ``k`` has its
+centre at ``32 k + 15.5``. For output column ``x`` the left tile column is
+``kl = floor((x - 16) / 32)`` and its weight factor is
+``ax = 2 ((x - 16) - 32 kl) + 1``, from 1 to 63. Rows give ``kt`` and ``ay``
+the same way. For each term ``p`` of frame ``f``, with ``>>>`` an arithmetic
+shift that rounds towards minus infinity::
+
+   h0 = (p[kt][kl]   * (64 - ax) + p[kt][kl+1]   * ax + 32) >>> 6
+   h1 = (p[kt+1][kl] * (64 - ax) + p[kt+1][kl+1] * ax + 32) >>> 6
+   P  = (h0 * (64 - ay) + h1 * ay + 32) >>> 6
+
+The results ``A``, ``B``, ``C`` and ``R`` keep the ranges of their fields.
+
+2.5 Weight
+----------
+
+For each of the nine samples the quadratic form is the exact integer::
+
+   q = A * u * u + 2 * B * u * v + C * v * v
+
+Its value lies between -984,064 and 2,950,270 and fits 23 signed bits. The
+table index is ``k = 0`` for ``q < 0``, else ``k = q >> 9``. The kernel value
+is ``e = EXP[k]`` for ``k <= 255`` and ``e = 0`` above, where
+``EXP[k] = floor(255 * exp(-k / 64) + 0.5)``. This is ``exp(-q / 2)`` for
+``q`` in units of 1/16384 sample squared. The weight is
+``w = (e * R) >> 6``, from 0 to 1016.
+
+2.6 Sums
+--------
+
+Each sample adds ``w * s`` to the sample sum ``S`` of its colour and ``w`` to
+the weight sum ``W`` of its colour, over all frames and all nine positions.
+The sums never exceed 28 bits (``S``) and 16 bits (``W``), so no saturation
+is applied.
+
+2.7 Normalization
+-----------------
+
+Each channel of the output pixel is::
+
+   P = 0                                       if W = 0 (sets ERROR.ZERO_WEIGHT)
+   P = min(4095, floor((2 S + W) / (2 W)))     otherwise
+
+The output pixel is R in bits 35:24, G in bits 23:12 and B in bits 11:0.
+
+3. Formats
+==========
+
+3.1 Input beat
+--------------
+
+A beat of ``s_axis_tdata`` holds four 64-bit words, word ``k`` in bits
+``64 k + 63`` to ``64 k``. ``s_axis_tuser`` gives the beat kind and
+``s_axis_tdest`` the lane.
+
+=========  ===========  ====================================================
+tuser      Kind         Content
+=========  ===========  ====================================================
+0          Header       word 0 is the unit header, words 1 to 3 are ignored
+1          Records      four tile records
+2          Samples      four sample words
+3          Reserved     dropped, sets ERROR.KIND
+=========  ===========  ====================================================
+
+3.2 Unit header word
+--------------------
+
+The header word has the fields below. Bits not listed are ignored.
+
+=========  ==========  =====================================================
+Bits       Field       Meaning
+=========  ==========  =====================================================
+11:0       ``x0``      first output column, a multiple of 32
+23:12      ``y0``      first output row
+33:24      ``n``       row count, a multiple of 3 from 3 to 540
+35:34      phase       ``{py, px}``, CFA phase of the unit
+=========  ==========  =====================================================
+
+A header whose ``x0`` is not a multiple of 32, or whose ``n`` breaks its
+rule, sets ERROR.HEADER and is dropped. The lane then stays idle.
+
+3.3 Tile record
+---------------
+
+One record exists for each 32 x 32 tile and frame.
+
+=========  ==========  ===================================  ================
+Bits       Field       Meaning                              Range
+=========  ==========  ===================================  ================
+10:0       ``dx``      horizontal offset, 1/16 sample       signed, 11 bits
+19:11      ``dy``      vertical offset, 1/16 sample         signed, 9 bits
+29:20      ``a``       inverse covariance xx, 1/64          0 to 1023
+39:30      ``b``       inverse covariance xy, 1/64          signed, 10 bits
+49:40      ``c``       inverse covariance yy, 1/64          0 to 1023
+57:50      ``rob``     robustness, 1/256                    0 to 255
+63:58      reserved    ignored
+=========  ==========  ===================================  ================
+
+3.4 Sample word
+---------------
+
+A sample word holds five consecutive samples of one row of one frame.
+Sample ``m`` of the word is in bits ``12 m + 11`` to ``12 m``, and bits 63:60
+are ignored. Word ``w`` of a row holds buffer columns ``5 w`` to ``5 w + 4``,
+where buffer column 0 is frame column ``x0 - 32``. A row of one frame is 64
+words, or 16 beats.
+
+3.5 Output beat
+---------------
+
+A beat of ``m_axis_tdata`` holds three consecutive pixels of one unit in
+raster order: pixel ``p`` in bits 35:0, ``p + 1`` in bits 71:36, ``p + 2`` in
+bits 107:72, and zeros in bits 127:108. ``m_axis_tdest`` is the lane, and
+``m_axis_tlast`` marks the last beat of a unit. Beats of different lanes
+interleave.
+
+4. Stream order
+===============
+
+4.1 Order
+---------
+
+The order of the input stream is part of the interface, because the lane
+buffers leave no slack. For a unit the tile rows ``T0`` to ``T1`` are sent,
+with ``T0 = floor((y0 - 16) / 32)`` and ``T1 = floor((y0 + n - 17) / 32) + 1``.
+A tile row is ten record beats, frame by frame, each frame's records for tile
+columns ``x0 / 32 - 1`` to ``x0 / 32 + 8`` in order (record ``10 f + k + 1``
+of the tile row holds tile column ``x0 / 32 + k``).
+
+1. The headers of all enabled lanes.
+2. For each lane, the records of tile rows ``T0`` and ``T0 + 1``.
+3. The input rows ``y0 - 3`` to ``y0 + n + 2`` in order. For each row, the 64
+   beats of lane 0 (frames 0 to 3, 16 beats each), then lane 1, and so on.
+4. Tile row ``t + 1``, for ``T0 + 2 <= t + 1 <= T1``, of a lane directly after
+   that lane's input row ``max(32 t, y0 - 3)``.
+
+``s_axis_tlast`` is set on the last beat of each lane's input row (the
+sixty-fourth sample beat), and on no other beat. A mismatch sets
+ERROR.FRAMING, and the beat is used as it is.
+
+4.2 Acceptance windows
+----------------------
+
+Input row ``y0 + r + 4`` of a lane is accepted from the start of output row
+``r`` and must be complete before output row ``r`` ends. Records of tile row
+``t + 1`` are accepted from the output row at frame row ``32 t - 16`` and
+are needed from the output row at frame row ``32 t + 16``. A stream that
+breaks these windows is held by back-pressure and never corrupts a unit. A
+lane does not start output row ``r`` before every frame's input row
+``y0 + r + 3`` is complete, and stalls instead. A record or sample beat that
+arrives where the order above has the other kind, or for a lane with no unit
+in progress, sets ERROR.ORDER and is dropped; the lane goes on waiting for
+the beat that it expects.
+
+5. Lane interface
+=================
+
+Each lane port is registered inside the lane beside its pin, and the top
+drives or receives it from a flip-flop. A word transfers on ``in_*`` in each
+cycle in which ``in_valid`` and ``in_ready`` are both high at the port, and a
+pixel record on ``out_*`` likewise.
+
+=====================  =====  ======  =======================================
+Port                   Dir    Width   Use
+=====================  =====  ======  =======================================
+``merge_clk``          in     1       gated at the top by the lane clock gate
+``merge_rst_n``        in     1       synchronous, active low
+``in_valid``           in     1       word valid
+``in_ready``           out    1       word accepted
+``in_kind``            in     2       beat kind of the word (``tuser``)
+``in_last``            in     1       ``s_axis_tlast`` on the beat's last word
+``in_data``            in     64      header, record or sample word
+``out_valid``          out    1       pixel record valid
+``out_ready``          in     1       pixel record accepted
+``out_last``           out    1       last pixel of the unit
+``out_data``           out    132     sums of one pixel, table below
+``cfg_cfa``            in     2       CFA pattern, taken with each header
+``sts_idle``           out    1       no unit in progress, all buffers empty
+``sts_order_error``    out    1       one-cycle pulse, ERROR.ORDER
+``sts_header_error``   out    1       one-cycle pulse, ERROR.HEADER
+``sts_framing_error``  out    1       one-cycle pulse, ERROR.FRAMING
+``scan_en``            in     1       scan shift enable
+``scan_mode``          in     1       scan test mode
+``scan_in``            in     8       scan chain inputs
+``scan_out``           out    8       scan chain outputs
+=====================  =====  ======  =======================================
+
+A header beat reaches the lane as four words, of which the first is the
+header. The pixel record has the fields below.
+
+=========  =========  ==========================================
+Bits       Field      Meaning
+=========  =========  ==========================================
+27:0       ``S_R``    red sample sum
+55:28      ``S_G``    green sample sum
+83:56      ``S_B``    blue sample sum
+99:84      ``W_R``    red weight sum
+115:100    ``W_G``    green weight sum
+131:116    ``W_B``    blue weight sum
+=========  =========  ==========================================
+
+6. Registers
+============
+
+The AHB-Lite slave on ``fabric_clk`` has zero wait states and always answers
+OKAY. Every register is a 32-bit word. Sub-word writes write the whole word,
+reads of an unlisted address return 0 and writes to one are ignored.
+
+==========  =================  ======  ========================================
+Offset      Name               Access  Fields
+==========  =================  ======  ========================================
+0x000       ``ID``             RO      32'h4D46_5352
+0x004       ``LANE_EN``        RW      5:0 lane enables, reset 0
+0x008       ``CFA``            RW      1:0 CFA pattern, reset 0
+0x00C       ``STATUS``         RO      0 APPLIED, 1 MERGE_READY, 13:8 lane busy
+0x010       ``IRQ_STATUS``     W1C     5:0 unit done per lane, 6 error
+0x014       ``IRQ_ENABLE``     RW      6:0, reset 0
+0x018       ``ERROR``          W1C     sticky error flags, table below
+0x020+8k    ``DONE_COUNT_k``   RO      units completed by lane k (k = 0 to 5)
+0x024+8k    ``STALL_COUNT_k``  RO      output stall cycles of lane k
+==========  =================  ======  ========================================
+
+The error flags are listed below.
+
+=====  ==================  =====================================================
+Bit    Name                Set when
+=====  ==================  =====================================================
+0      ``DEST``            a beat has ``tdest`` above 5 (dropped)
+1      ``DISABLED``        a beat is for a lane that is not enabled (dropped)
+2      ``KIND``            a beat has ``tuser`` 3 (dropped)
+3      ``ORDER``           a lane drops a misordered beat
+4      ``HEADER``          a lane drops an illegal header
+5      ``ZERO_WEIGHT``     the normalizer writes 0 for a channel with ``W`` 0
+6      ``FRAMING``         ``s_axis_tlast`` disagrees with the stream order
+=====  ==================  =====================================================
+
+``DONE_COUNT_k`` counts the beats with ``m_axis_tlast`` and ``m_axis_tdest``
+equal to ``k`` that ``m_axis`` transfers. ``STALL_COUNT_k`` counts the merge
+cycles in which ``m_axis_tvalid`` is high, ``m_axis_tready`` is low and
+``m_axis_tdest`` is ``k``. Both are 32 bits and wrap. ``IRQ_STATUS`` bit
+``k`` is set with each count of ``DONE_COUNT_k``, and bit 6 is set whenever
+an error flag is set. ``irq`` is high while any bit of ``IRQ_STATUS`` and
+``IRQ_ENABLE`` is set in both.
+
+6.1 Transfer between the clocks
+-------------------------------
+
+The registers ``LANE_EN``, ``CFA`` and ``IRQ_ENABLE`` are written in the
+fabric domain. The flags and counters live in the merge domain. A four-phase
+handshake runs back to back while both domains are out of reset. Each
+transfer carries the whole register image and the write-one-to-clear masks
+collected since the previous transfer into the merge domain's shadow
+registers, applies the clears, and then returns a snapshot of every flag and
+counter, which the fabric domain holds for reads. A flag that hardware sets
+in the cycle in which a clear arrives stays set.
+
+``STATUS.APPLIED`` is 1 once every write has been carried by a completed
+transfer. A write during a transfer keeps it 0 until a later transfer has
+carried that write. It reads 0 from the start of either reset until a
+transfer that started after both domains left reset has completed.
+``STATUS.MERGE_READY`` is 1 while the merge domain is out of reset and has
+applied an image since its last reset. A write is applied, and a clear is
+seen in reads, within 32 fabric cycles of the write's data phase.
+
+``irq`` is driven from a fabric flip-flop. It follows the synchronized
+merge-domain level of ``IRQ_STATUS`` and ``IRQ_ENABLE`` and is held low while
+``STATUS.APPLIED`` is 0, so that a stale enable in the merge domain never
+raises it. A counter event in the cycle in which a snapshot is taken may
+fall in that snapshot or the next one (the order is free).
+
+A merge reset clears the shadows, so every lane is disabled until the next
+image arrives. The normalizer serves lane 0 first after a merge reset and
+then the lanes in turn, starting after the last lane served. A transfer
+updates the whole shadow in one merge cycle, and a lane takes the shadow as
+it stands in that cycle. A beat that breaks several rules sets one flag,
+checked in the order ``DEST``, ``KIND``, ``DISABLED``. A header for a lane
+with a unit in progress is dropped by the lane with ``ERROR.ORDER``.
+``m_axis_tdata`` is undefined while ``m_axis_tvalid`` is low.
+
+A lane takes ``LANE_EN`` from the shadow only while it is idle, so a lane
+disabled during a unit finishes that unit and keeps accepting its beats. The
+clock gate of a disabled, idle lane closes. ``cfg_cfa`` is taken with each
+header. A header beat is held in the capture register, with
+``s_axis_tready`` low, until the merge domain has applied an image since the
+last reset of either domain.
+
+7. Resets
+=========
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. Every other flip-flop has a synchronous reset or none.
+
+==================  ===================================================  ====================
+Reset               Effect                                               Minimum length
+==================  ===================================================  ====================
+``merge_rst_n``     lanes, distributor, normalizer, counters and flags   64 merge_clk cycles
+                    cleared; ``s_axis_tready`` and ``m_axis_tvalid``     and 24 fabric_clk
+                    low; a transfer in flight is abandoned, and the      cycles
+                    image is sent again after the reset ends
+``fabric_rst_n``    fabric registers to their reset values, ``irq``      24 fabric_clk cycles
+                    low, AHB transfers ignored; a transfer in flight is  and 64 merge_clk
+                    abandoned; units in progress finish, and headers     cycles
+                    wait until the new image is applied
+==================  ===================================================  ====================
+
+Each reset synchronizer has two flip-flops. During a fabric reset
+``ahb_hreadyout`` is high, ``ahb_hrdata`` is 0 and transfers are ignored, and
+the first address phase after the release is served from the third
+``fabric_clk`` edge after ``fabric_rst_n`` rises.
+
+No port accepts a transfer while the logic behind it is in reset. The clock
+gate of every lane is held open while ``merge_rst_n`` is active and for 16
+merge cycles after its release, so that the synchronous reset reaches every
+flip-flop of every lane.
+
+8. Lane pipeline
+================
+
+8.1 Units
+---------
+
+A lane is a fixed pipeline of four units. The strip writer stores the words
+of ``in_*``, the window fetcher turns the stored rows into window rows, the
+kernel unit weights the three samples of each window row, and the
+accumulator adds them into the sums of section 2.6. The units and their
+memories are listed below.
+
+==================  ======================================================
+Unit                Function and storage
+==================  ======================================================
+Strip writer        takes header, record and sample words; writes row
+                    ``k`` of frame ``f`` into row slot ``k mod 8`` of the
+                    frame's SRAM pair (even slots in the first
+                    ``mfsr_sram_256x64``, odd in the second, 64 words a
+                    row) and records into one ``mfsr_sram_128x64`` (32
+                    entries a frame, three tile rows of ten in use)
+Window fetcher      follows the tile offset of each frame, keeps a
+                    two-word window and a two-word shadow per frame and
+                    window row, and reads a frame's SRAM pair only in the
+                    cycles in which that frame is idle
+Kernel unit         interpolates ``A``, ``B``, ``C`` and ``R`` once per
+                    pixel and frame, and evaluates three weights a cycle
+Accumulator         adds weighted samples and weights into six sums and
+                    hands one pixel record to ``out_*`` every 12 cycles
+==================  ======================================================
+
+The SRAM read, the macro select and the five-way sample extract into the
+window register take exactly one cycle. Read data is used only in the cycle
+after its read.
+
+8.2 Pixel slot
+--------------
+
+A lane retires one window row a cycle, so a pixel takes a slot of
+``3 F = 12`` cycles. Cycle ``3 f + j`` of the slot carries window row ``j``
+of frame ``f``, and window rows 0, 1 and 2 hold the sample rows of section
+2.3 with ``j = -1``, 0 and +1. The slot is laid out below.
+
+=========  =========  ============  =======================================
+Cycle      Frame      Window row    Frame idle (its SRAM pair free)
+=========  =========  ============  =======================================
+0 to 2     0          0, 1, 2       1, 2, 3
+3 to 5     1          0, 1, 2       0, 2, 3
+6 to 8     2          0, 1, 2       0, 1, 3
+9 to 11    3          0, 1, 2       0, 1, 2
+=========  =========  ============  =======================================
+
+The window of a row advances by one sample a pixel, and a word holds five
+samples, so a frame needs three word reads every five pixels, against 45
+free cycles of each of its two SRAMs. The remaining cycles fill the shadow windows
+ahead of a tile edge and of a row turnaround. The first window row of a new
+tile is ready within 5 cycles of its record read, so a tile edge never
+stalls the lane.
+
+8.3 Stalls
+----------
+
+A lane issues a window row in every cycle of a unit except in the cases
+below. The kernel unit and the accumulator never stall once a pixel has
+started.
+
+* A pixel starts only while the accumulator can hold its record together
+  with every pixel already started and not yet handed to ``out_*``. A low
+  ``out_ready`` therefore stalls the lane at the next pixel start.
+* The strip writer keeps a row-complete flag for each frame and row slot.
+  The fetcher reads a shadow window only from rows whose flags are set, and
+  the lane waits at the row turnaround until every frame's input row
+  ``y0 + r + 3`` is complete (section 4.2).
+* A unit starts once its header, the records of tile rows ``T0`` and
+  ``T0 + 1`` and the input rows ``y0 - 3`` to ``y0 + 3`` of every frame are
+  stored.
+
+8.4 Window fetcher and row turnaround (design note to follow)
+---------------------------------------------------------------
+
+9. Throughput
+=============
+
+An output frame holds 15 x 4 = 60 units of 256 x 540 pixels. At 60 frames a
+second each of the six lanes must finish 600 units a second. The figures
+that follow from this at 1.05 GHz are listed below.
+
+==========================================  ==============  ===================
+Figure                                      Value           Derivation
+==========================================  ==============  ===================
+Cycles a pixel                              12              ``3 F``
+Pixels a unit                               138,240         256 x 540
+Cycles a unit, never stalled                1,658,880       138,240 x 12
+Cycles a unit, available                    1,750,000       1.05 GHz / 600
+Spare cycles a unit                         91,120          5.2% of a unit
+Spare cycles an output row                  168             91,120 / 540
+Pixels per 1000 cycles, needed              474             497.7 Mpixel/s at
+                                                            1.05 GHz
+Pixels per 1000 cycles, at best             500             6 lanes / 12 cycles
+==========================================  ==============  ===================
+
+The spare cycles pay for the unit start, the row turnarounds and the drain
+at the end of a unit. A lane port takes one word a cycle, and the input
+rows arrive lane by lane (section 4.1), so one input row of all six lanes
+takes 6 x 256 = 1,536 cycles. A unit start therefore takes about
+80 x 6 + 7 x 1,536 = 11,232 cycles (an estimate, which leaves out the
+header words), or 21 cycles an output row. The row turnaround and the drain
+may then take at most about 147 cycles an output row. The workload run
+measures the figure ``bench_pixels_per_kcycle``, which must be at least 474.
+
+In steady state each output row of 3,072 cycles needs one input row a lane,
+which keeps the input stream busy for 1,536 cycles. While one lane's row is
+sent, the stream runs at one beat every four cycles, the rate at which the
+lane's beat buffer empties into ``in_*``.
+
+10. Floorplan and clocking
+==========================
+
+Starting utilization is the standard-cell area of the scan-inserted netlist,
+taps included, over the core area less the macro footprints. Both outlines
+are derived from the first synthesis below and are fixed at RTL freeze.
+Figures marked as estimates are the plan's first estimates and are replaced
+by the synthesized area ``A_lane`` and ``A_top``.
+
+10.1 Lane
+---------
+
+The SRAMs have their pins on one long edge on M4, so they stand unrotated
+in facing pairs, one mirrored about the vertical axis (MY) and one not,
+with a 16 um channel between them. Each pair holds one frame, and the four
+pairs form one row along the north edge. A channel holds its frame's active
+window registers, macro select and sample extract, next to the read pins.
+The band south of the row holds the strip writer at the west end, the
+fetcher control and the shadow windows at the channel mouths, then the
+kernel unit and the accumulator, and the record SRAM at the east end with
+its pins facing west. The lane's sizes are derived below.
+
+===========================  ==================================  =============
+Size                         Formula                             Value
+===========================  ==================================  =============
+Macro area                   8 x 16.72 x 42 + 16.72 x 21.6 um2   5,979 um2
+Width                        4 (2 x 16.72 + 16) um, rounded up   200 um
+Height                       (5,979 + A_lane / 0.52) / 200 um    66 um
+                                                                 (estimate)
+Band south of the SRAMs      height - 42 um                      24 um
+                                                                 (estimate)
+Area                         width x height                      13,200 um2
+                                                                 (estimate)
+===========================  ==================================  =============
+
+The estimate takes ``A_lane = 3,760 um2`` (25,000 cells with scan and
+taps). The record SRAM, 21.6 um high, needs a band of at least 21.6 um.
+Below about ``A_lane = 3,500 um2`` the band stays at that height, and the
+utilization falls below 52%. The height is rounded up to whole 0.27 um
+rows.
+
+The lane has 230 signal pins on the south edge on M5. The 91 pins of
+``in_*``, ``cfg_*``, scan, clock and reset are at the west end, and the 139
+pins of ``out_*`` and ``sts_*`` are at the east end. Signals use M1 to M5.
+The lane's power grid ends on M5, and its power pins are the M5 straps, so
+that its abstract leaves M6 and M7 free for the top.
+
+10.2 Top
+--------
+
+The six lanes stand in two columns of three with 12 um channels,
+``u_lane0`` to ``u_lane2`` in the west column and ``u_lane3`` to
+``u_lane5`` in the east column. A west strip holds the input capture and the
+distributor, with ``s_axis_*`` on the west edge, and the register block at
+its north end under the ``ahb_*`` and ``irq`` pins on the north edge. An
+east strip holds the normalizer and packer, with ``m_axis_*`` on the east
+edge. The lane clock gates sit beside each lane's clock pin. Signals use M1
+to M7, and M8 and M9 carry only power. The top's sizes follow from the lane
+and the 2:1 outline as listed below, with a 5 um margin ``e`` between the
+lanes and the north and south edges and between the strips and the west
+and east edges.
+
+===========================  ==================================  =============
+Size                         Formula                             Value
+===========================  ==================================  =============
+Height                       3 x lane height + 2 x 12 + 2 e      232 um
+                                                                 (estimate)
+Width                        2 x height                          464 um
+                                                                 (estimate)
+Strip width, west and east   (width - 2 x 200 - 12 - 2 e) / 2    21 um
+                                                                 (estimate)
+Area                         width x height                      0.108 mm2
+                                                                 (estimate)
+===========================  ==================================  =============
+
+The strip width is ``3 x lane height - 177 um``, so it grows or shrinks by
+3 um for each micron of lane height. It must hold the west strip's logic
+(the capture register, six beat buffers and the register block) at a
+placeable density, which is checked at the first synthesis with ``A_top``
+(estimate 1,800 um2 for 14,000 cells).
+
+The nets to the east lanes' inputs and from the west lanes' outputs cross a
+lane on M6, with repeaters in the channels. Each lane row is crossed by 230
+such nets, about 22% of the 1,031 M6 tracks over a 66 um lane (estimate).
+The longest of them runs from a strip across one lane and one channel to
+the pins at the far lane's near end, about 220 um.
+
+10.3 Clocks
+-----------
+
+``merge_clk`` enters at the middle of the north edge. The top's tree drives
+the west and east strips and the six lane clock gates, and is balanced
+against each lane's clock latency as given by the lane's timing view.
+Inside the lane, the clock reaches the port registers at both ends of the
+south edge, the SRAM clock pins and the unit clock gates. ``fabric_clk``
+enters on the north edge beside the ``ahb_*`` pins and reaches only the
+register block. The two clocks are asynchronous, and every crossing has a
+bounded ``set_max_delay`` with a written reason.
+
+11. Timing budgets
+==================
+
+Timing is signed off at SS, 0.63 V, 100 C with a 5% derate for setup, and at
+FF, 0.77 V, 0 C for hold, in both modes. The merge clock has 30 ps of setup
+and 8 ps of hold uncertainty, the fabric clock 75 ps of both.
+
+11.1 Top ports
+--------------
+
+The external delays of the top ports are set by the SoC. The time left
+inside the block, from the pin to a flip-flop or from a flip-flop to the
+pin, is the period less the external delay and the setup uncertainty, as
+listed below.
+
+======================  =========  ==================  ====================
+Ports                   Clock      External delay      Inside the block
+======================  =========  ==================  ====================
+``s_axis_*`` inputs     merge      619 ps              303 ps
+``s_axis_tready``       merge      619 ps              303 ps
+``m_axis_*``            merge      380 ps              542 ps
+``ahb_*``, ``irq``      fabric     1,250 ps            1,175 ps
+``scan_*`` (func)       merge      381 ps (40%)        541 ps
+``scan_*`` (func)       fabric     1,000 ps (40%)      1,425 ps
+every port (shift)      both       4,000 ps (40%)      5,925 to 5,970 ps
+======================  =========  ==================  ====================
+
+The 303 ps of the input stream allow only a wire and a buffer from the west
+pins to the capture register, so the capture register sits in the west
+strip against the pins and ``s_axis_tready`` is driven straight from a
+flip-flop there.
+
+11.2 Lane ports
+---------------
+
+Every lane port is registered beside its pin inside the lane, and the top
+drives or receives it from a flip-flop across up to 220 um of M6. The long
+part of each path is therefore outside the lane, and every lane port gets
+60% of the period as its external delay. The resulting budgets are listed
+below.
+
+=========  ====================  =========================  =================
+Mode       External delay        Inside the lane            Outside the lane
+=========  ====================  =========================  =================
+func       571 ps (60% of 952)   952 - 571 - 30 = 351 ps    571 ps
+shift      6,000 ps (60%)        10,000 - 6,000 - 30        6,000 ps
+                                 = 3,970 ps
+=========  ====================  =========================  =================
+
+Outside the lane, 571 ps must carry the top flip-flop's clock-to-output, the
+220 um of M6 with its repeaters and the clock skew between the top and the
+lane. At about 1 ps a micron for the repeated wire and 50 ps of
+clock-to-output (estimates), about 300 ps remain for skew.
+
+11.3 SRAM paths
+---------------
+
+The macros have a typical-only timing model (0.7 V, 25 C), with 218 ps from
+clock to read data and 50 ps of setup and of hold on every input. The read
+path is taken 10% slower at the slow corner, and every figure that rests on
+it is an estimate. The budgets are listed below.
+
+===========================  ============================================  ================
+Path                         Budget                                        Left for logic
+===========================  ============================================  ================
+SRAM clock to window         952 - 30 - 240 - setup                        about 640 ps
+register                                                                   (estimate)
+Flip-flop to SRAM input      952 - 30 - 50 - clock-to-output               about 820 ps
+                                                                           (estimate)
+===========================  ============================================  ================
+
+The read path carries the macro select and the five-way extract and is
+fixed to one cycle, with no multicycle exception. The kernel and
+accumulator stages also take one cycle each.
+
+11.4 Hold
+---------
+
+Hold is checked at FF with 8 ps of uncertainty. Every SRAM input needs
+50 ps of hold, taken from the typical-only model at every corner, so each
+path into a macro must be at least 58 ps plus the clock skew to the macro,
+less the clock-to-output of its flip-flop. A lane has 8 x 74 + 73 = 665
+such inputs, and the hold buffers on them count in the lane's cells
+(estimate about five a pin).
+
+12. Reset lengths
+=================
+
+A minimum reset length must let the reset reach every flip-flop behind it
+and bring every handshake between the clocks back to idle on both sides
+before the reset is released. It also counts the 16 cycles for which the
+lane clock gates stay open after the release, as a margin on the reset
+pipeline. The steps are counted one after the other, although several
+overlap, and a synchronizer is counted as three cycles of its receiving
+clock (two flip-flops and up to one cycle of phase). The steps for
+``merge_rst_n`` are listed below.
+
+===================================================  ========  ======  ========
+Step                                                 Clock     Cycles  ns
+===================================================  ========  ======  ========
+Merge reset synchronizer                             merge     2       1.90
+Lane clock gates forced open                         merge     1       0.95
+Reset pipeline to the deepest lane flip-flop         merge     16      15.23
+(at most 16 stages)
+Merge reset seen in the fabric domain                fabric    3       7.50
+Fabric side abandons the transfer, request low       fabric    1       2.50
+Request low seen in the merge domain                 merge     3       2.86
+Acknowledge low seen in the fabric domain            fabric    3       7.50
+Clock gates held open after the release              merge     16      15.23
+Sum                                                                    53.68
+===================================================  ========  ======  ========
+
+The steps for ``fabric_rst_n`` are listed below.
+
+===================================================  ========  ======  ========
+Step                                                 Clock     Cycles  ns
+===================================================  ========  ======  ========
+Fabric reset synchronizer                            fabric    2       5.00
+Fabric reset seen in the merge domain                merge     3       2.86
+Merge side abandons the transfer, acknowledge low    merge     1       0.95
+Acknowledge low seen in the fabric domain            fabric    3       7.50
+Request low seen in the merge domain                 merge     3       2.86
+Header hold set in the merge domain                  merge     1       0.95
+Sum                                                                    20.12
+===================================================  ========  ======  ========
+
+The merge reset needs 53.68 ns. Rounded up to whole fabric cycles with two
+cycles of margin, this is 24 fabric cycles (60.0 ns), and 60 ns is
+64 merge cycles (60.9 ns). Each reset must last both counts, with both clocks
+running, which is the minimum of section 7. The fabric reset alone needs
+only 9 fabric cycles but is given the same minimum, so that one length
+serves both resets, alone or together.
+
+13. Power and IR drop
+=====================
+
+The macro figures are estimates that the sign-off power analysis uses as
+given, and the block's total follows from the plan's estimate of 1.5 to
+2 W/mm2. They are listed below.
+
+===============================  =============================================
+Item                             Power (estimate)
+===============================  =============================================
+``fakeram_256x64``               2.5 mW each, 48 in all, 120 mW
+``fakeram7_128x64``              1.5 mW each, 6 in all, 9 mW
+SRAMs of one lane                21.5 mW
+Whole block                      160 to 215 mW over 0.108 mm2
+===============================  =============================================
+
+The static IR drop limit of 3% a rail is shared between the levels, because
+their drops add. The top gets 2.25% and the lane 0.75%, since the lane is
+fed over every one of its M5 straps and the top only at the bumps. The
+supplies are fed at the SoC's bumps, taken as 50 um apart on each rail,
+and each bump is modelled as the points under its pad on the M9 straps.
+This assumption sets the top's IR drop, and the SoC must meet it
+(about 43 bumps a rail over the block, and 7 mA a bump at 215 mW and
+0.7 V, estimates).
+
+14. Kit restriction
+===================
+
+A kit script writes restricted copies of the ASAP7 Liberty and LEF views
+into the build folder, and synthesis, the clock tree, repair, hold fixing
+and every ECO read only these copies. The restriction is listed below.
+
+===============================  =============================================
+Rule                             Cells
+===============================  =============================================
+Removed                          every cell with the drive ``xp33`` in its
+                                 name, in every Vt library
+Removed                          the AOI33, OAI33, AOI333 and OAI333 groups,
+                                 in every Vt library
+Kept                             drives such as ``CKINVDCx5p33``, whose name
+                                 does not contain ``xp33``
+Limited                          SLVT at most 25% of the standard cells of
+                                 each level, other than tap, filler and
+                                 decap cells (aim 20%)
+===============================  =============================================
+
+A project script counts, per level and on each routed netlist, the
+instances outside the list, which must be zero, and the SLVT share. RVT is
+the default, LVT serves critical paths and SLVT only what LVT cannot close.
+
+15. Scan
+========
+
+Scan is full. Every chain holds flip-flops of one clock domain only, and at
+most about 1,000 of them. The chains are assigned as listed below.
+
+=================  ==================  ======================================
+Top chains         Lane chains         Flip-flops
+=================  ==================  ======================================
+``8k`` to          ``scan_in[7:0]``,   lane ``k`` (``u_lane0`` to
+``8k + 7``         ``scan_out[7:0]``   ``u_lane5``), merge domain
+48 to 53           none                top, merge domain
+54 and 55          none                top, fabric domain
+=================  ==================  ======================================
+
+A chain is at most ``N / c`` long, with ``N`` the flip-flops of its domain and
+level and ``c`` its chains, which gives at most 8,000 flip-flops a lane,
+6,000 in the top's merge domain and 2,000 in its fabric domain. The RTL
+declares the scan ports and ties ``scan_out`` to 0, and the chains are
+stitched by location in layout.
+
+The reset synchronizers are bypassed while ``scan_mode`` is 1, and every
+clock gate takes its test enable from ``scan_en``. The two modes are listed
+below.
+
+=========  ================  ===========================  ===================
+Mode       Clock ports       ``scan_en``, ``scan_mode``   Use
+=========  ================  ===========================  ===================
+func       952 ps, 2.5 ns    0, 0                         operation
+shift      10 ns, 10 ns      1, 1                         scan shift
+=========  ================  ===========================  ===================

@@ -1,0 +1,31 @@
+# ------------------------------------------------------------------
+# mfsr_lane.limits.toml : merge lane partition limits
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 50000
+
+[limits]
+ir_drop_pct = 0.75
+
+[routing]
+top_layer = "M5"
+
+# SRAM power estimates
+[power]
+macro_mw.fakeram_256x64  = 2.5
+macro_mw.fakeram7_128x64 = 1.5
+
+# Merge clock
+[[timing.clock]]
+name           = ["merge_clk"]
+modes          = ["func"]
+period_ns      = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = ["merge_clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
