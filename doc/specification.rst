@@ -359,9 +359,17 @@ A merge reset clears the shadows, so every lane is disabled until the next
 image arrives. The normalizer serves lane 0 first after a merge reset and
 then the lanes in turn, starting after the last lane served. A transfer
 updates the whole shadow in one merge cycle, and a lane takes the shadow as
-it stands in that cycle. A beat that breaks several rules sets one flag,
-checked in the order ``DEST``, ``KIND``, ``DISABLED``. A header for a lane
-with a unit in progress is dropped by the lane with ``ERROR.ORDER``.
+it stands in that cycle. The rules ``DEST``, ``KIND`` and ``DISABLED``
+are checked independently, so a beat that breaks several sets each of their
+flags. A header is judged on the shadow enable, so a header for a lane whose
+enable has been cleared is dropped with ``ERROR.DISABLED`` even while the
+lane finishes its unit. Record and sample beats are judged on the lane's
+active enable. A header for a lane with a unit in progress is dropped by the
+lane with ``ERROR.ORDER``. ``IRQ_STATUS`` bit 6 is set on every error event,
+including one whose flag is already set. ``STATUS`` lane busy bit ``k`` is
+set while lane ``k`` is not idle or the top holds a beat for it. After a
+fabric reset alone, the counters, ``IRQ_STATUS``, ``ERROR`` and the busy bits
+read 0 until the first transfer has completed.
 ``m_axis_tdata`` is undefined while ``m_axis_tvalid`` is low.
 
 A lane takes ``LANE_EN`` from the shadow only while it is idle, so a lane
@@ -393,7 +401,9 @@ Reset               Effect                                               Minimum
 Each reset synchronizer has two flip-flops. During a fabric reset
 ``ahb_hreadyout`` is high, ``ahb_hrdata`` is 0 and transfers are ignored, and
 the first address phase after the release is served from the third
-``fabric_clk`` edge after ``fabric_rst_n`` rises.
+``fabric_clk`` edge after ``fabric_rst_n`` rises. An earlier transfer is
+ignored, and an ignored read returns 0. Likewise ``s_axis_tready`` rises no
+earlier than the third ``merge_clk`` edge after ``merge_rst_n`` rises.
 
 No port accepts a transfer while the logic behind it is in reset. The clock
 gate of every lane is held open while ``merge_rst_n`` is active and for 16
@@ -431,9 +441,11 @@ Accumulator         adds weighted samples and weights into six sums and
                     hands one pixel record to ``out_*`` every 12 cycles
 ==================  ======================================================
 
-The SRAM read, the macro select and the five-way sample extract into the
-window register take exactly one cycle. Read data is used only in the cycle
-after its read.
+The SRAM read and the macro select into the shadow window register take
+exactly one cycle. The five-way sample extract sits between the window
+register and the window-row register, so the path from the SRAM clock holds
+only the macro's clock-to-output, a two-way select and the register setup.
+Read data is used only in the cycle after its read.
 
 8.2 Pixel slot
 --------------
@@ -477,8 +489,42 @@ started.
   ``T0 + 1`` and the input rows ``y0 - 3`` to ``y0 + 3`` of every frame are
   stored.
 
-8.4 Window fetcher and row turnaround (design note to follow)
----------------------------------------------------------------
+8.4 Window fetcher and row turnaround
+-------------------------------------
+
+For each frame the fetcher caches the four interpolation records of section
+2.4 and the clamped motion of tile columns ``kl`` and ``kl + 1`` of the motion
+row, which always holds the motion tile. At output column ``c = 0 mod 32``
+it reads column ``kl + 2`` of tile rows ``kt`` and ``kt + 1`` into a side
+buffer (eight reads), and at ``c = 16 mod 32`` the side buffer replaces the
+cache as the pixel starts. Each record is therefore read at least 16 pixels
+before its tile edge, and the edge itself needs no read. A record read takes
+three cycles: the read, the capture of the word, then the clamp and the cache
+write.
+
+When a pixel starts, the fetcher plans the windows of the next pixel. It
+forms the buffer column ``c + ix + 31`` of the leftmost sample, divides it by
+five as ``(v * 205) >> 10``, and decides for each frame and window row
+whether to hold the window, shift in one new word, or load two new words
+(forced when ``iy`` changes and at a row start). Window rows ``j = -1`` and
+``+1`` share one SRAM of the frame's pair, so a two-word load takes four
+cycles and a shift two. A frame reads only in the cycles in which it does
+not issue window rows, and at the next pixel start all four windows take
+their shadows at once. In steady state the last read lands in cycle 10 of
+the slot, so the lane issues one pixel every 12 cycles without a bubble,
+including at tile edges.
+
+At a row turnaround the fetcher waits until the seven row slots of every
+frame that the next row needs are flagged complete and tile rows ``kt`` and
+``kt + 1`` are stored. It then reads sixteen records, the motion records
+first, and starts planning as soon as these have landed. With input on time
+the turnaround is 24 cycles from the last window row of a row to the first of
+the next, against the 168 cycles that section 9 allows.
+
+The strip writer releases the row slots of a row, and clears their flags,
+when the next output row starts. It writes relative input row ``i`` only
+while ``i`` is at most six above the rows started, and stores record tile row
+``R`` only while ``R`` is at most two above the current relative tile row.
 
 9. Throughput
 =============

@@ -1,0 +1,277 @@
+// ------------------------------------------------------------------
+// mfsr_distributor.sv : input capture, lane beat buffers, lane control
+// ------------------------------------------------------------------
+
+module mfsr_distributor (
+  input  logic         clk,
+  input  logic         reset_n,
+
+  // input stream
+  input  logic [255:0] s_axis_tdata,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  input  logic         s_axis_tlast,
+  input  logic [2:0]   s_axis_tdest,
+  input  logic [1:0]   s_axis_tuser,
+
+  // shadow configuration
+  input  logic         image_valid,
+  input  logic [5:0]   lane_enable,
+
+  // lane control
+  output logic [5:0]   lane_reset_n,
+  output logic [5:0]   gate_enable,
+  output logic [5:0]   gate_enable_copy,
+  output logic [5:0]   lane_busy,
+
+  // lane inputs
+  output logic [5:0]   lane_in_valid,
+  input  logic [5:0]   lane_in_ready,
+  output logic [11:0]  lane_in_kind,
+  output logic [5:0]   lane_in_last,
+  output logic [383:0] lane_in_data,
+
+  // lane status
+  input  logic [5:0]   lane_idle,
+  input  logic [5:0]   lane_order_error,
+  input  logic [5:0]   lane_header_error,
+  input  logic [5:0]   lane_framing_error,
+
+  // error events
+  output logic         error_dest,
+  output logic         error_disabled,
+  output logic         error_kind,
+  output logic         error_order,
+  output logic         error_header,
+  output logic         error_framing
+);
+
+  localparam logic [1:0] KIND_HEADER   = 2'd0;
+  localparam logic [1:0] KIND_RESERVED = 2'd3;
+  localparam logic [4:0] HOLD_CYCLES   = 5'd19;
+  localparam logic [2:0] QUIET_CYCLES  = 3'd7;
+
+  // ---------------------------------------------------------------
+  // Lane reset pipeline and gate hold
+  // ---------------------------------------------------------------
+  // The gates stay open for 16 cycles after the lanes leave reset, which
+  // is three cycles after this block does.
+  logic [1:0] reset_stage;
+  logic [4:0] hold_count;
+  logic       hold_open;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_stage  <= '0;
+      lane_reset_n <= '0;
+      hold_count   <= HOLD_CYCLES;
+    end else begin
+      reset_stage  <= {reset_stage[0], 1'b1};
+      lane_reset_n <= {6{reset_stage[1]}};
+      if (hold_count != 5'd0) begin
+        hold_count <= hold_count - 5'd1;
+      end
+    end
+  end
+
+  assign hold_open = hold_count != 5'd0;
+
+  // ---------------------------------------------------------------
+  // Capture register
+  // ---------------------------------------------------------------
+  logic         capture_valid;
+  logic         capture_valid_next;
+  logic [255:0] capture_data;
+  logic         capture_last;
+  logic [2:0]   capture_dest;
+  logic [1:0]   capture_kind;
+  logic         capture_done;
+
+  assign capture_valid_next = (capture_valid & ~capture_done) | (s_axis_tvalid & s_axis_tready);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      capture_valid <= 1'b0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      capture_valid <= capture_valid_next;
+      s_axis_tready <= ~capture_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s_axis_tready) begin
+      capture_data <= s_axis_tdata;
+      capture_last <= s_axis_tlast;
+      capture_dest <= s_axis_tdest;
+      capture_kind <= s_axis_tuser;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Beat decision
+  // ---------------------------------------------------------------
+  logic [5:0] active_enable;
+  logic [5:0] active_enable_next;
+  logic [7:0] active_by_dest;
+  logic [7:0] enabled_by_dest;
+  logic [7:0] pending_by_dest;
+  logic [7:0] occupied_by_dest;
+  logic       dest_valid;
+  logic       kind_reserved;
+  logic       is_header;
+  logic       lane_active;
+  logic       header_wait;
+  logic       beat_drop;
+  logic       beat_move;
+
+  assign active_by_dest   = {2'b00, active_enable};
+  assign enabled_by_dest  = {2'b00, active_enable & lane_enable};
+  assign pending_by_dest  = {2'b00, ~active_enable & lane_enable};
+  assign occupied_by_dest = {2'b11, lane_in_valid};
+
+  assign dest_valid    = capture_dest <= 3'd5;
+  assign kind_reserved = capture_kind == KIND_RESERVED;
+  assign is_header     = capture_kind == KIND_HEADER;
+
+  // A header is judged on the shadow enable as well, so that no unit
+  // starts on a lane that is being disabled. It waits for an applied image
+  // and, where the lane is being enabled, for the lane to take the enable.
+  assign lane_active = is_header ? enabled_by_dest[capture_dest] : active_by_dest[capture_dest];
+  assign header_wait = is_header & dest_valid & (~image_valid | pending_by_dest[capture_dest]);
+
+  assign beat_drop    = capture_valid & (~dest_valid | kind_reserved | (~lane_active & ~header_wait));
+  assign beat_move    = capture_valid & ~beat_drop & ~header_wait & ~occupied_by_dest[capture_dest];
+  assign capture_done = beat_drop | beat_move;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      error_dest     <= 1'b0;
+      error_kind     <= 1'b0;
+      error_disabled <= 1'b0;
+    end else begin
+      error_dest     <= capture_valid & ~dest_valid;
+      error_kind     <= capture_valid & kind_reserved;
+      error_disabled <= capture_valid & dest_valid & ~lane_active & ~header_wait;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Lane status receive
+  // ---------------------------------------------------------------
+  logic [5:0] idle_received;
+  logic [5:0] order_received;
+  logic [5:0] header_received;
+  logic [5:0] framing_received;
+  logic [5:0] gate_delayed;
+  logic [5:0] gate_delayed_twice;
+
+  always_ff @(posedge clk) begin
+    idle_received    <= lane_idle;
+    order_received   <= lane_order_error;
+    header_received  <= lane_header_error;
+    framing_received <= lane_framing_error;
+  end
+
+  // A closed lane holds its last pulse, so a pulse counts only when the
+  // lane was clocked in the cycle that produced it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      gate_delayed       <= '0;
+      gate_delayed_twice <= '0;
+      error_order        <= 1'b0;
+      error_header       <= 1'b0;
+      error_framing      <= 1'b0;
+    end else begin
+      gate_delayed       <= gate_enable_copy;
+      gate_delayed_twice <= gate_delayed;
+      error_order        <= |(order_received & gate_delayed_twice);
+      error_header       <= |(header_received & gate_delayed_twice);
+      error_framing      <= |(framing_received & gate_delayed_twice);
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Lane beat buffers
+  // ---------------------------------------------------------------
+  logic [255:0] beat_words [6];
+  logic [1:0]   word_index [6];
+  logic [5:0]   beat_last;
+  logic [5:0]   word_taken;
+  logic [5:0]   lane_load;
+  logic [2:0]   quiet_count [6];
+  logic [5:0]   lane_quiet;
+
+  for (genvar lane = 0; lane < 6; lane++) begin : g_lane
+    assign lane_load[lane]  = beat_move & (capture_dest == 3'(lane));
+    assign word_taken[lane] = lane_in_valid[lane] & lane_in_ready[lane] & gate_enable_copy[lane];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        lane_in_valid[lane] <= 1'b0;
+      end else if (lane_load[lane]) begin
+        lane_in_valid[lane] <= 1'b1;
+      end else if (word_taken[lane] && word_index[lane] == 2'd3) begin
+        lane_in_valid[lane] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        lane_in_kind[2*lane +: 2] <= '0;
+        lane_in_last[lane]        <= 1'b0;
+      end else if (lane_load[lane]) begin
+        lane_in_kind[2*lane +: 2] <= capture_kind;
+        lane_in_last[lane]        <= 1'b0;
+      end else if (word_taken[lane]) begin
+        lane_in_last[lane]        <= beat_last[lane] & (word_index[lane] == 2'd2);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (lane_load[lane]) begin
+        beat_words[lane]        <= capture_data;
+        word_index[lane]        <= 2'd0;
+        beat_last[lane]         <= capture_last;
+      end else if (word_taken[lane]) begin
+        beat_words[lane][191:0] <= beat_words[lane][255:64];
+        word_index[lane]        <= word_index[lane] + 2'd1;
+      end
+    end
+
+    assign lane_in_data[64*lane +: 64] = beat_words[lane][63:0];
+
+    // Idle is trusted only some cycles after the last word, which covers
+    // the lane's delay from a taken word to a low sts_idle.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        quiet_count[lane] <= QUIET_CYCLES;
+      end else if (lane_in_valid[lane]) begin
+        quiet_count[lane] <= QUIET_CYCLES;
+      end else if (quiet_count[lane] != 3'd0) begin
+        quiet_count[lane] <= quiet_count[lane] - 3'd1;
+      end
+    end
+
+    assign lane_quiet[lane] = idle_received[lane] & ~lane_in_valid[lane] & (quiet_count[lane] == 3'd0);
+  end
+
+  // ---------------------------------------------------------------
+  // Active enables and clock gates
+  // ---------------------------------------------------------------
+  assign active_enable_next = (lane_quiet & lane_enable) | (~lane_quiet & active_enable);
+  assign lane_busy          = ~lane_quiet;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      active_enable    <= '0;
+      gate_enable      <= '1;
+      gate_enable_copy <= '1;
+    end else begin
+      active_enable    <= active_enable_next;
+      gate_enable      <= {6{hold_open}} | active_enable_next | ~lane_quiet;
+      gate_enable_copy <= {6{hold_open}} | active_enable_next | ~lane_quiet;
+    end
+  end
+
+endmodule

@@ -1,0 +1,402 @@
+// ------------------------------------------------------------------
+// mfsr_normalizer.sv : pixel normalization and output packing
+// ------------------------------------------------------------------
+
+module mfsr_normalizer (
+  input  logic         clk,
+  input  logic         reset_n,
+
+  // lane outputs
+  input  logic [5:0]   lane_out_valid,
+  output logic [5:0]   lane_out_ready,
+  input  logic [5:0]   lane_out_last,
+  input  logic [791:0] lane_out_data,
+  input  logic [5:0]   gate_enable_copy,
+
+  // output stream
+  output logic [127:0] m_axis_tdata,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  output logic         m_axis_tlast,
+  output logic [2:0]   m_axis_tdest,
+
+  // events
+  output logic         error_zero_weight,
+  output logic [5:0]   done_event,
+  output logic [5:0]   stall_event
+);
+
+  localparam int STAGES  = 7;
+  localparam int CREDITS = 3;
+
+  // ---------------------------------------------------------------
+  // Slot cadence
+  // ---------------------------------------------------------------
+  // Records are granted, received and divided at one pixel every two
+  // cycles, which is the combined rate of the six lanes.
+  logic slot;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot <= 1'b0;
+    end else begin
+      slot <= ~slot;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Lane status receive
+  // ---------------------------------------------------------------
+  logic [5:0] valid_received;
+  logic [5:0] last_received;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid_received <= '0;
+    end else begin
+      valid_received <= lane_out_valid & gate_enable_copy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_received <= lane_out_last;
+  end
+
+  // ---------------------------------------------------------------
+  // Round-robin grant
+  // ---------------------------------------------------------------
+  logic [2:0] last_lane;
+  logic       last_lane_recent;
+  logic [1:0] position [6];
+  logic [5:0] completes;
+  logic [5:0] candidates;
+  logic [5:0] after_last;
+  logic [5:0] candidates_after;
+  logic [5:0] choice_pool;
+  logic [5:0] choice;
+  logic [2:0] choice_lane;
+  logic       choice_valid;
+  logic [1:0] credit_count;
+  logic       credit_free;
+  logic       beat_pop;
+
+  assign credit_free = credit_count != 2'(CREDITS);
+
+  // The lane granted in the previous slot still shows its old out_valid,
+  // so it sits out one slot.
+  for (genvar lane = 0; lane < 6; lane++) begin : g_candidate
+    assign completes[lane]  = (position[lane] == 2'd2) | last_received[lane];
+    assign candidates[lane] = valid_received[lane] & (credit_free | ~completes[lane])
+                            & ~(last_lane_recent & (last_lane == 3'(lane)));
+  end
+
+  assign after_last       = 6'b111110 << last_lane;
+  assign candidates_after = candidates & after_last;
+
+  assign choice_pool = (candidates_after != 6'd0) ? candidates_after : candidates;
+  assign choice      = choice_pool & ~(choice_pool - 6'd1);
+
+  always_comb begin
+    choice_lane = 3'd0;
+    for (int lane = 0; lane < 6; lane++) begin
+      if (choice[lane]) begin
+        choice_lane = 3'(lane);
+      end
+    end
+  end
+
+  assign choice_valid = slot & (candidates != 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lane_out_ready   <= '0;
+      last_lane        <= 3'd5;
+      last_lane_recent <= 1'b0;
+    end else begin
+      lane_out_ready <= choice_valid ? choice : 6'd0;
+      if (slot) begin
+        last_lane_recent <= choice_valid;
+      end
+      if (choice_valid) begin
+        last_lane <= choice_lane;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < 6; lane++) begin : g_position
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        position[lane] <= 2'd0;
+      end else if (choice_valid && choice_lane == 3'(lane)) begin
+        position[lane] <= completes[lane] ? 2'd0 : position[lane] + 2'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Beat credits
+  // ---------------------------------------------------------------
+  logic choice_completes;
+
+  assign choice_completes = choice_valid & completes[choice_lane];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_count <= '0;
+    end else begin
+      credit_count <= credit_count + 2'(choice_completes) - 2'(beat_pop);
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Record receive
+  // ---------------------------------------------------------------
+  logic         grant_valid;
+  logic [6:0]   grant_tag;
+  logic         record_valid;
+  logic [6:0]   record_tag;
+  logic [131:0] record_data;
+  logic [131:0] record_select;
+
+  // tag: last, completes, position, lane
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      grant_valid <= 1'b0;
+    end else begin
+      grant_valid <= choice_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choice_valid) begin
+      grant_tag <= {last_received[choice_lane], completes[choice_lane], position[choice_lane], choice_lane};
+    end
+  end
+
+  // out_ready is one-hot in the cycle of the transfer, so it selects
+  always_comb begin
+    record_select = '0;
+    for (int lane = 0; lane < 6; lane++) begin
+      record_select = record_select | (lane_out_data[132*lane +: 132] & {132{lane_out_ready[lane]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      record_valid <= 1'b0;
+    end else if (!slot) begin
+      record_valid <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!slot && grant_valid) begin
+      record_data <= record_select;
+      record_tag  <= grant_tag;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Channel dividers
+  // ---------------------------------------------------------------
+  logic        divide_load;
+  logic [11:0] channel_value [3];
+  logic [2:0]  channel_zero;
+  logic        tag_valid [STAGES+1];
+  logic [6:0]  tag       [STAGES+1];
+
+  assign divide_load = slot & record_valid;
+
+  for (genvar channel = 0; channel < 3; channel++) begin : g_channel
+    mfsr_divider #(
+      .STAGES (STAGES)
+    ) u_divider (
+      .clk         (clk),
+      .slot        (slot),
+      .sum         (record_data[28*channel +: 28]),
+      .weight      (record_data[84 + 16*channel +: 16]),
+      .load        (divide_load),
+      .quotient    (channel_value[channel]),
+      .weight_zero (channel_zero[channel])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tag_valid[0] <= 1'b0;
+    end else if (slot) begin
+      tag_valid[0] <= record_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot) begin
+      tag[0] <= record_tag;
+    end
+  end
+
+  for (genvar stage = 1; stage <= STAGES; stage++) begin : g_tag
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        tag_valid[stage] <= 1'b0;
+      end else if (!slot) begin
+        tag_valid[stage] <= tag_valid[stage-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!slot) begin
+        tag[stage] <= tag[stage-1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Packing
+  // ---------------------------------------------------------------
+  logic         pixel_valid;
+  logic [35:0]  pixel;
+  logic [2:0]   pixel_lane;
+  logic [1:0]   pixel_position;
+  logic         pixel_completes;
+  logic         pixel_last;
+  logic [71:0]  partial [6];
+  logic [71:0]  partial_lane;
+  logic [111:0] beat;
+  logic         beat_push;
+
+  assign pixel_valid     = ~slot & tag_valid[STAGES];
+  assign pixel           = {channel_value[0], channel_value[1], channel_value[2]};
+  assign pixel_lane      = tag[STAGES][2:0];
+  assign pixel_position  = tag[STAGES][4:3];
+  assign pixel_completes = tag[STAGES][5];
+  assign pixel_last      = tag[STAGES][6];
+
+  always_comb begin
+    partial_lane = '0;
+    for (int lane = 0; lane < 6; lane++) begin
+      partial_lane = partial_lane | (partial[lane] & {72{pixel_lane == 3'(lane)}});
+    end
+  end
+
+  for (genvar lane = 0; lane < 6; lane++) begin : g_partial
+    always_ff @(posedge clk) begin
+      if (pixel_valid && !pixel_completes && pixel_lane == 3'(lane)) begin
+        if (pixel_position == 2'd0) begin
+          partial[lane][35:0] <= pixel;
+        end else begin
+          partial[lane][71:36] <= pixel;
+        end
+      end
+    end
+  end
+
+  // A beat closed early by out_last has zeros in its missing pixels.
+  assign beat[35:0]    = (pixel_position == 2'd0) ? pixel : partial_lane[35:0];
+  assign beat[71:36]   = (pixel_position == 2'd1) ? pixel
+                       : (pixel_position == 2'd2) ? partial_lane[71:36]
+                       : 36'd0;
+  assign beat[107:72]  = (pixel_position == 2'd2) ? pixel : 36'd0;
+  assign beat[111:108] = {pixel_last, pixel_lane};
+
+  assign beat_push = pixel_valid & pixel_completes;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      error_zero_weight <= 1'b0;
+    end else begin
+      error_zero_weight <= pixel_valid & (channel_zero != 3'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Output queue
+  // ---------------------------------------------------------------
+  // The head drives m_axis and two entries wait behind it. Credits taken
+  // at the grant keep the queue from overflowing, so the divider pipeline
+  // never stalls.
+  logic [111:0] queue [2];
+  logic         queue_read;
+  logic         queue_write;
+  logic [1:0]   queue_count;
+  logic         head_free;
+  logic         queue_to_head;
+  logic         push_to_head;
+  logic         push_to_queue;
+  logic         head_load;
+  logic [111:0] head_next;
+
+  assign beat_pop      = m_axis_tvalid & m_axis_tready;
+  assign head_free     = ~m_axis_tvalid | m_axis_tready;
+  assign queue_to_head = head_free & (queue_count != 2'd0);
+  assign push_to_head  = head_free & (queue_count == 2'd0) & beat_push;
+  assign push_to_queue = beat_push & ~push_to_head;
+  assign head_load     = queue_to_head | push_to_head;
+  assign head_next     = queue_to_head ? queue[queue_read] : beat;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tlast  <= 1'b0;
+      m_axis_tdest  <= 3'd0;
+    end else begin
+      if (head_free) begin
+        m_axis_tvalid <= head_load;
+      end
+      if (head_load) begin
+        m_axis_tlast <= head_next[111];
+        m_axis_tdest <= head_next[110:108];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      m_axis_tdata[107:0] <= head_next[107:0];
+    end
+  end
+
+  assign m_axis_tdata[127:108] = 20'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      queue_read  <= 1'b0;
+      queue_write <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      if (queue_to_head) begin
+        queue_read <= ~queue_read;
+      end
+      if (push_to_queue) begin
+        queue_write <= ~queue_write;
+      end
+      queue_count <= queue_count + 2'(push_to_queue) - 2'(queue_to_head);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_to_queue) begin
+      queue[queue_write] <= beat;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Counter events
+  // ---------------------------------------------------------------
+  logic [5:0] dest_onehot;
+
+  for (genvar lane = 0; lane < 6; lane++) begin : g_event
+    assign dest_onehot[lane] = m_axis_tdest == 3'(lane);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      done_event  <= '0;
+      stall_event <= '0;
+    end else begin
+      done_event  <= dest_onehot & {6{beat_pop & m_axis_tlast}};
+      stall_event <= dest_onehot & {6{m_axis_tvalid & ~m_axis_tready}};
+    end
+  end
+
+endmodule

@@ -1,0 +1,22 @@
+// ------------------------------------------------------------------
+// ICGx2_ASAP7_75t_R.v : behavioural clock gate for simulation
+// ------------------------------------------------------------------
+
+module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latched;
+
+  // latch open while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
