@@ -1,0 +1,254 @@
+# ------------------------------------------------------------------
+# count_cells.tcl : approved-list and SLVT count for one level
+# ------------------------------------------------------------------
+
+set usage "usage: tclsh count_cells.tcl -level NAME -approved LIST ?-top MODULE? ?-macros PATTERNS? ?-report FILE? NETLIST.v|LAYOUT.def"
+
+set level    ""
+set approved_file ""
+set top      ""
+set report   ""
+set macro_patterns {fakeram* mfsr_lane}
+set source   ""
+while {[llength $argv]} {
+  set argv [lassign $argv word]
+  switch -- $word {
+    -level    { set argv [lassign $argv level] }
+    -approved { set argv [lassign $argv approved_file] }
+    -top      { set argv [lassign $argv top] }
+    -macros   { set argv [lassign $argv macro_patterns] }
+    -report   { set argv [lassign $argv report] }
+    default {
+      if {$source ne "" || [string match -* $word]} {
+        puts stderr $usage
+        exit 2
+      }
+      set source $word
+    }
+  }
+}
+if {$level eq "" || $approved_file eq "" || $source eq ""} {
+  puts stderr $usage
+  exit 2
+}
+
+# The specification's bar on SLVT instances, in percent
+set slvt_limit 25.0
+
+proc fail {message} {
+  puts stderr "count_cells: $message"
+  exit 2
+}
+
+proc read_file {path} {
+  if {![file isfile $path]} {
+    fail "$path not found"
+  }
+  set channel [open $path rb]
+  set data [read $channel]
+  close $channel
+  if {[string match *.gz $path]} {
+    set data [zlib gunzip $data]
+  }
+  return $data
+}
+
+# ------------------------------------------------------------------
+# Approved list
+# ------------------------------------------------------------------
+
+set approved [dict create]
+foreach line [split [read_file $approved_file] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string match #* $line]} {
+    continue
+  }
+  dict set approved $line 1
+}
+if {![dict size $approved]} {
+  fail "$approved_file holds no cell"
+}
+
+# ------------------------------------------------------------------
+# Instances
+# ------------------------------------------------------------------
+
+# Returns {module {cell count ..} ..} for every module of a gate-level
+# Verilog netlist. Escaped names are replaced first, since they may hold
+# any character, semicolons too.
+proc verilog_modules {text} {
+  regsub -all {//[^\n]*} $text "" text
+  regsub -all {/\*.*?\*/} $text "" text
+  regsub -all {\\\S+} $text "escaped_name" text
+  regsub -all {\(\*.*?\*\)} $text "" text
+
+  set modules [dict create]
+  set current ""
+  foreach statement [split $text ";"] {
+    set statement [string trim $statement]
+    while {[regexp {^endmodule\s*(.*)$} $statement -> statement]} {
+      set current ""
+    }
+    if {$statement eq ""} {
+      continue
+    }
+    if {[regexp {^(module|macromodule)\s+([A-Za-z_][\w$]*)} $statement -> _ name]} {
+      if {$current ne ""} {
+        error "module $name starts inside $current"
+      }
+      set current $name
+      dict set modules $current {}
+      continue
+    }
+    if {$current eq ""} {
+      if {[regexp {^`} $statement]} {
+        continue
+      }
+      error "text outside a module: [string range $statement 0 60]"
+    }
+    if {[regexp {^(input|output|inout|wire|tri|reg|supply0|supply1|assign|parameter|localparam|wand|wor)\M} $statement]} {
+      continue
+    }
+    if {![regexp {^([A-Za-z_][\w$]*)\s*(#\s*\(.*\))?\s*([A-Za-z_][\w$]*)\s*(\[[^\]]*\])?\s*\(} $statement -> cell _ instance]} {
+      error "unreadable statement in $current: [string range $statement 0 60]"
+    }
+    dict update modules $current counts {
+      dict incr counts $cell
+    }
+  }
+  if {$current ne ""} {
+    error "module $current has no endmodule"
+  }
+  return $modules
+}
+
+# Returns {cell count ..} of the COMPONENTS section of a DEF.
+proc def_counts {text} {
+  if {![regexp -indices {(?n)^\s*COMPONENTS\s+(\d+)\s*;} $text header declared]} {
+    error "no COMPONENTS section"
+  }
+  set start [lindex $header 1]
+  if {![regexp -indices -start $start {(?n)^\s*END\s+COMPONENTS} $text ending]} {
+    error "COMPONENTS has no END"
+  }
+  set body [string range $text $start [lindex $ending 0]]
+  set counts [dict create]
+  set found 0
+  foreach {whole cell} [regexp -all -inline {(?n)^\s*-\s+\S+\s+(\S+)} $body] {
+    dict incr counts $cell
+    incr found
+  }
+  set expected [string range $text {*}$declared]
+  if {$found != $expected} {
+    error "COMPONENTS declares $expected instances and lists $found"
+  }
+  return $counts
+}
+
+# Cell counts of the top module, with every level of hierarchy below it
+# expanded. Cells that the netlist does not define stay as they are.
+proc expand {modules module {seen {}}} {
+  if {$module in $seen} {
+    error "module $module instantiates itself"
+  }
+  set total [dict create]
+  dict for {cell count} [dict get $modules $module] {
+    if {[dict exists $modules $cell]} {
+      dict for {inner number} [expand $modules $cell [linsert $seen end $module]] {
+        dict incr total $inner [expr {$count * $number}]
+      }
+    } else {
+      dict incr total $cell $count
+    }
+  }
+  return $total
+}
+
+set text [read_file $source]
+if {[regexp {\.def(\.gz)?$} $source]} {
+  if {[catch {def_counts $text} counts]} {
+    fail "$source: $counts"
+  }
+} elseif {[regexp {\.v(\.gz)?$} $source]} {
+  if {[catch {verilog_modules $text} modules]} {
+    fail "$source: $modules"
+  }
+  if {$top eq ""} {
+    set top $level
+  }
+  if {![dict exists $modules $top]} {
+    fail "$source: module $top not found"
+  }
+  set counts [expand $modules $top]
+} else {
+  fail "$source: neither a Verilog netlist (.v) nor a DEF (.def)"
+}
+
+# ------------------------------------------------------------------
+# Counts
+# ------------------------------------------------------------------
+
+set total 0
+set macros 0
+set physical 0
+set logic 0
+set by_vt [dict create R 0 L 0 SL 0]
+set outside [dict create]
+dict for {cell count} $counts {
+  incr total $count
+  set is_macro 0
+  foreach pattern $macro_patterns {
+    if {[string match $pattern $cell]} {
+      set is_macro 1
+    }
+  }
+  if {$is_macro} {
+    incr macros $count
+    continue
+  }
+  if {![dict exists $approved $cell]} {
+    dict incr outside $cell $count
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
+    incr physical $count
+    continue
+  }
+  incr logic $count
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $cell -> vt]} {
+    dict incr by_vt $vt $count
+  }
+}
+if {$logic == 0} {
+  fail "$source: no standard cell found"
+}
+
+set outside_count [tcl::mathop::+ 0 {*}[dict values $outside]]
+set slvt [dict get $by_vt SL]
+set slvt_pct [expr {100.0 * $slvt / $logic}]
+set pass [expr {$outside_count == 0 && $slvt_pct <= $slvt_limit}]
+
+set lines {}
+lappend lines "level             $level"
+lappend lines "source            $source"
+lappend lines "instances         $total"
+lappend lines "macros and blocks $macros"
+lappend lines "tap, fill, decap  $physical"
+lappend lines "standard cells    $logic"
+lappend lines "RVT               [dict get $by_vt R]"
+lappend lines "LVT               [dict get $by_vt L]"
+lappend lines "SLVT              $slvt"
+lappend lines [format "SLVT share        %.2f%% (at most %.0f%%)" $slvt_pct $slvt_limit]
+lappend lines "outside the list  $outside_count (must be 0)"
+foreach cell [lsort [dict keys $outside]] {
+  lappend lines [format "  %-32s %d" $cell [dict get $outside $cell]]
+}
+lappend lines "result            [expr {$pass ? "PASS" : "FAIL"}]"
+
+puts [join $lines \n]
+if {$report ne ""} {
+  file mkdir [file dirname $report]
+  set channel [open $report w]
+  puts $channel [join $lines \n]
+  close $channel
+}
+exit [expr {$pass ? 0 : 1}]
