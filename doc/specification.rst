@@ -864,8 +864,11 @@ level and ``c`` its chains, which gives at most 8,000 flip-flops a lane,
 declares the scan ports and ties ``scan_out`` to 0, and the chains are
 stitched by location in layout.
 
-The reset synchronizers are bypassed while ``scan_mode`` is 1, and every
-clock gate takes its test enable from ``scan_en``. The two modes are listed
+While ``scan_mode`` is 1 the reset synchronizers are held out of reset, so
+the reset pins are bypassed and cannot disturb a shift, and every clock gate
+takes its test enable from ``scan_en``. The synchronized reset always comes
+from the last synchronizer flip-flop, which keeps the raw reset pins off the
+synchronous reset nets in every mode. The two modes are listed
 below.
 
 =========  ================  ===========================  ===================

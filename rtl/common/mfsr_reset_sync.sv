@@ -12,8 +12,9 @@ module mfsr_reset_sync (
   logic       async_rst_n;
   logic [1:0] stage;
 
-  // The flops must not reset during scan shift, so scan_mode holds them
-  // out of reset and the pin drives the output directly.
+  // Scan mode holds the synchronizer out of reset, so the reset pin never
+  // disturbs a shift. The output always comes from the last flop, to keep
+  // the raw pin off the synchronous reset nets in every mode.
   assign async_rst_n = rst_n_in | scan_mode;
 
   always_ff @(posedge clk or negedge async_rst_n) begin
@@ -24,6 +25,6 @@ module mfsr_reset_sync (
     end
   end
 
-  assign rst_n_out = scan_mode ? rst_n_in : stage[1];
+  assign rst_n_out = stage[1];
 
 endmodule
