@@ -1,0 +1,218 @@
+# ------------------------------------------------------------------
+# scan.tcl : scan flip-flop swap and stitching by location
+# ------------------------------------------------------------------
+
+# The kit's scan flops keep QN only, so each DFFHQN drive maps to the SDFH
+# of the same drive and threshold. Asynchronous flops stay plain (reset
+# synchronizers, bypassed by scan_mode).
+set scan_swap_pattern {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
+set scan_swap_target  {SDFHx\1_ASAP7_75t_\2}
+set scan_tie_group    48
+
+proc connect_iterm {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "[$inst getName] has no pin $pin"
+  }
+  $iterm connect $net
+}
+
+proc swap_scan_flops {scan_enable_port} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set enable_net [[$block findBTerm $scan_enable_port] getNet]
+
+  set swapped 0
+  set tie_net  ""
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp $::scan_swap_pattern $master_name]} {
+      continue
+    }
+    set target_name [regsub $::scan_swap_pattern $master_name $::scan_swap_target]
+    set target [$db findMaster $target_name]
+    if {$target eq "NULL" || $target eq ""} {
+      error "no scan twin $target_name for $master_name"
+    }
+
+    # The scan twin has more pins, so the flop is made again under its name.
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set name [$inst getName]
+    $inst rename ${name}_plain
+    set scan_flop [odb::dbInst_create $block $target $name]
+    odb::dbInst_destroy $inst
+    set inst $scan_flop
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        connect_iterm $inst $pin $net
+      }
+    }
+    connect_iterm $inst SE $enable_net
+
+    # Scan inputs are tied low in small groups until the chains are
+    # stitched after global placement.
+    if {$swapped % $::scan_tie_group == 0} {
+      set group  [expr {$swapped / $::scan_tie_group}]
+      set tie    [odb::dbInst_create $block [$db findMaster [lindex $::tie_low 0]] scan_tie_$group]
+      set tie_net [odb::dbNet_create $block scan_tie_net_$group]
+      connect_iterm $tie [lindex $::tie_low 1] $tie_net
+    }
+    connect_iterm $inst SI $tie_net
+    incr swapped
+  }
+  puts "scan swap: $swapped flops on $scan_enable_port"
+  return $swapped
+}
+
+proc plain_flops {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^DFFH} [[$inst getMaster] getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
+# ------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------
+
+# A synchronizer's first stage never ends a chain, since the crossing
+# check then sees the scan output as a second, unsynchronized load.
+set scan_chain_end_avoid {*sync*.meta*}
+set scan_band            2.16
+
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc flop_place {inst} {
+  lassign [$inst getLocation] x y
+  return [list [microns $x] [microns $y]]
+}
+
+proc stitch_scan_chains {domains} {
+  set block [ord::get_db_block]
+  dict for {clock chains} $domains {
+    dict set flops $clock {}
+  }
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {![dict exists $flops $root]} {
+      error "scan flop [$inst getName] is clocked from '$root', which has no chain"
+    }
+    dict lappend flops $root $inst
+  }
+
+  dict for {clock chains} $domains {
+    set members [dict get $flops $clock]
+    set count [llength $chains]
+
+    # West to east into as many stripes as chains, each stripe a
+    # serpentine over bands from south to north.
+    set by_x [lsort -real -index 1 [lmap inst $members {list $inst [lindex [flop_place $inst] 0]}]]
+    set size [expr {int(ceil(double([llength $by_x]) / $count))}]
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set stripe [lrange $by_x [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+      set keyed {}
+      foreach entry $stripe {
+        set inst [lindex $entry 0]
+        lassign [flop_place $inst] x y
+        set band [expr {int($y / $::scan_band)}]
+        set key [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $inst $band $key]
+      }
+      set order [lmap entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {lindex $entry 0}]
+      if {[llength $order] > 1 && [string match $::scan_chain_end_avoid [[lindex $order end] getName]]} {
+        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+      }
+
+      set index [lindex $chains $chain]
+      set scan_in  [$block findBTerm "scan_in\[$index\]"]
+      set scan_out [$block findBTerm "scan_out\[$index\]"]
+      if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        error "no scan ports for chain $index"
+      }
+      set previous [$scan_in getNet]
+      foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+      }
+
+      # The scan output was tied low in the netlist, and now follows the
+      # last flop of its chain. The tie and any buffers behind it go.
+      set old_net [$scan_out getNet]
+      $scan_out disconnect
+      while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+        set loads 0
+        set driver ""
+        foreach iterm [$old_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          } else {
+            incr loads
+          }
+        }
+        if {$loads > 0 || $driver eq "" ||
+            ![regexp {^(TIE|BUF|HB)} [[$driver getMaster] getName]]} {
+          break
+        }
+        set input_net "NULL"
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal]} {
+            set input_net [$iterm getNet]
+          }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+        set old_net $input_net
+      }
+      $scan_out connect $previous
+      puts "scan chain $index on $clock: [llength $order] flops"
+    }
+  }
+
+  # Ties left by the swap
+  foreach inst [$block getInsts] {
+    if {[string match scan_tie_* [$inst getName]]} {
+      set net [[$inst findITerm [lindex $::tie_low 1]] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}

@@ -1,0 +1,191 @@
+# ------------------------------------------------------------------
+# settings.tcl : kit, paths and procedures shared by layout stages
+# ------------------------------------------------------------------
+
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# ------------------------------------------------------------------
+# Paths
+# ------------------------------------------------------------------
+
+set kit_dir      [setting KIT_DIR      $flow_root/build/kit]
+set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set pnr_dir      [setting PNR_DIR      $flow_root/build/pnr]
+
+set_thread_count 8
+
+# ------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------
+
+# Slow corner only: the flow up to placement times setup alone.
+set corner_pattern  *_SS_*
+set cell_vts        {R L SL}
+set macro_masters   {fakeram_256x64 fakeram7_128x64}
+set tap_master      TAPCELL_ASAP7_75t_R
+set tie_low         {TIELOx1_ASAP7_75t_R L}
+set site_name       asap7sc7p5t
+set row_height      0.270
+set site_width      0.054
+
+proc kit_files {pattern} {
+  set files [lsort [glob -nocomplain -directory $::kit_dir {*}$pattern]]
+  if {[llength $files] == 0} {
+    error "no kit file matches $pattern under $::kit_dir"
+  }
+  return $files
+}
+
+proc read_kit {} {
+  read_lef [kit_files lef/*tech*.lef]
+  foreach vt $::cell_vts {
+    read_lef [kit_files lef/asap7sc7p5t_28_${vt}_*.lef]
+  }
+  foreach macro $::macro_masters {
+    read_lef [kit_files lef/$macro.lef]
+  }
+  foreach lib [kit_files [list lib/*_RVT$::corner_pattern lib/*_LVT$::corner_pattern lib/*_SLVT$::corner_pattern]] {
+    read_liberty $lib
+  }
+  foreach macro $::macro_masters {
+    read_liberty [kit_files lib/$macro.lib*]
+  }
+}
+
+# ------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------
+
+# Uncertainty and derates, the SRAMs' typical-only derate among them,
+# come from the constraints.
+proc read_constraints {sdc} {
+  if {![file exists $sdc]} {
+    error "constraints $sdc not found"
+  }
+  read_sdc $sdc
+  source $::platform_dir/setRC.tcl
+}
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+proc load_stage {level stage sdc {block_libs {}}} {
+  read_kit
+  foreach lib $block_libs {
+    read_liberty $lib
+  }
+  read_db $::pnr_dir/$level/$stage.odb
+  read_constraints $sdc
+}
+
+proc save_stage {level stage} {
+  file mkdir $::pnr_dir/$level
+  write_db  $::pnr_dir/$level/$stage.odb
+  write_def $::pnr_dir/$level/$stage.def
+  puts "saved $level $stage"
+}
+
+proc macros_of {master} {
+  set by_name {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      dict set by_name [$inst getName] $inst
+    }
+  }
+  set found {}
+  foreach name [lsort -dictionary [dict keys $by_name]] {
+    lappend found [dict get $by_name $name]
+  }
+  return $found
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc ports_matching {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend found [get_full_name $port]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc standard_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc macro_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+# Beyond the restricted kit, the platform's own bars: the weak x1p and xp
+# drives, scan flops and clock gates, which only the netlist places.
+set dont_use_cells {*xp33*_ASAP7* AOI33* OAI33* AOI333* OAI333* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+proc report_stage {level stage} {
+  set reports $::pnr_dir/$level/reports
+  file mkdir $reports
+  set report [open $reports/$stage.timing.rpt w]
+  puts $report "worst slack [format %.1f [sta::worst_slack -max]]"
+  puts $report "total negative slack [format %.1f [sta::total_negative_slack -max]]"
+  close $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+    -digits 1 >> $reports/$stage.timing.rpt
+  foreach master $::macro_masters {
+    set reads {}
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+      lappend reads {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+    }
+    file delete $reports/$stage.$master.rpt
+    if {[llength $reads] == 0} {
+      continue
+    }
+    set paths [find_timing_paths -through $reads -path_delay max -group_path_count 1]
+    dict set ::sram_read_slack $master [get_property [lindex $paths 0] slack]
+    puts [format "%s %s: %s read path slack %.1f ps" $level $stage $master [get_property [lindex $paths 0] slack]]
+    report_checks -path_delay max -through $reads -digits 1 > $reports/$stage.$master.rpt
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set utilization [expr {100.0 * [standard_cell_area] / ($core_area - [macro_area])}]
+  puts [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps, utilization %.1f%%" \
+    $level $stage [sta::worst_slack -max] [sta::total_negative_slack -max] $utilization]
+}

@@ -1,0 +1,253 @@
+# ------------------------------------------------------------------
+# 1_floorplan.tcl : merge lane outline, macros, grid, taps and pins
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common settings.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] config.tcl]
+
+read_kit
+read_verilog $netlist
+link_design $design
+read_constraints $sdc_func
+
+# ------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------
+
+# Swapped ahead of the outline, which is sized from the scan netlist.
+swap_scan_flops $scan_enable_port
+
+# ------------------------------------------------------------------
+# SRAM pairs
+# ------------------------------------------------------------------
+
+set frame_srams [macros_of $frame_sram]
+set records     [macros_of $record_sram]
+if {[llength $frame_srams] != 8 || [llength $records] != 1} {
+  error "expected 8 $frame_sram and 1 $record_sram, found [llength $frame_srams] and [llength $records]"
+}
+set record [lindex $records 0]
+
+# The two SRAMs of a frame feed the same select logic, so pairs are
+# found by shared read-data loads, and by name where none are shared.
+set loads {}
+foreach sram $frame_srams {
+  set cells {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      foreach load [$net getITerms] {
+        if {[$load getInst] ne $sram} {
+          dict set cells [[$load getInst] getName] 1
+        }
+      }
+    }
+  }
+  dict set loads $sram [dict keys $cells]
+}
+
+set pairs {}
+set free $frame_srams
+while {[llength $free] > 0} {
+  set first [lindex $free 0]
+  set free  [lrange $free 1 end]
+  set best  [lindex $free 0]
+  set best_shared -1
+  foreach other $free {
+    set shared 0
+    foreach cell [dict get $loads $other] {
+      if {[lsearch -exact [dict get $loads $first] $cell] >= 0} {
+        incr shared
+      }
+    }
+    if {$shared > $best_shared} {
+      set best $other
+      set best_shared $shared
+    }
+  }
+  set free [lsearch -all -inline -not -exact $free $best]
+  lappend pairs [list $first $best]
+  puts "frame pair [llength $pairs]: [$first getName] [$best getName] ($best_shared shared loads)"
+}
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+set frame_master [[lindex $frame_srams 0] getMaster]
+set frame_w  [microns [$frame_master getWidth]]
+set frame_h  [microns [$frame_master getHeight]]
+set record_w [microns [[$record getMaster] getWidth]]
+set record_h [microns [[$record getMaster] getHeight]]
+set tap_cell [[ord::get_db] findMaster $tap_master]
+set tap_area [expr {[microns [$tap_cell getWidth]] * [microns [$tap_cell getHeight]]}]
+
+set logic_area  [standard_cell_area]
+set macro_total [macro_area]
+set pair_width  [expr {2 * $frame_w + $pair_channel}]
+set row_width   [expr {4 * $pair_width + 3 * $pair_gap}]
+
+# The outline is sized to the target, taps included, so it is made twice:
+# once to count the taps, then with their area.
+set taps_area 0.0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set free_area [expr {($logic_area + $taps_area) / ($target_utilization / 100.0)}]
+  set arrangement south_band
+  set core_w $row_width
+  set core_h [expr {($free_area + $macro_total) / $core_w}]
+
+  # Where the band below the row is too shallow for the record SRAM, it
+  # joins the row at its east end, behind a channel of its own.
+  if {$core_h - $frame_h < $record_h + $macro_halo} {
+    set arrangement north_row
+    set core_w [expr {$row_width + $pair_channel + $record_w}]
+    set core_h [expr {($free_area + $macro_total) / $core_w}]
+  }
+  if {$core_h < $frame_h + 4 * $macro_halo} {
+    error "lane at $target_utilization% is lower than its SRAM row"
+  }
+  set core_w [snap_up $core_w $site_width]
+  set core_h [expr {round($core_h / $row_height) * $row_height}]
+
+  set core_lx $die_margin
+  set core_ly $die_margin
+  set core_ux [expr {$core_lx + $core_w}]
+  set core_uy [expr {$core_ly + $core_h}]
+  initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 [expr {$core_ux + $die_margin}] [expr {$core_uy + $die_margin}]] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy]
+
+  # ----------------------------------------------------------------
+  # Macros
+  # ----------------------------------------------------------------
+
+  # Pins are on the west edge of an unrotated SRAM, so the west SRAM of a
+  # pair is mirrored to face its partner across the channel.
+  foreach inst [concat $frame_srams [list $record]] {
+    $inst setPlacementStatus PLACED
+  }
+  set row_y [expr {$core_uy - $frame_h}]
+  set x $core_lx
+  foreach pair $pairs {
+    set west [lindex $pair 0]
+    set east [lindex $pair 1]
+    $west setOrient MY
+    $west setLocation [dbu $x] [dbu $row_y]
+    set x [snap_up [expr {$x + $frame_w + $pair_channel}] $site_width]
+    $east setOrient R0
+    $east setLocation [dbu $x] [dbu $row_y]
+    set x [snap_up [expr {$x + $frame_w + $pair_gap}] $site_width]
+  }
+
+  $record setOrient R0
+  if {$arrangement eq "south_band"} {
+    $record setLocation [dbu [expr {$core_ux - $record_w}]] [dbu $core_ly]
+  } else {
+    set record_x [snap_up [expr {$x - $pair_gap + $pair_channel}] $site_width]
+    $record setLocation [dbu $record_x] [dbu [expr {$core_uy - $record_h}]]
+  }
+  foreach inst [concat $frame_srams [list $record]] {
+    $inst setPlacementStatus FIRM
+  }
+
+  # ----------------------------------------------------------------
+  # Taps
+  # ----------------------------------------------------------------
+
+  tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+      lappend taps $inst
+    }
+  }
+  set taps_area [expr {[llength $taps] * $tap_area}]
+  set utilization [expr {100.0 * ($logic_area + $taps_area) / ($core_w * $core_h - $macro_total)}]
+  puts [format "pass %d: %s, core %.2f x %.2f um, %d taps, utilization %.2f%%" \
+    $pass $arrangement $core_w $core_h [llength $taps] $utilization]
+  if {abs($utilization - $target_utilization) <= 0.5} {
+    break
+  }
+  foreach tap $taps {
+    odb::dbInst_destroy $tap
+  }
+}
+if {abs($utilization - $target_utilization) > 1.0} {
+  error "utilization $utilization% is off the $target_utilization% target"
+}
+
+# ------------------------------------------------------------------
+# Tracks
+# ------------------------------------------------------------------
+
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $routing_layers
+
+# ------------------------------------------------------------------
+# Grid
+# ------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# The grid ends on the M5 straps, which are the lane's supply pins, so
+# that M6 and M7 stay free over the lane for the top's signals.
+define_pdn_grid -name lane_grid -pins $strap_layer
+add_pdn_stripe -grid lane_grid -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid lane_grid -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid lane_grid -layer $strap_layer -width $strap_width \
+  -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_connect -grid lane_grid -layers {M1 M2}
+add_pdn_connect -grid lane_grid -layers [list M2 $strap_layer]
+
+define_pdn_grid -name sram_grid -macro -cells [list $frame_sram $record_sram] \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram_grid -layers [list M4 $strap_layer]
+
+pdngen
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+# Inputs and test pins at the west end of the south edge, results at the
+# east end, short of the record SRAM where it stands in the band.
+set west_ports [ports_matching $west_pins]
+set east_ports [ports_matching $east_pins]
+set all_ports  {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend all_ports [$bterm getName]
+  }
+}
+set placed [concat $west_ports $east_ports]
+foreach port $all_ports {
+  if {[lsearch -exact $placed $port] < 0} {
+    error "port $port belongs to no pin group"
+  }
+}
+
+set pin_pitch  [expr {$pin_spread * 0.048}]
+set west_begin [expr {$core_lx + 2.0}]
+set west_end   [expr {$west_begin + [llength $west_ports] * $pin_pitch}]
+if {$arrangement eq "south_band"} {
+  set east_end [expr {$core_ux - $record_w - 2 * $macro_halo}]
+} else {
+  set east_end [expr {$core_ux - 2.0}]
+}
+set east_begin [expr {$east_end - [llength $east_ports] * $pin_pitch}]
+
+set_io_pin_constraint -pin_names $west_ports -region [format "bottom:%.3f-%.3f" $west_begin $west_end]
+set_io_pin_constraint -pin_names $east_ports -region [format "bottom:%.3f-%.3f" $east_begin $east_end]
+place_pins -hor_layers M4 -ver_layers $pin_layer \
+  -exclude left:* -exclude right:* -exclude top:*
+
+puts [format "lane floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%, %s" \
+  [expr {$core_ux + $die_margin}] [expr {$core_uy + $die_margin}] $core_w $core_h $utilization $arrangement]
+
+save_stage $level 1_floorplan

@@ -1,0 +1,23 @@
+# ------------------------------------------------------------------
+# 3_place.tcl : merge lane repair and detailed placement
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common settings.tcl]
+source [file join [file dirname [info script]] config.tcl]
+
+load_stage $level 2_place_global $sdc_func
+set_routing_layers -signal $routing_layers
+set_dont_use $dont_use_cells
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage $level 3_place
+
+save_stage $level 3_place

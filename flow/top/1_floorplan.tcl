@@ -1,0 +1,197 @@
+# ------------------------------------------------------------------
+# 1_floorplan.tcl : top outline, lanes, grid, taps and pins
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common settings.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] config.tcl]
+
+read_kit
+foreach view [list $lane_lef $lane_lib] {
+  if {![file exists $view]} {
+    error "lane view $view not found"
+  }
+}
+read_lef $lane_lef
+read_liberty $lane_lib
+read_verilog $netlist
+link_design $design
+read_constraints $sdc_func
+
+swap_scan_flops $scan_enable_port
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Lanes stand in two columns of three with plain channels between them,
+# and the outline grows east and west to the 2:1 ratio, which leaves the
+# strips for the distributor and the normalizer.
+set lanes [macros_of $lane]
+if {[llength $lanes] != $lane_columns * $lane_rows} {
+  error "expected [expr {$lane_columns * $lane_rows}] $lane, found [llength $lanes]"
+}
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_w [microns [$lane_master getWidth]]
+set lane_h [microns [$lane_master getHeight]]
+
+set lanes_w [expr {$lane_columns * $lane_w + ($lane_columns - 1) * $lane_channel}]
+set lanes_h [expr {$lane_rows * $lane_h + ($lane_rows - 1) * $lane_channel}]
+set core_h  [snap_up [expr {$lanes_h + $south_band}] $row_height]
+set die_h   [expr {$core_h + 2 * $die_margin}]
+set die_w   [snap_up [expr {$aspect_ratio * $die_h}] $site_width]
+set core_w  [expr {$die_w - 2 * $die_margin}]
+set strip_w [expr {($core_w - $lanes_w) / 2.0}]
+
+set core_lx $die_margin
+set core_ly $die_margin
+set core_ux [expr {$core_lx + $core_w}]
+set core_uy [expr {$core_ly + $core_h}]
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_w $die_h] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+
+# ------------------------------------------------------------------
+# Lanes
+# ------------------------------------------------------------------
+
+# u_lane0 to u_lane2 fill the west column from the north, u_lane3 to
+# u_lane5 the east one. The lanes stay unrotated, so that their pins
+# face the channel below each of them. Channels are snapped down to the
+# site grid, to stay within their limit.
+set lanes_lx [snap_up [expr {$core_lx + $strip_w}] $site_width]
+set index 0
+foreach inst $lanes {
+  set column [expr {$index / $lane_rows}]
+  set row    [expr {$index % $lane_rows}]
+  set x [expr {$lanes_lx + floor($column * ($lane_w + $lane_channel) / $site_width) * $site_width}]
+  set y [expr {$core_uy - ($row + 1) * $lane_h - $row * $lane_channel}]
+  $inst setOrient R0
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  puts [format "%s at %.3f %.3f" [$inst getName] $x $y]
+  incr index
+}
+
+# ------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------
+
+# The channel between the columns is under 14 um, so its rows get no
+# taps and are dropped, and repeaters go to the channels between rows.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $lane_halo -halo_width_y $lane_halo
+
+# ------------------------------------------------------------------
+# Lane clock gates
+# ------------------------------------------------------------------
+
+# Each lane's clock gate stands in the channel under the lane's clock pin,
+# fixed there before the placer sees it.
+foreach inst $lanes {
+  set clock_net [[$inst findITerm merge_clk] getNet]
+  set gate ""
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "no clock gate drives [$inst getName]/merge_clk"
+  }
+  set pin_box [[lindex [[[$inst findITerm merge_clk] getMTerm] getMPins] 0] getGeometry]
+  set pin_x [expr {[microns [lindex [$inst getLocation] 0]] + [microns [[lindex $pin_box 0] xMin]]}]
+  set lane_y [microns [lindex [$inst getLocation] 1]]
+  set gate_x [expr {floor($pin_x / $site_width) * $site_width}]
+  set gate_y [expr {$core_ly + floor(($lane_y - $lane_halo - $core_ly) / $row_height - 2) * $row_height}]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [dbu $gate_y] && [$box xMin] <= [dbu $gate_x] && [$box xMax] > [dbu $gate_x]} {
+      $gate setOrient [$row getOrient]
+    }
+  }
+  $gate setLocation [dbu $gate_x] [dbu $gate_y]
+  $gate setPlacementStatus FIRM
+  puts [format "%s at %.3f %.3f for %s" [$gate getName] $gate_x $gate_y [$inst getName]]
+}
+
+# ------------------------------------------------------------------
+# Tracks
+# ------------------------------------------------------------------
+
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $routing_layers
+
+# ------------------------------------------------------------------
+# Grid
+# ------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# M8 and M9 carry power alone. The lanes' M5 straps are reached through
+# the M6 straps that cross them. The M6 to M7 and M8 to M9 vias get a
+# wider cut pitch, since pdngen's own breaks the kit's via spacing.
+define_pdn_grid -name top_grid -pins M9
+add_pdn_stripe -grid top_grid -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top_grid -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top_grid -layer M5 -width $strap_width_m5 -pitch $strap_pitch_m5 -offset 1.5
+add_pdn_stripe -grid top_grid -layer M6 -width $strap_width_m6 -pitch $strap_pitch_m6 -offset 2.0
+add_pdn_stripe -grid top_grid -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7 -offset 2.0
+add_pdn_stripe -grid top_grid -layer M8 -width $strap_width_m8 -pitch $strap_pitch_m8 -offset 5.0
+add_pdn_stripe -grid top_grid -layer M9 -width $strap_width_m9 -pitch $strap_pitch_m9 -offset 5.0
+add_pdn_connect -grid top_grid -layers {M1 M2}
+add_pdn_connect -grid top_grid -layers {M2 M5}
+add_pdn_connect -grid top_grid -layers {M5 M6}
+add_pdn_connect -grid top_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top_grid -layers {M7 M8}
+add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name lane_grid -macro -cells [list $lane] \
+  -halo [list $lane_halo $lane_halo $lane_halo $lane_halo]
+add_pdn_connect -grid lane_grid -layers {M5 M6}
+
+pdngen
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+set groups [list \
+  west         $west_pins \
+  east         $east_pins \
+  north_west   $north_west_pins \
+  north_middle $north_middle_pins \
+  south        $south_pins]
+set placed {}
+foreach {group patterns} $groups {
+  set ports($group) [ports_matching $patterns]
+  lappend placed {*}$ports($group)
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+    error "port [$bterm getName] belongs to no pin group"
+  }
+}
+
+# AHB-Lite and the interrupt over the register block at the north end of
+# the west strip, the merge clock at the middle of the north edge.
+set pin_pitch   [expr {$pin_spread * 0.048}]
+set middle      [expr {$die_w / 2.0}]
+set north_west  [expr {$core_lx + [llength $ports(north_west)] * $pin_pitch + 2.0}]
+set_io_pin_constraint -pin_names $ports(west)  -region left:*
+set_io_pin_constraint -pin_names $ports(east)  -region right:*
+set_io_pin_constraint -pin_names $ports(north_west) \
+  -region [format "top:%.3f-%.3f" $core_lx $north_west]
+set_io_pin_constraint -pin_names $ports(north_middle) \
+  -region [format "top:%.3f-%.3f" [expr {$middle - 2.0}] [expr {$middle + 2.0}]]
+set_io_pin_constraint -pin_names $ports(south) \
+  -region [format "bottom:%.3f-%.3f" $lanes_lx [expr {$lanes_lx + $lanes_w}]]
+place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
+
+puts [format "top floorplan: die %.2f x %.2f um, strips %.2f um, lane channels %.2f um" \
+  $die_w $die_h $strip_w $lane_channel]
+
+save_stage $level 1_floorplan

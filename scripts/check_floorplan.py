@@ -1,0 +1,442 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# check_floorplan.py : placed layout against floorplan and scan targets
+# ------------------------------------------------------------------
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+UTILIZATION_TOLERANCE = 1.0
+LANE_UTILIZATION = 52.0
+LANE_TOP_LAYER = "M5"
+TOP_TOP_LAYER = "M7"
+TOP_CHANNEL_MAX = 12.0
+PAIR_CHANNEL = 16.0
+CHAIN_MAX = 1000
+EPSILON = 0.002
+
+LANE_WEST = ("merge_clk", "merge_rst_n", "in_", "cfg_", "scan_")
+LANE_EAST = ("out_", "sts_")
+TOP_WEST = ("s_axis_",)
+TOP_EAST = ("m_axis_",)
+TOP_NORTH_WEST = ("ahb_", "irq")
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+# DEF orientations as named in the floorplan scripts
+ORIENT = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180",
+          "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
+
+
+class Misses:
+    def __init__(self):
+        self.items = []
+
+    def check(self, condition, message):
+        if not condition:
+            self.items.append(message)
+        return condition
+
+
+# ------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------
+
+def read_settings(paths):
+    settings = {}
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+                if match and not match.group(2).startswith("["):
+                    settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    classes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "CLASS":
+                    classes[macro] = words[1]
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes, classes
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "die": None, "units": 1000.0}
+    with open(path) as handle:
+        text = handle.read()
+    design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    scale = design["units"]
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+
+    components = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+    for entry in components.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+"
+                          r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, _, x, y, orient = match.groups()
+            design["components"][name] = (master, int(x) / scale, int(y) / scale, orient)
+        else:
+            match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+            if match:
+                design["components"][match.group(1)] = (match.group(2), None, None, None)
+
+    design["nets"] = {}
+    nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    for entry in (nets.group(1).split(" ;\n") if nets else []):
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        if name:
+            design["nets"][name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+
+    pins = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S)
+    for entry in (pins.group(1).split(";") if pins else []):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        if not name:
+            continue
+        use = re.search(r"\+\s+USE\s+(\w+)", entry)
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        design["pins"][name.group(1)] = {
+            "use": use.group(1) if use else "SIGNAL",
+            "layers": layers,
+            "at": (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None,
+        }
+    return design
+
+
+def box_of(component, sizes):
+    master, x, y, orient = component
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def layer_above(layer, limit):
+    return LAYER_ORDER.index(layer) > LAYER_ORDER.index(limit)
+
+
+def edge_of(point, die):
+    x, y = point
+    distances = {"west": abs(x - die[0]), "east": abs(die[2] - x),
+                 "south": abs(y - die[1]), "north": abs(die[3] - y)}
+    return min(distances, key=distances.get)
+
+
+# ------------------------------------------------------------------
+# Checks shared by both levels
+# ------------------------------------------------------------------
+
+def check_scan(design, misses):
+    plain = [name for name, component in design["components"].items()
+             if re.match(r"DFFH", component[0])]
+    scan = [name for name, component in design["components"].items()
+            if re.match(r"SDFH", component[0])]
+    misses.check(not plain, "%d plain flops remain, such as %s" % (len(plain), plain[:3]))
+    misses.check(scan, "no scan flops")
+    return len(scan)
+
+
+def check_chains(design, misses, chain_max):
+    components = design["components"]
+    scan = {name for name, component in components.items() if component[0].startswith("SDFH")}
+    outputs = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if pin in ("QN", "Y"):
+                outputs[inst] = net
+
+    # Repair may put buffers or inverter pairs into a chain, so each step
+    # looks through them for the next scan input or scan output.
+    def next_stop(net):
+        found = []
+        frontier = [net]
+        for _ in range(64):
+            following = []
+            for current in frontier:
+                for inst, pin in design["nets"].get(current, []):
+                    if inst == "PIN" and pin.startswith("scan_out"):
+                        found.append(("PIN", pin))
+                    elif inst in scan and pin == "SI":
+                        found.append((inst, pin))
+                    elif (pin == "A" and inst in components and
+                          re.match(r"(BUF|INV|HB)", components[inst][0]) and inst in outputs):
+                        following.append(outputs[inst])
+            frontier = following
+        return found
+
+    chained = set()
+    chains = 0
+    for net, pins in design["nets"].items():
+        start = [pin for inst, pin in pins if inst == "PIN" and pin.startswith("scan_in")]
+        if not start:
+            continue
+        stops = next_stop(net)
+        if not stops:
+            continue
+        chains += 1
+        length = 0
+        while len(stops) == 1 and stops[0][0] != "PIN" and stops[0][0] not in chained:
+            flop = stops[0][0]
+            chained.add(flop)
+            length += 1
+            stops = next_stop(outputs.get(flop))
+        misses.check(len(stops) == 1 and stops[0][0] == "PIN",
+                     "chain from %s breaks after %d flops" % (start[0], length))
+        misses.check(length <= chain_max, "chain from %s holds %d flops" % (start[0], length))
+    misses.check(len(chained) == len(scan), "%d of %d scan flops on no chain" % (len(scan) - len(chained), len(scan)))
+    return chains
+
+
+def check_layers(design, settings, top_layer, misses):
+    routing = settings.get("routing_layers", "")
+    match = re.match(r"(M\d)-(M\d)$", routing)
+    if misses.check(match, "routing_layers setting %r unreadable" % routing):
+        misses.check(match.group(2) == top_layer,
+                     "signal routing ends on %s, not %s" % (match.group(2), top_layer))
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer in pin["layers"]:
+            misses.check(not layer_above(layer, top_layer),
+                         "signal pin %s on %s above %s" % (name, layer, top_layer))
+
+
+def check_halos(design, sizes, classes, macros, halo, misses):
+    boxes = [box_of(design["components"][name], sizes) for name in macros]
+    intruders = 0
+    for name, component in design["components"].items():
+        master = component[0]
+        if component[1] is None or classes.get(master) == "BLOCK":
+            continue
+        box = box_of(component, sizes)
+        for macro in boxes:
+            if (box[0] < macro[2] + halo - EPSILON and box[2] > macro[0] - halo + EPSILON and
+                    box[1] < macro[3] + halo - EPSILON and box[3] > macro[1] - halo + EPSILON):
+                intruders += 1
+                break
+    misses.check(intruders == 0, "%d cells inside the %.2f um macro keep-out" % (intruders, halo))
+
+
+def utilization(design, sizes, classes, margin):
+    die = design["die"]
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    cells = 0.0
+    blocks = 0.0
+    for component in design["components"].values():
+        width, height = sizes[component[0]]
+        if classes.get(component[0]) == "BLOCK":
+            blocks += width * height
+        else:
+            cells += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    return 100.0 * cells / (core_area - blocks), core
+
+
+# ------------------------------------------------------------------
+# Lane
+# ------------------------------------------------------------------
+
+def check_lane(floorplan, placed, sizes, classes, settings, misses):
+    margin = float(settings["die_margin"])
+    halo = float(settings["macro_halo"])
+    target = float(settings["target_utilization"])
+    misses.check(abs(target - LANE_UTILIZATION) < EPSILON,
+                 "target_utilization is %.1f, not %.1f" % (target, LANE_UTILIZATION))
+    start, _ = utilization(floorplan, sizes, classes, margin)
+    die = placed["die"]
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    misses.check(abs(start - LANE_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 "starting utilization %.2f%% is off %.1f%%" % (start, LANE_UTILIZATION))
+
+    components = placed["components"]
+    frames = sorted((name for name, c in components.items() if c[0] == settings["frame_sram"]),
+                    key=lambda name: components[name][1])
+    records = [name for name, c in components.items() if c[0] == settings["record_sram"]]
+    misses.check(len(frames) == 8 and len(records) == 1,
+                 "%d frame SRAMs and %d record SRAMs" % (len(frames), len(records)))
+
+    # Frame SRAMs in facing pairs along the north edge
+    for index, name in enumerate(frames):
+        orient = ORIENT.get(components[name][3], components[name][3])
+        wanted = "MY" if index % 2 == 0 else "R0"
+        misses.check(orient == wanted, "%s is %s, not %s" % (name, orient, wanted))
+        box = box_of(components[name], sizes)
+        misses.check(abs(box[3] - core[3]) < EPSILON, "%s is not flush with the north core edge" % name)
+    for west, east in zip(frames[0::2], frames[1::2]):
+        channel = box_of(components[east], sizes)[0] - box_of(components[west], sizes)[2]
+        misses.check(channel >= PAIR_CHANNEL - EPSILON and channel < PAIR_CHANNEL + 0.1,
+                     "channel of %.3f um between %s and %s" % (channel, west, east))
+    for name in records:
+        orient = ORIENT.get(components[name][3], components[name][3])
+        misses.check(orient == "R0", "%s is %s, pins not facing west" % (name, orient))
+        box = box_of(components[name], sizes)
+        misses.check(abs(box[2] - core[2]) < EPSILON, "%s is not at the east end" % name)
+
+    check_halos(placed, sizes, classes, frames + records, halo, misses)
+
+    # Signal pins on the south edge, inputs west and results east
+    middle = (placed["die"][0] + placed["die"][2]) / 2.0
+    for name, pin in placed["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            misses.check(set(pin["layers"]) == {settings["strap_layer"]},
+                         "supply pin %s on %s" % (name, pin["layers"]))
+            continue
+        if not misses.check(pin["at"], "pin %s not placed" % name):
+            continue
+        misses.check(edge_of(pin["at"], placed["die"]) == "south", "pin %s off the south edge" % name)
+        misses.check(pin["layers"] == [settings["pin_layer"]], "pin %s on %s" % (name, pin["layers"]))
+        if name.startswith(LANE_WEST):
+            misses.check(pin["at"][0] < middle, "pin %s not at the west end" % name)
+        elif name.startswith(LANE_EAST):
+            misses.check(pin["at"][0] > middle, "pin %s not at the east end" % name)
+        else:
+            misses.check(False, "pin %s belongs to no group" % name)
+
+    check_layers(placed, settings, LANE_TOP_LAYER, misses)
+    flops = check_scan(placed, misses)
+    chains = check_chains(placed, misses, CHAIN_MAX)
+    misses.check(chains == 8, "%d lane chains, not 8" % chains)
+    return "utilization %.2f%%, %d scan flops on %d chains" % (start, flops, chains)
+
+
+# ------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------
+
+def check_top(floorplan, placed, sizes, classes, settings, misses):
+    halo = float(settings["lane_halo"])
+    die = placed["die"]
+    ratio = (die[2] - die[0]) / (die[3] - die[1])
+    misses.check(abs(ratio - 2.0) < 0.01, "die ratio %.3f, not 2:1" % ratio)
+
+    components = placed["components"]
+    lanes = sorted(name for name, c in components.items() if c[0] == settings["lane"])
+    misses.check(len(lanes) == 6, "%d lanes" % len(lanes))
+    boxes = {name: box_of(components[name], sizes) for name in lanes}
+    for name in lanes:
+        orient = ORIENT.get(components[name][3], components[name][3])
+        misses.check(orient == "R0", "%s is %s, not R0" % (name, orient))
+    columns = sorted({round(box[0], 3) for box in boxes.values()})
+    rows = sorted({round(box[1], 3) for box in boxes.values()})
+    misses.check(len(columns) == 2 and len(rows) == 3, "lanes not in two columns of three")
+
+    # Channels between neighbouring lanes
+    for name, box in boxes.items():
+        east = [neighbour[0] - box[2] for other, neighbour in boxes.items()
+                if neighbour[0] >= box[2] - EPSILON and
+                min(box[3], neighbour[3]) > max(box[1], neighbour[1])]
+        north = [neighbour[1] - box[3] for other, neighbour in boxes.items()
+                 if neighbour[1] >= box[3] - EPSILON and
+                 min(box[2], neighbour[2]) > max(box[0], neighbour[0])]
+        for direction, gaps in (("east", east), ("north", north)):
+            if gaps:
+                misses.check(min(gaps) <= TOP_CHANNEL_MAX + EPSILON,
+                             "channel %.3f um %s of %s" % (min(gaps), direction, name))
+    west_column = [name for name in lanes if round(boxes[name][0], 3) == columns[0]]
+    misses.check(sorted(west_column) == ["u_lane0", "u_lane1", "u_lane2"],
+                 "west column holds %s" % west_column)
+
+    check_halos(placed, sizes, classes, lanes, halo, misses)
+
+    west_strip_end = min(box[0] for box in boxes.values())
+    middle = (die[0] + die[2]) / 2.0
+    for name, pin in placed["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            misses.check(not [layer for layer in pin["layers"] if layer != "M9"],
+                         "supply pin %s on %s" % (name, pin["layers"]))
+            continue
+        if not misses.check(pin["at"], "pin %s not placed" % name):
+            continue
+        edge = edge_of(pin["at"], die)
+        if name.startswith(TOP_WEST):
+            misses.check(edge == "west", "pin %s on the %s edge" % (name, edge))
+        elif name.startswith(TOP_EAST):
+            misses.check(edge == "east", "pin %s on the %s edge" % (name, edge))
+        elif name.startswith(TOP_NORTH_WEST):
+            misses.check(edge == "north" and pin["at"][0] <= west_strip_end,
+                         "pin %s not on the north edge over the west strip" % name)
+        elif name == "merge_clk":
+            misses.check(edge == "north" and abs(pin["at"][0] - middle) < 0.05 * (die[2] - die[0]),
+                         "merge_clk not at the middle of the north edge")
+
+    check_layers(placed, settings, TOP_TOP_LAYER, misses)
+    flops = check_scan(placed, misses)
+    chains = check_chains(placed, misses, CHAIN_MAX)
+    return "die %.1f x %.1f um, %d scan flops on %d chains" % (die[2] - die[0], die[3] - die[1], flops, chains)
+
+
+# ------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Check a placed level against its floorplan targets.")
+    parser.add_argument("level", choices=["lane", "top"])
+    parser.add_argument("--floorplan", help="DEF after the floorplan stage")
+    parser.add_argument("--placed", help="DEF after placement")
+    parser.add_argument("--kit", default=os.path.join(ROOT, "build", "kit"))
+    parser.add_argument("--pnr", default=os.path.join(ROOT, "build", "pnr"))
+    args = parser.parse_args()
+
+    floorplan_def = args.floorplan or os.path.join(args.pnr, args.level, "1_floorplan.def")
+    placed_def = args.placed or os.path.join(args.pnr, args.level, "3_place.def")
+    settings_files = [os.path.join(ROOT, "flow", args.level, "config.tcl")]
+    lefs = sorted(glob.glob(os.path.join(args.kit, "lef", "*.lef")))
+    if args.level == "top":
+        lefs.append(os.path.join(args.pnr, "lane", "mfsr_lane.lef"))
+    for path in [floorplan_def, placed_def] + settings_files + lefs:
+        if not os.path.exists(path):
+            print("check_floorplan: FAIL, %s not found" % path)
+            return 1
+    if not lefs:
+        print("check_floorplan: FAIL, no LEF under %s" % args.kit)
+        return 1
+
+    settings = read_settings(settings_files)
+    sizes, classes = read_lef_sizes(lefs)
+    floorplan = read_def(floorplan_def)
+    placed = read_def(placed_def)
+    unknown = {c[0] for c in list(placed["components"].values()) + list(floorplan["components"].values())
+               if c[0] not in sizes}
+    if unknown:
+        print("check_floorplan: FAIL, masters without a LEF: %s" % sorted(unknown)[:5])
+        return 1
+
+    misses = Misses()
+    if args.level == "lane":
+        summary = check_lane(floorplan, placed, sizes, classes, settings, misses)
+    else:
+        summary = check_top(floorplan, placed, sizes, classes, settings, misses)
+
+    for item in misses.items:
+        print("check_floorplan: miss: %s" % item)
+    verdict = "FAIL" if misses.items else "PASS"
+    print("check_floorplan: %s %s, %s, %d misses" % (args.level, verdict, summary, len(misses.items)))
+    return 1 if misses.items else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
