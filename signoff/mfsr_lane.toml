@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------
+# mfsr_lane.toml : merge lane partition sign-off
+# ------------------------------------------------------------------
+
+include = "signoff/mfsr_lane.limits.toml"
+design  = "designs/mfsr_lane.json"
+
+# ------------------------------------------------------------------
+# Implementation files
+# ------------------------------------------------------------------
+[files]
+synth = "build/synth/mfsr_lane/netlist.v"
+def   = "build/pnr/mfsr_lane/final.def"
+gds   = "build/pnr/mfsr_lane/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/mfsr_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mfsr_lane.shift.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+# Every lane port is registered beside its pin and the top drives or
+# receives it from a flip-flop across up to 220 um of M6, so the top
+# keeps 60% of the period on each side.
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement"

@@ -1,0 +1,888 @@
+// ------------------------------------------------------------------
+// mfsr_tb.sv : self-checking top-level testbench
+// ------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module mfsr_tb;
+
+  import mfsr_model_pkg::*;
+  import mfsr_tb_pkg::*;
+
+  // ================================================================
+  // Register map
+  // ================================================================
+  localparam bit [11:0] REG_ID         = 12'h000;
+  localparam bit [11:0] REG_LANE_EN    = 12'h004;
+  localparam bit [11:0] REG_CFA        = 12'h008;
+  localparam bit [11:0] REG_STATUS     = 12'h00C;
+  localparam bit [11:0] REG_IRQ_STATUS = 12'h010;
+  localparam bit [11:0] REG_IRQ_ENABLE = 12'h014;
+  localparam bit [11:0] REG_ERROR      = 12'h018;
+  localparam bit [11:0] REG_DONE       = 12'h020;
+  localparam bit [11:0] REG_STALL      = 12'h024;
+
+  localparam bit [31:0] ID_VALUE = 32'h4D46_5352;
+
+  localparam bit [6:0] ERROR_DEST        = 7'h01;
+  localparam bit [6:0] ERROR_DISABLED    = 7'h02;
+  localparam bit [6:0] ERROR_KIND        = 7'h04;
+  localparam bit [6:0] ERROR_ORDER       = 7'h08;
+  localparam bit [6:0] ERROR_HEADER      = 7'h10;
+  localparam bit [6:0] ERROR_ZERO_WEIGHT = 7'h20;
+  localparam bit [6:0] ERROR_FRAMING     = 7'h40;
+
+  localparam int MERGE_RESET_CYCLES  = 64;
+  localparam int FABRIC_RESET_CYCLES = 24;
+
+  // ================================================================
+  // Clocks and resets
+  // ================================================================
+  real    period_ns = 0.952;
+  logic   merge_clk = 0;
+  logic   fabric_clk = 0;
+  logic   merge_rst_n = 0;
+  logic   fabric_rst_n = 0;
+  longint merge_cycle = 0;
+  longint fabric_cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) merge_clk = ~merge_clk;
+  end
+
+  // The fabric clock starts at an odd phase and its period shares no
+  // small multiple with the merge clock.
+  initial begin
+    #0.731;
+    forever #1.25 fabric_clk = ~fabric_clk;
+  end
+
+  always @(posedge merge_clk)
+    merge_cycle <= merge_cycle + 1;
+
+  always @(posedge fabric_clk)
+    fabric_cycle <= fabric_cycle + 1;
+
+  // ================================================================
+  // Design under test
+  // ================================================================
+  logic [255:0] s_axis_tdata;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic         s_axis_tlast;
+  logic [2:0]   s_axis_tdest;
+  logic [1:0]   s_axis_tuser;
+  logic [127:0] m_axis_tdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic         m_axis_tlast;
+  logic [2:0]   m_axis_tdest;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic         ahb_hmastlock;
+  logic [31:0]  ahb_hwdata;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         irq;
+  logic [55:0]  scan_out;
+
+  mfsr dut (
+    .merge_clk     (merge_clk),
+    .fabric_clk    (fabric_clk),
+    .merge_rst_n   (merge_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tdest  (s_axis_tdest),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tdest  (m_axis_tdest),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (56'd0),
+    .scan_out      (scan_out)
+  );
+
+  // ================================================================
+  // Bench components
+  // ================================================================
+  mfsr_ahb_master ahb (
+    .clk       (fabric_clk),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hmastlock (ahb_hmastlock),
+    .hwdata    (ahb_hwdata),
+    .hrdata    (ahb_hrdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp)
+  );
+
+  mfsr_stream_source source (
+    .clk    (merge_clk),
+    .tdata  (s_axis_tdata),
+    .tvalid (s_axis_tvalid),
+    .tready (s_axis_tready),
+    .tlast  (s_axis_tlast),
+    .tdest  (s_axis_tdest),
+    .tuser  (s_axis_tuser)
+  );
+
+  mfsr_stream_sink sink (
+    .clk    (merge_clk),
+    .rst_n  (merge_rst_n),
+    .tdata  (m_axis_tdata),
+    .tvalid (m_axis_tvalid),
+    .tready (m_axis_tready),
+    .tlast  (m_axis_tlast),
+    .tdest  (m_axis_tdest)
+  );
+
+  mfsr_stream_builder builder = new();
+
+  // ================================================================
+  // Checks common to every run
+  // ================================================================
+  int     misses = 0;
+  longint watchdog_limit = 400_000;
+  int     merge_reset_edges = 0;
+  int     fabric_reset_edges = 0;
+
+  function void miss(string text);
+    misses++;
+    if (misses <= 20)
+      $display("MISS %s at %0t", text, $time);
+  endfunction
+
+  // No port may accept a transfer while the logic behind it is in reset.
+  // Two edges are allowed for the reset to reach the port flip-flops.
+  always @(posedge merge_clk) begin
+    merge_reset_edges <= merge_rst_n ? 0 : merge_reset_edges + 1;
+    if (merge_reset_edges >= 2 && !merge_rst_n) begin
+      if (s_axis_tready === 1'b1)
+        miss("s_axis_tready high in merge reset");
+      if (m_axis_tvalid === 1'b1)
+        miss("m_axis_tvalid high in merge reset");
+    end
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_reset_edges <= fabric_rst_n ? 0 : fabric_reset_edges + 1;
+    if (fabric_reset_edges >= 2 && !fabric_rst_n && irq === 1'b1)
+      miss("irq high in fabric reset");
+  end
+
+  always @(posedge merge_clk)
+    if (merge_cycle > watchdog_limit) begin
+      $display("MISS watchdog after %0d merge cycles", merge_cycle);
+      $display("BENCH FAIL");
+      $error("watchdog");
+      $finish;
+    end
+
+  // ================================================================
+  // Throughput window
+  // ================================================================
+  bit     measuring = 0;
+  int     measure_rows = 0;
+  longint window_start = -1;
+  longint window_end = -1;
+  longint pixels_start = 0;
+  longint pixels_end = 0;
+
+  always @(posedge merge_clk)
+    if (measuring) begin
+      longint total;
+      bit     all_first;
+      bit     any_last;
+      total = 0;
+      all_first = 1;
+      any_last = 0;
+      for (int k = 0; k < LANES; k++) begin
+        total += 3 * sink.beats_seen[k];
+        if (3 * sink.beats_seen[k] < UNIT_COLUMNS)
+          all_first = 0;
+        if (3 * sink.beats_seen[k] >= UNIT_COLUMNS * (measure_rows - 1))
+          any_last = 1;
+      end
+      if (window_start < 0 && all_first) begin
+        window_start = merge_cycle;
+        pixels_start = total;
+      end
+      if (window_start >= 0 && window_end < 0 && any_last) begin
+        window_end = merge_cycle;
+        pixels_end = total;
+      end
+    end
+
+  // ================================================================
+  // Reset tasks
+  // ================================================================
+  // Asserts the chosen resets at a random phase and releases them once
+  // both minimum lengths have passed, plus extra merge cycles. A merge
+  // reset ends just after a merge clock edge, and beats queued in
+  // release_beats are presented in the first cycle after it.
+  beat_t release_beats [$];
+
+  task automatic pulse_reset(bit merge, bit fabric, int extra = 0);
+    #($urandom_range(1, 900) * 0.001);
+    if (merge) begin
+      merge_rst_n = 0;
+      source.paused = 1;
+      source.flush();
+      sink.flush();
+      sink.zero_weight_expected = 0;
+    end
+    if (fabric)
+      fabric_rst_n = 0;
+
+    fork
+      repeat (MERGE_RESET_CYCLES - (merge ? 1 : 0) + extra)
+        @(posedge merge_clk);
+      repeat (FABRIC_RESET_CYCLES)
+        @(posedge fabric_clk);
+    join
+
+    if (merge) begin
+      @(negedge merge_clk);
+      source.push_all(release_beats);
+      release_beats.delete();
+      source.paused = 0;
+      @(posedge merge_clk);
+    end
+    #0.1;
+    merge_rst_n  = 1;
+    fabric_rst_n = 1;
+  endtask
+
+  task automatic start_run();
+    merge_rst_n  = 0;
+    fabric_rst_n = 0;
+    source.paused = 1;
+    pulse_reset(1, 1);
+    repeat (3)
+      @(posedge fabric_clk);
+  endtask
+
+  // ================================================================
+  // Register helpers
+  // ================================================================
+  task automatic check_reg(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = '1);
+    bit [31:0] value;
+    ahb.read(address, value);
+    if ((value & mask) !== (expected & mask))
+      miss($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
+  endtask
+
+  task automatic poll_reg(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = '1,
+                          int limit = 400);
+    bit [31:0] value;
+    longint    start;
+    start = fabric_cycle;
+    ahb.read(address, value);
+    while ((value & mask) !== (expected & mask) && fabric_cycle - start < limit)
+      ahb.read(address, value);
+    if ((value & mask) !== (expected & mask))
+      miss($sformatf("register %h reads %h, expected %h (mask %h) after %0d fabric cycles",
+                     address, value, expected, mask, limit));
+  endtask
+
+  task automatic wait_applied();
+    poll_reg(REG_STATUS, 32'h3, 32'h3);
+  endtask
+
+  task automatic configure(bit [5:0] lane_enable, bit [1:0] pattern, bit [6:0] irq_enable);
+    ahb.write(REG_LANE_EN, 32'(lane_enable));
+    ahb.write(REG_CFA, 32'(pattern));
+    ahb.write(REG_IRQ_ENABLE, 32'(irq_enable));
+    wait_applied();
+  endtask
+
+  task automatic check_errors(bit [6:0] injected);
+    bit [6:0] expected;
+    expected = injected | (sink.zero_weight_expected ? ERROR_ZERO_WEIGHT : 7'h0);
+    poll_reg(REG_ERROR, 32'(expected));
+  endtask
+
+  // A clear must be seen in reads within 32 fabric cycles of its data phase
+  task automatic clear_errors();
+    ahb.write(REG_ERROR, 32'h7f);
+    poll_reg(REG_ERROR, 32'h0, '1, 32);
+  endtask
+
+  task automatic check_counts();
+    for (int k = 0; k < LANES; k++) begin
+      poll_reg(REG_DONE + 12'(8 * k), sink.done_count[k]);
+      poll_reg(REG_STALL + 12'(8 * k), sink.stall_count[k]);
+    end
+  endtask
+
+  // ================================================================
+  // Stream helpers
+  // ================================================================
+  function void expect_batch(mfsr_unit units [LANES]);
+    for (int lane = 0; lane < LANES; lane++)
+      if (units[lane] != null)
+        sink.expect_unit(lane, units[lane]);
+  endfunction
+
+  function void start_batch(mfsr_unit units [LANES]);
+    beat_t beats [$];
+    builder.batch(beats, units);
+    expect_batch(units);
+    source.push_all(beats);
+  endfunction
+
+  task automatic wait_done(longint limit = 300_000);
+    longint start;
+    start = merge_cycle;
+    while ((!source.empty() || sink.pending() != 0) && merge_cycle - start < limit) begin
+      @(posedge merge_clk);
+    end
+    if (!source.empty() || sink.pending() != 0)
+      miss($sformatf("batch not done: %0d beats to send, %0d %0d %0d %0d %0d %0d beats expected",
+                     source.queue.size(), sink.pending_lane(0), sink.pending_lane(1),
+                     sink.pending_lane(2), sink.pending_lane(3), sink.pending_lane(4),
+                     sink.pending_lane(5)));
+    repeat (20)
+      @(posedge merge_clk);
+  endtask
+
+  task automatic wait_sent(int count);
+    while (source.beats_sent < count)
+      @(posedge merge_clk);
+  endtask
+
+  task automatic run_batch(mfsr_unit units [LANES]);
+    start_batch(units);
+    wait_done();
+  endtask
+
+  function beat_t probe_beat(int lane, bit [1:0] kind);
+    beat_t beat;
+    beat.data = {8{$urandom}};
+    beat.kind = kind;
+    beat.dest = 3'(lane);
+    beat.last = 0;
+    return beat;
+  endfunction
+
+  function mfsr_unit make_unit(int x0, int y0, int n, int pattern, int mode, int unsigned salt);
+    mfsr_unit unit;
+    unit = new(x0, y0, n, $urandom_range(1), $urandom_range(1), pattern, mode, $urandom ^ salt);
+    return unit;
+  endfunction
+
+  // ================================================================
+  // Runs
+  // ================================================================
+  // Sustained workload on all six lanes
+  task automatic run_workload();
+    mfsr_unit units [LANES];
+    int       rows;
+    rows = 9;
+    void'($value$plusargs("rows=%d", rows));
+    start_run();
+    configure(6'h3f, 0, 7'h00);
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = make_unit(512 * lane, 540, rows, 0, RECORDS_TYPICAL, lane);
+    measure_rows = rows;
+    measuring = 1;
+    run_batch(units);
+    measuring = 0;
+    if (window_start < 0 || window_end <= window_start)
+      miss("no throughput window");
+    else
+      $display("FIGURE pixels_per_kcycle %0d",
+               (1000 * (pixels_end - pixels_start)) / (window_end - window_start));
+    $display("FIGURE cycles %0d", merge_cycle);
+    check_counts();
+    check_errors(0);
+  endtask
+
+  // Tile edges with offsets at and beyond the clamps
+  task automatic run_edges();
+    mfsr_unit units [LANES];
+    start_run();
+    configure(6'h3f, 3, 7'h00);
+    sink.ready_mode    = READY_RANDOM;
+    sink.ready_percent = 70;
+    source.gap_percent = 20;
+    units[0] = make_unit(0,    29,   6,  3, RECORDS_CLAMP, 0);
+    units[1] = make_unit(3584, 44,   6,  3, RECORDS_CLAMP, 1);
+    units[2] = make_unit(1024, 2154, 6,  3, RECORDS_CLAMP, 2);
+    units[3] = make_unit(2048, 13,   3,  3, RECORDS_CLAMP, 3);
+    units[4] = make_unit(512,  1000, 6,  3, RECORDS_WIDE,  4);
+    units[5] = make_unit(3328, 34,   15, 3, RECORDS_CLAMP, 5);
+    run_batch(units);
+    check_counts();
+    check_errors(0);
+  endtask
+
+  // First and last rows of units in the first three bands
+  task automatic run_bands();
+    mfsr_unit units [LANES];
+    start_run();
+    configure(6'h3f, 1, 7'h00);
+    sink.ready_mode    = READY_RANDOM;
+    sink.ready_percent = 90;
+    units[0] = make_unit(0,    0,    3, 1, RECORDS_TYPICAL, 0);
+    units[1] = make_unit(256,  537,  3, 1, RECORDS_TYPICAL, 1);
+    units[2] = make_unit(3584, 540,  3, 1, RECORDS_TYPICAL, 2);
+    units[3] = make_unit(1792, 1077, 3, 1, RECORDS_TYPICAL, 3);
+    units[4] = make_unit(2560, 1080, 6, 1, RECORDS_TYPICAL, 4);
+    units[5] = make_unit(3328, 1614, 6, 1, RECORDS_TYPICAL, 5);
+    run_batch(units);
+    check_counts();
+    check_errors(0);
+  endtask
+
+  // Misordered beats
+  task automatic run_order();
+    mfsr_unit units [LANES];
+    beat_t    beats [$];
+    int       header_of_lane1;
+    int       fifth_sample_of_lane0;
+    start_run();
+    configure(6'h3f, 2, 7'h00);
+    units[0] = make_unit(768,  300, 3, 2, RECORDS_TYPICAL, 0);
+    units[1] = make_unit(1280, 300, 3, 2, RECORDS_TYPICAL, 1);
+    units[2] = make_unit(2816, 300, 3, 2, RECORDS_TYPICAL, 2);
+    builder.batch(beats, units);
+    expect_batch(units);
+
+    // Sample beat where lane 1 expects its first records, a record beat
+    // inside lane 0's first row, then a record for lane 4 with no unit
+    header_of_lane1 = 1;
+    beats.insert(header_of_lane1 + 1, probe_beat(1, KIND_SAMPLES));
+    fifth_sample_of_lane0 = -1;
+    foreach (beats[k])
+      if (fifth_sample_of_lane0 < 0 && beats[k].kind == KIND_SAMPLES && beats[k].dest == 0)
+        fifth_sample_of_lane0 = k + 4;
+    beats.insert(fifth_sample_of_lane0 + 1, probe_beat(0, KIND_RECORDS));
+    beats.insert(beats.size() / 2, probe_beat(4, KIND_RECORDS));
+    source.push_all(beats);
+    wait_done();
+    check_counts();
+    check_errors(ERROR_ORDER);
+    clear_errors();
+
+    // Header for a lane during its unit
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = (lane == 0) ? make_unit(1792, 303, 3, 2, RECORDS_TYPICAL, 0) : null;
+    builder.batch(beats, units);
+    expect_batch(units);
+    beats.insert(beats.size() / 2, builder.header_beat(0, make_unit(0, 0, 3, 2, RECORDS_TYPICAL, 9)));
+    source.push_all(beats);
+    wait_done();
+    check_counts();
+    check_errors(ERROR_ORDER);
+  endtask
+
+  // Lane disabled in the middle of its unit
+  task automatic run_disable();
+    mfsr_unit units [LANES];
+    beat_t    beats [$];
+    start_run();
+    configure(6'h3f, 2, 7'h00);
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = make_unit(256 * lane, 700, 3, 2, RECORDS_TYPICAL, lane);
+    builder.batch(beats, units);
+    expect_batch(units);
+    source.push_all(beats);
+    wait_sent(beats.size() / 3);
+    ahb.write(REG_LANE_EN, 32'h3b);
+    wait_done();
+    check_errors(0);
+    poll_reg(REG_STATUS, 32'h3, 32'h3f03);
+    check_reg(REG_LANE_EN, 32'h3b);
+
+    // Beats for the disabled lane after its unit ended are dropped
+    source.push(builder.header_beat(2, units[2]));
+    source.push(probe_beat(2, KIND_RECORDS));
+    source.push(probe_beat(2, KIND_SAMPLES));
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = (lane < 2) ? make_unit(2048 + 256 * lane, 900, 3, 2, RECORDS_TYPICAL, lane)
+                               : null;
+    run_batch(units);
+    check_counts();
+    check_errors(ERROR_DISABLED);
+  endtask
+
+  // Long output back-pressure with exact port counts
+  task automatic run_stall();
+    mfsr_unit units [LANES];
+    start_run();
+    configure(6'h3f, 0, 7'h3f);
+    sink.ready_mode    = READY_LONG;
+    sink.long_low      = 1500;
+    sink.long_high     = 400;
+    sink.ready_percent = 50;
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = make_unit(256 * lane, 1200, 3, 0, RECORDS_TYPICAL, lane);
+    run_batch(units);
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = (lane == 0 || lane == 3) ? make_unit(1536 + 256 * lane, 1203, 3, 0,
+                                                         RECORDS_TYPICAL, lane) : null;
+    run_batch(units);
+    check_counts();
+    for (int lane = 0; lane < LANES; lane++)
+      $display("lane %0d done %0d stalls %0d", lane, sink.done_count[lane], sink.stall_count[lane]);
+    check_errors(0);
+    poll_reg(REG_IRQ_STATUS, 32'h3f, 32'h3f);
+    if (irq !== 1'b1)
+      miss("irq low with unit-done bits enabled");
+    ahb.write(REG_IRQ_STATUS, 32'h3f);
+    poll_reg(REG_IRQ_STATUS, 32'h0);
+    repeat (10)
+      @(posedge fabric_clk);
+    if (irq !== 1'b0)
+      miss("irq high after IRQ_STATUS cleared");
+  endtask
+
+  // Each reset alone and both together in mid-traffic
+  task automatic run_resets();
+    mfsr_unit  units [LANES];
+    beat_t     beats [$];
+    bit [31:0] value;
+
+    start_run();
+    configure(6'h3f, 1, 7'h00);
+
+    // Merge reset alone, with a configuration write while it is held
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = make_unit(256 * lane, 100, 3, 1, RECORDS_TYPICAL, lane);
+    start_batch(units);
+    wait_sent(200);
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = make_unit(256 * lane, 103, 3, 2, RECORDS_TYPICAL, lane);
+    builder.batch(release_beats, units);
+    fork
+      pulse_reset(1, 0, 40);
+      begin
+        repeat (8)
+          @(posedge fabric_clk);
+        ahb.write(REG_CFA, 32'h2);
+        check_reg(REG_CFA, 32'h2);
+        check_reg(REG_STATUS, 32'h0, 32'h3);
+      end
+    join
+    expect_batch(units);
+    @(posedge fabric_clk);
+    ahb.read_now(REG_ID, value);
+    if (value !== ID_VALUE)
+      miss($sformatf("ID reads %h in the first cycle after a merge reset", value));
+    check_reg(REG_IRQ_STATUS, 32'h0);
+    wait_done();
+    wait_applied();
+    check_reg(REG_CFA, 32'h2);
+    check_counts();
+    check_errors(0);
+
+    // Fabric reset alone: units in progress finish
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = make_unit(256 * lane, 106, 3, 2, RECORDS_TYPICAL, lane);
+    start_batch(units);
+    wait_sent(600);
+    fork
+      pulse_reset(0, 1);
+      begin
+        repeat (6)
+          @(posedge fabric_clk);
+        ahb.write(REG_CFA, 32'h1);
+        ahb.write(REG_LANE_EN, 32'h3f);
+      end
+    join
+    ahb.write_now(REG_IRQ_ENABLE, 32'h7f);
+    check_reg(REG_IRQ_ENABLE, 32'h0);
+    check_reg(REG_LANE_EN, 32'h0);
+    check_reg(REG_CFA, 32'h0);
+    wait_done();
+    wait_applied();
+    check_counts();
+    check_errors(0);
+
+    // Both together, with a header waiting in the first cycle after
+    configure(6'h3f, 3, 7'h00);
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = make_unit(256 * lane, 109, 3, 3, RECORDS_TYPICAL, lane);
+    start_batch(units);
+    wait_sent(400);
+    release_beats.push_back(builder.header_beat(0, units[0]));
+    pulse_reset(1, 1);
+    wait_done();
+    check_reg(REG_LANE_EN, 32'h0);
+    check_errors(ERROR_DISABLED);
+
+    // Fabric reset alone with the lanes idle, written at the first edge
+    // that is out of reset
+    pulse_reset(0, 1);
+    repeat (2)
+      @(posedge fabric_clk);
+    ahb.write_now(REG_CFA, 32'h2);
+    check_reg(REG_CFA, 32'h2);
+    wait_applied();
+    configure(6'h07, 0, 7'h00);
+    check_errors(ERROR_DISABLED);
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = (lane < 3) ? make_unit(256 * lane, 112, 3, 0, RECORDS_TYPICAL, lane) : null;
+    run_batch(units);
+    check_counts();
+    check_errors(ERROR_DISABLED);
+  endtask
+
+  // Minimum-length resets swept over the transfer between the clocks
+  task automatic run_reset_min();
+    mfsr_unit units [LANES];
+    int       sweep;
+    sweep = 48;
+    start_run();
+    configure(6'h01, 0, 7'h00);
+
+    for (int delay = 0; delay < sweep; delay++) begin
+      bit [5:0] lane_enable;
+      bit [1:0] pattern;
+      lane_enable = 6'(delay & 1);
+      pattern     = 2'(delay);
+      ahb.write(REG_LANE_EN, 32'(lane_enable));
+      ahb.write(REG_CFA, 32'(pattern));
+      repeat (delay)
+        @(posedge merge_clk);
+      pulse_reset(1, 0);
+      @(posedge fabric_clk);
+      ahb.write_now(REG_CFA, 32'(2'(~pattern)));
+      wait_applied();
+      check_reg(REG_LANE_EN, 32'(lane_enable));
+      check_reg(REG_CFA, 32'(2'(~pattern)));
+      source.push(probe_beat(0, KIND_RECORDS));
+      check_errors(lane_enable[0] ? ERROR_ORDER : ERROR_DISABLED);
+      clear_errors();
+    end
+
+    for (int delay = 0; delay < sweep; delay++) begin
+      source.push(probe_beat(1, KIND_RESERVED));
+      ahb.write(REG_LANE_EN, 32'h01);
+      repeat (delay)
+        @(posedge merge_clk);
+      pulse_reset(0, 1);
+      wait_applied();
+      check_reg(REG_LANE_EN, 32'h0);
+      source.push(probe_beat(0, KIND_RECORDS));
+      check_errors(ERROR_KIND | ERROR_DISABLED);
+      clear_errors();
+    end
+
+    for (int delay = 0; delay < 8; delay++) begin
+      ahb.write(REG_LANE_EN, 32'h3f);
+      repeat (3 * delay)
+        @(posedge merge_clk);
+      pulse_reset(1, 1);
+      wait_applied();
+      check_reg(REG_LANE_EN, 32'h0);
+      check_errors(0);
+    end
+
+    configure(6'h01, 2, 7'h00);
+    units[0] = make_unit(1024, 333, 3, 2, RECORDS_TYPICAL, 0);
+    run_batch(units);
+    check_counts();
+    check_errors(0);
+  endtask
+
+  // Protocol errors and register access
+  task automatic run_errors();
+    mfsr_unit  units [LANES];
+    beat_t     beats [$];
+    bit [31:0] value;
+    bit [11:0] unlisted [8] = '{12'h01C, 12'h050, 12'h054, 12'h05C, 12'h100, 12'h804, 12'h7FC,
+                                12'hFFC};
+    start_run();
+
+    // Reset values and identification
+    check_reg(REG_ID, ID_VALUE);
+    check_reg(REG_LANE_EN, 32'h0);
+    check_reg(REG_CFA, 32'h0);
+    check_reg(REG_IRQ_ENABLE, 32'h0);
+    poll_reg(REG_STATUS, 32'h3);
+    check_reg(REG_IRQ_STATUS, 32'h0);
+    check_reg(REG_ERROR, 32'h0);
+    for (int k = 0; k < LANES; k++) begin
+      check_reg(REG_DONE + 12'(8 * k), 32'h0);
+      check_reg(REG_STALL + 12'(8 * k), 32'h0);
+    end
+    if (irq !== 1'b0)
+      miss("irq high after reset");
+
+    // Field widths, sub-word writes and read-only registers
+    ahb.write(REG_LANE_EN, 32'hffff_ffff);
+    check_reg(REG_LANE_EN, 32'h3f);
+    ahb.write(REG_CFA, 32'hffff_ffff);
+    check_reg(REG_CFA, 32'h3);
+    ahb.write(REG_IRQ_ENABLE, 32'hffff_ffff);
+    check_reg(REG_IRQ_ENABLE, 32'h7f);
+    ahb.write(REG_LANE_EN, 32'h0000_002a, 3'd0);
+    check_reg(REG_LANE_EN, 32'h2a);
+    ahb.write(REG_CFA, 32'h0000_0002, 3'd1);
+    check_reg(REG_CFA, 32'h2);
+    ahb.write(REG_ID, 32'h0);
+    ahb.write(REG_STATUS, 32'hffff_ffff);
+    ahb.write(REG_DONE, 32'hffff_ffff);
+    ahb.write(REG_STALL + 12'h28, 32'hffff_ffff);
+    foreach (unlisted[k])
+      ahb.write(unlisted[k], 32'hffff_ffff);
+    foreach (unlisted[k])
+      check_reg(unlisted[k], 32'h0);
+    check_reg(REG_ID, ID_VALUE);
+    check_reg(REG_LANE_EN, 32'h2a);
+    check_reg(REG_CFA, 32'h2);
+    check_reg(REG_IRQ_ENABLE, 32'h7f);
+    check_reg(REG_DONE, 32'h0);
+    check_reg(REG_STALL + 12'h28, 32'h0);
+    check_reg(REG_ERROR, 32'h0);
+    check_reg(REG_IRQ_STATUS, 32'h0);
+
+    // Each error alone, cleared one bit at a time, with the interrupt
+    configure(6'h1f, 0, 7'h40);
+    source.push(probe_beat(6, KIND_HEADER));
+    source.push(probe_beat(7, KIND_RECORDS));
+    check_errors(ERROR_DEST);
+    poll_reg(REG_IRQ_STATUS, 32'h40);
+    if (irq !== 1'b1)
+      miss("irq low with an error enabled");
+    ahb.write(REG_ERROR, 32'h0);
+    ahb.write(REG_ERROR, 32'(~ERROR_DEST));
+    check_errors(ERROR_DEST);
+    clear_errors();
+    ahb.write(REG_IRQ_STATUS, 32'h40);
+    poll_reg(REG_IRQ_STATUS, 32'h0);
+    repeat (10)
+      @(posedge fabric_clk);
+    if (irq !== 1'b0)
+      miss("irq high after IRQ_STATUS cleared");
+
+    source.push(probe_beat(0, KIND_RESERVED));
+    check_errors(ERROR_KIND);
+    clear_errors();
+
+    source.push(probe_beat(5, KIND_SAMPLES));
+    check_errors(ERROR_DISABLED);
+    clear_errors();
+
+    source.push(probe_beat(4, KIND_SAMPLES));
+    check_errors(ERROR_ORDER);
+    clear_errors();
+
+    // Illegal headers leave the lane idle
+    begin
+      int bad [5][2] = '{'{16, 3}, '{0, 0}, '{32, 4}, '{64, 543}, '{96, 1023}};
+      foreach (bad[k]) begin
+        beat_t beat;
+        beat = probe_beat(3, KIND_HEADER);
+        beat.data[63:0] = header_word(bad[k][0], 200, bad[k][1], 0, 0);
+        source.push(beat);
+      end
+    end
+    check_errors(ERROR_HEADER);
+    poll_reg(REG_STATUS, 32'h3, 32'h3f03);
+    clear_errors();
+    ahb.write(REG_IRQ_STATUS, 32'h7f);
+    poll_reg(REG_IRQ_STATUS, 32'h0);
+
+    // Legal units after the errors, one with a framing mismatch and one
+    // with zero weight everywhere
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = null;
+    units[1] = make_unit(512,  400, 3, 0, RECORDS_TYPICAL, 1);
+    units[2] = make_unit(1024, 400, 3, 0, RECORDS_ZERO,    2);
+    units[3] = make_unit(1536, 400, 3, 0, RECORDS_TYPICAL, 3);
+    builder.batch(beats, units);
+    expect_batch(units);
+    if (!sink.zero_weight_expected)
+      miss("zero-weight unit has weight");
+    begin
+      int lane1_rows;
+      lane1_rows = 0;
+      foreach (beats[k])
+        if (beats[k].dest == 1 && beats[k].kind == KIND_SAMPLES) begin
+          if (beats[k].last)
+            lane1_rows++;
+          if (lane1_rows == 1 && beats[k].last)
+            beats[k].last = 0;
+          else if (lane1_rows == 3 && !beats[k].last && k % 7 == 0)
+            beats[k].last = 1;
+        end
+    end
+    source.push_all(beats);
+    wait_done();
+    check_counts();
+    check_errors(ERROR_FRAMING | ERROR_ZERO_WEIGHT);
+    poll_reg(REG_IRQ_STATUS, 32'h4e);
+  endtask
+
+  // ================================================================
+  // Run selection
+  // ================================================================
+  initial begin
+    string test_name;
+    int    seed;
+    int    total;
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (exp_table_errors() != 0)
+      miss("EXP table self check");
+    case (test_name)
+      "workload":  run_workload();
+      "edges":     run_edges();
+      "bands":     run_bands();
+      "order":     run_order();
+      "disable":   run_disable();
+      "stall":     run_stall();
+      "resets":    run_resets();
+      "reset_min": run_reset_min();
+      "errors":    run_errors();
+      default:     miss($sformatf("unknown run %s", test_name));
+    endcase
+    total = misses + sink.misses + ahb.errors;
+    $display("run %s: %0d merge cycles, %0d misses", test_name, merge_cycle, total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d misses", total);
+    end
+    $finish;
+  end
+
+endmodule

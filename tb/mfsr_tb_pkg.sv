@@ -1,0 +1,105 @@
+// ------------------------------------------------------------------
+// mfsr_tb_pkg.sv : input beats and stream order builder
+// ------------------------------------------------------------------
+`timescale 1ns/1ps
+
+package mfsr_tb_pkg;
+
+  import mfsr_model_pkg::*;
+
+  localparam bit [1:0] KIND_HEADER   = 2'd0;
+  localparam bit [1:0] KIND_RECORDS  = 2'd1;
+  localparam bit [1:0] KIND_SAMPLES  = 2'd2;
+  localparam bit [1:0] KIND_RESERVED = 2'd3;
+
+  // Sink ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LONG   = 2;
+
+  typedef struct {
+    bit [255:0] data;
+    bit [1:0]   kind;
+    bit [2:0]   dest;
+    bit         last;
+  } beat_t;
+
+  // ================================================================
+  // Stream order builder
+  // ================================================================
+  class mfsr_stream_builder;
+
+    function beat_t header_beat(int lane, mfsr_unit unit);
+      beat_t beat;
+      beat.data = {192'(hash(unit.seed, 42, lane, 0, 0)) * 192'h1_0000_0001, unit.header()};
+      beat.kind = KIND_HEADER;
+      beat.dest = 3'(lane);
+      beat.last = 0;
+      return beat;
+    endfunction
+
+    function void tile_row_beats(ref beat_t beats [$], input int lane, input mfsr_unit unit,
+                                 input int tile_row);
+      beat_t beat;
+      for (int b = 0; b < 10; b++) begin
+        for (int w = 0; w < 4; w++)
+          beat.data[64 * w +: 64] = unit.tile_row_record(tile_row, 4 * b + w);
+        beat.kind = KIND_RECORDS;
+        beat.dest = 3'(lane);
+        beat.last = 0;
+        beats.push_back(beat);
+      end
+    endfunction
+
+    function void row_beats(ref beat_t beats [$], input int lane, input mfsr_unit unit, input int y);
+      beat_t beat;
+      for (int f = 0; f < FRAMES; f++)
+        for (int b = 0; b < 16; b++) begin
+          for (int w = 0; w < 4; w++)
+            beat.data[64 * w +: 64] = unit.sample_word(f, y, 4 * b + w);
+          beat.kind = KIND_SAMPLES;
+          beat.dest = 3'(lane);
+          beat.last = (f == FRAMES - 1) && (b == 15);
+          beats.push_back(beat);
+        end
+    endfunction
+
+    // Lanes without a unit hold null. Input rows interleave by their index
+    // within each lane's unit, which reduces to the stated order when every
+    // lane has the same first row.
+    function void batch(ref beat_t beats [$], input mfsr_unit units [LANES]);
+      int steps;
+      beats.delete();
+      steps = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (units[lane] != null) begin
+          beats.push_back(header_beat(lane, units[lane]));
+          if (units[lane].n + 6 > steps)
+            steps = units[lane].n + 6;
+        end
+      for (int lane = 0; lane < LANES; lane++)
+        if (units[lane] != null) begin
+          tile_row_beats(beats, lane, units[lane], units[lane].first_tile_row());
+          tile_row_beats(beats, lane, units[lane], units[lane].first_tile_row() + 1);
+        end
+      for (int step = 0; step < steps; step++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          mfsr_unit unit;
+          int       y;
+          unit = units[lane];
+          if (unit == null || step >= unit.n + 6)
+            continue;
+          y = unit.y0 - 3 + step;
+          row_beats(beats, lane, unit, y);
+          for (int t = unit.first_tile_row() + 1; t < unit.last_tile_row(); t++) begin
+            int after;
+            after = (TILE * t > unit.y0 - 3) ? TILE * t : unit.y0 - 3;
+            if (after == y)
+              tile_row_beats(beats, lane, unit, t + 1);
+          end
+        end
+    endfunction
+
+  endclass
+
+endpackage
