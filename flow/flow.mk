@@ -1,91 +1,177 @@
 # ------------------------------------------------------------------
-# flow.mk : layout stages through detailed placement
+# flow.mk : layout stages, abstract, pictures and checks
 # ------------------------------------------------------------------
 
-# PNR comes from the tool include. Pictures are drawn by OpenROAD.
+# Included by the root Makefile after the tool include, which names the
+# router (PNR). Pictures are drawn by OpenROAD, which reads DEF only.
 OPENROAD ?= openroad
+MAGICK   ?= magick
 PYTHON   ?= python3
 
-PNR_DIR   := build/pnr
-LANE_DIR  := $(PNR_DIR)/lane
-TOP_DIR   := $(PNR_DIR)/top
-KIT_DIR      ?= build/kit
-LANE_NETLIST ?= build/synth/mfsr_lane/netlist.v
-TOP_NETLIST  ?= build/synth/mfsr/netlist.v
-export KIT_DIR LANE_NETLIST TOP_NETLIST
+PNR_DIR       := $(BUILD)/pnr
+LANE_DIR      := $(PNR_DIR)/lane
+TOP_DIR       := $(PNR_DIR)/top
+LANE_NETLIST  := $(BUILD)/synth/mfsr_lane/netlist.v
+TOP_NETLIST   := $(BUILD)/synth/mfsr/netlist.v
+LANE_VIEWS    := $(LANE_DIR)/mfsr_lane.lef $(LANE_DIR)/mfsr_lane.lib \
+                 $(LANE_DIR)/mfsr_lane_typical.lib $(LANE_DIR)/mfsr_lane_fast.lib
+PNR_THREADS   := 8
+PICTURE_WIDTH := 1200
+PICTURE_DRAWN := 4800
 
-FLOW_COMMON := flow/common/settings.tcl flow/common/scan.tcl
+export KIT_DIR := $(KIT)
+export PNR_DIR LANE_NETLIST TOP_NETLIST PNR_THREADS
+
+PNR_VERSION = $(shell $(PNR) -version 2>&1 | head -n 1)
+
+FLOW_COMMON := flow/common/settings.tcl flow/common/checks.tcl flow/common/scan.tcl
 LANE_FLOW   := flow/lane/config.tcl $(FLOW_COMMON)
 TOP_FLOW    := flow/top/config.tcl $(FLOW_COMMON)
-LANE_SDC    := constraints/mfsr_lane.func.sdc constraints/mfsr_lane.common.sdc
-TOP_SDC     := constraints/mfsr.func.sdc constraints/mfsr.common.sdc
 
-# Each stage runs one script, logs beside its database and prints the
-# tail of the log where it fails.
+# Each stage runs one script under a content stamp, logs beside its
+# database and shows the tail of the log where it fails.
 define run_stage
 	@mkdir -p $(dir $@)logs
 	@test -n "$(PNR)" || { echo "PNR is not set: the tool include defines it"; exit 1; }
 	$(2) $(PNR) -exit $(1) > $(dir $@)logs/$(basename $(notdir $(1))).log 2>&1 || \
 	  { tail -n 30 $(dir $@)logs/$(basename $(notdir $(1))).log; exit 1; }
+	@grep -E '^(lane|top) [0-9]_[a-z_]+: ' $(dir $@)logs/$(basename $(notdir $(1))).log || true
 endef
 
-.PHONY: place-lane place-top pictures check-floorplan
+.PHONY: place-lane-global place-lane abstract-lane place-top pictures
+.PHONY: check-floorplan check-floorplan-global check-stage-fails
 
 # ------------------------------------------------------------------
 # Lane
 # ------------------------------------------------------------------
 
-place-lane: $(LANE_DIR)/3_place.odb
+place-lane-global: $(LANE_DIR)/2_place_global.odb
+place-lane:        $(LANE_DIR)/3_place.odb
+abstract-lane:     $(LANE_VIEWS)
 
-$(LANE_DIR)/1_floorplan.odb: flow/lane/1_floorplan.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_NETLIST)
-	$(call run_stage,$<)
+STAMP_INPUTS_lane-floorplan     = flow/lane/1_floorplan.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_NETLIST) $(STAMPS)/kit.sha
+STAMP_INPUTS_lane-place_global  = flow/lane/2_place_global.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_DIR)/1_floorplan.odb
+STAMP_INPUTS_lane-place         = flow/lane/3_place.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_DIR)/2_place_global.odb
+STAMP_INPUTS_lane-abstract      = flow/lane/4_abstract.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_DIR)/3_place.odb
+STAMP_SETTINGS_lane-floorplan    = $(PNR_VERSION) threads $(PNR_THREADS)
+STAMP_SETTINGS_lane-place_global = $(PNR_VERSION) threads $(PNR_THREADS)
+STAMP_SETTINGS_lane-place        = $(PNR_VERSION) threads $(PNR_THREADS)
+STAMP_SETTINGS_lane-abstract     = $(PNR_VERSION) threads $(PNR_THREADS) corners slow typical fast, no port drivers
 
-$(LANE_DIR)/2_place_global.odb: flow/lane/2_place_global.tcl $(LANE_FLOW) $(LANE_DIR)/1_floorplan.odb
-	$(call run_stage,$<)
+$(STAMPS)/lane-floorplan.sha:    $(LANE_NETLIST) $(APPROVED)
+$(STAMPS)/lane-place_global.sha: $(LANE_DIR)/1_floorplan.odb
+$(STAMPS)/lane-place.sha:        $(LANE_DIR)/2_place_global.odb
+$(STAMPS)/lane-abstract.sha:     $(LANE_DIR)/3_place.odb
 
-$(LANE_DIR)/3_place.odb: flow/lane/3_place.tcl $(LANE_FLOW) $(LANE_DIR)/2_place_global.odb
-	$(call run_stage,$<)
+$(LANE_DIR)/1_floorplan.odb: $(STAMPS)/lane-floorplan.sha
+	$(call run_stage,flow/lane/1_floorplan.tcl)
 
-# The lane's timing view leaves the port drivers out, since the view
-# would count them into every arc.
-$(LANE_DIR)/mfsr_lane.lef $(LANE_DIR)/mfsr_lane.lib &: flow/lane/4_abstract.tcl $(LANE_FLOW) $(LANE_DIR)/3_place.odb
-	$(call run_stage,$<,SDC_NO_DRIVERS=1)
+$(LANE_DIR)/2_place_global.odb: $(STAMPS)/lane-place_global.sha
+	$(call run_stage,flow/lane/2_place_global.tcl)
+
+$(LANE_DIR)/3_place.odb: $(STAMPS)/lane-place.sha
+	$(call run_stage,flow/lane/3_place.tcl)
+
+# The timing views are written without port drivers, which they would
+# otherwise count into every arc, and one corner to a session. The slow
+# view also brings the abstract.
+$(LANE_VIEWS) &: $(STAMPS)/lane-abstract.sha
+	@mkdir -p $(LANE_DIR)/logs
+	@for corner in slow typical fast; do \
+	  echo "lane timing view, $$corner corner"; \
+	  SDC_NO_DRIVERS=1 PNR_CORNER=$$corner $(PNR) -exit flow/lane/4_abstract.tcl \
+	    > $(LANE_DIR)/logs/4_abstract_$$corner.log 2>&1 || \
+	    { tail -n 30 $(LANE_DIR)/logs/4_abstract_$$corner.log; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------
 
-place-top: $(TOP_DIR)/3_place.odb
+place-top: $(TOP_DIR)/3_place.odb $(LANE_VIEWS)
 
-$(TOP_DIR)/1_floorplan.odb: flow/top/1_floorplan.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_NETLIST) \
-                            $(LANE_DIR)/mfsr_lane.lef $(LANE_DIR)/mfsr_lane.lib
-	$(call run_stage,$<)
+STAMP_INPUTS_top-floorplan     = flow/top/1_floorplan.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_NETLIST) $(STAMPS)/kit.sha \
+                                 $(LANE_DIR)/mfsr_lane.lef $(LANE_DIR)/mfsr_lane.lib
+STAMP_INPUTS_top-place_global  = flow/top/2_place_global.tcl $(TOP_FLOW) $(TOP_SDC) $(LANE_DIR)/mfsr_lane.lib \
+                                 $(TOP_DIR)/1_floorplan.odb
+STAMP_INPUTS_top-place         = flow/top/3_place.tcl $(TOP_FLOW) $(TOP_SDC) $(LANE_DIR)/mfsr_lane.lib \
+                                 $(TOP_DIR)/2_place_global.odb
+STAMP_SETTINGS_top-floorplan    = $(PNR_VERSION) threads $(PNR_THREADS)
+STAMP_SETTINGS_top-place_global = $(PNR_VERSION) threads $(PNR_THREADS)
+STAMP_SETTINGS_top-place        = $(PNR_VERSION) threads $(PNR_THREADS)
 
-$(TOP_DIR)/2_place_global.odb: flow/top/2_place_global.tcl $(TOP_FLOW) $(TOP_DIR)/1_floorplan.odb
-	$(call run_stage,$<)
+$(STAMPS)/top-floorplan.sha:    $(TOP_NETLIST) $(APPROVED) $(LANE_DIR)/mfsr_lane.lef $(LANE_DIR)/mfsr_lane.lib
+$(STAMPS)/top-place_global.sha: $(TOP_DIR)/1_floorplan.odb
+$(STAMPS)/top-place.sha:        $(TOP_DIR)/2_place_global.odb
 
-$(TOP_DIR)/3_place.odb: flow/top/3_place.tcl $(TOP_FLOW) $(TOP_DIR)/2_place_global.odb
-	$(call run_stage,$<)
+$(TOP_DIR)/1_floorplan.odb: $(STAMPS)/top-floorplan.sha
+	$(call run_stage,flow/top/1_floorplan.tcl)
+
+$(TOP_DIR)/2_place_global.odb: $(STAMPS)/top-place_global.sha
+	$(call run_stage,flow/top/2_place_global.tcl)
+
+$(TOP_DIR)/3_place.odb: $(STAMPS)/top-place.sha
+	$(call run_stage,flow/top/3_place.tcl)
 
 # ------------------------------------------------------------------
-# Pictures and checks
+# Pictures
 # ------------------------------------------------------------------
-
-TECH_LEF     = $(wildcard $(KIT_DIR)/lef/*tech*.lef)
-PICTURE_LEFS = $(TECH_LEF) $(filter-out $(TECH_LEF),$(wildcard $(KIT_DIR)/lef/*.lef))
 
 pictures: $(LANE_DIR)/3_place.png $(TOP_DIR)/3_place.png
 
-$(LANE_DIR)/3_place.png: $(LANE_DIR)/3_place.odb scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" \
-	  PICTURE_DEF=$(LANE_DIR)/3_place.def PICTURE_PNG=$@ \
-	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(LANE_DIR)/logs/picture.log 2>&1
+STAMP_INPUTS_picture-lane   = scripts/layout_picture.tcl $(LANE_DIR)/3_place.def
+STAMP_INPUTS_picture-top    = scripts/layout_picture.tcl $(TOP_DIR)/3_place.def $(LANE_DIR)/mfsr_lane.lef
+STAMP_SETTINGS_picture-lane = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN)
+STAMP_SETTINGS_picture-top  = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN)
 
-$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb $(LANE_DIR)/mfsr_lane.lef scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(LANE_DIR)/mfsr_lane.lef" \
-	  PICTURE_DEF=$(TOP_DIR)/3_place.def PICTURE_PNG=$@ \
-	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+$(STAMPS)/picture-lane.sha: $(LANE_DIR)/3_place.odb
+$(STAMPS)/picture-top.sha:  $(TOP_DIR)/3_place.odb $(LANE_DIR)/mfsr_lane.lef
 
-check-floorplan: $(LANE_DIR)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py lane --kit $(KIT_DIR)
-	! $(PYTHON) scripts/check_floorplan.py lane --kit $(KIT_DIR) --placed tests/cases/lane_rotated_sram.def
+# The LEFs are listed when the picture is drawn, since the kit may not
+# exist yet when make reads this file. OpenROAD leaves out cells under a
+# few pixels, so the picture is drawn four times wider, then scaled down
+# and cut to 32 colours by ImageMagick to stay small enough to commit.
+$(PNR_DIR)/%/3_place.png: $(STAMPS)/picture-%.sha
+	QT_QPA_PLATFORM=offscreen PICTURE_KIT=$(KIT) PICTURE_WIDTH=$(PICTURE_DRAWN) \
+	  PICTURE_BLOCKS="$(if $(filter top,$*),$(LANE_DIR)/mfsr_lane.lef)" \
+	  PICTURE_DEF=$(PNR_DIR)/$*/3_place.def PICTURE_PNG=$(@:.png=.full.png) \
+	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(PNR_DIR)/$*/logs/picture.log 2>&1 || \
+	  { tail -n 20 $(PNR_DIR)/$*/logs/picture.log; exit 1; }
+	$(MAGICK) $(@:.png=.full.png) -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$@
+	@rm -f $(@:.png=.full.png)
+	@echo "picture $@, $$(stat -c %s $@) bytes"
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+check-floorplan: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py lane --kit $(KIT) --pnr $(PNR_DIR)
+	$(PYTHON) scripts/check_floorplan.py top --kit $(KIT) --pnr $(PNR_DIR)
+	! $(PYTHON) scripts/check_floorplan.py lane --kit $(KIT) --pnr $(PNR_DIR) --placed tests/cases/lane_rotated_sram.def
+
+# CI stops after the lane's global placement, and checks it there
+check-floorplan-global: $(LANE_DIR)/2_place_global.odb check-stage-fails
+	$(PYTHON) scripts/check_floorplan.py lane --kit $(KIT) --pnr $(PNR_DIR) --global --placed $(LANE_DIR)/2_place_global.def
+	! $(PYTHON) scripts/check_floorplan.py lane --kit $(KIT) --pnr $(PNR_DIR) --placed tests/cases/lane_rotated_sram.def
+
+# Each stage check is run once on a lane floorplan with one fault put in,
+# and must refuse it.
+check-stage-fails: $(LANE_DIR)/1_floorplan.odb
+	@mkdir -p $(PNR_DIR)/faults
+	@for fault in sdc_miss unconstrained supply_pin macro_overlap macro_outside; do \
+	  if FAULT=$$fault $(PNR) -exit flow/common/faults.tcl > $(PNR_DIR)/faults/$$fault.log 2>&1; then \
+	    echo "check-stage-fails: $$fault was not refused"; exit 1; fi; \
+	  grep -q "^clean floorplan passes" $(PNR_DIR)/faults/$$fault.log && grep -q "^check: FAIL" $(PNR_DIR)/faults/$$fault.log || \
+	    { echo "check-stage-fails: $$fault ended without a check's verdict"; tail -n 5 $(PNR_DIR)/faults/$$fault.log; exit 1; }; \
+	  grep "^check: FAIL" $(PNR_DIR)/faults/$$fault.log | head -n 1; \
+	done
+	@echo "check-stage-fails: every fault was refused"
+
+# ------------------------------------------------------------------
+# Housekeeping
+# ------------------------------------------------------------------
+
+.PHONY: clean-pnr
+clean-pnr:
+	rm -rf $(PNR_DIR) $(STAMPS)/lane-*.sha $(STAMPS)/top-*.sha $(STAMPS)/picture-*.sha

@@ -83,7 +83,7 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "die": None, "units": 1000.0}
+    design = {"components": {}, "pins": {}, "die": None, "units": 1000.0, "global": False}
     with open(path) as handle:
         text = handle.read()
     design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -96,12 +96,12 @@ def read_def(path):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+"
                           r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
         if match:
-            name, master, _, x, y, orient = match.groups()
-            design["components"][name] = (master, int(x) / scale, int(y) / scale, orient)
+            name, master, status, x, y, orient = match.groups()
+            design["components"][name] = (master, int(x) / scale, int(y) / scale, orient, status)
         else:
             match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
             if match:
-                design["components"][match.group(1)] = (match.group(2), None, None, None)
+                design["components"][match.group(1)] = (match.group(2), None, None, None, None)
 
     design["nets"] = {}
     nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
@@ -127,7 +127,7 @@ def read_def(path):
 
 
 def box_of(component, sizes):
-    master, x, y, orient = component
+    master, x, y, orient = component[:4]
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
@@ -224,12 +224,16 @@ def check_layers(design, settings, top_layer, misses):
                          "signal pin %s on %s above %s" % (name, layer, top_layer))
 
 
+# After global placement the cells are not yet legal, so only the fixed
+# ones (taps) are held to the keep-out there.
 def check_halos(design, sizes, classes, macros, halo, misses):
     boxes = [box_of(design["components"][name], sizes) for name in macros]
     intruders = 0
     for name, component in design["components"].items():
         master = component[0]
         if component[1] is None or classes.get(master) == "BLOCK":
+            continue
+        if design["global"] and component[4] == "PLACED":
             continue
         box = box_of(component, sizes)
         for macro in boxes:
@@ -397,6 +401,8 @@ def main():
     parser.add_argument("level", choices=["lane", "top"])
     parser.add_argument("--floorplan", help="DEF after the floorplan stage")
     parser.add_argument("--placed", help="DEF after placement")
+    parser.add_argument("--global", dest="global_stage", action="store_true",
+                        help="the placed DEF is from global placement, not yet legal")
     parser.add_argument("--kit", default=os.path.join(ROOT, "build", "kit"))
     parser.add_argument("--pnr", default=os.path.join(ROOT, "build", "pnr"))
     args = parser.parse_args()
@@ -419,6 +425,7 @@ def main():
     sizes, classes = read_lef_sizes(lefs)
     floorplan = read_def(floorplan_def)
     placed = read_def(placed_def)
+    placed["global"] = args.global_stage
     unknown = {c[0] for c in list(placed["components"].values()) + list(floorplan["components"].values())
                if c[0] not in sizes}
     if unknown:

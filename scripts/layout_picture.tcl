@@ -2,34 +2,59 @@
 # layout_picture.tcl : PNG picture of a placed DEF
 # ------------------------------------------------------------------
 
-# Run in OpenROAD with QT_QPA_PLATFORM=offscreen. PICTURE_LEFS lists the
-# technology LEF first, PICTURE_DEF and PICTURE_PNG name the files.
-
-foreach name {PICTURE_LEFS PICTURE_DEF PICTURE_PNG} {
-  if {![info exists ::env($name)]} {
+foreach name {PICTURE_KIT PICTURE_DEF PICTURE_PNG} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "layout_picture: $name is not set"
     exit 1
   }
 }
+set kit     $::env(PICTURE_KIT)
+set picture [file normalize $::env(PICTURE_PNG)]
+set width   1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+set blocks {}
+if {[info exists ::env(PICTURE_BLOCKS)]} {
+  set blocks $::env(PICTURE_BLOCKS)
+}
 
-foreach lef $::env(PICTURE_LEFS) {
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# Technology LEF first, then cells, macros and hardened blocks
+set tech_lefs [glob -nocomplain -directory $kit/lef *tech*.lef]
+set cell_lefs [lsort [glob -nocomplain -directory $kit/lef *.lef]]
+if {[llength $tech_lefs] != 1 || [llength $cell_lefs] < 2} {
+  puts stderr "layout_picture: no technology and cell LEFs under $kit/lef"
+  exit 1
+}
+read_lef [lindex $tech_lefs 0]
+foreach lef $cell_lefs {
+  if {$lef ni $tech_lefs} {
+    read_lef $lef
+  }
+}
+foreach lef $blocks {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
-set width 1600
-if {[info exists ::env(PICTURE_WIDTH)]} {
-  set width $::env(PICTURE_WIDTH)
-}
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
 
-# Supply nets hidden, so that cells and macros show
+# Supply nets are hidden, so that cells and macros
+# show and the file stays small.
+file delete $picture
 save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  [file normalize $::env(PICTURE_PNG)]
+  $picture
 
-if {![file exists [file normalize $::env(PICTURE_PNG)]]} {
+if {![file exists $picture]} {
   puts stderr "layout_picture: no picture written"
   exit 1
 }
-puts "picture $::env(PICTURE_PNG)"
+puts "picture $::env(PICTURE_PNG), [file size $picture] bytes"

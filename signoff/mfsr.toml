@@ -30,7 +30,7 @@ sdc  = ["constraints/mfsr.shift.sdc"]
 [[macro]]
 name = "mfsr_lane"
 lef  = "build/pnr/lane/mfsr_lane.lef"
-lib  = { slow = "build/pnr/lane/mfsr_lane.lib" }
+lib  = { slow = "build/pnr/lane/mfsr_lane.lib", typical = "build/pnr/lane/mfsr_lane_typical.lib", fast = "build/pnr/lane/mfsr_lane_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"

@@ -19,14 +19,23 @@ set kit_dir      [setting KIT_DIR      $flow_root/build/kit]
 set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set pnr_dir      [setting PNR_DIR      $flow_root/build/pnr]
 
-set_thread_count 8
+set_thread_count [setting PNR_THREADS 8]
+
+source [file join [file dirname [info script]] checks.tcl]
 
 # ------------------------------------------------------------------
 # Kit
 # ------------------------------------------------------------------
 
-# Slow corner only: the flow up to placement times setup alone.
-set corner_pattern  *_SS_*
+# The stages time setup at the slow corner alone. A timing view of a
+# block is written in a session of its own for each corner, since views
+# written with several corners loaded mix their clock-to-output times.
+set corner          [setting PNR_CORNER slow]
+set corner_patterns {slow *_SS_* typical *_TT_* fast *_FF_*}
+if {![dict exists $corner_patterns $corner]} {
+  error "unknown corner $corner"
+}
+set corner_pattern  [dict get $corner_patterns $corner]
 set cell_vts        {R L SL}
 set macro_masters   {fakeram_256x64 fakeram7_128x64}
 set tap_master      TAPCELL_ASAP7_75t_R
@@ -51,7 +60,12 @@ proc read_kit {} {
   foreach macro $::macro_masters {
     read_lef [kit_files lef/$macro.lef]
   }
+  # Where the kit holds two releases of a library, the later one is read
+  set newest {}
   foreach lib [kit_files [list lib/*_RVT$::corner_pattern lib/*_LVT$::corner_pattern lib/*_SLVT$::corner_pattern]] {
+    dict set newest [regsub {_nldm_.*$} [file tail $lib] ""] $lib
+  }
+  foreach lib [dict values $newest] {
     read_liberty $lib
   }
   foreach macro $::macro_masters {
@@ -66,10 +80,7 @@ proc read_kit {} {
 # Uncertainty and derates, the SRAMs' typical-only derate among them,
 # come from the constraints.
 proc read_constraints {sdc} {
-  if {![file exists $sdc]} {
-    error "constraints $sdc not found"
-  }
-  read_sdc $sdc
+  read_checked_sdc $sdc
   source $::platform_dir/setRC.tcl
 }
 
@@ -166,6 +177,7 @@ proc report_stage {level stage} {
   set report [open $reports/$stage.timing.rpt w]
   puts $report "worst slack [format %.1f [sta::worst_slack -max]]"
   puts $report "total negative slack [format %.1f [sta::total_negative_slack -max]]"
+  puts $report "worst hold slack [format %.1f [sta::worst_slack -min]]"
   close $report
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
     -digits 1 >> $reports/$stage.timing.rpt
@@ -188,4 +200,6 @@ proc report_stage {level stage} {
   set utilization [expr {100.0 * [standard_cell_area] / ($core_area - [macro_area])}]
   puts [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps, utilization %.1f%%" \
     $level $stage [sta::worst_slack -max] [sta::total_negative_slack -max] $utilization]
+  puts [format "%s %s: worst hold slack %.1f ps (ideal clocks), cell area %.1f um2, %d instances" \
+    $level $stage [sta::worst_slack -min] [standard_cell_area] [llength [[ord::get_db_block] getInsts]]]
 }

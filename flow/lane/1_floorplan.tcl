@@ -85,8 +85,19 @@ set tap_area [expr {[microns [$tap_cell getWidth]] * [microns [$tap_cell getHeig
 
 set logic_area  [standard_cell_area]
 set macro_total [macro_area]
-set pair_width  [expr {2 * $frame_w + $pair_channel}]
-set row_width   [expr {4 * $pair_width + 3 * $pair_gap}]
+
+# SRAM offsets in the row, snapped to the site grid step by step, so that
+# the row's width includes the snapping
+set offsets {}
+set x 0.0
+foreach pair $pairs {
+  set west_x $x
+  set east_x [snap_up [expr {$x + $frame_w + $pair_channel}] $site_width]
+  lappend offsets $west_x $east_x
+  set x [snap_up [expr {$east_x + $frame_w + $pair_gap}] $site_width]
+}
+set row_width [expr {$east_x + $frame_w}]
+set row_end   $x
 
 # The outline is sized to the target, taps included, so it is made twice:
 # once to count the taps, then with their area.
@@ -101,7 +112,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   # joins the row at its east end, behind a channel of its own.
   if {$core_h - $frame_h < $record_h + $macro_halo} {
     set arrangement north_row
-    set core_w [expr {$row_width + $pair_channel + $record_w}]
+    set core_w [expr {$row_end - $pair_gap + $pair_channel + $record_w + $site_width}]
     set core_h [expr {($free_area + $macro_total) / $core_w}]
   }
   if {$core_h < $frame_h + 4 * $macro_halo} {
@@ -128,23 +139,20 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     $inst setPlacementStatus PLACED
   }
   set row_y [expr {$core_uy - $frame_h}]
-  set x $core_lx
-  foreach pair $pairs {
+  foreach pair $pairs {west_x east_x} $offsets {
     set west [lindex $pair 0]
     set east [lindex $pair 1]
     $west setOrient MY
-    $west setLocation [dbu $x] [dbu $row_y]
-    set x [snap_up [expr {$x + $frame_w + $pair_channel}] $site_width]
+    $west setLocation [dbu [expr {$core_lx + $west_x}]] [dbu $row_y]
     $east setOrient R0
-    $east setLocation [dbu $x] [dbu $row_y]
-    set x [snap_up [expr {$x + $frame_w + $pair_gap}] $site_width]
+    $east setLocation [dbu [expr {$core_lx + $east_x}]] [dbu $row_y]
   }
 
   $record setOrient R0
   if {$arrangement eq "south_band"} {
     $record setLocation [dbu [expr {$core_ux - $record_w}]] [dbu $core_ly]
   } else {
-    set record_x [snap_up [expr {$x - $pair_gap + $pair_channel}] $site_width]
+    set record_x [snap_up [expr {$core_lx + $row_end - $pair_gap + $pair_channel}] $site_width]
     $record setLocation [dbu $record_x] [dbu [expr {$core_uy - $record_h}]]
   }
   foreach inst [concat $frame_srams [list $record]] {
@@ -190,9 +198,7 @@ set_routing_layers -signal $routing_layers
 # Grid
 # ------------------------------------------------------------------
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -power VDD -ground VSS
 
 # The grid ends on the M5 straps, which are the lane's supply pins, so
@@ -250,4 +256,6 @@ place_pins -hor_layers M4 -ver_layers $pin_layer \
 puts [format "lane floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%, %s" \
   [expr {$core_ux + $die_margin}] [expr {$core_uy + $die_margin}] $core_w $core_h $utilization $arrangement]
 
+check_stage
+end_on_faults
 save_stage $level 1_floorplan

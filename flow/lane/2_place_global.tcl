@@ -10,12 +10,17 @@ load_stage $level 1_floorplan $sdc_func
 set_routing_layers -signal $routing_layers
 set_dont_use $dont_use_cells
 
-global_placement -timing_driven -density $placement_density -skip_io
+# The pins are fixed by the floorplan, so -skip_io is left out: it is
+# meant for a pass before the pins are placed, and drops the timing weights.
+global_placement -timing_driven -density $placement_density
 
 # Chains by location, now that the flops have their places
 stitch_scan_chains $scan_chains
 
+connect_supplies
 estimate_parasitics -placement
 report_stage $level 2_place_global
 
+check_stage
+end_on_faults
 save_stage $level 2_place_global

@@ -15,9 +15,12 @@ repair_timing -setup -skip_pin_swap
 
 detailed_placement
 improve_placement
-check_placement -verbose
+connect_supplies
 
 estimate_parasitics -placement
 report_stage $level 3_place
 
+check_cell_placement
+check_stage
+end_on_faults
 save_stage $level 3_place

@@ -126,9 +126,7 @@ set_routing_layers -signal $routing_layers
 # Grid
 # ------------------------------------------------------------------
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -power VDD -ground VSS
 
 # M8 and M9 carry power alone. The lanes' M5 straps are reached through
@@ -194,4 +192,6 @@ place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
 puts [format "top floorplan: die %.2f x %.2f um, strips %.2f um, lane channels %.2f um" \
   $die_w $die_h $strip_w $lane_channel]
 
+check_stage
+end_on_faults
 save_stage $level 1_floorplan

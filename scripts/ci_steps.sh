@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# ci_steps.sh : integration steps and their summary
+# ------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Each step runs to its end, logs to build/ci, and counts once.
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s)"
+        tail -n 25 "$log" | sed 's/^/      /'
+    fi
+}
+
+# A sign-off run passes on SIGNOFF PARTIAL, OPEN or PASS; its exit
+# status says so, and its last line is kept in the log.
+signoff_step() {
+    local config=$1 out=$2
+    shift 2
+    signoff run "$config" --out "$out" "$@"
+}
+
+# ------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------
+step signoff-top-function  signoff_step signoff/mfsr.toml      build/ci/signoff_top      --only lock,design,bench,mutants
+step signoff-lane-function signoff_step signoff/mfsr_lane.toml build/ci/signoff_lane     --only lock,design,bench
+
+# ------------------------------------------------------------------
+# Flow through global placement of the lane
+# ------------------------------------------------------------------
+step count-fails    make check-count-fails
+step lane-place     make place-lane-global
+step lane-equiv     make equiv-lane
+step lane-count     make count-lane
+step floorplan      make check-floorplan-global
+
+# ------------------------------------------------------------------
+# Early sign-off of both levels
+# ------------------------------------------------------------------
+step lane-abstract      make abstract-lane
+step signoff-lane-early signoff_step signoff/mfsr_lane.toml build/ci/signoff_lane_early --early build/pnr/lane/2_place_global.def
+step signoff-top-early  signoff_step signoff/mfsr.toml      build/ci/signoff_top_early  --early build/synth/mfsr/netlist.v
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
