@@ -120,3 +120,5 @@ clean:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/top.mk
+-include scripts/checks.mk

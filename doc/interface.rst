@@ -36,8 +36,8 @@ Port                   Dir    Width   Use
 ``scan_en``            in     1       scan shift enable, 0 in func
 ``scan_mode``          in     1       scan test mode, 0 in func
 ``scan_in``            in     56      chain inputs (chain ``8k + i`` is lane
-                                      ``k`` chain ``i``, 48 to 53 top merge
-                                      domain, 54 and 55 fabric domain)
+                                      ``k`` chain ``i``, 48 to 54 top merge
+                                      domain, 55 fabric domain)
 ``scan_out``           out    56      chain outputs, same numbering
 =====================  =====  ======  ==========================================
 
@@ -315,6 +315,14 @@ fixed as listed below, or the order is stated to be free.
        a lane with no unit in progress
      - Dropped by the lane, ``ERROR.ORDER`` set. The lane goes on waiting
        for the beat that it expects.
+   * - A header for a lane whose unit still expects input beats
+     - Dropped by the lane, ``ERROR.ORDER`` set.
+   * - A header for a lane that has taken every input beat of its unit
+     - Held with the input until the lane has issued the unit's last
+       window row, then starts the next unit.
+   * - A header for a lane whose ``LANE_EN`` bit was cleared during its unit
+     - Dropped, ``ERROR.DISABLED`` set, because headers are judged on the
+       shadow enable.
    * - ``s_axis_tlast`` on the wrong beat or missing
      - ``ERROR.FRAMING`` set, and the beat is used as it is.
    * - A header after either reset, before the merge domain has applied an

@@ -239,6 +239,13 @@ arrives where the order above has the other kind, or for a lane with no unit
 in progress, sets ERROR.ORDER and is dropped; the lane goes on waiting for
 the beat that it expects.
 
+A header for a lane that still expects beats of its unit (the unit's input
+is not complete) is dropped by the lane with ERROR.ORDER. A header that
+arrives after the last input beat of the lane's unit is held, together with
+the input behind it, until the lane has read the last row of that unit from
+its buffers, and then starts the next unit. A sender can therefore follow
+one unit with the next on a lane without watching the output.
+
 5. Lane interface
 =================
 
@@ -364,11 +371,11 @@ are checked independently, so a beat that breaks several sets each of their
 flags. A header is judged on the shadow enable, so a header for a lane whose
 enable has been cleared is dropped with ``ERROR.DISABLED`` even while the
 lane finishes its unit. Record and sample beats are judged on the lane's
-active enable. A header for a lane with a unit in progress is dropped by the
-lane with ``ERROR.ORDER``. ``IRQ_STATUS`` bit 6 is set on every error event,
-including one whose flag is already set. ``STATUS`` lane busy bit ``k`` is
-set while lane ``k`` is not idle or the top holds a beat for it. After a
-fabric reset alone, the counters, ``IRQ_STATUS``, ``ERROR`` and the busy bits
+active enable. A header that reaches a lane during its unit is dropped with
+``ERROR.ORDER`` or held, as given in section 4.2. ``IRQ_STATUS`` bit 6 is
+set on every error event, including one whose flag is already set.
+``STATUS`` lane busy bit ``k`` is set while lane ``k`` is not idle or the
+top holds a beat for it. After a fabric reset alone, the counters, ``IRQ_STATUS``, ``ERROR`` and the busy bits
 read 0 until the first transfer has completed.
 ``m_axis_tdata`` is undefined while ``m_axis_tvalid`` is low.
 
@@ -854,13 +861,15 @@ Top chains         Lane chains         Flip-flops
 =================  ==================  ======================================
 ``8k`` to          ``scan_in[7:0]``,   lane ``k`` (``u_lane0`` to
 ``8k + 7``         ``scan_out[7:0]``   ``u_lane5``), merge domain
-48 to 53           none                top, merge domain
-54 and 55          none                top, fabric domain
+48 to 54           none                top, merge domain
+55                 none                top, fabric domain
 =================  ==================  ======================================
 
 A chain is at most ``N / c`` long, with ``N`` the flip-flops of its domain and
 level and ``c`` its chains, which gives at most 8,000 flip-flops a lane,
-6,000 in the top's merge domain and 2,000 in its fabric domain. The RTL
+7,000 in the top's merge domain and 1,000 in its fabric domain. The top's
+merge domain has seven chains because the normalizer's fourteen-stage
+divider brings its flip-flops to about 6,400. The RTL
 declares the scan ports and ties ``scan_out`` to 0, and the chains are
 stitched by location in layout.
 

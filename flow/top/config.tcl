@@ -9,6 +9,11 @@ set sdc_func   [setting TOP_SDC     $flow_root/constraints/mfsr.func.sdc]
 set lane       mfsr_lane
 set lane_lef   [setting LANE_LEF    $pnr_dir/lane/$lane.lef]
 set lane_lib   [setting LANE_LIB    $pnr_dir/lane/$lane.lib]
+set lane_final [setting LANE_FINAL  $pnr_dir/lane/final]
+set lane_views [dict create \
+  slow    $lane_final/$lane.lib \
+  typical $lane_final/${lane}_typical.lib \
+  fast    $lane_final/${lane}_fast.lib]
 
 # ------------------------------------------------------------------
 # Floorplan
@@ -36,7 +41,7 @@ set north_middle_pins   {merge_clk merge_rst_n}
 set south_pins          {scan_*}
 set pin_spread          4
 set scan_enable_port    scan_en
-set scan_chains         {merge_clk {48 49 50 51 52 53} fabric_clk {54 55}}
+set scan_chains         {merge_clk {48 49 50 51 52 53 54} fabric_clk {55}}
 
 # ------------------------------------------------------------------
 # Grid
@@ -60,3 +65,119 @@ set strap_pitch_m9      25.0
 
 set tap_distance        25
 set placement_density   0.60
+
+# ------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------
+
+set repair_corners      {slow fast}
+set clock_wire_layer    M5
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer   BUFx12_ASAP7_75t_L
+set clock_slew          60
+set clock_skew          25
+set setup_margin        10
+set hold_margin         15
+set slew_margin         10
+set cap_margin          10
+set test_ports          {scan_en scan_mode}
+set scan_enable_buffer  BUFx12_ASAP7_75t_L
+set scan_enable_fanout  24
+
+# ------------------------------------------------------------------
+# Routing and finish
+# ------------------------------------------------------------------
+
+set clock_layers        M4-M7
+set layer_adjustments   {M2 0.15 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set filler_masters      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------
+# Stages after placement
+# ------------------------------------------------------------------
+
+# Each corner gets the lane's own view of that corner, never the slow
+# one for both, since that hides hold at the fast corner.
+proc load_top_stage {stage} {
+  read_kit $::repair_corners
+  foreach corner $::repair_corners {
+    set view [dict get $::lane_views $corner]
+    if {![file exists $view]} {
+      error "lane timing view $view not found"
+    }
+    read_liberty -corner $corner $view
+  }
+  read_db $::pnr_dir/$::level/$stage.odb
+  read_constraints $::sdc_func
+}
+
+proc report_corner_hold {level stage} {
+  foreach corner $::repair_corners {
+    puts [format "%s %s: %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps" $level $stage $corner \
+      [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+  }
+}
+
+# The lanes' pins against the mean arrival at the top's own registers
+proc report_lane_clocks {file} {
+  set report [open $file w]
+  foreach corner $::repair_corners {
+    puts $report [format "%-8s mean top register arrival %.1f ps" $corner [mean_clock_arrival merge_clk $corner]]
+    foreach lane [macros_of $::lane] {
+      set pin [$lane getName]/merge_clk
+      with_output_to_variable text {report_arrival -scene $corner -digits 1 [get_pins $pin]}
+      regexp {\(merge_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+      puts $report [format "%-8s %-20s arrival %s to %s ps" $corner $pin $early $late]
+    }
+  }
+  close $report
+}
+
+# Levels and largest fanout of a net's buffer tree, checked against its bound
+proc report_fanout_tree {port file} {
+  set report  [open $file w]
+  set queue   [list [list [[ord::get_db_block] findNet $port] 0]]
+  set largest 0
+  set depth   0
+  set buffers 0
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net level
+    set queue [lrange $queue 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        incr buffers
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [list [$out getNet] [expr {$level + 1}]]
+          }
+        }
+      }
+    }
+    set largest [expr {max($largest, $loads)}]
+    set depth   [expr {max($depth, $level)}]
+  }
+  puts $report "$port: $buffers buffers, $depth levels, largest fanout $largest"
+  close $report
+  puts "$::level $port tree: $buffers buffers, $depth levels, largest fanout $largest"
+  check_result "$port nets over a fanout of $::scan_enable_fanout" \
+    [expr {$largest > $::scan_enable_fanout}] "largest fanout $largest"
+}
+
+# Budgets on a built tree name a register's clock pin, and the timer then
+# takes inputs without loads (the AHB bits that the register block does
+# not use) for endpoints without a check. Gaps are therefore looked for
+# under the plain budgets, which cover the same ports and paths.
+proc check_top_stage {} {
+  set built $::clock_tree_built
+  set ::clock_tree_built 0
+  read_constraints $::sdc_func
+  set_propagated_clock [all_clocks]
+  check_stage
+  set ::clock_tree_built $built
+}

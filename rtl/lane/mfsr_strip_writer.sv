@@ -113,12 +113,18 @@ module mfsr_strip_writer (
         drop_word   = 1'b0;
         if (word_valid) begin
             case (word_kind)
+                // A header inside the unit's input is dropped. One after
+                // the last input row waits here for the unit to close, so
+                // that a sender can queue the next unit behind it.
                 KIND_HEADER: begin
                     if (header_skip != 2'd0) begin
                         word_pop = 1'b1;
                     end else if (!unit_open) begin
                         word_pop    = 1'b1;
                         header_word = 1'b1;
+                    end else if (expect_kind != EXPECT_NONE) begin
+                        word_pop  = 1'b1;
+                        drop_word = 1'b1;
                     end
                 end
                 KIND_RECORDS: begin
@@ -189,7 +195,7 @@ module mfsr_strip_writer (
             unit_start <= 1'b0;
 
             if (word_pop && word_kind == KIND_HEADER) begin
-                header_skip <= header_word ? 2'd3 : header_skip - 2'd1;
+                header_skip <= header_skip == 2'd0 ? 2'd3 : header_skip - 2'd1;
             end
 
             // Unit header

@@ -1,12 +1,11 @@
 // ------------------------------------------------------------------
-// mfsr_divider.sv : rounded channel divider, two steps per stage
+// mfsr_divider.sv : rounded channel divider, one step per stage
 // ------------------------------------------------------------------
 
 module mfsr_divider #(
-  parameter int STAGES = 7
+  parameter int STAGES = 14
 ) (
   input  logic        clk,
-  input  logic        slot,
   input  logic [27:0] sum,
   input  logic [15:0] weight,
   input  logic        load,
@@ -22,9 +21,9 @@ module mfsr_divider #(
   // are formed, and either of the top two set means a result above 4095.
   logic [28:0] dividend;
   logic [15:0] dividend_divisor;
-  logic [15:0] remainder [1:STAGES];
-  logic [13:0] shift     [1:STAGES];
-  logic [15:0] divisor   [1:STAGES];
+  logic [16:0] partial [1:STAGES-1];
+  logic [13:0] shift   [1:STAGES];
+  logic [15:0] divisor [1:STAGES];
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -34,42 +33,48 @@ module mfsr_divider #(
   end
 
   // ---------------------------------------------------------------
-  // Restoring steps
+  // Non-restoring steps
   // ---------------------------------------------------------------
-  // A stage takes the next dividend when slot is low and works on its own
-  // result when slot is high, one step in each cycle.
+  // A negative partial remainder is kept rather than restored, and the
+  // next step adds the divisor instead of subtracting it. This takes the
+  // restore select off the end of the carry chain and gives the same
+  // quotient bits as restoring division.
   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
-    logic [15:0] previous_remainder;
+    logic [16:0] previous_partial;
     logic [13:0] previous_shift;
     logic [15:0] previous_divisor;
-    logic [15:0] step_remainder;
-    logic [13:0] step_shift;
-    logic [15:0] step_divisor;
-    logic [16:0] trial;
-    logic [17:0] difference;
+    logic        negative;
+    logic [17:0] trial;
+    logic [17:0] operand;
+    logic [17:0] next_partial;
     logic        fits;
 
     if (stage == 1) begin : g_first
-      assign previous_remainder = {1'b0, dividend[28:14]};
-      assign previous_shift     = dividend[13:0];
-      assign previous_divisor   = dividend_divisor;
+      assign previous_partial = {2'b00, dividend[28:14]};
+      assign previous_shift   = dividend[13:0];
+      assign previous_divisor = dividend_divisor;
     end else begin : g_next
-      assign previous_remainder = remainder[stage-1];
-      assign previous_shift     = shift[stage-1];
-      assign previous_divisor   = divisor[stage-1];
+      assign previous_partial = partial[stage-1];
+      assign previous_shift   = shift[stage-1];
+      assign previous_divisor = divisor[stage-1];
     end
 
-    assign step_remainder = slot ? remainder[stage] : previous_remainder;
-    assign step_shift     = slot ? shift[stage]     : previous_shift;
-    assign step_divisor   = slot ? divisor[stage]   : previous_divisor;
-    assign trial          = {step_remainder, step_shift[13]};
-    assign difference     = {1'b0, trial} - {2'b00, step_divisor};
-    assign fits           = ~difference[17];
+    assign negative     = previous_partial[16];
+    assign trial        = {previous_partial, previous_shift[13]};
+    assign operand      = {2'b00, previous_divisor} ^ {18{~negative}};
+    assign next_partial = trial + operand + {17'd0, ~negative};
+    assign fits         = ~next_partial[17];
 
     always_ff @(posedge clk) begin
-      remainder[stage] <= fits ? difference[15:0] : trial[15:0];
-      shift[stage]     <= {step_shift[12:0], fits};
-      divisor[stage]   <= step_divisor;
+      shift[stage]   <= {previous_shift[12:0], fits};
+      divisor[stage] <= previous_divisor;
+    end
+
+    // the last partial remainder is not needed
+    if (stage < STAGES) begin : g_partial
+      always_ff @(posedge clk) begin
+        partial[stage] <= next_partial[16:0];
+      end
     end
   end
 

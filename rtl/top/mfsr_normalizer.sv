@@ -26,23 +26,11 @@ module mfsr_normalizer (
   output logic [5:0]   stall_event
 );
 
-  localparam int STAGES  = 7;
-  localparam int CREDITS = 3;
-
-  // ---------------------------------------------------------------
-  // Slot cadence
-  // ---------------------------------------------------------------
-  // Records are granted, received and divided at one pixel every two
-  // cycles, which is the combined rate of the six lanes.
-  logic slot;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      slot <= 1'b0;
-    end else begin
-      slot <= ~slot;
-    end
-  end
+  localparam int STAGES       = 14;
+  localparam int CREDITS      = 7;
+  localparam int QUEUE_DEPTH  = CREDITS - 1;
+  localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
+  localparam int INDEX_WIDTH  = $clog2(QUEUE_DEPTH);
 
   // ---------------------------------------------------------------
   // Lane status receive
@@ -65,29 +53,29 @@ module mfsr_normalizer (
   // ---------------------------------------------------------------
   // Round-robin grant
   // ---------------------------------------------------------------
-  logic [2:0] last_lane;
-  logic       last_lane_recent;
-  logic [1:0] position [6];
-  logic [5:0] completes;
-  logic [5:0] candidates;
-  logic [5:0] after_last;
-  logic [5:0] candidates_after;
-  logic [5:0] choice_pool;
-  logic [5:0] choice;
-  logic [2:0] choice_lane;
-  logic       choice_valid;
-  logic [1:0] credit_count;
-  logic       credit_free;
-  logic       beat_pop;
+  logic [2:0]              last_lane;
+  logic [5:0]              ready_delayed;
+  logic [1:0]              position [6];
+  logic [5:0]              completes;
+  logic [5:0]              candidates;
+  logic [5:0]              after_last;
+  logic [5:0]              candidates_after;
+  logic [5:0]              choice_pool;
+  logic [5:0]              choice;
+  logic [2:0]              choice_lane;
+  logic                    choice_valid;
+  logic [CREDIT_WIDTH-1:0] credit_count;
+  logic                    credit_free;
+  logic                    beat_pop;
 
-  assign credit_free = credit_count != 2'(CREDITS);
+  assign credit_free = credit_count != CREDIT_WIDTH'(CREDITS);
 
-  // The lane granted in the previous slot still shows its old out_valid,
-  // so it sits out one slot.
+  // A lane shows its old out_valid for two cycles after its grant, so it
+  // sits out those two cycles.
   for (genvar lane = 0; lane < 6; lane++) begin : g_candidate
     assign completes[lane]  = (position[lane] == 2'd2) | last_received[lane];
     assign candidates[lane] = valid_received[lane] & (credit_free | ~completes[lane])
-                            & ~(last_lane_recent & (last_lane == 3'(lane)));
+                            & ~lane_out_ready[lane] & ~ready_delayed[lane];
   end
 
   assign after_last       = 6'b111110 << last_lane;
@@ -105,18 +93,16 @@ module mfsr_normalizer (
     end
   end
 
-  assign choice_valid = slot & (candidates != 6'd0);
+  assign choice_valid = candidates != 6'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      lane_out_ready   <= '0;
-      last_lane        <= 3'd5;
-      last_lane_recent <= 1'b0;
+      lane_out_ready <= '0;
+      ready_delayed  <= '0;
+      last_lane      <= 3'd5;
     end else begin
-      lane_out_ready <= choice_valid ? choice : 6'd0;
-      if (slot) begin
-        last_lane_recent <= choice_valid;
-      end
+      lane_out_ready <= choice;
+      ready_delayed  <= lane_out_ready;
       if (choice_valid) begin
         last_lane <= choice_lane;
       end
@@ -127,7 +113,7 @@ module mfsr_normalizer (
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         position[lane] <= 2'd0;
-      end else if (choice_valid && choice_lane == 3'(lane)) begin
+      end else if (choice[lane]) begin
         position[lane] <= completes[lane] ? 2'd0 : position[lane] + 2'd1;
       end
     end
@@ -138,13 +124,13 @@ module mfsr_normalizer (
   // ---------------------------------------------------------------
   logic choice_completes;
 
-  assign choice_completes = choice_valid & completes[choice_lane];
+  assign choice_completes = (choice & completes) != 6'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_count <= '0;
     end else begin
-      credit_count <= credit_count + 2'(choice_completes) - 2'(beat_pop);
+      credit_count <= credit_count + CREDIT_WIDTH'(choice_completes) - CREDIT_WIDTH'(beat_pop);
     end
   end
 
@@ -184,13 +170,13 @@ module mfsr_normalizer (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       record_valid <= 1'b0;
-    end else if (!slot) begin
+    end else begin
       record_valid <= grant_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!slot && grant_valid) begin
+    if (grant_valid) begin
       record_data <= record_select;
       record_tag  <= grant_tag;
     end
@@ -199,23 +185,19 @@ module mfsr_normalizer (
   // ---------------------------------------------------------------
   // Channel dividers
   // ---------------------------------------------------------------
-  logic        divide_load;
   logic [11:0] channel_value [3];
   logic [2:0]  channel_zero;
   logic        tag_valid [STAGES+1];
   logic [6:0]  tag       [STAGES+1];
-
-  assign divide_load = slot & record_valid;
 
   for (genvar channel = 0; channel < 3; channel++) begin : g_channel
     mfsr_divider #(
       .STAGES (STAGES)
     ) u_divider (
       .clk         (clk),
-      .slot        (slot),
       .sum         (record_data[28*channel +: 28]),
       .weight      (record_data[84 + 16*channel +: 16]),
-      .load        (divide_load),
+      .load        (record_valid),
       .quotient    (channel_value[channel]),
       .weight_zero (channel_zero[channel])
     );
@@ -224,30 +206,26 @@ module mfsr_normalizer (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tag_valid[0] <= 1'b0;
-    end else if (slot) begin
+    end else begin
       tag_valid[0] <= record_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot) begin
-      tag[0] <= record_tag;
-    end
+    tag[0] <= record_tag;
   end
 
   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_tag
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         tag_valid[stage] <= 1'b0;
-      end else if (!slot) begin
+      end else begin
         tag_valid[stage] <= tag_valid[stage-1];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!slot) begin
-        tag[stage] <= tag[stage-1];
-      end
+      tag[stage] <= tag[stage-1];
     end
   end
 
@@ -265,7 +243,7 @@ module mfsr_normalizer (
   logic [111:0] beat;
   logic         beat_push;
 
-  assign pixel_valid     = ~slot & tag_valid[STAGES];
+  assign pixel_valid     = tag_valid[STAGES];
   assign pixel           = {channel_value[0], channel_value[1], channel_value[2]};
   assign pixel_lane      = tag[STAGES][2:0];
   assign pixel_position  = tag[STAGES][4:3];
@@ -312,27 +290,40 @@ module mfsr_normalizer (
   // ---------------------------------------------------------------
   // Output queue
   // ---------------------------------------------------------------
-  // The head drives m_axis and two entries wait behind it. Credits taken
+  // The head drives m_axis and six entries wait behind it. Credits taken
   // at the grant keep the queue from overflowing, so the divider pipeline
-  // never stalls.
-  logic [111:0] queue [2];
-  logic         queue_read;
-  logic         queue_write;
-  logic [1:0]   queue_count;
-  logic         head_free;
-  logic         queue_to_head;
-  logic         push_to_head;
-  logic         push_to_queue;
-  logic         head_load;
-  logic [111:0] head_next;
+  // never stalls. A credit is held for 18 cycles from its grant, and seven
+  // cover the beats that six lanes at full rate complete in that time.
+  logic [111:0]            queue [QUEUE_DEPTH];
+  logic [INDEX_WIDTH-1:0]  queue_read;
+  logic [INDEX_WIDTH-1:0]  queue_write;
+  logic [CREDIT_WIDTH-1:0] queue_count;
+  logic                    head_free;
+  logic                    queue_to_head;
+  logic                    push_to_head;
+  logic                    push_to_queue;
+  logic                    head_load;
+  logic [111:0]            head_next;
+  logic [111:0]            queue_head;
 
   assign beat_pop      = m_axis_tvalid & m_axis_tready;
   assign head_free     = ~m_axis_tvalid | m_axis_tready;
-  assign queue_to_head = head_free & (queue_count != 2'd0);
-  assign push_to_head  = head_free & (queue_count == 2'd0) & beat_push;
+  assign queue_to_head = head_free & (queue_count != '0);
+  assign push_to_head  = head_free & (queue_count == '0) & beat_push;
   assign push_to_queue = beat_push & ~push_to_head;
   assign head_load     = queue_to_head | push_to_head;
-  assign head_next     = queue_to_head ? queue[queue_read] : beat;
+  assign head_next     = queue_to_head ? queue_head : beat;
+
+  // Six entries are not a power of two, so the read select names each one
+  // and never reads past the end.
+  always_comb begin
+    queue_head = '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (queue_read == INDEX_WIDTH'(entry)) begin
+        queue_head = queue[entry];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -360,17 +351,17 @@ module mfsr_normalizer (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      queue_read  <= 1'b0;
-      queue_write <= 1'b0;
+      queue_read  <= '0;
+      queue_write <= '0;
       queue_count <= '0;
     end else begin
       if (queue_to_head) begin
-        queue_read <= ~queue_read;
+        queue_read <= (queue_read == INDEX_WIDTH'(QUEUE_DEPTH - 1)) ? '0 : queue_read + 1'b1;
       end
       if (push_to_queue) begin
-        queue_write <= ~queue_write;
+        queue_write <= (queue_write == INDEX_WIDTH'(QUEUE_DEPTH - 1)) ? '0 : queue_write + 1'b1;
       end
-      queue_count <= queue_count + 2'(push_to_queue) - 2'(queue_to_head);
+      queue_count <= queue_count + CREDIT_WIDTH'(push_to_queue) - CREDIT_WIDTH'(queue_to_head);
     end
   end
 

@@ -6,11 +6,10 @@ module tb_lane_mem;
 
     localparam int X0     = 64;
     localparam int Y0     = 40;
+    localparam int Y0_B   = Y0 + ROWS;
     localparam int ROWS   = 12;
     localparam int PHASE  = 1;
     localparam int CFA    = 2;
-    localparam int T0     = (Y0 - 16) >>> 5;
-    localparam int T1     = ((Y0 + ROWS - 17) >>> 5) + 1;
     localparam int PIXELS = ROWS * 256;
 
     logic clk;
@@ -66,6 +65,11 @@ module tb_lane_mem;
         stream.push_back({2'(kind), last, data});
     endfunction
 
+    function automatic void push_header(int rows, int y0);
+        push_word(0, 1'b0, {28'd0, 2'(PHASE), 10'(rows), 12'(y0), 12'(X0)});
+        for (int k = 0; k < 3; k++) push_word(0, 1'b0, 64'd0);
+    endfunction
+
     function automatic void push_records(int tile_row);
         for (int f = 0; f < 4; f++) begin
             for (int q = 0; q < 10; q++) begin
@@ -74,20 +78,20 @@ module tb_lane_mem;
         end
     endfunction
 
-    initial begin
+    // The second unit follows the first unit's last input row at once,
+    // so its header waits in the writer while the first unit finishes.
+    function automatic void push_unit(int y0, bit faults);
+        int tile_first;
+        int tile_last;
         int next_record;
         int after_row;
-        bad_input = $test$plusargs("bad_input");
-
-        // illegal header, then the unit
-        push_word(0, 1'b0, {28'd0, 2'(PHASE), 10'd4, 12'(Y0), 12'(X0)});
-        for (int k = 0; k < 3; k++) push_word(0, 1'b0, 64'd0);
-        push_word(0, 1'b0, {28'd0, 2'(PHASE), 10'(ROWS), 12'(Y0), 12'(X0)});
-        for (int k = 0; k < 3; k++) push_word(0, 1'b0, 64'd0);
-        push_records(T0);
-        push_records(T0 + 1);
-        next_record = T0 + 2;
-        for (int y = Y0 - 3; y <= Y0 + ROWS + 2; y++) begin
+        tile_first = (y0 - 16) >>> 5;
+        tile_last  = ((y0 + ROWS - 17) >>> 5) + 1;
+        push_header(ROWS, y0);
+        push_records(tile_first);
+        push_records(tile_first + 1);
+        next_record = tile_first + 2;
+        for (int y = y0 - 3; y <= y0 + ROWS + 2; y++) begin
             for (int f = 0; f < 4; f++) begin
                 for (int w = 0; w < 64; w++) begin
                     logic [63:0] data;
@@ -95,21 +99,33 @@ module tb_lane_mem;
                     for (int m = 0; m < 5; m++) begin
                         data[12*m +: 12] = 12'(sample_of(f, X0 - 32 + 5 * w + m, y));
                     end
-                    if (bad_input && y == Y0 + 1 && f == 2 && w == 20) begin
+                    if (faults && bad_input && y == y0 + 1 && f == 2 && w == 20) begin
                         data[12] = !data[12];
                     end
                     push_word(2, f == 3 && w == 63, data);
-                    if (y == Y0 + 2 && f == 1 && w == 7) begin
+                    if (faults && y == y0 + 2 && f == 1 && w == 7) begin
                         push_word(1, 1'b0, 64'd0);
+                    end
+                    if (faults && y == y0 + 4 && f == 2 && w == 30) begin
+                        push_header(ROWS, Y0_B);
                     end
                 end
             end
-            after_row = 32 * (next_record - 1) > Y0 - 3 ? 32 * (next_record - 1) : Y0 - 3;
-            if (next_record <= T1 && y == after_row) begin
+            after_row = 32 * (next_record - 1) > y0 - 3 ? 32 * (next_record - 1) : y0 - 3;
+            if (next_record <= tile_last && y == after_row) begin
                 push_records(next_record);
                 next_record++;
             end
         end
+    endfunction
+
+    // illegal header, the first unit with a misplaced record and a
+    // header inside its input, then the second unit
+    initial begin
+        bad_input = $test$plusargs("bad_input");
+        push_header(4, Y0);
+        push_unit(Y0, 1'b1);
+        push_unit(Y0_B, 1'b0);
     end
 
     // ==============================================================
@@ -239,6 +255,8 @@ module tb_lane_mem;
     int cycle;
     int last_row_end;
     int turnaround_max;
+    int header_holds;
+    int units_done;
 
     always_ff @(posedge clk) begin
         cycle <= cycle + 1;
@@ -246,9 +264,12 @@ module tb_lane_mem;
             orders   <= orders + int'(order_error);
             headers  <= headers + int'(header_error);
             framings <= framings + int'(framing_error);
+            header_holds <= header_holds + int'(word_valid && word[66:65] == 2'd0 && !word_pop);
+            units_done   <= units_done + int'(unit_done);
         end
         if (rst_n && win_valid) begin
             int pixel;
+            int unit;
             int f;
             int j;
             int x;
@@ -263,11 +284,12 @@ module tb_lane_mem;
             logic [35:0]  sample;
             logic [5:0]   colour;
             logic [151:0] terms;
-            pixel = checked / 12;
+            pixel = (checked / 12) % PIXELS;
+            unit  = checked / (12 * PIXELS);
             f     = (checked % 12) / 3;
             j     = checked % 3;
             x     = X0 + pixel % 256;
-            y     = Y0 + pixel / 256;
+            y     = (unit == 0 ? Y0 : Y0_B) + pixel / 256;
             motion_record = record_of(f, floor_div32(y), floor_div32(x));
             dx = int'($signed(motion_record[10:0]));
             dy = int'($signed(motion_record[19:11]));
@@ -318,11 +340,13 @@ module tb_lane_mem;
         framings       = 0;
         cycle          = 0;
         turnaround_max = 0;
+        header_holds   = 0;
+        units_done     = 0;
         repeat (8) @(posedge clk);
         rst_n = 1'b1;
         fork
             begin
-                wait (unit_done);
+                wait (units_done == 2);
                 repeat (4) @(posedge clk);
             end
             begin
@@ -330,9 +354,10 @@ module tb_lane_mem;
                 $display("timeout after %0d window rows", checked);
             end
         join_any
-        $display("window rows %0d of %0d, mismatches %0d, order errors %0d, header errors %0d, framing errors %0d, longest turnaround %0d cycles",
-                 checked, PIXELS * 12, errors, orders, headers, framings, turnaround_max);
-        if (checked != PIXELS * 12 || errors != 0 || orders != 1 || headers != 1 || framings != 0) begin
+        $display("window rows %0d of %0d, mismatches %0d, order errors %0d, header errors %0d, framing errors %0d, longest turnaround %0d cycles, header held %0d cycles",
+                 checked, 2 * PIXELS * 12, errors, orders, headers, framings, turnaround_max, header_holds);
+        if (checked != 2 * PIXELS * 12 || errors != 0 || orders != 2 || headers != 1 || framings != 0
+            || header_holds == 0) begin
             $fatal(1, "FAIL");
         end
         $display("PASS");

@@ -67,7 +67,7 @@ regblock: $(BUILD)/regblock/Vtb_regblock
 
 normalizer: $(BUILD)/normalizer/Vtb_normalizer
 	for seed in $(SEEDS); do \
-	  $< +seed=$$seed +pixels=3000 || exit 1; \
+	  $< +seed=$$seed +pixels=3000 +rate_minimum=0.95 || exit 1; \
 	  $< +seed=$$seed +valid=40 +ready=60 || exit 1; \
 	  $< +seed=$$seed +ready=10 || exit 1; \
 	done

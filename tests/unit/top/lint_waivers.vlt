@@ -19,8 +19,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/mfsr_regblock.sv" -match "*ahb_haddr
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/mfsr_regblock.sv" -match "*ahb_htrans*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/mfsr_regblock.sv" -match "*ahb_hwdata*"
 
-// the difference below the borrow is below the divisor when it is used
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/mfsr_divider.sv" -match "*difference*"
+// the last step uses only the sign of its partial remainder
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/mfsr_divider.sv" -match "*next_partial*"
 
 // the clock gate model holds its enable in a latch
 lint_off -rule LATCH -file "*tests/models/ICGx2_ASAP7_75t_R.v"

@@ -14,6 +14,7 @@ module tb_normalizer;
   int unsigned ready_percent   = 100;
   int unsigned unit_pixels     = 30;
   int unsigned seed            = 1;
+  real         rate_minimum    = 0.0;
 
   logic         clk = 1'b0;
   logic         reset_n = 1'b0;
@@ -182,6 +183,7 @@ module tb_normalizer;
     void'($value$plusargs("valid=%d", valid_percent));
     void'($value$plusargs("ready=%d", ready_percent));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rate_minimum=%f", rate_minimum));
     void'($urandom(seed));
     repeat (5) @(posedge clk);
     #0.5 reset_n = 1'b1;
@@ -206,6 +208,10 @@ module tb_normalizer;
     end
     $display("normalizer: %0d pixels, %0d beats, %0d cycles from first beat, %0.3f pixels per cycle",
              total, beats_seen, cycle - first_cycle, real'(total) / real'(cycle - first_cycle));
+    if (real'(total) / real'(cycle - first_cycle) < rate_minimum) begin
+      $display("ERROR: fewer than %0.3f pixels per cycle", rate_minimum);
+      errors++;
+    end
     if (errors != 0) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1);
