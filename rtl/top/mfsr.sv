@@ -214,8 +214,10 @@ module mfsr (
   // ---------------------------------------------------------------
   // Lanes
   // ---------------------------------------------------------------
-  // The lanes' scan chains are stitched in layout.
-  assign scan_out = 56'd0;
+  // The lanes' chains pass straight to the pins, and the top's own
+  // chains are stitched in layout in place of the tie.
+  assign scan_out[47:0]  = lane_scan_out;
+  assign scan_out[55:48] = 8'd0;
 
   mfsr_clock_gate u_lane_gate0 (
     .clk         (merge_clk),
