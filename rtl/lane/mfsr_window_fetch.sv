@@ -590,18 +590,30 @@ module mfsr_window_fetch (
     // SRAM read data is used only in the cycle after its read. It goes
     // through the macro select alone into the shadow, to keep the path
     // from the macro clock short.
-    always_ff @(posedge clk) begin
+    // Each shadow element is written once a cycle, from its next value,
+    // because a shift and a landing can meet on one element.
+    logic [119:0] shadow_next [4][3];
+
+    always_comb begin
         for (int f = 0; f < 4; f++) begin
-            if (plan_stage2 && stage_mode[f] == MODE_SHIFT) begin
-                for (int j = 0; j < 3; j++) begin
-                    shadow[f][j][59:0] <= shadow[f][j][119:60];
+            for (int j = 0; j < 3; j++) begin
+                shadow_next[f][j] = shadow[f][j];
+                if (plan_stage2 && stage_mode[f] == MODE_SHIFT) begin
+                    shadow_next[f][j][59:0] = shadow[f][j][119:60];
+                end
+                for (int side = 0; side < 2; side++) begin
+                    if (land_valid[2*f + side] && land_row[2*f + side] == 2'(j)) begin
+                        shadow_next[f][j][60*land_word[2*f + side] +: 60] = sample_rdata[64*(2*f + side) +: 60];
+                    end
                 end
             end
-            for (int side = 0; side < 2; side++) begin
-                if (land_valid[2*f + side]) begin
-                    shadow[f][land_row[2*f + side]][60*land_word[2*f + side] +: 60]
-                        <= sample_rdata[64*(2*f + side) +: 60];
-                end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int f = 0; f < 4; f++) begin
+            for (int j = 0; j < 3; j++) begin
+                shadow[f][j] <= shadow_next[f][j];
             end
         end
     end
