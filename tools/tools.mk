@@ -95,3 +95,11 @@ $(BUILD)/equiv/mfsr_lane/passed: $(STAMPS)/equiv-mfsr_lane.sha
 
 .PHONY: eqcheck-lane
 eqcheck-lane: equiv-lane
+
+# ------------------------------------------------------------------
+# Four-state reset check of the top
+# ------------------------------------------------------------------
+
+.PHONY: reset-x-check
+reset-x-check:
+	tools/reset_x_check.sh
