@@ -18,9 +18,9 @@ finding held and was fixed in the plan and the Windsock-MFSR specification.
 ===========
 
 The findings, their fixes and the runs that cover them are listed below.
-The runs are those of the testbench (workload, tiles, bands, order,
-disable, backpressure, resets, reset_sweep and errors) and the layout runs
-of each level.
+The runs are those of the testbench (workload, edges, bands, order,
+disable, stall, resets, reset_min and errors), the four-state reset check
+(``make reset-x-check``) and the layout runs of each level.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,9 @@ of each level.
      - Records cover tile rows ``floor((y0 - 16) / 32)`` to
        ``floor((y0 + n - 17) / 32) + 1`` and tile columns -1 to 8, and the
        sender replicates them beyond the frame edge.
-     - bands, tiles
+     - bands (first and last rows of the first three bands, including
+       rows 1077 to 1079), edges (units at the frame edges and across tile
+       rows)
    * - R2
      - High
      - The input order was open. Records sent first fill the three record
@@ -50,8 +52,9 @@ of each level.
      - The stream order and the acceptance windows are fixed: headers,
        two tile rows of records, then input rows interleaved by lane, with
        each later tile row after a given input row.
-     - workload (throughput figure), order (misordered record sets
-       ``ERROR.ORDER`` without a hang)
+     - workload (prints the throughput figure, which sign-off judges),
+       order (misordered record and sample beats set ``ERROR.ORDER``
+       without a hang)
    * - R3
      - High
      - A lane enable that is off at reset, or cleared by a merge reset,
@@ -60,7 +63,9 @@ of each level.
      - Every clock gate is held open during its domain's reset and for the
        depth of the reset pipeline after it, and the minimum reset length
        counts these cycles.
-     - resets, reset_sweep, four-state reset simulation with lanes disabled
+     - resets and reset_min (from a random start state), four-state reset
+       check (no unknown control output or lane busy bit after minimum
+       resets, with the lanes enabled and disabled)
    * - R4
      - High
      - A beat for a disabled lane meets a frozen ``in_ready``, so the input
@@ -78,8 +83,8 @@ of each level.
      - Counters and flags stay in the merge domain and are read as a
        snapshot through the configuration handshake. The interrupt crosses
        as a synchronized level.
-     - backpressure (exact stall counts), resets (merge reset alone, no
-       false unit done or interrupt)
+     - stall (exact ``DONE_COUNT_k`` and ``STALL_COUNT_k``), resets
+       (``IRQ_STATUS`` reads 0 after a merge reset alone)
    * - R6
      - High
      - A configuration write just before or after a merge reset alone is
@@ -88,8 +93,9 @@ of each level.
      - A pending bit per shadow group is cleared only by a completed
        handshake. The whole image is sent again after either reset,
        ``STATUS.APPLIED`` shows it applied, and headers wait until then.
-     - resets, reset_sweep (writes in the first cycle after each reset and
-       during a merge reset alone)
+     - resets (``CFA`` written during a merge reset alone and used by the
+       next units, writes in the first fabric cycle after a fabric reset),
+       reset_min (minimum-length resets at 48 points after a write)
    * - R7
      - High
      - SRAM channels of 14 um cannot hold the window and shadow registers,
@@ -121,7 +127,10 @@ of each level.
      - The strip writer keeps a row-complete flag per frame and row slot.
        A shadow is read only from complete rows, and the lane stalls at the
        turnaround while its input is late.
-     - backpressure (input rows held to the end of their window), tiles
+     - stall (frame 3 of an input row held back at eight row
+       turnarounds, up to the end of output row ``r`` and once 400 cycles
+       beyond it, with ``dy`` moving frame 3 down two rows and the lane's
+       output checked to stop at the turnaround)
    * - R11
      - High
      - A fabric reset in mid-unit deadlocks the merger if
@@ -130,7 +139,9 @@ of each level.
      - Units in progress finish with the settings that they started with
        and keep accepting beats. Only the next headers wait for the new
        image.
-     - resets, reset_sweep
+     - resets (fabric reset alone in mid-unit, then units on the new
+       image), reset_min (a header sent directly after each of 48 fabric
+       resets waits for the new image and is dropped on it)
    * - R12
      - High
      - A register write during a configuration transfer is lost, yet
@@ -139,7 +150,10 @@ of each level.
        the image is captured, and the group is sent again while it is set.
        ``STATUS.APPLIED`` is 1 only with no changed flag and no transfer
        carrying an older image.
-     - resets, reset_sweep (writes in every cycle of a transfer)
+     - reset_min (``LANE_EN`` written again at 24 points of the transfer
+       that carries its first write, and ``IRQ_ENABLE`` in the next cycle,
+       with lane 5's header and ``irq`` checked once ``STATUS.APPLIED``
+       reads 1)
    * - R13
      - High
      - The record order contradicts the set of records that a unit needs.
@@ -149,4 +163,6 @@ of each level.
        has no place, because the first input row is 33.
      - Only the tile rows in the formula's range are sent, and tile row
        ``t + 1`` follows input row ``max(32 t, y0 - 3)``.
-     - bands (bottom unit), order (short unit)
+     - bands (short unit ``y0 = 36``, ``n = 36`` and bottom unit
+       ``y0 = 2139``, ``n = 6``). The full bottom unit of 540 rows is not
+       run.

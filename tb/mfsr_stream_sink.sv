@@ -69,10 +69,12 @@ module mfsr_stream_sink
   function void expect_unit(int lane, mfsr_unit unit);
     bit [127:0] beats [$];
     bit         zero;
+    beat_queue  queue;
     unit.output_beats(beats, zero);
     zero_weight_expected |= zero;
+    queue = expected[lane];
     foreach (beats[k])
-      expected[lane].items.push_back({k == beats.size() - 1, beats[k]});
+      queue.items.push_back({k == beats.size() - 1, beats[k]});
   endfunction
 
   function int pending();

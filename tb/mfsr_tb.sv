@@ -377,8 +377,11 @@ module mfsr_tb;
       @(posedge merge_clk);
   endtask
 
+  // Counts from the call, because beats_sent runs over the whole run
   task automatic wait_sent(int count);
-    while (source.beats_sent < count)
+    int start;
+    start = source.beats_sent;
+    while (source.beats_sent - start < count)
       @(posedge merge_clk);
   endtask
 
@@ -464,6 +467,20 @@ module mfsr_tb;
     run_batch(units);
     check_counts();
     check_errors(0);
+
+    // Tile row 2 of the short unit follows its first input row, 33. The
+    // bottom unit needs tile rows 66 and 67 only, although input row 2144
+    // is 32 x 67. Lane 3's unit crosses two tile rows, which turns the
+    // record slots over once.
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = null;
+    units[2] = make_unit(1536, 36,   36, 1, RECORDS_TYPICAL, 6);
+    units[3] = make_unit(2304, 44,   39, 1, RECORDS_TYPICAL, 9);
+    units[4] = make_unit(3584, 2139, 6,  1, RECORDS_TYPICAL, 7);
+    units[5] = make_unit(0,    2154, 6,  1, RECORDS_CLAMP,   8);
+    run_batch(units);
+    check_counts();
+    check_errors(0);
   endtask
 
   // Misordered beats
@@ -490,6 +507,36 @@ module mfsr_tb;
         fifth_sample_of_lane0 = k + 4;
     beats.insert(fifth_sample_of_lane0 + 1, probe_beat(0, KIND_RECORDS));
     beats.insert(beats.size() / 2, probe_beat(4, KIND_RECORDS));
+    source.push_all(beats);
+    wait_done();
+    check_counts();
+    check_errors(ERROR_ORDER);
+    clear_errors();
+
+    // Headers directly after the last input beat of the lane's unit wait
+    // for the lane to go idle, with the sink slow so that the lane is
+    // still busy. Lane 3's header arrives while lane 3 is computing.
+    sink.ready_mode    = READY_RANDOM;
+    sink.ready_percent = 30;
+    for (int round = 0; round < 3; round++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        units[lane] = (lane == 0 || (lane == 3 && round > 0))
+                    ? make_unit(256 * round + 1024 * lane, 600 + 3 * round, 3, 2,
+                                RECORDS_TYPICAL, lane)
+                    : null;
+      start_batch(units);
+    end
+    wait_done();
+    sink.ready_mode = READY_ALWAYS;
+    check_counts();
+    check_errors(0);
+
+    // Header one beat before the last input beat of the lane's unit
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = (lane == 1) ? make_unit(2048, 606, 3, 2, RECORDS_TYPICAL, 1) : null;
+    builder.batch(beats, units);
+    expect_batch(units);
+    beats.insert(beats.size() - 1, builder.header_beat(1, make_unit(0, 0, 3, 2, RECORDS_TYPICAL, 9)));
     source.push_all(beats);
     wait_done();
     check_counts();
@@ -538,6 +585,67 @@ module mfsr_tb;
     check_errors(ERROR_DISABLED);
   endtask
 
+  // Frame 3 of lane 0's input row y0 + r + 4 is held back at each row
+  // turnaround r, then released a given number of output beats before the
+  // end of output row r at the port, plus a few cycles. A negative lead
+  // releases it 400 cycles after the row has ended, and the lane must
+  // stall at the turnaround until then.
+  task automatic late_rows();
+    mfsr_late_unit late;
+    mfsr_unit      units [LANES];
+    beat_t         beats [$];
+    int            holds [$];
+    int            lead_beats [8] = '{6, 3, 2, 1, 0, 1, -1, 2};
+    int            lead_cycles [8] = '{0, 0, 7, 18, 0, 29, 0, 11};
+    int            samples;
+    int            next;
+    longint        base;
+
+    sink.ready_mode = READY_ALWAYS;
+    source.gap_percent = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      late = new(256 * lane, 1500, 9, lane & 1, lane >> 1 & 1, 0, RECORDS_TYPICAL,
+                 $urandom ^ lane);
+      units[lane] = late;
+    end
+    builder.batch(beats, units);
+    expect_batch(units);
+
+    // First frame 3 beat of input rows y0 + 4 onwards
+    samples = 0;
+    foreach (beats[k])
+      if (beats[k].dest == 0 && beats[k].kind == KIND_SAMPLES) begin
+        if (samples % 64 == 48 && samples / 64 >= 7)
+          holds.push_back(k);
+        samples++;
+      end
+
+    base = sink.beats_seen[0];
+    next = 0;
+    foreach (holds[r]) begin
+      int row_end;
+      for (int k = next; k < holds[r]; k++)
+        source.push(beats[k]);
+      next = holds[r];
+      row_end = UNIT_COLUMNS * (r + 1) / 3;
+      while (!source.empty()
+             || sink.beats_seen[0] - base < row_end - (lead_beats[r] > 0 ? lead_beats[r] : 0))
+        @(posedge merge_clk);
+      if (lead_beats[r] < 0) begin
+        repeat (400)
+          @(posedge merge_clk);
+        if (sink.beats_seen[0] - base > row_end)
+          miss($sformatf("lane 0 went past output row %0d without input row %0d of frame 3",
+                         r, units[0].y0 + r + 4));
+      end
+      repeat (lead_cycles[r])
+        @(posedge merge_clk);
+    end
+    for (int k = next; k < beats.size(); k++)
+      source.push(beats[k]);
+    wait_done();
+  endtask
+
   // Long output back-pressure with exact port counts
   task automatic run_stall();
     mfsr_unit units [LANES];
@@ -567,6 +675,10 @@ module mfsr_tb;
       @(posedge fabric_clk);
     if (irq !== 1'b0)
       miss("irq high after IRQ_STATUS cleared");
+
+    late_rows();
+    check_counts();
+    check_errors(0);
   endtask
 
   // Each reset alone and both together in mid-traffic
@@ -688,12 +800,15 @@ module mfsr_tb;
       clear_errors();
     end
 
+    // The header after each fabric reset waits for the new image, which
+    // disables lane 0
     for (int delay = 0; delay < sweep; delay++) begin
       source.push(probe_beat(1, KIND_RESERVED));
       ahb.write(REG_LANE_EN, 32'h01);
       repeat (delay)
         @(posedge merge_clk);
       pulse_reset(0, 1);
+      source.push(builder.header_beat(0, make_unit(512, 90, 3, 0, RECORDS_TYPICAL, 3)));
       wait_applied();
       check_reg(REG_LANE_EN, 32'h0);
       source.push(probe_beat(0, KIND_RECORDS));
@@ -710,6 +825,34 @@ module mfsr_tb;
       check_reg(REG_LANE_EN, 32'h0);
       check_errors(0);
     end
+
+    // LANE_EN written again while the transfer of its first write runs,
+    // then IRQ_ENABLE in the next cycle. STATUS.APPLIED may only read 1
+    // once both second values are in effect, which lane 5's header and
+    // irq show.
+    configure(6'h1f, 0, 7'h00);
+    for (int delay = 0; delay < 24; delay++) begin
+      bit irq_on;
+      irq_on = delay[0];
+      ahb.write(REG_LANE_EN, 32'h3f);
+      repeat (delay)
+        @(posedge fabric_clk);
+      ahb.write_now(REG_LANE_EN, 32'h1f);
+      ahb.write_now(REG_IRQ_ENABLE, irq_on ? 32'h40 : 32'h00);
+      wait_applied();
+      source.push(builder.header_beat(5, make_unit(1280, 10, 3, 0, RECORDS_TYPICAL, 5)));
+      check_errors(ERROR_DISABLED);
+      poll_reg(REG_IRQ_STATUS, 32'h40, 32'h40);
+      repeat (12)
+        @(posedge fabric_clk);
+      if (irq !== irq_on)
+        miss($sformatf("irq %b with IRQ_ENABLE.6 %b after a write %0d cycles into a transfer",
+                       irq, irq_on, delay));
+      clear_errors();
+      ahb.write(REG_IRQ_STATUS, 32'h7f);
+      poll_reg(REG_IRQ_STATUS, 32'h0);
+    end
+    check_reg(REG_LANE_EN, 32'h1f);
 
     configure(6'h01, 2, 7'h00);
     units[0] = make_unit(1024, 333, 3, 2, RECORDS_TYPICAL, 0);

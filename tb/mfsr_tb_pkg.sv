@@ -25,6 +25,27 @@ package mfsr_tb_pkg;
   } beat_t;
 
   // ================================================================
+  // Unit with frame 3 moved down two rows
+  // ================================================================
+  class mfsr_late_unit extends mfsr_unit;
+
+    function new(int x0, int y0, int n, int px, int py, int pattern, int mode, int unsigned seed);
+      super.new(x0, y0, n, px, py, pattern, mode, seed);
+    endfunction
+
+    // dy = 40 gives iy = +2 and fy = 8, so that output row r of frame 3
+    // reads input rows up to y0 + r + 3 and row r + 1 needs y0 + r + 4.
+    virtual function bit [63:0] record(int f, int tile_row, int tile_column);
+      bit [63:0] word;
+      word = super.record(f, tile_row, tile_column);
+      if (f == FRAMES - 1)
+        word[19:11] = 9'd40;
+      return word;
+    endfunction
+
+  endclass
+
+  // ================================================================
   // Stream order builder
   // ================================================================
   class mfsr_stream_builder;
