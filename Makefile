@@ -102,6 +102,39 @@ check-count-fails: $(APPROVED)
 .PHONY: equiv-lane
 equiv-lane: $(BUILD)/equiv/mfsr_lane/passed
 
+# Routed layouts are counted by content, never rebuilt from here
+.PHONY: count-routed-lane count-routed-top
+count-routed-lane:
+	tclsh scripts/count_cells.tcl -level mfsr_lane -approved $(APPROVED) \
+	    -report $(BUILD)/count/mfsr_lane_routed.txt $(BUILD)/pnr/lane/6_final.def
+count-routed-top:
+	tclsh scripts/count_cells.tcl -level mfsr -approved $(APPROVED) \
+	    -report $(BUILD)/count/mfsr_routed.txt $(BUILD)/pnr/top/6_final.def
+
+# ------------------------------------------------------------------
+# Whole sign-off and hand-off views
+# ------------------------------------------------------------------
+
+.PHONY: signoff handoff
+signoff:
+	bash scripts/signoff_all.sh
+
+HANDOFF := $(BUILD)/handoff
+
+# Views of a level come from its final layout and its sign-off run.
+handoff:
+	@for level in mfsr_lane mfsr; do \
+	  out=$(HANDOFF)/$$level; so=$(BUILD)/signoff/$$level; rm -rf $$out; mkdir -p $$out; \
+	  test -f $$so/report.json || { echo "handoff: no sign-off run of $$level"; exit 1; }; \
+	  cp $$so/layout/final.v $$out/$$level.v || exit 1; \
+	  cp $$so/parasitics/*.spef $$out/ || exit 1; \
+	  cp constraints/$$level.*.sdc $$out/ || exit 1; \
+	done
+	cp $(BUILD)/pnr/lane/final/mfsr_lane.gds $(BUILD)/pnr/lane/final/mfsr_lane.lef $(HANDOFF)/mfsr_lane/
+	cp $(BUILD)/pnr/lane/final/*.lib $(HANDOFF)/mfsr_lane/
+	cp $(BUILD)/pnr/top/final/mfsr.gds $(HANDOFF)/mfsr/
+	@echo "handoff: views in $(HANDOFF)"
+
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------

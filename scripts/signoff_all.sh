@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# signoff_all.sh : both levels to GDS, sign-off and own checks
+# ------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/signoff_all
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/signoff_all/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s)"
+        tail -n 25 "$log" | sed 's/^/      /'
+    fi
+}
+
+# A whole run passes only on SIGNOFF PASS. SIGNOFF OPEN exits 0 but is
+# not signed off, so the last line is read as well.
+whole_signoff() {
+    local config=$1 out=$2
+    signoff run "$config" --out "$out" || return 1
+    python3 -c "import json,sys; sys.exit(json.load(open('$out/report.json'))['verdict'] != 'PASS')"
+}
+
+# ------------------------------------------------------------------
+# Layout of both levels
+# ------------------------------------------------------------------
+step lane-layout make final-lane
+step top-layout  make final-top
+
+# ------------------------------------------------------------------
+# Sign-off, lane first
+# ------------------------------------------------------------------
+step signoff-lane whole_signoff signoff/mfsr_lane.toml build/signoff/mfsr_lane
+step signoff-top  whole_signoff signoff/mfsr.toml      build/signoff/mfsr
+
+# ------------------------------------------------------------------
+# Own checks on the routed layouts
+# ------------------------------------------------------------------
+step scan-lane      make scan-check-lane SCAN_STAGE=6_final
+step scan-top       make scan-check-top  SCAN_STAGE=6_final
+step scan-fails     make scan-check-fails SCAN_STAGE=6_final
+step flat-timing    make flat-timing
+step reset-x        make reset-x-check
+step count-lane     make count-routed-lane
+step count-top      make count-routed-top
+step count-fails    make check-count-fails
+step floorplan      make check-floorplan
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
