@@ -470,8 +470,8 @@ module mfsr_window_fetch (
     // cycles and a shift two. A frame reads only while it is not
     // issuing.
 
-    logic [119:0] window [4][3];
-    logic [119:0] shadow [4][3];
+    logic [3:0][2:0][119:0] window;
+    logic [3:0][2:0][119:0] shadow;
     logic [1:0]   sequence_step [4];
     logic [3:0]   frame_busy;
     logic [3:0]   sequence_fire;
@@ -592,7 +592,7 @@ module mfsr_window_fetch (
     // from the macro clock short.
     // Each shadow element is written once a cycle, from its next value,
     // because a shift and a landing can meet on one element.
-    logic [119:0] shadow_next [4][3];
+    logic [3:0][2:0][119:0] shadow_next;
 
     always_comb begin
         for (int f = 0; f < 4; f++) begin
@@ -602,8 +602,11 @@ module mfsr_window_fetch (
                     shadow_next[f][j][59:0] = shadow[f][j][119:60];
                 end
                 for (int side = 0; side < 2; side++) begin
-                    if (land_valid[2*f + side] && land_row[2*f + side] == 2'(j)) begin
-                        shadow_next[f][j][60*land_word[2*f + side] +: 60] = sample_rdata[64*(2*f + side) +: 60];
+                    for (int w = 0; w < 2; w++) begin
+                        if (land_valid[2*f + side] && land_row[2*f + side] == 2'(j)
+                            && land_word[2*f + side] == 1'(w)) begin
+                            shadow_next[f][j][60*w +: 60] = sample_rdata[64*(2*f + side) +: 60];
+                        end
                     end
                 end
             end
@@ -661,7 +664,9 @@ module mfsr_window_fetch (
         if (pixel_start) begin
             pixel_unit_last <= next_column == 9'd255 && row == unit_rows - 10'd1;
             for (int f = 0; f < 4; f++) begin
-                window[f]       <= shadow[f];
+                for (int j = 0; j < 3; j++) begin
+                    window[f][j] <= shadow[f][j];
+                end
                 pixel_offset[f] <= plan_offset[f];
                 pixel_motion[f] <= plan_motion[f];
             end
@@ -678,7 +683,30 @@ module mfsr_window_fetch (
     logic         sample_x_parity;
     logic         sample_y_parity;
 
-    assign issue_window    = window[issue_frame][issue_row];
+    logic [35:0]  issue_sample;
+
+    // Window and sample selects are written as explicit multiplexers,
+    // which every front end reads alike.
+    always_comb begin
+        issue_window = '0;
+        for (int f = 0; f < 4; f++) begin
+            for (int j = 0; j < 3; j++) begin
+                if (issue_frame == 2'(f) && issue_row == 2'(j)) begin
+                    issue_window = window[f][j];
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        issue_sample = '0;
+        for (int o = 0; o < 5; o++) begin
+            if (issue_offset == 3'(o)) begin
+                issue_sample = issue_window[12*o +: 36];
+            end
+        end
+    end
+
     assign issue_fx        = pixel_motion[issue_frame][10:7];
     assign issue_fy        = pixel_motion[issue_frame][3:0];
     assign issue_offset    = pixel_offset[issue_frame];
@@ -705,7 +733,7 @@ module mfsr_window_fetch (
         if (issuing) begin
             win_frame  <= issue_frame;
             win_row    <= issue_row;
-            win_sample <= issue_window[12*issue_offset +: 36];
+            win_sample <= issue_sample;
             win_colour <= {cfa_colour(unit_cfa, sample_y_parity, !sample_x_parity),
                            cfa_colour(unit_cfa, sample_y_parity, sample_x_parity),
                            cfa_colour(unit_cfa, sample_y_parity, !sample_x_parity)};
