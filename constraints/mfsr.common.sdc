@@ -78,15 +78,15 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 # Scan ports by domain
 # ------------------------------------------------------------------
 
-# Chains 54 and 55 hold fabric-domain flip-flops, the others merge-domain ones
+# Chain 55 holds fabric-domain flip-flops, the others merge-domain ones
 set merge_scan_in   {}
 set merge_scan_out  {}
-for {set chain 0} {$chain < 54} {incr chain} {
+for {set chain 0} {$chain < 55} {incr chain} {
   lappend merge_scan_in  "scan_in\[$chain\]"
   lappend merge_scan_out "scan_out\[$chain\]"
 }
-set fabric_scan_in  {scan_in[54] scan_in[55]}
-set fabric_scan_out {scan_out[54] scan_out[55]}
+set fabric_scan_in  {scan_in[55]}
+set fabric_scan_out {scan_out[55]}
 
 source /opt/signoff/sdc.tcl
 set merge_outside  [at_mean_arrival merge_clk]

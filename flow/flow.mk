@@ -7,6 +7,7 @@
 OPENROAD ?= openroad
 MAGICK   ?= magick
 PYTHON   ?= python3
+KLAYOUT  ?= klayout
 
 PNR_DIR       := $(BUILD)/pnr
 LANE_DIR      := $(PNR_DIR)/lane
@@ -15,6 +16,9 @@ LANE_NETLIST  := $(BUILD)/synth/mfsr_lane/netlist.v
 TOP_NETLIST   := $(BUILD)/synth/mfsr/netlist.v
 LANE_VIEWS    := $(LANE_DIR)/mfsr_lane.lef $(LANE_DIR)/mfsr_lane.lib \
                  $(LANE_DIR)/mfsr_lane_typical.lib $(LANE_DIR)/mfsr_lane_fast.lib
+LANE_FINAL    := $(LANE_DIR)/final
+LANE_ROUTED_VIEWS := $(LANE_FINAL)/mfsr_lane.lef $(LANE_FINAL)/mfsr_lane.lib \
+                 $(LANE_FINAL)/mfsr_lane_typical.lib $(LANE_FINAL)/mfsr_lane_fast.lib
 PNR_THREADS   := 8
 PICTURE_WIDTH := 1200
 PICTURE_DRAWN := 4800
@@ -39,7 +43,8 @@ define run_stage
 endef
 
 .PHONY: place-lane-global place-lane abstract-lane place-top pictures
-.PHONY: check-floorplan check-floorplan-global check-stage-fails
+.PHONY: cts-lane route-lane final-lane lane
+.PHONY: check-floorplan check-floorplan-global check-stage-fails check-route-fails
 
 # ------------------------------------------------------------------
 # Lane
@@ -83,6 +88,82 @@ $(LANE_VIEWS) &: $(STAMPS)/lane-abstract.sha
 	    > $(LANE_DIR)/logs/4_abstract_$$corner.log 2>&1 || \
 	    { tail -n 30 $(LANE_DIR)/logs/4_abstract_$$corner.log; exit 1; }; \
 	done
+
+# ------------------------------------------------------------------
+# Lane: clock tree, routing and final views
+# ------------------------------------------------------------------
+
+cts-lane:   $(LANE_DIR)/4_cts.odb
+route-lane: $(LANE_DIR)/5_route.odb
+final-lane: $(LANE_DIR)/6_final.odb $(LANE_ROUTED_VIEWS) $(LANE_FINAL)/mfsr_lane.gds $(LANE_FINAL)/mfsr_lane.png
+lane:       final-lane
+
+STAMP_INPUTS_lane-cts      = flow/lane/4_cts.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_DIR)/3_place.odb
+STAMP_INPUTS_lane-route    = flow/lane/5_route.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_DIR)/4_cts.odb
+STAMP_INPUTS_lane-final    = flow/lane/6_final.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_DIR)/5_route.odb
+STAMP_INPUTS_lane-views    = flow/lane/6_abstract.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_DIR)/6_final.odb \
+                             $(LANE_FINAL)/mfsr_lane.spef
+STAMP_INPUTS_lane-gds      = scripts/stream_gds.py $(LANE_DIR)/6_final.def $(STAMPS)/kit.sha \
+                             $(LANE_GDS_CELLS) $(PLATFORM)/KLayout/asap7.lyt
+STAMP_INPUTS_picture-final = scripts/layout_picture.tcl $(LANE_DIR)/6_final.def
+STAMP_SETTINGS_lane-cts      = $(PNR_VERSION) threads $(PNR_THREADS) corners slow fast
+STAMP_SETTINGS_lane-route    = $(PNR_VERSION) threads $(PNR_THREADS) corners slow fast
+STAMP_SETTINGS_lane-final    = $(PNR_VERSION) threads $(PNR_THREADS) corners slow fast
+STAMP_SETTINGS_lane-views    = $(PNR_VERSION) threads $(PNR_THREADS) corners slow typical fast, no port drivers
+STAMP_SETTINGS_lane-gds      = $(KLAYOUT_VERSION)
+STAMP_SETTINGS_picture-final = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN)
+
+LANE_GDS_CELLS  = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_VERSION = $(shell $(KLAYOUT) -v 2>&1 | head -n 1)
+
+$(STAMPS)/lane-cts.sha:      $(LANE_DIR)/3_place.odb
+$(STAMPS)/lane-route.sha:    $(LANE_DIR)/4_cts.odb
+$(STAMPS)/lane-final.sha:    $(LANE_DIR)/5_route.odb
+$(STAMPS)/lane-views.sha:    $(LANE_DIR)/6_final.odb
+$(STAMPS)/lane-gds.sha:      $(LANE_DIR)/6_final.odb
+$(STAMPS)/picture-final.sha: $(LANE_DIR)/6_final.odb
+
+$(LANE_DIR)/4_cts.odb: $(STAMPS)/lane-cts.sha
+	$(call run_stage,flow/lane/4_cts.tcl)
+
+$(LANE_DIR)/5_route.odb: $(STAMPS)/lane-route.sha
+	$(call run_stage,flow/lane/5_route.tcl)
+
+# The final stage also writes the routed netlist and the extracted SPEF
+$(LANE_DIR)/6_final.odb: $(STAMPS)/lane-final.sha
+	$(call run_stage,flow/lane/6_final.tcl)
+
+$(LANE_DIR)/6_final.def $(LANE_FINAL)/mfsr_lane.spef: $(LANE_DIR)/6_final.odb
+
+# One corner to a session, as for the placed views
+$(LANE_ROUTED_VIEWS) &: $(STAMPS)/lane-views.sha
+	@mkdir -p $(LANE_DIR)/logs
+	@for corner in slow typical fast; do \
+	  echo "lane routed timing view, $$corner corner"; \
+	  SDC_NO_DRIVERS=1 PNR_CORNER=$$corner $(PNR) -exit flow/lane/6_abstract.tcl \
+	    > $(LANE_DIR)/logs/6_abstract_$$corner.log 2>&1 || \
+	    { tail -n 30 $(LANE_DIR)/logs/6_abstract_$$corner.log; exit 1; }; \
+	done
+
+# The SRAMs have no layout in the kit, so their cells stay empty and the
+# sign-off takes them as black boxes.
+$(LANE_FINAL)/mfsr_lane.gds: $(STAMPS)/lane-gds.sha
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd def=$(LANE_DIR)/6_final.def -rd out=$@ \
+	  -rd lefs="$(wildcard $(KIT)/lef/*tech*.lef) $(wildcard $(KIT)/lef/asap7sc7p5t_28_*.lef) $(wildcard $(KIT)/lef/fakeram*.lef)" \
+	  -rd gds="$(LANE_GDS_CELLS)" -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd empty='^fakeram' \
+	  > $(LANE_DIR)/logs/stream_gds.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/stream_gds.log; exit 1; }
+	@grep '^stream_gds:' $(LANE_DIR)/logs/stream_gds.log
+
+$(LANE_FINAL)/mfsr_lane.png: $(STAMPS)/picture-final.sha
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_KIT=$(KIT) PICTURE_WIDTH=$(PICTURE_DRAWN) \
+	  PICTURE_DEF=$(LANE_DIR)/6_final.def PICTURE_PNG=$(@:.png=.full.png) \
+	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(LANE_DIR)/logs/picture_final.log 2>&1 || \
+	  { tail -n 20 $(LANE_DIR)/logs/picture_final.log; exit 1; }
+	$(MAGICK) $(@:.png=.full.png) -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$@
+	@rm -f $(@:.png=.full.png)
+	@echo "picture $@, $$(stat -c %s $@) bytes"
 
 # ------------------------------------------------------------------
 # Top
@@ -167,6 +248,24 @@ check-stage-fails: $(LANE_DIR)/1_floorplan.odb
 	  grep "^check: FAIL" $(PNR_DIR)/faults/$$fault.log | head -n 1; \
 	done
 	@echo "check-stage-fails: every fault was refused"
+
+# The routing check must refuse the routed lane with one cell moved onto
+# its neighbour, and the stream must refuse a GDS without the LVT and
+# SLVT cells.
+check-route-fails: $(LANE_DIR)/5_route.odb $(LANE_DIR)/6_final.def
+	@mkdir -p $(PNR_DIR)/faults
+	@if FAULT=route_short $(PNR) -exit flow/common/faults.tcl > $(PNR_DIR)/faults/route_short.log 2>&1; then \
+	  echo "check-route-fails: route_short was not refused"; exit 1; fi
+	@grep -q "^clean routed lane passes" $(PNR_DIR)/faults/route_short.log && \
+	  grep "^check: FAIL routing violations" $(PNR_DIR)/faults/route_short.log || \
+	  { echo "check-route-fails: route_short ended without the check's verdict"; tail -n 5 $(PNR_DIR)/faults/route_short.log; exit 1; }
+	@if $(KLAYOUT) -zz -r scripts/stream_gds.py -rd def=$(LANE_DIR)/6_final.def -rd out=$(PNR_DIR)/faults/missing_cells.gds \
+	  -rd lefs="$(wildcard $(KIT)/lef/*tech*.lef) $(wildcard $(KIT)/lef/asap7sc7p5t_28_*.lef) $(wildcard $(KIT)/lef/fakeram*.lef)" \
+	  -rd gds="$(firstword $(LANE_GDS_CELLS))" -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd empty='^fakeram' \
+	  > $(PNR_DIR)/faults/missing_cells.log 2>&1; then echo "check-route-fails: missing_cells was not refused"; exit 1; fi
+	@grep "^stream_gds: cells without layout" $(PNR_DIR)/faults/missing_cells.log || \
+	  { echo "check-route-fails: missing_cells ended without the check's verdict"; exit 1; }
+	@echo "check-route-fails: every fault was refused"
 
 # ------------------------------------------------------------------
 # Housekeeping

@@ -10,8 +10,8 @@ design  = "designs/mfsr_lane.json"
 # ------------------------------------------------------------------
 [files]
 synth = "build/synth/mfsr_lane/netlist.v"
-def   = "build/pnr/mfsr_lane/final.def"
-gds   = "build/pnr/mfsr_lane/final.gds"
+def   = "build/pnr/lane/6_final.def"
+gds   = "build/pnr/lane/final/mfsr_lane.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -65,3 +65,11 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the lane takes a synchronous reset from the top and has no reset synchronizer to bypass; the port keeps the lane's scan ports alike to the top's"

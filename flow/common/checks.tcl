@@ -135,6 +135,26 @@ proc check_cell_placement {} {
   check_result "illegal cell placements" $failed $message
 }
 
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# The router's checker returns nothing, so the markers in its report are
+# counted. A missing report fails the check.
+proc check_routing {report} {
+  file delete $report
+  drt::check_drc -output_file $report
+  if {![file exists $report]} {
+    check_result "routing violations" 1 "no report written to $report"
+    return
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set markers [regexp -all -line -inline {^violation type: .*$} $text]
+  check_result "routing violations" [llength $markers] [lindex $markers 0]
+}
+
 proc check_stage {} {
   check_supply_pins
   check_macros

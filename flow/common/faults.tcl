@@ -6,16 +6,25 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. lane config.tcl]
 
 set fault [setting FAULT ""]
-if {$fault ni {sdc_miss unconstrained supply_pin macro_overlap macro_outside}} {
+if {$fault ni {sdc_miss unconstrained supply_pin macro_overlap macro_outside route_short}} {
   error "FAULT must name a fault, not '$fault'"
 }
 
-load_stage $level 1_floorplan $sdc_func
-check_stage
-if {$check_faults > 0} {
-  error "the lane floorplan fails its checks before any fault is put in"
+# Routing faults go into the routed lane, the others into its floorplan
+if {$fault eq "route_short"} {
+  set ::clock_tree_built 1
+  load_stage $level 5_route $sdc_func
+  check_routing [file join $pnr_dir faults route_clean.rpt]
+  set stage "routed lane"
+} else {
+  load_stage $level 1_floorplan $sdc_func
+  check_stage
+  set stage "floorplan"
 }
-puts "clean floorplan passes, putting in $fault"
+if {$check_faults > 0} {
+  error "the lane $stage fails its checks before any fault is put in"
+}
+puts "clean $stage passes, putting in $fault"
 
 set block [ord::get_db_block]
 set srams [macros_of $frame_sram]
@@ -52,6 +61,16 @@ switch $fault {
     [lindex $srams 1] setLocation [expr {$x + [dbu 2.0]}] $y
     [lindex $srams 1] setPlacementStatus FIRM
     check_macros
+  }
+  route_short {
+    foreach inst [$block getInsts] {
+      if {[string match NAND2* [[$inst getMaster] getName]]} {
+        break
+      }
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [dbu [expr {2 * $site_width}]]}] $y
+    check_routing [file join $pnr_dir faults route_short.rpt]
   }
   macro_outside {
     set core [$block getCoreArea]

@@ -52,7 +52,23 @@ proc kit_files {pattern} {
   return $files
 }
 
-proc read_kit {} {
+proc corner_libs {pattern} {
+  # Where the kit holds two releases of a library, the later one is read
+  set newest {}
+  foreach lib [kit_files [list lib/*_RVT$pattern lib/*_LVT$pattern lib/*_SLVT$pattern]] {
+    dict set newest [regsub {_nldm_.*$} [file tail $lib] ""] $lib
+  }
+  set libs [dict values $newest]
+  foreach macro $::macro_masters {
+    lappend libs [kit_files lib/$macro.lib*]
+  }
+  return $libs
+}
+
+# With no corners named, the session has the one corner of PNR_CORNER.
+# Repair after the clock tree names slow and fast, and the SRAMs' typical
+# views then stand in both.
+proc read_kit {{corners {}}} {
   read_lef [kit_files lef/*tech*.lef]
   foreach vt $::cell_vts {
     read_lef [kit_files lef/asap7sc7p5t_28_${vt}_*.lef]
@@ -60,16 +76,17 @@ proc read_kit {} {
   foreach macro $::macro_masters {
     read_lef [kit_files lef/$macro.lef]
   }
-  # Where the kit holds two releases of a library, the later one is read
-  set newest {}
-  foreach lib [kit_files [list lib/*_RVT$::corner_pattern lib/*_LVT$::corner_pattern lib/*_SLVT$::corner_pattern]] {
-    dict set newest [regsub {_nldm_.*$} [file tail $lib] ""] $lib
+  if {[llength $corners] == 0} {
+    foreach lib [corner_libs $::corner_pattern] {
+      read_liberty $lib
+    }
+    return
   }
-  foreach lib [dict values $newest] {
-    read_liberty $lib
-  }
-  foreach macro $::macro_masters {
-    read_liberty [kit_files lib/$macro.lib*]
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach lib [corner_libs [dict get $::corner_patterns $name]] {
+      read_liberty -corner $name $lib
+    }
   }
 }
 
@@ -88,8 +105,8 @@ proc read_constraints {sdc} {
 # Stages
 # ------------------------------------------------------------------
 
-proc load_stage {level stage sdc {block_libs {}}} {
-  read_kit
+proc load_stage {level stage sdc {block_libs {}} {corners {}}} {
+  read_kit $corners
   foreach lib $block_libs {
     read_liberty $lib
   }
@@ -144,7 +161,7 @@ proc standard_cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
       continue
     }
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -200,6 +217,7 @@ proc report_stage {level stage} {
   set utilization [expr {100.0 * [standard_cell_area] / ($core_area - [macro_area])}]
   puts [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps, utilization %.1f%%" \
     $level $stage [sta::worst_slack -max] [sta::total_negative_slack -max] $utilization]
-  puts [format "%s %s: worst hold slack %.1f ps (ideal clocks), cell area %.1f um2, %d instances" \
-    $level $stage [sta::worst_slack -min] [standard_cell_area] [llength [[ord::get_db_block] getInsts]]]
+  set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated" : "ideal"}]
+  puts [format "%s %s: worst hold slack %.1f ps (%s clocks), cell area %.1f um2, %d instances" \
+    $level $stage [sta::worst_slack -min] $clocks [standard_cell_area] [llength [[ord::get_db_block] getInsts]]]
 }

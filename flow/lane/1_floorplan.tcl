@@ -75,6 +75,26 @@ while {[llength $free] > 0} {
 # Outline
 # ------------------------------------------------------------------
 
+proc put_pins_on_tracks {inst} {
+  set pitch  [dbu $::macro_pin_pitch]
+  set offset [dbu $::macro_pin_offset]
+  set pin    ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin $iterm
+      break
+    }
+  }
+  set box    [$pin getBBox]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  set shift  [expr {($centre - $offset) % $pitch}]
+  lassign [$inst getLocation] x y
+  if {$y - $shift < [[[ord::get_db_block] getCoreArea] yMin]} {
+    set shift [expr {$shift - $pitch}]
+  }
+  $inst setLocation $x [expr {$y - $shift}]
+}
+
 set frame_master [[lindex $frame_srams 0] getMaster]
 set frame_w  [microns [$frame_master getWidth]]
 set frame_h  [microns [$frame_master getHeight]]
@@ -155,7 +175,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set record_x [snap_up [expr {$core_lx + $row_end - $pair_gap + $pair_channel}] $site_width]
     $record setLocation [dbu $record_x] [dbu [expr {$core_uy - $record_h}]]
   }
+  # The SRAM pins lie on M4 at the track pitch, and the router finds no
+  # way into a pin between tracks, so each SRAM is moved down (up at the
+  # core's edge) until its pins are on M4 tracks.
   foreach inst [concat $frame_srams [list $record]] {
+    put_pins_on_tracks $inst
     $inst setPlacementStatus FIRM
   }
 

@@ -16,6 +16,8 @@ set die_margin          1.08
 set pair_channel        16.0
 set macro_halo          1.0
 set pair_gap            [expr {2 * $macro_halo}]
+set macro_pin_pitch     0.048
+set macro_pin_offset    0.012
 set frame_sram          fakeram_256x64
 set record_sram         fakeram7_128x64
 
@@ -48,3 +50,28 @@ set strap_offset        1.5
 
 set tap_distance        25
 set placement_density   0.65
+
+# ------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------
+
+set repair_corners      {slow fast}
+set clock_wire_layer    M5
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer   BUFx12_ASAP7_75t_L
+set sram_clock_buffer   BUFx8_ASAP7_75t_L
+set clock_slew          60
+set clock_skew          25
+set setup_margin        10
+set hold_margin         20
+set slew_margin         10
+set cap_margin          10
+set test_ports          {scan_en scan_mode}
+
+# ------------------------------------------------------------------
+# Routing and finish
+# ------------------------------------------------------------------
+
+set layer_adjustments   {M2 0.15 M3 0.1 M4 0.1 M5 0.1}
+set filler_masters      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set picture_width       1200

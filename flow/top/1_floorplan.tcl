@@ -52,13 +52,22 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 
 # ------------------------------------------------------------------
+# Tracks
+# ------------------------------------------------------------------
+
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $routing_layers
+
+# ------------------------------------------------------------------
 # Lanes
 # ------------------------------------------------------------------
 
 # u_lane0 to u_lane2 fill the west column from the north, u_lane3 to
 # u_lane5 the east one. The lanes stay unrotated, so that their pins
 # face the channel below each of them. Channels are snapped down to the
-# site grid, to stay within their limit.
+# site grid, to stay within their limit. place_macro then moves each
+# lane by a few nanometres at most, so that its pins lie on the top's
+# tracks, which the router needs to reach them.
 set lanes_lx [snap_up [expr {$core_lx + $strip_w}] $site_width]
 set index 0
 foreach inst $lanes {
@@ -66,10 +75,10 @@ foreach inst $lanes {
   set row    [expr {$index % $lane_rows}]
   set x [expr {$lanes_lx + floor($column * ($lane_w + $lane_channel) / $site_width) * $site_width}]
   set y [expr {$core_uy - ($row + 1) * $lane_h - $row * $lane_channel}]
-  $inst setOrient R0
-  $inst setLocation [dbu $x] [dbu $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM
-  puts [format "%s at %.3f %.3f" [$inst getName] $x $y]
+  lassign [$inst getLocation] placed_x placed_y
+  puts [format "%s at %.3f %.3f" [$inst getName] [microns $placed_x] [microns $placed_y]]
   incr index
 }
 
@@ -114,13 +123,6 @@ foreach inst $lanes {
   $gate setPlacementStatus FIRM
   puts [format "%s at %.3f %.3f for %s" [$gate getName] $gate_x $gate_y [$inst getName]]
 }
-
-# ------------------------------------------------------------------
-# Tracks
-# ------------------------------------------------------------------
-
-source $platform_dir/openRoad/make_tracks.tcl
-set_routing_layers -signal $routing_layers
 
 # ------------------------------------------------------------------
 # Grid

@@ -11,9 +11,8 @@ set lane_lef   [setting LANE_LEF    $pnr_dir/lane/$lane.lef]
 set lane_lib   [setting LANE_LIB    $pnr_dir/lane/$lane.lib]
 set lane_final [setting LANE_FINAL  $pnr_dir/lane/final]
 set lane_views [dict create \
-  slow    $lane_final/$lane.lib \
-  typical $lane_final/${lane}_typical.lib \
-  fast    $lane_final/${lane}_fast.lib]
+  slow $lane_final/$lane.lib \
+  fast $lane_final/${lane}_fast.lib]
 
 # ------------------------------------------------------------------
 # Floorplan
@@ -77,11 +76,10 @@ set clock_root_buffer   BUFx12_ASAP7_75t_L
 set clock_slew          60
 set clock_skew          25
 set setup_margin        10
-set hold_margin         15
+set hold_margin         5
 set slew_margin         10
 set cap_margin          10
 set test_ports          {scan_en scan_mode}
-set scan_enable_buffer  BUFx12_ASAP7_75t_L
 set scan_enable_fanout  24
 
 # ------------------------------------------------------------------
@@ -97,7 +95,8 @@ set filler_masters      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_7
 # ------------------------------------------------------------------
 
 # Each corner gets the lane's own view of that corner, never the slow
-# one for both, since that hides hold at the fast corner.
+# one for both, since that hides hold at the fast corner. The router's
+# settings of its own come from the tool folder (ROUTER_SETTINGS).
 proc load_top_stage {stage} {
   read_kit $::repair_corners
   foreach corner $::repair_corners {
@@ -109,9 +108,13 @@ proc load_top_stage {stage} {
   }
   read_db $::pnr_dir/$::level/$stage.odb
   read_constraints $::sdc_func
+  set settings [setting ROUTER_SETTINGS ""]
+  if {$settings ne ""} {
+    source $settings
+  }
 }
 
-proc report_corner_hold {level stage} {
+proc report_corners {level stage} {
   foreach corner $::repair_corners {
     puts [format "%s %s: %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps" $level $stage $corner \
       [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]

@@ -1,0 +1,182 @@
+# ------------------------------------------------------------------
+# 4_cts.tcl : merge lane clock tree and timing repair
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common settings.tcl]
+source [file join [file dirname [info script]] config.tcl]
+
+load_stage $level 3_place $sdc_func {} $repair_corners
+set_routing_layers -signal $routing_layers
+set_dont_use $dont_use_cells
+
+# The platform's clock wire is far more resistive than M5, which the
+# tree is routed on.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the registers, and their 50 ps input hold would then cost many
+# buffers. Their pins leave the clock net for the build, and are hung on
+# the register tree after it.
+set block      [ord::get_db_block]
+set sram_nets  {}
+foreach master $macro_masters {
+  foreach sram [macros_of $master] {
+    set pin [$sram findITerm clk]
+    dict set sram_nets [$sram getName] [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+
+# ------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_slew $clock_slew -max_skew $clock_skew
+
+# Leaf nets below a source net, reached through the tree's buffers and
+# inverters, that drive a register clock pin
+proc register_leaves {net_name} {
+  set leaves {}
+  set queue  [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set feeds_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] &&
+                ![string match ICG* [$master getName]]} {
+        set feeds_register 1
+      }
+    }
+    if {$feeds_register} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc nearest_sink {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $iterm $distance]
+    }
+  }
+  return $best
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# An SRAM clock pin loads as much as fifty flops, which would slow every
+# register on its leaf. Each SRAM gets a buffer of its own beside the
+# leaf buffer nearest to it, fed from the same net, so that it is
+# clocked with that leaf's registers.
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set index 0
+dict for {name net_name} $sram_nets {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found px py
+  set best ""
+  foreach leaf [register_leaves $net_name] {
+    set sink [nearest_sink $leaf $px $py]
+    if {$best eq "" || [lindex $sink 1] < [lindex $best 1]} {
+      set best [list $leaf [lindex $sink 1]]
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf of $net_name for $name"
+  }
+  set leaf   [lindex $best 0]
+  set driver [net_driver $leaf]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "leaf [$leaf getName] of $name is not driven by a buffer"
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set net    [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM %s clocked beside %s, %.1f um from its nearest register" \
+    $name [$driver getName] [microns [lindex $best 1]]]
+  incr index
+}
+detailed_placement
+connect_supplies
+
+# ------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------
+
+# Port delays count from the mean register arrival once a tree stands.
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# The scan ports are freed for hold repair, so that the shift paths
+# (scan_en and scan_mode at 1) are padded together with the functional
+# ones. Their setup is not timed here, since shift runs at 10 ns and the
+# functional mode holds both ports at 0.
+unset_case_analysis [get_ports $test_ports]
+set_false_path -setup -from [get_ports $test_ports]
+repair_timing -hold -hold_margin $hold_margin
+report_checks -path_delay min -group_path_count 5 -digits 1 -format end
+
+detailed_placement
+check_cell_placement
+connect_supplies
+
+# Func constraints again for the report
+read_constraints $sdc_func
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage $level 4_cts
+report_clock_skew -digits 1
+
+check_stage
+end_on_faults
+save_stage $level 4_cts

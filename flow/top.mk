@@ -1,0 +1,113 @@
+# ------------------------------------------------------------------
+# top.mk : top clock trees, routing, GDS and picture
+# ------------------------------------------------------------------
+
+# Included by the root Makefile after flow/flow.mk, whose stamps,
+# run_stage and lane rules it uses.
+TOP_FINAL           := $(TOP_DIR)/final
+TOP_THREADS         := 4
+TOP_ROUTER_SETTINGS := tools/router_settings.tcl
+TOP_STAGE_ENV        = PNR_THREADS=$(TOP_THREADS) LANE_FINAL=$(LANE_FINAL) ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS)
+TOP_LANE_VIEWS       = $(LANE_ROUTED_VIEWS)
+
+.PHONY: cts-top route-top final-top top
+
+cts-top:   $(TOP_DIR)/4_cts.odb
+route-top: $(TOP_DIR)/5_route.odb
+final-top: $(TOP_DIR)/6_final.odb $(TOP_FINAL)/mfsr.gds $(TOP_FINAL)/mfsr.png
+top:       final-top
+
+# ------------------------------------------------------------------
+# Floorplan and placement on the routed lane
+# ------------------------------------------------------------------
+
+# The top is floorplanned and placed on the routed lane's abstract and
+# slow view, which the route and the sign-off need. The placed lane's
+# views close fewer layers and give the lane no clock insertion delay.
+TOP_PLACE_STAGES := $(TOP_DIR)/1_floorplan.odb $(TOP_DIR)/2_place_global.odb $(TOP_DIR)/3_place.odb
+
+$(TOP_PLACE_STAGES): export LANE_LEF = $(LANE_FINAL)/mfsr_lane.lef
+$(TOP_PLACE_STAGES): export LANE_LIB = $(LANE_FINAL)/mfsr_lane.lib
+$(TOP_PLACE_STAGES): export PNR_THREADS = $(TOP_THREADS)
+
+STAMP_INPUTS_top-floorplan    += $(LANE_FINAL)/mfsr_lane.lef $(LANE_FINAL)/mfsr_lane.lib
+STAMP_INPUTS_top-place_global += $(LANE_FINAL)/mfsr_lane.lib
+STAMP_INPUTS_top-place        += $(LANE_FINAL)/mfsr_lane.lib
+
+$(STAMPS)/top-floorplan.sha:    $(LANE_FINAL)/mfsr_lane.lef $(LANE_FINAL)/mfsr_lane.lib
+$(STAMPS)/top-place_global.sha: $(LANE_FINAL)/mfsr_lane.lib
+$(STAMPS)/top-place.sha:        $(LANE_FINAL)/mfsr_lane.lib
+
+# ------------------------------------------------------------------
+# Clock trees, routing and final database
+# ------------------------------------------------------------------
+
+STAMP_INPUTS_top-cts   = flow/top/4_cts.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_ROUTER_SETTINGS) $(TOP_LANE_VIEWS) \
+                         $(TOP_DIR)/3_place.odb
+STAMP_INPUTS_top-route = flow/top/5_route.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_ROUTER_SETTINGS) $(TOP_LANE_VIEWS) \
+                         $(TOP_DIR)/4_cts.odb
+STAMP_INPUTS_top-final = flow/top/6_final.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_ROUTER_SETTINGS) $(TOP_LANE_VIEWS) \
+                         $(TOP_DIR)/5_route.odb
+STAMP_SETTINGS_top-cts   = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast
+STAMP_SETTINGS_top-route = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast
+STAMP_SETTINGS_top-final = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast
+
+$(STAMPS)/top-cts.sha:   $(TOP_DIR)/3_place.odb $(TOP_LANE_VIEWS)
+$(STAMPS)/top-route.sha: $(TOP_DIR)/4_cts.odb
+$(STAMPS)/top-final.sha: $(TOP_DIR)/5_route.odb
+
+$(TOP_DIR)/4_cts.odb: $(STAMPS)/top-cts.sha
+	$(call run_stage,flow/top/4_cts.tcl,$(TOP_STAGE_ENV))
+
+$(TOP_DIR)/5_route.odb: $(STAMPS)/top-route.sha
+	$(call run_stage,flow/top/5_route.tcl,$(TOP_STAGE_ENV))
+
+# The final stage also writes the routed netlist and the extracted SPEF
+$(TOP_DIR)/6_final.odb: $(STAMPS)/top-final.sha
+	$(call run_stage,flow/top/6_final.tcl,$(TOP_STAGE_ENV))
+
+$(TOP_DIR)/6_final.def $(TOP_FINAL)/mfsr.v $(TOP_FINAL)/mfsr.spef: $(TOP_DIR)/6_final.odb
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+# The top is streamed with the lane and the SRAMs as empty cells, then
+# the lane's own GDS is merged in. The SRAMs have no layout in the kit
+# and stay empty, as in the lane.
+STAMP_INPUTS_top-gds   = scripts/stream_gds.py scripts/merge_gds.py $(TOP_DIR)/6_final.def $(STAMPS)/kit.sha \
+                         $(LANE_GDS_CELLS) $(PLATFORM)/KLayout/asap7.lyt $(LANE_FINAL)/mfsr_lane.lef \
+                         $(LANE_FINAL)/mfsr_lane.gds
+STAMP_SETTINGS_top-gds = $(KLAYOUT_VERSION)
+
+$(STAMPS)/top-gds.sha: $(TOP_DIR)/6_final.odb $(LANE_FINAL)/mfsr_lane.gds
+
+$(TOP_FINAL)/mfsr.gds: $(STAMPS)/top-gds.sha
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd def=$(TOP_DIR)/6_final.def -rd out=$(@:.gds=.cells.gds) \
+	  -rd lefs="$(wildcard $(KIT)/lef/*tech*.lef) $(wildcard $(KIT)/lef/asap7sc7p5t_28_*.lef) $(wildcard $(KIT)/lef/fakeram*.lef) $(LANE_FINAL)/mfsr_lane.lef" \
+	  -rd gds="$(LANE_GDS_CELLS)" -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd empty='^(fakeram.*|mfsr_lane)$$' \
+	  > $(TOP_DIR)/logs/stream_gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/stream_gds.log; exit 1; }
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd top=$(@:.gds=.cells.gds) -rd blocks=$(LANE_FINAL)/mfsr_lane.gds -rd out=$@ \
+	  >> $(TOP_DIR)/logs/stream_gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/stream_gds.log; exit 1; }
+	@rm -f $(@:.gds=.cells.gds)
+	@grep -E '^(stream|merge)_gds:' $(TOP_DIR)/logs/stream_gds.log
+
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+
+STAMP_INPUTS_picture-top-final   = scripts/layout_picture.tcl $(TOP_DIR)/6_final.def $(LANE_FINAL)/mfsr_lane.lef
+STAMP_SETTINGS_picture-top-final = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN)
+
+$(STAMPS)/picture-top-final.sha: $(TOP_DIR)/6_final.odb
+
+$(TOP_FINAL)/mfsr.png: $(STAMPS)/picture-top-final.sha
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_KIT=$(KIT) PICTURE_WIDTH=$(PICTURE_DRAWN) \
+	  PICTURE_BLOCKS=$(LANE_FINAL)/mfsr_lane.lef PICTURE_DEF=$(TOP_DIR)/6_final.def PICTURE_PNG=$(@:.png=.full.png) \
+	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1 || \
+	  { tail -n 20 $(TOP_DIR)/logs/picture_final.log; exit 1; }
+	$(MAGICK) $(@:.png=.full.png) -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$@
+	@rm -f $(@:.png=.full.png)
+	@echo "picture $@, $$(stat -c %s $@) bytes"
