@@ -41,7 +41,9 @@ set rail_width          0.018
 set strap_layer         M5
 set strap_width         0.12
 set strap_spacing       0.072
-set strap_pitch         5.4
+# At 5.4 um the M2 rails in the SRAM channels dropped 0.92% against the
+# lane's 0.75% share (signoff_lane_03), so the straps are twice as dense.
+set strap_pitch         2.7
 set strap_offset        1.5
 
 # ------------------------------------------------------------------

@@ -76,7 +76,9 @@ set clock_root_buffer   BUFx12_ASAP7_75t_L
 set clock_slew          60
 set clock_skew          25
 set setup_margin        10
-set hold_margin         5
+# Raised from 5 ps after top_route_13 left scan-in paths 3.5 ps short of
+# hold at the fast corner.
+set hold_margin         12
 set slew_margin         10
 set cap_margin          10
 set test_ports          {scan_en scan_mode}
