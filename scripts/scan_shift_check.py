@@ -463,6 +463,8 @@ def write_models(out, netlist, block_cells, block_clock, sources):
             base = f"{match.group(1)}_ASAP7_75t_R"
             if cell in empty:
                 text = empty[cell]
+            elif base in empty:
+                text = empty[base]
             elif base in own:
                 text = own[base]
             elif SEQUENTIAL.match(cell):
