@@ -132,7 +132,7 @@ handoff:
 	done
 	cp $(BUILD)/pnr/lane/final/mfsr_lane.gds $(BUILD)/pnr/lane/final/mfsr_lane.lef $(HANDOFF)/mfsr_lane/
 	cp $(BUILD)/pnr/lane/final/*.lib $(HANDOFF)/mfsr_lane/
-	cp $(BUILD)/pnr/top/final/mfsr.gds $(HANDOFF)/mfsr/
+	cp $(BUILD)/pnr/top/final/mfsr.gds $(BUILD)/pnr/top/final/mfsr.lef $(BUILD)/pnr/top/final/mfsr_*.lib $(HANDOFF)/mfsr/
 	@echo "handoff: views in $(HANDOFF)"
 
 # ------------------------------------------------------------------

@@ -105,23 +105,24 @@ that are dropped with ``ERROR.DISABLED``.
 4. Hand-off views
 =================
 
-``make handoff`` builds both levels from a clean checkout and writes the
-views of each level to ``build/handoff/mfsr`` and
-``build/handoff/mfsr_lane``. The SoC needs only the top's views, which are
-listed below.
+``make signoff`` builds both levels from a clean checkout and signs them
+off, and ``make handoff`` then gathers the views of each level into
+``build/handoff/mfsr`` and ``build/handoff/mfsr_lane``. The SoC needs only
+the top's views, which are listed below.
 
-=================  =======================================  =================
-View               File                                     Corners or modes
-=================  =======================================  =================
-Layout             ``mfsr.gds``                             lanes merged in
-Abstract           ``mfsr.lef``                             M1 to M7 pins
-Timing             ``mfsr_slow.lib``, ``mfsr_fast.lib``     SS 0.63 V 100 C,
-                                                            FF 0.77 V 0 C
-Netlist            ``mfsr.v``                               routed, lanes as
-                                                            instances
-Parasitics         ``mfsr_slow.spef``, ``mfsr_fast.spef``   slow, fast
-Constraints        ``mfsr_func.sdc``, ``mfsr_shift.sdc``    func, shift
-=================  =======================================  =================
+=================  ============================================  ==================
+View               File                                          Corners or modes
+=================  ============================================  ==================
+Layout             ``mfsr.gds``                                  lanes merged in
+Abstract           ``mfsr.lef``                                  M1 to M7 pins
+Timing             ``mfsr_slow.lib``, ``mfsr_typical.lib``,      the kit's SS, TT
+                   ``mfsr_fast.lib``                             and FF corners
+Netlist            ``mfsr.v``                                    routed, lanes as
+                                                                 instances
+Parasitics         one SPEF per corner of the sign-off run       SS, TT, FF
+Constraints        ``mfsr.func.sdc``, ``mfsr.shift.sdc``,        func, shift
+                   ``mfsr.common.sdc``
+=================  ============================================  ==================
 
 The SRAM macros have a typical-only timing model, so every timing figure
 through them is an estimate.

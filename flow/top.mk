@@ -9,12 +9,13 @@ TOP_THREADS         := 4
 TOP_ROUTER_SETTINGS := tools/router_settings.tcl
 TOP_STAGE_ENV        = PNR_THREADS=$(TOP_THREADS) LANE_FINAL=$(LANE_FINAL) ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS)
 TOP_LANE_VIEWS       = $(LANE_ROUTED_VIEWS)
+TOP_VIEWS           := $(TOP_FINAL)/mfsr.lef $(TOP_FINAL)/mfsr_slow.lib $(TOP_FINAL)/mfsr_typical.lib $(TOP_FINAL)/mfsr_fast.lib
 
 .PHONY: cts-top route-top final-top top
 
 cts-top:   $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_DIR)/5_route.odb
-final-top: $(TOP_DIR)/6_final.odb $(TOP_FINAL)/mfsr.gds $(TOP_FINAL)/mfsr.png
+final-top: $(TOP_DIR)/6_final.odb $(TOP_FINAL)/mfsr.gds $(TOP_FINAL)/mfsr.png $(TOP_VIEWS)
 top:       final-top
 
 # ------------------------------------------------------------------
@@ -67,6 +68,24 @@ $(TOP_DIR)/6_final.odb: $(STAMPS)/top-final.sha
 	$(call run_stage,flow/top/6_final.tcl,$(TOP_STAGE_ENV))
 
 $(TOP_DIR)/6_final.def $(TOP_FINAL)/mfsr.v $(TOP_FINAL)/mfsr.spef: $(TOP_DIR)/6_final.odb
+
+# ------------------------------------------------------------------
+# Abstract and timing views for the SoC
+# ------------------------------------------------------------------
+
+STAMP_INPUTS_top-views   = flow/top/7_views.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_LANE_VIEWS) $(TOP_DIR)/6_final.odb \
+                           $(TOP_FINAL)/mfsr.spef
+STAMP_SETTINGS_top-views = $(PNR_VERSION) threads $(TOP_THREADS) corners slow typical fast, no port drivers
+
+$(STAMPS)/top-views.sha: $(TOP_DIR)/6_final.odb
+
+$(TOP_VIEWS) &: $(STAMPS)/top-views.sha
+	@for corner in slow typical fast; do \
+	  echo "top routed timing view, $$corner corner"; \
+	  $(TOP_STAGE_ENV) SDC_NO_DRIVERS=1 PNR_CORNER=$$corner $(PNR) -exit flow/top/7_views.tcl \
+	    > $(TOP_DIR)/logs/7_views_$$corner.log 2>&1 || \
+	    { tail -n 30 $(TOP_DIR)/logs/7_views_$$corner.log; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------
 # GDS
