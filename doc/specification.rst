@@ -658,26 +658,26 @@ the pins at the far lane's near end, about 220 um.
 10.3 Outlines at RTL freeze
 ---------------------------
 
-Both outlines were set from the first full synthesis and are fixed at RTL
+Both outlines follow from the synthesized netlist and are fixed at RTL
 freeze. The lane's height follows from the scan-inserted standard-cell
 area, taps included, at 52% of the core less the macros, and its width from
 the row of four SRAM pairs and the 1.08 um core margin. The top's height
 follows from three lane rows, two 12 um channels and the margins, and its
-width is twice its height. The figures come from the floorplan stage of
-runs lane_place_04 and top_route_04 and are listed below.
+width is twice its height. The figures come from the floorplan stages of
+the layouts of runs signoff_lane_04 and signoff_top_02 and are listed below.
 
 =================================  ===================  ===================
 Figure                             Lane                 Top
 =================================  ===================  ===================
-Die                                206.01 x 75.33 um    528.66 x 264.33 um
-Core                               203.85 x 73.17 um    526.50 x 262.17 um
-Macro area                         5,979 um2            6 lanes, 93,112 um2
-Starting utilization               52.01% (1,915 taps)  not a target
+Die                                206.01 x 73.44 um    517.32 x 258.66 um
+Core                               203.85 x 71.28 um    515.16 x 256.50 um
+Macro area                         5,979 um2            6 lanes, 90,776 um2
+Starting utilization               51.83% (1,873 taps)  not a target
 Channels between lanes             none                 12.00 um
-West and east strips               none                 51.24 um
+West and east strips               none                 45.57 um
 =================================  ===================  ===================
 
-The strips are wider than the plan's 21 um because the lane came out 75 um
+The strips are wider than the plan's 21 um because the lane came out 73 um
 high against the estimated 66 um, which the 2:1 outline triples into width.
 
 10.4 Clocks

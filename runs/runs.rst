@@ -11,10 +11,16 @@ Windsock-MFSR runs
 =======
 
 Every layout and early sign-off run that decided something is listed
-below, with its record. Slacks are at the slow corner with ideal clocks,
-after the stage reached, and hold is not yet repaired. Overflow is the
-density overflow at the end of global placement, and area is the cell area
-with taps. Nothing was routed, so no DRC count exists yet.
+below, with its record. For the placement runs, slacks are at the slow
+corner with ideal clocks, hold is not yet repaired, and overflow is the
+density overflow at the end of global placement. For the routing runs,
+slacks are the worst of the slow and fast corners on the extracted
+layout, with the clock tree built, and overflow is the global-route
+overflow in tracks after the repair of that stage, counted against the
+capacity that the layer adjustments leave. The DRC count is that of the
+detailed router. Area is the cell area with taps, without fill. For the
+lane's sign-off runs, slacks are the sign-off's worst over both modes and
+all corners.
 
 =================  =================  ========  =========  =========  ========  =======  ============  =================
 Run                Stage reached      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC      Area (um2)    Record
@@ -30,6 +36,29 @@ top_place_03       3_place            -123.6    -11,671.3  n/r        n/r       
 top_place_04       3_place            +44.6     0.0        -10.8      0.0987    not run  4,259.7       top_place_04
 top_place_05       3_place            +72.0     0.0        -10.6      0.0994    not run  4,246.0       top_place_04
 top_place_06       3_place            +29.7     0.0        -10.7      0.0988    not run  4,862.7       top_place_04
+lane_route_01      5_route, stopped   n/r       n/r        n/r        n/r       not run  4,953.1       lane_route_01
+lane_route_02      5_route, stopped   n/r       n/r        n/r        405       0        4,975.3       lane_route_01
+lane_route_03      6_final            +40.3     0.0        +9.7       39        0        4,971.7       lane_route_03
+lane_route_04      6_final            +45.0     0.0        -3.0       4         0        4,977.0       lane_route_03
+lane_route_05      6_final            +29.2     0.0        +1.7       19        0        5,009.7       lane_route_03
+lane_route_06      6_final            +29.2     0.0        +1.7       19        0        5,009.7       lane_route_03
+lane_route_07      6_final            +33.6     0.0        +9.6       38        0        4,980.5       lane_route_07
+lane_route_08      6_final            +25.7     0.0        +15.0      37        0        5,001.6       signoff_lane_01
+lane_route_09      6_final            +17.0     0.0        +17.7      62        0        4,831.2       signoff_lane_04
+top_route_01       5_route, stopped   n/r       n/r        n/r        0         not run  5,486.3       top_route_01
+top_route_02       6_final            +10.4     0.0        +2.1       0         0        5,578.6       top_route_01
+top_route_03       global route       n/r       n/r        n/r        0         not run  5,146.8       top_route_01
+top_route_04       6_final            -425.1    -695.5     +6.0       0         0        5,202.1       top_route_04
+top_route_05       6_final            +14.6     0.0        +7.9       0         0        5,317.0       top_route_04
+top_route_06       6_final            -7.0      -15.6      +2.9       0         0        5,033.6       top_route_04
+top_route_07       6_final            -4.1      -4.1       +4.5       0         0        4,944.4       top_route_04
+top_route_08       6_final            +5.1      0.0        +4.9       0         0        5,601.1       top_route_04
+top_route_09       6_final            -23.5     -70.8      +6.0       0         0        5,482.9       top_route_04
+top_route_10       6_final            -24.4     -154.2     +1.8       0         0        5,506.8       top_route_04
+top_route_11       6_final            +19.3     0.0        -6.0       0         0        n/r           top_route_04
+top_route_12       6_final            +19.0     0.0        +6.6       0         0        5,421.1       top_route_04
+top_quick_01       quick, FAIL        +12.2     n/a        +8.2       n/a       not run  n/a           top_route_04
+signoff_top_01     whole, FAIL        +23.3     n/a        +4.7       n/a       0        n/a           signoff_top_01
 signoff_early_01   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_02   early, FAIL        n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_03   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
@@ -41,6 +70,12 @@ signoff_early_08   early, FAIL        n/a       n/a        n/a        n/a       
 signoff_early_09   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_10   early, FAIL        n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_11   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
+signoff_quick_01   quick, FAIL        +42.8     0.0        +10.1      n/a       n/a      n/a           signoff_lane_01
+signoff_quick_02   quick, PARTIAL     +37.1     0.0        +9.0       n/a       n/a      n/a           signoff_lane_01
+signoff_lane_01    whole, FAIL        +37.1     0.0        +9.0       n/a       0        n/a           signoff_lane_01
+signoff_lane_02    whole, FAIL        +42.6     0.0        +16.0      n/a       0        n/a           signoff_lane_01
+signoff_lane_03    whole, FAIL        +27.3     0.0        +14.8      n/a       0        n/a           signoff_lane_01
+signoff_lane_04    whole, PASS        +26.1     0.0        +15.4      n/a       0        n/a           signoff_lane_04
 =================  =================  ========  =========  =========  ========  =======  ============  =================
 
 In the table, n/r marks a figure that the run did not record, and n/a one
