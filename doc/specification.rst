@@ -517,9 +517,14 @@ whether to hold the window, shift in one new word, or load two new words
 ``+1`` share one SRAM of the frame's pair, so a two-word load takes four
 cycles and a shift two. A frame reads only in the cycles in which it does
 not issue window rows, and at the next pixel start all four windows take
-their shadows at once. In steady state the last read lands in cycle 10 of
-the slot, so the lane issues one pixel every 12 cycles without a bubble,
-including at tile edges.
+their shadows at once. While the motion of neighbouring tiles lets each
+window hold or shift, the last read lands in cycle 10 of the slot and the
+lane issues one pixel every 12 cycles without a bubble. Where the motion
+changes at a tile column, a frame may need a two-word load, which in
+frames 1 and 2 cannot land by cycle 10, so that pixel takes 13 cycles. A
+row has at most eight such edges, which the turnaround budget of section 9
+covers, but the lane then stalls one cycle at such a tile edge, against the
+rule that a tile-edge refetch must not stall the lane.
 
 At a row turnaround the fetcher waits until the seven row slots of every
 frame that the next row needs are flagged complete and tile rows ``kt`` and

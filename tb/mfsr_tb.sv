@@ -245,6 +245,37 @@ module mfsr_tb;
     end
 
   // ================================================================
+  // Pixel pace
+  // ================================================================
+  // A lane alone on m_axis, never held by tready, fed ahead and with
+  // motion that only holds or shifts its windows, starts a pixel every
+  // slot inside an output row, tile edges included. Each beat
+  // carries three pixels, so a beat without a column-0 pixel must follow
+  // the previous beat of its unit by exactly three slots.
+  localparam int SLOT_CYCLES = 12;
+
+  int     pace_lane = -1;
+  int     pace_beats = 0;
+  int     pace_checked = 0;
+  longint pace_cycle = 0;
+
+  always @(posedge merge_clk)
+    if (pace_lane >= 0 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1
+        && m_axis_tdest == 3'(pace_lane)) begin
+      int column;
+      column = (3 * pace_beats) % UNIT_COLUMNS;
+      if (pace_beats > 0 && m_axis_tlast !== 1'b1 && column != 0
+          && column + 2 < UNIT_COLUMNS) begin
+        pace_checked++;
+        if (merge_cycle - pace_cycle != 3 * SLOT_CYCLES)
+          miss($sformatf("lane %0d beat %0d follows the previous one by %0d cycles, not %0d",
+                         pace_lane, pace_beats, merge_cycle - pace_cycle, 3 * SLOT_CYCLES));
+      end
+      pace_beats = m_axis_tlast === 1'b1 ? 0 : pace_beats + 1;
+      pace_cycle = merge_cycle;
+    end
+
+  // ================================================================
   // Reset tasks
   // ================================================================
   // Asserts the chosen resets at a random phase and releases them once
@@ -774,8 +805,9 @@ module mfsr_tb;
 
   // Minimum-length resets swept over the transfer between the clocks
   task automatic run_reset_min();
-    mfsr_unit units [LANES];
-    int       sweep;
+    mfsr_unit        units [LANES];
+    mfsr_steady_unit steady;
+    int              sweep;
     sweep = 48;
     start_run();
     configure(6'h01, 0, 7'h00);
@@ -855,8 +887,14 @@ module mfsr_tb;
     check_reg(REG_LANE_EN, 32'h1f);
 
     configure(6'h01, 2, 7'h00);
-    units[0] = make_unit(1024, 333, 3, 2, RECORDS_TYPICAL, 0);
+    steady = new(1024, 333, 3, $urandom_range(1), $urandom_range(1), 2, RECORDS_TYPICAL,
+                 $urandom);
+    units[0] = steady;
+    pace_lane = 0;
     run_batch(units);
+    pace_lane = -1;
+    if (pace_checked < 200)
+      miss($sformatf("only %0d beats paced", pace_checked));
     check_counts();
     check_errors(0);
   endtask

@@ -45,6 +45,25 @@ package mfsr_tb_pkg;
 
   endclass
 
+  // Every tile of a frame carries the motion of the frame's tile (0, 0),
+  // so that inside a row the window of each frame only holds or shifts.
+  class mfsr_steady_unit extends mfsr_unit;
+
+    function new(int x0, int y0, int n, int px, int py, int pattern, int mode, int unsigned seed);
+      super.new(x0, y0, n, px, py, pattern, mode, seed);
+    endfunction
+
+    virtual function bit [63:0] record(int f, int tile_row, int tile_column);
+      bit [63:0] word;
+      bit [63:0] first;
+      word       = super.record(f, tile_row, tile_column);
+      first      = super.record(f, 0, 0);
+      word[19:0] = first[19:0];
+      return word;
+    endfunction
+
+  endclass
+
   // ================================================================
   // Stream order builder
   // ================================================================
