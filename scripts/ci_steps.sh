@@ -56,7 +56,7 @@ step floorplan      make check-floorplan-global
 step lane-abstract      make abstract-lane
 step signoff-lane-early signoff_step signoff/mfsr_lane.toml build/ci/signoff_lane_early --early build/pnr/lane/2_place_global.def
 step top-synth          make synth-top
-step signoff-top-early  signoff_step signoff/mfsr.toml      build/ci/signoff_top_early  --early build/synth/mfsr/netlist.v
+step signoff-top-early  signoff_step signoff/mfsr.toml      build/ci/signoff_top_early  --early build/synth/mfsr/netlist.v -D lane_views=build/pnr/lane
 
 echo
 for name in "${failures[@]}"; do

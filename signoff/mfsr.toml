@@ -5,6 +5,10 @@
 include = "signoff/mfsr.limits.toml"
 design  = "designs/mfsr.json"
 
+# The routed lane's views; CI's early run takes the placed lane's
+[vars]
+lane_views = "build/pnr/lane/final"
+
 # ------------------------------------------------------------------
 # Implementation files
 # ------------------------------------------------------------------
@@ -29,9 +33,9 @@ sdc  = ["constraints/mfsr.shift.sdc"]
 # ------------------------------------------------------------------
 [[macro]]
 name = "mfsr_lane"
-lef  = "build/pnr/lane/final/mfsr_lane.lef"
-gds  = "build/pnr/lane/final/mfsr_lane.gds"
-lib  = { slow = "build/pnr/lane/final/mfsr_lane.lib", typical = "build/pnr/lane/final/mfsr_lane_typical.lib", fast = "build/pnr/lane/final/mfsr_lane_fast.lib" }
+lef  = "$lane_views/mfsr_lane.lef"
+gds  = "$lane_views/mfsr_lane.gds"
+lib  = { slow = "$lane_views/mfsr_lane.lib", typical = "$lane_views/mfsr_lane_typical.lib", fast = "$lane_views/mfsr_lane_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -182,11 +186,6 @@ reason = "the register block has no wait states and answers every transfer OKAY"
 what   = "constant_output"
 names  = ["m_axis_tdata[108]", "m_axis_tdata[109]", "m_axis_tdata[110]", "m_axis_tdata[111]", "m_axis_tdata[112]", "m_axis_tdata[113]", "m_axis_tdata[114]", "m_axis_tdata[115]", "m_axis_tdata[116]", "m_axis_tdata[117]", "m_axis_tdata[118]", "m_axis_tdata[119]", "m_axis_tdata[120]", "m_axis_tdata[121]", "m_axis_tdata[122]", "m_axis_tdata[123]", "m_axis_tdata[124]", "m_axis_tdata[125]", "m_axis_tdata[126]", "m_axis_tdata[127]"]
 reason = "bits 127:108 of an output beat are zero by the output format"
-
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]", "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]", "scan_out[24]", "scan_out[25]", "scan_out[26]", "scan_out[27]", "scan_out[28]", "scan_out[29]", "scan_out[30]", "scan_out[31]", "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]", "scan_out[36]", "scan_out[37]", "scan_out[38]", "scan_out[39]", "scan_out[40]", "scan_out[41]", "scan_out[42]", "scan_out[43]", "scan_out[44]", "scan_out[45]", "scan_out[46]", "scan_out[47]"]
-reason = "the lanes' chains reach these pins through the lanes, whose RTL ties scan_out low until layout stitches the chains"
 
 [[allow]]
 what   = "unread_input"
