@@ -215,12 +215,6 @@ to     = ["u_fabric_reset_sync.stage"]
 reason = "the fabric reset pin is asserted asynchronously and released through its own two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["merge_rst_n", "fabric_rst_n"]
-reason = "scan mode holds both reset synchronizers out of reset, so the pins reach no register during a shift"
-
-[[crossing]]
 scheme = "reset"
 from   = ["u_fabric_reset_sync.stage[1]", "u_merge_reset_sync.stage[1]"]
 reason = "each domain sees the other's synchronized reset through a two-flop synchronizer, so that a transfer in flight returns to idle on both sides"
