@@ -5,7 +5,7 @@
 """Print the [power] sources of the top's sign-off configuration.
 
 Each supply is fed at bumps on a square grid of PITCH microns, the VSS
-grid shifted by half a pitch in y. A bump stands on one of its net's
+grid shifted by half a pitch in y, and the rows are centred on the die. A bump stands on one of its net's
 straps of LAYER, and is modelled by points along that strap under its
 pad, STEP microns apart. Only bumps whose pad lies on the die are kept.
 
@@ -88,8 +88,12 @@ def main():
         if net not in straps:
             print(f"bump_sources: no {args.layer} straps of {net}", file=sys.stderr)
             return 1
-        # The first net's rows start half a pitch in, the second's a pitch in
-        row_offset = args.pitch / 2 * (index + 1)
+        # The nets' rows alternate every half pitch, and the whole array is
+        # centred on the die, as a bump map is laid out over a block
+        half_pitch = args.pitch / 2
+        rows = int((die[3] - args.pad) // half_pitch) + 1
+        first_row = (die[3] - (rows - 1) * half_pitch) / 2
+        row_offset = first_row + half_pitch * index
         bumps = bump_points(die, straps[net], args.pitch, args.pad, args.step, row_offset)
         if not bumps:
             print(f"bump_sources: no bump of {net} fits on the die", file=sys.stderr)

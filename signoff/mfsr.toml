@@ -49,120 +49,116 @@ model = ["rtl/macros/fakeram7_128x64.v"]
 # Supply bumps
 # ------------------------------------------------------------------
 # Each supply is fed at bumps 50 um apart, each bump modelled as the
-# points under its 16 um pad on one M9 strap of its net, 2 um apart
+# points under its 16 um pad on one M9 strap of its net, 2 um apart,
+# with the rows of both nets alternating and centred on the die
 # (Windsock-MFSR specification, section 13). Written by
 # scripts/bump_sources.py from the top's DEF.
 [power]
-# VDD: 55 bumps, 8 points each
+# VDD: 50 bumps, 8 points each
 sources.VDD = [
-  ["M9", 18.580, 18.000], ["M9", 18.580, 20.000], ["M9", 18.580, 22.000], ["M9", 18.580, 24.000], ["M9", 18.580, 26.000], ["M9", 18.580, 28.000], ["M9", 18.580, 30.000], ["M9", 18.580, 32.000],
-  ["M9", 68.580, 18.000], ["M9", 68.580, 20.000], ["M9", 68.580, 22.000], ["M9", 68.580, 24.000], ["M9", 68.580, 26.000], ["M9", 68.580, 28.000], ["M9", 68.580, 30.000], ["M9", 68.580, 32.000],
-  ["M9", 118.580, 18.000], ["M9", 118.580, 20.000], ["M9", 118.580, 22.000], ["M9", 118.580, 24.000], ["M9", 118.580, 26.000], ["M9", 118.580, 28.000], ["M9", 118.580, 30.000], ["M9", 118.580, 32.000],
-  ["M9", 168.580, 18.000], ["M9", 168.580, 20.000], ["M9", 168.580, 22.000], ["M9", 168.580, 24.000], ["M9", 168.580, 26.000], ["M9", 168.580, 28.000], ["M9", 168.580, 30.000], ["M9", 168.580, 32.000],
-  ["M9", 218.580, 18.000], ["M9", 218.580, 20.000], ["M9", 218.580, 22.000], ["M9", 218.580, 24.000], ["M9", 218.580, 26.000], ["M9", 218.580, 28.000], ["M9", 218.580, 30.000], ["M9", 218.580, 32.000],
-  ["M9", 268.580, 18.000], ["M9", 268.580, 20.000], ["M9", 268.580, 22.000], ["M9", 268.580, 24.000], ["M9", 268.580, 26.000], ["M9", 268.580, 28.000], ["M9", 268.580, 30.000], ["M9", 268.580, 32.000],
-  ["M9", 318.580, 18.000], ["M9", 318.580, 20.000], ["M9", 318.580, 22.000], ["M9", 318.580, 24.000], ["M9", 318.580, 26.000], ["M9", 318.580, 28.000], ["M9", 318.580, 30.000], ["M9", 318.580, 32.000],
-  ["M9", 368.580, 18.000], ["M9", 368.580, 20.000], ["M9", 368.580, 22.000], ["M9", 368.580, 24.000], ["M9", 368.580, 26.000], ["M9", 368.580, 28.000], ["M9", 368.580, 30.000], ["M9", 368.580, 32.000],
-  ["M9", 418.580, 18.000], ["M9", 418.580, 20.000], ["M9", 418.580, 22.000], ["M9", 418.580, 24.000], ["M9", 418.580, 26.000], ["M9", 418.580, 28.000], ["M9", 418.580, 30.000], ["M9", 418.580, 32.000],
-  ["M9", 468.580, 18.000], ["M9", 468.580, 20.000], ["M9", 468.580, 22.000], ["M9", 468.580, 24.000], ["M9", 468.580, 26.000], ["M9", 468.580, 28.000], ["M9", 468.580, 30.000], ["M9", 468.580, 32.000],
-  ["M9", 518.580, 18.000], ["M9", 518.580, 20.000], ["M9", 518.580, 22.000], ["M9", 518.580, 24.000], ["M9", 518.580, 26.000], ["M9", 518.580, 28.000], ["M9", 518.580, 30.000], ["M9", 518.580, 32.000],
-  ["M9", 18.580, 68.000], ["M9", 18.580, 70.000], ["M9", 18.580, 72.000], ["M9", 18.580, 74.000], ["M9", 18.580, 76.000], ["M9", 18.580, 78.000], ["M9", 18.580, 80.000], ["M9", 18.580, 82.000],
-  ["M9", 68.580, 68.000], ["M9", 68.580, 70.000], ["M9", 68.580, 72.000], ["M9", 68.580, 74.000], ["M9", 68.580, 76.000], ["M9", 68.580, 78.000], ["M9", 68.580, 80.000], ["M9", 68.580, 82.000],
-  ["M9", 118.580, 68.000], ["M9", 118.580, 70.000], ["M9", 118.580, 72.000], ["M9", 118.580, 74.000], ["M9", 118.580, 76.000], ["M9", 118.580, 78.000], ["M9", 118.580, 80.000], ["M9", 118.580, 82.000],
-  ["M9", 168.580, 68.000], ["M9", 168.580, 70.000], ["M9", 168.580, 72.000], ["M9", 168.580, 74.000], ["M9", 168.580, 76.000], ["M9", 168.580, 78.000], ["M9", 168.580, 80.000], ["M9", 168.580, 82.000],
-  ["M9", 218.580, 68.000], ["M9", 218.580, 70.000], ["M9", 218.580, 72.000], ["M9", 218.580, 74.000], ["M9", 218.580, 76.000], ["M9", 218.580, 78.000], ["M9", 218.580, 80.000], ["M9", 218.580, 82.000],
-  ["M9", 268.580, 68.000], ["M9", 268.580, 70.000], ["M9", 268.580, 72.000], ["M9", 268.580, 74.000], ["M9", 268.580, 76.000], ["M9", 268.580, 78.000], ["M9", 268.580, 80.000], ["M9", 268.580, 82.000],
-  ["M9", 318.580, 68.000], ["M9", 318.580, 70.000], ["M9", 318.580, 72.000], ["M9", 318.580, 74.000], ["M9", 318.580, 76.000], ["M9", 318.580, 78.000], ["M9", 318.580, 80.000], ["M9", 318.580, 82.000],
-  ["M9", 368.580, 68.000], ["M9", 368.580, 70.000], ["M9", 368.580, 72.000], ["M9", 368.580, 74.000], ["M9", 368.580, 76.000], ["M9", 368.580, 78.000], ["M9", 368.580, 80.000], ["M9", 368.580, 82.000],
-  ["M9", 418.580, 68.000], ["M9", 418.580, 70.000], ["M9", 418.580, 72.000], ["M9", 418.580, 74.000], ["M9", 418.580, 76.000], ["M9", 418.580, 78.000], ["M9", 418.580, 80.000], ["M9", 418.580, 82.000],
-  ["M9", 468.580, 68.000], ["M9", 468.580, 70.000], ["M9", 468.580, 72.000], ["M9", 468.580, 74.000], ["M9", 468.580, 76.000], ["M9", 468.580, 78.000], ["M9", 468.580, 80.000], ["M9", 468.580, 82.000],
-  ["M9", 518.580, 68.000], ["M9", 518.580, 70.000], ["M9", 518.580, 72.000], ["M9", 518.580, 74.000], ["M9", 518.580, 76.000], ["M9", 518.580, 78.000], ["M9", 518.580, 80.000], ["M9", 518.580, 82.000],
-  ["M9", 18.580, 118.000], ["M9", 18.580, 120.000], ["M9", 18.580, 122.000], ["M9", 18.580, 124.000], ["M9", 18.580, 126.000], ["M9", 18.580, 128.000], ["M9", 18.580, 130.000], ["M9", 18.580, 132.000],
-  ["M9", 68.580, 118.000], ["M9", 68.580, 120.000], ["M9", 68.580, 122.000], ["M9", 68.580, 124.000], ["M9", 68.580, 126.000], ["M9", 68.580, 128.000], ["M9", 68.580, 130.000], ["M9", 68.580, 132.000],
-  ["M9", 118.580, 118.000], ["M9", 118.580, 120.000], ["M9", 118.580, 122.000], ["M9", 118.580, 124.000], ["M9", 118.580, 126.000], ["M9", 118.580, 128.000], ["M9", 118.580, 130.000], ["M9", 118.580, 132.000],
-  ["M9", 168.580, 118.000], ["M9", 168.580, 120.000], ["M9", 168.580, 122.000], ["M9", 168.580, 124.000], ["M9", 168.580, 126.000], ["M9", 168.580, 128.000], ["M9", 168.580, 130.000], ["M9", 168.580, 132.000],
-  ["M9", 218.580, 118.000], ["M9", 218.580, 120.000], ["M9", 218.580, 122.000], ["M9", 218.580, 124.000], ["M9", 218.580, 126.000], ["M9", 218.580, 128.000], ["M9", 218.580, 130.000], ["M9", 218.580, 132.000],
-  ["M9", 268.580, 118.000], ["M9", 268.580, 120.000], ["M9", 268.580, 122.000], ["M9", 268.580, 124.000], ["M9", 268.580, 126.000], ["M9", 268.580, 128.000], ["M9", 268.580, 130.000], ["M9", 268.580, 132.000],
-  ["M9", 318.580, 118.000], ["M9", 318.580, 120.000], ["M9", 318.580, 122.000], ["M9", 318.580, 124.000], ["M9", 318.580, 126.000], ["M9", 318.580, 128.000], ["M9", 318.580, 130.000], ["M9", 318.580, 132.000],
-  ["M9", 368.580, 118.000], ["M9", 368.580, 120.000], ["M9", 368.580, 122.000], ["M9", 368.580, 124.000], ["M9", 368.580, 126.000], ["M9", 368.580, 128.000], ["M9", 368.580, 130.000], ["M9", 368.580, 132.000],
-  ["M9", 418.580, 118.000], ["M9", 418.580, 120.000], ["M9", 418.580, 122.000], ["M9", 418.580, 124.000], ["M9", 418.580, 126.000], ["M9", 418.580, 128.000], ["M9", 418.580, 130.000], ["M9", 418.580, 132.000],
-  ["M9", 468.580, 118.000], ["M9", 468.580, 120.000], ["M9", 468.580, 122.000], ["M9", 468.580, 124.000], ["M9", 468.580, 126.000], ["M9", 468.580, 128.000], ["M9", 468.580, 130.000], ["M9", 468.580, 132.000],
-  ["M9", 518.580, 118.000], ["M9", 518.580, 120.000], ["M9", 518.580, 122.000], ["M9", 518.580, 124.000], ["M9", 518.580, 126.000], ["M9", 518.580, 128.000], ["M9", 518.580, 130.000], ["M9", 518.580, 132.000],
-  ["M9", 18.580, 168.000], ["M9", 18.580, 170.000], ["M9", 18.580, 172.000], ["M9", 18.580, 174.000], ["M9", 18.580, 176.000], ["M9", 18.580, 178.000], ["M9", 18.580, 180.000], ["M9", 18.580, 182.000],
-  ["M9", 68.580, 168.000], ["M9", 68.580, 170.000], ["M9", 68.580, 172.000], ["M9", 68.580, 174.000], ["M9", 68.580, 176.000], ["M9", 68.580, 178.000], ["M9", 68.580, 180.000], ["M9", 68.580, 182.000],
-  ["M9", 118.580, 168.000], ["M9", 118.580, 170.000], ["M9", 118.580, 172.000], ["M9", 118.580, 174.000], ["M9", 118.580, 176.000], ["M9", 118.580, 178.000], ["M9", 118.580, 180.000], ["M9", 118.580, 182.000],
-  ["M9", 168.580, 168.000], ["M9", 168.580, 170.000], ["M9", 168.580, 172.000], ["M9", 168.580, 174.000], ["M9", 168.580, 176.000], ["M9", 168.580, 178.000], ["M9", 168.580, 180.000], ["M9", 168.580, 182.000],
-  ["M9", 218.580, 168.000], ["M9", 218.580, 170.000], ["M9", 218.580, 172.000], ["M9", 218.580, 174.000], ["M9", 218.580, 176.000], ["M9", 218.580, 178.000], ["M9", 218.580, 180.000], ["M9", 218.580, 182.000],
-  ["M9", 268.580, 168.000], ["M9", 268.580, 170.000], ["M9", 268.580, 172.000], ["M9", 268.580, 174.000], ["M9", 268.580, 176.000], ["M9", 268.580, 178.000], ["M9", 268.580, 180.000], ["M9", 268.580, 182.000],
-  ["M9", 318.580, 168.000], ["M9", 318.580, 170.000], ["M9", 318.580, 172.000], ["M9", 318.580, 174.000], ["M9", 318.580, 176.000], ["M9", 318.580, 178.000], ["M9", 318.580, 180.000], ["M9", 318.580, 182.000],
-  ["M9", 368.580, 168.000], ["M9", 368.580, 170.000], ["M9", 368.580, 172.000], ["M9", 368.580, 174.000], ["M9", 368.580, 176.000], ["M9", 368.580, 178.000], ["M9", 368.580, 180.000], ["M9", 368.580, 182.000],
-  ["M9", 418.580, 168.000], ["M9", 418.580, 170.000], ["M9", 418.580, 172.000], ["M9", 418.580, 174.000], ["M9", 418.580, 176.000], ["M9", 418.580, 178.000], ["M9", 418.580, 180.000], ["M9", 418.580, 182.000],
-  ["M9", 468.580, 168.000], ["M9", 468.580, 170.000], ["M9", 468.580, 172.000], ["M9", 468.580, 174.000], ["M9", 468.580, 176.000], ["M9", 468.580, 178.000], ["M9", 468.580, 180.000], ["M9", 468.580, 182.000],
-  ["M9", 518.580, 168.000], ["M9", 518.580, 170.000], ["M9", 518.580, 172.000], ["M9", 518.580, 174.000], ["M9", 518.580, 176.000], ["M9", 518.580, 178.000], ["M9", 518.580, 180.000], ["M9", 518.580, 182.000],
-  ["M9", 18.580, 218.000], ["M9", 18.580, 220.000], ["M9", 18.580, 222.000], ["M9", 18.580, 224.000], ["M9", 18.580, 226.000], ["M9", 18.580, 228.000], ["M9", 18.580, 230.000], ["M9", 18.580, 232.000],
-  ["M9", 68.580, 218.000], ["M9", 68.580, 220.000], ["M9", 68.580, 222.000], ["M9", 68.580, 224.000], ["M9", 68.580, 226.000], ["M9", 68.580, 228.000], ["M9", 68.580, 230.000], ["M9", 68.580, 232.000],
-  ["M9", 118.580, 218.000], ["M9", 118.580, 220.000], ["M9", 118.580, 222.000], ["M9", 118.580, 224.000], ["M9", 118.580, 226.000], ["M9", 118.580, 228.000], ["M9", 118.580, 230.000], ["M9", 118.580, 232.000],
-  ["M9", 168.580, 218.000], ["M9", 168.580, 220.000], ["M9", 168.580, 222.000], ["M9", 168.580, 224.000], ["M9", 168.580, 226.000], ["M9", 168.580, 228.000], ["M9", 168.580, 230.000], ["M9", 168.580, 232.000],
-  ["M9", 218.580, 218.000], ["M9", 218.580, 220.000], ["M9", 218.580, 222.000], ["M9", 218.580, 224.000], ["M9", 218.580, 226.000], ["M9", 218.580, 228.000], ["M9", 218.580, 230.000], ["M9", 218.580, 232.000],
-  ["M9", 268.580, 218.000], ["M9", 268.580, 220.000], ["M9", 268.580, 222.000], ["M9", 268.580, 224.000], ["M9", 268.580, 226.000], ["M9", 268.580, 228.000], ["M9", 268.580, 230.000], ["M9", 268.580, 232.000],
-  ["M9", 318.580, 218.000], ["M9", 318.580, 220.000], ["M9", 318.580, 222.000], ["M9", 318.580, 224.000], ["M9", 318.580, 226.000], ["M9", 318.580, 228.000], ["M9", 318.580, 230.000], ["M9", 318.580, 232.000],
-  ["M9", 368.580, 218.000], ["M9", 368.580, 220.000], ["M9", 368.580, 222.000], ["M9", 368.580, 224.000], ["M9", 368.580, 226.000], ["M9", 368.580, 228.000], ["M9", 368.580, 230.000], ["M9", 368.580, 232.000],
-  ["M9", 418.580, 218.000], ["M9", 418.580, 220.000], ["M9", 418.580, 222.000], ["M9", 418.580, 224.000], ["M9", 418.580, 226.000], ["M9", 418.580, 228.000], ["M9", 418.580, 230.000], ["M9", 418.580, 232.000],
-  ["M9", 468.580, 218.000], ["M9", 468.580, 220.000], ["M9", 468.580, 222.000], ["M9", 468.580, 224.000], ["M9", 468.580, 226.000], ["M9", 468.580, 228.000], ["M9", 468.580, 230.000], ["M9", 468.580, 232.000],
-  ["M9", 518.580, 218.000], ["M9", 518.580, 220.000], ["M9", 518.580, 222.000], ["M9", 518.580, 224.000], ["M9", 518.580, 226.000], ["M9", 518.580, 228.000], ["M9", 518.580, 230.000], ["M9", 518.580, 232.000],
+  ["M9", 11.080, 9.830], ["M9", 11.080, 11.830], ["M9", 11.080, 13.830], ["M9", 11.080, 15.830], ["M9", 11.080, 17.830], ["M9", 11.080, 19.830], ["M9", 11.080, 21.830], ["M9", 11.080, 23.830],
+  ["M9", 61.080, 9.830], ["M9", 61.080, 11.830], ["M9", 61.080, 13.830], ["M9", 61.080, 15.830], ["M9", 61.080, 17.830], ["M9", 61.080, 19.830], ["M9", 61.080, 21.830], ["M9", 61.080, 23.830],
+  ["M9", 111.080, 9.830], ["M9", 111.080, 11.830], ["M9", 111.080, 13.830], ["M9", 111.080, 15.830], ["M9", 111.080, 17.830], ["M9", 111.080, 19.830], ["M9", 111.080, 21.830], ["M9", 111.080, 23.830],
+  ["M9", 161.080, 9.830], ["M9", 161.080, 11.830], ["M9", 161.080, 13.830], ["M9", 161.080, 15.830], ["M9", 161.080, 17.830], ["M9", 161.080, 19.830], ["M9", 161.080, 21.830], ["M9", 161.080, 23.830],
+  ["M9", 211.080, 9.830], ["M9", 211.080, 11.830], ["M9", 211.080, 13.830], ["M9", 211.080, 15.830], ["M9", 211.080, 17.830], ["M9", 211.080, 19.830], ["M9", 211.080, 21.830], ["M9", 211.080, 23.830],
+  ["M9", 261.080, 9.830], ["M9", 261.080, 11.830], ["M9", 261.080, 13.830], ["M9", 261.080, 15.830], ["M9", 261.080, 17.830], ["M9", 261.080, 19.830], ["M9", 261.080, 21.830], ["M9", 261.080, 23.830],
+  ["M9", 311.080, 9.830], ["M9", 311.080, 11.830], ["M9", 311.080, 13.830], ["M9", 311.080, 15.830], ["M9", 311.080, 17.830], ["M9", 311.080, 19.830], ["M9", 311.080, 21.830], ["M9", 311.080, 23.830],
+  ["M9", 361.080, 9.830], ["M9", 361.080, 11.830], ["M9", 361.080, 13.830], ["M9", 361.080, 15.830], ["M9", 361.080, 17.830], ["M9", 361.080, 19.830], ["M9", 361.080, 21.830], ["M9", 361.080, 23.830],
+  ["M9", 411.080, 9.830], ["M9", 411.080, 11.830], ["M9", 411.080, 13.830], ["M9", 411.080, 15.830], ["M9", 411.080, 17.830], ["M9", 411.080, 19.830], ["M9", 411.080, 21.830], ["M9", 411.080, 23.830],
+  ["M9", 461.080, 9.830], ["M9", 461.080, 11.830], ["M9", 461.080, 13.830], ["M9", 461.080, 15.830], ["M9", 461.080, 17.830], ["M9", 461.080, 19.830], ["M9", 461.080, 21.830], ["M9", 461.080, 23.830],
+  ["M9", 11.080, 59.830], ["M9", 11.080, 61.830], ["M9", 11.080, 63.830], ["M9", 11.080, 65.830], ["M9", 11.080, 67.830], ["M9", 11.080, 69.830], ["M9", 11.080, 71.830], ["M9", 11.080, 73.830],
+  ["M9", 61.080, 59.830], ["M9", 61.080, 61.830], ["M9", 61.080, 63.830], ["M9", 61.080, 65.830], ["M9", 61.080, 67.830], ["M9", 61.080, 69.830], ["M9", 61.080, 71.830], ["M9", 61.080, 73.830],
+  ["M9", 111.080, 59.830], ["M9", 111.080, 61.830], ["M9", 111.080, 63.830], ["M9", 111.080, 65.830], ["M9", 111.080, 67.830], ["M9", 111.080, 69.830], ["M9", 111.080, 71.830], ["M9", 111.080, 73.830],
+  ["M9", 161.080, 59.830], ["M9", 161.080, 61.830], ["M9", 161.080, 63.830], ["M9", 161.080, 65.830], ["M9", 161.080, 67.830], ["M9", 161.080, 69.830], ["M9", 161.080, 71.830], ["M9", 161.080, 73.830],
+  ["M9", 211.080, 59.830], ["M9", 211.080, 61.830], ["M9", 211.080, 63.830], ["M9", 211.080, 65.830], ["M9", 211.080, 67.830], ["M9", 211.080, 69.830], ["M9", 211.080, 71.830], ["M9", 211.080, 73.830],
+  ["M9", 261.080, 59.830], ["M9", 261.080, 61.830], ["M9", 261.080, 63.830], ["M9", 261.080, 65.830], ["M9", 261.080, 67.830], ["M9", 261.080, 69.830], ["M9", 261.080, 71.830], ["M9", 261.080, 73.830],
+  ["M9", 311.080, 59.830], ["M9", 311.080, 61.830], ["M9", 311.080, 63.830], ["M9", 311.080, 65.830], ["M9", 311.080, 67.830], ["M9", 311.080, 69.830], ["M9", 311.080, 71.830], ["M9", 311.080, 73.830],
+  ["M9", 361.080, 59.830], ["M9", 361.080, 61.830], ["M9", 361.080, 63.830], ["M9", 361.080, 65.830], ["M9", 361.080, 67.830], ["M9", 361.080, 69.830], ["M9", 361.080, 71.830], ["M9", 361.080, 73.830],
+  ["M9", 411.080, 59.830], ["M9", 411.080, 61.830], ["M9", 411.080, 63.830], ["M9", 411.080, 65.830], ["M9", 411.080, 67.830], ["M9", 411.080, 69.830], ["M9", 411.080, 71.830], ["M9", 411.080, 73.830],
+  ["M9", 461.080, 59.830], ["M9", 461.080, 61.830], ["M9", 461.080, 63.830], ["M9", 461.080, 65.830], ["M9", 461.080, 67.830], ["M9", 461.080, 69.830], ["M9", 461.080, 71.830], ["M9", 461.080, 73.830],
+  ["M9", 11.080, 109.830], ["M9", 11.080, 111.830], ["M9", 11.080, 113.830], ["M9", 11.080, 115.830], ["M9", 11.080, 117.830], ["M9", 11.080, 119.830], ["M9", 11.080, 121.830], ["M9", 11.080, 123.830],
+  ["M9", 61.080, 109.830], ["M9", 61.080, 111.830], ["M9", 61.080, 113.830], ["M9", 61.080, 115.830], ["M9", 61.080, 117.830], ["M9", 61.080, 119.830], ["M9", 61.080, 121.830], ["M9", 61.080, 123.830],
+  ["M9", 111.080, 109.830], ["M9", 111.080, 111.830], ["M9", 111.080, 113.830], ["M9", 111.080, 115.830], ["M9", 111.080, 117.830], ["M9", 111.080, 119.830], ["M9", 111.080, 121.830], ["M9", 111.080, 123.830],
+  ["M9", 161.080, 109.830], ["M9", 161.080, 111.830], ["M9", 161.080, 113.830], ["M9", 161.080, 115.830], ["M9", 161.080, 117.830], ["M9", 161.080, 119.830], ["M9", 161.080, 121.830], ["M9", 161.080, 123.830],
+  ["M9", 211.080, 109.830], ["M9", 211.080, 111.830], ["M9", 211.080, 113.830], ["M9", 211.080, 115.830], ["M9", 211.080, 117.830], ["M9", 211.080, 119.830], ["M9", 211.080, 121.830], ["M9", 211.080, 123.830],
+  ["M9", 261.080, 109.830], ["M9", 261.080, 111.830], ["M9", 261.080, 113.830], ["M9", 261.080, 115.830], ["M9", 261.080, 117.830], ["M9", 261.080, 119.830], ["M9", 261.080, 121.830], ["M9", 261.080, 123.830],
+  ["M9", 311.080, 109.830], ["M9", 311.080, 111.830], ["M9", 311.080, 113.830], ["M9", 311.080, 115.830], ["M9", 311.080, 117.830], ["M9", 311.080, 119.830], ["M9", 311.080, 121.830], ["M9", 311.080, 123.830],
+  ["M9", 361.080, 109.830], ["M9", 361.080, 111.830], ["M9", 361.080, 113.830], ["M9", 361.080, 115.830], ["M9", 361.080, 117.830], ["M9", 361.080, 119.830], ["M9", 361.080, 121.830], ["M9", 361.080, 123.830],
+  ["M9", 411.080, 109.830], ["M9", 411.080, 111.830], ["M9", 411.080, 113.830], ["M9", 411.080, 115.830], ["M9", 411.080, 117.830], ["M9", 411.080, 119.830], ["M9", 411.080, 121.830], ["M9", 411.080, 123.830],
+  ["M9", 461.080, 109.830], ["M9", 461.080, 111.830], ["M9", 461.080, 113.830], ["M9", 461.080, 115.830], ["M9", 461.080, 117.830], ["M9", 461.080, 119.830], ["M9", 461.080, 121.830], ["M9", 461.080, 123.830],
+  ["M9", 11.080, 159.830], ["M9", 11.080, 161.830], ["M9", 11.080, 163.830], ["M9", 11.080, 165.830], ["M9", 11.080, 167.830], ["M9", 11.080, 169.830], ["M9", 11.080, 171.830], ["M9", 11.080, 173.830],
+  ["M9", 61.080, 159.830], ["M9", 61.080, 161.830], ["M9", 61.080, 163.830], ["M9", 61.080, 165.830], ["M9", 61.080, 167.830], ["M9", 61.080, 169.830], ["M9", 61.080, 171.830], ["M9", 61.080, 173.830],
+  ["M9", 111.080, 159.830], ["M9", 111.080, 161.830], ["M9", 111.080, 163.830], ["M9", 111.080, 165.830], ["M9", 111.080, 167.830], ["M9", 111.080, 169.830], ["M9", 111.080, 171.830], ["M9", 111.080, 173.830],
+  ["M9", 161.080, 159.830], ["M9", 161.080, 161.830], ["M9", 161.080, 163.830], ["M9", 161.080, 165.830], ["M9", 161.080, 167.830], ["M9", 161.080, 169.830], ["M9", 161.080, 171.830], ["M9", 161.080, 173.830],
+  ["M9", 211.080, 159.830], ["M9", 211.080, 161.830], ["M9", 211.080, 163.830], ["M9", 211.080, 165.830], ["M9", 211.080, 167.830], ["M9", 211.080, 169.830], ["M9", 211.080, 171.830], ["M9", 211.080, 173.830],
+  ["M9", 261.080, 159.830], ["M9", 261.080, 161.830], ["M9", 261.080, 163.830], ["M9", 261.080, 165.830], ["M9", 261.080, 167.830], ["M9", 261.080, 169.830], ["M9", 261.080, 171.830], ["M9", 261.080, 173.830],
+  ["M9", 311.080, 159.830], ["M9", 311.080, 161.830], ["M9", 311.080, 163.830], ["M9", 311.080, 165.830], ["M9", 311.080, 167.830], ["M9", 311.080, 169.830], ["M9", 311.080, 171.830], ["M9", 311.080, 173.830],
+  ["M9", 361.080, 159.830], ["M9", 361.080, 161.830], ["M9", 361.080, 163.830], ["M9", 361.080, 165.830], ["M9", 361.080, 167.830], ["M9", 361.080, 169.830], ["M9", 361.080, 171.830], ["M9", 361.080, 173.830],
+  ["M9", 411.080, 159.830], ["M9", 411.080, 161.830], ["M9", 411.080, 163.830], ["M9", 411.080, 165.830], ["M9", 411.080, 167.830], ["M9", 411.080, 169.830], ["M9", 411.080, 171.830], ["M9", 411.080, 173.830],
+  ["M9", 461.080, 159.830], ["M9", 461.080, 161.830], ["M9", 461.080, 163.830], ["M9", 461.080, 165.830], ["M9", 461.080, 167.830], ["M9", 461.080, 169.830], ["M9", 461.080, 171.830], ["M9", 461.080, 173.830],
+  ["M9", 11.080, 209.830], ["M9", 11.080, 211.830], ["M9", 11.080, 213.830], ["M9", 11.080, 215.830], ["M9", 11.080, 217.830], ["M9", 11.080, 219.830], ["M9", 11.080, 221.830], ["M9", 11.080, 223.830],
+  ["M9", 61.080, 209.830], ["M9", 61.080, 211.830], ["M9", 61.080, 213.830], ["M9", 61.080, 215.830], ["M9", 61.080, 217.830], ["M9", 61.080, 219.830], ["M9", 61.080, 221.830], ["M9", 61.080, 223.830],
+  ["M9", 111.080, 209.830], ["M9", 111.080, 211.830], ["M9", 111.080, 213.830], ["M9", 111.080, 215.830], ["M9", 111.080, 217.830], ["M9", 111.080, 219.830], ["M9", 111.080, 221.830], ["M9", 111.080, 223.830],
+  ["M9", 161.080, 209.830], ["M9", 161.080, 211.830], ["M9", 161.080, 213.830], ["M9", 161.080, 215.830], ["M9", 161.080, 217.830], ["M9", 161.080, 219.830], ["M9", 161.080, 221.830], ["M9", 161.080, 223.830],
+  ["M9", 211.080, 209.830], ["M9", 211.080, 211.830], ["M9", 211.080, 213.830], ["M9", 211.080, 215.830], ["M9", 211.080, 217.830], ["M9", 211.080, 219.830], ["M9", 211.080, 221.830], ["M9", 211.080, 223.830],
+  ["M9", 261.080, 209.830], ["M9", 261.080, 211.830], ["M9", 261.080, 213.830], ["M9", 261.080, 215.830], ["M9", 261.080, 217.830], ["M9", 261.080, 219.830], ["M9", 261.080, 221.830], ["M9", 261.080, 223.830],
+  ["M9", 311.080, 209.830], ["M9", 311.080, 211.830], ["M9", 311.080, 213.830], ["M9", 311.080, 215.830], ["M9", 311.080, 217.830], ["M9", 311.080, 219.830], ["M9", 311.080, 221.830], ["M9", 311.080, 223.830],
+  ["M9", 361.080, 209.830], ["M9", 361.080, 211.830], ["M9", 361.080, 213.830], ["M9", 361.080, 215.830], ["M9", 361.080, 217.830], ["M9", 361.080, 219.830], ["M9", 361.080, 221.830], ["M9", 361.080, 223.830],
+  ["M9", 411.080, 209.830], ["M9", 411.080, 211.830], ["M9", 411.080, 213.830], ["M9", 411.080, 215.830], ["M9", 411.080, 217.830], ["M9", 411.080, 219.830], ["M9", 411.080, 221.830], ["M9", 411.080, 223.830],
+  ["M9", 461.080, 209.830], ["M9", 461.080, 211.830], ["M9", 461.080, 213.830], ["M9", 461.080, 215.830], ["M9", 461.080, 217.830], ["M9", 461.080, 219.830], ["M9", 461.080, 221.830], ["M9", 461.080, 223.830],
 ]
 # VSS: 50 bumps, 8 points each
 sources.VSS = [
-  ["M9", 56.080, 43.000], ["M9", 56.080, 45.000], ["M9", 56.080, 47.000], ["M9", 56.080, 49.000], ["M9", 56.080, 51.000], ["M9", 56.080, 53.000], ["M9", 56.080, 55.000], ["M9", 56.080, 57.000],
-  ["M9", 106.080, 43.000], ["M9", 106.080, 45.000], ["M9", 106.080, 47.000], ["M9", 106.080, 49.000], ["M9", 106.080, 51.000], ["M9", 106.080, 53.000], ["M9", 106.080, 55.000], ["M9", 106.080, 57.000],
-  ["M9", 156.080, 43.000], ["M9", 156.080, 45.000], ["M9", 156.080, 47.000], ["M9", 156.080, 49.000], ["M9", 156.080, 51.000], ["M9", 156.080, 53.000], ["M9", 156.080, 55.000], ["M9", 156.080, 57.000],
-  ["M9", 206.080, 43.000], ["M9", 206.080, 45.000], ["M9", 206.080, 47.000], ["M9", 206.080, 49.000], ["M9", 206.080, 51.000], ["M9", 206.080, 53.000], ["M9", 206.080, 55.000], ["M9", 206.080, 57.000],
-  ["M9", 256.080, 43.000], ["M9", 256.080, 45.000], ["M9", 256.080, 47.000], ["M9", 256.080, 49.000], ["M9", 256.080, 51.000], ["M9", 256.080, 53.000], ["M9", 256.080, 55.000], ["M9", 256.080, 57.000],
-  ["M9", 306.080, 43.000], ["M9", 306.080, 45.000], ["M9", 306.080, 47.000], ["M9", 306.080, 49.000], ["M9", 306.080, 51.000], ["M9", 306.080, 53.000], ["M9", 306.080, 55.000], ["M9", 306.080, 57.000],
-  ["M9", 356.080, 43.000], ["M9", 356.080, 45.000], ["M9", 356.080, 47.000], ["M9", 356.080, 49.000], ["M9", 356.080, 51.000], ["M9", 356.080, 53.000], ["M9", 356.080, 55.000], ["M9", 356.080, 57.000],
-  ["M9", 406.080, 43.000], ["M9", 406.080, 45.000], ["M9", 406.080, 47.000], ["M9", 406.080, 49.000], ["M9", 406.080, 51.000], ["M9", 406.080, 53.000], ["M9", 406.080, 55.000], ["M9", 406.080, 57.000],
-  ["M9", 456.080, 43.000], ["M9", 456.080, 45.000], ["M9", 456.080, 47.000], ["M9", 456.080, 49.000], ["M9", 456.080, 51.000], ["M9", 456.080, 53.000], ["M9", 456.080, 55.000], ["M9", 456.080, 57.000],
-  ["M9", 506.080, 43.000], ["M9", 506.080, 45.000], ["M9", 506.080, 47.000], ["M9", 506.080, 49.000], ["M9", 506.080, 51.000], ["M9", 506.080, 53.000], ["M9", 506.080, 55.000], ["M9", 506.080, 57.000],
-  ["M9", 56.080, 93.000], ["M9", 56.080, 95.000], ["M9", 56.080, 97.000], ["M9", 56.080, 99.000], ["M9", 56.080, 101.000], ["M9", 56.080, 103.000], ["M9", 56.080, 105.000], ["M9", 56.080, 107.000],
-  ["M9", 106.080, 93.000], ["M9", 106.080, 95.000], ["M9", 106.080, 97.000], ["M9", 106.080, 99.000], ["M9", 106.080, 101.000], ["M9", 106.080, 103.000], ["M9", 106.080, 105.000], ["M9", 106.080, 107.000],
-  ["M9", 156.080, 93.000], ["M9", 156.080, 95.000], ["M9", 156.080, 97.000], ["M9", 156.080, 99.000], ["M9", 156.080, 101.000], ["M9", 156.080, 103.000], ["M9", 156.080, 105.000], ["M9", 156.080, 107.000],
-  ["M9", 206.080, 93.000], ["M9", 206.080, 95.000], ["M9", 206.080, 97.000], ["M9", 206.080, 99.000], ["M9", 206.080, 101.000], ["M9", 206.080, 103.000], ["M9", 206.080, 105.000], ["M9", 206.080, 107.000],
-  ["M9", 256.080, 93.000], ["M9", 256.080, 95.000], ["M9", 256.080, 97.000], ["M9", 256.080, 99.000], ["M9", 256.080, 101.000], ["M9", 256.080, 103.000], ["M9", 256.080, 105.000], ["M9", 256.080, 107.000],
-  ["M9", 306.080, 93.000], ["M9", 306.080, 95.000], ["M9", 306.080, 97.000], ["M9", 306.080, 99.000], ["M9", 306.080, 101.000], ["M9", 306.080, 103.000], ["M9", 306.080, 105.000], ["M9", 306.080, 107.000],
-  ["M9", 356.080, 93.000], ["M9", 356.080, 95.000], ["M9", 356.080, 97.000], ["M9", 356.080, 99.000], ["M9", 356.080, 101.000], ["M9", 356.080, 103.000], ["M9", 356.080, 105.000], ["M9", 356.080, 107.000],
-  ["M9", 406.080, 93.000], ["M9", 406.080, 95.000], ["M9", 406.080, 97.000], ["M9", 406.080, 99.000], ["M9", 406.080, 101.000], ["M9", 406.080, 103.000], ["M9", 406.080, 105.000], ["M9", 406.080, 107.000],
-  ["M9", 456.080, 93.000], ["M9", 456.080, 95.000], ["M9", 456.080, 97.000], ["M9", 456.080, 99.000], ["M9", 456.080, 101.000], ["M9", 456.080, 103.000], ["M9", 456.080, 105.000], ["M9", 456.080, 107.000],
-  ["M9", 506.080, 93.000], ["M9", 506.080, 95.000], ["M9", 506.080, 97.000], ["M9", 506.080, 99.000], ["M9", 506.080, 101.000], ["M9", 506.080, 103.000], ["M9", 506.080, 105.000], ["M9", 506.080, 107.000],
-  ["M9", 56.080, 143.000], ["M9", 56.080, 145.000], ["M9", 56.080, 147.000], ["M9", 56.080, 149.000], ["M9", 56.080, 151.000], ["M9", 56.080, 153.000], ["M9", 56.080, 155.000], ["M9", 56.080, 157.000],
-  ["M9", 106.080, 143.000], ["M9", 106.080, 145.000], ["M9", 106.080, 147.000], ["M9", 106.080, 149.000], ["M9", 106.080, 151.000], ["M9", 106.080, 153.000], ["M9", 106.080, 155.000], ["M9", 106.080, 157.000],
-  ["M9", 156.080, 143.000], ["M9", 156.080, 145.000], ["M9", 156.080, 147.000], ["M9", 156.080, 149.000], ["M9", 156.080, 151.000], ["M9", 156.080, 153.000], ["M9", 156.080, 155.000], ["M9", 156.080, 157.000],
-  ["M9", 206.080, 143.000], ["M9", 206.080, 145.000], ["M9", 206.080, 147.000], ["M9", 206.080, 149.000], ["M9", 206.080, 151.000], ["M9", 206.080, 153.000], ["M9", 206.080, 155.000], ["M9", 206.080, 157.000],
-  ["M9", 256.080, 143.000], ["M9", 256.080, 145.000], ["M9", 256.080, 147.000], ["M9", 256.080, 149.000], ["M9", 256.080, 151.000], ["M9", 256.080, 153.000], ["M9", 256.080, 155.000], ["M9", 256.080, 157.000],
-  ["M9", 306.080, 143.000], ["M9", 306.080, 145.000], ["M9", 306.080, 147.000], ["M9", 306.080, 149.000], ["M9", 306.080, 151.000], ["M9", 306.080, 153.000], ["M9", 306.080, 155.000], ["M9", 306.080, 157.000],
-  ["M9", 356.080, 143.000], ["M9", 356.080, 145.000], ["M9", 356.080, 147.000], ["M9", 356.080, 149.000], ["M9", 356.080, 151.000], ["M9", 356.080, 153.000], ["M9", 356.080, 155.000], ["M9", 356.080, 157.000],
-  ["M9", 406.080, 143.000], ["M9", 406.080, 145.000], ["M9", 406.080, 147.000], ["M9", 406.080, 149.000], ["M9", 406.080, 151.000], ["M9", 406.080, 153.000], ["M9", 406.080, 155.000], ["M9", 406.080, 157.000],
-  ["M9", 456.080, 143.000], ["M9", 456.080, 145.000], ["M9", 456.080, 147.000], ["M9", 456.080, 149.000], ["M9", 456.080, 151.000], ["M9", 456.080, 153.000], ["M9", 456.080, 155.000], ["M9", 456.080, 157.000],
-  ["M9", 506.080, 143.000], ["M9", 506.080, 145.000], ["M9", 506.080, 147.000], ["M9", 506.080, 149.000], ["M9", 506.080, 151.000], ["M9", 506.080, 153.000], ["M9", 506.080, 155.000], ["M9", 506.080, 157.000],
-  ["M9", 56.080, 193.000], ["M9", 56.080, 195.000], ["M9", 56.080, 197.000], ["M9", 56.080, 199.000], ["M9", 56.080, 201.000], ["M9", 56.080, 203.000], ["M9", 56.080, 205.000], ["M9", 56.080, 207.000],
-  ["M9", 106.080, 193.000], ["M9", 106.080, 195.000], ["M9", 106.080, 197.000], ["M9", 106.080, 199.000], ["M9", 106.080, 201.000], ["M9", 106.080, 203.000], ["M9", 106.080, 205.000], ["M9", 106.080, 207.000],
-  ["M9", 156.080, 193.000], ["M9", 156.080, 195.000], ["M9", 156.080, 197.000], ["M9", 156.080, 199.000], ["M9", 156.080, 201.000], ["M9", 156.080, 203.000], ["M9", 156.080, 205.000], ["M9", 156.080, 207.000],
-  ["M9", 206.080, 193.000], ["M9", 206.080, 195.000], ["M9", 206.080, 197.000], ["M9", 206.080, 199.000], ["M9", 206.080, 201.000], ["M9", 206.080, 203.000], ["M9", 206.080, 205.000], ["M9", 206.080, 207.000],
-  ["M9", 256.080, 193.000], ["M9", 256.080, 195.000], ["M9", 256.080, 197.000], ["M9", 256.080, 199.000], ["M9", 256.080, 201.000], ["M9", 256.080, 203.000], ["M9", 256.080, 205.000], ["M9", 256.080, 207.000],
-  ["M9", 306.080, 193.000], ["M9", 306.080, 195.000], ["M9", 306.080, 197.000], ["M9", 306.080, 199.000], ["M9", 306.080, 201.000], ["M9", 306.080, 203.000], ["M9", 306.080, 205.000], ["M9", 306.080, 207.000],
-  ["M9", 356.080, 193.000], ["M9", 356.080, 195.000], ["M9", 356.080, 197.000], ["M9", 356.080, 199.000], ["M9", 356.080, 201.000], ["M9", 356.080, 203.000], ["M9", 356.080, 205.000], ["M9", 356.080, 207.000],
-  ["M9", 406.080, 193.000], ["M9", 406.080, 195.000], ["M9", 406.080, 197.000], ["M9", 406.080, 199.000], ["M9", 406.080, 201.000], ["M9", 406.080, 203.000], ["M9", 406.080, 205.000], ["M9", 406.080, 207.000],
-  ["M9", 456.080, 193.000], ["M9", 456.080, 195.000], ["M9", 456.080, 197.000], ["M9", 456.080, 199.000], ["M9", 456.080, 201.000], ["M9", 456.080, 203.000], ["M9", 456.080, 205.000], ["M9", 456.080, 207.000],
-  ["M9", 506.080, 193.000], ["M9", 506.080, 195.000], ["M9", 506.080, 197.000], ["M9", 506.080, 199.000], ["M9", 506.080, 201.000], ["M9", 506.080, 203.000], ["M9", 506.080, 205.000], ["M9", 506.080, 207.000],
-  ["M9", 56.080, 243.000], ["M9", 56.080, 245.000], ["M9", 56.080, 247.000], ["M9", 56.080, 249.000], ["M9", 56.080, 251.000], ["M9", 56.080, 253.000], ["M9", 56.080, 255.000], ["M9", 56.080, 257.000],
-  ["M9", 106.080, 243.000], ["M9", 106.080, 245.000], ["M9", 106.080, 247.000], ["M9", 106.080, 249.000], ["M9", 106.080, 251.000], ["M9", 106.080, 253.000], ["M9", 106.080, 255.000], ["M9", 106.080, 257.000],
-  ["M9", 156.080, 243.000], ["M9", 156.080, 245.000], ["M9", 156.080, 247.000], ["M9", 156.080, 249.000], ["M9", 156.080, 251.000], ["M9", 156.080, 253.000], ["M9", 156.080, 255.000], ["M9", 156.080, 257.000],
-  ["M9", 206.080, 243.000], ["M9", 206.080, 245.000], ["M9", 206.080, 247.000], ["M9", 206.080, 249.000], ["M9", 206.080, 251.000], ["M9", 206.080, 253.000], ["M9", 206.080, 255.000], ["M9", 206.080, 257.000],
-  ["M9", 256.080, 243.000], ["M9", 256.080, 245.000], ["M9", 256.080, 247.000], ["M9", 256.080, 249.000], ["M9", 256.080, 251.000], ["M9", 256.080, 253.000], ["M9", 256.080, 255.000], ["M9", 256.080, 257.000],
-  ["M9", 306.080, 243.000], ["M9", 306.080, 245.000], ["M9", 306.080, 247.000], ["M9", 306.080, 249.000], ["M9", 306.080, 251.000], ["M9", 306.080, 253.000], ["M9", 306.080, 255.000], ["M9", 306.080, 257.000],
-  ["M9", 356.080, 243.000], ["M9", 356.080, 245.000], ["M9", 356.080, 247.000], ["M9", 356.080, 249.000], ["M9", 356.080, 251.000], ["M9", 356.080, 253.000], ["M9", 356.080, 255.000], ["M9", 356.080, 257.000],
-  ["M9", 406.080, 243.000], ["M9", 406.080, 245.000], ["M9", 406.080, 247.000], ["M9", 406.080, 249.000], ["M9", 406.080, 251.000], ["M9", 406.080, 253.000], ["M9", 406.080, 255.000], ["M9", 406.080, 257.000],
-  ["M9", 456.080, 243.000], ["M9", 456.080, 245.000], ["M9", 456.080, 247.000], ["M9", 456.080, 249.000], ["M9", 456.080, 251.000], ["M9", 456.080, 253.000], ["M9", 456.080, 255.000], ["M9", 456.080, 257.000],
-  ["M9", 506.080, 243.000], ["M9", 506.080, 245.000], ["M9", 506.080, 247.000], ["M9", 506.080, 249.000], ["M9", 506.080, 251.000], ["M9", 506.080, 253.000], ["M9", 506.080, 255.000], ["M9", 506.080, 257.000],
+  ["M9", 56.080, 34.830], ["M9", 56.080, 36.830], ["M9", 56.080, 38.830], ["M9", 56.080, 40.830], ["M9", 56.080, 42.830], ["M9", 56.080, 44.830], ["M9", 56.080, 46.830], ["M9", 56.080, 48.830],
+  ["M9", 106.080, 34.830], ["M9", 106.080, 36.830], ["M9", 106.080, 38.830], ["M9", 106.080, 40.830], ["M9", 106.080, 42.830], ["M9", 106.080, 44.830], ["M9", 106.080, 46.830], ["M9", 106.080, 48.830],
+  ["M9", 156.080, 34.830], ["M9", 156.080, 36.830], ["M9", 156.080, 38.830], ["M9", 156.080, 40.830], ["M9", 156.080, 42.830], ["M9", 156.080, 44.830], ["M9", 156.080, 46.830], ["M9", 156.080, 48.830],
+  ["M9", 206.080, 34.830], ["M9", 206.080, 36.830], ["M9", 206.080, 38.830], ["M9", 206.080, 40.830], ["M9", 206.080, 42.830], ["M9", 206.080, 44.830], ["M9", 206.080, 46.830], ["M9", 206.080, 48.830],
+  ["M9", 256.080, 34.830], ["M9", 256.080, 36.830], ["M9", 256.080, 38.830], ["M9", 256.080, 40.830], ["M9", 256.080, 42.830], ["M9", 256.080, 44.830], ["M9", 256.080, 46.830], ["M9", 256.080, 48.830],
+  ["M9", 306.080, 34.830], ["M9", 306.080, 36.830], ["M9", 306.080, 38.830], ["M9", 306.080, 40.830], ["M9", 306.080, 42.830], ["M9", 306.080, 44.830], ["M9", 306.080, 46.830], ["M9", 306.080, 48.830],
+  ["M9", 356.080, 34.830], ["M9", 356.080, 36.830], ["M9", 356.080, 38.830], ["M9", 356.080, 40.830], ["M9", 356.080, 42.830], ["M9", 356.080, 44.830], ["M9", 356.080, 46.830], ["M9", 356.080, 48.830],
+  ["M9", 406.080, 34.830], ["M9", 406.080, 36.830], ["M9", 406.080, 38.830], ["M9", 406.080, 40.830], ["M9", 406.080, 42.830], ["M9", 406.080, 44.830], ["M9", 406.080, 46.830], ["M9", 406.080, 48.830],
+  ["M9", 456.080, 34.830], ["M9", 456.080, 36.830], ["M9", 456.080, 38.830], ["M9", 456.080, 40.830], ["M9", 456.080, 42.830], ["M9", 456.080, 44.830], ["M9", 456.080, 46.830], ["M9", 456.080, 48.830],
+  ["M9", 506.080, 34.830], ["M9", 506.080, 36.830], ["M9", 506.080, 38.830], ["M9", 506.080, 40.830], ["M9", 506.080, 42.830], ["M9", 506.080, 44.830], ["M9", 506.080, 46.830], ["M9", 506.080, 48.830],
+  ["M9", 56.080, 84.830], ["M9", 56.080, 86.830], ["M9", 56.080, 88.830], ["M9", 56.080, 90.830], ["M9", 56.080, 92.830], ["M9", 56.080, 94.830], ["M9", 56.080, 96.830], ["M9", 56.080, 98.830],
+  ["M9", 106.080, 84.830], ["M9", 106.080, 86.830], ["M9", 106.080, 88.830], ["M9", 106.080, 90.830], ["M9", 106.080, 92.830], ["M9", 106.080, 94.830], ["M9", 106.080, 96.830], ["M9", 106.080, 98.830],
+  ["M9", 156.080, 84.830], ["M9", 156.080, 86.830], ["M9", 156.080, 88.830], ["M9", 156.080, 90.830], ["M9", 156.080, 92.830], ["M9", 156.080, 94.830], ["M9", 156.080, 96.830], ["M9", 156.080, 98.830],
+  ["M9", 206.080, 84.830], ["M9", 206.080, 86.830], ["M9", 206.080, 88.830], ["M9", 206.080, 90.830], ["M9", 206.080, 92.830], ["M9", 206.080, 94.830], ["M9", 206.080, 96.830], ["M9", 206.080, 98.830],
+  ["M9", 256.080, 84.830], ["M9", 256.080, 86.830], ["M9", 256.080, 88.830], ["M9", 256.080, 90.830], ["M9", 256.080, 92.830], ["M9", 256.080, 94.830], ["M9", 256.080, 96.830], ["M9", 256.080, 98.830],
+  ["M9", 306.080, 84.830], ["M9", 306.080, 86.830], ["M9", 306.080, 88.830], ["M9", 306.080, 90.830], ["M9", 306.080, 92.830], ["M9", 306.080, 94.830], ["M9", 306.080, 96.830], ["M9", 306.080, 98.830],
+  ["M9", 356.080, 84.830], ["M9", 356.080, 86.830], ["M9", 356.080, 88.830], ["M9", 356.080, 90.830], ["M9", 356.080, 92.830], ["M9", 356.080, 94.830], ["M9", 356.080, 96.830], ["M9", 356.080, 98.830],
+  ["M9", 406.080, 84.830], ["M9", 406.080, 86.830], ["M9", 406.080, 88.830], ["M9", 406.080, 90.830], ["M9", 406.080, 92.830], ["M9", 406.080, 94.830], ["M9", 406.080, 96.830], ["M9", 406.080, 98.830],
+  ["M9", 456.080, 84.830], ["M9", 456.080, 86.830], ["M9", 456.080, 88.830], ["M9", 456.080, 90.830], ["M9", 456.080, 92.830], ["M9", 456.080, 94.830], ["M9", 456.080, 96.830], ["M9", 456.080, 98.830],
+  ["M9", 506.080, 84.830], ["M9", 506.080, 86.830], ["M9", 506.080, 88.830], ["M9", 506.080, 90.830], ["M9", 506.080, 92.830], ["M9", 506.080, 94.830], ["M9", 506.080, 96.830], ["M9", 506.080, 98.830],
+  ["M9", 56.080, 134.830], ["M9", 56.080, 136.830], ["M9", 56.080, 138.830], ["M9", 56.080, 140.830], ["M9", 56.080, 142.830], ["M9", 56.080, 144.830], ["M9", 56.080, 146.830], ["M9", 56.080, 148.830],
+  ["M9", 106.080, 134.830], ["M9", 106.080, 136.830], ["M9", 106.080, 138.830], ["M9", 106.080, 140.830], ["M9", 106.080, 142.830], ["M9", 106.080, 144.830], ["M9", 106.080, 146.830], ["M9", 106.080, 148.830],
+  ["M9", 156.080, 134.830], ["M9", 156.080, 136.830], ["M9", 156.080, 138.830], ["M9", 156.080, 140.830], ["M9", 156.080, 142.830], ["M9", 156.080, 144.830], ["M9", 156.080, 146.830], ["M9", 156.080, 148.830],
+  ["M9", 206.080, 134.830], ["M9", 206.080, 136.830], ["M9", 206.080, 138.830], ["M9", 206.080, 140.830], ["M9", 206.080, 142.830], ["M9", 206.080, 144.830], ["M9", 206.080, 146.830], ["M9", 206.080, 148.830],
+  ["M9", 256.080, 134.830], ["M9", 256.080, 136.830], ["M9", 256.080, 138.830], ["M9", 256.080, 140.830], ["M9", 256.080, 142.830], ["M9", 256.080, 144.830], ["M9", 256.080, 146.830], ["M9", 256.080, 148.830],
+  ["M9", 306.080, 134.830], ["M9", 306.080, 136.830], ["M9", 306.080, 138.830], ["M9", 306.080, 140.830], ["M9", 306.080, 142.830], ["M9", 306.080, 144.830], ["M9", 306.080, 146.830], ["M9", 306.080, 148.830],
+  ["M9", 356.080, 134.830], ["M9", 356.080, 136.830], ["M9", 356.080, 138.830], ["M9", 356.080, 140.830], ["M9", 356.080, 142.830], ["M9", 356.080, 144.830], ["M9", 356.080, 146.830], ["M9", 356.080, 148.830],
+  ["M9", 406.080, 134.830], ["M9", 406.080, 136.830], ["M9", 406.080, 138.830], ["M9", 406.080, 140.830], ["M9", 406.080, 142.830], ["M9", 406.080, 144.830], ["M9", 406.080, 146.830], ["M9", 406.080, 148.830],
+  ["M9", 456.080, 134.830], ["M9", 456.080, 136.830], ["M9", 456.080, 138.830], ["M9", 456.080, 140.830], ["M9", 456.080, 142.830], ["M9", 456.080, 144.830], ["M9", 456.080, 146.830], ["M9", 456.080, 148.830],
+  ["M9", 506.080, 134.830], ["M9", 506.080, 136.830], ["M9", 506.080, 138.830], ["M9", 506.080, 140.830], ["M9", 506.080, 142.830], ["M9", 506.080, 144.830], ["M9", 506.080, 146.830], ["M9", 506.080, 148.830],
+  ["M9", 56.080, 184.830], ["M9", 56.080, 186.830], ["M9", 56.080, 188.830], ["M9", 56.080, 190.830], ["M9", 56.080, 192.830], ["M9", 56.080, 194.830], ["M9", 56.080, 196.830], ["M9", 56.080, 198.830],
+  ["M9", 106.080, 184.830], ["M9", 106.080, 186.830], ["M9", 106.080, 188.830], ["M9", 106.080, 190.830], ["M9", 106.080, 192.830], ["M9", 106.080, 194.830], ["M9", 106.080, 196.830], ["M9", 106.080, 198.830],
+  ["M9", 156.080, 184.830], ["M9", 156.080, 186.830], ["M9", 156.080, 188.830], ["M9", 156.080, 190.830], ["M9", 156.080, 192.830], ["M9", 156.080, 194.830], ["M9", 156.080, 196.830], ["M9", 156.080, 198.830],
+  ["M9", 206.080, 184.830], ["M9", 206.080, 186.830], ["M9", 206.080, 188.830], ["M9", 206.080, 190.830], ["M9", 206.080, 192.830], ["M9", 206.080, 194.830], ["M9", 206.080, 196.830], ["M9", 206.080, 198.830],
+  ["M9", 256.080, 184.830], ["M9", 256.080, 186.830], ["M9", 256.080, 188.830], ["M9", 256.080, 190.830], ["M9", 256.080, 192.830], ["M9", 256.080, 194.830], ["M9", 256.080, 196.830], ["M9", 256.080, 198.830],
+  ["M9", 306.080, 184.830], ["M9", 306.080, 186.830], ["M9", 306.080, 188.830], ["M9", 306.080, 190.830], ["M9", 306.080, 192.830], ["M9", 306.080, 194.830], ["M9", 306.080, 196.830], ["M9", 306.080, 198.830],
+  ["M9", 356.080, 184.830], ["M9", 356.080, 186.830], ["M9", 356.080, 188.830], ["M9", 356.080, 190.830], ["M9", 356.080, 192.830], ["M9", 356.080, 194.830], ["M9", 356.080, 196.830], ["M9", 356.080, 198.830],
+  ["M9", 406.080, 184.830], ["M9", 406.080, 186.830], ["M9", 406.080, 188.830], ["M9", 406.080, 190.830], ["M9", 406.080, 192.830], ["M9", 406.080, 194.830], ["M9", 406.080, 196.830], ["M9", 406.080, 198.830],
+  ["M9", 456.080, 184.830], ["M9", 456.080, 186.830], ["M9", 456.080, 188.830], ["M9", 456.080, 190.830], ["M9", 456.080, 192.830], ["M9", 456.080, 194.830], ["M9", 456.080, 196.830], ["M9", 456.080, 198.830],
+  ["M9", 506.080, 184.830], ["M9", 506.080, 186.830], ["M9", 506.080, 188.830], ["M9", 506.080, 190.830], ["M9", 506.080, 192.830], ["M9", 506.080, 194.830], ["M9", 506.080, 196.830], ["M9", 506.080, 198.830],
+  ["M9", 56.080, 234.830], ["M9", 56.080, 236.830], ["M9", 56.080, 238.830], ["M9", 56.080, 240.830], ["M9", 56.080, 242.830], ["M9", 56.080, 244.830], ["M9", 56.080, 246.830], ["M9", 56.080, 248.830],
+  ["M9", 106.080, 234.830], ["M9", 106.080, 236.830], ["M9", 106.080, 238.830], ["M9", 106.080, 240.830], ["M9", 106.080, 242.830], ["M9", 106.080, 244.830], ["M9", 106.080, 246.830], ["M9", 106.080, 248.830],
+  ["M9", 156.080, 234.830], ["M9", 156.080, 236.830], ["M9", 156.080, 238.830], ["M9", 156.080, 240.830], ["M9", 156.080, 242.830], ["M9", 156.080, 244.830], ["M9", 156.080, 246.830], ["M9", 156.080, 248.830],
+  ["M9", 206.080, 234.830], ["M9", 206.080, 236.830], ["M9", 206.080, 238.830], ["M9", 206.080, 240.830], ["M9", 206.080, 242.830], ["M9", 206.080, 244.830], ["M9", 206.080, 246.830], ["M9", 206.080, 248.830],
+  ["M9", 256.080, 234.830], ["M9", 256.080, 236.830], ["M9", 256.080, 238.830], ["M9", 256.080, 240.830], ["M9", 256.080, 242.830], ["M9", 256.080, 244.830], ["M9", 256.080, 246.830], ["M9", 256.080, 248.830],
+  ["M9", 306.080, 234.830], ["M9", 306.080, 236.830], ["M9", 306.080, 238.830], ["M9", 306.080, 240.830], ["M9", 306.080, 242.830], ["M9", 306.080, 244.830], ["M9", 306.080, 246.830], ["M9", 306.080, 248.830],
+  ["M9", 356.080, 234.830], ["M9", 356.080, 236.830], ["M9", 356.080, 238.830], ["M9", 356.080, 240.830], ["M9", 356.080, 242.830], ["M9", 356.080, 244.830], ["M9", 356.080, 246.830], ["M9", 356.080, 248.830],
+  ["M9", 406.080, 234.830], ["M9", 406.080, 236.830], ["M9", 406.080, 238.830], ["M9", 406.080, 240.830], ["M9", 406.080, 242.830], ["M9", 406.080, 244.830], ["M9", 406.080, 246.830], ["M9", 406.080, 248.830],
+  ["M9", 456.080, 234.830], ["M9", 456.080, 236.830], ["M9", 456.080, 238.830], ["M9", 456.080, 240.830], ["M9", 456.080, 242.830], ["M9", 456.080, 244.830], ["M9", 456.080, 246.830], ["M9", 456.080, 248.830],
+  ["M9", 506.080, 234.830], ["M9", 506.080, 236.830], ["M9", 506.080, 238.830], ["M9", 506.080, 240.830], ["M9", 506.080, 242.830], ["M9", 506.080, 244.830], ["M9", 506.080, 246.830], ["M9", 506.080, 248.830],
 ]
 
 # ------------------------------------------------------------------

@@ -49,14 +49,18 @@ set scan_chains         {merge_clk {48 49 50 51 52 53 54} fabric_clk {55}}
 set rail_width          0.018
 set strap_width_m5      0.12
 set strap_pitch_m5      5.4
+# With the lanes' own 376 mW fed through them, straps at 10.8 um on M6
+# and M7 and 25 um on M8 and M9 dropped 5.4% against the top's 2.25%
+# share (run top_ir_01), so each layer carries twice to 2.5 times as
+# many straps.
 set strap_width_m6      0.288
-set strap_pitch_m6      10.8
+set strap_pitch_m6      5.4
 set strap_width_m7      0.544
-set strap_pitch_m7      10.8
+set strap_pitch_m7      5.4
 set strap_width_m8      1.6
-set strap_pitch_m8      25.0
+set strap_pitch_m8      10.0
 set strap_width_m9      1.6
-set strap_pitch_m9      25.0
+set strap_pitch_m9      10.0
 
 # ------------------------------------------------------------------
 # Taps and placement
