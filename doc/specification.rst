@@ -850,10 +850,14 @@ The static IR drop limit of 3% a rail is shared between the levels, because
 their drops add. The top gets 2.25% and the lane 0.75%, since the lane is
 fed over every one of its M5 straps and the top only at the bumps. The
 supplies are fed at the SoC's bumps, taken as 50 um apart on each rail,
-and each bump is modelled as the points under its pad on the M9 straps.
-This assumption sets the top's IR drop, and the SoC must meet it
-(about 43 bumps a rail over the block, and 7 mA a bump at 215 mW and
-0.7 V, estimates).
+and each bump is modelled as eight points, 2 um apart, under its 16 um pad
+on one M9 strap of its rail. The rows of the two rails alternate every
+25 um and the array is centred on the die. This assumption sets the top's
+IR drop, and the SoC must meet it. Over the routed top (517.32 x 258.66 um)
+it gives 50 bumps a rail. The sign-off power analysis reads 390.6 mW for
+the whole block on the workload (run signoff_top_04, an estimate, because
+the SRAM models are typical only and the SRAM figures above are estimates),
+of which 376 mW lies in the six lanes, or about 8 mA a bump at 0.7 V.
 
 14. Kit restriction
 ===================

@@ -57,8 +57,15 @@ top_route_09       6_final            -23.5     -70.8      +6.0       0         
 top_route_10       6_final            -24.4     -154.2     +1.8       0         0        5,506.8       top_route_04
 top_route_11       6_final            +19.3     0.0        -6.0       0         0        n/r           top_route_04
 top_route_12       6_final            +19.0     0.0        +6.6       0         0        5,421.1       top_route_04
+top_route_13       6_final            +13.0     0.0        +1.0       0         0        5,420.9       signoff_top_03
+top_route_14       6_final            +21.1     0.0        +0.4       0         0        5,344.2       signoff_top_03
 top_quick_01       quick, FAIL        +12.2     n/a        +8.2       n/a       not run  n/a           top_route_04
 signoff_top_01     whole, FAIL        +23.3     n/a        +4.7       n/a       0        n/a           signoff_top_01
+signoff_top_02     whole, stopped     n/r       n/a        n/r        n/a       not run  n/a           signoff_top_03
+signoff_top_03     whole, FAIL        +14.9     n/a        +2.2       n/a       0        n/a           signoff_top_03
+top_ir_01          power, ir, FAIL    n/a       n/a        n/a        n/a       n/a      n/a           signoff_top_03
+top_ir_02          power, ir, FAIL    n/a       n/a        n/a        n/a       n/a      n/a           signoff_top_03
+top_ir_03          power, ir, PASS    n/a       n/a        n/a        n/a       n/a      n/a           signoff_top_03
 signoff_early_01   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_02   early, FAIL        n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_03   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
