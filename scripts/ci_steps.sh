@@ -5,27 +5,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-# Each step runs to its end, logs to build/ci, and counts once.
-step() {
-    local name=$1
-    shift
-    local log=build/ci/$name.log
-    local start=$SECONDS
-    if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name  ($((SECONDS - start)) s)"
-        tail -n 25 "$log" | sed 's/^/      /'
-    fi
-}
+STEP_LOGS=build/ci
+source scripts/steps.sh
 
 # A sign-off run passes on SIGNOFF PARTIAL, OPEN or PASS; its exit
 # status says so, and its last line is kept in the log.
@@ -58,9 +39,4 @@ step signoff-lane-early signoff_step signoff/mfsr_lane.toml build/ci/signoff_lan
 step top-synth          make synth-top
 step signoff-top-early  signoff_step signoff/mfsr.toml      build/ci/signoff_top_early  --early build/synth/mfsr/netlist.v -D lane_views=build/pnr/lane
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish_steps

@@ -5,29 +5,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build/signoff_all
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    local log=build/signoff_all/$name.log
-    local start=$SECONDS
-    if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name  ($((SECONDS - start)) s)"
-        tail -n 25 "$log" | sed 's/^/      /'
-    fi
-}
+STEP_LOGS=build/signoff_all
+source scripts/steps.sh
 
 # A whole run passes only on SIGNOFF PASS. SIGNOFF OPEN exits 0 but is
-# not signed off, so the last line is read as well.
+# not signed off, so the report's verdict is read as well.
 whole_signoff() {
     local config=$1 out=$2
     signoff run "$config" --out "$out" || return 1
@@ -59,9 +41,4 @@ step count-top      make count-routed-top
 step count-fails    make check-count-fails
 step floorplan      make check-floorplan
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish_steps
