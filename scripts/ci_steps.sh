@@ -19,7 +19,7 @@ signoff_step() {
 # ------------------------------------------------------------------
 # Function
 # ------------------------------------------------------------------
-step signoff-top-function  signoff_step signoff/mfsr.toml      build/ci/signoff_top      --only lock,design,bench,mutants
+step signoff-top-function  signoff_step signoff/mfsr.toml      build/ci/signoff_top      --only lock,design,bench,mutants,coverage
 step signoff-lane-function signoff_step signoff/mfsr_lane.toml build/ci/signoff_lane     --only lock,design,bench
 
 # ------------------------------------------------------------------
