@@ -12,7 +12,9 @@ design work, by working concrete cases through it: areas and pin counts
 against the floorplan, budgets across the boundaries and corners, the clock
 and power plans, and the design's own hazards. Findings R1 to R9 came from
 the first reading and R10 to R13 from a second reading of the plan. Every
-finding held and was fixed in the plan and the Windsock-MFSR specification.
+one of them held and was fixed in the plan and the Windsock-MFSR
+specification. R14 and R15 came from the lane's design and its tests; R15
+is still open.
 
 1. Findings
 ===========
@@ -166,3 +168,23 @@ disable, stall, resets, reset_min and errors), the four-state reset check
      - bands (short unit ``y0 = 36``, ``n = 36`` and bottom unit
        ``y0 = 2139``, ``n = 6``). The full bottom unit of 540 rows is not
        run.
+   * - R14
+     - Medium
+     - The planned one-cycle SRAM read path (read, macro select and
+       five-way extract into the window register) leaves the extract's
+       select logic behind the macro's clock-to-output at the slow corner.
+     - The extract moves behind the window register, so the SRAM path holds
+       only the macro select. The window row still leaves the fetcher one
+       cycle a row, and the fetcher stays one cycle longer in latency.
+     - lane sign-off runs (SRAM read path slack of the layout runs, setup
+       slack of signoff_lane_04), workload
+   * - R15
+     - Medium
+     - Where the motion changes at a tile column, a two-word window load in
+       frames 1 and 2 lands after cycle 10 of the slot, so that pixel takes
+       13 cycles and the lane stalls one cycle at the tile edge.
+     - None yet. A row has at most eight such edges, inside the turnaround
+       budget, so throughput holds, and the miss is listed as open.
+     - reset_min (pixel pace of 36 cycles a beat on a steady-motion unit);
+       the stall itself was seen with the same check on a unit whose motion
+       changes at every tile
