@@ -66,6 +66,7 @@ signoff_top_03     whole, FAIL        +14.9     n/a        +2.2       n/a       
 top_ir_01          power, ir, FAIL    n/a       n/a        n/a        n/a       n/a      n/a           signoff_top_03
 top_ir_02          power, ir, FAIL    n/a       n/a        n/a        n/a       n/a      n/a           signoff_top_03
 top_ir_03          power, ir, PASS    n/a       n/a        n/a        n/a       n/a      n/a           signoff_top_03
+signoff_top_04     whole, FAIL        +28.8     n/a        -0.7       n/a       0        n/a           signoff_top_03
 signoff_early_01   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_02   early, FAIL        n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_03   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01

@@ -51,6 +51,17 @@ top_ir_02      pass        2.82%       top_route_14, rows from edge
 top_ir_03      pass        pass        top_route_14, rows centred
 =============  ==========  ==========  ============================
 
+Run signoff_top_04 judged layout top_route_14 with the centred bump map.
+It passed drop and 28 checks in all, and failed on hold alone::
+
+   hold/func/FF  -0.0007 ns (at least 0), s_axis_tdata[4] to
+                 u_distributor.capture_data[4]$_DFFE_PP_/D;
+                 1 of 14192 endpoints miss
+
+The path runs from an input port with a minimum input delay of 0 into
+the capture register at the west pins, and the doubled grid moved it
+enough to lose the 2.2 ps that signoff_top_03 had. Setup is +28.8 ps.
+
 3. Not checked
 ==============
 
