@@ -24,6 +24,10 @@ PAIR_CHANNEL = 16.0
 CHAIN_MAX = 1000
 EPSILON = 0.002
 
+# The floorplan moves each SRAM by less than one M4 track pitch so that its
+# pins lie on M4 tracks, which the router needs to reach them.
+M4_PITCH = 0.048
+
 LANE_WEST = ("merge_clk", "merge_rst_n", "in_", "cfg_", "scan_")
 LANE_EAST = ("out_", "sts_")
 TOP_WEST = ("s_axis_",)
@@ -288,7 +292,7 @@ def check_lane(floorplan, placed, sizes, classes, settings, misses):
         wanted = "MY" if index % 2 == 0 else "R0"
         misses.check(orient == wanted, "%s is %s, not %s" % (name, orient, wanted))
         box = box_of(components[name], sizes)
-        misses.check(abs(box[3] - core[3]) < EPSILON, "%s is not flush with the north core edge" % name)
+        misses.check(-EPSILON < core[3] - box[3] < M4_PITCH, "%s is not flush with the north core edge" % name)
     for west, east in zip(frames[0::2], frames[1::2]):
         channel = box_of(components[east], sizes)[0] - box_of(components[west], sizes)[2]
         misses.check(channel >= PAIR_CHANNEL - EPSILON and channel < PAIR_CHANNEL + 0.1,
