@@ -92,3 +92,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min    = 474.0
+
+# Outline fixed at RTL freeze: 517.32 x 258.66 um die, 2:1
+[[goal]]
+figure = "die_area_um2"
+min    = 133809.0
+max    = 133811.0

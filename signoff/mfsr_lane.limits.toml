@@ -29,3 +29,9 @@ name           = ["merge_clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 206.01 x 73.44 um die, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 15129.0
+max    = 15130.0
