@@ -117,7 +117,7 @@ count-routed-top:
 
 .PHONY: signoff handoff
 signoff:
-	bash scripts/signoff_all.sh
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_all.sh
 
 HANDOFF := $(BUILD)/handoff
 

@@ -9,10 +9,11 @@ STEP_LOGS=build/signoff_all
 source scripts/steps.sh
 
 # A whole run passes only on SIGNOFF PASS. SIGNOFF OPEN exits 0 but is
-# not signed off, so the report's verdict is read as well.
+# not signed off, so the report's verdict is read as well. SIGNOFF_ARGS
+# passes --record or --release to both runs.
 whole_signoff() {
     local config=$1 out=$2
-    signoff run "$config" --out "$out" || return 1
+    signoff run "$config" ${SIGNOFF_ARGS:-} --out "$out" || return 1
     python3 -c "import json,sys; sys.exit(json.load(open('$out/report.json'))['verdict'] != 'PASS')"
 }
 
