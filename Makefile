@@ -112,28 +112,12 @@ count-routed-top:
 	    -report $(BUILD)/count/mfsr_routed.txt $(BUILD)/pnr/top/6_final.def
 
 # ------------------------------------------------------------------
-# Whole sign-off and hand-off views
+# Whole sign-off (hand-off views in scripts/handoff.mk)
 # ------------------------------------------------------------------
 
-.PHONY: signoff handoff
+.PHONY: signoff
 signoff:
 	bash scripts/signoff_all.sh
-
-HANDOFF := $(BUILD)/handoff
-
-# Views of a level come from its final layout and its sign-off run.
-handoff:
-	@for level in mfsr_lane mfsr; do \
-	  out=$(HANDOFF)/$$level; so=$(BUILD)/signoff/$$level; rm -rf $$out; mkdir -p $$out; \
-	  test -f $$so/report.json || { echo "handoff: no sign-off run of $$level"; exit 1; }; \
-	  cp $$so/layout/final.v $$out/$$level.v || exit 1; \
-	  cp $$so/parasitics/*.spef $$out/ || exit 1; \
-	  cp constraints/$$level.*.sdc $$out/ || exit 1; \
-	done
-	cp $(BUILD)/pnr/lane/final/mfsr_lane.gds $(BUILD)/pnr/lane/final/mfsr_lane.lef $(HANDOFF)/mfsr_lane/
-	cp $(BUILD)/pnr/lane/final/*.lib $(HANDOFF)/mfsr_lane/
-	cp $(BUILD)/pnr/top/final/mfsr.gds $(BUILD)/pnr/top/final/mfsr.lef $(BUILD)/pnr/top/final/mfsr_*.lib $(HANDOFF)/mfsr/
-	@echo "handoff: views in $(HANDOFF)"
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -155,3 +139,4 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
 -include scripts/checks.mk
+include scripts/handoff.mk

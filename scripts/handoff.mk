@@ -1,0 +1,74 @@
+# ------------------------------------------------------------------
+# handoff.mk : hand-off views and cell counts
+# ------------------------------------------------------------------
+
+# Included by the root Makefile after flow/top.mk, whose layout folders
+# it reads. The routed databases, their views and the sign-off runs are
+# taken as they stand and never rebuilt from here, so a missing one
+# fails the hand-off.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_LOGS    := $(BUILD)/handoff_logs
+HANDOFF_SIGNOFF := $(BUILD)/signoff
+HANDOFF_LEVELS  := mfsr_lane mfsr
+HANDOFF_THREADS := 2
+
+# Routed database of the top (.odb and .def), whose views are in TOP_FINAL
+TOP_FINAL_DB := $(TOP_DIR)/6_final
+
+# ------------------------------------------------------------------
+# Sources of each level
+# ------------------------------------------------------------------
+
+HANDOFF_FLOW_mfsr_lane     := lane
+HANDOFF_DB_mfsr_lane       := $(LANE_DIR)/6_final
+HANDOFF_VIEWS_mfsr_lane    := $(LANE_FINAL)
+HANDOFF_SLOW_LIB_mfsr_lane := $(LANE_FINAL)/mfsr_lane.lib
+
+HANDOFF_FLOW_mfsr          := top
+HANDOFF_DB_mfsr            := $(TOP_FINAL_DB)
+HANDOFF_VIEWS_mfsr         := $(TOP_FINAL)
+HANDOFF_SLOW_LIB_mfsr      := $(TOP_FINAL)/mfsr_slow.lib
+
+# ------------------------------------------------------------------
+# Views of one level
+# ------------------------------------------------------------------
+
+HANDOFF_TARGETS := $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+.PHONY: handoff $(HANDOFF_TARGETS)
+
+# GDS, abstract and Liberty come from the final stage's folder, SPEF from
+# the level's sign-off run, which extracted it from the same DEF. The
+# netlists and the mode constraints are written from the database.
+$(HANDOFF_TARGETS): handoff-%:
+	@test -f $(HANDOFF_SIGNOFF)/$*/report.json || { echo "handoff: no sign-off run of $* in $(HANDOFF_SIGNOFF)"; exit 1; }
+	@test -f $(APPROVED) || { echo "handoff: no approved list $(APPROVED), run make kit"; exit 1; }
+	rm -rf $(HANDOFF)/$* $(HANDOFF_LOGS)/$*
+	@mkdir -p $(HANDOFF)/$* $(HANDOFF_LOGS)/$*
+	cp $(HANDOFF_DB_$*).odb $(HANDOFF)/$*/$*.odb
+	cp $(HANDOFF_DB_$*).def $(HANDOFF)/$*/$*.def
+	cp $(HANDOFF_VIEWS_$*)/$*.gds $(HANDOFF_VIEWS_$*)/$*.lef $(HANDOFF)/$*/
+	cp $(HANDOFF_SLOW_LIB_$*) $(HANDOFF)/$*/$*_slow.lib
+	cp $(HANDOFF_VIEWS_$*)/$*_typical.lib $(HANDOFF_VIEWS_$*)/$*_fast.lib $(HANDOFF)/$*/
+	cp $(HANDOFF_SIGNOFF)/$*/parasitics/SS.spef $(HANDOFF)/$*/$*_slow.spef
+	cp $(HANDOFF_SIGNOFF)/$*/parasitics/TT.spef $(HANDOFF)/$*/$*_typical.spef
+	cp $(HANDOFF_SIGNOFF)/$*/parasitics/FF.spef $(HANDOFF)/$*/$*_fast.spef
+	PNR_THREADS=$(HANDOFF_THREADS) HANDOFF_DB=$(HANDOFF_DB_$*).odb HANDOFF_DESIGN=$* HANDOFF_OUT=$(HANDOFF)/$* \
+	  $(PNR) -exit scripts/write_netlists.tcl > $(HANDOFF_LOGS)/$*/netlists.log 2>&1 || \
+	  { tail -n 20 $(HANDOFF_LOGS)/$*/netlists.log; exit 1; }
+	@for mode in func shift; do \
+	  echo "$* constraints, $$mode mode"; \
+	  PNR_THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(HANDOFF_FLOW_$*) HANDOFF_MODE=$$mode \
+	    HANDOFF_DB=$(HANDOFF_DB_$*).odb HANDOFF_SPEF=$(HANDOFF)/$*/$*_slow.spef HANDOFF_OUT=$(HANDOFF)/$* \
+	    $(PNR) -exit scripts/write_mode_sdc.tcl > $(HANDOFF_LOGS)/$*/sdc_$$mode.log 2>&1 || \
+	    { tail -n 20 $(HANDOFF_LOGS)/$*/sdc_$$mode.log; exit 1; }; \
+	done
+	tclsh scripts/count_report.tcl $* $(APPROVED) $(HANDOFF)/$*/$*.v $(HANDOFF)/$*/$*.counts.txt
+	cd $(HANDOFF)/$* && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
+
+# ------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------
+
+handoff: $(HANDOFF_TARGETS)
+	@echo "handoff: views in $(HANDOFF)"
