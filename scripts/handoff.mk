@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# handoff.mk : hand-off views and cell counts
+# handoff.mk : hand-off views, cell counts and their check
 # ------------------------------------------------------------------
 
 # Included by the root Makefile after flow/top.mk, whose layout folders
@@ -11,6 +11,7 @@ HANDOFF_LOGS    := $(BUILD)/handoff_logs
 HANDOFF_SIGNOFF := $(BUILD)/signoff
 HANDOFF_LEVELS  := mfsr_lane mfsr
 HANDOFF_THREADS := 2
+HANDOFF_CHECK   := $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)
 
 # Routed database of the top (.odb and .def), whose views are in TOP_FINAL
 TOP_FINAL_DB := $(TOP_DIR)/6_final
@@ -35,7 +36,11 @@ HANDOFF_SLOW_LIB_mfsr      := $(TOP_FINAL)/mfsr_slow.lib
 
 HANDOFF_TARGETS := $(addprefix handoff-,$(HANDOFF_LEVELS))
 
-.PHONY: handoff $(HANDOFF_TARGETS)
+.PHONY: handoff check-handoff check-handoff-fails $(HANDOFF_TARGETS)
+
+# The top's check compares the lane views that its sign-off read with
+# the lane's folder, so the lane is gathered first.
+handoff-mfsr: handoff-mfsr_lane
 
 # GDS, abstract and Liberty come from the final stage's folder, SPEF from
 # the level's sign-off run, which extracted it from the same DEF. The
@@ -67,8 +72,37 @@ $(HANDOFF_TARGETS): handoff-%:
 	cd $(HANDOFF)/$* && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 
 # ------------------------------------------------------------------
-# Hand-off
+# Hand-off and its check
 # ------------------------------------------------------------------
 
 handoff: $(HANDOFF_TARGETS)
+	$(HANDOFF_CHECK) $(HANDOFF_LEVELS) | tee $(HANDOFF)/check.txt
 	@echo "handoff: views in $(HANDOFF)"
+
+check-handoff:
+	$(HANDOFF_CHECK) $(HANDOFF_LEVELS)
+
+# Hard-linked copies of the lane's folder get one fault each and must be
+# refused: a view taken away, and the slow and fast Liberty swapped.
+HANDOFF_FAULTS := $(BUILD)/handoff_faults
+
+check-handoff-fails:
+	@test -f $(HANDOFF)/mfsr_lane/mfsr_lane.lef || { echo "check-handoff-fails: no lane hand-off, run make handoff"; exit 1; }
+	@rm -rf $(HANDOFF_FAULTS)
+	@for fault in missing swapped; do \
+	  copy=$(HANDOFF_FAULTS)/$$fault; mkdir -p $$copy; cp -al $(HANDOFF)/mfsr_lane $$copy/; \
+	  case $$fault in \
+	    missing) rm $$copy/mfsr_lane/mfsr_lane.lef; expected='FAIL  lef .* missing' ;; \
+	    swapped) mv $$copy/mfsr_lane/mfsr_lane_slow.lib $$copy/slow.lib; \
+	             mv $$copy/mfsr_lane/mfsr_lane_fast.lib $$copy/mfsr_lane/mfsr_lane_slow.lib; \
+	             mv $$copy/slow.lib $$copy/mfsr_lane/mfsr_lane_fast.lib; \
+	             expected='FAIL  liberty fast .* expected mfsr_lane_fast' ;; \
+	  esac; \
+	  if $(PYTHON) scripts/check_handoff.py --handoff $$copy --signoff $(HANDOFF_SIGNOFF) mfsr_lane \
+	      > $(HANDOFF_FAULTS)/$$fault.log 2>&1; then \
+	    echo "check-handoff-fails: $$fault was not refused"; exit 1; fi; \
+	  grep -q "^HANDOFF CHECK FAIL mfsr_lane" $(HANDOFF_FAULTS)/$$fault.log && \
+	    grep -E "$$expected" $(HANDOFF_FAULTS)/$$fault.log || \
+	    { echo "check-handoff-fails: $$fault ended without the expected verdict"; tail -n 5 $(HANDOFF_FAULTS)/$$fault.log; exit 1; }; \
+	done
+	@echo "check-handoff-fails: every fault was refused"
