@@ -8,137 +8,504 @@ Windsock-MFSR integration notes
 ================================
 
 Windsock-MFSR is the SoC's multi-frame Bayer super-resolution merger. It is
-delivered as one hard macro ``mfsr``, which holds six hardened merge lanes
-(``mfsr_lane``, instances ``u_lane0`` to ``u_lane5``) and 54 SRAM macros, in
-ASAP7 on the yield-approved cell list. The outline is 464 x 232 um
-(estimate, fixed at RTL freeze). Ports and registers are specified in the
-Windsock-MFSR interface, and the function in the Windsock-MFSR
-specification.
+delivered as one hard macro ``mfsr`` of 517.32 x 258.66 um, which holds six
+hardened merge lanes (``mfsr_lane``, instances ``u_lane0`` to ``u_lane5``)
+and 54 SRAM macros, in ASAP7 on the yield-approved cell list. It takes a
+256-bit AXI4-Stream of headers, tile records and samples, returns 36-bit RGB
+pixels on a 128-bit AXI4-Stream, and is programmed over AHB-Lite. The ports,
+registers and their outcomes are specified in the Windsock-MFSR interface,
+and the function in the Windsock-MFSR specification. These notes cover what
+the SoC needs beyond them, for an integrator who has only the hand-off
+folder. The measured figures, which each closure run replaces, are
+gathered in section 10 with the runs that made them.
 
-1. Clocks and resets
-====================
+1. Hand-off folder
+==================
 
-The block has two asynchronous clocks and one reset for each. They are
-listed below.
+``make handoff`` writes one folder a level, ``build/handoff/mfsr`` and
+``build/handoff/mfsr_lane``, from the routed database that the level's
+sign-off run judged. The SoC needs only the top's folder, because the top's
+GDS holds the lanes and its views time them. The lane's folder serves a
+check of the lane on its own. The files of a level are listed below, with
+``D`` standing for the level's name.
 
-=================  ==============  ===============================================
-Port               Value           Requirement on the SoC
-=================  ==============  ===============================================
-``merge_clk``      952 ps          30 ps setup and 8 ps hold uncertainty, 10 ns
-                                   in scan shift
-``fabric_clk``     2.5 ns          75 ps uncertainty, 10 ns in scan shift, no
-                                   phase relation to ``merge_clk``
-``merge_rst_n``    active low      at least 64 ``merge_clk`` and 24
-                                   ``fabric_clk`` cycles, both clocks running
-``fabric_rst_n``   active low      at least 24 ``fabric_clk`` and 64
-                                   ``merge_clk`` cycles, both clocks running
-=================  ==============  ===============================================
+======================================  ==========================================  ==========================
+File                                    Content                                     Source
+======================================  ==========================================  ==========================
+``D.gds``                               layout, with the lanes merged in at the     final stage
+                                        top and the SRAMs as empty cells
+``D.lef``                               abstract: outline, pins, blockages          final stage
+``D_slow.lib``, ``D_typical.lib``,      timing model at SS 0.63 V 100 C, TT 0.70 V  final stage
+``D_fast.lib``                          25 C and FF 0.77 V 0 C
+``D.v``                                 routed netlist without power pins           routed database
+``D.pg.v``                              routed netlist with ``VDD`` and ``VSS``     routed database
+``D_slow.spef``, ``D_typical.spef``,    extracted parasitics at each corner         sign-off run
+``D_fast.spef``
+``D.func.sdc``, ``D.shift.sdc``         constraints of each mode                    routed database
+``D.odb``, ``D.def``                    routed database and its DEF                 final stage or ECO stage
+``D.counts.txt``                        cells by name and threshold voltage         routed netlist
+                                        against the approved list
+``SHA256SUMS``                          checksum of every file above                ``make handoff``
+======================================  ==========================================  ==========================
 
-Either reset may be asserted at any time, alone or with the other, and is
-synchronized inside the block. The minimum lengths are derived in the
-Windsock-MFSR specification, section 12. ``scan_en`` and ``scan_mode`` must
-be 0 in functional operation.
+Both netlists leave out fill and tap cells, which carry no signal, and the
+routed database keeps them. The three SPEF files of a level are the same
+file, because the kit has one set of extraction rules for every corner.
+Each SDC is written flat, with the project's constraints resolved on the
+routed tree at the slow corner, so that it reads without the project's
+sources. The SRAM macros have no layout in the kit, so they are empty
+cells in the GDS and the SoC's GDS merge must supply them.
 
-2. Port timing budgets
-======================
+``make handoff`` ends with a check that every file above exists, is not
+empty and names the right design, corner or mode (the GDS top cell, the
+LEF macro, the Liberty library and its corner's voltage and temperature,
+the netlist module, the SPEF and DEF design, and the clocks and periods of
+each SDC). It also checks that the GDS and DEF are those that the level's
+sign-off run judged, and that the top's run read the handed-off lane
+views. The check's output is kept in ``build/handoff/check.txt``.
 
-The block is closed with the external delays below, each port modelled as
-driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. The SoC must keep
-its side of each path within the same figure.
+2. Physical data
+================
 
-==========================================  =========  ========================
-Ports                                       Clock      External delay
-==========================================  =========  ========================
-``s_axis_tdata``, ``tvalid``, ``tlast``,    merge      619 ps input delay
-``tdest``, ``tuser``
-``s_axis_tready``                           merge      619 ps output delay
-``m_axis_*``                                merge      380 ps each way
-``ahb_*``, ``irq``                          fabric     1.25 ns each way
-``scan_*``                                  either     40% of the period
-every port in scan shift                    either     40% of 10 ns
-==========================================  =========  ========================
-
-3. What the block needs from the SoC
-====================================
-
-3.1 Supplies and bumps
+2.1 Outline and layers
 ----------------------
 
-The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal, and is
-signed off at 0.63 V (slow) and 0.77 V (fast). Its grid is on M8 and M9,
-which carry only power. The IR-drop budget of the block assumes that each
-rail is fed at bumps 50 um apart, and that each bump feeds the points under
-its pad on the M9 straps. A coarser bump pitch, or a feed at fewer points,
-must be checked again. Signals use M1 to M7, with the input stream on the
-west edge, the output stream on the east edge, and ``ahb_*``, ``irq`` and
-both clocks on the north edge.
+Both levels are rectangles with their origin at the lower left corner and
+class ``BLOCK``. The outlines were fixed at RTL freeze and are listed below.
 
-3.2 Input stream
-----------------
+=============  ====================  ===============  ==================  ==============
+Level          Outline               Signal layers    Power layers        Signal pins
+=============  ====================  ===============  ==================  ==============
+``mfsr``       517.32 x 258.66 um    M1 to M7         M1, M2, M5 to M9    611
+``mfsr_lane``  206.01 x 73.44 um     M1 to M5         M1, M2, M5          230
+=============  ====================  ===============  ==================  ==============
 
-The input stream must follow the order of the specification, section 4:
-the headers of all enabled lanes, two tile rows of records a lane, then the
-input rows in order, each row lane by lane, with each later tile row of a
-lane after the input row that the order gives. A stream that runs ahead of
-the lanes is held by ``s_axis_tready`` and is never corrupted. For 4K60 the
-read engine must keep each lane's next input row complete within one output
-row (3,072 cycles), which takes 1,536 cycles of stream for all six lanes.
-While one lane's row is sent, the block takes one beat every four cycles.
+2.2 Pins
+--------
 
-3.3 Start-up
+Every top pin is 0.024 um wide and 0.084 um deep, on M4 on the west and
+east edges and on M5 on the north and south edges. The pin groups of the
+top are listed below. Positions run from the lower left corner.
+
+=============================================  =====  =====  ==========================
+Pins                                           Edge   Layer  Span along the edge
+=============================================  =====  =====  ==========================
+``s_axis_*`` (264)                             west   M4     y = 73.06 to 118.20 um
+``m_axis_*`` (134)                             east   M4     y = 28.61 to 173.78 um
+``ahb_*``, ``irq``, ``fabric_clk``,            north  M5     x = 1.15 to 21.62 um
+``fabric_rst_n`` (97)
+``merge_rst_n``, ``merge_clk``                 north  M5     x = 256.70 and 260.64 um
+``scan_in``, ``scan_out``, ``scan_en``,        south  M5     x = 46.66 to 470.52 um
+``scan_mode`` (114)
+=============================================  =====  =====  ==========================
+
+The lane's 230 pins are all on its south edge on M5. Clock, reset, input,
+configuration and scan pins lie at x = 3.07 to 20.47 um, and the output and
+status pins at x = 159.55 to 172.82 um.
+
+2.3 Blockages
+-------------
+
+The top's abstract blocks every layer from M1 to M9 over the whole
+outline, apart from its pins, so the SoC must route around the block and
+not over it. It also covers the threshold-voltage implant layers. The
+lane's abstract blocks M1 to M5 over its whole outline and
+leaves M6 to M9 free, which the top uses to cross the lanes.
+
+2.4 Power grid and pins
+-----------------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal, signed off
+at 0.63 V (SS) and 0.77 V (FF). Its grid is listed below. The top's supply
+pins are its M9 straps, which run the full height of the die from
+y = 1.071 to 257.589 um.
+
+========  ===========  ========  ========  ==================================
+Layer     Direction    Width     Pitch     Nets
+========  ===========  ========  ========  ==================================
+M9        vertical     1.6 um    10 um     ``VDD`` at x = 11.08 + 10 k um (51
+                                           straps), ``VSS`` at x = 6.08 + 10 k
+                                           um (52 straps), supply pins
+M8        horizontal   1.6 um    10 um     ``VDD`` at y = 11.08 + 10 k um,
+                                           ``VSS`` at y = 6.08 + 10 k um
+M7        vertical     0.544 um  5.4 um    both nets
+M6        horizontal   0.288 um  5.4 um    both nets
+M5        vertical     0.12 um   5.4 um    both nets, in the strips and in the
+                                           channels between the lanes
+M1, M2    horizontal   0.018 um  0.54 um   cell rails of each net
+========  ===========  ========  ========  ==================================
+
+The lane's supply pins are 75 ``VDD`` and 75 ``VSS`` straps on M5, 0.12 um
+wide at a 2.7 um pitch, joined to M1 and M2 rails every 0.54 um. The top's
+M6 and M7 straps feed them from above.
+
+2.5 Bump map
 ------------
 
-After both resets, software must set the block up in this order:
+The static IR drop of the top was computed with the supply fed at the
+bumps listed below, and the SoC's bump map must match it. Each rail has 50
+bumps on a 50 um grid, and the rows of the two rails alternate every 25 um,
+centred on the die. Each bump stands on one M9 strap of its net and is
+modelled as eight points 2 um apart along that strap under its 16 um pad,
+centred on the bump. The positions are given from the block's lower left
+corner.
 
-1. Wait until both resets have lasted their minimum length and have been
-   released. The first AHB access is served at the third ``fabric_clk``
-   edge after ``fabric_rst_n`` rises.
-2. Write ``CFA``, ``IRQ_ENABLE`` and then ``LANE_EN``.
+=====  =====  =================================  ==================================
+Net    Bumps  Columns (x of the M9 strap)        Rows (y of the bump centre)
+=====  =====  =================================  ==================================
+VDD    50     11.08 um to 461.08 um, every 50    16.83, 66.83, 116.83, 166.83 and
+                                                 216.83 um
+VSS    50     56.08 um to 506.08 um, every 50    41.83, 91.83, 141.83, 191.83 and
+                                                 241.83 um
+=====  =====  =================================  ==================================
+
+``scripts/bump_sources.py`` writes these points from the top's DEF into
+the top's sign-off configuration. A coarser pitch, fewer bumps or bumps
+off these straps must be checked again, because the top's drop lies close
+to its share (section 10.4).
+
+3. Clocks
+=========
+
+3.1 Clock ports
+---------------
+
+The block has two clocks with no phase relation. They are listed below
+for each mode.
+
+==============  =============  ============  ================================  ===================
+Clock           func period    shift period  Uncertainty                       Reaches
+==============  =============  ============  ================================  ===================
+``merge_clk``   952 ps         10 ns         30 ps setup, 8 ps hold            lanes, distributor,
+                                                                               normalizer
+``fabric_clk``  2.5 ns         10 ns         75 ps setup and hold              register block
+==============  =============  ============  ================================  ===================
+
+Every path between the clocks passes a two-flip-flop synchronizer or a
+handshake, and is bounded at 952 ps with no hold check. The SoC must keep
+``merge_clk`` and ``fabric_clk`` running during either reset (section 5).
+
+3.2 Trees and insertion delays
+------------------------------
+
+``merge_clk`` enters at the middle of the north edge. The top's tree drives
+the west and east strips and the six lane clock gates, and is balanced
+against each lane's own tree, so that the lanes' registers and the top's
+registers see nearly the same arrival. ``fabric_clk`` enters at the
+north-west corner and reaches only the register block. Each Liberty view
+carries the earliest and latest insertion delay of each clock as its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the SoC's
+tree should be balanced against them. The measured delays are listed in
+section 10.2.
+
+3.3 Lane clock gates
+--------------------
+
+Each lane's clock passes an integrated clock gate at the top
+(``u_lane_gate0`` to ``u_lane_gate5``, ``ICGx2_ASAP7_75t_R``) beside the
+lane's clock pin. The gate of lane ``k`` is open while any of the
+conditions below holds.
+
+* ``merge_rst_n`` is asserted, and for 16 merge cycles after the lanes
+  leave reset, so that the synchronous reset reaches every lane flip-flop.
+* Lane ``k`` is enabled in the merge domain's copy of ``LANE_EN``.
+* Lane ``k`` is not yet quiet, that is, it still holds a unit or a word.
+* ``scan_en`` is 1, which is the gate's test enable.
+
+A disabled, idle lane is thus stopped, and the top masks its handshakes
+with its own copy of the enable. Inside the lane, the unit clock gates
+(Windsock-MFSR specification, section 10.4) take ``scan_en`` as their test
+enable as well. None of these gates needs a signal from the SoC.
+
+4. Port timing
+==============
+
+The block was closed with the external delays below, relative to the
+clock as it arrives inside the block. Each input is driven by a
+``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF, with a 5% derate
+on both sides. Every port has a minimum external delay of 0, which the
+SoC's side of each path must meet for hold, and the SoC must keep its side
+of each path within the maximum given. The time left inside the block is
+derived in the Windsock-MFSR specification, section 11.1.
+
+The functional mode's delays are listed below.
+
+======================================================  ======  ================  =================
+Ports                                                   Clock   Input delay       Output delay
+======================================================  ======  ================  =================
+``s_axis_tdata``, ``tvalid``, ``tlast``, ``tdest``,     merge   619 ps            none
+``tuser``
+``s_axis_tready``                                       merge   none              619 ps
+``m_axis_tready``                                       merge   380 ps            none
+``m_axis_tdata``, ``tvalid``, ``tlast``, ``tdest``      merge   none              380 ps
+``ahb_*`` inputs                                        fabric  1,250 ps          none
+``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``,       fabric  none              1,250 ps
+``irq``
+``scan_in[54:0]``, ``scan_out[54:0]``                   merge   381 ps            381 ps
+``scan_in[55]``, ``scan_out[55]``                       fabric  1,000 ps          1,000 ps
+``merge_rst_n``, ``fabric_rst_n``                       none    952 ps bound      none
+======================================================  ======  ================  =================
+
+In scan shift every port of the merge domain has 4,000 ps of input or
+output delay on ``merge_clk``, and every port of the fabric domain 4,000 ps
+on ``fabric_clk`` (40% of 10 ns). The resets are bounded at 6,000 ps. The
+SDC files give each delay against a reference register clock pin near the
+mean arrival of its clock. ``scan_en`` and ``scan_mode`` are held at 0 in
+the functional SDC and at 1 in the shift SDC.
+
+5. Resets
+=========
+
+Each reset is asserted asynchronously and released through a
+two-flip-flop synchronizer in its own domain. Each reset must last at least
+64 ``merge_clk`` cycles and 24 ``fabric_clk`` cycles, with both clocks
+running, alone or together with the other (Windsock-MFSR specification,
+sections 7 and 12). The power-on sequence is as follows.
+
+1. Start both clocks and assert both resets.
+2. Hold both resets for at least 64 ``merge_clk`` and 24 ``fabric_clk``
+   cycles, then release them, in either order.
+3. The first AHB address phase is served at the third ``fabric_clk`` edge
+   after ``fabric_rst_n`` rises. An earlier one is ignored.
+4. ``s_axis_tready`` rises no earlier than the third ``merge_clk`` edge
+   after ``merge_rst_n`` rises, and a header is held until the register
+   image has been applied (section 6).
+
+A merge reset alone clears the lanes, the distributor, the normalizer and
+the flags and counters, and loses the units in progress. A fabric reset
+alone returns the registers to their reset values and lets units in
+progress finish, and only the next headers wait for the new image. Either
+reset abandons a register transfer in flight, which is sent again after
+the release. ``scan_en`` and ``scan_mode`` must be 0 in functional
+operation, because ``scan_mode`` bypasses the reset synchronizers.
+
+6. Register programming
+=======================
+
+6.1 Configuration handshake
+---------------------------
+
+``LANE_EN``, ``CFA`` and ``IRQ_ENABLE`` are written on ``fabric_clk``, and
+the lanes read them on ``merge_clk``. A four-phase request and acknowledge
+runs back to back while both domains are out of reset. Each transfer
+carries the whole register image and the write-one-to-clear masks into the
+merge domain's shadow registers, which change together in one merge cycle,
+and returns a snapshot of every flag and counter for reads. A write is
+applied, and a clear is seen in reads, within 32 ``fabric_clk`` cycles of
+the write's data phase. ``STATUS.APPLIED`` reads 1 once every write has
+been carried by a completed transfer, and ``STATUS.MERGE_READY`` once the
+merge domain is out of reset and has applied an image since its last
+reset.
+
+6.2 Sequence
+------------
+
+After both resets, and after either reset alone, software sets the block
+up as follows.
+
+1. Write ``CFA`` with the sensor's pattern and ``IRQ_ENABLE`` with the
+   interrupts wanted.
+2. Write ``LANE_EN`` with the lanes to use.
 3. Read ``STATUS`` until ``APPLIED`` and ``MERGE_READY`` are both 1.
-4. Start the input stream.
+4. Start the input stream, in the order of the Windsock-MFSR
+   specification, section 4.
 
-The same sequence applies after either reset alone. A header sent earlier
-is held until the image has been applied. A lane is disabled by clearing
-its ``LANE_EN`` bit. It finishes its unit first, and beats sent to it after
-that are dropped with ``ERROR.DISABLED``.
+On each ``irq``, software reads ``IRQ_STATUS`` and ``ERROR`` and writes 1
+to the bits it has served. A lane is stopped by clearing its ``LANE_EN``
+bit. It finishes its unit in progress and accepts that unit's beats, while
+a header for it is dropped with ``ERROR.DISABLED`` from the transfer that
+carried the cleared bit on. ``CFA`` is taken by a lane with each header,
+so a change applies from the next unit on.
 
-4. Hand-off views
-=================
+7. Scan
+=======
 
-``make signoff`` builds both levels from a clean checkout and signs them
-off, and ``make handoff`` then gathers the views of each level into
-``build/handoff/mfsr`` and ``build/handoff/mfsr_lane``. The SoC needs only
-the top's views, which are listed below.
+Scan is full and every chain holds flip-flops of one clock domain. Chain
+``8 k + i`` of the top is chain ``i`` of lane ``k``, passed from the top's
+pins straight through the lane, chains 48 to 54 hold the top's merge
+domain and chain 55 its fabric domain. The chain lengths are listed in
+section 10.5.
 
-=================  ============================================  ==================
-View               File                                          Corners or modes
-=================  ============================================  ==================
-Layout             ``mfsr.gds``                                  lanes merged in
-Abstract           ``mfsr.lef``                                  M1 to M7 pins
-Timing             ``mfsr_slow.lib``, ``mfsr_typical.lib``,      the kit's SS, TT
-                   ``mfsr_fast.lib``                             and FF corners
-Netlist            ``mfsr.v``                                    routed, lanes as
-                                                                 instances
-Parasitics         one SPEF per corner of the sign-off run       SS, TT, FF
-Constraints        ``mfsr.func.sdc``, ``mfsr.shift.sdc``,        func, shift
-                   ``mfsr.common.sdc``
-=================  ============================================  ==================
+The shift protocol is as follows.
 
-The SRAM macros have a typical-only timing model, so every timing figure
-through them is an estimate.
+1. Hold ``scan_mode`` and ``scan_en`` at 1. ``scan_mode`` holds both reset
+   synchronizers out of reset, so the reset pins cannot disturb the
+   shift, and ``scan_en`` opens every clock gate.
+2. Drive ``merge_clk`` and ``fabric_clk`` at 10 ns (100 MHz). They may
+   come from one source, since each chain stays in one domain.
+3. Change ``scan_in`` after the falling edge and sample ``scan_out``
+   before the next rising edge, within the shift SDC's 4 ns on each side.
+4. Shift for at least as many cycles as the longest chain has flip-flops.
 
-5. Cell list and threshold voltage
-==================================
+Each scan flip-flop drives the chain from an inverting output, so a chain
+with an odd number of inversions returns its input complemented. Only the
+shift is a signed-off mode. Capture runs with ``scan_en`` at 0 and
+``scan_mode`` at 1, which no SDC of the hand-off times.
 
-Every routed netlist is counted per level against the yield-approved list
-(no ``xp33`` drive and no AOI33, OAI33, AOI333 or OAI333 cell) and for its
-share of SLVT instances over all standard cells other than tap, filler and
-decap cells. The limits and the counts of the last routed netlists are
+8. Power
+========
+
+The block draws all its current on the one ``VDD`` rail and returns it on
+``VSS``. The workload figure is that of the testbench's sustained workload
+run (495 pixels every 1000 cycles), in functional mode at the typical
+corner, with activity from a simulation without cell delays, so glitch
+power is left out. Each lane counts with the power of its own sign-off
+run. The figures are listed in section 10.3. Static IR drop is limited to
+3% a rail, of which the top takes 2.25% and the lane 0.75%, and is
+computed with the bump map of section 2.5.
+
+9. ECO stage
+============
+
+The top's routed database can be changed after the final stage by a
+scripted ECO stage (``flow/top/7_eco.tcl``, target ``eco-top``), which
+``make`` runs after the final stage. It reads the routed top, times it with
+extracted parasitics at FF and SS in both modes, repairs hold on the
+restricted kit, routes the change incrementally, and writes the database
+(``build/pnr/top/7_eco.odb``) with its GDS and views into the top's final
+folder. The stage is rerun from a checkout as follows.
+
+1. Build both levels to their final stage (``make final-lane final-top``).
+2. Run the ECO stage (``make eco-top``).
+3. Sign both levels off again (``make signoff`` rebuilds them, the ECO
+   stage included, and runs the sign-off).
+4. Write the hand-off folders again (``make handoff``).
+
+``make handoff`` reads the top's database through one make variable
+(``TOP_FINAL_DB``), which names the ECO stage's database once the stage is
+part of the flow. The figures of section 10 were made before any ECO.
+
+10. Measured figures
+====================
+
+The figures below come from the layouts of runs lane_route_09 and
+top_route_14 and are replaced at each closure run. Figures that rest on
+the typical-only SRAM timing model or on the SRAM power estimates are
+marked as estimates, because the kit has no other SRAM views.
+
+10.1 Sign-off status and cell counts
+------------------------------------
+
+The sign-off of each level is listed below. The lane is signed off. The
+top is not: one input port path misses hold at FF by 0.7 ps, and its views
+are handed off with that miss.
+
+=============  ===============  =======  ===================  ===================  ==============
+Level          Sign-off run     Verdict  Setup slack, SS      Hold slack, FF       Layout run
+=============  ===============  =======  ===================  ===================  ==============
+``mfsr_lane``  signoff_lane_04  PASS     +26.1 ps (estimate)  +15.4 ps (estimate)  lane_route_09
+``mfsr``       signoff_top_04   FAIL     +28.8 ps             -0.7 ps              top_route_14
+=============  ===============  =======  ===================  ===================  ==============
+
+The top's miss is the path from ``s_axis_tdata[4]`` into the capture
+register ``u_distributor.capture_data[4]``, in both modes.
+
+The cell counts of the hand-off netlists are listed below (run
+handoff_counts_01, counted against the list that
+``scripts/kit/restrict_kit.tcl`` writes).
+
+=============  ==============  =================  ==========  ===============
+Level          Standard cells  Outside the list   SLVT        SLVT limit
+=============  ==============  =================  ==========  ===============
+``mfsr_lane``  32,232          0 (limit 0)        4.52%       at most 25%
+``mfsr``       37,954          0 (limit 0)        13.13%      at most 25%
+=============  ==============  =================  ==========  ===============
+
+10.2 Clock insertion delays
+---------------------------
+
+The insertion delays of the routed trees are listed below. The mean
+arrival at the registers is that of the sign-off runs signoff_top_04 and
+signoff_lane_04. The range is the rise of the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the hand-off Liberty views at a 20 ps input
+transition.
+
+=============================  ======  ====================  =========================
+Clock                          Corner  Mean at registers     Range in the Liberty view
+=============================  ======  ====================  =========================
+``merge_clk``, top             SS      508.9 ps              486.5 to 546.6 ps
+``merge_clk``, top             TT      381.3 ps              363.8 to 416.3 ps
+``merge_clk``, top             FF      307.6 ps              291.8 to 339.2 ps
+``fabric_clk``, top            SS      159.2 ps              148.2 to 157.9 ps
+``fabric_clk``, top            TT      120.2 ps              113.6 to 120.8 ps
+``fabric_clk``, top            FF      97.6 ps               93.1 to 99.0 ps
+``merge_clk``, lane alone      SS      290.6 ps              273.7 to 304.4 ps
+``merge_clk``, lane alone      TT      216.0 ps              204.8 to 229.3 ps
+``merge_clk``, lane alone      FF      173.1 ps              164.2 to 185.1 ps
+=============================  ======  ====================  =========================
+
+At the top, ``merge_clk`` reaches the lanes' clock pins 211 to 256 ps after
+the port at SS and 126 to 163 ps at FF (final stage of top_route_14), and
+the lanes' own trees add the lane's delay above.
+
+10.3 Workload power
+-------------------
+
+The workload power of run signoff_top_04, at 0.7 V, is listed below with
+the current that it draws on ``VDD`` and returns on ``VSS``.
+
+==========================================  ===================  =================
+Part                                        Power                Current a rail
+==========================================  ===================  =================
+Top's own cells                             14.4 mW              20.5 mA
+One lane (run signoff_lane_04)              62.7 mW (estimate)   89.5 mA
+Six lanes                                   376.1 mW (estimate)  537.3 mA
+Whole block                                 390.5 mW (estimate)  557.8 mA
+==========================================  ===================  =================
+
+Of each lane's 62.7 mW, 48.1 mW are the SRAMs' and both parts of that are
+estimates: 26.6 mW come from the SRAMs' typical-only Liberty and 21.5 mW
+from the specification's figures of 2.5 mW for each 256 x 64 and 1.5 mW
+for the 128 x 64, which the sign-off adds on top. The lane's cells draw the
+remaining 14.6 mW.
+
+10.4 IR drop
+------------
+
+The static drop of each rail, with the bump map of section 2.5 at the top
+and the lane fed over its M5 pins, is listed below (estimates, since the
+power above is).
+
+=============  ====================  ====================  ==============  ================
+Level          ``VDD``               ``VSS``               Limit           Run
+=============  ====================  ====================  ==============  ================
+``mfsr``       1.86% (13.0 mV)       2.13% (14.9 mV)       2.25% a rail    signoff_top_04
+``mfsr_lane``  0.23% (1.58 mV)       0.22% (1.55 mV)       0.75% a rail    signoff_lane_04
+=============  ====================  ====================  ==============  ================
+
+10.5 Scan chains
+----------------
+
+The chain lengths were read by the scan shift check (``make
+scan-check-lane`` and ``make scan-check-top`` with ``SCAN_STAGE=6_final``)
+on the final layouts of lane_route_09 and top_route_14, which also shifted
+a pattern through every chain of both levels without a miss. They are
 listed below.
 
-=============  ==================  ============  ==============================
-Level          Outside the list    SLVT share    Last routed netlist
-=============  ==================  ============  ==============================
-``mfsr_lane``  0                   at most 25%   not yet routed
-``mfsr``       0                   at most 25%   not yet routed
-=============  ==================  ============  ==============================
+===================  ==========================  ===========  =====================
+Top chains           Domain                      Flip-flops   Output against input
+===================  ==========================  ===========  =====================
+0 to 47 (lanes)      merge, inside ``u_lane*``   859 to 865   complemented
+48 to 53             merge, top                  910          as shifted in
+54                   merge, top                  906          as shifted in
+55                   fabric, top                 489          complemented
+===================  ==========================  ===========  =====================
+
+The longest chain has 910 flip-flops, so a full load takes 910 shift
+cycles, or 9.1 us at 100 MHz.
+
+10.6 Figures that rest on estimates
+-----------------------------------
+
+The SRAM macros have a typical-only timing model (0.7 V, 25 C), which the
+sign-off takes at every corner, with the SRAMs' late delays 10% longer and
+their early delays 10% shorter.
+The figures below rest on it or on the SRAM power estimates.
+
+* Every setup and hold slack of a path into or out of an SRAM, and so the
+  lane's worst slacks in section 10.1, which cover those paths.
+* The workload power of every level and the current a rail, section 10.3.
+* The IR drop of both levels, section 10.4.
+
+The top's port timing, its clock insertion delays and the cell counts do
+not depend on the SRAM models.
