@@ -13,8 +13,8 @@ HANDOFF_LEVELS  := mfsr_lane mfsr
 HANDOFF_THREADS := 2
 HANDOFF_CHECK   := $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)
 
-# Routed database of the top (.odb and .def), whose views are in TOP_FINAL
-TOP_FINAL_DB := $(TOP_DIR)/6_final
+# Routed database of the top (.odb and .def) whose views TOP_FINAL holds
+TOP_FINAL_DB ?= $(TOP_DIR)/6_final
 
 # ------------------------------------------------------------------
 # Sources of each level
