@@ -155,3 +155,4 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
 -include scripts/checks.mk
+include scripts/regress.mk
