@@ -192,6 +192,9 @@ module mfsr_frame_tb;
   longint held_inputs = 0;
   longint held_outputs = 0;
   longint cycle_limit = 0;
+  longint unit_end [LANES] = '{default: -1};
+  longint period_low = -1;
+  longint period_high = 0;
 
   always @(posedge merge_clk) begin
     if (first_input >= 0 && s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b1)
@@ -210,6 +213,15 @@ module mfsr_frame_tb;
       last_output = merge_cycle;
       outputs_seen++;
       last_move = merge_cycle;
+      if (m_axis_tlast === 1'b1 && m_axis_tdest < LANES) begin
+        if (unit_end[m_axis_tdest] >= 0) begin
+          longint period;
+          period = merge_cycle - unit_end[m_axis_tdest];
+          period_low  = (period_low < 0 || period < period_low) ? period : period_low;
+          period_high = (period > period_high) ? period : period_high;
+        end
+        unit_end[m_axis_tdest] = merge_cycle;
+      end
     end
     if (first_input >= 0 && merge_cycle - last_move > STALL_LIMIT) begin
       $display("MISS nothing moved for %0d merge cycles at cycle %0d: %0d of %0d input beats, %0d output beats",
@@ -417,6 +429,8 @@ module mfsr_frame_tb;
              sink.done_count[0], sink.done_count[1], sink.done_count[2], sink.done_count[3],
              sink.done_count[4], sink.done_count[5], string'(sink.zero_weight_expected ? "present" : "absent"));
     $display("REGRESS pixels %0d of %0d checked, %0d misses", pixels, frame_pixels, sink.misses);
+    $display("REGRESS unit end to unit end on a lane: %0d to %0d cycles, never stalled %0d",
+             period_low, period_high, SLOT_CYCLES * UNIT_COLUMNS * rows);
     $display("REGRESS cycles %0d from the first input beat (cycle %0d) to the last output beat (cycle %0d), bound %0d: %s",
              span, first_input, last_output, bound, in_time ? "PASS" : "FAIL");
     if (span > 0)
