@@ -140,3 +140,4 @@ include tools/tools.mk
 -include flow/top.mk
 -include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/regress.mk
