@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# top.mk : top clock trees, routing, GDS and picture
+# top.mk : top clock trees, routing, ECO, GDS and picture
 # ------------------------------------------------------------------
 
 # Included by the root Makefile after flow/flow.mk, whose stamps,
@@ -10,12 +10,14 @@ TOP_ROUTER_SETTINGS := tools/router_settings.tcl
 TOP_STAGE_ENV        = PNR_THREADS=$(TOP_THREADS) LANE_FINAL=$(LANE_FINAL) ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS)
 TOP_LANE_VIEWS       = $(LANE_ROUTED_VIEWS)
 TOP_VIEWS           := $(TOP_FINAL)/mfsr.lef $(TOP_FINAL)/mfsr_slow.lib $(TOP_FINAL)/mfsr_typical.lib $(TOP_FINAL)/mfsr_fast.lib
+TOP_SHIFT_SDC       := constraints/mfsr.shift.sdc
 
-.PHONY: cts-top route-top final-top top
+.PHONY: cts-top route-top eco-top final-top top
 
 cts-top:   $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_DIR)/5_route.odb
-final-top: $(TOP_DIR)/6_final.odb $(TOP_FINAL)/mfsr.gds $(TOP_FINAL)/mfsr.png $(TOP_VIEWS)
+eco-top:   $(TOP_DIR)/7_eco.odb
+final-top: eco-top $(TOP_FINAL)/mfsr.gds $(TOP_FINAL)/mfsr.png $(TOP_VIEWS)
 top:       final-top
 
 # ------------------------------------------------------------------
@@ -63,28 +65,46 @@ $(TOP_DIR)/4_cts.odb: $(STAMPS)/top-cts.sha
 $(TOP_DIR)/5_route.odb: $(STAMPS)/top-route.sha
 	$(call run_stage,flow/top/5_route.tcl,$(TOP_STAGE_ENV))
 
-# The final stage also writes the routed netlist and the extracted SPEF
 $(TOP_DIR)/6_final.odb: $(STAMPS)/top-final.sha
 	$(call run_stage,flow/top/6_final.tcl,$(TOP_STAGE_ENV))
 
-$(TOP_DIR)/6_final.def $(TOP_FINAL)/mfsr.v $(TOP_FINAL)/mfsr.spef: $(TOP_DIR)/6_final.odb
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
+
+# ------------------------------------------------------------------
+# Hold ECO
+# ------------------------------------------------------------------
+
+# The ECO times the routed top in both modes and repairs hold where it
+# is short. Where nothing is short it changes nothing, but it still
+# writes the database, the routed netlist and the extracted SPEF from
+# which the GDS and the views are made.
+STAMP_INPUTS_top-eco   = flow/top/7_eco.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ROUTER_SETTINGS) \
+                         $(TOP_LANE_VIEWS) $(TOP_DIR)/6_final.odb
+STAMP_SETTINGS_top-eco = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast, modes func shift
+
+$(STAMPS)/top-eco.sha: $(TOP_DIR)/6_final.odb
+
+$(TOP_DIR)/7_eco.odb: $(STAMPS)/top-eco.sha
+	$(call run_stage,flow/top/7_eco.tcl,$(TOP_STAGE_ENV))
+
+$(TOP_DIR)/7_eco.def $(TOP_FINAL)/mfsr.v $(TOP_FINAL)/mfsr.spef: $(TOP_DIR)/7_eco.odb
 
 # ------------------------------------------------------------------
 # Abstract and timing views for the SoC
 # ------------------------------------------------------------------
 
-STAMP_INPUTS_top-views   = flow/top/7_views.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_LANE_VIEWS) $(TOP_DIR)/6_final.odb \
+STAMP_INPUTS_top-views   = flow/top/8_views.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_LANE_VIEWS) $(TOP_DIR)/7_eco.odb \
                            $(TOP_FINAL)/mfsr.spef
 STAMP_SETTINGS_top-views = $(PNR_VERSION) threads $(TOP_THREADS) corners slow typical fast, no port drivers
 
-$(STAMPS)/top-views.sha: $(TOP_DIR)/6_final.odb
+$(STAMPS)/top-views.sha: $(TOP_DIR)/7_eco.odb
 
 $(TOP_VIEWS) &: $(STAMPS)/top-views.sha
 	@for corner in slow typical fast; do \
 	  echo "top routed timing view, $$corner corner"; \
-	  $(TOP_STAGE_ENV) SDC_NO_DRIVERS=1 PNR_CORNER=$$corner $(PNR) -exit flow/top/7_views.tcl \
-	    > $(TOP_DIR)/logs/7_views_$$corner.log 2>&1 || \
-	    { tail -n 30 $(TOP_DIR)/logs/7_views_$$corner.log; exit 1; }; \
+	  $(TOP_STAGE_ENV) SDC_NO_DRIVERS=1 PNR_CORNER=$$corner $(PNR) -exit flow/top/8_views.tcl \
+	    > $(TOP_DIR)/logs/8_views_$$corner.log 2>&1 || \
+	    { tail -n 30 $(TOP_DIR)/logs/8_views_$$corner.log; exit 1; }; \
 	done
 
 # ------------------------------------------------------------------
@@ -94,16 +114,16 @@ $(TOP_VIEWS) &: $(STAMPS)/top-views.sha
 # The top is streamed with the lane and the SRAMs as empty cells, then
 # the lane's own GDS is merged in. The SRAMs have no layout in the kit
 # and stay empty, as in the lane.
-STAMP_INPUTS_top-gds   = scripts/stream_gds.py scripts/merge_gds.py $(TOP_DIR)/6_final.def $(STAMPS)/kit.sha \
+STAMP_INPUTS_top-gds   = scripts/stream_gds.py scripts/merge_gds.py $(TOP_DIR)/7_eco.def $(STAMPS)/kit.sha \
                          $(LANE_GDS_CELLS) $(PLATFORM)/KLayout/asap7.lyt $(LANE_FINAL)/mfsr_lane.lef \
                          $(LANE_FINAL)/mfsr_lane.gds
 STAMP_SETTINGS_top-gds = $(KLAYOUT_VERSION)
 
-$(STAMPS)/top-gds.sha: $(TOP_DIR)/6_final.odb $(LANE_FINAL)/mfsr_lane.gds
+$(STAMPS)/top-gds.sha: $(TOP_DIR)/7_eco.odb $(LANE_FINAL)/mfsr_lane.gds
 
 $(TOP_FINAL)/mfsr.gds: $(STAMPS)/top-gds.sha
 	@mkdir -p $(@D)
-	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd def=$(TOP_DIR)/6_final.def -rd out=$(@:.gds=.cells.gds) \
+	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd def=$(TOP_DIR)/7_eco.def -rd out=$(@:.gds=.cells.gds) \
 	  -rd lefs="$(wildcard $(KIT)/lef/*tech*.lef) $(wildcard $(KIT)/lef/asap7sc7p5t_28_*.lef) $(wildcard $(KIT)/lef/fakeram*.lef) $(LANE_FINAL)/mfsr_lane.lef" \
 	  -rd gds="$(LANE_GDS_CELLS)" -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd empty='^(fakeram.*|mfsr_lane)$$' \
 	  > $(TOP_DIR)/logs/stream_gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/stream_gds.log; exit 1; }
@@ -116,15 +136,15 @@ $(TOP_FINAL)/mfsr.gds: $(STAMPS)/top-gds.sha
 # Picture
 # ------------------------------------------------------------------
 
-STAMP_INPUTS_picture-top-final   = scripts/layout_picture.tcl $(TOP_DIR)/6_final.def $(LANE_FINAL)/mfsr_lane.lef
+STAMP_INPUTS_picture-top-final   = scripts/layout_picture.tcl $(TOP_DIR)/7_eco.def $(LANE_FINAL)/mfsr_lane.lef
 STAMP_SETTINGS_picture-top-final = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN)
 
-$(STAMPS)/picture-top-final.sha: $(TOP_DIR)/6_final.odb
+$(STAMPS)/picture-top-final.sha: $(TOP_DIR)/7_eco.odb
 
 $(TOP_FINAL)/mfsr.png: $(STAMPS)/picture-top-final.sha
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_KIT=$(KIT) PICTURE_WIDTH=$(PICTURE_DRAWN) \
-	  PICTURE_BLOCKS=$(LANE_FINAL)/mfsr_lane.lef PICTURE_DEF=$(TOP_DIR)/6_final.def PICTURE_PNG=$(@:.png=.full.png) \
+	  PICTURE_BLOCKS=$(LANE_FINAL)/mfsr_lane.lef PICTURE_DEF=$(TOP_DIR)/7_eco.def PICTURE_PNG=$(@:.png=.full.png) \
 	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1 || \
 	  { tail -n 20 $(TOP_DIR)/logs/picture_final.log; exit 1; }
 	$(MAGICK) $(@:.png=.full.png) -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$@

@@ -14,7 +14,7 @@ lane_views = "build/pnr/lane/final"
 # ------------------------------------------------------------------
 [files]
 synth = "build/synth/mfsr/netlist.v"
-def   = "build/pnr/top/6_final.def"
+def   = "build/pnr/top/7_eco.def"
 gds   = "build/pnr/top/final/mfsr.gds"
 
 # ------------------------------------------------------------------

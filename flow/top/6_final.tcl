@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# 6_final.tcl : top final database, netlist and timing
+# 6_final.tcl : top final database and extracted timing
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. common settings.tcl]
@@ -9,19 +9,18 @@ set ::clock_tree_built 1
 load_top_stage 5_route
 set_propagated_clock [all_clocks]
 
-set final_dir $pnr_dir/$level/final
-set reports   $pnr_dir/$level/reports
-file mkdir $final_dir $reports
+set reports $pnr_dir/$level/reports
+file mkdir $reports
 
 # ------------------------------------------------------------------
-# Database, DEF and netlist
+# Database and DEF
 # ------------------------------------------------------------------
 
-# Written ahead of extraction, which drops the router's patches
+# Written ahead of extraction, which drops the router's patches. The
+# netlist and views for sign-off come from the ECO stage that follows.
 check_top_stage
 end_on_faults
 save_stage $level 6_final
-write_verilog -remove_cells [list {*}$filler_masters $tap_master] $final_dir/$design.v
 
 # ------------------------------------------------------------------
 # Extracted timing
@@ -33,9 +32,9 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final_dir/$design.spef
+write_spef $pnr_dir/$level/6_final.spef
 foreach corner $repair_corners {
-  read_spef -corner $corner $final_dir/$design.spef
+  read_spef -corner $corner $pnr_dir/$level/6_final.spef
 }
 
 report_stage $level 6_final

@@ -97,6 +97,17 @@ set layer_adjustments   {M2 0.15 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set filler_masters      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ------------------------------------------------------------------
+# Hold ECO on the routed top
+# ------------------------------------------------------------------
+
+set sdc_shift           [setting TOP_SDC_SHIFT $flow_root/constraints/mfsr.shift.sdc]
+set eco_modes           [list func $sdc_func shift $sdc_shift]
+# The layout tools' timer reads hold on the routed top about 1 ps above
+# sign-off's (0.4 against -0.7 ps on layout top_route_14), so the ECO
+# repairs every path that has less than 5 ps, and only those.
+set eco_hold_margin     5
+
+# ------------------------------------------------------------------
 # Stages after placement
 # ------------------------------------------------------------------
 

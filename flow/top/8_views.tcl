@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# 7_views.tcl : top abstract and timing view of one corner
+# 8_views.tcl : top abstract and timing view of one corner
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. common settings.tcl]
@@ -15,7 +15,7 @@ if {$corner eq "typical"} {
 } else {
   read_liberty [dict get $lane_views $corner]
 }
-read_db $pnr_dir/$level/6_final.odb
+read_db $pnr_dir/$level/7_eco.odb
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 

@@ -1,0 +1,220 @@
+# ------------------------------------------------------------------
+# 7_eco.tcl : hold ECO on the routed top
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common settings.tcl]
+source [file join [file dirname [info script]] config.tcl]
+
+set ::clock_tree_built 1
+set final_dir $pnr_dir/$level/final
+set reports   $pnr_dir/$level/reports
+file mkdir $final_dir $reports
+
+load_top_stage 6_final
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+# The functional mode takes over the scenes of the corners, and the shift
+# mode gets a scene of its own for each corner, so that one repair sees
+# both modes.
+set scenes {}
+set_mode func
+foreach corner $repair_corners {
+  dict set scenes $corner [list func $corner]
+}
+set_mode shift
+foreach corner $repair_corners {
+  set libs [concat [corner_libs [dict get $corner_patterns $corner]] [list [dict get $lane_views $corner]]]
+  define_scene shift_$corner -mode shift -liberty $libs
+  dict set scenes shift_$corner [list shift $corner]
+}
+set_mode func
+
+# The constraints are read once the clock nets carry their extracted
+# load, so that port budgets count from the mean arrival as sign-off
+# finds it, and the parasitics are read again after them.
+proc time_extracted {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach scene [dict keys $::scenes] {
+    read_spef -corner $scene $spef
+  }
+  foreach {mode sdc} $::eco_modes {
+    set_mode $mode
+    read_checked_sdc $sdc
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+  foreach scene [dict keys $::scenes] {
+    read_spef -corner $scene $spef
+  }
+}
+
+proc report_modes {label} {
+  set worst_hold ""
+  set worst_setup ""
+  foreach {scene where} $::scenes {
+    lassign $where mode corner
+    set setup [sta::worst_slack -max -scene $scene]
+    set hold  [sta::worst_slack -min -scene $scene]
+    puts [format "top 7_eco: %s, %s %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+      $label $mode $corner $setup $hold]
+    dict set ::eco_table $label $mode $corner [list $setup $hold]
+    if {$worst_hold eq "" || $hold < $worst_hold} {
+      set worst_hold $hold
+    }
+    if {$worst_setup eq "" || $setup < $worst_setup} {
+      set worst_setup $setup
+    }
+  }
+  return [list $worst_setup $worst_hold]
+}
+
+# ------------------------------------------------------------------
+# Timing before
+# ------------------------------------------------------------------
+
+# The database was read from disk, so extraction leaves its wires as
+# they are.
+set eco_table {}
+time_extracted $pnr_dir/$level/7_eco.before.spef
+lassign [report_modes before] setup_before hold_before
+report_checks -path_delay min -scene fast -group_path_count 10 -digits 1 -format end \
+  > $reports/7_eco.hold_before.rpt
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+set block        [ord::get_db_block]
+set buffers      0
+set resized      0
+set moved        0
+set rerouted     0
+set repaired     [expr {$hold_before < $eco_hold_margin}]
+
+if {$repaired} {
+  remove_fillers
+
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+
+  # Only the new and resized cells are legalized. Every other placed cell
+  # is locked for the legalizer and released after it.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr buffers
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Each net of a new, resized or moved cell loses its wire and is routed
+  # again. The repair has already taken the wires of the nets it changed.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location orient
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+        continue
+      }
+      if {$master eq [[$inst getMaster] getName]} {
+        incr moved
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set rerouted [dict size $touched]
+  global_route -end_incremental
+
+  detailed_route -output_drc $reports/7_eco.drc.rpt -droute_end_iter 64 -verbose 1
+
+  filler_placement $filler_masters
+  connect_supplies
+}
+puts [format "top 7_eco: %s, %d hold buffers, %d cells resized, %d cells moved, %d nets routed again" \
+  [expr {$repaired ? "repaired" : "nothing to repair"}] $buffers $resized $moved $rerouted]
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+check_cell_placement
+set antenna_faults [check_antennas -report_file $reports/7_eco.antenna.rpt]
+check_result "antenna violations" $antenna_faults "see [file tail $reports/7_eco.antenna.rpt]"
+set drc_count [detailed_route -check_only -output_drc $reports/7_eco.drc_check.rpt]
+set drc_count [expr {$drc_count eq "" ? 0 : $drc_count}]
+check_result "routing violations" $drc_count "see [file tail $reports/7_eco.drc_check.rpt]"
+puts "top 7_eco: $drc_count routing violations, $antenna_faults antenna violations"
+check_top_stage
+end_on_faults
+
+# ------------------------------------------------------------------
+# Database, DEF and netlist
+# ------------------------------------------------------------------
+
+# Written ahead of extraction, which drops the router's patches
+save_stage $level 7_eco
+write_verilog -remove_cells [list {*}$filler_masters $tap_master] $final_dir/$design.v
+
+# ------------------------------------------------------------------
+# Timing after
+# ------------------------------------------------------------------
+
+time_extracted $final_dir/$design.spef
+lassign [report_modes after] setup_after hold_after
+report_checks -path_delay min -scene fast -group_path_count 10 -digits 1 -format end \
+  > $reports/7_eco.hold.rpt
+report_checks -path_delay max -scene slow -group_path_count 10 -digits 1 -format end \
+  > $reports/7_eco.setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+  > $reports/7_eco.electrical.rpt
+
+set report [open $reports/7_eco.rpt w]
+puts $report [format "%-6s %-5s %-6s %12s %12s" when mode corner "setup (ps)" "hold (ps)"]
+foreach label {before after} {
+  dict for {mode corners} [dict get $eco_table $label] {
+    dict for {corner slacks} $corners {
+      puts $report [format "%-6s %-5s %-6s %12.1f %12.1f" $label $mode $corner {*}$slacks]
+    }
+  }
+}
+puts $report "hold buffers $buffers, cells resized $resized, cells moved $moved, nets routed again $rerouted"
+puts $report "routing violations $drc_count, antenna violations $antenna_faults"
+close $report
+
+check_result "hold misses after the ECO" [expr {$hold_after < 0}] [format "%.1f ps" $hold_after]
+check_result "setup misses after the ECO" [expr {$setup_after < 0}] [format "%.1f ps" $setup_after]
+end_on_faults
