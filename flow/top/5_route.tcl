@@ -35,19 +35,24 @@ report_corners $level 5_global_route
 # outputs some 50 ps early against the normalizer's registers, and a
 # hold repair of the merge domain here padded about 900 lane data paths
 # that extraction then found 90 ps clear, which broke their setup. Hold
-# here is therefore repaired in the fabric domain alone, and the merge
-# domain keeps the repair of the tree stage.
+# here is therefore repaired in the fabric domain and on the paths from
+# input ports, and the merge domain's register and lane paths keep the
+# repair of the tree stage.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_case_analysis [get_ports $test_ports]
 set_false_path -setup -from [get_ports $test_ports]
-set_false_path -hold -to [get_clocks merge_clk]
+set lanes [get_cells -filter "ref_name == $lane" *]
+set merge_launch [concat [all_registers -clock merge_clk -output_pins] \
+  [get_pins -of_objects $lanes -filter "direction == output"]]
+set_false_path -hold -through $merge_launch -to [get_clocks merge_clk]
+deepen_port_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
-unset_path_exceptions -hold -to [get_clocks merge_clk]
+unset_path_exceptions -hold -through $merge_launch -to [get_clocks merge_clk]
 read_constraints $sdc_func
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]

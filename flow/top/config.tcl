@@ -83,6 +83,14 @@ set setup_margin        10
 # Raised from 5 ps after top_route_13 left scan-in paths 3.5 ps short of
 # hold at the fast corner.
 set hold_margin         12
+# Input ports have a minimum input delay of 0 from the mean clock
+# arrival, and the capture registers at the west pins are clocked about
+# 45 ps after it. From the tree stage to the extracted layout of
+# top_route_14 these paths lost up to 16 ps of hold, 13 ps of it after
+# global routing, and setup repair there had moved their hold buffers to
+# faster cells. They are repaired to 25 ps in the tree stage and again
+# after the setup repair on global routes (run top_eco_01).
+set port_hold_margin    25
 set slew_margin         10
 set cap_margin          10
 set test_ports          {scan_en scan_mode}
@@ -136,6 +144,31 @@ proc report_corners {level stage} {
     puts [format "%s %s: %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps" $level $stage $corner \
       [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
   }
+}
+
+# For a repair, the minimum input delay of every input port is lowered by
+# the difference between the port margin and the hold margin, so that a
+# repair to the hold margin gives the port paths the port margin. The
+# constraints are written out and their minimum input delays issued again
+# from that copy, and read_constraints later restores them.
+proc deepen_port_hold {} {
+  set extra [expr {$::port_hold_margin - $::hold_margin}]
+  set copy  $::pnr_dir/$::level/reports/port_hold.sdc
+  file mkdir [file dirname $copy]
+  write_sdc $copy
+  set channel [open $copy]
+  set ports 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^set_input_delay (\S+) (.* -min .*)$} $line -> delay rest]} {
+      eval [list set_input_delay [expr {$delay - $extra}]] $rest
+      incr ports
+    }
+  }
+  close $channel
+  if {$ports == 0} {
+    error "no minimum input delay found in $copy"
+  }
+  puts "$::level port hold: $ports minimum input delays lowered by $extra ps"
 }
 
 # The lanes' pins against the mean arrival at the top's own registers
