@@ -663,11 +663,11 @@ the pins at the far lane's near end, about 220 um.
 10.3 Outlines at RTL freeze
 ---------------------------
 
-Both outlines follow from the synthesized netlist and are fixed at RTL
-freeze. The lane's height follows from the scan-inserted standard-cell
+Both outlines were derived from the synthesized netlist and are fixed at
+RTL freeze. The lane's height followed from the scan-inserted standard-cell
 area, taps included, at 52% of the core less the macros, and its width from
 the row of four SRAM pairs and the 1.08 um core margin. The top's height
-follows from three lane rows, two 12 um channels and the margins, and its
+followed from three lane rows, two 12 um channels and the margins, and its
 width is twice its height. The figures come from the floorplan stages of
 the layouts of runs signoff_lane_04 and signoff_top_02 and are listed below.
 
@@ -684,6 +684,14 @@ West and east strips               none                 45.57 um
 
 The strips are wider than the plan's 21 um because the lane came out 73 um
 high against the estimated 66 um, which the 2:1 outline triples into width.
+
+The floorplan stages do not size the outlines. Each level's layout
+settings hold its die and core as numbers, and the top's settings also
+hold the lanes' origins. A netlist change after freeze therefore leaves
+both outlines and the lanes in place and moves only the lane's starting
+utilization. The lane's floorplan stage reports that utilization and stops
+when it lies more than 2 points from 52%, because the netlist has then
+moved further than a change after freeze should.
 
 10.4 Clocks
 -----------

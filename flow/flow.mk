@@ -237,7 +237,9 @@ check-floorplan-global: $(LANE_DIR)/2_place_global.odb check-stage-fails
 	! $(PYTHON) scripts/check_floorplan.py lane --kit $(KIT) --pnr $(PNR_DIR) --placed tests/cases/lane_rotated_sram.def
 
 # Each stage check is run once on a lane floorplan with one fault put in,
-# and must refuse it.
+# and must refuse it. The lane's floorplan stage must also stop on an
+# outline 6.2 um lower than the fixed one, whose starting utilization
+# lies about 9 points above the target.
 check-stage-fails: $(LANE_DIR)/1_floorplan.odb
 	@mkdir -p $(PNR_DIR)/faults
 	@for fault in sdc_miss unconstrained supply_pin macro_overlap macro_outside; do \
@@ -247,6 +249,14 @@ check-stage-fails: $(LANE_DIR)/1_floorplan.odb
 	    { echo "check-stage-fails: $$fault ended without a check's verdict"; tail -n 5 $(PNR_DIR)/faults/$$fault.log; exit 1; }; \
 	  grep "^check: FAIL" $(PNR_DIR)/faults/$$fault.log | head -n 1; \
 	done
+	@printf '%s\n' 'set die_area  {0 0 206.01 67.23}' 'set core_area {1.08 1.08 204.93 66.15}' \
+	  > $(PNR_DIR)/faults/outline_short.tcl
+	@if PNR_DIR=$(PNR_DIR)/faults/outline_short FLOW_OVERRIDES=$(PNR_DIR)/faults/outline_short.tcl \
+	  $(PNR) -exit flow/lane/1_floorplan.tcl > $(PNR_DIR)/faults/outline_short.log 2>&1; then \
+	  echo "check-stage-fails: outline_short was not refused"; exit 1; fi
+	@grep "^check: FAIL starting utilization" $(PNR_DIR)/faults/outline_short.log || \
+	  { echo "check-stage-fails: outline_short ended without the check's verdict"; \
+	    tail -n 5 $(PNR_DIR)/faults/outline_short.log; exit 1; }
 	@echo "check-stage-fails: every fault was refused"
 
 # The routing check must refuse the routed lane with one cell moved onto

@@ -15,7 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Targets
 # ------------------------------------------------------------------
 
-UTILIZATION_TOLERANCE = 1.0
+UTILIZATION_TOLERANCE = 2.0
 LANE_UTILIZATION = 52.0
 LANE_TOP_LAYER = "M5"
 TOP_TOP_LAYER = "M7"
@@ -54,15 +54,45 @@ class Misses:
 # Readers
 # ------------------------------------------------------------------
 
+# A value in braces may run over several lines and is kept as its words
 def read_settings(paths):
     settings = {}
     for path in paths:
         with open(path) as handle:
-            for line in handle:
-                match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
-                if match and not match.group(2).startswith("["):
-                    settings[match.group(1)] = match.group(2)
+            text = handle.read()
+        for match in re.finditer(r"^\s*set\s+(\w+)\s+(\S.*)$", text, re.M):
+            name, value = match.groups()
+            if value.startswith("["):
+                continue
+            if not value.startswith("{"):
+                settings[name] = value.split()[0]
+                continue
+            start = match.start(2)
+            depth = 0
+            for end in range(start, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            settings[name] = text[start + 1:end].replace("{", " { ").replace("}", " } ").split()
     return settings
+
+
+def numbers(settings, name, count):
+    words = settings.get(name, [])
+    if isinstance(words, list) and len(words) == count:
+        try:
+            return [float(word) for word in words]
+        except ValueError:
+            pass
+    raise ValueError("setting %s is not %d numbers: %r" % (name, count, words))
+
+
+# {name: (x, y)} from a setting of names each followed by {x y}
+def origins(settings, name):
+    words = [word for word in settings.get(name, []) if word not in "{}"]
+    if not words or len(words) % 3:
+        raise ValueError("setting %s is not a list of names with {x y}: %r" % (name, words))
+    return {words[i]: (float(words[i + 1]), float(words[i + 2])) for i in range(0, len(words), 3)}
 
 
 def read_lef_sizes(paths):
@@ -248,9 +278,7 @@ def check_halos(design, sizes, classes, macros, halo, misses):
     misses.check(intruders == 0, "%d cells inside the %.2f um macro keep-out" % (intruders, halo))
 
 
-def utilization(design, sizes, classes, margin):
-    die = design["die"]
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+def utilization(design, sizes, classes, core):
     cells = 0.0
     blocks = 0.0
     for component in design["components"].values():
@@ -260,7 +288,16 @@ def utilization(design, sizes, classes, margin):
         else:
             cells += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    return 100.0 * cells / (core_area - blocks), core
+    return 100.0 * cells / (core_area - blocks)
+
+
+# The die of both DEFs is the outline that the settings fix
+def check_outline(floorplan, placed, settings, misses):
+    die = tuple(numbers(settings, "die_area", 4))
+    for design, stage in ((floorplan, "floorplan"), (placed, "placement")):
+        misses.check(all(abs(a - b) < EPSILON for a, b in zip(design["die"], die)),
+                     "die %s after %s, not the fixed %s" % (design["die"], stage, die))
+    return tuple(numbers(settings, "core_area", 4))
 
 
 # ------------------------------------------------------------------
@@ -268,14 +305,15 @@ def utilization(design, sizes, classes, margin):
 # ------------------------------------------------------------------
 
 def check_lane(floorplan, placed, sizes, classes, settings, misses):
-    margin = float(settings["die_margin"])
     halo = float(settings["macro_halo"])
     target = float(settings["target_utilization"])
     misses.check(abs(target - LANE_UTILIZATION) < EPSILON,
                  "target_utilization is %.1f, not %.1f" % (target, LANE_UTILIZATION))
-    start, _ = utilization(floorplan, sizes, classes, margin)
-    die = placed["die"]
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    bound = float(settings["utilization_bound"])
+    misses.check(abs(bound - UTILIZATION_TOLERANCE) < EPSILON,
+                 "utilization_bound is %.1f, not %.1f" % (bound, UTILIZATION_TOLERANCE))
+    core = check_outline(floorplan, placed, settings, misses)
+    start = utilization(floorplan, sizes, classes, core)
     misses.check(abs(start - LANE_UTILIZATION) <= UTILIZATION_TOLERANCE,
                  "starting utilization %.2f%% is off %.1f%%" % (start, LANE_UTILIZATION))
 
@@ -336,6 +374,7 @@ def check_lane(floorplan, placed, sizes, classes, settings, misses):
 
 def check_top(floorplan, placed, sizes, classes, settings, misses):
     halo = float(settings["lane_halo"])
+    check_outline(floorplan, placed, settings, misses)
     die = placed["die"]
     ratio = (die[2] - die[0]) / (die[3] - die[1])
     misses.check(abs(ratio - 2.0) < 0.01, "die ratio %.3f, not 2:1" % ratio)
@@ -343,6 +382,10 @@ def check_top(floorplan, placed, sizes, classes, settings, misses):
     components = placed["components"]
     lanes = sorted(name for name, c in components.items() if c[0] == settings["lane"])
     misses.check(len(lanes) == 6, "%d lanes" % len(lanes))
+    for name, (x, y) in sorted(origins(settings, "lane_origins").items()):
+        component = components.get(name, (None, None, None))
+        misses.check(component[1] is not None and abs(component[1] - x) < EPSILON and abs(component[2] - y) < EPSILON,
+                     "%s at %s, not at its origin %.3f %.3f" % (name, component[1:3], x, y))
     boxes = {name: box_of(components[name], sizes) for name in lanes}
     for name in lanes:
         orient = ORIENT.get(components[name][3], components[name][3])
@@ -426,6 +469,14 @@ def main():
         return 1
 
     settings = read_settings(settings_files)
+    try:
+        numbers(settings, "die_area", 4)
+        numbers(settings, "core_area", 4)
+        if args.level == "top":
+            origins(settings, "lane_origins")
+    except ValueError as error:
+        print("check_floorplan: FAIL, %s" % error)
+        return 1
     sizes, classes = read_lef_sizes(lefs)
     floorplan = read_def(floorplan_def)
     placed = read_def(placed_def)

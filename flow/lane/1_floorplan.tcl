@@ -15,7 +15,7 @@ read_constraints $sdc_func
 # Scan flops
 # ------------------------------------------------------------------
 
-# Swapped ahead of the outline, which is sized from the scan netlist.
+# Swapped ahead of the utilization, which counts the scan netlist
 swap_scan_flops $scan_enable_port
 
 # ------------------------------------------------------------------
@@ -119,97 +119,74 @@ foreach pair $pairs {
 set row_width [expr {$east_x + $frame_w}]
 set row_end   $x
 
-# The outline is sized to the target, taps included, so it is made twice:
-# once to count the taps, then with their area.
-set taps_area 0.0
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set free_area [expr {($logic_area + $taps_area) / ($target_utilization / 100.0)}]
-  set arrangement south_band
-  set core_w $row_width
-  set core_h [expr {($free_area + $macro_total) / $core_w}]
+# Where the band below the row is too shallow for the record SRAM, it
+# joins the row at its east end, behind a channel of its own.
+lassign $die_area  die_lx die_ly die_ux die_uy
+lassign $core_area core_lx core_ly core_ux core_uy
+set core_w [expr {$core_ux - $core_lx}]
+set core_h [expr {$core_uy - $core_ly}]
+set arrangement south_band
+if {$core_h - $frame_h < $record_h + $macro_halo} {
+  set arrangement north_row
+  set row_width [expr {$row_end - $pair_gap + $pair_channel + $record_w}]
+}
+if {$row_width > $core_w || $core_h < $frame_h + 4 * $macro_halo} {
+  error "the SRAM row does not fit the core of $core_w x $core_h um"
+}
+initialize_floorplan -site $site_name -die_area $die_area -core_area $core_area
 
-  # Where the band below the row is too shallow for the record SRAM, it
-  # joins the row at its east end, behind a channel of its own.
-  if {$core_h - $frame_h < $record_h + $macro_halo} {
-    set arrangement north_row
-    set core_w [expr {$row_end - $pair_gap + $pair_channel + $record_w + $site_width}]
-    set core_h [expr {($free_area + $macro_total) / $core_w}]
-  }
-  if {$core_h < $frame_h + 4 * $macro_halo} {
-    error "lane at $target_utilization% is lower than its SRAM row"
-  }
-  set core_w [snap_up $core_w $site_width]
-  set core_h [expr {round($core_h / $row_height) * $row_height}]
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
 
-  set core_lx $die_margin
-  set core_ly $die_margin
-  set core_ux [expr {$core_lx + $core_w}]
-  set core_uy [expr {$core_ly + $core_h}]
-  initialize_floorplan -site $site_name \
-    -die_area  [list 0 0 [expr {$core_ux + $die_margin}] [expr {$core_uy + $die_margin}]] \
-    -core_area [list $core_lx $core_ly $core_ux $core_uy]
+# Pins are on the west edge of an unrotated SRAM, so the west SRAM of a
+# pair is mirrored to face its partner across the channel.
+foreach inst [concat $frame_srams [list $record]] {
+  $inst setPlacementStatus PLACED
+}
+set row_y [expr {$core_uy - $frame_h}]
+foreach pair $pairs {west_x east_x} $offsets {
+  set west [lindex $pair 0]
+  set east [lindex $pair 1]
+  $west setOrient MY
+  $west setLocation [dbu [expr {$core_lx + $west_x}]] [dbu $row_y]
+  $east setOrient R0
+  $east setLocation [dbu [expr {$core_lx + $east_x}]] [dbu $row_y]
+}
 
-  # ----------------------------------------------------------------
-  # Macros
-  # ----------------------------------------------------------------
+$record setOrient R0
+if {$arrangement eq "south_band"} {
+  $record setLocation [dbu [expr {$core_ux - $record_w}]] [dbu $core_ly]
+} else {
+  set record_x [snap_up [expr {$core_lx + $row_end - $pair_gap + $pair_channel}] $site_width]
+  $record setLocation [dbu $record_x] [dbu [expr {$core_uy - $record_h}]]
+}
+# The SRAM pins lie on M4 at the track pitch, and the router finds no
+# way into a pin between tracks, so each SRAM is moved down (up at the
+# core's edge) until its pins are on M4 tracks.
+foreach inst [concat $frame_srams [list $record]] {
+  put_pins_on_tracks $inst
+  $inst setPlacementStatus FIRM
+}
 
-  # Pins are on the west edge of an unrotated SRAM, so the west SRAM of a
-  # pair is mirrored to face its partner across the channel.
-  foreach inst [concat $frame_srams [list $record]] {
-    $inst setPlacementStatus PLACED
-  }
-  set row_y [expr {$core_uy - $frame_h}]
-  foreach pair $pairs {west_x east_x} $offsets {
-    set west [lindex $pair 0]
-    set east [lindex $pair 1]
-    $west setOrient MY
-    $west setLocation [dbu [expr {$core_lx + $west_x}]] [dbu $row_y]
-    $east setOrient R0
-    $east setLocation [dbu [expr {$core_lx + $east_x}]] [dbu $row_y]
-  }
+# ------------------------------------------------------------------
+# Taps and starting utilization
+# ------------------------------------------------------------------
 
-  $record setOrient R0
-  if {$arrangement eq "south_band"} {
-    $record setLocation [dbu [expr {$core_ux - $record_w}]] [dbu $core_ly]
-  } else {
-    set record_x [snap_up [expr {$core_lx + $row_end - $pair_gap + $pair_channel}] $site_width]
-    $record setLocation [dbu $record_x] [dbu [expr {$core_uy - $record_h}]]
-  }
-  # The SRAM pins lie on M4 at the track pitch, and the router finds no
-  # way into a pin between tracks, so each SRAM is moved down (up at the
-  # core's edge) until its pins are on M4 tracks.
-  foreach inst [concat $frame_srams [list $record]] {
-    put_pins_on_tracks $inst
-    $inst setPlacementStatus FIRM
-  }
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-  # ----------------------------------------------------------------
-  # Taps
-  # ----------------------------------------------------------------
-
-  tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-  set taps {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $tap_master} {
-      lappend taps $inst
-    }
-  }
-  set taps_area [expr {[llength $taps] * $tap_area}]
-  set utilization [expr {100.0 * ($logic_area + $taps_area) / ($core_w * $core_h - $macro_total)}]
-  puts [format "pass %d: %s, core %.2f x %.2f um, %d taps, utilization %.2f%%" \
-    $pass $arrangement $core_w $core_h [llength $taps] $utilization]
-  if {abs($utilization - $target_utilization) <= 0.5} {
-    break
-  }
-  foreach tap $taps {
-    odb::dbInst_destroy $tap
+set taps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    incr taps
   }
 }
-if {abs($utilization - $target_utilization) > 1.0} {
-  error "utilization $utilization% is off the $target_utilization% target"
-}
+set utilization [expr {100.0 * ($logic_area + $taps * $tap_area) / ($core_w * $core_h - $macro_total)}]
+puts [format "lane 1_floorplan: starting utilization %.2f%% against %.1f%%, %d taps, %s" \
+  $utilization $target_utilization $taps $arrangement]
+check_result "starting utilization more than $utilization_bound points from $target_utilization%" \
+  [expr {abs($utilization - $target_utilization) > $utilization_bound}] [format "%.2f%%" $utilization]
 
 # ------------------------------------------------------------------
 # Tracks
@@ -278,7 +255,7 @@ place_pins -hor_layers M4 -ver_layers $pin_layer \
   -exclude left:* -exclude right:* -exclude top:*
 
 puts [format "lane floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%, %s" \
-  [expr {$core_ux + $die_margin}] [expr {$core_uy + $die_margin}] $core_w $core_h $utilization $arrangement]
+  [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] $core_w $core_h $utilization $arrangement]
 
 check_stage
 end_on_faults

@@ -11,8 +11,14 @@ set sdc_func [setting LANE_SDC     $flow_root/constraints/mfsr_lane.func.sdc]
 # Floorplan
 # ------------------------------------------------------------------
 
+# Outline fixed at RTL freeze (Windsock-MFSR specification, section
+# 10.3). A change of the netlist after freeze moves the starting
+# utilization a little, and one that moves it more than 2 points stops
+# the floorplan stage.
+set die_area            {0 0 206.01 73.44}
+set core_area           {1.08 1.08 204.93 72.36}
 set target_utilization  52.0
-set die_margin          1.08
+set utilization_bound   2.0
 set pair_channel        16.0
 set macro_halo          1.0
 set pair_gap            [expr {2 * $macro_halo}]
@@ -77,3 +83,13 @@ set test_ports          {scan_en scan_mode}
 set layer_adjustments   {M2 0.15 M3 0.1 M4 0.1 M5 0.1}
 set filler_masters      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set picture_width       1200
+
+# ------------------------------------------------------------------
+# Overrides
+# ------------------------------------------------------------------
+
+# A check that must see a stage stop names a file of changed settings
+set overrides [setting FLOW_OVERRIDES ""]
+if {$overrides ne ""} {
+  source $overrides
+}

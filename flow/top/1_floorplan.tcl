@@ -24,32 +24,23 @@ swap_scan_flops $scan_enable_port
 # Outline
 # ------------------------------------------------------------------
 
-# Lanes stand in two columns of three with plain channels between them,
-# and the outline grows east and west to the 2:1 ratio, which leaves the
-# strips for the distributor and the normalizer.
 set lanes [macros_of $lane]
-if {[llength $lanes] != $lane_columns * $lane_rows} {
-  error "expected [expr {$lane_columns * $lane_rows}] $lane, found [llength $lanes]"
+set names [lsort [lmap inst $lanes {$inst getName}]]
+if {$names ne [lsort [dict keys $lane_origins]]} {
+  error "expected the lanes [lsort [dict keys $lane_origins]], found $names"
 }
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_w [microns [$lane_master getWidth]]
 set lane_h [microns [$lane_master getHeight]]
 
+lassign $die_area  die_lx die_ly die_ux die_uy
+lassign $core_area core_lx core_ly core_ux core_uy
+set die_w   [expr {$die_ux - $die_lx}]
+set die_h   [expr {$die_uy - $die_ly}]
+set core_w  [expr {$core_ux - $core_lx}]
 set lanes_w [expr {$lane_columns * $lane_w + ($lane_columns - 1) * $lane_channel}]
-set lanes_h [expr {$lane_rows * $lane_h + ($lane_rows - 1) * $lane_channel}]
-set core_h  [snap_up [expr {$lanes_h + $south_band}] $row_height]
-set die_h   [expr {$core_h + 2 * $die_margin}]
-set die_w   [snap_up [expr {$aspect_ratio * $die_h}] $site_width]
-set core_w  [expr {$die_w - 2 * $die_margin}]
 set strip_w [expr {($core_w - $lanes_w) / 2.0}]
-
-set core_lx $die_margin
-set core_ly $die_margin
-set core_ux [expr {$core_lx + $core_w}]
-set core_uy [expr {$core_ly + $core_h}]
-initialize_floorplan -site $site_name \
-  -die_area  [list 0 0 $die_w $die_h] \
-  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+initialize_floorplan -site $site_name -die_area $die_area -core_area $core_area
 
 # ------------------------------------------------------------------
 # Tracks
@@ -62,24 +53,22 @@ set_routing_layers -signal $routing_layers
 # Lanes
 # ------------------------------------------------------------------
 
-# u_lane0 to u_lane2 fill the west column from the north, u_lane3 to
-# u_lane5 the east one. The lanes stay unrotated, so that their pins
-# face the channel below each of them. Channels are snapped down to the
-# site grid, to stay within their limit. place_macro then moves each
-# lane by a few nanometres at most, so that its pins lie on the top's
-# tracks, which the router needs to reach them.
-set lanes_lx [snap_up [expr {$core_lx + $strip_w}] $site_width]
-set index 0
+# The lanes stay unrotated, so that their pins face the channel below
+# each of them. Their origins put every lane pin on the top's tracks,
+# which the router needs to reach them, so place_macro must leave them
+# where they are.
+set lanes_lx $core_ux
 foreach inst $lanes {
-  set column [expr {$index / $lane_rows}]
-  set row    [expr {$index % $lane_rows}]
-  set x [expr {$lanes_lx + floor($column * ($lane_w + $lane_channel) / $site_width) * $site_width}]
-  set y [expr {$core_uy - ($row + 1) * $lane_h - $row * $lane_channel}]
+  lassign [dict get $lane_origins [$inst getName]] x y
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM
   lassign [$inst getLocation] placed_x placed_y
-  puts [format "%s at %.3f %.3f" [$inst getName] [microns $placed_x] [microns $placed_y]]
-  incr index
+  if {$placed_x != [dbu $x] || $placed_y != [dbu $y]} {
+    error [format "%s was moved from %.3f %.3f to %.3f %.3f" [$inst getName] $x $y \
+      [microns $placed_x] [microns $placed_y]]
+  }
+  puts [format "%s at %.3f %.3f" [$inst getName] $x $y]
+  set lanes_lx [expr {min($lanes_lx, $x)}]
 }
 
 # ------------------------------------------------------------------
