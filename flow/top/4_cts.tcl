@@ -76,7 +76,6 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 # and the functional mode holds both ports at 0.
 unset_case_analysis [get_ports $test_ports]
 set_false_path -setup -from [get_ports $test_ports]
-deepen_port_hold
 repair_timing -hold -hold_margin $hold_margin
 report_checks -path_delay min -group_path_count 5 -digits 1 -format end > $reports/4_cts.hold.rpt
 

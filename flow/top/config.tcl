@@ -96,9 +96,10 @@ set hold_margin         12
 # arrival, and the capture registers at the west pins are clocked about
 # 45 ps after it. From the tree stage to the extracted layout of
 # top_route_14 these paths lost up to 16 ps of hold, 13 ps of it after
-# global routing, and setup repair there had moved their hold buffers to
-# faster cells. They are repaired to 25 ps in the tree stage and again
-# after the setup repair on global routes (run top_eco_01).
+# global routing, where setup repair had moved their hold buffers to
+# faster cells. They are repaired to 25 ps after that setup repair. The
+# same margin in the tree stage broke setup on some input paths, which
+# global routing could not recover (run top_eco_01).
 set port_hold_margin    25
 set slew_margin         10
 set cap_margin          10
