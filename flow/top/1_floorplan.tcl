@@ -71,6 +71,18 @@ foreach inst $lanes {
   set lanes_lx [expr {min($lanes_lx, $x)}]
 }
 
+# Channels between the columns and between the rows
+set channels {}
+foreach {axis size} [list 0 $lane_w 1 $lane_h] {
+  set edges [lsort -real -unique [lmap origin [dict values $lane_origins] {lindex $origin $axis}]]
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    lappend channels [expr {$high - $low - $size}]
+  }
+}
+set wide [lmap channel $channels {expr {$channel > $lane_channel + 1e-6 ? $channel : [continue]}}]
+set widest [tcl::mathfunc::max {*}$channels]
+check_result "channels between lanes over $lane_channel um" [llength $wide] [format "%.3f um" $widest]
+
 # ------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------
@@ -180,8 +192,8 @@ set_io_pin_constraint -pin_names $ports(south) \
   -region [format "bottom:%.3f-%.3f" $lanes_lx [expr {$lanes_lx + $lanes_w}]]
 place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
 
-puts [format "top floorplan: die %.2f x %.2f um, strips %.2f um, lane channels %.2f um" \
-  $die_w $die_h $strip_w $lane_channel]
+puts [format "top floorplan: die %.2f x %.2f um, strips %.2f um, widest lane channel %.3f um" \
+  $die_w $die_h $strip_w $widest]
 
 check_stage
 end_on_faults

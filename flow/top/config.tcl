@@ -20,16 +20,18 @@ set lane_views [dict create \
 
 # Outline and lane origins fixed at RTL freeze (Windsock-MFSR
 # specification, section 10.3). u_lane0 to u_lane2 fill the west column
-# from the north, u_lane3 to u_lane5 the east one.
+# from the north, u_lane3 to u_lane5 the east one. The east column stands
+# on the last M5 track that keeps its channel under 12 um (11.958 um),
+# since the next one, where the frozen floorplan had it, gave 12.006 um.
 set die_area            {0 0 517.32 258.66}
 set core_area           {1.08 1.08 516.24 257.58}
 set lane_origins        {
   u_lane0 {46.656 184.140}
   u_lane1 {46.656 98.700}
   u_lane2 {46.656 13.260}
-  u_lane3 {264.672 184.140}
-  u_lane4 {264.672 98.700}
-  u_lane5 {264.672 13.260}
+  u_lane3 {264.624 184.140}
+  u_lane4 {264.624 98.700}
+  u_lane5 {264.624 13.260}
 }
 set lane_channel        12.0
 set lane_halo           1.0
