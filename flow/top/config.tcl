@@ -18,13 +18,24 @@ set lane_views [dict create \
 # Floorplan
 # ------------------------------------------------------------------
 
-set aspect_ratio        2.0
-set die_margin          1.08
+# Outline and lane origins fixed at RTL freeze (Windsock-MFSR
+# specification, section 10.3). u_lane0 to u_lane2 fill the west column
+# from the north, u_lane3 to u_lane5 the east one. The east column stands
+# on the last M5 track that keeps its channel under 12 um (11.958 um),
+# since the next one, where the frozen floorplan had it, gave 12.006 um.
+set die_area            {0 0 517.32 258.66}
+set core_area           {1.08 1.08 516.24 257.58}
+set lane_origins        {
+  u_lane0 {46.656 184.140}
+  u_lane1 {46.656 98.700}
+  u_lane2 {46.656 13.260}
+  u_lane3 {264.624 184.140}
+  u_lane4 {264.624 98.700}
+  u_lane5 {264.624 13.260}
+}
 set lane_channel        12.0
-set south_band          12.0
 set lane_halo           1.0
 set lane_columns        2
-set lane_rows           3
 
 # ------------------------------------------------------------------
 # Pins and layers
@@ -83,6 +94,15 @@ set setup_margin        10
 # Raised from 5 ps after top_route_13 left scan-in paths 3.5 ps short of
 # hold at the fast corner.
 set hold_margin         12
+# Input ports have a minimum input delay of 0 from the mean clock
+# arrival, and the capture registers at the west pins are clocked about
+# 45 ps after it. From the tree stage to the extracted layout of
+# top_route_14 these paths lost up to 16 ps of hold, 13 ps of it after
+# global routing, where setup repair had moved their hold buffers to
+# faster cells. They are repaired to 25 ps after that setup repair. The
+# same margin in the tree stage broke setup on some input paths, which
+# global routing could not recover (run top_eco_01).
+set port_hold_margin    25
 set slew_margin         10
 set cap_margin          10
 set test_ports          {scan_en scan_mode}
@@ -95,6 +115,17 @@ set scan_enable_fanout  24
 set clock_layers        M4-M7
 set layer_adjustments   {M2 0.15 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set filler_masters      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------
+# Hold ECO on the routed top
+# ------------------------------------------------------------------
+
+set sdc_shift           [setting TOP_SDC_SHIFT $flow_root/constraints/mfsr.shift.sdc]
+set eco_modes           [list func $sdc_func shift $sdc_shift]
+# The layout tools' timer reads hold on the routed top about 1 ps above
+# sign-off's (0.4 against -0.7 ps on layout top_route_14), so the ECO
+# repairs every path that has less than 5 ps, and only those.
+set eco_hold_margin     5
 
 # ------------------------------------------------------------------
 # Stages after placement
@@ -125,6 +156,31 @@ proc report_corners {level stage} {
     puts [format "%s %s: %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps" $level $stage $corner \
       [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
   }
+}
+
+# For a repair, the minimum input delay of every input port is lowered by
+# the difference between the port margin and the hold margin, so that a
+# repair to the hold margin gives the port paths the port margin. The
+# constraints are written out and their minimum input delays issued again
+# from that copy, and read_constraints later restores them.
+proc deepen_port_hold {} {
+  set extra [expr {$::port_hold_margin - $::hold_margin}]
+  set copy  $::pnr_dir/$::level/reports/port_hold.sdc
+  file mkdir [file dirname $copy]
+  write_sdc $copy
+  set channel [open $copy]
+  set ports 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^set_input_delay (\S+) (.* -min .*)$} $line -> delay rest]} {
+      eval [list set_input_delay [expr {$delay - $extra}]] $rest
+      incr ports
+    }
+  }
+  close $channel
+  if {$ports == 0} {
+    error "no minimum input delay found in $copy"
+  }
+  puts "$::level port hold: $ports minimum input delays lowered by $extra ps"
 }
 
 # The lanes' pins against the mean arrival at the top's own registers
