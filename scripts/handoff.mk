@@ -14,7 +14,7 @@ HANDOFF_THREADS := 2
 HANDOFF_CHECK   := $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)
 
 # Routed database of the top (.odb and .def) whose views TOP_FINAL holds
-TOP_FINAL_DB ?= $(TOP_DIR)/6_final
+TOP_FINAL_DB ?= $(TOP_DIR)/7_eco
 
 # ------------------------------------------------------------------
 # Sources of each level

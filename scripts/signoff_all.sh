@@ -33,7 +33,7 @@ step signoff-top  whole_signoff signoff/mfsr.toml      build/signoff/mfsr
 # Own checks on the routed layouts
 # ------------------------------------------------------------------
 step scan-lane      make scan-check-lane SCAN_STAGE=6_final
-step scan-top       make scan-check-top  SCAN_STAGE=6_final
+step scan-top       make scan-check-top  SCAN_STAGE=6_final SCAN_STAGE_TOP=7_eco
 step scan-fails     make scan-check-fails SCAN_STAGE=6_final
 step flat-timing    make flat-timing
 step reset-x        make reset-x-check
@@ -41,5 +41,7 @@ step count-lane     make count-routed-lane
 step count-top      make count-routed-top
 step count-fails    make check-count-fails
 step floorplan      make check-floorplan
+step handoff        make handoff
+step handoff-fails  make check-handoff-fails
 
 finish_steps
