@@ -106,6 +106,26 @@ module mfsr_lane (
     end
 
     // ==============================================================
+    // Unit clock gate hold
+    // ==============================================================
+
+    // Every unit gate stays open while the lane is in reset and for 16
+    // cycles after it, as the lane gates of the top do.
+
+    logic [4:0] gate_hold_count;
+    logic       gates_held;
+
+    always_ff @(posedge merge_clk) begin
+        if (!reset_n) begin
+            gate_hold_count <= 5'd16;
+        end else if (gate_hold_count != 5'd0) begin
+            gate_hold_count <= gate_hold_count - 5'd1;
+        end
+    end
+
+    assign gates_held = !reset_n || gate_hold_count != 5'd0;
+
+    // ==============================================================
     // Strip writer, buffers and window fetcher
     // ==============================================================
 
@@ -139,8 +159,26 @@ module mfsr_lane (
     logic         header_error;
     logic         framing_error;
 
+    // Strip writer gate
+    // The writer changes state only when it takes or drops a word, while a
+    // buffer write or an error pulse is pending, and on the start and row
+    // events of the fetcher. The enable is combinational, because word_pop
+    // is decided from the queue head in the same cycle.
+    logic         writer_enable;
+    logic         writer_clk;
+
+    assign writer_enable = gates_held || word_pop || write_valid || unit_start || unit_done || row_start
+                           || order_error || header_error || framing_error;
+
+    mfsr_clock_gate u_writer_gate (
+        .clk         (merge_clk),
+        .enable      (writer_enable),
+        .test_enable (scan_en),
+        .gated_clk   (writer_clk)
+    );
+
     mfsr_strip_writer u_writer (
-        .clk              (merge_clk),
+        .clk              (writer_clk),
         .rst_n            (reset_n),
         .word_valid       (queue_count != 3'd0),
         .word_kind        (queue_head[66:65]),
@@ -201,8 +239,24 @@ module mfsr_lane (
     logic [5:0]   win_ay;
     logic [151:0] win_terms;
 
+    // Window fetcher gate
+    // An idle fetcher changes state only on a unit start, and in the cycle
+    // after its last pixel, which still carries unit_done and the last
+    // window row.
+    logic         fetch_enable;
+    logic         fetch_clk;
+
+    assign fetch_enable = gates_held || fetch_busy || unit_start || unit_done || win_valid;
+
+    mfsr_clock_gate u_fetch_gate (
+        .clk         (merge_clk),
+        .enable      (fetch_enable),
+        .test_enable (scan_en),
+        .gated_clk   (fetch_clk)
+    );
+
     mfsr_window_fetch u_fetch (
-        .clk            (merge_clk),
+        .clk            (fetch_clk),
         .rst_n          (reset_n),
         .unit_start     (unit_start),
         .unit_y0        (unit_y0),
@@ -241,9 +295,13 @@ module mfsr_lane (
     // Arithmetic datapath behind its clock gate
     // ==============================================================
 
-    // The gate opens during reset and whenever a pixel is started and
-    // not yet handed to the output register.
+    // The kernel unit and the accumulator share one gate, which is open
+    // from the first window row of a pixel until the cycle after its
+    // record has left for the output register. The registered term lags
+    // by one cycle, so that the accumulator's ready flag can follow the
+    // last pop.
 
+    logic         datapath_active;
     logic         datapath_enable;
     logic         datapath_clk;
     logic [7:0]   pixels_pending;
@@ -258,12 +316,14 @@ module mfsr_lane (
     always_ff @(posedge merge_clk) begin
         if (!reset_n) begin
             pixels_pending  <= 8'd0;
-            datapath_enable <= 1'b1;
+            datapath_active <= 1'b0;
         end else begin
             pixels_pending  <= pixels_pending + {7'd0, win_valid && win_first} - {7'd0, result_push};
-            datapath_enable <= fetch_busy || win_valid || pixels_pending != 8'd0;
+            datapath_active <= win_valid || pixels_pending != 8'd0;
         end
     end
+
+    assign datapath_enable = gates_held || win_valid || datapath_active;
 
     mfsr_clock_gate u_datapath_gate (
         .clk         (merge_clk),
