@@ -4,3 +4,4 @@ tb/mfsr_ahb_master.sv
 tb/mfsr_stream_source.sv
 tb/mfsr_stream_sink.sv
 tb/mfsr_tb.sv
+tests/gates/mfsr_gate_check.sv
