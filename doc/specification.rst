@@ -538,6 +538,85 @@ when the next output row starts. It writes relative input row ``i`` only
 while ``i`` is at most six above the rows started, and stores record tile row
 ``R`` only while ``R`` is at most two above the current relative tile row.
 
+8.5 Unit clock gates
+--------------------
+
+Each unit of a lane runs on a clock of its own, which an integrated clock
+gate (``mfsr_clock_gate``) takes from the lane clock. The port registers,
+the input queue, the output register, the status flags and the gate control
+stay on the lane clock, and so do the SRAMs, which the strip writer and the
+window fetcher share. The gates are listed below.
+
+===================  ================  ======================================
+Gate                 Clock             Units
+===================  ================  ======================================
+``u_writer_gate``    ``writer_clk``    strip writer
+``u_fetch_gate``     ``fetch_clk``     window fetcher
+``u_datapath_gate``  ``datapath_clk``  kernel unit and accumulator
+===================  ================  ======================================
+
+A gate latches its enable while the clock is low, so it passes the rising
+edge at the end of a cycle only when its enable is high in that cycle. An
+enable must therefore be high in every cycle at whose end a register behind
+the gate could change. The enables are listed below. Every enable is also
+high while the lane is in reset and for 16 cycles after it, as the lane
+gates at the top are (section 7).
+
+===================  ============================================  ============
+Gate                 Enable high in a cycle with                   Timing
+===================  ============================================  ============
+``u_writer_gate``    ``word_pop``, ``write_valid``,                same cycle
+                     ``unit_start``, ``unit_done``,
+                     ``row_start``, or an error pulse (order,
+                     header or framing)
+``u_fetch_gate``     ``busy``, ``unit_start``, ``unit_done`` or    same cycle
+                     ``win_valid``
+``u_datapath_gate``  ``win_valid``, or in the cycle before either  one term a
+                     ``win_valid`` or a pixel pending              cycle late
+===================  ============================================  ============
+
+The strip writer changes state only when it takes or drops the word at the
+head of the queue (``word_pop``), while a buffer write waits for its SRAM,
+when its own ``unit_start`` or error pulse ends, and on the fetcher's
+``row_start`` and ``unit_done``. A word that must wait at the head, such as
+a sample row more than six above the rows started or a header behind an
+open unit, leaves the gate closed. The writer decides ``word_pop`` from the
+queue head in the same cycle, so its enable is formed without a register.
+
+An idle fetcher (``busy`` low) changes state only when ``unit_start``
+starts a unit, and in the first idle cycle, which still carries
+``unit_done`` and the last window row of the unit. Its gate therefore
+closes between units. Within a unit it stays open, also while the fetcher
+waits at a row turnaround or for the rows of a unit start, because its ports
+do not show the wait.
+
+The kernel unit and the accumulator share one gate, because they share its
+enable. A pixel occupies both from its first window row until its record
+leaves for the output register, and their busy cycles differ only by the
+kernel latency of 9 cycles at each end of a run of pixels, and while a low
+``out_ready`` holds records in the accumulator. A gate of their own would
+also need a second clock in the datapath. ``win_valid`` opens the gate with
+the first window row of a pixel. A pixel is pending from that row until its
+record is handed to the output register, and the registered term keeps the
+gate open for one cycle longer, in which the accumulator's ready flag
+follows the last pop.
+
+The enables take the lane's reset register directly, so every unit gate is
+open from the first cycle of a lane reset, and a unit flip-flop is reset
+one cycle after ``merge_rst_n`` reaches the lane, like every other lane
+flip-flop. The reset lengths of section 12 need no further step. The test
+enable of every unit gate is ``scan_en``, so all gates pass the clock in
+shift (section 15).
+
+The testbench runs a copy of each gated unit on the lane clock beside the
+unit, with the same inputs, and compares their outputs in every cycle
+(data outputs where they are valid), so a gate that closes while its unit
+would change fails the run. In the testbench's workload run the writer's
+gate is open in 11.8% of the lane cycles, the fetcher's in 97.7% and the
+datapath's in 66.2%. That run holds one unit of nine rows a lane, so the
+unit start, through which the fetcher waits with its gate open, takes
+about a third of it.
+
 9. Throughput
 =============
 
@@ -692,7 +771,11 @@ high against the estimated 66 um, which the 2:1 outline triples into width.
 the west and east strips and the six lane clock gates, and is balanced
 against each lane's clock latency as given by the lane's timing view.
 Inside the lane, the clock reaches the port registers at both ends of the
-south edge, the SRAM clock pins and the unit clock gates. ``fabric_clk``
+south edge, the SRAM clock pins and the three unit clock gates of section
+8.5, which hold most of the lane's flip-flops behind them. The SRAM
+clock pins stay on the ungated clock, since both the writer and the fetcher
+use the SRAMs, and are balanced against the registers behind the fetcher's
+gate, which address the SRAMs and take their read data. ``fabric_clk``
 enters on the north edge beside the ``ahb_*`` pins and reaches only the
 register block. The two clocks are asynchronous, and every crossing has a
 bounded ``set_max_delay`` with a written reason.
