@@ -8,6 +8,8 @@
 // in a cycle in which the unit would change shows as a difference at the
 // unit's outputs. Outputs of registers without reset are compared only
 // where they are valid, since the two copies start from different values.
+// The strip writer's other registers are compared as well, so that every
+// register of the writer is checked.
 
 module mfsr_gate_check (
     input logic         merge_clk,
@@ -255,6 +257,18 @@ module mfsr_gate_check (
             if ({order_error, header_error, framing_error}
                 !== {free_order_error, free_header_error, free_framing_error})
                 miss("strip writer", "error pulses");
+            if ({u_writer.expect_kind, u_writer.header_skip, u_writer.record_row, u_writer.record_total,
+                 u_writer.record_slot, u_writer.record_frame, u_writer.record_column, u_writer.record_after,
+                 u_writer.row_relative, u_writer.row_absolute, u_writer.row_word, u_writer.rows_started}
+                !== {u_writer_free.expect_kind, u_writer_free.header_skip, u_writer_free.record_row,
+                     u_writer_free.record_total, u_writer_free.record_slot, u_writer_free.record_frame,
+                     u_writer_free.record_column, u_writer_free.record_after, u_writer_free.row_relative,
+                     u_writer_free.row_absolute, u_writer_free.row_word, u_writer_free.rows_started})
+                miss("strip writer", "stream position");
+            if (write_valid && {u_writer.write_row_end, u_writer.write_flag, u_writer.write_tile_end}
+                               !== {u_writer_free.write_row_end, u_writer_free.write_flag,
+                                    u_writer_free.write_tile_end})
+                miss("strip writer", "buffer write flags");
 
             // window fetcher
             if ({unit_done, fetch_busy, row_start, tile_row}
