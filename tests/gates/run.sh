@@ -3,7 +3,8 @@
 # run.sh : lane clock gate check, activity and refused faults
 # ------------------------------------------------------------------
 # Usage: tests/gates/run.sh            workload run, gate check and open shares
-#        tests/gates/run.sh --fails    each fault below must be refused
+#        tests/gates/run.sh --fails    each fault below, and every gate held
+#                                      open, must be refused
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -34,6 +35,30 @@ run() {
   shift
   timeout 120 "$out/$name/obj/Vmfsr_tb" "$@" +verilator+rand+reset+2 +verilator+seed+7 +period_ns=0.952 \
     > "$out/$name/run.log" 2>&1
+}
+
+# The workload's open shares may not pass these bounds, so that a gate
+# held open fails as well as one closed too early. They lie a few points
+# above the shares measured when the gates were added.
+WRITER_BOUND=15
+FETCH_BOUND=99
+DATAPATH_BOUND=70
+
+# shares NAME: open shares of the workload run of build NAME, summed over
+# the lanes, against the bounds
+shares() {
+  awk -v writer_bound=$WRITER_BOUND -v fetch_bound=$FETCH_BOUND -v datapath_bound=$DATAPATH_BOUND '
+    /^GATES .* merge [0-9]+ lane/ {
+      merge += $4; lane += $6; writer += $8; fetch += $10; datapath += $12; lanes++ }
+    END {
+      if (lanes != 6 || lane == 0) { print "GATE CHECK FAIL: expected the counts of 6 lanes, found " lanes; exit 1 }
+      w = 100 * writer / lane; f = 100 * fetch / lane; d = 100 * datapath / lane
+      printf "all lanes: lane %.1f%% of merge cycles; writer %.1f%%, fetch %.1f%%, datapath %.1f%% of lane cycles\n",
+             100 * lane / merge, w, f, d
+      if (w > writer_bound || f > fetch_bound || d > datapath_bound) {
+        printf "GATE CHECK FAIL: open shares over the bounds of %d%%, %d%% and %d%%\n", writer_bound, fetch_bound, datapath_bound
+        exit 1
+      } }' "$out/$1/run.log"
 }
 
 # ------------------------------------------------------------------
@@ -74,6 +99,23 @@ if [ "${1:-}" = "--fails" ]; then
       echo "refused $name: $(grep -m 1 "^MISS gate" "$out/$name/run.log")"
     fi
   done
+
+  # Every gate held open changes no output, and only the bounds see it
+  name=held_open
+  mkdir -p "$out/$name"
+  sed "s/assign gates_held = .*/assign gates_held = 1'b1;/" rtl/lane/mfsr_lane.sv > "$out/$name/mfsr_lane.sv"
+  build "$name" "$out/$name/mfsr_lane.sv"
+  run "$name" +test=workload +gate_report
+  if ! grep -q "^BENCH PASS" "$out/$name/run.log"; then
+    echo "GATE CHECK FAIL: fault $name failed in the testbench, not at the bounds"
+    status=1
+  elif shares "$name" > "$out/$name/shares.txt"; then
+    echo "GATE CHECK FAIL: fault $name was not refused"
+    status=1
+  else
+    echo "refused $name: $(tail -n 1 "$out/$name/shares.txt")"
+  fi
+
   if [ $status -ne 0 ]; then
     exit 1
   fi
@@ -95,11 +137,5 @@ if [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$out/clean/run.log"; then
   exit 1
 fi
 grep "^GATES .* of lane cycles" "$out/clean/run.log" | sed 's/^GATES mfsr_tb.dut.\(u_lane[0-9]\).u_gate_check/\1/'
-awk '/^GATES .* merge [0-9]+ lane/ {
-       merge += $4; lane += $6; writer += $8; fetch += $10; datapath += $12; lanes++ }
-     END {
-       if (lanes != 6 || lane == 0) { print "GATE CHECK FAIL: expected the counts of 6 lanes, found " lanes; exit 1 }
-       printf "all lanes: lane %.1f%% of merge cycles; writer %.1f%%, fetch %.1f%%, datapath %.1f%% of lane cycles\n",
-              100 * lane / merge, 100 * writer / lane, 100 * fetch / lane, 100 * datapath / lane }' \
-  "$out/clean/run.log" || exit 1
+shares clean || exit 1
 echo "GATE CHECK PASS"
