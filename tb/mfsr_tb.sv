@@ -247,11 +247,12 @@ module mfsr_tb;
   // ================================================================
   // Pixel pace
   // ================================================================
-  // A lane alone on m_axis, never held by tready, fed ahead and with
-  // motion that only holds or shifts its windows, starts a pixel every
-  // slot inside an output row, tile edges included. Each beat
-  // carries three pixels, so a beat without a column-0 pixel must follow
-  // the previous beat of its unit by exactly three slots.
+  // A lane alone on m_axis, never held by tready and fed ahead starts a
+  // pixel every slot inside an output row, whatever the motion does at
+  // its tile edges. Each beat carries three pixels, so every beat whose
+  // pixels and whose predecessor's last pixel lie in one row, the
+  // unit's last beat included, must follow the previous beat of its
+  // unit by exactly three slots.
   localparam int SLOT_CYCLES = 12;
 
   int     pace_lane = -1;
@@ -259,13 +260,21 @@ module mfsr_tb;
   int     pace_checked = 0;
   longint pace_cycle = 0;
 
+  function automatic int paced_beats(int rows);
+    int count;
+    count = 0;
+    for (int beat = 1; beat < UNIT_COLUMNS * rows / 3; beat++)
+      if ((3 * beat) % UNIT_COLUMNS != 0 && (3 * beat) % UNIT_COLUMNS + 2 < UNIT_COLUMNS)
+        count++;
+    return count;
+  endfunction
+
   always @(posedge merge_clk)
     if (pace_lane >= 0 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1
         && m_axis_tdest == 3'(pace_lane)) begin
       int column;
       column = (3 * pace_beats) % UNIT_COLUMNS;
-      if (pace_beats > 0 && m_axis_tlast !== 1'b1 && column != 0
-          && column + 2 < UNIT_COLUMNS) begin
+      if (pace_beats > 0 && column != 0 && column + 2 < UNIT_COLUMNS) begin
         pace_checked++;
         if (merge_cycle - pace_cycle != 3 * SLOT_CYCLES)
           miss($sformatf("lane %0d beat %0d follows the previous one by %0d cycles, not %0d",
@@ -1030,6 +1039,53 @@ module mfsr_tb;
   endtask
 
   // ================================================================
+  // Tile edges at full pace
+  // ================================================================
+  // Units whose motion changes at every tile column in every frame, the
+  // first two at the offset clamps and the third by small steps, each
+  // alone on its lane with the sink always ready and the
+  // source without gaps. The first unit crosses a tile row, and its
+  // first tile column moves against the column before it. Where the
+  // fetcher checks are bound, every pixel start after column 0 must
+  // come exactly one slot after the previous one.
+  task automatic run_tile_edges();
+    mfsr_edge_unit edge_units [3];
+    int            edge_lanes [3] = '{0, 3, 5};
+    mfsr_unit      units [LANES];
+    int            paced;
+    start_run();
+    configure(6'h3f, 1, 7'h00);
+    sink.ready_mode    = READY_ALWAYS;
+    source.gap_percent = 0;
+    edge_units[0] = new(1024, 29,   6, $urandom_range(1), $urandom_range(1), 1, $urandom, 1);
+    edge_units[1] = new(0,    2154, 6, $urandom_range(1), $urandom_range(1), 1, $urandom, 1);
+    edge_units[2] = new(3584, 540,  3, $urandom_range(1), $urandom_range(1), 1, $urandom, 0);
+    foreach (edge_units[k]) begin
+      foreach (units[lane])
+        units[lane] = lane == edge_lanes[k] ? edge_units[k] : null;
+      pace_lane    = edge_lanes[k];
+      pace_checked = 0;
+      paced        = fetch_paced;
+      run_batch(units);
+      pace_lane = -1;
+      if (pace_checked != paced_beats(edge_units[k].n))
+        miss($sformatf("lane %0d: %0d beats paced, %0d expected", edge_lanes[k], pace_checked,
+                       paced_beats(edge_units[k].n)));
+      if (fetch_checks_bound && fetch_paced - paced != (UNIT_COLUMNS - 1) * edge_units[k].n)
+        miss($sformatf("lane %0d: %0d pixel starts paced, %0d expected", edge_lanes[k],
+                       fetch_paced - paced, (UNIT_COLUMNS - 1) * edge_units[k].n));
+    end
+    if (fetch_checks_bound) begin
+      $display("refetch: %0d full window loads, at most %0d cycles from record to first window row",
+               fetch_refetches, fetch_refetch_max);
+      if (fetch_refetches < FRAMES * 7 * (6 + 6))
+        miss($sformatf("only %0d full window loads", fetch_refetches));
+    end
+    check_counts();
+    check_errors(0);
+  endtask
+
+  // ================================================================
   // Run selection
   // ================================================================
   initial begin
@@ -1053,9 +1109,12 @@ module mfsr_tb;
       "resets":    run_resets();
       "reset_min": run_reset_min();
       "errors":    run_errors();
+      "tile_edges": run_tile_edges();
       default:     miss($sformatf("unknown run %s", test_name));
     endcase
-    total = misses + sink.misses + ahb.errors;
+    if ($test$plusargs("fetch_checks") && !fetch_checks_bound)
+      miss("fetcher checks asked for but not bound");
+    total = misses + sink.misses + ahb.errors + fetch_misses;
     $display("run %s: %0d merge cycles, %0d misses", test_name, merge_cycle, total);
     if (total == 0) begin
       $display("BENCH PASS");

@@ -65,6 +65,64 @@ package mfsr_tb_pkg;
   endclass
 
   // ================================================================
+  // Unit with a new motion at every tile column
+  // ================================================================
+  // With alternate set, the offset of every frame swings between the
+  // two horizontal clamps from one tile column to the next, and the
+  // vertical offset is drawn from the clamps and the values around them,
+  // so that every tile edge needs a full window load in every frame.
+  // Without it, small offsets around zero give tile edges that hold,
+  // shift or fully reload a window.
+  class mfsr_edge_unit extends mfsr_unit;
+
+    bit alternate;
+
+    function new(int x0, int y0, int n, int px, int py, int pattern, int unsigned seed,
+                 bit alternate);
+      super.new(x0, y0, n, px, py, pattern, RECORDS_TYPICAL, seed);
+      this.alternate = alternate;
+    endfunction
+
+    virtual function bit [63:0] record(int f, int tile_row, int tile_column);
+      int          low [3]  = '{-1024, -497, -496};
+      int          high [3] = '{511, 512, 1023};
+      int          vertical [8] = '{-256, -33, -32, -17, 0, 47, 48, 255};
+      int          row;
+      int          column;
+      int unsigned h;
+      int          dx;
+      int          dy;
+      bit [63:0]   word;
+      word   = super.record(f, tile_row, tile_column);
+      row    = clamp(tile_row, 0, TILE_ROWS - 1);
+      column = clamp(tile_column, 0, TILE_COLUMNS - 1);
+      h      = hash(seed, 60, f, row, column);
+      if (alternate) begin
+        dx = (column + row + f) % 2 == 0 ? low[h % 3] : high[h % 3];
+        dy = vertical[(h >> 8) % 8];
+      end else begin
+        dx = pick(h, -80, 80);
+        dy = pick(h >> 11, -4, 12);
+      end
+      word[10:0]  = 11'(dx);
+      word[19:11] = 9'(dy);
+      return word;
+    endfunction
+
+  endclass
+
+  // ================================================================
+  // Window fetcher checks
+  // ================================================================
+  // Counted by mfsr_fetch_check, which tests/run_bench.sh binds into
+  // every window fetcher. The sign-off bench is built without it.
+  bit fetch_checks_bound = 0;
+  int fetch_misses       = 0;
+  int fetch_paced        = 0;
+  int fetch_refetches    = 0;
+  int fetch_refetch_max  = 0;
+
+  // ================================================================
   // Stream order builder
   // ================================================================
   class mfsr_stream_builder;

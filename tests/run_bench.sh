@@ -3,8 +3,9 @@
 # run_bench.sh : builds the testbench in Verilator and runs it
 # ------------------------------------------------------------------
 # Usage: tests/run_bench.sh ['+test=NAME +seed=N' ...]   (default: every run)
-#        DESIGN_FILES="a.sv b.sv" replaces the design file list, and
-#        START_SEED=N picks another random initial state.
+#        DESIGN_FILES="a.sv b.sv" replaces the design file list,
+#        START_SEED=N picks another random initial state, and
+#        BENCH_JOBS=N sets the build threads (default 4).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -13,7 +14,7 @@ mkdir -p "$build"
 
 runs=("+test=workload" "+test=edges +seed=1" "+test=edges +seed=2" "+test=bands +seed=1"
       "+test=bands +seed=2" "+test=order" "+test=disable" "+test=stall" "+test=resets"
-      "+test=reset_min" "+test=errors")
+      "+test=reset_min" "+test=errors" "+test=tile_edges +seed=1" "+test=tile_edges +seed=2")
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -25,7 +26,7 @@ if [ -z "${DESIGN_FILES:-}" ]; then
 fi
 
 # Build
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${BENCH_JOBS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique \
   --top-module mfsr_tb --Mdir "$build/obj" \
   $DESIGN_FILES $(cat tb/files.f) > "$build/build.log" 2>&1
@@ -35,7 +36,8 @@ if [ ! -x "$build/obj/Vmfsr_tb" ]; then
   exit 1
 fi
 
-# Runs, from random start states
+# Runs, from random start states. tb/files.f binds the window fetcher
+# checks into the RTL, and +fetch_checks fails a run that lacks them.
 failed=0
 start_all=$(date +%s.%N)
 for plusargs in "${runs[@]}"; do
@@ -43,7 +45,7 @@ for plusargs in "${runs[@]}"; do
   log="$build/${name//[=,]/_}.log"
   start=$(date +%s.%N)
   timeout 120 "$build/obj/Vmfsr_tb" $plusargs +verilator+rand+reset+2 +verilator+seed+"${START_SEED:-7}" \
-    +period_ns=0.952 > "$log" 2>&1
+    +fetch_checks +period_ns=0.952 > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v "^- \|^\[.*\] %Error\|^%Error\|Aborting" "$log" | tail -n 1)
