@@ -125,8 +125,8 @@ bind mfsr_window_fetch mfsr_fetch_check u_fetch_check (
   .pixel_start  (pixel_start),
   .next_column  (next_column),
   .acc_ready    (acc_ready),
-  .plan_start   ({4{plan_go}}),
-  .plan_decide  ({4{plan_stage2}}),
+  .plan_start   (plan_start),
+  .plan_decide  (plan_decide),
   .decide_mode  ({stage_mode[3], stage_mode[2], stage_mode[1], stage_mode[0]}),
   .land_valid   (land_valid),
   .land_row     ({land_row[7], land_row[6], land_row[5], land_row[4],
@@ -134,6 +134,6 @@ bind mfsr_window_fetch mfsr_fetch_check u_fetch_check (
   .land_word    ({land_word[7], land_word[6], land_word[5], land_word[4],
                   land_word[3], land_word[2], land_word[1], land_word[0]}),
   .sample_read  (sample_read),
-  .window_load  ({4{pixel_start}}),
+  .window_load  (window_load),
   .shadow_ready (shadow_ready)
 );

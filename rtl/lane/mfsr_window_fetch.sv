@@ -108,11 +108,11 @@ module mfsr_window_fetch (
     logic         row_end;
     logic         unit_end;
 
-    logic         plan_go;
-    logic         plan_full;
-    logic [7:0]   plan_column;
-    logic         plan_stage1;
-    logic         plan_stage2;
+    logic [8:0]   plan_base;
+    logic [15:0]  plan_product;
+    logic         plan_right;
+    logic [3:0]   plan_start;
+    logic [3:0]   plan_decide;
     logic [3:0]   shadow_ready;
     logic [3:0]   sequence_active;
 
@@ -379,34 +379,38 @@ module mfsr_window_fetch (
     // Window plan
     // ==============================================================
 
-    // Stage 0 picks the motion of the next pixel, stage 1 divides its
-    // buffer column by five, stage 2 chooses hold, shift or full fetch.
+    // Each frame plans its next window in the cycle after its first
+    // window row, so that its reads follow its own window rows and land
+    // long before its window is taken again. Stage 0 takes the motion
+    // from the cache and divides the buffer column by five, stage 1
+    // chooses hold, shift or full fetch. A row start plans every frame at
+    // once, in full, as soon as the motion records have landed.
 
-    logic [16:0] chosen_motion [4];
-    logic [16:0] stage_motion  [4];
-    logic [8:0]  stage_column  [4];
-    logic [15:0] stage_product [4];
-    logic [5:0]  stage_word    [4];
+    // The quotient is (v * 205) >> 10 with v = c + ix + 31 for column c.
+    // c + 31 and its product with 205 step with each pixel, so that stage
+    // 0 adds only ix and ix * 205.
+
+    logic [16:0] chosen_motion   [4];
+    logic [8:0]  chosen_column   [4];
+    logic [15:0] chosen_product  [4];
+    logic [16:0] stage_motion    [4];
+    logic [8:0]  stage_column    [4];
+    logic [5:0]  stage_word      [4];
     logic [8:0]  stage_remainder [4];
-    logic [1:0]  stage_mode    [4];
-    logic [5:0]  plan_word     [4];
-    logic [2:0]  plan_iy       [4];
-    logic [2:0]  plan_offset   [4];
-    logic [16:0] plan_motion   [4];
-    logic [2:0]  plan_slot     [4];
-    logic [1:0]  plan_mode     [4];
-    logic        plan_right;
-    logic        plan_busy;
-
-    assign plan_right = plan_column[4] == 1'b0 || plan_column[4:0] == 5'd16;
-    assign plan_busy  = plan_go || plan_stage1 || plan_stage2 || |sequence_active;
+    logic [1:0]  stage_mode      [4];
+    logic [5:0]  plan_word       [4];
+    logic [2:0]  plan_offset     [4];
+    logic [16:0] plan_motion     [4];
+    logic [2:0]  plan_slot       [4];
+    logic [1:0]  plan_mode       [4];
 
     always_comb begin
         for (int f = 0; f < 4; f++) begin
             chosen_motion[f]   = plan_right ? motion[f][1] : motion[f][0];
-            stage_word[f]      = stage_product[f][15:10];
+            chosen_column[f]   = plan_base + {{3{chosen_motion[f][16]}}, chosen_motion[f][16:11]};
+            chosen_product[f]  = plan_product + {{10{chosen_motion[f][16]}}, chosen_motion[f][16:11]} * 16'd205;
             stage_remainder[f] = stage_column[f] - {1'b0, stage_word[f], 2'b00} - {3'd0, stage_word[f]};
-            if (plan_full || stage_motion[f][6:4] != plan_iy[f])
+            if (state == STATE_LOAD || stage_motion[f][6:4] != plan_motion[f][6:4])
                 stage_mode[f] = MODE_FULL;
             else if (stage_word[f] == plan_word[f])
                 stage_mode[f] = MODE_HOLD;
@@ -419,43 +423,39 @@ module mfsr_window_fetch (
 
     always_ff @(posedge clk) begin
         if (!rst_n || state == STATE_WAIT) begin
-            plan_go     <= 1'b0;
-            plan_stage1 <= 1'b0;
-            plan_stage2 <= 1'b0;
-            plan_full   <= 1'b0;
-            plan_column <= 8'd0;
+            plan_start   <= 4'd0;
+            plan_decide  <= 4'd0;
+            plan_base    <= 9'd31;
+            plan_product <= 16'd6355;
+            plan_right   <= 1'b1;
         end else begin
-            plan_go     <= 1'b0;
-            plan_stage1 <= plan_go;
-            plan_stage2 <= plan_stage1;
-            if (state == STATE_LOAD && record_write && record_landed == 5'd3) begin
-                plan_go     <= 1'b1;
-                plan_full   <= 1'b1;
-                plan_column <= 8'd0;
-            end else if (pixel_start && next_column != 9'd255) begin
-                plan_go     <= 1'b1;
-                plan_full   <= 1'b0;
-                plan_column <= 8'(next_column) + 8'd1;
+            plan_decide <= plan_start;
+            for (int f = 0; f < 4; f++) begin
+                plan_start[f] <= (state == STATE_LOAD && record_write && record_landed == 5'd3)
+                                 || (issuing && phase == 4'(3 * f) && column != 8'd255);
+            end
+            // Motion entry 1 serves columns 0 to 16 of each 32, column 16
+            // being planned before the cache turns over.
+            if (pixel_start) begin
+                plan_base    <= plan_base + 9'd1;
+                plan_product <= plan_product + 16'd205;
+                plan_right   <= 5'(next_column[4:0] + 5'd1) <= 5'd16;
             end
         end
     end
 
     always_ff @(posedge clk) begin
         for (int f = 0; f < 4; f++) begin
-            if (plan_go) begin
+            if (plan_start[f]) begin
                 stage_motion[f] <= chosen_motion[f];
-                stage_column[f] <= {1'b0, plan_column}
-                                   + {{3{chosen_motion[f][16]}}, chosen_motion[f][16:11]} + 9'd31;
+                stage_column[f] <= chosen_column[f];
+                stage_word[f]   <= chosen_product[f][15:10];
             end
-            if (plan_stage1) begin
-                stage_product[f] <= {7'd0, stage_column[f]} * 16'd205;
-            end
-            if (plan_stage2) begin
+            if (plan_decide[f]) begin
                 plan_word[f]   <= stage_word[f];
                 plan_mode[f]   <= stage_mode[f];
                 plan_offset[f] <= stage_remainder[f][2:0];
                 plan_motion[f] <= stage_motion[f];
-                plan_iy[f]     <= stage_motion[f][6:4];
                 plan_slot[f]   <= 3'(row_y + {{9{stage_motion[f][6]}}, stage_motion[f][6:4]} - 12'd1);
             end
         end
@@ -467,14 +467,12 @@ module mfsr_window_fetch (
 
     // Rows j = -1 and +1 of a frame sit in one macro of its pair (the
     // near one) and row 0 in the other, so a full fetch takes four
-    // cycles and a shift two. A frame reads only while it is not
-    // issuing.
+    // cycles and a shift two. The plan's timing keeps these reads out of
+    // the frame's own issue cycles, so they need no guard.
 
     logic [3:0][2:0][119:0] window;
     logic [3:0][2:0][119:0] shadow;
     logic [1:0]   sequence_step [4];
-    logic [3:0]   frame_busy;
-    logic [3:0]   sequence_fire;
     logic [3:0]   sequence_end;
 
     logic [7:0]   request_valid;
@@ -508,10 +506,8 @@ module mfsr_window_fetch (
 
             full             = plan_mode[f] == MODE_FULL;
             step             = sequence_step[f];
-            frame_busy[f]    = issuing && issue_frame == 2'(f);
-            sequence_fire[f] = sequence_active[f] && !frame_busy[f];
             sequence_end[f]  = full ? step == 2'd3 : step == 2'd1;
-            middle_fire[f]   = sequence_fire[f] && (full ? !step[1] : step == 2'd0);
+            middle_fire[f]   = sequence_active[f] && (full ? !step[1] : step == 2'd0);
 
             near_row[f]       = full ? {step[1], 1'b0} : {step[0], 1'b0};
             near_word[f]      = full ? step[0] : 1'b1;
@@ -527,7 +523,7 @@ module mfsr_window_fetch (
     always_comb begin
         for (int k = 0; k < 8; k++) begin
             if (plan_slot[k/2][0] == k[0]) begin
-                request_valid[k]   = sequence_fire[k/2];
+                request_valid[k]   = sequence_active[k/2];
                 request_address[k] = near_address[k/2];
                 request_row[k]     = near_row[k/2];
                 request_word[k]    = near_word[k/2];
@@ -552,14 +548,14 @@ module mfsr_window_fetch (
             read_valid <= request_valid;
             land_valid <= read_valid;
             for (int f = 0; f < 4; f++) begin
-                if (plan_go) begin
+                if (plan_start[f]) begin
                     shadow_ready[f] <= 1'b0;
                 end
-                if (plan_stage2) begin
+                if (plan_decide[f]) begin
                     sequence_active[f] <= stage_mode[f] != MODE_HOLD;
                     shadow_ready[f]    <= stage_mode[f] == MODE_HOLD;
                     sequence_step[f]   <= 2'd0;
-                end else if (sequence_fire[f]) begin
+                end else if (sequence_active[f]) begin
                     sequence_step[f] <= sequence_step[f] + 2'd1;
                     if (sequence_end[f]) begin
                         sequence_active[f] <= 1'b0;
@@ -590,15 +586,13 @@ module mfsr_window_fetch (
     // SRAM read data is used only in the cycle after its read. It goes
     // through the macro select alone into the shadow, to keep the path
     // from the macro clock short.
-    // Each shadow element is written once a cycle, from its next value,
-    // because a shift and a landing can meet on one element.
     logic [3:0][2:0][119:0] shadow_next;
 
     always_comb begin
         for (int f = 0; f < 4; f++) begin
             for (int j = 0; j < 3; j++) begin
                 shadow_next[f][j] = shadow[f][j];
-                if (plan_stage2 && stage_mode[f] == MODE_SHIFT) begin
+                if (plan_decide[f] && stage_mode[f] == MODE_SHIFT) begin
                     shadow_next[f][j][59:0] = shadow[f][j][119:60];
                 end
                 for (int side = 0; side < 2; side++) begin
@@ -625,15 +619,23 @@ module mfsr_window_fetch (
     // Pixel issue
     // ==============================================================
 
+    // Frame f takes its window in the cycle before its first window row.
+    // Frame 0 therefore needs its shadow at the pixel start, the others
+    // only later in the slot, by which time their reads have landed. A
+    // row's first pixel waits for all four.
+
     logic [2:0]  pixel_offset [4];
     logic [16:0] pixel_motion [4];
     logic        pixel_unit_last;
+    logic [3:0]  window_load;
 
     assign pixel_start = state == STATE_RUN && next_column != 9'd256
                          && (!issuing || phase == 4'd11)
-                         && !plan_busy && &shadow_ready
+                         && (next_column == 9'd0 ? &shadow_ready : shadow_ready[0])
                          && (next_column[4:0] != 5'd16 || next_ready)
                          && acc_ready;
+    assign window_load = {issuing && phase == 4'd8, issuing && phase == 4'd5,
+                          issuing && phase == 4'd2, pixel_start};
     assign pixel_end   = issuing && phase == 4'd11;
     assign row_end     = pixel_end && column == 8'd255;
 
@@ -663,7 +665,9 @@ module mfsr_window_fetch (
     always_ff @(posedge clk) begin
         if (pixel_start) begin
             pixel_unit_last <= next_column == 9'd255 && row == unit_rows - 10'd1;
-            for (int f = 0; f < 4; f++) begin
+        end
+        for (int f = 0; f < 4; f++) begin
+            if (window_load[f]) begin
                 for (int j = 0; j < 3; j++) begin
                     window[f][j] <= shadow[f][j];
                 end
