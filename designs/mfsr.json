@@ -76,7 +76,8 @@
       "+test=stall",
       "+test=resets",
       "+test=reset_min",
-      "+test=errors"
+      "+test=errors",
+      "+test=tile_edges +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

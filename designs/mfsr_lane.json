@@ -64,7 +64,8 @@
       "+test=stall",
       "+test=resets",
       "+test=reset_min",
-      "+test=errors"
+      "+test=errors",
+      "+test=tile_edges +seed=1"
     ],
     "instance": "dut.u_lane0"
   },
