@@ -32,7 +32,7 @@ module mfsr_fetch_check (
   bit       waiting [4];
   bit       decided [4];
   bit       full_load [4];
-  bit [1:0] row_words [4];
+  bit [5:0] shadow_words [4];
 
   // Checks start once the reset has acted
   bit armed = 0;
@@ -70,12 +70,15 @@ module mfsr_fetch_check (
 
       for (int f = 0; f < 4; f++) begin
 
-        // A window register takes only a complete shadow
+        // The words of each shadow window row are followed through the
+        // plan's mode and the landings. A ready shadow must be complete,
+        // and a window register takes only a ready one.
+        if (shadow_ready[f] && shadow_words[f] != 6'h3f)
+          miss(2, $sformatf("frame %0d shadow ready with words %b missing", f, ~shadow_words[f]));
         if (window_load[f] && !shadow_ready[f])
-          miss(2, $sformatf("frame %0d window taken before its shadow is complete", f));
+          miss(2, $sformatf("frame %0d window taken before its shadow is ready", f));
 
-        // Record to first window row. The words of window row 0 in the
-        // shadow are followed through the plan's mode and the landings.
+        // Record to first window row
         if (plan_start[f]) begin
           record_cycle[f] = cycle;
           waiting[f]      = 1;
@@ -85,18 +88,20 @@ module mfsr_fetch_check (
         if (plan_decide[f]) begin
           decided[f] = 1;
           case (decide_mode[2 * f +: 2])
-            2'd1: row_words[f] = {1'b0, row_words[f][1]};
+            2'd1:
+              for (int j = 0; j < 3; j++)
+                shadow_words[f][2 * j +: 2] = {1'b0, shadow_words[f][2 * j + 1]};
             2'd2: begin
-              row_words[f] = 2'b00;
-              full_load[f] = 1;
+              shadow_words[f] = 6'h00;
+              full_load[f]    = 1;
             end
             default: ;
           endcase
         end
         for (int side = 0; side < 2; side++)
-          if (land_valid[2 * f + side] && land_row[2 * (2 * f + side) +: 2] == 2'd0)
-            row_words[f][land_word[2 * f + side]] = 1'b1;
-        if (waiting[f] && decided[f] && row_words[f] == 2'b11) begin
+          if (land_valid[2 * f + side])
+            shadow_words[f][2 * land_row[2 * (2 * f + side) +: 2] + land_word[2 * f + side]] = 1'b1;
+        if (waiting[f] && decided[f] && shadow_words[f][1:0] == 2'b11) begin
           longint latency;
           latency    = cycle - record_cycle[f];
           waiting[f] = 0;
