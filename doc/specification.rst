@@ -460,7 +460,9 @@ Read data is used only in the cycle after its read.
 A lane retires one window row a cycle, so a pixel takes a slot of
 ``3 F = 12`` cycles. Cycle ``3 f + j`` of the slot carries window row ``j``
 of frame ``f``, and window rows 0, 1 and 2 hold the sample rows of section
-2.3 with ``j = -1``, 0 and +1. The slot is laid out below.
+2.3 with ``j = -1``, 0 and +1. A cycle of the slot is the cycle in which the
+fetcher's issue register holds that window row, and the pixel starts in the
+cycle before cycle 0. The slot is laid out below.
 
 =========  =========  ============  =======================================
 Cycle      Frame      Window row    Frame idle (its SRAM pair free)
@@ -471,12 +473,39 @@ Cycle      Frame      Window row    Frame idle (its SRAM pair free)
 9 to 11    3          0, 1, 2       0, 1, 2
 =========  =========  ============  =======================================
 
-The window of a row advances by one sample a pixel, and a word holds five
-samples, so a frame needs three word reads every five pixels, against 45
-free cycles of each of its two SRAMs. The remaining cycles fill the shadow windows
-ahead of a tile edge and of a row turnaround. The first window row of a new
-tile is ready within 5 cycles of its record read, so a tile edge never
-stalls the lane.
+Every frame loads its window for the next pixel in the same steps,
+counted from the cycle ``t = 3 f`` of its first window row, as listed
+below. Cycles past 11 fall into the next slot.
+
+=====================================================  ========================  ===========
+Step                                                   Cycle                     Frame 0
+=====================================================  ========================  ===========
+Window register takes the shadow                       ``t - 1``                 pixel start
+Window rows of the pixel issued                        ``t`` to ``t + 2``        0 to 2
+Plan stage 0 takes the next pixel's motion             ``t + 1``                 1
+Plan stage 1 chooses hold, shift or full load          ``t + 2``                 2
+Read requests, four for a full load, two for a shift   ``t + 3`` to ``t + 6``    3 to 6
+Words land in the shadow window                        ``t + 5`` to ``t + 8``    5 to 8
+Window register takes the next shadow                  ``t + 11``                pixel start
+=====================================================  ========================  ===========
+
+A frame thus reads its SRAM pair only while it issues no window row, and
+its shadow is complete from cycle ``t + 9``, two cycles before its window
+register takes it, whatever the offsets of neighbouring tiles within the
+clamps. A full load reads six words in four cycles and a shift three words
+in two. Inside a tile the window advances by one sample a pixel and a word
+holds five samples, so a frame shifts once every five pixels.
+
+A tile-edge refetch is bounded at 5 cycles. It is counted for each frame
+from the record, the cycle in which plan stage 0 takes the clamped motion
+of the new tile from the record cache for the tile's first pixel, to the
+first window row, the cycle in which the last word of window row 0
+(``j = -1``) of that pixel lands in the frame's shadow window. A full load
+lands it in cycle ``t + 6``, 5 cycles after the record, and a shift 4
+cycles after it, in every frame. A hold reads nothing, and its window row
+is complete at stage 1, 1 cycle after the record. A tile edge therefore
+never stalls the lane. The same bound holds at a row start, where the
+record is the cycle after the motion records have landed.
 
 8.3 Stalls
 ----------
@@ -509,29 +538,29 @@ before its tile edge, and the edge itself needs no read. A record read takes
 three cycles: the read, the capture of the word, then the clamp and the cache
 write.
 
-When a pixel starts, the fetcher plans the windows of the next pixel. It
-forms the buffer column ``c + ix + 31`` of the leftmost sample, divides it by
-five as ``(v * 205) >> 10``, and decides for each frame and window row
-whether to hold the window, shift in one new word, or load two new words
-(forced when ``iy`` changes and at a row start). Window rows ``j = -1`` and
-``+1`` share one SRAM of the frame's pair, so a two-word load takes four
-cycles and a shift two. A frame reads only in the cycles in which it does
-not issue window rows, and at the next pixel start all four windows take
-their shadows at once. While the motion of neighbouring tiles lets each
-window hold or shift, the last read lands in cycle 10 of the slot and the
-lane issues one pixel every 12 cycles without a bubble. Where the motion
-changes at a tile column, a frame may need a two-word load, which in
-frames 1 and 2 cannot land by cycle 10, so that pixel takes 13 cycles. A
-row has at most eight such edges, which the turnaround budget of section 9
-covers, but the lane then stalls one cycle at such a tile edge, against the
-rule that a tile-edge refetch must not stall the lane.
+Each frame plans its window of the next pixel on its own, at the cycles of
+section 8.2. Plan stage 0 takes the frame's motion from the cache and
+forms the buffer column ``v = c + ix + 31`` of the leftmost sample of the
+next pixel ``c`` and its word ``(v * 205) >> 10``. The fetcher steps
+``c + 31`` and its product with 205 with each pixel, so that stage 0 adds
+only ``ix`` and ``205 ix``. Stage 1 holds the window, shifts in one new
+word, or loads two new words, which is forced when ``iy`` changes and at a
+row start. Window rows ``j = -1`` and ``+1`` share one SRAM of the frame's
+pair and row 0 sits in the other, so a two-word load takes four read cycles
+and a shift two. The reads follow stage 1 at once and land in the frame's
+shadow window, and the frame's window register takes the shadow in the
+cycle before its first window row of the next pixel. Only frame 0's shadow
+must be complete at the pixel start, and a row's first pixel waits for
+all four. The lane issues one pixel every 12 cycles through every tile edge
+of a row.
 
 At a row turnaround the fetcher waits until the seven row slots of every
 frame that the next row needs are flagged complete and tile rows ``kt`` and
 ``kt + 1`` are stored. It then reads sixteen records, the motion records
-first, and starts planning as soon as these have landed. With input on time
-the turnaround is 24 cycles from the last window row of a row to the first of
-the next, against the 168 cycles that section 9 allows.
+first, and plans the first pixel of every frame as soon as these have
+landed. With input on time the turnaround is 24 cycles from the last window
+row of a row to the first of the next, against the 168 cycles that section
+9 allows.
 
 The strip writer releases the row slots of a row, and clears their flags,
 when the next output row starts. It writes relative input row ``i`` only
