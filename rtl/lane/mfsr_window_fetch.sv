@@ -51,27 +51,50 @@ module mfsr_window_fetch (
     localparam logic [1:0] MODE_SHIFT = 2'd1;
     localparam logic [1:0] MODE_FULL  = 2'd2;
 
-    // Motion fields are kept as {ix[5:0], fx[3:0], iy[2:0], fy[3:0]}.
-    function automatic logic [16:0] clamp_motion(input logic [19:0] offset);
+    // ix floor-divided by five, as {quotient[3:0], remainder[2:0]}
+    function automatic logic [6:0] divide_five(input logic [5:0] ix);
+        logic [6:0] value;
+        logic [3:0] quotient;
+        value    = {ix[5], ix} + 7'd35;
+        quotient = 4'd0;
+        for (int k = 1; k < 14; k++) begin
+            if (value >= 7'(5 * k)) begin
+                quotient = 4'(k);
+            end
+        end
+        return {quotient - 4'd7, 3'(value[2:0] - 3'(quotient * 4'd5))};
+    endfunction
+
+    // Motion fields are kept as {ix div 5[3:0], ix mod 5[2:0], ix[5:0],
+    // fx[3:0], iy[2:0], fy[3:0]}.
+    function automatic logic [23:0] clamp_motion(input logic [19:0] offset);
         logic signed [10:0] dx;
         logic signed [8:0]  dy;
         logic [9:0]         dx_clamped;
         logic [6:0]         dy_clamped;
+        logic [6:0]         ix_split;
         dx = offset[10:0];
         dy = offset[19:11];
-        if (dx < -11'sd496)
+        // The division runs on the offset as it comes, beside the clamp,
+        // and the clamps take their own splits (-31 = 5 x -7 + 4, 31 =
+        // 5 x 6 + 1).
+        ix_split = divide_five(dx[9:4]);
+        if (dx < -11'sd496) begin
             dx_clamped = 10'h210;
-        else if (dx > 11'sd511)
+            ix_split   = {4'h9, 3'd4};
+        end else if (dx > 11'sd511) begin
             dx_clamped = 10'h1ff;
-        else
+            ix_split   = {4'd6, 3'd1};
+        end else begin
             dx_clamped = dx[9:0];
+        end
         if (dy < -9'sd32)
             dy_clamped = 7'h60;
         else if (dy > 9'sd47)
             dy_clamped = 7'h2f;
         else
             dy_clamped = dy[6:0];
-        return {dx_clamped, dy_clamped};
+        return {ix_split, dx_clamped, dy_clamped};
     endfunction
 
     function automatic logic [1:0] cfa_colour(input logic [1:0] pattern, input logic cy, input logic cx);
@@ -108,9 +131,9 @@ module mfsr_window_fetch (
     logic         row_end;
     logic         unit_end;
 
-    logic [8:0]   plan_base;
-    logic [15:0]  plan_product;
-    logic         plan_right;
+    logic [5:0]   plan_quotient;
+    logic [2:0]   plan_modulo;
+    logic [3:0]   plan_right;
     logic [3:0]   plan_start;
     logic [3:0]   plan_decide;
     logic [3:0]   shadow_ready;
@@ -314,9 +337,9 @@ module mfsr_window_fetch (
     // Motion entries 0 and 1 are columns kl and kl+1 of the motion row.
 
     logic [37:0] terms       [4][4];
-    logic [16:0] motion      [4][2];
+    logic [23:0] motion      [4][2];
     logic [37:0] next_terms  [4][2];
-    logic [16:0] next_motion [4];
+    logic [23:0] next_motion [4];
     logic        rotate;
 
     assign rotate = pixel_start && next_column[4:0] == 5'd16;
@@ -386,17 +409,16 @@ module mfsr_window_fetch (
     // chooses hold, shift or full fetch. A row start plans every frame at
     // once, in full, as soon as the motion records have landed.
 
-    // The quotient is (v * 205) >> 10 with v = c + ix + 31 for column c.
-    // c + 31 and its product with 205 step with each pixel, so that stage
-    // 0 adds only ix and ix * 205.
+    // The word is v div 5 for the buffer column v = c + ix + 31 of column
+    // c. The quotient and remainder of c + 31 by five step with each
+    // pixel, and the cache holds those of ix, so that stage 0 only adds.
 
-    logic [16:0] chosen_motion   [4];
-    logic [8:0]  chosen_column   [4];
-    logic [15:0] chosen_product  [4];
+    logic [23:0] chosen_motion   [4];
+    logic [3:0]  chosen_sum      [4];
+    logic        chosen_carry    [4];
     logic [16:0] stage_motion    [4];
-    logic [8:0]  stage_column    [4];
     logic [5:0]  stage_word      [4];
-    logic [8:0]  stage_remainder [4];
+    logic [2:0]  stage_offset    [4];
     logic [1:0]  stage_mode      [4];
     logic [5:0]  plan_word       [4];
     logic [2:0]  plan_offset     [4];
@@ -406,10 +428,9 @@ module mfsr_window_fetch (
 
     always_comb begin
         for (int f = 0; f < 4; f++) begin
-            chosen_motion[f]   = plan_right ? motion[f][1] : motion[f][0];
-            chosen_column[f]   = plan_base + {{3{chosen_motion[f][16]}}, chosen_motion[f][16:11]};
-            chosen_product[f]  = plan_product + {{10{chosen_motion[f][16]}}, chosen_motion[f][16:11]} * 16'd205;
-            stage_remainder[f] = stage_column[f] - {1'b0, stage_word[f], 2'b00} - {3'd0, stage_word[f]};
+            chosen_motion[f]   = plan_right[f] ? motion[f][1] : motion[f][0];
+            chosen_sum[f]      = {1'b0, plan_modulo} + {1'b0, chosen_motion[f][19:17]};
+            chosen_carry[f]    = chosen_sum[f] >= 4'd5;
             if (state == STATE_LOAD || stage_motion[f][6:4] != plan_motion[f][6:4])
                 stage_mode[f] = MODE_FULL;
             else if (stage_word[f] == plan_word[f])
@@ -423,11 +444,11 @@ module mfsr_window_fetch (
 
     always_ff @(posedge clk) begin
         if (!rst_n || state == STATE_WAIT) begin
-            plan_start   <= 4'd0;
-            plan_decide  <= 4'd0;
-            plan_base    <= 9'd31;
-            plan_product <= 16'd6355;
-            plan_right   <= 1'b1;
+            plan_start    <= 4'd0;
+            plan_decide   <= 4'd0;
+            plan_quotient <= 6'd6;
+            plan_modulo   <= 3'd1;
+            plan_right    <= 4'hf;
         end else begin
             plan_decide <= plan_start;
             for (int f = 0; f < 4; f++) begin
@@ -435,11 +456,12 @@ module mfsr_window_fetch (
                                  || (issuing && phase == 4'(3 * f) && column != 8'd255);
             end
             // Motion entry 1 serves columns 0 to 16 of each 32, column 16
-            // being planned before the cache turns over.
-            if (pixel_start) begin
-                plan_base    <= plan_base + 9'd1;
-                plan_product <= plan_product + 16'd205;
-                plan_right   <= 5'(next_column[4:0] + 5'd1) <= 5'd16;
+            // being planned before the cache turns over. Each frame has its
+            // own copy of the choice, which keeps the fan-out off stage 0.
+            if (issuing && phase == 4'd0) begin
+                plan_quotient <= plan_modulo == 3'd4 ? plan_quotient + 6'd1 : plan_quotient;
+                plan_modulo   <= plan_modulo == 3'd4 ? 3'd0 : plan_modulo + 3'd1;
+                plan_right    <= {4{5'(column[4:0] + 5'd1) <= 5'd16}};
             end
         end
     end
@@ -447,14 +469,15 @@ module mfsr_window_fetch (
     always_ff @(posedge clk) begin
         for (int f = 0; f < 4; f++) begin
             if (plan_start[f]) begin
-                stage_motion[f] <= chosen_motion[f];
-                stage_column[f] <= chosen_column[f];
-                stage_word[f]   <= chosen_product[f][15:10];
+                stage_motion[f] <= chosen_motion[f][16:0];
+                stage_word[f]   <= plan_quotient + {{2{chosen_motion[f][23]}}, chosen_motion[f][23:20]}
+                                   + {5'd0, chosen_carry[f]};
+                stage_offset[f] <= 3'(chosen_carry[f] ? chosen_sum[f] - 4'd5 : chosen_sum[f]);
             end
             if (plan_decide[f]) begin
                 plan_word[f]   <= stage_word[f];
                 plan_mode[f]   <= stage_mode[f];
-                plan_offset[f] <= stage_remainder[f][2:0];
+                plan_offset[f] <= stage_offset[f];
                 plan_motion[f] <= stage_motion[f];
                 plan_slot[f]   <= 3'(row_y + {{9{stage_motion[f][6]}}, stage_motion[f][6:4]} - 12'd1);
             end
