@@ -539,20 +539,20 @@ three cycles: the read, the capture of the word, then the clamp and the cache
 write.
 
 Each frame plans its window of the next pixel on its own, at the cycles of
-section 8.2. Plan stage 0 takes the frame's motion from the cache and
-forms the buffer column ``v = c + ix + 31`` of the leftmost sample of the
-next pixel ``c`` and its word ``(v * 205) >> 10``. The fetcher steps
-``c + 31`` and its product with 205 with each pixel, so that stage 0 adds
-only ``ix`` and ``205 ix``. Stage 1 holds the window, shifts in one new
-word, or loads two new words, which is forced when ``iy`` changes and at a
-row start. Window rows ``j = -1`` and ``+1`` share one SRAM of the frame's
+section 8.2. Plan stage 0 takes the frame's motion from the cache and forms
+the word ``v div 5`` and the offset ``v mod 5`` of the buffer column
+``v = c + ix + 31`` of the leftmost sample of the next pixel ``c``. The
+fetcher keeps the quotient and remainder of ``c + 31`` by five, stepped with
+each pixel, and the clamp splits ``ix`` the same way as it writes the cache,
+so that stage 0 only adds the two. Stage 1 holds the window, shifts in one
+new word, or loads two new words, which is forced when ``iy`` changes and at
+a row start. Window rows ``j = -1`` and ``+1`` share one SRAM of the frame's
 pair and row 0 sits in the other, so a two-word load takes four read cycles
 and a shift two. The reads follow stage 1 at once and land in the frame's
-shadow window, and the frame's window register takes the shadow in the
-cycle before its first window row of the next pixel. Only frame 0's shadow
-must be complete at the pixel start, and a row's first pixel waits for
-all four. The lane issues one pixel every 12 cycles through every tile edge
-of a row.
+shadow window, and the frame's window register takes the shadow in the cycle
+before its first window row of the next pixel. Only frame 0's shadow must be
+complete at the pixel start, and a row's first pixel waits for all four. The
+lane issues one pixel every 12 cycles through every tile edge of a row.
 
 At a row turnaround the fetcher waits until the seven row slots of every
 frame that the next row needs are flagged complete and tile rows ``kt`` and
