@@ -51,18 +51,12 @@ module mfsr_window_fetch (
     localparam logic [1:0] MODE_SHIFT = 2'd1;
     localparam logic [1:0] MODE_FULL  = 2'd2;
 
-    // ix floor-divided by five, as {quotient[3:0], remainder[2:0]}
+    // ix floor-divided by five, as {quotient[3:0], remainder[2:0]}. For
+    // ix from -31 to 31 the quotient is (13 ix + 6) >> 6.
     function automatic logic [6:0] divide_five(input logic [5:0] ix);
-        logic [6:0] value;
         logic [3:0] quotient;
-        value    = {ix[5], ix} + 7'd35;
-        quotient = 4'd0;
-        for (int k = 1; k < 14; k++) begin
-            if (value >= 7'(5 * k)) begin
-                quotient = 4'(k);
-            end
-        end
-        return {quotient - 4'd7, 3'(value[2:0] - 3'(quotient * 4'd5))};
+        quotient = 4'(({{4{ix[5]}}, ix} * 10'd13 + 10'd6) >> 6);
+        return {quotient, 3'(ix[2:0] - 3'(quotient * 4'd5))};
     endfunction
 
     // Motion fields are kept as {ix div 5[3:0], ix mod 5[2:0], ix[5:0],
