@@ -51,27 +51,44 @@ module mfsr_window_fetch (
     localparam logic [1:0] MODE_SHIFT = 2'd1;
     localparam logic [1:0] MODE_FULL  = 2'd2;
 
-    // Motion fields are kept as {ix[5:0], fx[3:0], iy[2:0], fy[3:0]}.
-    function automatic logic [16:0] clamp_motion(input logic [19:0] offset);
+    // ix floor-divided by five, as {quotient[3:0], remainder[2:0]}. For
+    // ix from -31 to 31 the quotient is (13 ix + 6) >> 6.
+    function automatic logic [6:0] divide_five(input logic [5:0] ix);
+        logic [3:0] quotient;
+        quotient = 4'(({{4{ix[5]}}, ix} * 10'd13 + 10'd6) >> 6);
+        return {quotient, 3'(ix[2:0] - 3'(quotient * 4'd5))};
+    endfunction
+
+    // Motion fields are kept as {ix div 5[3:0], ix mod 5[2:0], ix[5:0],
+    // fx[3:0], iy[2:0], fy[3:0]}.
+    function automatic logic [23:0] clamp_motion(input logic [19:0] offset);
         logic signed [10:0] dx;
         logic signed [8:0]  dy;
         logic [9:0]         dx_clamped;
         logic [6:0]         dy_clamped;
+        logic [6:0]         ix_split;
         dx = offset[10:0];
         dy = offset[19:11];
-        if (dx < -11'sd496)
+        // The division runs on the offset as it comes, beside the clamp,
+        // and the clamps take their own splits (-31 = 5 x -7 + 4, 31 =
+        // 5 x 6 + 1).
+        ix_split = divide_five(dx[9:4]);
+        if (dx < -11'sd496) begin
             dx_clamped = 10'h210;
-        else if (dx > 11'sd511)
+            ix_split   = {4'h9, 3'd4};
+        end else if (dx > 11'sd511) begin
             dx_clamped = 10'h1ff;
-        else
+            ix_split   = {4'd6, 3'd1};
+        end else begin
             dx_clamped = dx[9:0];
+        end
         if (dy < -9'sd32)
             dy_clamped = 7'h60;
         else if (dy > 9'sd47)
             dy_clamped = 7'h2f;
         else
             dy_clamped = dy[6:0];
-        return {dx_clamped, dy_clamped};
+        return {ix_split, dx_clamped, dy_clamped};
     endfunction
 
     function automatic logic [1:0] cfa_colour(input logic [1:0] pattern, input logic cy, input logic cx);
@@ -108,11 +125,11 @@ module mfsr_window_fetch (
     logic         row_end;
     logic         unit_end;
 
-    logic         plan_go;
-    logic         plan_full;
-    logic [7:0]   plan_column;
-    logic         plan_stage1;
-    logic         plan_stage2;
+    logic [5:0]   plan_quotient;
+    logic [2:0]   plan_modulo;
+    logic [3:0]   plan_right;
+    logic [3:0]   plan_start;
+    logic [3:0]   plan_decide;
     logic [3:0]   shadow_ready;
     logic [3:0]   sequence_active;
 
@@ -314,9 +331,9 @@ module mfsr_window_fetch (
     // Motion entries 0 and 1 are columns kl and kl+1 of the motion row.
 
     logic [37:0] terms       [4][4];
-    logic [16:0] motion      [4][2];
+    logic [23:0] motion      [4][2];
     logic [37:0] next_terms  [4][2];
-    logic [16:0] next_motion [4];
+    logic [23:0] next_motion [4];
     logic        rotate;
 
     assign rotate = pixel_start && next_column[4:0] == 5'd16;
@@ -379,34 +396,36 @@ module mfsr_window_fetch (
     // Window plan
     // ==============================================================
 
-    // Stage 0 picks the motion of the next pixel, stage 1 divides its
-    // buffer column by five, stage 2 chooses hold, shift or full fetch.
+    // Each frame plans its next window in the cycle after its first
+    // window row, so that its reads follow its own window rows and land
+    // long before its window is taken again. Stage 0 takes the motion
+    // from the cache and divides the buffer column by five, stage 1
+    // chooses hold, shift or full fetch. A row start plans every frame at
+    // once, in full, as soon as the motion records have landed.
 
-    logic [16:0] chosen_motion [4];
-    logic [16:0] stage_motion  [4];
-    logic [8:0]  stage_column  [4];
-    logic [15:0] stage_product [4];
-    logic [5:0]  stage_word    [4];
-    logic [8:0]  stage_remainder [4];
-    logic [1:0]  stage_mode    [4];
-    logic [5:0]  plan_word     [4];
-    logic [2:0]  plan_iy       [4];
-    logic [2:0]  plan_offset   [4];
-    logic [16:0] plan_motion   [4];
-    logic [2:0]  plan_slot     [4];
-    logic [1:0]  plan_mode     [4];
-    logic        plan_right;
-    logic        plan_busy;
+    // The word is v div 5 for the buffer column v = c + ix + 31 of column
+    // c. The quotient and remainder of c + 31 by five step with each
+    // pixel, and the cache holds those of ix, so that stage 0 only adds.
 
-    assign plan_right = plan_column[4] == 1'b0 || plan_column[4:0] == 5'd16;
-    assign plan_busy  = plan_go || plan_stage1 || plan_stage2 || |sequence_active;
+    logic [23:0] chosen_motion   [4];
+    logic [3:0]  chosen_sum      [4];
+    logic        chosen_carry    [4];
+    logic [16:0] stage_motion    [4];
+    logic [5:0]  stage_word      [4];
+    logic [2:0]  stage_offset    [4];
+    logic [1:0]  stage_mode      [4];
+    logic [5:0]  plan_word       [4];
+    logic [2:0]  plan_offset     [4];
+    logic [16:0] plan_motion     [4];
+    logic [2:0]  plan_slot       [4];
+    logic [1:0]  plan_mode       [4];
 
     always_comb begin
         for (int f = 0; f < 4; f++) begin
-            chosen_motion[f]   = plan_right ? motion[f][1] : motion[f][0];
-            stage_word[f]      = stage_product[f][15:10];
-            stage_remainder[f] = stage_column[f] - {1'b0, stage_word[f], 2'b00} - {3'd0, stage_word[f]};
-            if (plan_full || stage_motion[f][6:4] != plan_iy[f])
+            chosen_motion[f]   = plan_right[f] ? motion[f][1] : motion[f][0];
+            chosen_sum[f]      = {1'b0, plan_modulo} + {1'b0, chosen_motion[f][19:17]};
+            chosen_carry[f]    = chosen_sum[f] >= 4'd5;
+            if (state == STATE_LOAD || stage_motion[f][6:4] != plan_motion[f][6:4])
                 stage_mode[f] = MODE_FULL;
             else if (stage_word[f] == plan_word[f])
                 stage_mode[f] = MODE_HOLD;
@@ -419,43 +438,41 @@ module mfsr_window_fetch (
 
     always_ff @(posedge clk) begin
         if (!rst_n || state == STATE_WAIT) begin
-            plan_go     <= 1'b0;
-            plan_stage1 <= 1'b0;
-            plan_stage2 <= 1'b0;
-            plan_full   <= 1'b0;
-            plan_column <= 8'd0;
+            plan_start    <= 4'd0;
+            plan_decide   <= 4'd0;
+            plan_quotient <= 6'd6;
+            plan_modulo   <= 3'd1;
+            plan_right    <= 4'hf;
         end else begin
-            plan_go     <= 1'b0;
-            plan_stage1 <= plan_go;
-            plan_stage2 <= plan_stage1;
-            if (state == STATE_LOAD && record_write && record_landed == 5'd3) begin
-                plan_go     <= 1'b1;
-                plan_full   <= 1'b1;
-                plan_column <= 8'd0;
-            end else if (pixel_start && next_column != 9'd255) begin
-                plan_go     <= 1'b1;
-                plan_full   <= 1'b0;
-                plan_column <= 8'(next_column) + 8'd1;
+            plan_decide <= plan_start;
+            for (int f = 0; f < 4; f++) begin
+                plan_start[f] <= (state == STATE_LOAD && record_write && record_landed == 5'd3)
+                                 || (issuing && phase == 4'(3 * f) && column != 8'd255);
+            end
+            // Motion entry 1 serves columns 0 to 16 of each 32, column 16
+            // being planned before the cache turns over. Each frame has its
+            // own copy of the choice, which keeps the fan-out off stage 0.
+            if (issuing && phase == 4'd0) begin
+                plan_quotient <= plan_modulo == 3'd4 ? plan_quotient + 6'd1 : plan_quotient;
+                plan_modulo   <= plan_modulo == 3'd4 ? 3'd0 : plan_modulo + 3'd1;
+                plan_right    <= {4{5'(column[4:0] + 5'd1) <= 5'd16}};
             end
         end
     end
 
     always_ff @(posedge clk) begin
         for (int f = 0; f < 4; f++) begin
-            if (plan_go) begin
-                stage_motion[f] <= chosen_motion[f];
-                stage_column[f] <= {1'b0, plan_column}
-                                   + {{3{chosen_motion[f][16]}}, chosen_motion[f][16:11]} + 9'd31;
+            if (plan_start[f]) begin
+                stage_motion[f] <= chosen_motion[f][16:0];
+                stage_word[f]   <= plan_quotient + {{2{chosen_motion[f][23]}}, chosen_motion[f][23:20]}
+                                   + {5'd0, chosen_carry[f]};
+                stage_offset[f] <= 3'(chosen_carry[f] ? chosen_sum[f] - 4'd5 : chosen_sum[f]);
             end
-            if (plan_stage1) begin
-                stage_product[f] <= {7'd0, stage_column[f]} * 16'd205;
-            end
-            if (plan_stage2) begin
+            if (plan_decide[f]) begin
                 plan_word[f]   <= stage_word[f];
                 plan_mode[f]   <= stage_mode[f];
-                plan_offset[f] <= stage_remainder[f][2:0];
+                plan_offset[f] <= stage_offset[f];
                 plan_motion[f] <= stage_motion[f];
-                plan_iy[f]     <= stage_motion[f][6:4];
                 plan_slot[f]   <= 3'(row_y + {{9{stage_motion[f][6]}}, stage_motion[f][6:4]} - 12'd1);
             end
         end
@@ -467,14 +484,12 @@ module mfsr_window_fetch (
 
     // Rows j = -1 and +1 of a frame sit in one macro of its pair (the
     // near one) and row 0 in the other, so a full fetch takes four
-    // cycles and a shift two. A frame reads only while it is not
-    // issuing.
+    // cycles and a shift two. The plan's timing keeps these reads out of
+    // the frame's own issue cycles, so they need no guard.
 
     logic [3:0][2:0][119:0] window;
     logic [3:0][2:0][119:0] shadow;
     logic [1:0]   sequence_step [4];
-    logic [3:0]   frame_busy;
-    logic [3:0]   sequence_fire;
     logic [3:0]   sequence_end;
 
     logic [7:0]   request_valid;
@@ -508,10 +523,8 @@ module mfsr_window_fetch (
 
             full             = plan_mode[f] == MODE_FULL;
             step             = sequence_step[f];
-            frame_busy[f]    = issuing && issue_frame == 2'(f);
-            sequence_fire[f] = sequence_active[f] && !frame_busy[f];
             sequence_end[f]  = full ? step == 2'd3 : step == 2'd1;
-            middle_fire[f]   = sequence_fire[f] && (full ? !step[1] : step == 2'd0);
+            middle_fire[f]   = sequence_active[f] && (full ? !step[1] : step == 2'd0);
 
             near_row[f]       = full ? {step[1], 1'b0} : {step[0], 1'b0};
             near_word[f]      = full ? step[0] : 1'b1;
@@ -527,7 +540,7 @@ module mfsr_window_fetch (
     always_comb begin
         for (int k = 0; k < 8; k++) begin
             if (plan_slot[k/2][0] == k[0]) begin
-                request_valid[k]   = sequence_fire[k/2];
+                request_valid[k]   = sequence_active[k/2];
                 request_address[k] = near_address[k/2];
                 request_row[k]     = near_row[k/2];
                 request_word[k]    = near_word[k/2];
@@ -552,14 +565,14 @@ module mfsr_window_fetch (
             read_valid <= request_valid;
             land_valid <= read_valid;
             for (int f = 0; f < 4; f++) begin
-                if (plan_go) begin
+                if (plan_start[f]) begin
                     shadow_ready[f] <= 1'b0;
                 end
-                if (plan_stage2) begin
+                if (plan_decide[f]) begin
                     sequence_active[f] <= stage_mode[f] != MODE_HOLD;
                     shadow_ready[f]    <= stage_mode[f] == MODE_HOLD;
                     sequence_step[f]   <= 2'd0;
-                end else if (sequence_fire[f]) begin
+                end else if (sequence_active[f]) begin
                     sequence_step[f] <= sequence_step[f] + 2'd1;
                     if (sequence_end[f]) begin
                         sequence_active[f] <= 1'b0;
@@ -590,15 +603,13 @@ module mfsr_window_fetch (
     // SRAM read data is used only in the cycle after its read. It goes
     // through the macro select alone into the shadow, to keep the path
     // from the macro clock short.
-    // Each shadow element is written once a cycle, from its next value,
-    // because a shift and a landing can meet on one element.
     logic [3:0][2:0][119:0] shadow_next;
 
     always_comb begin
         for (int f = 0; f < 4; f++) begin
             for (int j = 0; j < 3; j++) begin
                 shadow_next[f][j] = shadow[f][j];
-                if (plan_stage2 && stage_mode[f] == MODE_SHIFT) begin
+                if (plan_decide[f] && stage_mode[f] == MODE_SHIFT) begin
                     shadow_next[f][j][59:0] = shadow[f][j][119:60];
                 end
                 for (int side = 0; side < 2; side++) begin
@@ -625,15 +636,23 @@ module mfsr_window_fetch (
     // Pixel issue
     // ==============================================================
 
+    // Frame f takes its window in the cycle before its first window row.
+    // Frame 0 therefore needs its shadow at the pixel start, the others
+    // only later in the slot, by which time their reads have landed. A
+    // row's first pixel waits for all four.
+
     logic [2:0]  pixel_offset [4];
     logic [16:0] pixel_motion [4];
     logic        pixel_unit_last;
+    logic [3:0]  window_load;
 
     assign pixel_start = state == STATE_RUN && next_column != 9'd256
                          && (!issuing || phase == 4'd11)
-                         && !plan_busy && &shadow_ready
+                         && (next_column == 9'd0 ? &shadow_ready : shadow_ready[0])
                          && (next_column[4:0] != 5'd16 || next_ready)
                          && acc_ready;
+    assign window_load = {issuing && phase == 4'd8, issuing && phase == 4'd5,
+                          issuing && phase == 4'd2, pixel_start};
     assign pixel_end   = issuing && phase == 4'd11;
     assign row_end     = pixel_end && column == 8'd255;
 
@@ -663,7 +682,9 @@ module mfsr_window_fetch (
     always_ff @(posedge clk) begin
         if (pixel_start) begin
             pixel_unit_last <= next_column == 9'd255 && row == unit_rows - 10'd1;
-            for (int f = 0; f < 4; f++) begin
+        end
+        for (int f = 0; f < 4; f++) begin
+            if (window_load[f]) begin
                 for (int j = 0; j < 3; j++) begin
                     window[f][j] <= shadow[f][j];
                 end
