@@ -573,14 +573,16 @@ while ``i`` is at most six above the rows started, and stores record tile row
 Each unit of a lane runs on a clock of its own, which an integrated clock
 gate (``mfsr_clock_gate``) takes from the lane clock. The port registers,
 the input queue, the output register, the status flags and the gate control
-stay on the lane clock, and so do the SRAMs, which the strip writer and the
-window fetcher share. The gates are listed below.
+stay on the lane clock. The SRAMs are clocked with the window fetcher, whose
+registers address them and take their read data in the next cycle, and a
+buffer write of the strip writer opens the fetcher's gate as well. The gates
+are listed below.
 
 ===================  ================  ======================================
 Gate                 Clock             Units
 ===================  ================  ======================================
 ``u_writer_gate``    ``writer_clk``    strip writer
-``u_fetch_gate``     ``fetch_clk``     window fetcher
+``u_fetch_gate``     ``fetch_clk``     window fetcher and the SRAMs
 ``u_datapath_gate``  ``datapath_clk``  kernel unit and accumulator
 ===================  ================  ======================================
 
@@ -598,8 +600,8 @@ Gate                 Enable high in a cycle with                   Timing
                      ``unit_start``, ``unit_done``,
                      ``row_start``, or an error pulse (order,
                      header or framing)
-``u_fetch_gate``     ``busy``, ``unit_start``, ``unit_done`` or    same cycle
-                     ``win_valid``
+``u_fetch_gate``     ``busy``, ``unit_start``, ``unit_done``,      same cycle
+                     ``win_valid`` or ``write_valid``
 ``u_datapath_gate``  ``win_valid``, or in the cycle before either  one term a
                      ``win_valid`` or a pixel pending              cycle late
 ===================  ============================================  ============
@@ -617,7 +619,8 @@ starts a unit, and in the first idle cycle, which still carries
 ``unit_done`` and the last window row of the unit. Its gate therefore
 closes between units. Within a unit it stays open, also while the fetcher
 waits at a row turnaround or for the rows of a unit start, because its ports
-do not show the wait.
+do not show the wait. Between units it also opens for each buffer write
+(``write_valid``), which the SRAMs take on this clock.
 
 The kernel unit and the accumulator share one gate, because they share its
 enable. A pixel occupies both from its first window row until its record
@@ -808,11 +811,11 @@ moved further than a change after freeze should.
 the west and east strips and the six lane clock gates, and is balanced
 against each lane's clock latency as given by the lane's timing view.
 Inside the lane, the clock reaches the port registers at both ends of the
-south edge, the SRAM clock pins and the three unit clock gates of section
-8.5, which hold most of the lane's flip-flops behind them. The SRAM
-clock pins stay on the ungated clock, since both the writer and the fetcher
-use the SRAMs, and are balanced against the registers behind the fetcher's
-gate, which address the SRAMs and take their read data. ``fabric_clk``
+south edge and the three unit clock gates of section 8.5, which hold most
+of the lane's flip-flops behind them. The SRAM clock pins are on the
+fetcher's gated clock, and each is hung beside the leaf of that tree
+nearest to it, so that an SRAM is clocked with the registers that take its
+read data. ``fabric_clk``
 enters on the north edge beside the ``ahb_*`` pins and reaches only the
 register block. The two clocks are asynchronous, and every crossing has a
 bounded ``set_max_delay`` with a written reason.

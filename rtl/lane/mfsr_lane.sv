@@ -158,6 +158,8 @@ module mfsr_lane (
     logic         order_error;
     logic         header_error;
     logic         framing_error;
+    logic         fetch_enable;
+    logic         fetch_clk;
 
     // Strip writer gate
     // The writer changes state only when it takes or drops a word, while a
@@ -209,7 +211,7 @@ module mfsr_lane (
     );
 
     mfsr_strip_memory u_memory (
-        .clk            (merge_clk),
+        .clk            (fetch_clk),
         .sample_read    (sample_read),
         .sample_address (sample_address),
         .record_read    (record_read),
@@ -242,11 +244,10 @@ module mfsr_lane (
     // Window fetcher gate
     // An idle fetcher changes state only on a unit start, and in the cycle
     // after its last pixel, which still carries unit_done and the last
-    // window row.
-    logic         fetch_enable;
-    logic         fetch_clk;
-
-    assign fetch_enable = gates_held || fetch_busy || unit_start || unit_done || win_valid;
+    // window row. The SRAMs share this clock, so that they are clocked with
+    // the registers that take their read data, and a pending buffer write
+    // opens it too.
+    assign fetch_enable = gates_held || fetch_busy || unit_start || unit_done || win_valid || write_valid;
 
     mfsr_clock_gate u_fetch_gate (
         .clk         (merge_clk),
