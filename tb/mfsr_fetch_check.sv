@@ -38,8 +38,18 @@ module mfsr_fetch_check (
   bit armed = 0;
   int shown [4] = '{0, 0, 0, 0};
 
-  initial
+  // The gate check runs an ungated copy of each fetcher, which gets a
+  // checker too. Only the lane's own fetcher adds to the counts.
+  bit    counted = 1;
+  string path;
+
+  initial begin
     fetch_checks_bound = 1;
+    path = $sformatf("%m");
+    for (int i = 0; i + 12 <= path.len(); i++)
+      if (path.substr(i, i + 11) == "u_fetch_free")
+        counted = 0;
+  end
 
   function void miss(int kind, string text);
     fetch_misses++;
@@ -57,7 +67,8 @@ module mfsr_fetch_check (
       // Pixel pace inside a row
       if (issuing && phase == 4'd11 && next_column != 9'd0 && next_column != 9'd256
           && acc_ready) begin
-        fetch_paced++;
+        if (counted)
+          fetch_paced++;
         if (!pixel_start)
           miss(0, $sformatf("column %0d does not start 12 cycles after column %0d",
                          next_column, next_column - 1));
@@ -105,7 +116,7 @@ module mfsr_fetch_check (
           longint latency;
           latency    = cycle - record_cycle[f];
           waiting[f] = 0;
-          if (full_load[f]) begin
+          if (full_load[f] && counted) begin
             fetch_refetches++;
             if (latency > fetch_refetch_max)
               fetch_refetch_max = int'(latency);
