@@ -22,6 +22,11 @@ signoff_step() {
 step signoff-top-function  signoff_step signoff/mfsr.toml      build/ci/signoff_top      --only lock,design,bench,mutants,coverage
 step signoff-lane-function signoff_step signoff/mfsr_lane.toml build/ci/signoff_lane     --only lock,design,bench
 
+# The fetcher checks and the gate check reach inside the lanes, which the
+# sign-off's bench may not, so they run in the project's own bench runs.
+step bench-fetch-checks    tests/run_bench.sh
+step gate-check            tests/gates/run.sh
+
 # ------------------------------------------------------------------
 # Flow through global placement of the lane
 # ------------------------------------------------------------------
