@@ -20,6 +20,8 @@ LANE_FINAL    := $(LANE_DIR)/final
 LANE_ROUTED_VIEWS := $(LANE_FINAL)/mfsr_lane.lef $(LANE_FINAL)/mfsr_lane.lib \
                  $(LANE_FINAL)/mfsr_lane_typical.lib $(LANE_FINAL)/mfsr_lane_fast.lib
 PNR_THREADS   := 8
+LANE_THREADS  := 8
+LANE_STAGE_ENV = PNR_THREADS=$(LANE_THREADS)
 PICTURE_WIDTH := 1200
 PICTURE_DRAWN := 4800
 
@@ -58,10 +60,10 @@ STAMP_INPUTS_lane-floorplan     = flow/lane/1_floorplan.tcl $(LANE_FLOW) $(LANE_
 STAMP_INPUTS_lane-place_global  = flow/lane/2_place_global.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_DIR)/1_floorplan.odb
 STAMP_INPUTS_lane-place         = flow/lane/3_place.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_DIR)/2_place_global.odb
 STAMP_INPUTS_lane-abstract      = flow/lane/4_abstract.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_DIR)/3_place.odb
-STAMP_SETTINGS_lane-floorplan    = $(PNR_VERSION) threads $(PNR_THREADS)
-STAMP_SETTINGS_lane-place_global = $(PNR_VERSION) threads $(PNR_THREADS)
-STAMP_SETTINGS_lane-place        = $(PNR_VERSION) threads $(PNR_THREADS)
-STAMP_SETTINGS_lane-abstract     = $(PNR_VERSION) threads $(PNR_THREADS) corners slow typical fast, no port drivers
+STAMP_SETTINGS_lane-floorplan    = $(PNR_VERSION) threads $(LANE_THREADS)
+STAMP_SETTINGS_lane-place_global = $(PNR_VERSION) threads $(LANE_THREADS)
+STAMP_SETTINGS_lane-place        = $(PNR_VERSION) threads $(LANE_THREADS)
+STAMP_SETTINGS_lane-abstract     = $(PNR_VERSION) threads $(LANE_THREADS) corners slow typical fast, no port drivers
 
 $(STAMPS)/lane-floorplan.sha:    $(LANE_NETLIST) $(APPROVED)
 $(STAMPS)/lane-place_global.sha: $(LANE_DIR)/1_floorplan.odb
@@ -69,13 +71,13 @@ $(STAMPS)/lane-place.sha:        $(LANE_DIR)/2_place_global.odb
 $(STAMPS)/lane-abstract.sha:     $(LANE_DIR)/3_place.odb
 
 $(LANE_DIR)/1_floorplan.odb: $(STAMPS)/lane-floorplan.sha
-	$(call run_stage,flow/lane/1_floorplan.tcl)
+	$(call run_stage,flow/lane/1_floorplan.tcl,$(LANE_STAGE_ENV))
 
 $(LANE_DIR)/2_place_global.odb: $(STAMPS)/lane-place_global.sha
-	$(call run_stage,flow/lane/2_place_global.tcl)
+	$(call run_stage,flow/lane/2_place_global.tcl,$(LANE_STAGE_ENV))
 
 $(LANE_DIR)/3_place.odb: $(STAMPS)/lane-place.sha
-	$(call run_stage,flow/lane/3_place.tcl)
+	$(call run_stage,flow/lane/3_place.tcl,$(LANE_STAGE_ENV))
 
 # The timing views are written without port drivers, which they would
 # otherwise count into every arc, and one corner to a session. The slow
@@ -84,7 +86,7 @@ $(LANE_VIEWS) &: $(STAMPS)/lane-abstract.sha
 	@mkdir -p $(LANE_DIR)/logs
 	@for corner in slow typical fast; do \
 	  echo "lane timing view, $$corner corner"; \
-	  SDC_NO_DRIVERS=1 PNR_CORNER=$$corner $(PNR) -exit flow/lane/4_abstract.tcl \
+	  $(LANE_STAGE_ENV) SDC_NO_DRIVERS=1 PNR_CORNER=$$corner $(PNR) -exit flow/lane/4_abstract.tcl \
 	    > $(LANE_DIR)/logs/4_abstract_$$corner.log 2>&1 || \
 	    { tail -n 30 $(LANE_DIR)/logs/4_abstract_$$corner.log; exit 1; }; \
 	done
@@ -106,10 +108,10 @@ STAMP_INPUTS_lane-views    = flow/lane/6_abstract.tcl $(LANE_FLOW) $(LANE_SDC) $
 STAMP_INPUTS_lane-gds      = scripts/stream_gds.py $(LANE_DIR)/6_final.def $(STAMPS)/kit.sha \
                              $(LANE_GDS_CELLS) $(PLATFORM)/KLayout/asap7.lyt
 STAMP_INPUTS_picture-final = scripts/layout_picture.tcl $(LANE_DIR)/6_final.def
-STAMP_SETTINGS_lane-cts      = $(PNR_VERSION) threads $(PNR_THREADS) corners slow fast
-STAMP_SETTINGS_lane-route    = $(PNR_VERSION) threads $(PNR_THREADS) corners slow fast
-STAMP_SETTINGS_lane-final    = $(PNR_VERSION) threads $(PNR_THREADS) corners slow fast
-STAMP_SETTINGS_lane-views    = $(PNR_VERSION) threads $(PNR_THREADS) corners slow typical fast, no port drivers
+STAMP_SETTINGS_lane-cts      = $(PNR_VERSION) threads $(LANE_THREADS) corners slow fast
+STAMP_SETTINGS_lane-route    = $(PNR_VERSION) threads $(LANE_THREADS) corners slow fast
+STAMP_SETTINGS_lane-final    = $(PNR_VERSION) threads $(LANE_THREADS) corners slow fast
+STAMP_SETTINGS_lane-views    = $(PNR_VERSION) threads $(LANE_THREADS) corners slow typical fast, no port drivers
 STAMP_SETTINGS_lane-gds      = $(KLAYOUT_VERSION)
 STAMP_SETTINGS_picture-final = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN)
 
@@ -124,14 +126,14 @@ $(STAMPS)/lane-gds.sha:      $(LANE_DIR)/6_final.odb
 $(STAMPS)/picture-final.sha: $(LANE_DIR)/6_final.odb
 
 $(LANE_DIR)/4_cts.odb: $(STAMPS)/lane-cts.sha
-	$(call run_stage,flow/lane/4_cts.tcl)
+	$(call run_stage,flow/lane/4_cts.tcl,$(LANE_STAGE_ENV))
 
 $(LANE_DIR)/5_route.odb: $(STAMPS)/lane-route.sha
-	$(call run_stage,flow/lane/5_route.tcl)
+	$(call run_stage,flow/lane/5_route.tcl,$(LANE_STAGE_ENV))
 
 # The final stage also writes the routed netlist and the extracted SPEF
 $(LANE_DIR)/6_final.odb: $(STAMPS)/lane-final.sha
-	$(call run_stage,flow/lane/6_final.tcl)
+	$(call run_stage,flow/lane/6_final.tcl,$(LANE_STAGE_ENV))
 
 $(LANE_DIR)/6_final.def $(LANE_FINAL)/mfsr_lane.spef: $(LANE_DIR)/6_final.odb
 
@@ -140,7 +142,7 @@ $(LANE_ROUTED_VIEWS) &: $(STAMPS)/lane-views.sha
 	@mkdir -p $(LANE_DIR)/logs
 	@for corner in slow typical fast; do \
 	  echo "lane routed timing view, $$corner corner"; \
-	  SDC_NO_DRIVERS=1 PNR_CORNER=$$corner $(PNR) -exit flow/lane/6_abstract.tcl \
+	  $(LANE_STAGE_ENV) SDC_NO_DRIVERS=1 PNR_CORNER=$$corner $(PNR) -exit flow/lane/6_abstract.tcl \
 	    > $(LANE_DIR)/logs/6_abstract_$$corner.log 2>&1 || \
 	    { tail -n 30 $(LANE_DIR)/logs/6_abstract_$$corner.log; exit 1; }; \
 	done
@@ -177,9 +179,9 @@ STAMP_INPUTS_top-place_global  = flow/top/2_place_global.tcl $(TOP_FLOW) $(TOP_S
                                  $(TOP_DIR)/1_floorplan.odb
 STAMP_INPUTS_top-place         = flow/top/3_place.tcl $(TOP_FLOW) $(TOP_SDC) $(LANE_DIR)/mfsr_lane.lib \
                                  $(TOP_DIR)/2_place_global.odb
-STAMP_SETTINGS_top-floorplan    = $(PNR_VERSION) threads $(PNR_THREADS)
-STAMP_SETTINGS_top-place_global = $(PNR_VERSION) threads $(PNR_THREADS)
-STAMP_SETTINGS_top-place        = $(PNR_VERSION) threads $(PNR_THREADS)
+STAMP_SETTINGS_top-floorplan    = $(PNR_VERSION) threads $(TOP_THREADS)
+STAMP_SETTINGS_top-place_global = $(PNR_VERSION) threads $(TOP_THREADS)
+STAMP_SETTINGS_top-place        = $(PNR_VERSION) threads $(TOP_THREADS)
 
 $(STAMPS)/top-floorplan.sha:    $(TOP_NETLIST) $(APPROVED) $(LANE_DIR)/mfsr_lane.lef $(LANE_DIR)/mfsr_lane.lib
 $(STAMPS)/top-place_global.sha: $(TOP_DIR)/1_floorplan.odb
