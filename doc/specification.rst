@@ -619,8 +619,11 @@ starts a unit, and in the first idle cycle, which still carries
 ``unit_done`` and the last window row of the unit. Its gate therefore
 closes between units. Within a unit it stays open, also while the fetcher
 waits at a row turnaround or for the rows of a unit start, because its ports
-do not show the wait. Between units it also opens for each buffer write
-(``write_valid``), which the SRAMs take on this clock.
+do not show the wait. It also opens for each buffer write (``write_valid``),
+which the SRAMs take on this clock. Buffer writes happen only in an open
+unit, while the fetcher is busy, so the term changes nothing under the
+stream order of section 4, and it keeps the SRAM writes independent of that
+order.
 
 The kernel unit and the accumulator share one gate, because they share its
 enable. A pixel occupies both from its first window row until its record

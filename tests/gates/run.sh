@@ -67,14 +67,13 @@ shares() {
 
 # Each entry is a name, the unit that the check must name, the run that
 # shows the fault, and a sed expression applied to a copy of the lane. The
-# SRAMs are behind the fetcher's gate but belong to no compared unit, so a
-# write that the gate drops is seen as a wrong pixel (unit "pixels").
+# fetcher's write_valid term has no fault: buffer writes happen only in an
+# open unit, while the fetcher is busy, so no run can tell it missing.
 faults=(
   "writer_row_start|strip writer|+test=workload|s/ || unit_done || row_start\$/ || unit_done/"
   "writer_error_pulses|strip writer|+test=order|s/ || order_error || header_error || framing_error;/;/"
   "fetch_unit_start|window fetcher|+test=workload|s/fetch_busy || unit_start || unit_done/fetch_busy || unit_done/"
   "fetch_last_row|window fetcher|+test=workload|s/ || unit_done || win_valid || write_valid;/ || write_valid;/"
-  "fetch_sram_write|pixels|+test=workload|s/ || win_valid || write_valid;/ || win_valid;/"
   "datapath_active|kernel unit and accumulator|+test=workload|s/ || win_valid || datapath_active;/ || win_valid;/"
   "datapath_reset|kernel unit and accumulator|+test=workload|s/datapath_enable = gates_held || /datapath_enable = /"
 )
@@ -94,8 +93,6 @@ if [ "${1:-}" = "--fails" ]; then
     if run "$name" $plusargs; then
       echo "GATE CHECK FAIL: fault $name was not refused"
       status=1
-    elif [ "$unit" = pixels ] && grep -q "^MISS" "$out/$name/run.log" && ! grep -q "^MISS gate" "$out/$name/run.log"; then
-      echo "refused $name: $(grep -m 1 "^MISS" "$out/$name/run.log")"
     elif ! grep -q "^MISS gate $unit:" "$out/$name/run.log"; then
       echo "GATE CHECK FAIL: fault $name failed without a gate miss of the $unit"
       grep -m 3 "^MISS" "$out/$name/run.log"
