@@ -13,8 +13,10 @@ against the floorplan, budgets across the boundaries and corners, the clock
 and power plans, and the design's own hazards. Findings R1 to R9 came from
 the first reading and R10 to R13 from a second reading of the plan. Every
 one of them held and was fixed in the plan and the Windsock-MFSR
-specification. R14 and R15 came from the lane's design and its tests; R15
-is still open.
+specification. R14 and R15 came from the lane's design and its tests, and
+R16 to R20 from reading the first full pass through layout and sign-off
+(its scripts, run records, open items and layout pictures). R15 is fixed
+by R18.
 
 1. Findings
 ===========
@@ -183,8 +185,74 @@ disable, stall, resets, reset_min and errors), the four-state reset check
      - Where the motion changes at a tile column, a two-word window load in
        frames 1 and 2 lands after cycle 10 of the slot, so that pixel takes
        13 cycles and the lane stalls one cycle at the tile edge.
-     - None yet. A row has at most eight such edges, inside the turnaround
-       budget, so throughput holds, and the miss is listed as open.
+     - Fixed as R18.
      - reset_min (pixel pace of 36 cycles a beat on a steady-motion unit);
        the stall itself was seen with the same check on a unit whose motion
        changes at every tile
+   * - R16
+     - High
+     - The lane's floorplan stage sized the lane from the netlist's cell
+       area at every build, and the top's outline and the lanes' positions
+       followed from the lane. Any change of the netlist after RTL freeze
+       would have moved both outlines off the frozen ones. The frozen top
+       also left 12.006 um between the lane columns, over the 12 um limit.
+     - Both floorplan stages take the frozen die, core and lane origins as
+       numbers. The lane's stage reports its starting utilization against
+       52% and stops when it lies more than 2 points away. The east lane
+       column moves one M5 track west (11.958 um channel), and the top's
+       stage stops on a channel over 12 um.
+     - ``make check-stage-fails`` (an outline 6.2 um lower stops the lane's
+       stage at 60.78%), ``make check-floorplan``, the die-area goals of
+       both sign-off runs
+   * - R17
+     - High
+     - The requirements ask for clock gates on lane and unit enables. The
+       lane had one gate, in front of the kernel unit and the accumulator,
+       which also opened whenever the fetcher was busy, and the strip
+       writer and the window fetcher ran on the ungated lane clock.
+     - Each unit is behind its own ``mfsr_clock_gate`` on an enable formed
+       from its own state and inputs. The kernel unit and the accumulator
+       share one gate, because they share one enable. The SRAMs are clocked
+       with the fetcher, which takes their read data. Every gate is open in
+       reset and for 16 cycles after it, and passes the clock in shift
+       (specification, section 8.5).
+     - The gate check (``tests/gates/run.sh``: an ungated copy of each unit
+       beside it in every lane, compared every cycle, in every bench run;
+       six faults and a gate held open refused with ``--fails``), the
+       lane's equivalence check, the lane and top sign-off runs
+   * - R18
+     - High
+     - Every frame planned its next window at the pixel start. A two-word
+       load needs four read cycles, of which frames 1 and 2 had only three
+       before cycle 10 of the slot, so a pixel after a tile column where
+       the motion changes took 13 cycles, and a refetch took up to 9 cycles
+       from record to first window row.
+     - Each frame takes its window in the cycle before its first window
+       row and plans its next window in the cycle after it, and reads in
+       the next four cycles, in which it issues nothing. Every load lands
+       two cycles before it is needed, for any offsets within the clamps,
+       and the first window row is complete 5 cycles after the record
+       (specification, sections 8.2 and 8.4).
+     - tile_edges (two seeds: units whose motion changes at every tile
+       column in every frame, at the clamps and by small steps, across a
+       tile row and at a unit's first column, every beat inside a row paced
+       at 36 cycles), the fetcher checks bound into every fetcher in
+       ``tests/run_bench.sh`` (12-cycle pixel starts, refetch within 5
+       cycles, complete shadows, reads outside the frame's own cycles)
+   * - R19
+     - Medium
+     - The input ports have a minimum input delay of 0, and their capture
+       registers are clocked about 45 ps after the mean arrival. The 12 ps
+       hold margin of the top's repair lost up to 16 ps to extraction and
+       to the setup repair on global routes, which swapped hold buffers to
+       faster cells, and ``s_axis_tdata[4]`` ended 0.7 ps short of hold at
+       FF (signoff_top_04).
+     - Input-port paths are repaired to a 25 ps hold margin after the setup
+       repair on global routes, every other path keeping 12 ps. A scripted
+       hold ECO stage (``flow/top/7_eco.tcl``, ``make eco-top``) times the
+       routed top with extracted parasitics at SS and FF in both modes,
+       repairs what is under 5 ps, routes the change incrementally and
+       writes the database, GDS and views that sign-off reads.
+     - top_eco_01 (hold -0.7 to +3.6 ps on the signoff_top_04 layout),
+       top_eco_02, the top's sign-off run
+
