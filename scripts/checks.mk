@@ -72,48 +72,66 @@ scan-check-fails: $(SCAN_DIR)/lane/passed
 # Flat timing
 # ------------------------------------------------------------------
 
-# Routed netlists and parasitics come from the sign-off runs of both
-# levels. FLAT_ESTIMATE=1 times the placed DEFs with estimated parasitics
-# instead, as a preview only: the clocks are ideal and hold is not yet
-# repaired there.
+# Both levels' netlists and parasitics come from their sign-off runs, and
+# so do the cell views and the top's constraints as those runs read them.
+# Modes and their SDC are those of the top's sign-off configuration. Each
+# mode and corner is one session, so make -j runs them side by side.
 FLAT_DIR      := $(BUILD)/flat
 FLAT_SIGNOFF  ?= $(BUILD)/signoff
-FLAT_ESTIMATE ?= 0
-FLAT_STAGE    ?= 3_place
-FLAT_MODES    := func shift
+FLAT_CONFIG   := signoff/mfsr.toml
 FLAT_CORNERS  := SS FF
+FLAT_MODES    := $(shell $(PYTHON) -c 'import sys, tomllib; print(*(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(FLAT_CONFIG))
+FLAT_SDC_OF   := $(PYTHON) -c 'import sys, tomllib; print(*next(mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2]))' $(FLAT_CONFIG)
+FLAT_RUNS     := $(foreach mode,$(FLAT_MODES),$(addprefix $(mode).,$(FLAT_CORNERS)))
+FLAT_SECTIONS := "Cell views" "Constraints" "Constraint checks" "Parasitic annotation" "Worst paths" \
+                 "Comparison with sign-off" "end of report"
 
-FLAT_SETTINGS = FLAT_KIT=$(KIT) FLAT_LANES=6 FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_SIGNOFF=$(FLAT_SIGNOFF) \
-                FLAT_ESTIMATED=$(FLAT_DIR)/estimate FLAT_RESULTS=$(FLAT_DIR)/flat_timing.txt
+# Result lines: mode, corner, check, verdict, flat slack, the top's and
+# the lane's sign-off slack (ns), paths more than 5 ps from sign-off, and
+# the worst path; or mode, corner, error and its reason.
+FLAT_NUMBER := -?[0-9]+\.[0-9]{4}
+FLAT_LINE   := ^[a-z]+ +(SS|FF) +((setup|hold) +(pass|FAIL) +$(FLAT_NUMBER) +$(FLAT_NUMBER) +$(FLAT_NUMBER) +[0-9]+ +[^ ].* <- [^ ].*|error +FAIL +.+)$$
 
-flat-timing: $(if $(filter 1,$(FLAT_ESTIMATE)),$(FLAT_DIR)/estimate/top.spef)
-	@mkdir -p $(FLAT_DIR)
-	@{ echo "flat timing of mfsr with 6 lanes, $(if $(filter 1,$(FLAT_ESTIMATE)),ESTIMATE from $(FLAT_STAGE) DEFs,routed from $(FLAT_SIGNOFF))"; \
-	   echo "mode   cor  check      flat ns  sign-off  verdict   worst path"; } > $(FLAT_DIR)/flat_timing.txt
-	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  echo "flat timing, $$mode at $$corner"; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_SETTINGS) $(STA) -no_splash -exit scripts/flat_timing.tcl \
-	    > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || status=1; \
-	  grep -q "^$$mode *$$corner " $(FLAT_DIR)/flat_timing.txt || \
-	    { echo "$$mode $$corner  FAIL no result, log $(FLAT_DIR)/$$mode.$$corner.log" >> $(FLAT_DIR)/flat_timing.txt; status=1; }; \
-	done; done; \
-	cat $(FLAT_DIR)/flat_timing.txt; \
-	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
-	echo "flat-timing: $(if $(filter 1,$(FLAT_ESTIMATE)),estimate only,pass)"
+# flat_session,sign-off folder,mode,corner,output prefix
+flat_session = FLAT_SDC="$$($(FLAT_SDC_OF) $(2))" FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LANES=6 \
+  FLAT_SIGNOFF=$(1) FLAT_OUT=$(4) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(4).log 2>&1
 
-# Placed stand-ins for the routed netlists and parasitics
-STAMP_INPUTS_flat-lane = scripts/flat_estimate.tcl $(LANE_DIR)/$(FLAT_STAGE).def $(STAMPS)/kit.sha
-STAMP_INPUTS_flat-top  = scripts/flat_estimate.tcl $(TOP_DIR)/$(FLAT_STAGE).def $(LANE_DIR)/mfsr_lane.lef \
-                         $(LANE_DIR)/mfsr_lane.lib $(STAMPS)/kit.sha
-
-$(FLAT_DIR)/estimate/lane.spef: $(STAMPS)/flat-lane.sha
+# A session records its exit status and never stops make, so that every
+# mode and corner is reported.
+$(FLAT_DIR)/%.status: FORCE
 	@mkdir -p $(@D)
-	ESTIMATE_KIT=$(KIT) ESTIMATE_BLOCKS= ESTIMATE_DEF=$(LANE_DIR)/$(FLAT_STAGE).def ESTIMATE_SPEF=$@ \
-	  ESTIMATE_NETLIST=$(@D)/lane.v $(OPENROAD) -no_splash -exit scripts/flat_estimate.tcl > $(@D)/lane.log 2>&1 || \
-	  { tail -n 20 $(@D)/lane.log; exit 1; }
+	@echo "flat timing, $(basename $*) at $(subst .,,$(suffix $*))"
+	@status=0; $(call flat_session,$(FLAT_SIGNOFF),$(basename $*),$(subst .,,$(suffix $*)),$(FLAT_DIR)/$*) || status=$$?; \
+	echo $$status > $@
 
-$(FLAT_DIR)/estimate/top.spef: $(STAMPS)/flat-top.sha $(FLAT_DIR)/estimate/lane.spef
-	ESTIMATE_KIT=$(KIT) ESTIMATE_BLOCKS="$(LANE_DIR)/mfsr_lane.lef $(LANE_DIR)/mfsr_lane.lib" \
-	  ESTIMATE_DEF=$(TOP_DIR)/$(FLAT_STAGE).def ESTIMATE_SPEF=$@ ESTIMATE_NETLIST=$(@D)/top.v \
-	  $(OPENROAD) -no_splash -exit scripts/flat_estimate.tcl > $(@D)/top.log 2>&1 || \
-	  { tail -n 20 $(@D)/top.log; exit 1; }
+# flat_summary,folder,runs: the results of every run in one table,
+# then each run's status, result lines and report sections checked
+flat_summary = \
+	{ echo "flat timing of mfsr with 6 lanes, from $(FLAT_SIGNOFF)"; \
+	  echo "mode   cor  check  verd   flat ns     top ns    lane ns   >5ps  worst path"; \
+	  for run in $(2); do \
+	    cat $(1)/$$run.txt 2>/dev/null || echo "$${run%.*} $${run\#*.}  error  FAIL  no result"; \
+	  done; } > $(1)/flat_timing.txt; \
+	cat $(1)/flat_timing.txt; \
+	status=0; \
+	for run in $(2); do \
+	  mode=$${run%.*}; corner=$${run\#*.}; \
+	  [ "$$(cat $(1)/$$run.status 2>/dev/null)" = 0 ] || \
+	    { echo "flat-timing: $$run ended with status $$(cat $(1)/$$run.status 2>/dev/null), log $(1)/$$run.log"; status=1; }; \
+	  for check in setup hold; do \
+	    [ "$$(grep -Ec "^$$mode +$$corner +$$check " $(1)/$$run.txt 2>/dev/null)" = 1 ] || \
+	      { echo "flat-timing: $$run has no single $$check line"; status=1; }; \
+	  done; \
+	  for title in $(FLAT_SECTIONS); do \
+	    grep -qx "$$title" $(1)/$$run.rpt 2>/dev/null || \
+	      { echo "flat-timing: $(1)/$$run.rpt has no section '$$title'"; status=1; }; \
+	  done; \
+	done; \
+	sed 1,2d $(1)/flat_timing.txt | grep -Ev '$(FLAT_LINE)' | sed 's/^/flat-timing: unparsed line: /' | grep . && status=1; \
+	grep -Eq '^[a-z]+ +(SS|FF) +[a-z]+ +FAIL' $(1)/flat_timing.txt && status=1; \
+	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
+	echo "flat-timing: pass, reports in $(1)"
+
+flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%.status)
+	@test -n "$(FLAT_MODES)" || { echo "flat-timing: FAIL no modes read from $(FLAT_CONFIG)"; exit 1; }
+	@$(call flat_summary,$(FLAT_DIR),$(FLAT_RUNS))
