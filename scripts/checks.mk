@@ -96,6 +96,8 @@ FLAT_LINE   := ^[a-z]+ +(SS|FF) +((setup|hold) +(pass|FAIL) +$(FLAT_NUMBER) +$(F
 flat_session = FLAT_SDC="$$($(FLAT_SDC_OF) $(2))" FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LANES=6 \
   FLAT_SIGNOFF=$(1) FLAT_OUT=$(4) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(4).log 2>&1
 
+.PHONY: check-flat-fails
+
 # A session records its exit status and never stops make, so that every
 # mode and corner is reported.
 $(FLAT_DIR)/%.status: FORCE
@@ -135,3 +137,55 @@ flat_summary = \
 flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%.status)
 	@test -n "$(FLAT_MODES)" || { echo "flat-timing: FAIL no modes read from $(FLAT_CONFIG)"; exit 1; }
 	@$(call flat_summary,$(FLAT_DIR),$(FLAT_RUNS))
+
+# Each fault is a copy of the sign-off runs, made of links, with one input
+# spoiled, and its session must end with status 1 and give the expected
+# reason. The gate fault reads the restricted kit's clock-gate views,
+# which pass only the falling clock edge where scan enable holds a gate
+# open, so that the lanes' registers go unconstrained in shift mode. The
+# last fault puts a unit into a result line of the tight-clock run, whose
+# summary must then refuse that line.
+FLAT_FAULTS := missing-spef tight-clock gate-views
+
+flat_links = rm -rf $(1) && for run in mfsr mfsr_lane; do \
+  mkdir -p $(1)/$$run/layout && ln -s $(abspath $(FLAT_SIGNOFF))/$$run/report.json $(1)/$$run/ && \
+  ln -s $(abspath $(FLAT_SIGNOFF))/$$run/layout/final.v $(1)/$$run/layout/ && \
+  cp -rs $(abspath $(FLAT_SIGNOFF))/$$run/parasitics $(abspath $(FLAT_SIGNOFF))/$$run/timing \
+    $(abspath $(FLAT_SIGNOFF))/$$run/liberty $(1)/$$run/ || exit 1; done
+
+check-flat-fails:
+	@for fault in $(FLAT_FAULTS); do \
+	  copy=$(FLAT_DIR)/faults/$$fault; \
+	  $(call flat_links,$$copy/signoff); \
+	  case $$fault in \
+	    missing-spef) \
+	      run=func.SS; reason='error +FAIL +missing .*/mfsr_lane/parasitics/SS.spef$$'; \
+	      rm $$copy/signoff/mfsr_lane/parasitics/SS.spef ;; \
+	    tight-clock) \
+	      run=func.SS; reason='^func +SS +setup +FAIL +-0\.[0-9]+ '; \
+	      sdc=$$copy/signoff/mfsr/timing/func/SS/effective.sdc; cp --remove-destination $$(readlink $$sdc) $$sdc; \
+	      sed -i 's/^set_clock_uncertainty -setup 0.030000 merge_clk$$/set_clock_uncertainty -setup 0.130000 merge_clk/' $$sdc; \
+	      grep -q "setup 0.130000 merge_clk" $$sdc || { echo "check-flat-fails: no merge_clk setup uncertainty to raise"; exit 1; } ;; \
+	    gate-views) \
+	      run=shift.SS; reason='error +FAIL +check_setup: .* [0-9]+ unconstrained endpoints'; \
+	      for lib in $$(find $$copy/signoff -name 'asap7sc7p5t_SEQ_*.lib'); do \
+	        ln -sf $(abspath $(KIT))/lib/$$(basename $$lib) $$lib || exit 1; done ;; \
+	  esac; \
+	  echo "check-flat-fails: $$fault, $$run"; \
+	  if $(call flat_session,$$copy/signoff,$${run%.*},$${run#*.},$$copy/$$run); then \
+	    echo "check-flat-fails: $$fault was not refused"; exit 1; fi; \
+	  grep -Eq "$$reason" $$copy/$$run.txt || \
+	    { echo "check-flat-fails: $$fault ended without the expected reason"; cat $$copy/$$run.txt; tail -n 5 $$copy/$$run.log; exit 1; }; \
+	  sed 's/^/  /' $$copy/$$run.txt; \
+	done
+	@copy=$(FLAT_DIR)/faults/garbled-line; rm -rf $$copy; mkdir -p $$copy; \
+	cp $(FLAT_DIR)/faults/tight-clock/func.SS.txt $(FLAT_DIR)/faults/tight-clock/func.SS.rpt $$copy/; \
+	echo 0 > $$copy/func.SS.status; \
+	sed -i 's/ hold   pass     0\.\([0-9]*\) / hold   pass     0.\1 ps /' $$copy/func.SS.txt; \
+	echo "check-flat-fails: garbled-line, func.SS"; \
+	if ( $(call flat_summary,$$copy,func.SS) ) > $$copy/summary.log 2>&1; then \
+	  echo "check-flat-fails: garbled-line was not refused"; exit 1; fi; \
+	grep "unparsed line" $$copy/summary.log | sed 's/^/  /'; \
+	grep -q "unparsed line: func   SS   hold   pass     0\.[0-9]* ps " $$copy/summary.log || \
+	  { echo "check-flat-fails: garbled-line ended without the expected reason"; cat $$copy/summary.log; exit 1; }
+	@echo "check-flat-fails: every fault was refused"
