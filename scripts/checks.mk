@@ -80,7 +80,7 @@ FLAT_DIR      := $(BUILD)/flat
 FLAT_SIGNOFF  ?= $(BUILD)/signoff
 FLAT_CONFIG   := signoff/mfsr.toml
 FLAT_CORNERS  := SS FF
-FLAT_MODES    := $(shell $(PYTHON) -c 'import sys, tomllib; print(*(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(FLAT_CONFIG))
+FLAT_MODES    := $(shell $(PYTHON) -c 'import sys, tomllib; print(*(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(FLAT_CONFIG) 2>/dev/null)
 FLAT_SDC_OF   := $(PYTHON) -c 'import sys, tomllib; print(*next(mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2]))' $(FLAT_CONFIG)
 FLAT_RUNS     := $(foreach mode,$(FLAT_MODES),$(addprefix $(mode).,$(FLAT_CORNERS)))
 FLAT_SECTIONS := "Cell views" "Constraints" "Constraint checks" "Parasitic annotation" "Worst paths" \
