@@ -72,48 +72,120 @@ scan-check-fails: $(SCAN_DIR)/lane/passed
 # Flat timing
 # ------------------------------------------------------------------
 
-# Routed netlists and parasitics come from the sign-off runs of both
-# levels. FLAT_ESTIMATE=1 times the placed DEFs with estimated parasitics
-# instead, as a preview only: the clocks are ideal and hold is not yet
-# repaired there.
+# Both levels' netlists and parasitics come from their sign-off runs, and
+# so do the cell views and the top's constraints as those runs read them.
+# Modes and their SDC are those of the top's sign-off configuration. Each
+# mode and corner is one session, so make -j runs them side by side.
 FLAT_DIR      := $(BUILD)/flat
 FLAT_SIGNOFF  ?= $(BUILD)/signoff
-FLAT_ESTIMATE ?= 0
-FLAT_STAGE    ?= 3_place
-FLAT_MODES    := func shift
+FLAT_CONFIG   := signoff/mfsr.toml
 FLAT_CORNERS  := SS FF
+FLAT_MODES    := $(shell $(PYTHON) -c 'import sys, tomllib; print(*(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(FLAT_CONFIG) 2>/dev/null)
+FLAT_SDC_OF   := $(PYTHON) -c 'import sys, tomllib; print(*next(mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2]))' $(FLAT_CONFIG)
+FLAT_RUNS     := $(foreach mode,$(FLAT_MODES),$(addprefix $(mode).,$(FLAT_CORNERS)))
+FLAT_SECTIONS := "Cell views" "Constraints" "Constraint checks" "Parasitic annotation" "Worst paths" \
+                 "Comparison with sign-off" "end of report"
 
-FLAT_SETTINGS = FLAT_KIT=$(KIT) FLAT_LANES=6 FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_SIGNOFF=$(FLAT_SIGNOFF) \
-                FLAT_ESTIMATED=$(FLAT_DIR)/estimate FLAT_RESULTS=$(FLAT_DIR)/flat_timing.txt
+# Result lines: mode, corner, check, verdict, flat slack, the top's and
+# the lane's sign-off slack (ns), paths more than 5 ps from sign-off, and
+# the worst path; or mode, corner, error and its reason.
+FLAT_NUMBER := -?[0-9]+\.[0-9]{4}
+FLAT_LINE   := ^[a-z]+ +(SS|FF) +((setup|hold) +(pass|FAIL) +$(FLAT_NUMBER) +$(FLAT_NUMBER) +$(FLAT_NUMBER) +[0-9]+ +[^ ].* <- [^ ].*|error +FAIL +.+)$$
 
-flat-timing: $(if $(filter 1,$(FLAT_ESTIMATE)),$(FLAT_DIR)/estimate/top.spef)
-	@mkdir -p $(FLAT_DIR)
-	@{ echo "flat timing of mfsr with 6 lanes, $(if $(filter 1,$(FLAT_ESTIMATE)),ESTIMATE from $(FLAT_STAGE) DEFs,routed from $(FLAT_SIGNOFF))"; \
-	   echo "mode   cor  check      flat ns  sign-off  verdict   worst path"; } > $(FLAT_DIR)/flat_timing.txt
-	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  echo "flat timing, $$mode at $$corner"; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_SETTINGS) $(STA) -no_splash -exit scripts/flat_timing.tcl \
-	    > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || status=1; \
-	  grep -q "^$$mode *$$corner " $(FLAT_DIR)/flat_timing.txt || \
-	    { echo "$$mode $$corner  FAIL no result, log $(FLAT_DIR)/$$mode.$$corner.log" >> $(FLAT_DIR)/flat_timing.txt; status=1; }; \
-	done; done; \
-	cat $(FLAT_DIR)/flat_timing.txt; \
-	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
-	echo "flat-timing: $(if $(filter 1,$(FLAT_ESTIMATE)),estimate only,pass)"
+# flat_session,sign-off folder,mode,corner,output prefix
+flat_session = FLAT_SDC="$$($(FLAT_SDC_OF) $(2))" FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LANES=6 \
+  FLAT_SIGNOFF=$(1) FLAT_OUT=$(4) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(4).log 2>&1
 
-# Placed stand-ins for the routed netlists and parasitics
-STAMP_INPUTS_flat-lane = scripts/flat_estimate.tcl $(LANE_DIR)/$(FLAT_STAGE).def $(STAMPS)/kit.sha
-STAMP_INPUTS_flat-top  = scripts/flat_estimate.tcl $(TOP_DIR)/$(FLAT_STAGE).def $(LANE_DIR)/mfsr_lane.lef \
-                         $(LANE_DIR)/mfsr_lane.lib $(STAMPS)/kit.sha
+.PHONY: check-flat-fails
 
-$(FLAT_DIR)/estimate/lane.spef: $(STAMPS)/flat-lane.sha
+# A session records its exit status and never stops make, so that every
+# mode and corner is reported.
+$(FLAT_DIR)/%.status: FORCE
 	@mkdir -p $(@D)
-	ESTIMATE_KIT=$(KIT) ESTIMATE_BLOCKS= ESTIMATE_DEF=$(LANE_DIR)/$(FLAT_STAGE).def ESTIMATE_SPEF=$@ \
-	  ESTIMATE_NETLIST=$(@D)/lane.v $(OPENROAD) -no_splash -exit scripts/flat_estimate.tcl > $(@D)/lane.log 2>&1 || \
-	  { tail -n 20 $(@D)/lane.log; exit 1; }
+	@echo "flat timing, $(basename $*) at $(subst .,,$(suffix $*))"
+	@status=0; $(call flat_session,$(FLAT_SIGNOFF),$(basename $*),$(subst .,,$(suffix $*)),$(FLAT_DIR)/$*) || status=$$?; \
+	echo $$status > $@
 
-$(FLAT_DIR)/estimate/top.spef: $(STAMPS)/flat-top.sha $(FLAT_DIR)/estimate/lane.spef
-	ESTIMATE_KIT=$(KIT) ESTIMATE_BLOCKS="$(LANE_DIR)/mfsr_lane.lef $(LANE_DIR)/mfsr_lane.lib" \
-	  ESTIMATE_DEF=$(TOP_DIR)/$(FLAT_STAGE).def ESTIMATE_SPEF=$@ ESTIMATE_NETLIST=$(@D)/top.v \
-	  $(OPENROAD) -no_splash -exit scripts/flat_estimate.tcl > $(@D)/top.log 2>&1 || \
-	  { tail -n 20 $(@D)/top.log; exit 1; }
+# flat_summary,folder,runs: the results of every run in one table,
+# then each run's status, result lines and report sections checked
+flat_summary = \
+	{ echo "flat timing of mfsr with 6 lanes, from $(FLAT_SIGNOFF)"; \
+	  echo "mode   cor  check  verd   flat ns     top ns    lane ns   >5ps  worst path"; \
+	  for run in $(2); do \
+	    cat $(1)/$$run.txt 2>/dev/null || echo "$${run%.*} $${run\#*.}  error  FAIL  no result"; \
+	  done; } > $(1)/flat_timing.txt; \
+	cat $(1)/flat_timing.txt; \
+	status=0; \
+	for run in $(2); do \
+	  mode=$${run%.*}; corner=$${run\#*.}; \
+	  [ "$$(cat $(1)/$$run.status 2>/dev/null)" = 0 ] || \
+	    { echo "flat-timing: $$run ended with status $$(cat $(1)/$$run.status 2>/dev/null), log $(1)/$$run.log"; status=1; }; \
+	  for check in setup hold; do \
+	    [ "$$(grep -Ec "^$$mode +$$corner +$$check " $(1)/$$run.txt 2>/dev/null)" = 1 ] || \
+	      { echo "flat-timing: $$run has no single $$check line"; status=1; }; \
+	  done; \
+	  for title in $(FLAT_SECTIONS); do \
+	    grep -qx "$$title" $(1)/$$run.rpt 2>/dev/null || \
+	      { echo "flat-timing: $(1)/$$run.rpt has no section '$$title'"; status=1; }; \
+	  done; \
+	done; \
+	sed 1,2d $(1)/flat_timing.txt | grep -Ev '$(FLAT_LINE)' | sed 's/^/flat-timing: unparsed line: /' | grep . && status=1; \
+	grep -Eq '^[a-z]+ +(SS|FF) +[a-z]+ +FAIL' $(1)/flat_timing.txt && status=1; \
+	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
+	echo "flat-timing: pass, reports in $(1)"
+
+flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%.status)
+	@test -n "$(FLAT_MODES)" || { echo "flat-timing: FAIL no modes read from $(FLAT_CONFIG)"; exit 1; }
+	@$(call flat_summary,$(FLAT_DIR),$(FLAT_RUNS))
+
+# Each fault is a copy of the sign-off runs, made of links, with one input
+# spoiled, and its session must end with status 1 and give the expected
+# reason. The gate fault reads the restricted kit's clock-gate views,
+# which pass only the falling clock edge where scan enable holds a gate
+# open, so that the lanes' registers go unconstrained in shift mode. The
+# last fault puts a unit into a result line of the tight-clock run, whose
+# summary must then refuse that line.
+FLAT_FAULTS := missing-spef tight-clock gate-views
+
+flat_links = rm -rf $(1) && for run in mfsr mfsr_lane; do \
+  mkdir -p $(1)/$$run/layout && ln -s $(abspath $(FLAT_SIGNOFF))/$$run/report.json $(1)/$$run/ && \
+  ln -s $(abspath $(FLAT_SIGNOFF))/$$run/layout/final.v $(1)/$$run/layout/ && \
+  cp -rs $(abspath $(FLAT_SIGNOFF))/$$run/parasitics $(abspath $(FLAT_SIGNOFF))/$$run/timing \
+    $(abspath $(FLAT_SIGNOFF))/$$run/liberty $(1)/$$run/ || exit 1; done
+
+check-flat-fails:
+	@for fault in $(FLAT_FAULTS); do \
+	  copy=$(FLAT_DIR)/faults/$$fault; \
+	  $(call flat_links,$$copy/signoff); \
+	  case $$fault in \
+	    missing-spef) \
+	      run=func.SS; reason='error +FAIL +missing .*/mfsr_lane/parasitics/SS.spef$$'; \
+	      rm $$copy/signoff/mfsr_lane/parasitics/SS.spef ;; \
+	    tight-clock) \
+	      run=func.SS; reason='^func +SS +setup +FAIL +-0\.[0-9]+ '; \
+	      sdc=$$copy/signoff/mfsr/timing/func/SS/effective.sdc; cp --remove-destination $$(readlink $$sdc) $$sdc; \
+	      sed -i 's/^set_clock_uncertainty -setup 0.030000 merge_clk$$/set_clock_uncertainty -setup 0.130000 merge_clk/' $$sdc; \
+	      grep -q "setup 0.130000 merge_clk" $$sdc || { echo "check-flat-fails: no merge_clk setup uncertainty to raise"; exit 1; } ;; \
+	    gate-views) \
+	      run=shift.SS; reason='error +FAIL +check_setup: .* [0-9]+ unconstrained endpoints'; \
+	      for lib in $$(find $$copy/signoff -name 'asap7sc7p5t_SEQ_*.lib'); do \
+	        ln -sf $(abspath $(KIT))/lib/$$(basename $$lib) $$lib || exit 1; done ;; \
+	  esac; \
+	  echo "check-flat-fails: $$fault, $$run"; \
+	  if $(call flat_session,$$copy/signoff,$${run%.*},$${run#*.},$$copy/$$run); then \
+	    echo "check-flat-fails: $$fault was not refused"; exit 1; fi; \
+	  grep -Eq "$$reason" $$copy/$$run.txt || \
+	    { echo "check-flat-fails: $$fault ended without the expected reason"; cat $$copy/$$run.txt; tail -n 5 $$copy/$$run.log; exit 1; }; \
+	  sed 's/^/  /' $$copy/$$run.txt; \
+	done
+	@copy=$(FLAT_DIR)/faults/garbled-line; rm -rf $$copy; mkdir -p $$copy; \
+	cp $(FLAT_DIR)/faults/tight-clock/func.SS.txt $(FLAT_DIR)/faults/tight-clock/func.SS.rpt $$copy/; \
+	echo 0 > $$copy/func.SS.status; \
+	sed -i 's/ hold   pass     0\.\([0-9]*\) / hold   pass     0.\1 ps /' $$copy/func.SS.txt; \
+	echo "check-flat-fails: garbled-line, func.SS"; \
+	if ( $(call flat_summary,$$copy,func.SS) ) > $$copy/summary.log 2>&1; then \
+	  echo "check-flat-fails: garbled-line was not refused"; exit 1; fi; \
+	grep "unparsed line" $$copy/summary.log | sed 's/^/  /'; \
+	grep -q "unparsed line: func   SS   hold   pass     0\.[0-9]* ps " $$copy/summary.log || \
+	  { echo "check-flat-fails: garbled-line ended without the expected reason"; cat $$copy/summary.log; exit 1; }
+	@echo "check-flat-fails: every fault was refused"
