@@ -36,6 +36,7 @@ step scan-lane      make scan-check-lane SCAN_STAGE=6_final
 step scan-top       make scan-check-top  SCAN_STAGE=6_final SCAN_STAGE_TOP=7_eco
 step scan-fails     make scan-check-fails SCAN_STAGE=6_final
 step flat-timing    make flat-timing
+step flat-fails     make check-flat-fails
 step reset-x        make reset-x-check
 step count-lane     make count-routed-lane
 step count-top      make count-routed-top

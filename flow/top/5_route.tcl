@@ -37,10 +37,11 @@ report_corners $level 5_global_route
 # that extraction then found 90 ps clear, which broke their setup. Hold
 # here is therefore repaired in the fabric domain and on the paths from
 # input ports, and the merge domain's register and lane paths keep the
-# repair of the tree stage.
+# repair of the tree stage. Hold is repaired before the setup repair as
+# well as after it, because a setup repair that costs hold slack at ends
+# which already miss hold is taken back whole.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_case_analysis [get_ports $test_ports]
 set_false_path -setup -from [get_ports $test_ports]
 set lanes [get_cells -filter "ref_name == $lane" *]
@@ -48,6 +49,8 @@ set merge_launch [concat [all_registers -clock merge_clk -output_pins] \
   [get_pins -of_objects $lanes -filter "direction == output"]]
 set_false_path -hold -through $merge_launch -to [get_clocks merge_clk]
 deepen_port_hold
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

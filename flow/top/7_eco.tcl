@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# 7_eco.tcl : hold ECO on the routed top
+# 7_eco.tcl : timing ECO on the routed top
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. common settings.tcl]
@@ -98,7 +98,7 @@ set buffers      0
 set resized      0
 set moved        0
 set rerouted     0
-set repaired     [expr {$hold_before < $eco_hold_margin}]
+set repaired     [expr {$hold_before < $eco_hold_margin || $setup_before < $eco_setup_margin}]
 
 if {$repaired} {
   remove_fillers
@@ -108,7 +108,12 @@ if {$repaired} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 
+  # Setup first, on the extracted wires of both modes, then hold, which
+  # may take back what the setup repair left too short.
   global_route -start_incremental
+  if {$setup_before < $eco_setup_margin} {
+    repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+  }
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 
   # Only the new and resized cells are legalized. Every other placed cell
@@ -164,7 +169,7 @@ if {$repaired} {
   filler_placement $filler_masters
   connect_supplies
 }
-puts [format "top 7_eco: %s, %d hold buffers, %d cells resized, %d cells moved, %d nets routed again" \
+puts [format "top 7_eco: %s, %d buffers added, %d cells resized, %d cells moved, %d nets routed again" \
   [expr {$repaired ? "repaired" : "nothing to repair"}] $buffers $resized $moved $rerouted]
 
 # ------------------------------------------------------------------
@@ -211,7 +216,7 @@ foreach label {before after} {
     }
   }
 }
-puts $report "hold buffers $buffers, cells resized $resized, cells moved $moved, nets routed again $rerouted"
+puts $report "buffers added $buffers, cells resized $resized, cells moved $moved, nets routed again $rerouted"
 puts $report "routing violations $drc_count, antenna violations $antenna_faults"
 close $report
 

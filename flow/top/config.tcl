@@ -126,6 +126,9 @@ set eco_modes           [list func $sdc_func shift $sdc_shift]
 # sign-off's (0.4 against -0.7 ps on layout top_route_14), so the ECO
 # repairs every path that has less than 5 ps, and only those.
 set eco_hold_margin     5
+# Setup on the routed top reads within a few ps of sign-off's, so the ECO
+# repairs the paths that miss by any amount and aims 2 ps past zero.
+set eco_setup_margin    2
 
 # ------------------------------------------------------------------
 # Stages after placement
