@@ -255,4 +255,22 @@ disable, stall, resets, reset_min and errors), the four-state reset check
        writes the database, GDS and views that sign-off reads.
      - top_eco_01 (hold -0.7 to +3.6 ps on the signoff_top_04 layout),
        top_eco_02, the top's sign-off run
+   * - R20
+     - Medium
+     - The project's flat run found -3.3 ps at SS on ``s_axis_tdata[214]``
+       where the top's sign-off found +14.9 ps (signoff_top_03). Read
+       flat, the top's constraints averaged the lanes' registers into the
+       mean clock arrival from which the port budgets count, which moved
+       every port path by about 16 ps and hid the 0.7 ps hold miss at FF.
+       The kit's clock-gate views pass only the falling edge while the
+       scan enable holds a gate open, so no lane register was timed in
+       shift mode, and the lane's SRAM derate was missing.
+     - The flat run reads the Liberty files, the constraints as read back,
+       the netlists and the parasitics of both levels' sign-off runs, adds
+       the lane's SRAM derates, compares every endpoint with its level's
+       sign-off, and fails on an endpoint that it does not time, on a
+       loaded net without parasitics and on an unparsed line.
+     - flat_timing_02 (SS and FF, both modes, on the layouts of
+       signoff_top_04 and signoff_lane_04), ``make check-flat-fails``, the
+       flat run of the release sign-off
 
