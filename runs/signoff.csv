@@ -14,17 +14,17 @@ mfsr,setup_slack_ns,0.028846
 mfsr,synth_cells,22611
 mfsr,timed_endpoints,28808
 mfsr,wire_length_um,379676
-mfsr_lane,bench_cycles,42014
-mfsr_lane,bench_pixels_per_kcycle,495
-mfsr_lane,cell_area_um2,4776.61
+mfsr_lane,bench_cycles,41956
+mfsr_lane,bench_pixels_per_kcycle,496
+mfsr_lane,cell_area_um2,4782.59
 mfsr_lane,core_area_um2,14530.4
 mfsr_lane,die_area_um2,15129.4
 mfsr_lane,excepted_endpoints,0
 mfsr_lane,exceptions,2
-mfsr_lane,hold_slack_ns,0.015354
+mfsr_lane,hold_slack_ns,0.009475
 mfsr_lane,period_ns,0.952
-mfsr_lane,power_mw,62.6808
-mfsr_lane,setup_slack_ns,0.026098
-mfsr_lane,synth_cells,28011
-mfsr_lane,timed_endpoints,29282
-mfsr_lane,wire_length_um,240695
+mfsr_lane,power_mw,60.3708
+mfsr_lane,setup_slack_ns,0.040904
+mfsr_lane,synth_cells,28588
+mfsr_lane,timed_endpoints,29326
+mfsr_lane,wire_length_um,223375
