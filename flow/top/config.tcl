@@ -99,10 +99,16 @@ set hold_margin         12
 # 45 ps after it. From the tree stage to the extracted layout of
 # top_route_14 these paths lost up to 16 ps of hold, 13 ps of it after
 # global routing, where setup repair had moved their hold buffers to
-# faster cells. They are repaired to 25 ps after that setup repair. The
-# same margin in the tree stage broke setup on some input paths, which
-# global routing could not recover (run top_eco_01).
-set port_hold_margin    25
+# faster cells. They are repaired to a port margin after that setup
+# repair, and hold is now repaired last on global routes. The same margin
+# in the tree stage broke setup on some input paths, which global routing
+# could not recover (run top_eco_01). At 25 ps the port paths kept 19.9 ps
+# at sign-off and missed setup by 3.2 ps behind their hold buffers (run
+# signoff_top_05). The ports time against a reference register with no
+# common clock path, so the 5% derates take about 10% of the clock
+# latency from both setup and hold, and the margin is kept at 10 ps, with
+# the ECO stage repairing what extraction leaves under 5 ps.
+set port_hold_margin    10
 set slew_margin         10
 set cap_margin          10
 set test_ports          {scan_en scan_mode}
@@ -126,9 +132,11 @@ set eco_modes           [list func $sdc_func shift $sdc_shift]
 # sign-off's (0.4 against -0.7 ps on layout top_route_14), so the ECO
 # repairs every path that has less than 5 ps, and only those.
 set eco_hold_margin     5
-# Setup on the routed top reads within a few ps of sign-off's, so the ECO
-# repairs the paths that miss by any amount and aims 2 ps past zero.
-set eco_setup_margin    2
+# Sign-off takes the port budgets from another register near the mean
+# clock arrival than the layout tools do, and read the input-port paths
+# 5.3 ps lower (-3.2 against +2.1 ps on s_axis_tdata[94], run
+# signoff_top_05), so the ECO aims 8 ps past zero on setup.
+set eco_setup_margin    8
 
 # ------------------------------------------------------------------
 # Stages after placement
