@@ -67,6 +67,19 @@ top_ir_01          power, ir, FAIL    n/a       n/a        n/a        n/a       
 top_ir_02          power, ir, FAIL    n/a       n/a        n/a        n/a       n/a      n/a           signoff_top_03
 top_ir_03          power, ir, PASS    n/a       n/a        n/a        n/a       n/a      n/a           signoff_top_03
 signoff_top_04     whole, FAIL        +28.8     n/a        -0.7       n/a       0        n/a           signoff_top_03
+top_route_15       6_final            +23.9     n/r        +7.5       0         0        5,414.8       top_eco_01
+top_route_24       6_final            +6.4      0.0        +3.5       0         0        5,395.7       top_eco_01
+top_eco_01         ECO, slack         +19.0     n/a        +3.6       n/a       0        n/a           top_eco_01
+top_eco_02         slack, clocks      +12.4     n/a        +7.6       n/a       n/a      n/a           top_eco_01
+lane_route_10      6_final            +38.0     0.0        +12.8      2         0        4,837.2       closure_01
+signoff_lane_05    whole, FAIL        +40.9     n/a        +9.5       n/a       0        n/a           closure_01
+signoff_lane_06    whole, PASS        +40.9     n/a        +9.5       n/a       0        n/a           closure_01
+top_route_26       ECO, FAIL          -151.5    -14,718.9  +10.3      2         0        5,374.7       closure_01
+top_route_27       ECO, FAIL          -14.9     -130.7     +10.2      2         0        5,406.2       closure_01
+top_route_28       7_eco              +2.1      0.0        +10.2      2         0        5,406.2       closure_01
+signoff_top_05     whole, FAIL        -3.2      n/a        +10.8      n/a       0        n/a           closure_01
+top_route_29       7_eco              +0.7      0.0        +10.7      2         0        5,387.4       closure_01
+top_route_30       7_eco              +13.0     0.0        +8.8       2         0        5,391.8       closure_01
 signoff_early_01   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_02   early, FAIL        n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_03   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
@@ -88,3 +101,22 @@ signoff_lane_04    whole, PASS        +26.1     0.0        +15.4      n/a       
 
 In the table, n/r marks a figure that the run did not record, and n/a one
 that the run does not make. The run synth_01 is recorded on its own.
+
+2. Other records
+================
+
+The records below cover runs outside the layout table.
+
+=====================  ======================================================
+Record                 Content
+=====================  ======================================================
+``mutants_01``         testbench survivors of the sign-off's mutant check at
+                       RTL freeze
+``mutants_02``         survivors after the unit clock gates and the fetcher
+                       change
+``flat_timing_02``     flat timing across both levels on sign-off's views and
+                       constraints, against each level's sign-off
+``regress_01``         one whole 3840 x 2160 frame through the six lanes
+``handoff_counts_01``  the hand-off folders and their per-level cell counts
+``closure_01``         both levels rebuilt after the unit clock gates
+=====================  ======================================================
