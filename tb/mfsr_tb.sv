@@ -252,12 +252,15 @@ module mfsr_tb;
   // its tile edges. Each beat carries three pixels, so every beat whose
   // pixels and whose predecessor's last pixel lie in one row, the
   // unit's last beat included, must follow the previous beat of its
-  // unit by exactly three slots.
+  // unit by exactly three slots. A beat that holds the first pixel of a
+  // row is late by the row turnaround less one cycle.
   localparam int SLOT_CYCLES = 12;
+  localparam int TURNAROUND_CYCLES = 24;
 
   int     pace_lane = -1;
   int     pace_beats = 0;
   int     pace_checked = 0;
+  int     turn_checked = 0;
   longint pace_cycle = 0;
 
   function automatic int paced_beats(int rows);
@@ -279,6 +282,12 @@ module mfsr_tb;
         if (merge_cycle - pace_cycle != 3 * SLOT_CYCLES)
           miss($sformatf("lane %0d beat %0d follows the previous one by %0d cycles, not %0d",
                          pace_lane, pace_beats, merge_cycle - pace_cycle, 3 * SLOT_CYCLES));
+      end else if (pace_beats > 0) begin
+        turn_checked++;
+        if (merge_cycle - pace_cycle != 3 * SLOT_CYCLES + TURNAROUND_CYCLES - 1)
+          miss($sformatf("lane %0d beat %0d crosses a row turnaround %0d cycles after the previous one, not %0d",
+                         pace_lane, pace_beats, merge_cycle - pace_cycle,
+                         3 * SLOT_CYCLES + TURNAROUND_CYCLES - 1));
       end
       pace_beats = m_axis_tlast === 1'b1 ? 0 : pace_beats + 1;
       pace_cycle = merge_cycle;
@@ -452,6 +461,7 @@ module mfsr_tb;
   task automatic run_workload();
     mfsr_unit units [LANES];
     int       rows;
+    int       full_lane;
     rows = 9;
     void'($value$plusargs("rows=%d", rows));
     start_run();
@@ -468,6 +478,20 @@ module mfsr_tb;
       $display("FIGURE pixels_per_kcycle %0d",
                (1000 * (pixels_end - pixels_start)) / (window_end - window_start));
     $display("FIGURE cycles %0d", merge_cycle);
+    check_counts();
+    check_errors(0);
+
+    // Full band
+    // A unit of a whole band takes 19 tile rows of records, so the
+    // count of stored record tile rows runs past 16.
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = null;
+    full_lane = $urandom_range(LANES - 1);
+    units[full_lane] = make_unit(256 * $urandom_range(14), 540 * $urandom_range(3), 540, 0,
+                                 RECORDS_TYPICAL, 10);
+    watchdog_limit = merge_cycle + 2_000_000;
+    start_batch(units);
+    wait_done(1_900_000);
     check_counts();
     check_errors(0);
   endtask
@@ -841,6 +865,21 @@ module mfsr_tb;
       clear_errors();
     end
 
+    // Merge resets while lane 0 drops a burst of records, so that an
+    // order pulse is in the lane when the reset reaches it
+    for (int delay = 0; delay < 4; delay++) begin
+      repeat (12)
+        source.push(probe_beat(0, KIND_RECORDS));
+      repeat (16 + 5 * delay)
+        @(posedge merge_clk);
+      pulse_reset(1, 0);
+      ahb.write(REG_LANE_EN, 32'h01);
+      wait_applied();
+      source.push(probe_beat(0, KIND_RECORDS));
+      check_errors(ERROR_ORDER);
+      clear_errors();
+    end
+
     // The header after each fabric reset waits for the new image, which
     // disables lane 0
     for (int delay = 0; delay < sweep; delay++) begin
@@ -900,10 +939,13 @@ module mfsr_tb;
                  $urandom);
     units[0] = steady;
     pace_lane = 0;
+    turn_checked = 0;
     run_batch(units);
     pace_lane = -1;
     if (pace_checked < 200)
       miss($sformatf("only %0d beats paced", pace_checked));
+    if (turn_checked != steady.n - 1)
+      miss($sformatf("%0d row turnarounds timed, %0d expected", turn_checked, steady.n - 1));
     check_counts();
     check_errors(0);
   endtask
@@ -1114,7 +1156,7 @@ module mfsr_tb;
     endcase
     if ($test$plusargs("fetch_checks") && !fetch_checks_bound)
       miss("fetcher checks asked for but not bound");
-    total = misses + sink.misses + ahb.errors + fetch_misses;
+    total = misses + sink.misses + ahb.errors + fetch_misses + lane_misses;
     $display("run %s: %0d merge cycles, %0d misses", test_name, merge_cycle, total);
     if (total == 0) begin
       $display("BENCH PASS");

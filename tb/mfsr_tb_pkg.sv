@@ -112,12 +112,14 @@ package mfsr_tb_pkg;
   endclass
 
   // ================================================================
-  // Window fetcher checks
+  // Window fetcher and lane checks
   // ================================================================
-  // Counted by mfsr_fetch_check, which tests/run_bench.sh binds into
-  // every window fetcher. The sign-off bench is built without it.
+  // Counted by mfsr_fetch_check and mfsr_lane_check, which
+  // tests/run_bench.sh binds into every window fetcher and lane. The
+  // sign-off bench is built without them.
   bit fetch_checks_bound = 0;
   int fetch_misses       = 0;
+  int lane_misses        = 0;
   int fetch_paced        = 0;
   int fetch_refetches    = 0;
   int fetch_refetch_max  = 0;
