@@ -461,7 +461,6 @@ module mfsr_tb;
   task automatic run_workload();
     mfsr_unit units [LANES];
     int       rows;
-    int       full_lane;
     rows = 9;
     void'($value$plusargs("rows=%d", rows));
     start_run();
@@ -478,20 +477,6 @@ module mfsr_tb;
       $display("FIGURE pixels_per_kcycle %0d",
                (1000 * (pixels_end - pixels_start)) / (window_end - window_start));
     $display("FIGURE cycles %0d", merge_cycle);
-    check_counts();
-    check_errors(0);
-
-    // Full band
-    // A unit of a whole band takes 19 tile rows of records, so the
-    // count of stored record tile rows runs past 16.
-    for (int lane = 0; lane < LANES; lane++)
-      units[lane] = null;
-    full_lane = $urandom_range(LANES - 1);
-    units[full_lane] = make_unit(256 * $urandom_range(14), 540 * $urandom_range(3), 540, 0,
-                                 RECORDS_TYPICAL, 10);
-    watchdog_limit = merge_cycle + 2_000_000;
-    start_batch(units);
-    wait_done(1_900_000);
     check_counts();
     check_errors(0);
   endtask
@@ -713,6 +698,7 @@ module mfsr_tb;
   // Long output back-pressure with exact port counts
   task automatic run_stall();
     mfsr_unit units [LANES];
+    int       full_lane;
     start_run();
     configure(6'h3f, 0, 7'h3f);
     sink.ready_mode    = READY_LONG;
@@ -741,6 +727,20 @@ module mfsr_tb;
       miss("irq high after IRQ_STATUS cleared");
 
     late_rows();
+    check_counts();
+    check_errors(0);
+
+    // Full band
+    // A unit of a whole band takes 19 tile rows of records, so the
+    // count of stored record tile rows runs past 16.
+    for (int lane = 0; lane < LANES; lane++)
+      units[lane] = null;
+    full_lane = $urandom_range(LANES - 1);
+    units[full_lane] = make_unit(256 * $urandom_range(14), 540 * $urandom_range(3), 540, 0,
+                                 RECORDS_TYPICAL, 10);
+    watchdog_limit = merge_cycle + 2_000_000;
+    start_batch(units);
+    wait_done(1_900_000);
     check_counts();
     check_errors(0);
   endtask
