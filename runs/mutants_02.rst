@@ -191,8 +191,38 @@ Survivor  Change                            Answer
                                             port by the bound lane check
 ========  ================================  ==============================
 
-9. Not done
-===========
+9. Survivors of the top's run
+=============================
+
+The top's whole run signoff_top_05 drew its own mutants over both levels
+and caught 28 of 30 (93.3%) and 17 of 20 (85%), against bars of 85% and
+70%. Its survivors were not applied by hand, and the answers below are
+argued from the RTL.
+
+========  ================================  ==============================
+Survivor  Change                            Answer
+========  ================================  ==============================
+6         divider stage 2 carry stuck at 0  unobservable, as in
+                                            ``mutants_01``
+22        a one-word shift planned as a     unobservable: since the
+          two-word load                     fetcher change of R18 every
+                                            load lands two cycles before
+                                            it is needed, so the pixel
+                                            pace is the same and only the
+                                            SRAM reads differ
+95        fetcher read pipe not cleared by  unobservable, as in
+          reset                             ``mutants_01``
+99, 109   the unit gates' reset term stuck  every unit gate held open,
+          at 1 or inverted                  which changes power alone;
+                                            caught by the open-share
+                                            bounds of
+                                            ``tests/gates/run.sh``, which
+                                            the sign-off's bench does not
+                                            run
+========  ================================  ==============================
+
+10. Not done
+============
 
 Survivors 93 and 106 were not applied by hand to the final testbench. The
 sign-off's own mutants show them caught, and the bench did not print the
