@@ -32,29 +32,31 @@ check of the lane on its own. The files of a level are listed below, with
 ======================================  ==========================================  ==========================
 File                                    Content                                     Source
 ======================================  ==========================================  ==========================
-``D.gds``                               layout, with the lanes merged in at the     final stage
+``D.gds``                               layout, with the lanes merged in at the     final database
                                         top and the SRAMs as empty cells
-``D.lef``                               abstract: outline, pins, blockages          final stage
-``D_slow.lib``, ``D_typical.lib``,      timing model at SS 0.63 V 100 C, TT 0.70 V  final stage
+``D.lef``                               abstract: outline, pins, blockages          final database
+``D_slow.lib``, ``D_typical.lib``,      timing model at SS 0.63 V 100 C, TT 0.70 V  final database
 ``D_fast.lib``                          25 C and FF 0.77 V 0 C
-``D.v``                                 routed netlist without power pins           routed database
-``D.pg.v``                              routed netlist with ``VDD`` and ``VSS``     routed database
+``D.v``                                 routed netlist without power pins           final database
+``D.pg.v``                              routed netlist with ``VDD`` and ``VSS``     final database
 ``D_slow.spef``, ``D_typical.spef``,    extracted parasitics at each corner         sign-off run
 ``D_fast.spef``
-``D.func.sdc``, ``D.shift.sdc``         constraints of each mode                    routed database
-``D.odb``, ``D.def``                    routed database and its DEF                 final stage or ECO stage
+``D.func.sdc``, ``D.shift.sdc``         constraints of each mode                    final database
+``D.odb``, ``D.def``                    routed database and its DEF                 final database
 ``D.counts.txt``                        cells by name and threshold voltage         routed netlist
                                         against the approved list
 ``SHA256SUMS``                          checksum of every file above                ``make handoff``
 ======================================  ==========================================  ==========================
 
-Both netlists leave out fill and tap cells, which carry no signal, and the
-routed database keeps them. The three SPEF files of a level are the same
-file, because the kit has one set of extraction rules for every corner.
-Each SDC is written flat, with the project's constraints resolved on the
-routed tree at the slow corner, so that it reads without the project's
-sources. The SRAM macros have no layout in the kit, so they are empty
-cells in the GDS and the SoC's GDS merge must supply them.
+The final database is the routed database of the lane's final stage and
+of the top's ECO stage (section 9). Both netlists leave out fill and tap
+cells, which carry no signal, and the database keeps them. The three SPEF
+files of a level are the same file, because the kit has one set of
+extraction rules for every corner. Each SDC is written flat, with the
+project's constraints resolved on the routed tree at the slow corner, so
+that it reads without the project's sources. The SRAM macros have no
+layout in the kit, so they are empty cells in the GDS and the SoC's GDS
+merge must supply them.
 
 ``make handoff`` ends with a check that every file above exists, is not
 empty and names the right design, corner or mode (the GDS top cell, the
@@ -213,9 +215,34 @@ conditions below holds.
 * ``scan_en`` is 1, which is the gate's test enable.
 
 A disabled, idle lane is thus stopped, and the top masks its handshakes
-with its own copy of the enable. Inside the lane, the unit clock gates
-(Windsock-MFSR specification, section 10.4) take ``scan_en`` as their test
-enable as well. None of these gates needs a signal from the SoC.
+with its own copy of the enable.
+
+Inside each lane the clock passes three more gates of the same cell
+(``mfsr_clock_gate``), which stand in front of the lane's units as listed
+below (Windsock-MFSR specification, section 8.5). The lane's port
+registers, its input queue, its output register and its status flags stay
+on the lane's clock.
+
+===================  ============================================
+Gate in the lane     Registers and macros behind it
+===================  ============================================
+``u_writer_gate``    strip writer
+``u_fetch_gate``     window fetcher and the nine SRAMs
+``u_datapath_gate``  kernel unit and accumulator
+===================  ============================================
+
+Each unit gate opens on the activity of its own units, and is open while
+the lane is in reset, for 16 cycles after it and whenever ``scan_en`` is 1.
+Between units, once the last pixel has left the lane and while no word
+arrives, all three are closed and only the registers on the lane's clock
+are clocked. None of these gates needs a
+signal from the SoC.
+
+The unit gates stand inside the lane's clock tree. The lane's insertion
+delay, as its Liberty views give it, runs through them to the registers
+and SRAMs behind them, and the lane's port registers are balanced against
+those registers. The lane's tree is therefore deeper than one without unit
+gates, and the top's own registers are balanced against it (section 10.2).
 
 4. Port timing
 ==============
@@ -347,117 +374,170 @@ shift is a signed-off mode. Capture runs with ``scan_en`` at 0 and
 
 The block draws all its current on the one ``VDD`` rail and returns it on
 ``VSS``. The workload figure is that of the testbench's sustained workload
-run (495 pixels every 1000 cycles), in functional mode at the typical
-corner, with activity from a simulation without cell delays, so glitch
-power is left out. Each lane counts with the power of its own sign-off
-run. The figures are listed in section 10.3. Static IR drop is limited to
-3% a rail, of which the top takes 2.25% and the lane 0.75%, and is
-computed with the bump map of section 2.5.
+run (496 pixels every 1000 cycles in run signoff_top_07), in functional
+mode at the typical corner, with activity from a simulation without cell
+delays, so glitch power is left out. Each lane counts with the power of
+its own sign-off run, and its unit clock gates close as the workload
+leaves its units idle (section 3.3). The figures are listed in section
+10.3. Static IR drop is limited to 3% a rail, of which the top takes 2.25%
+and the lane 0.75%, and is computed with the bump map of section 2.5.
 
 9. ECO stage
 ============
 
-The top's routed database can be changed after the final stage by a
-scripted ECO stage (``flow/top/7_eco.tcl``, target ``eco-top``), which
-``make`` runs after the final stage. It reads the routed top, times it with
-extracted parasitics at FF and SS in both modes, repairs hold on the
-restricted kit, routes the change incrementally, and writes the database
-(``build/pnr/top/7_eco.odb``) with its GDS and views into the top's final
-folder. The stage is rerun from a checkout as follows.
+The top's routed database is finished by a scripted ECO stage
+(``flow/top/7_eco.tcl``, target ``eco-top``), which ``make final-top`` runs
+after the final stage. The stage reads the routed top, extracts its
+parasitics and times it at SS and FF in both modes. When any path has less
+setup slack than the stage's setup aim or less hold slack than its hold
+threshold, it repairs setup, if that is short, and then hold, on the
+restricted kit.
+It then places only the new and resized cells, routes their nets again,
+fills the rows, checks placement, antennas and routing, and times the
+result. The stage stops with an error when a path still misses setup or
+hold. Its database (``build/pnr/top/7_eco.odb`` and ``7_eco.def``) is the
+top's final database. The top's GDS, abstract, Liberty views, netlist and
+SPEF in ``build/pnr/top/final`` are written from it, and ``make handoff``
+takes it through the make variable ``TOP_FINAL_DB``.
 
-1. Build both levels to their final stage (``make final-lane final-top``).
-2. Run the ECO stage (``make eco-top``).
+The margins of the top's timing repairs are listed below. The input ports
+time against a reference register with no common clock path, so the 5%
+derates take about 10% of the clock latency from both their setup and
+their hold, and every picosecond of hold margin on them is paid for in
+setup. Their margin is therefore lower than that of the other paths.
+
+====================================  =======  ===========================================
+Margin                                Value    Repair
+====================================  =======  ===========================================
+Setup                                 10 ps    clock tree stage and global routes
+Hold                                  12 ps    clock tree stage and global routes
+Hold of the input-port paths          10 ps    global routes
+Setup aim of the ECO stage            8 ps     paths under it, on the routed top
+Hold threshold of the ECO stage       5 ps     only paths under it, on the routed top
+====================================  =======  ===========================================
+
+The ECO stage aims 8 ps past zero on setup because the sign-off has read
+an input-port path 5.3 ps lower than the layout tools did (run
+signoff_top_05). Its hold threshold lies above zero because the layout
+tools read hold on the routed top about 1 ps above the sign-off. In layout
+run top_route_31 the stage found 13.0 ps of setup slack at SS and 8.8 ps
+of hold slack at FF, and so had nothing to repair.
+
+The stage is rerun from a checkout as follows.
+
+1. Build the lane to its final stage (``make final-lane``).
+2. Build the top, ECO stage included (``make final-top``). ``make eco-top``
+   runs the stage alone on a top that has reached its final stage.
 3. Sign both levels off again (``make signoff`` rebuilds them, the ECO
    stage included, and runs the sign-off).
 4. Write the hand-off folders again (``make handoff``).
 
-``make handoff`` reads the top's database through one make variable
-(``TOP_FINAL_DB``), which names the ECO stage's database once the stage is
-part of the flow. The figures of section 10 were made before any ECO.
-
 10. Measured figures
 ====================
 
-The figures below come from the layouts of runs lane_route_09 and
-top_route_14 and are replaced at each closure run. Figures that rest on
-the typical-only SRAM timing model or on the SRAM power estimates are
-marked as estimates, because the kit has no other SRAM views.
+The figures below come from one run of ``make signoff`` from a clean
+checkout of commit ``b208df9``. It rebuilt the lane (layout run
+lane_route_11) and the top with its ECO stage (layout run top_route_31),
+signed them off (runs signoff_lane_07 and signoff_top_07), and ran the
+project's scan, flat timing, count and hand-off checks on the same
+layouts, all of which passed. The figures are replaced at each closure
+run. Figures that rest on the typical-only SRAM timing model or on the
+SRAM power estimates are marked as estimates, because the kit has no other
+SRAM views.
 
 10.1 Sign-off status and cell counts
 ------------------------------------
 
-The sign-off of each level is listed below. The lane is signed off. The
-top is not: one input port path misses hold at FF by 0.7 ps, and its views
-are handed off with that miss.
+Both levels are signed off. Run signoff_lane_07 gave SIGNOFF PASS with 28
+checks passed and signoff_top_07 with 29, among them the top's check that
+the lane it holds is signed off. The frozen, rebuilt and faults checks
+apply at neither level, because the configurations list no frozen design,
+rebuilt view or fault, and neither does the antenna check, because the
+kit has no antenna rules. The record check wrote each run's figures
+instead of comparing them, and the levels check does not apply to the
+lane, which holds no hardened block. The worst slacks of each level are
+listed below.
 
-=============  ===============  =======  ===================  ===================  ==============
-Level          Sign-off run     Verdict  Setup slack, SS      Hold slack, FF       Layout run
-=============  ===============  =======  ===================  ===================  ==============
-``mfsr_lane``  signoff_lane_04  PASS     +26.1 ps (estimate)  +15.4 ps (estimate)  lane_route_09
-``mfsr``       signoff_top_04   FAIL     +28.8 ps             -0.7 ps              top_route_14
-=============  ===============  =======  ===================  ===================  ==============
+=============  ===============  =======  ===================  ==================  ==============
+Level          Sign-off run     Verdict  Setup slack, SS      Hold slack, FF      Layout run
+=============  ===============  =======  ===================  ==================  ==============
+``mfsr_lane``  signoff_lane_07  PASS     +40.9 ps (estimate)  +9.5 ps (estimate)  lane_route_11
+``mfsr``       signoff_top_07   PASS     +10.1 ps             +9.7 ps             top_route_31
+=============  ===============  =======  ===================  ==================  ==============
 
-The top's miss is the path from ``s_axis_tdata[4]`` into the capture
-register ``u_distributor.capture_data[4]``, in both modes.
+The top's worst setup path runs from ``s_axis_tdata[98]`` into the capture
+register ``u_distributor.capture_data[98]`` in the functional mode, and its
+worst hold path from ``s_axis_tdata[26]`` into
+``u_distributor.capture_data[26]`` in both modes. Both assume the external
+delays of section 4. The project's flat timing across both levels, on the
+same layouts, found the same worst setup path and a worst hold slack of
++9.5 ps at FF, the lane's own worst path inside ``u_lane4``.
 
-The cell counts of the hand-off netlists are listed below (run
-handoff_counts_01, counted against the list that
+The cell counts of the hand-off netlists are listed below (counted by
+``make handoff`` in the same run, against the list that
 ``scripts/kit/restrict_kit.tcl`` writes).
 
 =============  ==============  =================  ==========  ===============
 Level          Standard cells  Outside the list   SLVT        SLVT limit
 =============  ==============  =================  ==========  ===============
-``mfsr_lane``  32,232          0 (limit 0)        4.52%       at most 25%
-``mfsr``       37,954          0 (limit 0)        13.13%      at most 25%
+``mfsr_lane``  32,754          0 (limit 0)        5.48%       at most 25%
+``mfsr``       38,142          0 (limit 0)        15.31%      at most 25%
 =============  ==============  =================  ==========  ===============
+
+The same counts came from ``make count-routed-lane`` and ``make
+count-routed-top`` on the DEF of each level in the same run, which also
+found the 105,946 and 1,134,361 tap, fill and decap cells that the
+netlists leave out.
 
 10.2 Clock insertion delays
 ---------------------------
 
 The insertion delays of the routed trees are listed below. The mean
-arrival at the registers is that of the sign-off runs signoff_top_04 and
-signoff_lane_04. The range is the rise of the ``min_clock_tree_path`` and
+arrival at the registers is that of the sign-off runs signoff_top_07 and
+signoff_lane_07. The range is the rise of the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the hand-off Liberty views at a 20 ps input
 transition.
 
 =============================  ======  ====================  =========================
 Clock                          Corner  Mean at registers     Range in the Liberty view
 =============================  ======  ====================  =========================
-``merge_clk``, top             SS      508.9 ps              486.5 to 546.6 ps
-``merge_clk``, top             TT      381.3 ps              363.8 to 416.3 ps
-``merge_clk``, top             FF      307.6 ps              291.8 to 339.2 ps
-``fabric_clk``, top            SS      159.2 ps              148.2 to 157.9 ps
-``fabric_clk``, top            TT      120.2 ps              113.6 to 120.8 ps
-``fabric_clk``, top            FF      97.6 ps               93.1 to 99.0 ps
-``merge_clk``, lane alone      SS      290.6 ps              273.7 to 304.4 ps
-``merge_clk``, lane alone      TT      216.0 ps              204.8 to 229.3 ps
-``merge_clk``, lane alone      FF      173.1 ps              164.2 to 185.1 ps
+``merge_clk``, top             SS      602.3 ps              554.2 to 625.5 ps
+``merge_clk``, top             TT      447.0 ps              412.8 to 470.4 ps
+``merge_clk``, top             FF      358.2 ps              329.6 to 380.6 ps
+``fabric_clk``, top            SS      156.2 ps              147.9 to 155.8 ps
+``fabric_clk``, top            TT      118.2 ps              113.5 to 119.7 ps
+``fabric_clk``, top            FF      96.1 ps               92.9 to 98.2 ps
+``merge_clk``, lane alone      SS      333.2 ps              317.3 to 371.8 ps
+``merge_clk``, lane alone      TT      247.9 ps              236.2 to 281.3 ps
+``merge_clk``, lane alone      FF      198.9 ps              188.3 to 228.2 ps
 =============================  ======  ====================  =========================
 
-At the top, ``merge_clk`` reaches the lanes' clock pins 211 to 256 ps after
-the port at SS and 126 to 163 ps at FF (final stage of top_route_14), and
-the lanes' own trees add the lane's delay above.
+At the top, ``merge_clk`` reaches the lanes' clock pins, behind the lane
+clock gates, 227.6 to 269.3 ps after the port at SS and 135.7 to 161.7 ps
+at FF (final stage of top_route_31, which its ECO stage left unchanged).
+The lanes' own trees, through the unit clock gates, add the lane's delay
+above.
 
 10.3 Workload power
 -------------------
 
-The workload power of run signoff_top_04, at 0.7 V, is listed below with
+The workload power of run signoff_top_07, at 0.7 V, is listed below with
 the current that it draws on ``VDD`` and returns on ``VSS``.
 
 ==========================================  ===================  =================
 Part                                        Power                Current a rail
 ==========================================  ===================  =================
-Top's own cells                             14.4 mW              20.5 mA
-One lane (run signoff_lane_04)              62.7 mW (estimate)   89.5 mA
-Six lanes                                   376.1 mW (estimate)  537.3 mA
-Whole block                                 390.5 mW (estimate)  557.8 mA
+Top's own cells                             14.4 mW              20.6 mA
+One lane (run signoff_lane_07)              60.4 mW (estimate)   86.2 mA
+Six lanes                                   362.2 mW (estimate)  517.5 mA
+Whole block                                 376.7 mW (estimate)  538.1 mA
 ==========================================  ===================  =================
 
-Of each lane's 62.7 mW, 48.1 mW are the SRAMs' and both parts of that are
-estimates: 26.6 mW come from the SRAMs' typical-only Liberty and 21.5 mW
+Of each lane's 60.4 mW, 47.0 mW are the SRAMs' and both parts of that are
+estimates: 25.5 mW come from the SRAMs' typical-only Liberty and 21.5 mW
 from the specification's figures of 2.5 mW for each 256 x 64 and 1.5 mW
 for the 128 x 64, which the sign-off adds on top. The lane's cells draw the
-remaining 14.6 mW.
+remaining 13.3 mW, of which 3.1 mW are its clock network.
 
 10.4 IR drop
 ------------
@@ -469,23 +549,27 @@ power above is).
 =============  ====================  ====================  ==============  ================
 Level          ``VDD``               ``VSS``               Limit           Run
 =============  ====================  ====================  ==============  ================
-``mfsr``       1.86% (13.0 mV)       2.13% (14.9 mV)       2.25% a rail    signoff_top_04
-``mfsr_lane``  0.23% (1.58 mV)       0.22% (1.55 mV)       0.75% a rail    signoff_lane_04
+``mfsr``       1.79% (12.5 mV)       2.05% (14.3 mV)       2.25% a rail    signoff_top_07
+``mfsr_lane``  0.24% (1.71 mV)       0.22% (1.55 mV)       0.75% a rail    signoff_lane_07
 =============  ====================  ====================  ==============  ================
+
+The top's worst drop lies inside ``u_lane2`` on ``VDD`` and inside
+``u_lane3`` on ``VSS``.
 
 10.5 Scan chains
 ----------------
 
-The chain lengths were read by the scan shift check (``make
-scan-check-lane`` and ``make scan-check-top`` with ``SCAN_STAGE=6_final``)
-on the final layouts of lane_route_09 and top_route_14, which also shifted
-a pattern through every chain of both levels without a miss. They are
+The chain lengths were read by the scan shift check on the final layouts
+of lane_route_11 and top_route_31, the top's from its ECO stage (``make
+scan-check-lane`` with ``SCAN_STAGE=6_final`` and ``make scan-check-top``
+with ``SCAN_STAGE_TOP=7_eco``, in the same run). The check also shifted a
+pattern through every chain of both levels without a miss. The chains are
 listed below.
 
 ===================  ==========================  ===========  =====================
 Top chains           Domain                      Flip-flops   Output against input
 ===================  ==========================  ===========  =====================
-0 to 47 (lanes)      merge, inside ``u_lane*``   859 to 865   complemented
+0 to 47 (lanes)      merge, inside ``u_lane*``   862 to 866   as shifted in
 48 to 53             merge, top                  910          as shifted in
 54                   merge, top                  906          as shifted in
 55                   fabric, top                 489          complemented
@@ -499,8 +583,8 @@ cycles, or 9.1 us at 100 MHz.
 
 The SRAM macros have a typical-only timing model (0.7 V, 25 C), which the
 sign-off takes at every corner, with the SRAMs' late delays 10% longer and
-their early delays 10% shorter.
-The figures below rest on it or on the SRAM power estimates.
+their early delays 10% shorter. The figures below rest on it or on the
+SRAM power estimates.
 
 * Every setup and hold slack of a path into or out of an SRAM, and so the
   lane's worst slacks in section 10.1, which cover those paths.
