@@ -219,7 +219,8 @@ disable, stall, resets, reset_min and errors), the four-state reset check
      - The gate check (``tests/gates/run.sh``: an ungated copy of each unit
        beside it in every lane, compared every cycle, in every bench run;
        six faults and a gate held open refused with ``--fails``), the
-       lane's equivalence check, the lane and top sign-off runs
+       lane's equivalence check, closure_01, signoff_lane_07 and
+       signoff_top_07
    * - R18
      - High
      - Every frame planned its next window at the pixel start. A two-word
@@ -254,7 +255,7 @@ disable, stall, resets, reset_min and errors), the four-state reset check
        repairs what is under 5 ps, routes the change incrementally and
        writes the database, GDS and views that sign-off reads.
      - top_eco_01 (hold -0.7 to +3.6 ps on the signoff_top_04 layout),
-       top_eco_02, the top's sign-off run
+       top_eco_02, closure_01, signoff_top_07 (hold +9.7 ps at FF)
    * - R20
      - Medium
      - The project's flat run found -3.3 ps at SS on ``s_axis_tdata[214]``

@@ -792,12 +792,18 @@ Die                                206.01 x 73.44 um    517.32 x 258.66 um
 Core                               203.85 x 71.28 um    515.16 x 256.50 um
 Macro area                         5,979 um2            6 lanes, 90,776 um2
 Starting utilization               51.83% (1,873 taps)  not a target
-Channels between lanes             none                 12.00 um
+Channels between lanes             none                 12.00 um (rows),
+                                                        11.96 um (columns)
 West and east strips               none                 45.57 um
 =================================  ===================  ===================
 
 The strips are wider than the plan's 21 um because the lane came out 73 um
 high against the estimated 66 um, which the 2:1 outline triples into width.
+The lanes' origins lie on the M5 track grid, and the track that gives the
+east column a 12 um channel leaves 12.006 um, so the column stands one track
+further west, 11.958 um from the west column. After the changes of the unit clock gates
+and the window fetcher, the lane's netlist gives a starting utilization of
+52.17% in the same outline.
 
 The floorplan stages do not size the outlines. Each level's layout
 settings hold its die and core as numbers, and the top's settings also
@@ -980,10 +986,10 @@ and each bump is modelled as eight points, 2 um apart, under its 16 um pad
 on one M9 strap of its rail. The rows of the two rails alternate every
 25 um and the array is centred on the die. This assumption sets the top's
 IR drop, and the SoC must meet it. Over the routed top (517.32 x 258.66 um)
-it gives 50 bumps a rail. The sign-off power analysis reads 390.6 mW for
-the whole block on the workload (run signoff_top_04, an estimate, because
+it gives 50 bumps a rail. The sign-off power analysis reads 376.7 mW for
+the whole block on the workload (run signoff_top_07, an estimate, because
 the SRAM models are typical only and the SRAM figures above are estimates),
-of which 376 mW lies in the six lanes, or about 8 mA a bump at 0.7 V.
+of which 362.2 mW lies in the six lanes, or about 11 mA a bump at 0.7 V.
 
 14. Kit restriction
 ===================

@@ -80,6 +80,10 @@ top_route_28       7_eco              +2.1      0.0        +10.2      2         
 signoff_top_05     whole, FAIL        -3.2      n/a        +10.8      n/a       0        n/a           closure_01
 top_route_29       7_eco              +0.7      0.0        +10.7      2         0        5,387.4       closure_01
 top_route_30       7_eco              +13.0     0.0        +8.8       2         0        5,391.8       closure_01
+lane_route_11      6_final            +38.0     0.0        +12.8      2         0        4,837.2       signoff_07
+top_route_31       7_eco              +13.0     0.0        +8.8       2         0        5,391.8       signoff_07
+signoff_lane_07    whole, PASS        +40.9     n/a        +9.5       n/a       0        n/a           signoff_07
+signoff_top_07     whole, PASS        +10.1     n/a        +9.7       n/a       0        n/a           signoff_07
 signoff_early_01   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_02   early, FAIL        n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_03   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
@@ -116,7 +120,10 @@ Record                 Content
                        change
 ``flat_timing_02``     flat timing across both levels on sign-off's views and
                        constraints, against each level's sign-off
+``flat_timing_03``     flat timing of the signed-off layouts
 ``regress_01``         one whole 3840 x 2160 frame through the six lanes
+``regress_02``         the same on the final RTL
+``signoff_07``         the clean-checkout sign-off of both levels
 ``handoff_counts_01``  the hand-off folders and their per-level cell counts
 ``closure_01``         both levels rebuilt after the unit clock gates
 =====================  ======================================================

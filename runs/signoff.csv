@@ -1,19 +1,19 @@
 name,figure,value
-mfsr,bench_cycles,42014
-mfsr,bench_pixels_per_kcycle,495
-mfsr,cell_area_um2,5132.07
+mfsr,bench_cycles,41956
+mfsr,bench_pixels_per_kcycle,496
+mfsr,cell_area_um2,5179.63
 mfsr,core_area_um2,132139
 mfsr,die_area_um2,133810
 mfsr,excepted_endpoints,1824
 mfsr,exceptions,10
-mfsr,hold_slack_ns,-0.0007
+mfsr,hold_slack_ns,0.009676
 mfsr,max_delays_ns,6.952
 mfsr,period_ns,0.952
-mfsr,power_mw,390.467
-mfsr,setup_slack_ns,0.028846
+mfsr,power_mw,376.655
+mfsr,setup_slack_ns,0.01007
 mfsr,synth_cells,22611
 mfsr,timed_endpoints,28808
-mfsr,wire_length_um,379676
+mfsr,wire_length_um,380424
 mfsr_lane,bench_cycles,41956
 mfsr_lane,bench_pixels_per_kcycle,496
 mfsr_lane,cell_area_um2,4782.59
