@@ -114,7 +114,9 @@ if {$repaired} {
   if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
   }
-  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+  # Options of the router's own for this repair come from its settings.
+  set hold_options [expr {[info exists ::eco_hold_options] ? $::eco_hold_options : {}}]
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 
   # Only the new and resized cells are legalized. Every other placed cell
   # is locked for the legalizer and released after it.
