@@ -124,6 +124,8 @@ Record                 Content
 ``regress_01``         one whole 3840 x 2160 frame through the six lanes
 ``regress_02``         the same on the final RTL
 ``signoff_07``         the clean-checkout sign-off of both levels
+``release_01``         the release run of version 1.0
+``handoff_counts_02``  the hand-off folders and counts of version 1.0
 ``handoff_counts_01``  the hand-off folders and their per-level cell counts
 ``closure_01``         both levels rebuilt after the unit clock gates
 =====================  ======================================================
