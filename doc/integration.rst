@@ -217,9 +217,9 @@ conditions below holds.
 A disabled, idle lane is thus stopped, and the top masks its handshakes
 with its own copy of the enable.
 
-Inside each lane the clock passes three more gates of the same cell
-(``mfsr_clock_gate``), which stand in front of the lane's units as listed
-below (Windsock-MFSR specification, section 8.5). The lane's port
+Inside each lane the clock passes three more gates, the same wrapper
+(``mfsr_clock_gate``) around the same cell, in front of the lane's units as
+listed below (Windsock-MFSR specification, section 8.5). The lane's port
 registers, its input queue, its output register and its status flags stay
 on the lane's clock.
 
@@ -235,8 +235,7 @@ Each unit gate opens on the activity of its own units, and is open while
 the lane is in reset, for 16 cycles after it and whenever ``scan_en`` is 1.
 Between units, once the last pixel has left the lane and while no word
 arrives, all three are closed and only the registers on the lane's clock
-are clocked. None of these gates needs a
-signal from the SoC.
+are clocked. None of these gates needs a signal from the SoC.
 
 The unit gates stand inside the lane's clock tree. The lane's insertion
 delay, as its Liberty views give it, runs through them to the registers
