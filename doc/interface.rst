@@ -109,8 +109,10 @@ Port                   Dir    Width   Use
 ``ahb_hwdata``         in     32      write data, in the data phase
 ``ahb_hready``         in     1       previous transfer complete
 ``ahb_hrdata``         out    32      read data, in the data phase
-``ahb_hreadyout``      out    1       always 1 (zero wait states)
-``ahb_hresp``          out    1       always 0 (OKAY)
+``ahb_hreadyout``      out    1       0 in the first cycle of an ERROR response
+                                      (release 1.1), otherwise 1
+``ahb_hresp``          out    1       1 in both cycles of an ERROR response
+                                      (release 1.1), otherwise 0 (OKAY)
 ``irq``                out    1       interrupt, high level
 =====================  =====  ======  ==========================================
 
@@ -118,7 +120,10 @@ An address phase is taken at a rising edge of ``fabric_clk`` at which
 ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1. The data phase is
 the following cycle. A write updates its register at the end of the data
 phase, so a read whose address phase is that data phase returns the new
-value of a read-write register. ``irq`` is 1 while some bit is 1 in both
+value of a read-write register. A transfer to a listed register has zero
+wait states and an OKAY response. In release 1.1 a transfer to an unlisted
+address gets an ERROR response (section 3.2), and in release 1.0 it is
+answered OKAY like the others. ``irq`` is 1 while some bit is 1 in both
 ``IRQ_STATUS`` and ``IRQ_ENABLE``, and is 0 during ``fabric_rst_n``.
 
 2. Lane ports
@@ -171,7 +176,7 @@ never takes a word or repeats a record.
 
 Every register is a 32-bit word, and bits not listed read 0 and ignore
 writes. Reads of an unlisted address return 0, and writes to one are
-ignored. The fields are listed below, with the value that each reads after
+ignored. Release 1.1 also answers them with ERROR (section 3.2). The fields are listed below, with the value that each reads after
 ``fabric_rst_n``.
 
 ==========  =================  =====  ================  ======  ==============  ===================================
@@ -234,12 +239,50 @@ snapshot of the last completed transfer, so a cleared bit reads 1, and a
 counter its older value, until the transfer that carried the clear or
 followed the event has completed.
 
+A write to ``LANE_EN``, ``CFA``, ``IRQ_STATUS``, ``IRQ_ENABLE`` or
+``ERROR`` clears ``STATUS.APPLIED``, whatever its data, until a transfer
+that carries it has completed. A write to a read-only register or to an
+unlisted address leaves ``STATUS.APPLIED`` as it is.
+
 A lane takes ``LANE_EN`` from the shadow only while it is idle, and
 ``cfg_cfa`` with each header. A lane disabled during a unit therefore
 finishes the unit and keeps accepting its beats, and the clock gate of a
 disabled, idle lane closes. A header is held in the capture register, with
 ``s_axis_tready`` low, until the merge domain has applied an image since
 the last reset of either domain.
+
+3.2 Unmapped addresses (release 1.1)
+------------------------------------
+
+The listed word addresses are 0x000 to 0x018 and 0x020 to 0x04C. Bits 1:0
+of ``ahb_haddr`` are ignored, so a byte address inside a listed word is
+listed too. Every other word address (0x01C and 0x050 to 0xFFC) is
+unmapped. A transfer whose address phase is taken (``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` all 1) on an unmapped address gets the
+two-cycle AHB-Lite ERROR response given below. IDLE and BUSY transfers, and
+cycles with ``ahb_hsel`` 0, get the OKAY zero-wait response as before.
+
+==========================  ==================  ==============  ==============
+Data-phase cycle            ``ahb_hreadyout``   ``ahb_hresp``   ``ahb_hrdata``
+==========================  ==================  ==============  ==============
+First                       0                   1               0
+Second                      1                   1               0
+==========================  ==================  ==============  ==============
+
+The outputs of a cycle belong to the transfer in its data phase, whatever
+is presented in the address phase of that cycle. ``ahb_hrdata`` is 0 in
+both cycles, for reads and writes alike. A write to an unmapped address
+changes no register, does not clear ``STATUS.APPLIED`` and starts no
+transfer between the clocks, and a read returns 0. Listed addresses behave exactly as
+in release 1.0, with zero wait states and OKAY, and this includes writes to
+read-only registers, which are ignored. Both outputs are driven straight
+from flip-flops on ``fabric_clk``, so their port budget is that of the other
+AHB-Lite outputs.
+
+The interconnect must return ``ahb_hreadyout`` to ``ahb_hready`` while this
+slave is in its data phase, as AHB-Lite requires. An address phase is then
+never taken in the first ERROR cycle. In the second cycle ``ahb_hready`` is
+1, and the master may present its next transfer or change it to IDLE.
 
 4. Resets
 =========
@@ -258,8 +301,9 @@ Port group          During ``merge_rst_n``                During ``fabric_rst_n`
 ``s_axis_*``        ``s_axis_tready`` 0, nothing          beats of units in progress accepted,
                     accepted                              headers held
 ``m_axis_*``        ``m_axis_tvalid`` 0                   units in progress continue
-``ahb_*``           served, snapshot registers hold the   ``ahb_hreadyout`` 1, ``ahb_hresp`` 0,
-                    last snapshot                         transfers ignored
+``ahb_*``           served, snapshot registers hold the   ``ahb_hreadyout`` 1, ``ahb_hresp`` 0
+                    last snapshot                         from the first ``fabric_clk`` edge,
+                                                          transfers ignored
 ``irq``             0 once the cleared flags reach it     0
 Transfer in flight  abandoned, image sent again after     abandoned, image sent again after
                     the release                           the release
@@ -347,6 +391,39 @@ fixed as listed below, or the order is stated to be free.
        out of reset (the third after ``fabric_rst_n`` rises)
      - Served. A read returns the value after reset. A write is stored,
        and the first transfer after the reset carries it.
+   * - An address phase presented in the first cycle of an ERROR
+       response (release 1.1)
+     - Not taken, because ``ahb_hready`` is 0. The master may hold it or
+       change it to IDLE. A transfer that is still presented in the second
+       cycle is taken there.
+   * - An unmapped transfer directly after another unmapped transfer
+       (release 1.1)
+     - The second address phase is taken in the second cycle of the first
+       ERROR response, and the next cycle starts its own two-cycle ERROR
+       response. ``ahb_hresp`` stays 1 over both responses.
+   * - A listed transfer directly after an unmapped one (release 1.1)
+     - Taken in the second ERROR cycle, then served with zero wait states
+       and OKAY in the cycle after it.
+   * - An unmapped transfer directly after a listed one (release 1.1)
+     - The listed transfer completes with OKAY in the cycle in which the
+       unmapped address phase is taken, and the ERROR response follows.
+       A write to the listed register is stored as usual.
+   * - An unmapped access in the first cycle in which the fabric domain
+       is out of reset (release 1.1)
+     - Answered with ERROR like any other. The two edges before it are
+       still in reset, and their address phases are ignored with OKAY.
+   * - ``fabric_rst_n`` asserted in either ERROR cycle (release 1.1)
+     - The response ends at the next rising edge of ``fabric_clk``, and
+       ``ahb_hreadyout`` stays 1 and ``ahb_hresp`` 0 until the reset has
+       ended. Where the reset falls in the first cycle, the second cycle
+       therefore shows OKAY. ``fabric_rst_n`` is the bus reset of the
+       fabric, which resets the master too, so no master completes that
+       transfer.
+   * - An unmapped access while a register transfer between the clocks is
+       in flight (release 1.1)
+     - ERROR response. The transfer in flight is not touched, and
+       ``STATUS.APPLIED`` does not change, because an unmapped write
+       changes nothing.
    * - An AHB access in the first cycle after ``merge_rst_n`` alone
      - Served. Snapshot registers return the snapshot taken before the
        reset until the first transfer after it has completed.

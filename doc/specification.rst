@@ -296,9 +296,12 @@ Bits       Field      Meaning
 6. Registers
 ============
 
-The AHB-Lite slave on ``fabric_clk`` has zero wait states and always answers
-OKAY. Every register is a 32-bit word. Sub-word writes write the whole word,
-reads of an unlisted address return 0 and writes to one are ignored.
+The AHB-Lite slave on ``fabric_clk`` has zero wait states and answers OKAY
+to every listed register. Every register is a 32-bit word. Sub-word writes
+write the whole word, reads of an unlisted address return 0 and writes to
+one are ignored. Release 1.0 answers an unlisted address OKAY. Release 1.1
+gives it the two-cycle ERROR response, with both outputs from flip-flops,
+and is made as an ECO on the routed release 1.0 top.
 
 ==========  =================  ======  ========================================
 Offset      Name               Access  Fields
@@ -406,7 +409,9 @@ Reset               Effect                                               Minimum
 ==================  ===================================================  ====================
 
 Each reset synchronizer has two flip-flops. During a fabric reset
-``ahb_hreadyout`` is high, ``ahb_hrdata`` is 0 and transfers are ignored, and
+``ahb_hreadyout`` is high and ``ahb_hresp`` low (in release 1.1 from the
+first ``fabric_clk`` edge of the reset), ``ahb_hrdata`` is 0 and transfers
+are ignored, and
 the first address phase after the release is served from the third
 ``fabric_clk`` edge after ``fabric_rst_n`` rises. An earlier transfer is
 ignored, and an ignored read returns 0. Likewise ``s_axis_tready`` rises no
