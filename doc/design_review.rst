@@ -275,3 +275,74 @@ disable, stall, resets, reset_min and errors), the four-state reset check
        signoff_top_04 and signoff_lane_04), ``make check-flat-fails``, the
        flat run of the release sign-off
 
+
+2. Release 1.1 change
+=====================
+
+The plan of the release 1.1 change (the ERROR response to unmapped
+addresses, made as an ECO on the routed release 1.0 top) was reviewed once
+against the requirements, the specification and the change alone. The
+review found no fault in the register behaviour for ordinary AHB-Lite
+sequences. Its findings and their coverage are listed below. Seven unclear
+points in the specification text were answered in the interface
+description, sections 3.1, 3.2, 4 and 5, and in the specification's
+section 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 33 33 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R21
+     - Medium
+     - ``fabric_rst_n`` falls in the first ERROR cycle. Both response
+       flops reset at the next edge, so the second cycle shows
+       ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0, and a master that stayed
+       out of reset would complete the transfer with OKAY.
+     - No change. The change request asks for idle outputs while the
+       fabric domain is in reset. ``fabric_rst_n`` is the fabric's bus
+       reset and resets the master as well, which the interface
+       description now states with the outcome.
+     - Bench run ahb_error (reset in each ERROR cycle)
+   * - R22
+     - Low
+     - The fabric reset is asserted asynchronously and reaches both
+       response flops through their data logic. Falling inside the setup
+       window of the edge that takes an unmapped address phase, it can
+       leave ``response_okay`` set and ``response_first`` clear for one
+       cycle, an ERROR cycle without its first half.
+     - No change. Every fabric register with the synchronized reset shares
+       this window, and the cycle falls inside the reset, during which the
+       interface description allows no transfer.
+     - Not testable in a zero-delay simulation; listed as a known
+       limitation
+   * - R23
+     - Low
+     - ``ahb_hreadyout`` now toggles, and the SoC returns it to
+       ``ahb_hready`` through its HREADY multiplexer in the same cycle.
+       With both port budgets used in full, 75 ps would remain for the
+       multiplexer.
+     - The integration notes give the measured clock-to-output of
+       ``ahb_hreadyout`` and the input path of ``ahb_hready``, so that the
+       SoC can close the loop.
+     - ECO sign-off port timing; integration notes, release 1.1 section
+   * - R24
+     - Low
+     - The scan flops have only a QN output, so ``ahb_hresp`` taken from a
+       register holding the response would pass through an inverter.
+     - The register holds OKAY (``response_okay``, reset to 1), and both
+       outputs are driven by the QN pins of their flops.
+     - ECO sign-off structure and equivalence; ECO netlist
+   * - R25
+     - Low
+     - The plan named no testbench change, sign-off configuration,
+       equivalence or new chain length.
+     - The testbench change is a patch beside the RTL patch, the ECO has
+       its own sign-off configuration with a frozen table and goals, the
+       sign-off proves the ECO netlist equal to the patched synthesis, and
+       the scan check reads chain 55 at 491 flops.
+     - ECO sign-off, ``make eco1-scan-check``

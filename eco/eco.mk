@@ -42,8 +42,14 @@ $(ECO1_TOP_RTL): $(ECO1_DIR)/src.done
 # Bench on the patched RTL
 # ------------------------------------------------------------------
 
+# Every run of the release 1.0 bench, and the ERROR response's own run
+ECO1_BENCH_RUNS := '+test=workload' '+test=edges +seed=1' '+test=edges +seed=2' '+test=bands +seed=1' \
+                   '+test=bands +seed=2' '+test=order' '+test=disable' '+test=stall' '+test=resets' \
+                   '+test=reset_min' '+test=errors' '+test=tile_edges +seed=1' '+test=tile_edges +seed=2' \
+                   '+test=ahb_error'
+
 bench-eco1: $(ECO1_DIR)/src.done
-	cd $(ECO1_SRC) && tests/run_bench.sh
+	cd $(ECO1_SRC) && tests/run_bench.sh $(ECO1_BENCH_RUNS)
 
 # ------------------------------------------------------------------
 # Changed cones
@@ -179,4 +185,53 @@ eco1-count:
 eco1-floorplan:
 	$(PYTHON) scripts/check_floorplan.py top --kit $(KIT) --pnr $(PNR_DIR) --placed $(ECO1_PNR)/9_eco1.def
 
-eco1-checks: eco1-scan-check eco1-count eco1-floorplan eco1-flat-timing
+# Four-state reset check of the ECO top's routed netlist with the release
+# 1.0 lane netlist and the kit's cell models
+.PHONY: eco1-reset-x
+eco1-reset-x:
+	$(MAKE) --no-print-directory reset-x-gates RESET_X_TOP=$(ECO1_FINAL)/mfsr.v RESET_X_OUT=$(ECO1_DIR)/reset_x_gates
+
+eco1-checks: eco1-scan-check eco1-count eco1-floorplan eco1-flat-timing eco1-reset-x
+
+# ------------------------------------------------------------------
+# Hand-off of release 1.1
+# ------------------------------------------------------------------
+
+# The release 1.1 folder holds the release 1.0 lane and the ECO top,
+# gathered and checked by the release 1.0 rules from the ECO's database,
+# views and sign-off run.
+ECO1_HANDOFF         := $(HANDOFF)/release_1.1
+ECO1_HANDOFF_SIGNOFF := $(ECO1_DIR)/handoff_signoff
+
+.PHONY: handoff-eco1
+handoff: handoff-eco1
+
+handoff-eco1:
+	@test -f $(BUILD)/signoff/mfsr_eco1/report.json || { echo "handoff: no sign-off run of mfsr_eco1"; exit 1; }
+	rm -rf $(ECO1_HANDOFF_SIGNOFF)
+	@mkdir -p $(ECO1_HANDOFF_SIGNOFF)
+	ln -s $(abspath $(BUILD)/signoff/mfsr_eco1) $(ECO1_HANDOFF_SIGNOFF)/mfsr
+	ln -s $(abspath $(BUILD)/signoff/mfsr_lane) $(ECO1_HANDOFF_SIGNOFF)/mfsr_lane
+	$(MAKE) --no-print-directory handoff-mfsr HANDOFF=$(ECO1_HANDOFF) HANDOFF_LOGS=$(ECO1_DIR)/handoff_logs \
+	  HANDOFF_SIGNOFF=$(ECO1_HANDOFF_SIGNOFF) TOP_FINAL_DB=$(ECO1_PNR)/9_eco1 TOP_FINAL=$(ECO1_FINAL)
+	$(PYTHON) scripts/check_handoff.py --handoff $(ECO1_HANDOFF) --signoff $(ECO1_HANDOFF_SIGNOFF) mfsr_lane mfsr \
+	  | tee $(ECO1_HANDOFF)/check.txt
+	@echo "handoff: release 1.1 views in $(ECO1_HANDOFF)"
+
+# The corner of the ECO top around the register block and the north-west
+# pins, with each added cell boxed in yellow (doc/images/eco1_corner.png)
+ECO1_PICTURE_AREA := 5 180 50 258.66
+
+$(ECO1_FINAL)/eco1_corner.png: $(ECO1_PNR)/9_eco1.odb scripts/eco_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_KIT=$(KIT) PICTURE_BLOCKS=$(LANE_FINAL)/mfsr_lane.lef \
+	  PICTURE_DEF=$(ECO1_PNR)/9_eco1.def PICTURE_PNG=$(@:.png=.full.png) PICTURE_AREA="$(ECO1_PICTURE_AREA)" \
+	  PICTURE_REPORT=$(ECO1_PNR)/reports/9_eco1.rpt \
+	  $(OPENROAD) -exit scripts/eco_picture.tcl > $(ECO1_PNR)/logs/picture_corner.log 2>&1 || \
+	  { tail -n 20 $(ECO1_PNR)/logs/picture_corner.log; exit 1; }
+	$(MAGICK) $(@:.png=.full.png) -fill none -stroke yellow -strokewidth 3 \
+	  -draw "$$(tr '\n' ' ' < $(@:.png=.full.boxes))" -resize 600x -colors 64 PNG8:$@
+	@rm -f $(@:.png=.full.png) $(@:.png=.full.boxes)
+	@echo "picture $@, $$(stat -c %s $@) bytes"
+
+eco1: $(ECO1_FINAL)/eco1_corner.png

@@ -38,10 +38,27 @@ step scan-fails     make scan-check-fails SCAN_STAGE=6_final
 step flat-timing    make flat-timing
 step flat-fails     make check-flat-fails
 step reset-x        make reset-x-check
+step reset-x-gates  make reset-x-gates
+step reset-x-fails  make check-reset-x-gates-fails
 step count-lane     make count-routed-lane
 step count-top      make count-routed-top
 step count-fails    make check-count-fails
 step floorplan      make check-floorplan
+
+# ------------------------------------------------------------------
+# Release 1.1: ECO on the routed top, its sign-off and own checks
+# ------------------------------------------------------------------
+step eco1-layout     make eco1
+step signoff-eco1    whole_signoff signoff/mfsr_eco1.toml build/signoff/mfsr_eco1
+step eco1-scan       make eco1-scan-check
+step eco1-flat       make eco1-flat-timing
+step eco1-count      make eco1-count
+step eco1-floorplan  make eco1-floorplan
+step eco1-reset-x    make eco1-reset-x
+
+# ------------------------------------------------------------------
+# Hand-off of both releases
+# ------------------------------------------------------------------
 step handoff        make handoff
 step handoff-fails  make check-handoff-fails
 
