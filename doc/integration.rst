@@ -592,3 +592,60 @@ SRAM power estimates.
 
 The top's port timing, its clock insertion delays and the cell counts do
 not depend on the SRAM models.
+
+11. Release 1.1
+===============
+
+11.1 Change
+-----------
+
+Release 1.1 answers an AHB-Lite transfer to an unmapped register address
+with the two-cycle ERROR response (interface description, section 3.2).
+``ahb_hreadyout`` and ``ahb_hresp`` were constant in release 1.0 and now
+toggle. Every listed register behaves as before. Ports, pins, outline,
+power grid and the lanes are unchanged, so the release 1.0 floorplan data
+of section 2 and the lane views hold.
+
+The change is an ECO on the routed release 1.0 top. Its database is
+``build/pnr/top_eco1/9_eco1.odb`` (with ``9_eco1.def``), and its GDS,
+abstract, Liberty views, netlist and SPEF are in
+``build/pnr/top_eco1/final``. ``make handoff`` gathers them, with the
+release 1.0 lane, under ``build/handoff/release_1.1`` and checks them as
+in section 1. The release 1.0 folders stay where they were.
+
+11.2 ECO
+--------
+
+The RTL and testbench changes are patches (``eco/eco1/rtl.patch`` and
+``eco/eco1/tb.patch``) that make applies to a copy under
+``build/eco1/src``. The patched top is synthesized on its own as the
+reference. ``scripts/eco_cone.py`` takes the two new registers and their
+fan-in cones from that netlist, and ``flow/top/9_eco1.tcl`` puts them into
+the routed release 1.0 top. The stage removes the ties and port buffers
+that held both outputs constant, legalizes the new cells with every start
+cell locked, hangs the flops on the nearest fabric clock leaf and stitches
+them into chain 55, repairs hold on extracted wires of both modes with
+buffers only, and routes the changed nets again. The cells added, removed
+and placed are listed in ``build/pnr/top_eco1/reports/9_eco1.rpt``.
+
+The ECO is rerun from a checkout as follows.
+
+1. Build both release 1.0 levels (``make final-lane final-top``).
+2. Build the ECO (``make eco1``). It patches the copy, synthesizes it,
+   takes the cones, runs the ECO stage and writes the GDS and views.
+3. Sign the lane off, then the ECO top
+   (``signoff run signoff/mfsr_eco1.toml``). ``make signoff`` runs all of
+   it, with the own checks of both releases.
+4. Write the hand-off folders (``make handoff``).
+
+11.3 Port timing
+----------------
+
+``ahb_hreadyout`` is driven by the QN pin of a flop beside its pin. In the
+ECO stage's own timing at SS it reaches the port 424 ps after the
+``fabric_clk`` edge at the clock port, which leaves 910 ps of the
+1,250 ps output budget. The SoC returns it to ``ahb_hready`` through its
+HREADY multiplexer within the same 2.5 ns cycle, and ``ahb_hready`` enters
+the block under the ordinary 1,250 ps input budget. The two budgets
+together leave the multiplexer 75 ps at most, so the SoC should time this
+loop with the measured output delay rather than the budget.

@@ -9,7 +9,7 @@
 ECO1_DIR      := $(BUILD)/eco1
 ECO1_SRC      := $(ECO1_DIR)/src
 ECO1_PATCHES  := eco/eco1/rtl.patch $(wildcard eco/eco1/tb.patch)
-ECO1_COPIED   := $(sort $(wildcard rtl/*/*.sv rtl/*/*.v tb/*.sv tb/*.f model/*.sv tests/*.sh tests/*.py tests/models/*.v))
+ECO1_COPIED   := $(sort $(wildcard rtl/*/*.sv rtl/*/*.v tb/*.sv tb/*.f model/*.sv tests/*.sh tests/*.py tests/models/*.v tests/gates/*.sv))
 ECO1_TOP_RTL  := $(addprefix $(ECO1_SRC)/,$(TOP_RTL))
 ECO1_NETLIST  := $(ECO1_DIR)/synth/netlist.v
 ECO1_PNR      := $(PNR_DIR)/top_eco1
