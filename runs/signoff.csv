@@ -14,6 +14,21 @@ mfsr,setup_slack_ns,0.01007
 mfsr,synth_cells,22611
 mfsr,timed_endpoints,28808
 mfsr,wire_length_um,380424
+mfsr_eco1,bench_cycles,41956
+mfsr_eco1,bench_pixels_per_kcycle,496
+mfsr_eco1,cell_area_um2,5181.82
+mfsr_eco1,core_area_um2,132139
+mfsr_eco1,die_area_um2,133810
+mfsr_eco1,excepted_endpoints,1824
+mfsr_eco1,exceptions,10
+mfsr_eco1,hold_slack_ns,0.004631
+mfsr_eco1,max_delays_ns,6.952
+mfsr_eco1,period_ns,0.952
+mfsr_eco1,power_mw,376.658
+mfsr_eco1,setup_slack_ns,0.01007
+mfsr_eco1,synth_cells,22495
+mfsr_eco1,timed_endpoints,28820
+mfsr_eco1,wire_length_um,381239
 mfsr_lane,bench_cycles,41956
 mfsr_lane,bench_pixels_per_kcycle,496
 mfsr_lane,cell_area_um2,4782.59
