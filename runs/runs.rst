@@ -84,6 +84,10 @@ lane_route_11      6_final            +38.0     0.0        +12.8      2         
 top_route_31       7_eco              +13.0     0.0        +8.8       2         0        5,391.8       signoff_07
 signoff_lane_07    whole, PASS        +40.9     n/a        +9.5       n/a       0        n/a           signoff_07
 signoff_top_07     whole, PASS        +10.1     n/a        +9.7       n/a       0        n/a           signoff_07
+top_eco1_01        9_eco1, stopped    +13.0     0.0        n/r        n/a       0        n/r           eco1_01
+top_eco1_02        9_eco1, stopped    +13.0     0.0        +8.6       n/a       0        n/r           eco1_01
+top_eco1_03        9_eco1             +13.0     0.0        +8.6       n/a       0        n/r           eco1_01
+signoff_eco1_01    whole, PASS        +10.1     n/a        +4.6       n/a       0        n/a           eco1_01
 signoff_early_01   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_02   early, FAIL        n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_03   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
@@ -128,4 +132,5 @@ Record                 Content
 ``handoff_counts_02``  the hand-off folders and counts of version 1.0
 ``handoff_counts_01``  the hand-off folders and their per-level cell counts
 ``closure_01``         both levels rebuilt after the unit clock gates
+``eco1_01``            the release 1.1 ECO on the routed top and its sign-off
 =====================  ======================================================
