@@ -142,7 +142,23 @@ those of release 1.0 (record mutants_02).
 * ``nets_rerouted`` equals its bound of 40, which was set from the
   estimate above with ten nets in hand for hold buffers and ties.
 
-6. Not done
+6. Own checks
+=============
+
+The project's own checks on the same layout all passed:
+
+=====================================  ==============================================
+Check                                  Result
+=====================================  ==============================================
+``make eco1-scan-check``               every chain shifts, chain 55 with 491 flops
+``make eco1-flat-timing``              setup +10.1 ps (SS), hold +4.6 ps (FF), both
+                                       modes, the same worst paths as sign-off
+``make eco1-count``                    38,159 cells, 0 outside the list, SLVT 15.30%
+``make eco1-floorplan``                pass, 0 misses
+``make eco1-reset-x``                  pass on the routed netlists with kit models
+=====================================  ==============================================
+
+7. Not done
 ===========
 
 The hold of the new port paths at FF (+4.6 ps) is the block's thinnest.
