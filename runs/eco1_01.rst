@@ -29,6 +29,16 @@ The boundary nets are ten address bits, ``ahb_hsel``, ``ahb_htrans[1]``,
 ``response_first`` output. The estimate for the goals, made from that
 list, was 11 cells and about 30 nets, with hold buffers on top.
 
+The patched bench passes all fourteen runs on the patched RTL
+(``make bench-eco1``, 28 s of runs). Its ``ahb_error`` run failed on the
+release 1.0 RTL (8,452 misses), and so did the ``errors`` run (64). It also
+failed on each of eleven faults planted in copies of the patched RTL:
+either decode boundary moved by one word, address bits above 8 ignored,
+no second ERROR cycle, the ERROR start ignoring ``ahb_hready``,
+``ahb_htrans`` or ``ahb_hsel``, the two outputs swapped, no reset of the
+response flops, an asynchronous reset of them, and word 0x01C decoded as
+``ID``.
+
 2. Layout
 =========
 
