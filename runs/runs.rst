@@ -133,4 +133,5 @@ Record                 Content
 ``handoff_counts_01``  the hand-off folders and their per-level cell counts
 ``closure_01``         both levels rebuilt after the unit clock gates
 ``eco1_01``            the release 1.1 ECO on the routed top and its sign-off
+``release_02``         the release run of version 1.1
 =====================  ======================================================
