@@ -141,5 +141,4 @@ include tools/tools.mk
 -include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/regress.mk
-include eco/eco.mk
 include scripts/reset_x.mk

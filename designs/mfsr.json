@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=edges +seed=1",
-      "+test=edges +seed=2",
+      "+test=ahb_error",
       "+test=bands +seed=1",
       "+test=bands +seed=2",
       "+test=order",

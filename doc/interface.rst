@@ -109,10 +109,10 @@ Port                   Dir    Width   Use
 ``ahb_hwdata``         in     32      write data, in the data phase
 ``ahb_hready``         in     1       previous transfer complete
 ``ahb_hrdata``         out    32      read data, in the data phase
-``ahb_hreadyout``      out    1       0 in the first cycle of an ERROR response
-                                      (release 1.1), otherwise 1
-``ahb_hresp``          out    1       1 in both cycles of an ERROR response
-                                      (release 1.1), otherwise 0 (OKAY)
+``ahb_hreadyout``      out    1       0 in the first cycle of an ERROR response,
+                                      otherwise 1
+``ahb_hresp``          out    1       1 in both cycles of an ERROR response,
+                                      otherwise 0 (OKAY)
 ``irq``                out    1       interrupt, high level
 =====================  =====  ======  ==========================================
 
@@ -121,9 +121,9 @@ An address phase is taken at a rising edge of ``fabric_clk`` at which
 the following cycle. A write updates its register at the end of the data
 phase, so a read whose address phase is that data phase returns the new
 value of a read-write register. A transfer to a listed register has zero
-wait states and an OKAY response. In release 1.1 a transfer to an unlisted
-address gets an ERROR response (section 3.2), and in release 1.0 it is
-answered OKAY like the others. ``irq`` is 1 while some bit is 1 in both
+wait states and an OKAY response. A transfer to an unlisted address gets
+an ERROR response (section 3.2). Release 1.0 answered it OKAY like the
+others, and releases 1.1 and 2.0 give the ERROR response. ``irq`` is 1 while some bit is 1 in both
 ``IRQ_STATUS`` and ``IRQ_ENABLE``, and is 0 during ``fabric_rst_n``.
 
 2. Lane ports
@@ -176,7 +176,8 @@ never takes a word or repeats a record.
 
 Every register is a 32-bit word, and bits not listed read 0 and ignore
 writes. Reads of an unlisted address return 0, and writes to one are
-ignored. Release 1.1 also answers them with ERROR (section 3.2). The fields are listed below, with the value that each reads after
+ignored, and both get an ERROR response (section 3.2). The fields are
+listed below, with the value that each reads after
 ``fabric_rst_n``.
 
 ==========  =================  =====  ================  ======  ==============  ===================================
@@ -251,8 +252,8 @@ disabled, idle lane closes. A header is held in the capture register, with
 ``s_axis_tready`` low, until the merge domain has applied an image since
 the last reset of either domain.
 
-3.2 Unmapped addresses (release 1.1)
-------------------------------------
+3.2 Unmapped addresses
+----------------------
 
 The listed word addresses are 0x000 to 0x018 and 0x020 to 0x04C. Bits 1:0
 of ``ahb_haddr`` are ignored, so a byte address inside a listed word is
@@ -273,8 +274,8 @@ The outputs of a cycle belong to the transfer in its data phase, whatever
 is presented in the address phase of that cycle. ``ahb_hrdata`` is 0 in
 both cycles, for reads and writes alike. A write to an unmapped address
 changes no register, does not clear ``STATUS.APPLIED`` and starts no
-transfer between the clocks, and a read returns 0. Listed addresses behave exactly as
-in release 1.0, with zero wait states and OKAY, and this includes writes to
+transfer between the clocks, and a read returns 0. Listed addresses behave
+exactly as in release 1.0, with zero wait states and OKAY, and this includes writes to
 read-only registers, which are ignored. Both outputs are driven straight
 from flip-flops on ``fabric_clk``, so their port budget is that of the other
 AHB-Lite outputs.
@@ -392,7 +393,7 @@ fixed as listed below, or the order is stated to be free.
      - Served. A read returns the value after reset. A write is stored,
        and the first transfer after the reset carries it.
    * - An address phase presented in the first cycle of an ERROR
-       response (release 1.1)
+       response
      - Not taken, because ``ahb_hready`` is 0. The master may hold it or
        change it to IDLE. A transfer that is still presented in the second
        cycle is taken there.

@@ -27,10 +27,6 @@ step signoff-lane-function signoff_step signoff/mfsr_lane.toml build/ci/signoff_
 step bench-fetch-checks    tests/run_bench.sh
 step gate-check            tests/gates/run.sh
 
-# Release 1.1: the patched RTL and bench, in their copy under build/eco1
-step eco1-src              make eco1-src
-step eco1-bench            make bench-eco1
-step signoff-eco1-function signoff_step signoff/mfsr_eco1.toml build/ci/signoff_eco1 --only lock,design,bench
 
 # ------------------------------------------------------------------
 # Flow through global placement of the lane

@@ -2,9 +2,9 @@
 # reset_x.mk : four-state reset check of the routed netlists
 # ------------------------------------------------------------------
 
-# The netlists are read as they lie and never rebuilt from here. An
-# ECO top is checked with RESET_X_TOP and RESET_X_OUT set on the command
-# line, for example build/pnr/top_eco1/final/mfsr.v.
+# The netlists are read as they lie and never rebuilt from here. Another
+# top netlist is checked with RESET_X_TOP and RESET_X_OUT set on the command
+# line.
 PYTHON ?= python3
 
 RESET_X_TOP   ?= $(BUILD)/pnr/top/final/mfsr.v

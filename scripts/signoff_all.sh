@@ -46,18 +46,7 @@ step count-fails    make check-count-fails
 step floorplan      make check-floorplan
 
 # ------------------------------------------------------------------
-# Release 1.1: ECO on the routed top, its sign-off and own checks
-# ------------------------------------------------------------------
-step eco1-layout     make eco1
-step signoff-eco1    whole_signoff signoff/mfsr_eco1.toml build/signoff/mfsr_eco1
-step eco1-scan       make eco1-scan-check
-step eco1-flat       make eco1-flat-timing
-step eco1-count      make eco1-count
-step eco1-floorplan  make eco1-floorplan
-step eco1-reset-x    make eco1-reset-x
-
-# ------------------------------------------------------------------
-# Hand-off of both releases
+# Hand-off
 # ------------------------------------------------------------------
 step handoff        make handoff
 step handoff-fails  make check-handoff-fails
