@@ -44,28 +44,6 @@ $(BUILD)/synth/%/netlist.v: $(STAMPS)/synth-%.sha
 	@cat $(@D)/log_excerpt.txt
 
 # ------------------------------------------------------------------
-# Synthesis of the release 1.1 ECO's patched top
-# ------------------------------------------------------------------
-
-# The patched RTL is synthesized as the reference for the ECO's
-# equivalence and cone copy, and is never laid out itself.
-ECO1_SYNTH_DIR := $(BUILD)/eco1/synth
-ECO1_SYNTH_RTL  = $(addprefix $(BUILD)/eco1/src/,$(TOP_RTL))
-
-STAMP_INPUTS_synth-eco1   = tools/synth.tcl $(ECO1_SYNTH_RTL) $(TOP_SDC) $(APPROVED)
-STAMP_SETTINGS_synth-eco1 = $(SYNTH_VERSION) threads $(TOOL_THREADS) boxes mfsr_lane
-
-$(STAMPS)/synth-eco1.sha: $(BUILD)/eco1/src.done $(APPROVED)
-
-$(ECO1_SYNTH_DIR)/netlist.v: $(STAMPS)/synth-eco1.sha
-	@mkdir -p $(@D)
-	@printf '%s\n' $(ECO1_SYNTH_RTL) > $(@D)/files.f
-	$(SYNTH_TOOL) tools/synth.tcl mfsr $(KIT) constraints/mfsr.func.sdc $(@D) $(@D)/files.f mfsr_lane \
-	    > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
-	@grep -E '^(Warning|Error|Note): \[(FLOW-04[0-6]|PROOF|OUT|SV|SDC|SEQ|MAP)' $(@D)/synth.log > $(@D)/log_excerpt.txt || true
-	@cat $(@D)/log_excerpt.txt
-
-# ------------------------------------------------------------------
 # Equivalence of the lane netlist with its RTL
 # ------------------------------------------------------------------
 
