@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------
-# mfsr.common.sdc : top constraints shared by both modes
+# mfsr.common.sdc : top constraints shared by every mode
 # ------------------------------------------------------------------
 
-# Set by the mode file: merge_period, fabric_period, test_value and
-# reset_bound (ps)
+# Set by the mode file: merge_period, fabric_period, scan_en_value,
+# scan_mode_value and reset_bound (ps)
 
 # ------------------------------------------------------------------
 # Clocks
@@ -21,12 +21,13 @@ set_clock_uncertainty -hold  75 [get_clocks fabric_clk]
 # Test mode
 # ------------------------------------------------------------------
 
-# Scan enable is held at 0 in func and 1 in shift, so that each mode
-# times only its own paths through the scan muxes and clock gates.
-set_case_analysis $test_value [get_ports scan_en]
-# Scan mode is held with scan enable, so that the reset synchronizers
-# are bypassed in shift and timed as built in func.
-set_case_analysis $test_value [get_ports scan_mode]
+# Scan enable is held at 1 in shift only, so that each mode times only
+# its own paths through the scan muxes and clock gates.
+set_case_analysis $scan_en_value [get_ports scan_en]
+# Scan mode is held at 1 in shift and capture, where the reset
+# synchronizers are bypassed, and at 0 in func, where they are timed as
+# built.
+set_case_analysis $scan_mode_value [get_ports scan_mode]
 
 # ------------------------------------------------------------------
 # Drivers, loads and derates
@@ -47,6 +48,11 @@ set_timing_derate -late  1.05
 # path is bounded at one merge period to keep the data ahead of its
 # qualifier, and its hold check, which has no meaning between unrelated
 # clocks, is removed.
+#
+# Both stand in capture too, where both clocks run at 10 ns. A capture
+# pulses one domain at a time, because the two trees differ by several
+# hundred ps of latency, so no crossing launches and captures on one
+# tester edge.
 set crossing_bound 952
 
 # Bound on configuration, snapshot and interrupt paths into the fabric domain

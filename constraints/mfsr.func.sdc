@@ -2,10 +2,11 @@
 # mfsr.func.sdc : top constraints, functional mode
 # ------------------------------------------------------------------
 
-set merge_period  952
-set fabric_period 2500
-set test_value    0
-set reset_bound   952
+set merge_period    952
+set fabric_period   2500
+set scan_en_value   0
+set scan_mode_value 0
+set reset_bound     952
 
 source [file join [file dirname [info script]] mfsr.common.sdc]
 

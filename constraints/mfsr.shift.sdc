@@ -2,10 +2,11 @@
 # mfsr.shift.sdc : top constraints, scan shift mode
 # ------------------------------------------------------------------
 
-set merge_period  10000
-set fabric_period 10000
-set test_value    1
-set reset_bound   6000
+set merge_period    10000
+set fabric_period   10000
+set scan_en_value   1
+set scan_mode_value 1
+set reset_bound     6000
 
 source [file join [file dirname [info script]] mfsr.common.sdc]
 

@@ -1,8 +1,9 @@
 # ------------------------------------------------------------------
-# mfsr_lane.common.sdc : merge lane constraints shared by both modes
+# mfsr_lane.common.sdc : merge lane constraints shared by every mode
 # ------------------------------------------------------------------
 
-# Set by the mode file: merge_period (ps), port_share, test_value
+# Set by the mode file: merge_period (ps), port_share, scan_en_value,
+# scan_mode_value
 
 # ------------------------------------------------------------------
 # Merge clock
@@ -16,12 +17,12 @@ set_clock_uncertainty -hold  8  [get_clocks merge_clk]
 # Test mode
 # ------------------------------------------------------------------
 
-# Scan enable is held at 0 in func and 1 in shift, so that each mode
-# times only its own paths through the scan muxes and clock gates.
-set_case_analysis $test_value [get_ports scan_en]
-# Scan mode is held with scan enable, so that each mode sees one
-# setting of the test logic.
-set_case_analysis $test_value [get_ports scan_mode]
+# Scan enable is held at 1 in shift only, so that each mode times only
+# its own paths through the scan muxes and clock gates.
+set_case_analysis $scan_en_value [get_ports scan_en]
+# Scan mode is held at 1 in shift and capture and at 0 in func, as the
+# top holds it.
+set_case_analysis $scan_mode_value [get_ports scan_mode]
 
 # ------------------------------------------------------------------
 # Drivers, loads and derates
@@ -47,9 +48,9 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 # Lane ports
 # ------------------------------------------------------------------
 
-# Every lane port is registered beside its pin and driven or read by a
-# top flip-flop across up to 220 um of M6, so the top keeps the larger
-# share of the period.
+# Every lane port is registered beside its pin, and the top drives or
+# reads it from a flip-flop across up to 220 um of M6 with channel
+# repeaters, so the top keeps 60% of the period in every mode.
 source /opt/signoff/sdc.tcl
 set outside      [at_mean_arrival merge_clk]
 set port_budget  [expr {$port_share * $merge_period}]

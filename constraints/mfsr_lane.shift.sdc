@@ -2,8 +2,9 @@
 # mfsr_lane.shift.sdc : merge lane constraints, scan shift mode
 # ------------------------------------------------------------------
 
-set merge_period 10000
-set port_share   0.40
-set test_value   1
+set merge_period    10000
+set port_share      0.60
+set scan_en_value   1
+set scan_mode_value 1
 
 source [file join [file dirname [info script]] mfsr_lane.common.sdc]

@@ -41,7 +41,8 @@ File                                    Content                                 
 ``D.pg.v``                              routed netlist with ``VDD`` and ``VSS``     final database
 ``D_slow.spef``, ``D_typical.spef``,    extracted parasitics at each corner         sign-off run
 ``D_fast.spef``
-``D.func.sdc``, ``D.shift.sdc``         constraints of each mode                    final database
+``D.func.sdc``, ``D.shift.sdc``,        constraints of each mode                    final database
+``D.capture.sdc``
 ``D.odb``, ``D.def``                    routed database and its DEF                 final database
 ``D.counts.txt``                        cells by name and threshold voltage         routed netlist
                                         against the approved list
@@ -175,17 +176,18 @@ to its share (section 10.4).
 The block has two clocks with no phase relation. They are listed below
 for each mode.
 
-==============  =============  ============  ================================  ===================
-Clock           func period    shift period  Uncertainty                       Reaches
-==============  =============  ============  ================================  ===================
-``merge_clk``   952 ps         10 ns         30 ps setup, 8 ps hold            lanes, distributor,
-                                                                               normalizer
-``fabric_clk``  2.5 ns         10 ns         75 ps setup and hold              register block
-==============  =============  ============  ================================  ===================
+==============  =============  ============  ==============  ================================  ===================
+Clock           func period    shift period  capture period  Uncertainty                       Reaches
+==============  =============  ============  ==============  ================================  ===================
+``merge_clk``   952 ps         10 ns         10 ns           30 ps setup, 8 ps hold            lanes, distributor,
+                                                                                               normalizer
+``fabric_clk``  2.5 ns         10 ns         10 ns           75 ps setup and hold              register block
+==============  =============  ============  ==============  ================================  ===================
 
 Every path between the clocks passes a two-flip-flop synchronizer or a
-handshake, and is bounded at 952 ps with no hold check. The SoC must keep
-``merge_clk`` and ``fabric_clk`` running during either reset (section 5).
+handshake, and is bounded at 952 ps with no hold check in every mode. The
+SoC must keep ``merge_clk`` and ``fabric_clk`` running during either reset
+(section 5).
 
 3.2 Trees and insertion delays
 ------------------------------
@@ -272,12 +274,13 @@ Ports                                                   Clock   Input delay     
 ``merge_rst_n``, ``fabric_rst_n``                       none    952 ps bound      none
 ======================================================  ======  ================  =================
 
-In scan shift every port of the merge domain has 4,000 ps of input or
-output delay on ``merge_clk``, and every port of the fabric domain 4,000 ps
-on ``fabric_clk`` (40% of 10 ns). The resets are bounded at 6,000 ps. The
-SDC files give each delay against a reference register clock pin near the
-mean arrival of its clock. ``scan_en`` and ``scan_mode`` are held at 0 in
-the functional SDC and at 1 in the shift SDC.
+In scan shift and scan capture every port of the merge domain has
+4,000 ps of input or output delay on ``merge_clk``, and every port of the
+fabric domain 4,000 ps on ``fabric_clk`` (40% of 10 ns). The resets are
+bounded at 6,000 ps. The SDC files give each delay against a reference
+register clock pin near the mean arrival of its clock. ``scan_en`` and
+``scan_mode`` are held at 0 in the functional SDC, at 1 in the shift SDC,
+and at 0 and 1 in the capture SDC.
 
 5. Resets
 =========
@@ -364,9 +367,24 @@ The shift protocol is as follows.
 4. Shift for at least as many cycles as the longest chain has flip-flops.
 
 Each scan flip-flop drives the chain from an inverting output, so a chain
-with an odd number of inversions returns its input complemented. Only the
-shift is a signed-off mode. Capture runs with ``scan_en`` at 0 and
-``scan_mode`` at 1, which no SDC of the hand-off times.
+with an odd number of inversions returns its input complemented.
+
+A stuck-at capture is applied after each load as follows.
+
+1. With both clocks low, set ``scan_en`` to 0 and keep ``scan_mode`` at 1.
+   The reset synchronizers stay bypassed, and every clock gate follows its
+   functional enable.
+2. Pulse one clock, ``merge_clk`` or ``fabric_clk``, once, with the 10 ns
+   period of the capture SDC. The other clock stays low.
+3. Set ``scan_en`` to 1 again and shift the result out while the next
+   pattern shifts in.
+
+A capture must not pulse both clocks. Their trees differ by several
+hundred picoseconds of insertion delay (section 10.2), and the capture SDC
+times the paths between the clocks only against the functional bound of
+952 ps, with no hold check (Windsock-MFSR specification, section 15.1).
+The pattern generator must therefore be set to capture one clock domain at
+a time.
 
 8. Power
 ========

@@ -838,7 +838,7 @@ bounded ``set_max_delay`` with a written reason.
 ==================
 
 Timing is signed off at SS, 0.63 V, 100 C with a 5% derate for setup, and at
-FF, 0.77 V, 0 C for hold, in both modes. The merge clock has 30 ps of setup
+FF, 0.77 V, 0 C for hold, in every mode. The merge clock has 30 ps of setup
 and 8 ps of hold uncertainty, the fabric clock 75 ps of both.
 
 11.1 Top ports
@@ -859,6 +859,7 @@ Ports                   Clock      External delay      Inside the block
 ``scan_*`` (func)       merge      381 ps (40%)        541 ps
 ``scan_*`` (func)       fabric     1,000 ps (40%)      1,425 ps
 every port (shift)      both       4,000 ps (40%)      5,925 to 5,970 ps
+every port (capture)    both       4,000 ps (40%)      5,925 to 5,970 ps
 ======================  =========  ==================  ====================
 
 The 303 ps of the input stream allow only a wire and a buffer from the west
@@ -870,16 +871,18 @@ flip-flop there.
 ---------------
 
 Every lane port is registered beside its pin inside the lane, and the top
-drives or receives it from a flip-flop across up to 220 um of M6. The long
-part of each path is therefore outside the lane, and every lane port gets
-60% of the period as its external delay. The resulting budgets are listed
-below.
+drives or reads it from a flip-flop across up to 220 um of M6 with channel
+repeaters. The long part of each path therefore lies outside the lane, and
+every lane port keeps 60% of the period outside the lane as its external
+delay, in every mode. The resulting budgets are listed below.
 
 =========  ====================  =========================  =================
 Mode       External delay        Inside the lane            Outside the lane
 =========  ====================  =========================  =================
 func       571 ps (60% of 952)   952 - 571 - 30 = 351 ps    571 ps
 shift      6,000 ps (60%)        10,000 - 6,000 - 30        6,000 ps
+                                 = 3,970 ps
+capture    6,000 ps (60%)        10,000 - 6,000 - 30        6,000 ps
                                  = 3,970 ps
 =========  ====================  =========================  =================
 
@@ -1048,7 +1051,7 @@ While ``scan_mode`` is 1 the reset synchronizers are held out of reset, so
 the reset pins are bypassed and cannot disturb a shift, and every clock gate
 takes its test enable from ``scan_en``. The synchronized reset always comes
 from the last synchronizer flip-flop, which keeps the raw reset pins off the
-synchronous reset nets in every mode. The two modes are listed
+synchronous reset nets in every mode. The three modes are listed
 below.
 
 =========  ================  ===========================  ===================
@@ -1056,4 +1059,24 @@ Mode       Clock ports       ``scan_en``, ``scan_mode``   Use
 =========  ================  ===========================  ===================
 func       952 ps, 2.5 ns    0, 0                         operation
 shift      10 ns, 10 ns      1, 1                         scan shift
+capture    10 ns, 10 ns      0, 1                         scan capture
 =========  ================  ===========================  ===================
+
+15.1 Capture
+------------
+
+A stuck-at capture follows each load of the chains. ``scan_en`` falls to
+0 while ``scan_mode`` stays at 1, so the reset synchronizers remain held
+out of reset and every clock gate follows its functional enable. Each
+capture then pulses one clock domain only, ``merge_clk`` or
+``fabric_clk``, with one pulse of the 10 ns period, while the other clock
+stays low. The next shift starts after that pulse.
+
+The test patterns must keep to one domain a capture, because the two
+clock trees differ by several hundred picoseconds of insertion delay. A
+capture edge on both clocks at once would need that difference as hold on
+every path between the clocks, which no layout stage repairs. The paths
+between the clocks therefore keep their functional bound of 952 ps in
+capture, with no hold check, as in func. A capture in one domain still
+samples the other domain's flip-flops as they were shifted in, so the
+logic of every crossing is tested.

@@ -74,14 +74,16 @@ scan-check-fails: $(SCAN_DIR)/lane/passed
 
 # Both levels' netlists and parasitics come from their sign-off runs, and
 # so do the cell views and the top's constraints as those runs read them.
-# Modes and their SDC are those of the top's sign-off configuration. Each
-# mode and corner is one session, so make -j runs them side by side.
+# The modes are fixed here and their SDC files are those of the top's
+# sign-off configuration, which must name exactly these modes. Each mode
+# and corner is one session, so make -j runs them side by side.
 FLAT_DIR      := $(BUILD)/flat
 FLAT_SIGNOFF  ?= $(BUILD)/signoff
 FLAT_CONFIG   := signoff/mfsr.toml
 FLAT_CORNERS  := SS FF
-FLAT_MODES    := $(shell $(PYTHON) -c 'import sys, tomllib; print(*(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(FLAT_CONFIG) 2>/dev/null)
-FLAT_SDC_OF   := $(PYTHON) -c 'import sys, tomllib; print(*next(mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2]))' $(FLAT_CONFIG)
+FLAT_MODES    := func shift capture
+FLAT_MODES_OF := $(PYTHON) -c 'import sys, tomllib; print(*(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))'
+FLAT_SDC_OF   := $(PYTHON) -c 'import sys, tomllib; print(*next(mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2]))'
 FLAT_RUNS     := $(foreach mode,$(FLAT_MODES),$(addprefix $(mode).,$(FLAT_CORNERS)))
 FLAT_SECTIONS := "Cell views" "Constraints" "Constraint checks" "Parasitic annotation" "Worst paths" \
                  "Comparison with sign-off" "end of report"
@@ -92,15 +94,33 @@ FLAT_SECTIONS := "Cell views" "Constraints" "Constraint checks" "Parasitic annot
 FLAT_NUMBER := -?[0-9]+\.[0-9]{4}
 FLAT_LINE   := ^[a-z]+ +(SS|FF) +((setup|hold) +(pass|FAIL) +$(FLAT_NUMBER) +$(FLAT_NUMBER) +$(FLAT_NUMBER) +[0-9]+ +[^ ].* <- [^ ].*|error +FAIL +.+)$$
 
-# flat_session,sign-off folder,mode,corner,output prefix
-flat_session = FLAT_SDC="$$($(FLAT_SDC_OF) $(2))" FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LANES=6 \
-  FLAT_SIGNOFF=$(1) FLAT_OUT=$(4) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(4).log 2>&1
+# flat_session,sign-off folder,mode,corner,output prefix[,configuration]
+flat_session = FLAT_SDC="$$($(FLAT_SDC_OF) $(or $(5),$(FLAT_CONFIG)) $(2) 2>/dev/null)" FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+  FLAT_LANES=6 FLAT_SIGNOFF=$(1) FLAT_OUT=$(4) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(4).log 2>&1
 
-.PHONY: check-flat-fails
+# flat_modes,configuration: the configuration names every mode of
+# FLAT_MODES and no other, each with SDC files that exist
+flat_modes = \
+	named="$$($(FLAT_MODES_OF) $(1) 2>/dev/null)" || { echo "flat-timing: FAIL no modes read from $(1)"; exit 1; }; \
+	[ "$$(echo $$named | tr ' ' '\n' | sort)" = "$$(echo $(FLAT_MODES) | tr ' ' '\n' | sort)" ] || \
+	  { echo "flat-timing: FAIL $(1) names the modes $$named, flat timing needs $(FLAT_MODES)"; exit 1; }; \
+	for mode in $(FLAT_MODES); do \
+	  sdc="$$($(FLAT_SDC_OF) $(1) $$mode 2>/dev/null)"; \
+	  [ -n "$$sdc" ] || { echo "flat-timing: FAIL $(1) gives no SDC for $$mode"; exit 1; }; \
+	  for file in $$sdc; do \
+	    [ -s $$file ] || { echo "flat-timing: FAIL $$file of $$mode is missing"; exit 1; }; \
+	  done; \
+	done
+
+.PHONY: check-flat-fails flat-modes
+
+# Checked ahead of the sessions, so that a missing mode stops them
+flat-modes:
+	@$(call flat_modes,$(FLAT_CONFIG))
 
 # A session records its exit status and never stops make, so that every
 # mode and corner is reported.
-$(FLAT_DIR)/%.status: FORCE
+$(FLAT_DIR)/%.status: FORCE | flat-modes
 	@mkdir -p $(@D)
 	@echo "flat timing, $(basename $*) at $(subst .,,$(suffix $*))"
 	@status=0; $(call flat_session,$(FLAT_SIGNOFF),$(basename $*),$(subst .,,$(suffix $*)),$(FLAT_DIR)/$*) || status=$$?; \
@@ -110,7 +130,7 @@ $(FLAT_DIR)/%.status: FORCE
 # then each run's status, result lines and report sections checked
 flat_summary = \
 	{ echo "flat timing of mfsr with 6 lanes, from $(FLAT_SIGNOFF)"; \
-	  echo "mode   cor  check  verd   flat ns     top ns    lane ns   >5ps  worst path"; \
+	  echo "mode    cor  check  verd   flat ns     top ns    lane ns   >5ps  worst path"; \
 	  for run in $(2); do \
 	    cat $(1)/$$run.txt 2>/dev/null || echo "$${run%.*} $${run\#*.}  error  FAIL  no result"; \
 	  done; } > $(1)/flat_timing.txt; \
@@ -135,7 +155,6 @@ flat_summary = \
 	echo "flat-timing: pass, reports in $(1)"
 
 flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%.status)
-	@test -n "$(FLAT_MODES)" || { echo "flat-timing: FAIL no modes read from $(FLAT_CONFIG)"; exit 1; }
 	@$(call flat_summary,$(FLAT_DIR),$(FLAT_RUNS))
 
 # Each fault is a copy of the sign-off runs, made of links, with one input
@@ -143,9 +162,11 @@ flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%.status)
 # reason. The gate fault reads the restricted kit's clock-gate views,
 # which pass only the falling clock edge where scan enable holds a gate
 # open, so that the lanes' registers go unconstrained in shift mode. The
-# last fault puts a unit into a result line of the tight-clock run, whose
-# summary must then refuse that line.
-FLAT_FAULTS := missing-spef tight-clock gate-views
+# mode faults take a copy of the top's configuration without the capture
+# mode or with its SDC file gone, which the mode check must refuse too.
+# Two more faults give the summary a result line with a unit in it, and a
+# mode with no result at all.
+FLAT_FAULTS := missing-spef tight-clock gate-views absent-report missing-mode missing-sdc
 
 flat_links = rm -rf $(1) && for run in mfsr mfsr_lane; do \
   mkdir -p $(1)/$$run/layout && ln -s $(abspath $(FLAT_SIGNOFF))/$$run/report.json $(1)/$$run/ && \
@@ -155,7 +176,7 @@ flat_links = rm -rf $(1) && for run in mfsr mfsr_lane; do \
 
 check-flat-fails:
 	@for fault in $(FLAT_FAULTS); do \
-	  copy=$(FLAT_DIR)/faults/$$fault; \
+	  copy=$(FLAT_DIR)/faults/$$fault; config=$(FLAT_CONFIG); \
 	  $(call flat_links,$$copy/signoff); \
 	  case $$fault in \
 	    missing-spef) \
@@ -170,9 +191,20 @@ check-flat-fails:
 	      run=shift.SS; reason='error +FAIL +check_setup: .* [0-9]+ unconstrained endpoints'; \
 	      for lib in $$(find $$copy/signoff -name 'asap7sc7p5t_SEQ_*.lib'); do \
 	        ln -sf $(abspath $(KIT))/lib/$$(basename $$lib) $$lib || exit 1; done ;; \
+	    absent-report) \
+	      run=capture.SS; reason='error +FAIL +missing .*/mfsr/timing/capture/SS/sta.tcl$$'; \
+	      rm -r $$copy/signoff/mfsr/timing/capture ;; \
+	    missing-mode) \
+	      run=capture.SS; reason='error +FAIL +the top.s configuration gives no SDC for the capture mode'; \
+	      config=$$copy/mfsr.toml; sed '/^\[\[mode\]\]$$/{N;/\nname = "capture"$$/{N;d}}' $(FLAT_CONFIG) > $$config; \
+	      ! grep -q '"capture"' $$config || { echo "check-flat-fails: capture mode not removed"; exit 1; } ;; \
+	    missing-sdc) \
+	      run=capture.SS; reason='error +FAIL +missing .*/constraints/mfsr.absent.sdc$$'; \
+	      config=$$copy/mfsr.toml; sed 's|"constraints/mfsr.capture.sdc"|"constraints/mfsr.absent.sdc"|' $(FLAT_CONFIG) > $$config; \
+	      grep -q 'mfsr.absent.sdc' $$config || { echo "check-flat-fails: no capture SDC to remove"; exit 1; } ;; \
 	  esac; \
 	  echo "check-flat-fails: $$fault, $$run"; \
-	  if $(call flat_session,$$copy/signoff,$${run%.*},$${run#*.},$$copy/$$run); then \
+	  if $(call flat_session,$$copy/signoff,$${run%.*},$${run#*.},$$copy/$$run,$$config); then \
 	    echo "check-flat-fails: $$fault was not refused"; exit 1; fi; \
 	  grep -Eq "$$reason" $$copy/$$run.txt || \
 	    { echo "check-flat-fails: $$fault ended without the expected reason"; cat $$copy/$$run.txt; tail -n 5 $$copy/$$run.log; exit 1; }; \
@@ -186,6 +218,24 @@ check-flat-fails:
 	if ( $(call flat_summary,$$copy,func.SS) ) > $$copy/summary.log 2>&1; then \
 	  echo "check-flat-fails: garbled-line was not refused"; exit 1; fi; \
 	grep "unparsed line" $$copy/summary.log | sed 's/^/  /'; \
-	grep -q "unparsed line: func   SS   hold   pass     0\.[0-9]* ps " $$copy/summary.log || \
+	grep -q "unparsed line: func    SS   hold   pass     0\.[0-9]* ps " $$copy/summary.log || \
 	  { echo "check-flat-fails: garbled-line ended without the expected reason"; cat $$copy/summary.log; exit 1; }
+	@copy=$(FLAT_DIR)/faults/absent-result; rm -rf $$copy; mkdir -p $$copy; \
+	cp $(FLAT_DIR)/faults/tight-clock/func.SS.txt $(FLAT_DIR)/faults/tight-clock/func.SS.rpt $$copy/; \
+	sed -i 's/ setup  FAIL  / setup  pass  /' $$copy/func.SS.txt; echo 0 > $$copy/func.SS.status; \
+	echo "check-flat-fails: absent-result, func.SS capture.SS"; \
+	if ( $(call flat_summary,$$copy,func.SS capture.SS) ) > $$copy/summary.log 2>&1; then \
+	  echo "check-flat-fails: absent-result was not refused"; exit 1; fi; \
+	grep "^capture\|^flat-timing: capture" $$copy/summary.log | sed 's/^/  /'; \
+	grep -Eq "^capture +SS +error +FAIL +no result$$" $$copy/summary.log && \
+	  ! grep -q "^flat-timing: func.SS" $$copy/summary.log || \
+	  { echo "check-flat-fails: absent-result ended without the expected reason"; cat $$copy/summary.log; exit 1; }
+	@for fault in missing-mode missing-sdc; do \
+	  echo "check-flat-fails: mode check, $$fault"; \
+	  if ( $(call flat_modes,$(FLAT_DIR)/faults/$$fault/mfsr.toml) ) > $(FLAT_DIR)/faults/$$fault/modes.log 2>&1; then \
+	    echo "check-flat-fails: the mode check took $$fault"; exit 1; fi; \
+	  sed 's/^/  /' $(FLAT_DIR)/faults/$$fault/modes.log; \
+	done
+	@grep -q "names the modes func shift, flat timing needs" $(FLAT_DIR)/faults/missing-mode/modes.log
+	@grep -q "constraints/mfsr.absent.sdc of capture is missing" $(FLAT_DIR)/faults/missing-sdc/modes.log
 	@echo "check-flat-fails: every fault was refused"

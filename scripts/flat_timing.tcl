@@ -24,7 +24,7 @@ proc fail {text} {
   puts $::report "FAIL $text"
   close $::report
   set channel [open $::out.txt a]
-  puts $channel [format "%-6s %-3s  error  FAIL  %s" $::mode $::corner $text]
+  puts $channel [format "%-7s %-3s  error  FAIL  %s" $::mode $::corner $text]
   close $channel
   exit 1
 }
@@ -115,6 +115,15 @@ proc figure {run check} {
     fail "no $name in $run/report.json"
   }
   return [dict get $facts figures $name]
+}
+
+# A mode that the configuration leaves out, or whose SDC is gone, would
+# otherwise be judged against whatever the runs happen to hold.
+if {![llength $modesdc]} {
+  fail "the top's configuration gives no SDC for the $mode mode"
+}
+foreach path $modesdc {
+  need [file join $root $path]
 }
 
 set top  [run_settings $top_run]
@@ -508,7 +517,7 @@ foreach {check side} {setup max hold min} {
   if {$slack < 0} {
     set negative 1
   }
-  set line [format "%-6s %-3s  %-5s  %-4s  %9.4f  %9.4f  %9.4f  %5d  %s <- %s" $mode $corner $check $verdict \
+  set line [format "%-7s %-3s  %-5s  %-4s  %9.4f  %9.4f  %9.4f  %5d  %s <- %s" $mode $corner $check $verdict \
     $slack [figure $top_run $check] [figure $lane_run $check] [dict get $over $side] $end $start]
   puts $results $line
   puts "flat timing: $line"

@@ -61,7 +61,7 @@ $(HANDOFF_TARGETS): handoff-%:
 	PNR_THREADS=$(HANDOFF_THREADS) HANDOFF_DB=$(HANDOFF_DB_$*).odb HANDOFF_DESIGN=$* HANDOFF_OUT=$(HANDOFF)/$* \
 	  $(PNR) -exit scripts/write_netlists.tcl > $(HANDOFF_LOGS)/$*/netlists.log 2>&1 || \
 	  { tail -n 20 $(HANDOFF_LOGS)/$*/netlists.log; exit 1; }
-	@for mode in func shift; do \
+	@for mode in func shift capture; do \
 	  echo "$* constraints, $$mode mode"; \
 	  PNR_THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(HANDOFF_FLOW_$*) HANDOFF_MODE=$$mode \
 	    HANDOFF_DB=$(HANDOFF_DB_$*).odb HANDOFF_SPEF=$(HANDOFF)/$*/$*_slow.spef HANDOFF_OUT=$(HANDOFF)/$* \

@@ -37,6 +37,19 @@ modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.075, 0.075]
 
+# Scan capture, stuck-at, at the shift clock
+[[timing.clock]]
+name           = ["merge_clk"]
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = ["fabric_clk"]
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.075, 0.075]
+
 # Input stream
 [[timing.port]]
 name      = ["s_axis_*"]
@@ -75,7 +88,7 @@ load_ff    = 5.0
 
 [[timing.port]]
 name       = ["*"]
-modes      = ["shift"]
+modes      = ["shift", "capture"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver     = "BUFx4_ASAP7_75t_R"

@@ -28,6 +28,10 @@ sdc  = ["constraints/mfsr.func.sdc"]
 name = "shift"
 sdc  = ["constraints/mfsr.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/mfsr.capture.sdc"]
+
 # ------------------------------------------------------------------
 # Hardened lane and macros
 # ------------------------------------------------------------------
@@ -173,11 +177,6 @@ reason = "scan chains are stitched after global placement"
 # ------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------
-[[allow]]
-what   = "constant_output"
-names  = ["ahb_hreadyout", "ahb_hresp"]
-reason = "the register block has no wait states and answers every transfer OKAY"
-
 [[allow]]
 what   = "constant_output"
 names  = ["m_axis_tdata[108]", "m_axis_tdata[109]", "m_axis_tdata[110]", "m_axis_tdata[111]", "m_axis_tdata[112]", "m_axis_tdata[113]", "m_axis_tdata[114]", "m_axis_tdata[115]", "m_axis_tdata[116]", "m_axis_tdata[117]", "m_axis_tdata[118]", "m_axis_tdata[119]", "m_axis_tdata[120]", "m_axis_tdata[121]", "m_axis_tdata[122]", "m_axis_tdata[123]", "m_axis_tdata[124]", "m_axis_tdata[125]", "m_axis_tdata[126]", "m_axis_tdata[127]"]

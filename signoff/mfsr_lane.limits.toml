@@ -30,6 +30,13 @@ modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
 
+# Scan capture, stuck-at, at the shift clock
+[[timing.clock]]
+name           = ["merge_clk"]
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # Outline fixed at RTL freeze: 206.01 x 73.44 um die, 52% starting utilization
 [[goal]]
 figure = "die_area_um2"

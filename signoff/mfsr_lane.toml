@@ -24,25 +24,21 @@ sdc  = ["constraints/mfsr_lane.func.sdc"]
 name = "shift"
 sdc  = ["constraints/mfsr_lane.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/mfsr_lane.capture.sdc"]
+
 # ------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------
 # Every lane port is registered beside its pin and the top drives or
-# receives it from a flip-flop across up to 220 um of M6, so the top
-# keeps 60% of the period on each side.
+# reads it from a flip-flop across up to 220 um of M6, so the top keeps
+# 60% of the period on each side, in every mode.
 [[timing.port]]
 name       = ["*"]
-modes      = ["func"]
+modes      = ["func", "shift", "capture"]
 input_pct  = [0.0, 60.0]
 output_pct = [0.0, 60.0]
-driver     = "BUFx4_ASAP7_75t_R"
-load_ff    = 5.0
-
-[[timing.port]]
-name       = ["*"]
-modes      = ["shift"]
-input_pct  = [0.0, 40.0]
-output_pct = [0.0, 40.0]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5.0
 
