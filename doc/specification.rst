@@ -299,9 +299,10 @@ Bits       Field      Meaning
 The AHB-Lite slave on ``fabric_clk`` has zero wait states and answers OKAY
 to every listed register. Every register is a 32-bit word. Sub-word writes
 write the whole word, reads of an unlisted address return 0 and writes to
-one are ignored. Release 1.0 answers an unlisted address OKAY. Release 1.1
-gives it the two-cycle ERROR response, with both outputs from flip-flops,
-and is made as an ECO on the routed release 1.0 top.
+one are ignored. An unlisted address gets the two-cycle ERROR response,
+with both outputs from flip-flops. Release 1.0 answered it OKAY, release
+1.1 added the response as an ECO on the routed release 1.0 top, and
+release 2.0 holds it in the RTL.
 
 ==========  =================  ======  ========================================
 Offset      Name               Access  Fields
@@ -409,8 +410,8 @@ Reset               Effect                                               Minimum
 ==================  ===================================================  ====================
 
 Each reset synchronizer has two flip-flops. During a fabric reset
-``ahb_hreadyout`` is high and ``ahb_hresp`` low (in release 1.1 from the
-first ``fabric_clk`` edge of the reset), ``ahb_hrdata`` is 0 and transfers
+``ahb_hreadyout`` is high and ``ahb_hresp`` low (from the first
+``fabric_clk`` edge of the reset), ``ahb_hrdata`` is 0 and transfers
 are ignored, and
 the first address phase after the release is served from the third
 ``fabric_clk`` edge after ``fabric_rst_n`` rises. An earlier transfer is
@@ -1080,3 +1081,87 @@ between the clocks therefore keep their functional bound of 952 ps in
 capture, with no hold check, as in func. A capture in one domain still
 samples the other domain's flip-flops as they were shifted in, so the
 logic of every crossing is tested.
+
+16. Spare cells
+===============
+
+Both levels carry groups of spare cells, so that a later change can be
+made in the metal layers alone. A group holds the sixteen RVT cells of the
+approved list given below. The kit has no two-input multiplexer, so an
+AO22 with one of the inverters stands for one.
+
+========  ========================  =====================================
+Role      Cell                      Use in a change
+========  ========================  =====================================
+dff0      ``SDFHx1_ASAP7_75t_R``    scan flip-flop, output inverted
+dff1      ``SDFHx1_ASAP7_75t_R``    scan flip-flop, output inverted
+nand2     ``NAND2x1_ASAP7_75t_R``   two-input gate
+nor2      ``NOR2x1_ASAP7_75t_R``    two-input gate
+and2      ``AND2x2_ASAP7_75t_R``    two-input gate
+or2       ``OR2x2_ASAP7_75t_R``     two-input gate
+xor2      ``XOR2x1_ASAP7_75t_R``    comparison, parity
+inv0      ``INVx1_ASAP7_75t_R``     inverter, multiplexer select
+inv1      ``INVx1_ASAP7_75t_R``     inverter
+buf0      ``BUFx2_ASAP7_75t_R``     buffer, delay for hold
+buf1      ``BUFx2_ASAP7_75t_R``     buffer, delay for hold
+ao22      ``AO22x1_ASAP7_75t_R``    multiplexer with ``inv0``
+oa22      ``OA22x2_ASAP7_75t_R``    complex gate
+ao21      ``AO21x1_ASAP7_75t_R``    complex gate
+tielo     ``TIELOx1_ASAP7_75t_R``   ties every input of the group
+tiehi     ``TIEHIx1_ASAP7_75t_R``   constant 1 for a change
+========  ========================  =====================================
+
+A cell is named ``spare_<group>_<role>``, for example ``spare_band3_xor2``.
+Every logic input and both flip-flop data inputs are tied to the group's
+tie-low cell, and the logic outputs are left open. The gates and the tie
+net are kept from timing repair (dont_touch). The flip-flops are not,
+because the clock tree must hang them on a leaf. Each takes the clock net
+of the nearest functional flip-flop of its domain before the tree is
+built, so it shares the gated branch and insertion delay of the unit
+beside it, its scan enable is ``scan_en``, and it is stitched into the
+chain of its region by the same location rule as every other scan
+flip-flop. A flip-flop taken into a change keeps its chain whole.
+
+The groups are placed after global placement and legalized with the other
+cells. Each group's site is found from the placed layout as listed below,
+and every cell of a group lies within 10 um of its site.
+
+======  ================  ======  ============================================
+Level   Groups            Clock   Site
+======  ================  ======  ============================================
+lane    ``band0`` to      merge   grid of 8 columns by 2 rows over the
+        ``band15``                standard-cell band (the core below the SRAM
+                                  row and west of the record SRAM): column
+                                  ``i`` at ``(i + 0.5) / 8`` of its width,
+                                  rows at 0.25 and 0.6 of its height, group
+                                  ``8 x row + i``
+lane    ``mouth0`` to     merge   the four SRAM channels from west to east,
+        ``mouth3``                4 um below the SRAM row, beside the window
+                                  fetcher's control logic
+top     ``west0`` to      merge   grid of 2 columns by 4 rows over the west
+        ``west7``                 strip, columns at 1/4 and 3/4 of its width,
+                                  rows at 1/8 to 7/8 of the core height,
+                                  group ``2 x row + column``
+top     ``east0`` to      merge   the same grid over the east strip
+        ``east7``
+top     ``regblock0`` to  fabric  centroids of the register block's cells in
+        ``regblock2``             three parts from west to east, where
+                                  interface changes land (chain 55)
+top     ``gate0`` to      merge   4 um east of lane clock gate
+        ``gate5``                 ``u_lane_gate<k>``, at the lane-gate corner
+                                  of its channel (within 15 um of the gate)
+======  ================  ======  ============================================
+
+A group covers 1.94 um2. A lane holds 20 groups (320 cells, 40
+flip-flops) and the top 25 groups (400 cells, 50 flip-flops), about 1% of
+the lane's cells and 1.8% of the top's. The synthesized netlists hold no
+spares, so the starting utilization of section 10.3 is measured without
+them. With its spares the lane's starting utilization of 52.17% becomes
+52.62% (38.8 um2 more on 8,551 um2 of free core). The routed cell counts
+and the SLVT share include the spares.
+
+A metal-only change uses only these cells. It disconnects the inputs it
+needs from the tie net, connects them and the outputs to the changed
+logic, and keeps every cell in its place. A flip-flop taken into the
+change keeps its clock, scan enable and chain connections, and its data
+input moves from the tie to the new logic.

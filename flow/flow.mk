@@ -30,7 +30,7 @@ export PNR_DIR LANE_NETLIST TOP_NETLIST PNR_THREADS
 
 PNR_VERSION = $(shell $(PNR) -version 2>&1 | head -n 1)
 
-FLOW_COMMON := flow/common/settings.tcl flow/common/checks.tcl flow/common/scan.tcl
+FLOW_COMMON := flow/common/settings.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/spares.tcl
 LANE_FLOW   := flow/lane/config.tcl $(FLOW_COMMON)
 TOP_FLOW    := flow/top/config.tcl $(FLOW_COMMON)
 
@@ -97,7 +97,7 @@ $(LANE_VIEWS) &: $(STAMPS)/lane-abstract.sha
 
 cts-lane:   $(LANE_DIR)/4_cts.odb
 route-lane: $(LANE_DIR)/5_route.odb
-final-lane: $(LANE_DIR)/6_final.odb $(LANE_ROUTED_VIEWS) $(LANE_FINAL)/mfsr_lane.gds $(LANE_FINAL)/mfsr_lane.png
+final-lane: $(LANE_DIR)/6_final.odb $(LANE_ROUTED_VIEWS) $(LANE_FINAL)/mfsr_lane.gds $(LANE_FINAL)/mfsr_lane.png $(LANE_FINAL)/mfsr_lane_spares.png
 lane:       final-lane
 
 STAMP_INPUTS_lane-cts      = flow/lane/4_cts.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_DIR)/3_place.odb
@@ -167,6 +167,23 @@ $(LANE_FINAL)/mfsr_lane.png: $(STAMPS)/picture-final.sha
 	@rm -f $(@:.png=.full.png)
 	@echo "picture $@, $$(stat -c %s $@) bytes"
 
+# The spare groups are drawn in a colour of their own, without signal
+# wires, to show where the specification puts them.
+STAMP_INPUTS_picture-lane-spares   = scripts/layout_picture.tcl $(LANE_DIR)/6_final.def
+STAMP_SETTINGS_picture-lane-spares = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN) mark spare_*
+
+$(STAMPS)/picture-lane-spares.sha: $(LANE_DIR)/6_final.odb
+
+$(LANE_FINAL)/mfsr_lane_spares.png: $(STAMPS)/picture-lane-spares.sha
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_KIT=$(KIT) PICTURE_WIDTH=$(PICTURE_DRAWN) PICTURE_MARK='spare_*' \
+	  PICTURE_DEF=$(LANE_DIR)/6_final.def PICTURE_PNG=$(@:.png=.full.png) \
+	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(LANE_DIR)/logs/picture_spares.log 2>&1 || \
+	  { tail -n 20 $(LANE_DIR)/logs/picture_spares.log; exit 1; }
+	$(MAGICK) $(@:.png=.full.png) -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$@
+	@rm -f $(@:.png=.full.png)
+	@echo "picture $@, $$(stat -c %s $@) bytes"
+
 # ------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------
@@ -228,15 +245,36 @@ $(PNR_DIR)/%/3_place.png: $(STAMPS)/picture-%.sha
 # Checks
 # ------------------------------------------------------------------
 
-check-floorplan: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
+# A copy of a good DEF with one spare group broken must fail, and on
+# that group: arguments are the case, level, good DEF, fault, group and
+# further check options.
+define refuse_spare_fault
+	@mkdir -p $(PNR_DIR)/faults
+	$(PYTHON) tests/cases/spare_fault.py $(3) $(PNR_DIR)/faults/$(1).def $(4)
+	@if $(PYTHON) scripts/check_floorplan.py $(2) --kit $(KIT) --pnr $(PNR_DIR) $(6) \
+	  --placed $(PNR_DIR)/faults/$(1).def > $(PNR_DIR)/faults/$(1).log; then \
+	  echo "check-floorplan: $(1) was not refused"; exit 1; fi
+	@grep "miss: spare group $(5) " $(PNR_DIR)/faults/$(1).log || \
+	  { echo "check-floorplan: $(1) was refused, but not on spare group $(5)"; \
+	    tail -n 5 $(PNR_DIR)/faults/$(1).log; exit 1; }
+endef
+
+# Spare groups are checked where the layout is placed and again where it
+# is finished, since the tree and repair stages may move their flip-flops.
+check-floorplan: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb $(LANE_DIR)/6_final.def $(TOP_DIR)/7_eco.def
 	$(PYTHON) scripts/check_floorplan.py lane --kit $(KIT) --pnr $(PNR_DIR)
 	$(PYTHON) scripts/check_floorplan.py top --kit $(KIT) --pnr $(PNR_DIR)
+	$(PYTHON) scripts/check_floorplan.py lane --kit $(KIT) --pnr $(PNR_DIR) --placed $(LANE_DIR)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py top --kit $(KIT) --pnr $(PNR_DIR) --placed $(TOP_DIR)/7_eco.def
 	! $(PYTHON) scripts/check_floorplan.py lane --kit $(KIT) --pnr $(PNR_DIR) --placed tests/cases/lane_rotated_sram.def
+	$(call refuse_spare_fault,lane_spare_moved,lane,$(LANE_DIR)/3_place.def,--move mouth2 12 0,mouth2)
+	$(call refuse_spare_fault,top_spare_removed,top,$(TOP_DIR)/3_place.def,--remove spare_regblock1_xor2,regblock1)
 
 # CI stops after the lane's global placement, and checks it there
 check-floorplan-global: $(LANE_DIR)/2_place_global.odb check-stage-fails
 	$(PYTHON) scripts/check_floorplan.py lane --kit $(KIT) --pnr $(PNR_DIR) --global --placed $(LANE_DIR)/2_place_global.def
 	! $(PYTHON) scripts/check_floorplan.py lane --kit $(KIT) --pnr $(PNR_DIR) --placed tests/cases/lane_rotated_sram.def
+	$(call refuse_spare_fault,lane_global_spare_removed,lane,$(LANE_DIR)/2_place_global.def,--remove spare_band5_xor2,band5,--global)
 
 # Each stage check is run once on a lane floorplan with one fault put in,
 # and must refuse it. The lane's floorplan stage must also stop on an

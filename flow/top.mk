@@ -11,13 +11,14 @@ TOP_STAGE_ENV        = PNR_THREADS=$(TOP_THREADS) LANE_FINAL=$(LANE_FINAL) ROUTE
 TOP_LANE_VIEWS       = $(LANE_ROUTED_VIEWS)
 TOP_VIEWS           := $(TOP_FINAL)/mfsr.lef $(TOP_FINAL)/mfsr_slow.lib $(TOP_FINAL)/mfsr_typical.lib $(TOP_FINAL)/mfsr_fast.lib
 TOP_SHIFT_SDC       := constraints/mfsr.shift.sdc
+TOP_CAPTURE_SDC     := constraints/mfsr.capture.sdc
 
 .PHONY: cts-top route-top eco-top final-top top
 
 cts-top:   $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_DIR)/5_route.odb
 eco-top:   $(TOP_DIR)/7_eco.odb
-final-top: eco-top $(TOP_FINAL)/mfsr.gds $(TOP_FINAL)/mfsr.png $(TOP_VIEWS)
+final-top: eco-top $(TOP_FINAL)/mfsr.gds $(TOP_FINAL)/mfsr.png $(TOP_FINAL)/mfsr_spares.png $(TOP_VIEWS)
 top:       final-top
 
 # ------------------------------------------------------------------
@@ -74,13 +75,13 @@ $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 # Hold ECO
 # ------------------------------------------------------------------
 
-# The ECO times the routed top in both modes and repairs hold where it
+# The ECO times the routed top in every mode and repairs hold where it
 # is short. Where nothing is short it changes nothing, but it still
 # writes the database, the routed netlist and the extracted SPEF from
 # which the GDS and the views are made.
-STAMP_INPUTS_top-eco   = flow/top/7_eco.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ROUTER_SETTINGS) \
+STAMP_INPUTS_top-eco   = flow/top/7_eco.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) $(TOP_ROUTER_SETTINGS) \
                          $(TOP_LANE_VIEWS) $(TOP_DIR)/6_final.odb
-STAMP_SETTINGS_top-eco = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast, modes func shift
+STAMP_SETTINGS_top-eco = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast, modes func shift capture
 
 $(STAMPS)/top-eco.sha: $(TOP_DIR)/6_final.odb
 
@@ -147,6 +148,21 @@ $(TOP_FINAL)/mfsr.png: $(STAMPS)/picture-top-final.sha
 	  PICTURE_BLOCKS=$(LANE_FINAL)/mfsr_lane.lef PICTURE_DEF=$(TOP_DIR)/7_eco.def PICTURE_PNG=$(@:.png=.full.png) \
 	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1 || \
 	  { tail -n 20 $(TOP_DIR)/logs/picture_final.log; exit 1; }
+	$(MAGICK) $(@:.png=.full.png) -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$@
+	@rm -f $(@:.png=.full.png)
+	@echo "picture $@, $$(stat -c %s $@) bytes"
+
+STAMP_INPUTS_picture-top-spares   = scripts/layout_picture.tcl $(TOP_DIR)/7_eco.def $(LANE_FINAL)/mfsr_lane.lef
+STAMP_SETTINGS_picture-top-spares = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN) mark spare_*
+
+$(STAMPS)/picture-top-spares.sha: $(TOP_DIR)/7_eco.odb
+
+$(TOP_FINAL)/mfsr_spares.png: $(STAMPS)/picture-top-spares.sha
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_KIT=$(KIT) PICTURE_WIDTH=$(PICTURE_DRAWN) PICTURE_MARK='spare_*' \
+	  PICTURE_BLOCKS=$(LANE_FINAL)/mfsr_lane.lef PICTURE_DEF=$(TOP_DIR)/7_eco.def PICTURE_PNG=$(@:.png=.full.png) \
+	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(TOP_DIR)/logs/picture_spares.log 2>&1 || \
+	  { tail -n 20 $(TOP_DIR)/logs/picture_spares.log; exit 1; }
 	$(MAGICK) $(@:.png=.full.png) -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$@
 	@rm -f $(@:.png=.full.png)
 	@echo "picture $@, $$(stat -c %s $@) bytes"

@@ -39,10 +39,46 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 ORIENT = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180",
           "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
 
+# Spare group contents by role, named spare_<region><n>_<role>
+SPARE_ROLES = {
+    "dff0":  "SDFHx1_ASAP7_75t_R",
+    "dff1":  "SDFHx1_ASAP7_75t_R",
+    "nand2": "NAND2x1_ASAP7_75t_R",
+    "nor2":  "NOR2x1_ASAP7_75t_R",
+    "and2":  "AND2x2_ASAP7_75t_R",
+    "or2":   "OR2x2_ASAP7_75t_R",
+    "xor2":  "XOR2x1_ASAP7_75t_R",
+    "inv0":  "INVx1_ASAP7_75t_R",
+    "inv1":  "INVx1_ASAP7_75t_R",
+    "buf0":  "BUFx2_ASAP7_75t_R",
+    "buf1":  "BUFx2_ASAP7_75t_R",
+    "ao22":  "AO22x1_ASAP7_75t_R",
+    "oa22":  "OA22x2_ASAP7_75t_R",
+    "ao21":  "AO21x1_ASAP7_75t_R",
+    "tielo": "TIELOx1_ASAP7_75t_R",
+    "tiehi": "TIEHIx1_ASAP7_75t_R",
+}
+# The spare flip-flops are not dont_touch, so timing repair may resize
+# them. The larger drive is accepted and reported.
+SPARE_FLOP_RESIZED = ("SDFHx2_ASAP7_75t_R",)
+
+# Spare sites and their reach, in um
+SPARE_REACH           = 10.0
+SPARE_GATE_REACH      = 15.0
+SPARE_BLOCK_SLACK     = 2.0
+SPARE_BAND_COLUMNS    = 8
+SPARE_BAND_ROWS       = (0.25, 0.6)
+SPARE_MOUTHS          = 4
+SPARE_MOUTH_DEPTH     = 4.0
+SPARE_STRIP_ROWS      = 4
+SPARE_REGBLOCK_GROUPS = 3
+LANES                 = 6
+
 
 class Misses:
     def __init__(self):
         self.items = []
+        self.notes = []
 
     def check(self, condition, message):
         if not condition:
@@ -278,8 +314,8 @@ def check_halos(design, sizes, classes, macros, halo, misses):
     misses.check(intruders == 0, "%d cells inside the %.2f um macro keep-out" % (intruders, halo))
 
 
-def utilization(design, sizes, classes, core):
-    cells = 0.0
+def utilization(design, sizes, classes, core, extra=0.0):
+    cells = extra
     blocks = 0.0
     for component in design["components"].values():
         width, height = sizes[component[0]]
@@ -298,6 +334,165 @@ def check_outline(floorplan, placed, settings, misses):
         misses.check(all(abs(a - b) < EPSILON for a, b in zip(design["die"], die)),
                      "die %s after %s, not the fixed %s" % (design["die"], stage, die))
     return tuple(numbers(settings, "core_area", 4))
+
+
+# ------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------
+
+# A site is either a point that every cell centre of the group must lie
+# near, or a box that holds every cell.
+def point_site(x, y, reach):
+    return {"point": (x, y), "reach": reach}
+
+
+def box_site(box, slack):
+    return {"box": box, "reach": slack}
+
+
+def beyond_site(site, box):
+    x = (box[0] + box[2]) / 2.0
+    y = (box[1] + box[3]) / 2.0
+    if "point" in site:
+        return ((x - site["point"][0]) ** 2 + (y - site["point"][1]) ** 2) ** 0.5 - site["reach"]
+    area = site["box"]
+    return max(area[0] - box[0], box[2] - area[2], area[1] - box[1], box[3] - area[3]) - site["reach"]
+
+
+def describe_site(site):
+    if "point" in site:
+        return "more than %.1f um from its site (%.2f, %.2f)" % ((site["reach"],) + site["point"])
+    return "more than %.1f um outside its box (%.2f, %.2f) (%.2f, %.2f)" % ((site["reach"],) + tuple(site["box"]))
+
+
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def spare_area(design, sizes):
+    area = 0.0
+    for name, component in design["components"].items():
+        if plain_name(name).startswith("spare_"):
+            width, height = sizes[component[0]]
+            area += width * height
+    return area
+
+
+# Bounding box of the placed instances below one hierarchical name
+def cells_under(design, sizes, prefix):
+    boxes = [box_of(component, sizes) for name, component in design["components"].items()
+             if component[1] is not None and re.match(re.escape(prefix) + r"[./]", plain_name(name))]
+    if not boxes:
+        return None
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def check_spares(design, sizes, sites, misses):
+    components = design["components"]
+    members = {}
+    strays = []
+    for name in components:
+        plain = plain_name(name)
+        if not plain.startswith("spare_"):
+            continue
+        match = re.match(r"spare_([a-z]+\d+)_(\w+)$", plain)
+        if not match or match.group(1) not in sites or match.group(2) not in SPARE_ROLES:
+            strays.append(plain)
+            continue
+        members.setdefault(match.group(1), {})[match.group(2)] = name
+    misses.check(not strays, "%d spare instances in no expected group, such as %s" % (len(strays), strays[:3]))
+
+    found = 0
+    for group, site in sites.items():
+        cells = members.get(group, {})
+        if not misses.check(cells, "spare group %s is missing" % group):
+            continue
+        if not misses.check(site, "spare group %s has no site, since its region was not found" % group):
+            continue
+        clean = True
+        absent = [role for role in SPARE_ROLES if role not in cells]
+        clean &= misses.check(not absent, "spare group %s lacks %s" % (group, " ".join(absent)))
+        far = []
+        for role, name in sorted(cells.items()):
+            master, x = components[name][:2]
+            if master != SPARE_ROLES[role]:
+                resized = role.startswith("dff") and master in SPARE_FLOP_RESIZED
+                clean &= misses.check(resized, "spare_%s_%s is %s, not %s" % (group, role, master, SPARE_ROLES[role]))
+                if resized:
+                    misses.notes.append("spare_%s_%s resized to %s" % (group, role, master))
+            if not misses.check(x is not None, "spare_%s_%s is not placed" % (group, role)):
+                clean = False
+                continue
+            excess = beyond_site(site, box_of(components[name], sizes))
+            if excess > EPSILON:
+                far.append(excess + site["reach"])
+        clean &= misses.check(not far, "spare group %s has %d cells %s, the farthest at %.2f um" %
+                              (group, len(far), describe_site(site), max(far + [0.0])))
+        found += clean
+    return found
+
+
+# Band of 8 by 2 groups south of the SRAM row and west of the record
+# SRAM, and one group at the mouth of each pair's channel.
+def lane_spare_sites(placed, sizes, frames, records, core, misses):
+    components = placed["components"]
+    sites = {"band%d" % index: None for index in range(SPARE_BAND_COLUMNS * len(SPARE_BAND_ROWS))}
+    sites.update({"mouth%d" % index: None for index in range(SPARE_MOUTHS)})
+    if not misses.check(len(frames) == 8 and len(records) == 1, "spare sites need the SRAM row and the record SRAM"):
+        return sites
+
+    frame_boxes = [box_of(components[name], sizes) for name in frames]
+    row_bottom = min(box[1] for box in frame_boxes)
+    band_west = core[0]
+    band_south = core[1]
+    band_width = box_of(components[records[0]], sizes)[0] - band_west
+    band_height = row_bottom - band_south
+    for row, fraction in enumerate(SPARE_BAND_ROWS):
+        for column in range(SPARE_BAND_COLUMNS):
+            x = band_west + (column + 0.5) * band_width / SPARE_BAND_COLUMNS
+            y = band_south + fraction * band_height
+            sites["band%d" % (row * SPARE_BAND_COLUMNS + column)] = point_site(x, y, SPARE_REACH)
+
+    for index, (west, east) in enumerate(zip(frame_boxes[0::2], frame_boxes[1::2])):
+        x = (west[2] + east[0]) / 2.0
+        sites["mouth%d" % index] = point_site(x, row_bottom - SPARE_MOUTH_DEPTH, SPARE_REACH)
+    return sites
+
+
+# Strips west and east of the lanes on a grid of 2 by 4, the register
+# block, and each lane clock gate.
+def top_spare_sites(placed, sizes, boxes, core, misses):
+    sites = {}
+    misses.check(boxes, "spare sites need the lanes")
+    lanes_west = min((box[0] for box in boxes.values()), default=None)
+    lanes_east = max((box[2] for box in boxes.values()), default=None)
+    core_height = core[3] - core[1]
+    for strip, west, east in (("west", core[0], lanes_west), ("east", lanes_east, core[2])):
+        for row in range(SPARE_STRIP_ROWS):
+            for column in range(2):
+                site = None
+                if boxes:
+                    x = west + (0.25 + 0.5 * column) * (east - west)
+                    y = core[1] + (row + 0.5) / SPARE_STRIP_ROWS * core_height
+                    site = point_site(x, y, SPARE_REACH)
+                sites["%s%d" % (strip, row * 2 + column)] = site
+
+    regblock = cells_under(placed, sizes, "u_regblock")
+    misses.check(regblock, "no u_regblock cells for the register block's spare groups")
+    for index in range(SPARE_REGBLOCK_GROUPS):
+        sites["regblock%d" % index] = box_site(regblock, SPARE_BLOCK_SLACK) if regblock else None
+
+    for index in range(LANES):
+        name = "u_lane_gate%d" % index
+        component = placed["components"].get(name)
+        gate = box_of(component, sizes) if component and component[1] is not None else cells_under(placed, sizes, name)
+        misses.check(gate, "no lane clock gate %s" % name)
+        sites["gate%d" % index] = None
+        if gate:
+            sites["gate%d" % index] = point_site((gate[0] + gate[2]) / 2.0, (gate[1] + gate[3]) / 2.0,
+                                                 SPARE_GATE_REACH)
+    return sites
 
 
 # ------------------------------------------------------------------
@@ -365,7 +560,12 @@ def check_lane(floorplan, placed, sizes, classes, settings, misses):
     flops = check_scan(placed, misses)
     chains = check_chains(placed, misses, CHAIN_MAX)
     misses.check(chains == 8, "%d lane chains, not 8" % chains)
-    return "utilization %.2f%%, %d scan flops on %d chains" % (start, flops, chains)
+
+    sites = lane_spare_sites(placed, sizes, frames, records, core, misses)
+    groups = check_spares(placed, sizes, sites, misses)
+    with_spares = utilization(floorplan, sizes, classes, core, spare_area(placed, sizes))
+    return ("utilization %.2f%% (%.2f%% with spares), %d scan flops on %d chains, %d of %d spare groups" %
+            (start, with_spares, flops, chains, groups, len(sites)))
 
 
 # ------------------------------------------------------------------
@@ -374,7 +574,7 @@ def check_lane(floorplan, placed, sizes, classes, settings, misses):
 
 def check_top(floorplan, placed, sizes, classes, settings, misses):
     halo = float(settings["lane_halo"])
-    check_outline(floorplan, placed, settings, misses)
+    core = check_outline(floorplan, placed, settings, misses)
     die = placed["die"]
     ratio = (die[2] - die[0]) / (die[3] - die[1])
     misses.check(abs(ratio - 2.0) < 0.01, "die ratio %.3f, not 2:1" % ratio)
@@ -436,7 +636,11 @@ def check_top(floorplan, placed, sizes, classes, settings, misses):
     check_layers(placed, settings, TOP_TOP_LAYER, misses)
     flops = check_scan(placed, misses)
     chains = check_chains(placed, misses, CHAIN_MAX)
-    return "die %.1f x %.1f um, %d scan flops on %d chains" % (die[2] - die[0], die[3] - die[1], flops, chains)
+
+    sites = top_spare_sites(placed, sizes, boxes, core, misses)
+    groups = check_spares(placed, sizes, sites, misses)
+    return ("die %.1f x %.1f um, %d scan flops on %d chains, %d of %d spare groups" %
+            (die[2] - die[0], die[3] - die[1], flops, chains, groups, len(sites)))
 
 
 # ------------------------------------------------------------------
@@ -493,6 +697,8 @@ def main():
     else:
         summary = check_top(floorplan, placed, sizes, classes, settings, misses)
 
+    for item in misses.notes:
+        print("check_floorplan: note: %s" % item)
     for item in misses.items:
         print("check_floorplan: miss: %s" % item)
     verdict = "FAIL" if misses.items else "PASS"

@@ -122,8 +122,8 @@ proc verilog_modules {text} {
   return $modules
 }
 
-# Returns {cell count ..} of the COMPONENTS section of a DEF.
-proc def_counts {text} {
+# Returns the declared count and the body of the COMPONENTS section
+proc def_components {text} {
   if {![regexp -indices {(?n)^\s*COMPONENTS\s+(\d+)\s*;} $text header declared]} {
     error "no COMPONENTS section"
   }
@@ -131,18 +131,40 @@ proc def_counts {text} {
   if {![regexp -indices -start $start {(?n)^\s*END\s+COMPONENTS} $text ending]} {
     error "COMPONENTS has no END"
   }
-  set body [string range $text $start [lindex $ending 0]]
+  return [list [string range $text {*}$declared] [string range $text $start [lindex $ending 0]]]
+}
+
+# Returns {cell count ..} of the COMPONENTS section of a DEF.
+proc def_counts {text} {
+  lassign [def_components $text] expected body
   set counts [dict create]
   set found 0
   foreach {whole cell} [regexp -all -inline {(?n)^\s*-\s+\S+\s+(\S+)} $body] {
     dict incr counts $cell
     incr found
   }
-  set expected [string range $text {*}$declared]
   if {$found != $expected} {
     error "COMPONENTS declares $expected instances and lists $found"
   }
   return $counts
+}
+
+# Returns {instance cell ..} of every spare cell, named spare_*. Only a
+# flat netlist or a DEF holds them, so names inside modules are not
+# expanded.
+proc spare_cells {text is_def} {
+  set spares [dict create]
+  if {$is_def} {
+    set body [lindex [def_components $text] 1]
+    foreach {whole instance cell} [regexp -all -inline {(?n)^\s*-\s+\\?(spare_\S+)\s+(\S+)} $body] {
+      dict set spares [string map {\\ ""} $instance] $cell
+    }
+  } else {
+    foreach {whole cell instance} [regexp -all -inline {(?n)^\s*([A-Za-z_][\w$]*)\s+\\?(spare_[^\s(]+)\s*\(} $text] {
+      dict set spares $instance $cell
+    }
+  }
+  return $spares
 }
 
 # Cell counts of the top module, with every level of hierarchy below it
@@ -169,6 +191,7 @@ if {[regexp {\.def(\.gz)?$} $source]} {
   if {[catch {def_counts $text} counts]} {
     fail "$source: $counts"
   }
+  set spares [spare_cells $text 1]
 } elseif {[regexp {\.v(\.gz)?$} $source]} {
   if {[catch {verilog_modules $text} modules]} {
     fail "$source: $modules"
@@ -180,6 +203,7 @@ if {[regexp {\.def(\.gz)?$} $source]} {
     fail "$source: module $top not found"
   }
   set counts [expand $modules $top]
+  set spares [spare_cells $text 0]
 } else {
   fail "$source: neither a Verilog netlist (.v) nor a DEF (.def)"
 }
@@ -222,6 +246,17 @@ if {$logic == 0} {
   fail "$source: no standard cell found"
 }
 
+# Spare cells are counted in every figure above as well
+set spare_by_cell [dict create]
+set spare_groups [dict create]
+dict for {instance cell} $spares {
+  dict incr spare_by_cell $cell
+  if {[regexp {^spare_([a-z]+\d+)_} $instance -> group]} {
+    dict set spare_groups $group 1
+  }
+}
+set spare_count [dict size $spares]
+
 set outside_count [tcl::mathop::+ 0 {*}[dict values $outside]]
 set slvt [dict get $by_vt SL]
 set slvt_pct [expr {100.0 * $slvt / $logic}]
@@ -241,6 +276,12 @@ lappend lines [format "SLVT share        %.2f%% (at most %.0f%%)" $slvt_pct $slv
 lappend lines "outside the list  $outside_count (must be 0)"
 foreach cell [lsort [dict keys $outside]] {
   lappend lines [format "  %-32s %d" $cell [dict get $outside $cell]]
+}
+lappend lines "spare groups      [dict size $spare_groups]"
+lappend lines "spare cells       $spare_count"
+lappend lines [format "spare share       %.2f%% of standard cells" [expr {100.0 * $spare_count / $logic}]]
+foreach cell [lsort [dict keys $spare_by_cell]] {
+  lappend lines [format "  %-32s %d" $cell [dict get $spare_by_cell $cell]]
 }
 lappend lines "result            [expr {$pass ? "PASS" : "FAIL"}]"
 

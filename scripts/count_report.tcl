@@ -42,7 +42,8 @@ if {$status} {
   }
 }
 set figures [dict create]
-foreach name {instances {macros and blocks} {tap, fill, decap} {standard cells} RVT LVT SLVT {outside the list} result} {
+foreach name {instances {macros and blocks} {tap, fill, decap} {standard cells} RVT LVT SLVT {outside the list}
+              {spare groups} {spare cells} result} {
   if {![regexp -line "^$name +(\\d+|PASS|FAIL)\\M" $output -> value]} {
     fail "count_cells.tcl printed no line for '$name'"
   }
@@ -64,6 +65,8 @@ foreach line [read_lines $approved_file] {
 # The netlist is flat, as the database writes it, with one instance
 # statement opening on each line that starts with a cell name.
 set by_cell [dict create]
+set spare_by_cell [dict create]
+set spare_groups [dict create]
 set modules 0
 foreach line [read_lines $netlist] {
   if {[regexp {^module\s} $line]} {
@@ -72,6 +75,12 @@ foreach line [read_lines $netlist] {
   }
   if {[regexp {^\s+([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $line -> cell instance]} {
     dict incr by_cell $cell
+    if {[regexp {^\\?spare_} $instance]} {
+      dict incr spare_by_cell $cell
+    }
+    if {[regexp {^\\?spare_([a-z]+\d+)_} $instance -> group]} {
+      dict set spare_groups $group 1
+    }
   }
 }
 if {$modules != 1} {
@@ -80,7 +89,10 @@ if {$modules != 1} {
 
 # Every standard cell and each threshold voltage must add up to the
 # count's own figures, or the two readings of the netlist disagree.
-set totals [dict create all 0 standard 0 R 0 L 0 SL 0]
+set totals [dict create all 0 standard 0 R 0 L 0 SL 0 spare 0 groups [dict size $spare_groups]]
+dict for {cell count} $spare_by_cell {
+  dict incr totals spare $count
+}
 dict for {cell count} $by_cell {
   dict incr totals all $count
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $cell -> vt] && ![regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
@@ -88,7 +100,7 @@ dict for {cell count} $by_cell {
     dict incr totals $vt $count
   }
 }
-foreach {name key} {instances all {standard cells} standard RVT R LVT L SLVT SL} {
+foreach {name key} {instances all {standard cells} standard RVT R LVT L SLVT SL {spare cells} spare {spare groups} groups} {
   if {[dict get $totals $key] != [dict get $figures $name]} {
     fail "$name: [dict get $totals $key] by cell against [dict get $figures $name] counted"
   }
@@ -122,7 +134,17 @@ lappend lines [format "%-28s %10s  %-12s %s" "outside the approved list" [dict g
 lappend lines [format "%-28s %10s  %-12s %s" RVT [dict get $figures RVT] [share [dict get $figures RVT]] "none"]
 lappend lines [format "%-28s %10s  %-12s %s" LVT [dict get $figures LVT] [share [dict get $figures LVT]] "none"]
 lappend lines [format "%-28s %10s  %-12s %s" SLVT [dict get $figures SLVT] [share [dict get $figures SLVT]] [format "at most %.0f%%" $slvt_limit]]
+lappend lines [format "%-28s %10s  %-12s %s" "spare cells" [dict get $figures {spare cells}] [share [dict get $figures {spare cells}]] "none"]
+lappend lines [format "%-28s %10s  %-12s %s" "spare groups" [dict get $figures {spare groups}] "" "none"]
 lappend lines [format "%-28s %s" result [dict get $figures result]]
+set summary [llength $lines]
+lappend lines ""
+lappend lines "Spare cells are counted in every figure above as well."
+lappend lines ""
+lappend lines [format "%-32s %10s" "Spare cell" Instances]
+foreach cell [lsort -dictionary [dict keys $spare_by_cell]] {
+  lappend lines [format "%-32s %10d" $cell [dict get $spare_by_cell $cell]]
+}
 lappend lines ""
 lappend lines [format "%-32s %-5s %10s  %s" Cell Vt Instances Approved]
 foreach cell [lsort -dictionary [dict keys $by_cell]] {
@@ -138,5 +160,5 @@ file mkdir [file dirname $report]
 set channel [open $report w]
 puts $channel [join $lines \n]
 close $channel
-puts [join [lrange $lines 0 20] \n]
+puts [join [lrange $lines 0 $summary] \n]
 exit [expr {[dict get $figures result] eq "PASS" ? 0 : 1}]

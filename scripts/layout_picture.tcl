@@ -48,10 +48,35 @@ read_def $::env(PICTURE_DEF)
 # Supply nets are hidden, so that cells and macros
 # show and the file stays small.
 file delete $picture
-save_image -width $width \
+set options [list -width $width \
   -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $picture
+  -display_option {Nets/Ground false}]
+
+# PICTURE_MARK is a glob pattern of instance names (spare_* for the spare
+# groups), drawn in the highlight colour over cells without their routing.
+# Highlights exist only in the graphical mode, so that picture is saved
+# from a script run inside it.
+set pattern ""
+if {[info exists ::env(PICTURE_MARK)]} {
+  set pattern $::env(PICTURE_MARK)
+}
+if {$pattern eq ""} {
+  save_image {*}$options $picture
+} else {
+  set marked 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      incr marked
+    }
+  }
+  if {$marked == 0} {
+    puts stderr "layout_picture: no instance matches $pattern"
+    exit 1
+  }
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+  gui::show "select -type Inst -name [list $pattern] -highlight 1\n[list save_image {*}$options $picture]" false
+  puts "marked $marked instances matching $pattern"
+}
 
 if {![file exists $picture]} {
   puts stderr "layout_picture: no picture written"
