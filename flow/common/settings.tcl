@@ -102,6 +102,24 @@ proc read_constraints {sdc} {
 }
 
 # ------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------
+
+# The kit's technology LEF gives the cuts no resistance, so the via
+# resistances of the platform's RC settings (in ohms) are written into
+# the technology before each extraction, as the sign-off's extraction
+# does. Without them the lane's views were up to 15 ps off its sign-off.
+set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+proc extract_routed {} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} $::cut_resistances {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+}
+
+# ------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------
 

@@ -157,9 +157,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 
 # The scan ports are freed for hold repair, so that the shift paths
-# (scan_en and scan_mode at 1) are padded together with the functional
-# ones. Their setup is not timed here, since shift runs at 10 ns and the
-# functional mode holds both ports at 0.
+# (scan_en and scan_mode at 1) and the capture paths (scan_mode alone at
+# 1) are padded together with the functional ones. Their setup is not
+# timed here, since both test modes run at 10 ns.
 unset_case_analysis [get_ports $test_ports]
 set_false_path -setup -from [get_ports $test_ports]
 repair_timing -hold -hold_margin $hold_margin

@@ -27,8 +27,8 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/5_route
 estimate_parasitics -global_routing
 report_stage $level 5_global_route
 
-# Hold and setup as the global routes give them; the scan ports are
-# freed for hold, as in the tree stage.
+# Hold and setup as the global routes give them. The scan ports are
+# freed for hold, as in the tree stage, which covers shift and capture.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin

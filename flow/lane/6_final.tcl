@@ -27,7 +27,7 @@ write_verilog -remove_cells [list {*}$filler_masters $tap_master] $final_dir/$de
 # ------------------------------------------------------------------
 
 # The extraction reaches timing through its SPEF, which serves both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 write_spef $final_dir/$design.spef
 read_spef $final_dir/$design.spef
 

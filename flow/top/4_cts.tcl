@@ -71,9 +71,9 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 
 # The scan ports are freed for hold repair, so that the shift paths
-# (scan_en and scan_mode at 1) are padded together with the functional
-# ones at both corners. Their setup is left out: shift runs at 10 ns,
-# and the functional mode holds both ports at 0.
+# (scan_en and scan_mode at 1) and the capture paths (scan_mode alone at
+# 1) are padded together with the functional ones at both corners. Their
+# setup is left out, since both test modes run at 10 ns.
 unset_case_analysis [get_ports $test_ports]
 set_false_path -setup -from [get_ports $test_ports]
 repair_timing -hold -hold_margin $hold_margin

@@ -31,7 +31,7 @@ save_stage $level 6_final
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 write_spef $pnr_dir/$level/6_final.spef
 foreach corner $repair_corners {
   read_spef -corner $corner $pnr_dir/$level/6_final.spef

@@ -21,19 +21,24 @@ foreach {layer adjustment} $layer_adjustments {
 # Modes
 # ------------------------------------------------------------------
 
-# The functional mode takes over the scenes of the corners, and the shift
-# mode gets a scene of its own for each corner, so that one repair sees
-# both modes.
+# The functional mode takes over the scenes of the corners, and each test
+# mode (shift, capture) gets a scene of its own for each corner, so that
+# one repair sees every mode.
 set scenes {}
 set_mode func
 foreach corner $repair_corners {
   dict set scenes $corner [list func $corner]
 }
-set_mode shift
-foreach corner $repair_corners {
-  set libs [concat [corner_libs [dict get $corner_patterns $corner]] [list [dict get $lane_views $corner]]]
-  define_scene shift_$corner -mode shift -liberty $libs
-  dict set scenes shift_$corner [list shift $corner]
+foreach {mode sdc} $eco_modes {
+  if {$mode eq "func"} {
+    continue
+  }
+  set_mode $mode
+  foreach corner $repair_corners {
+    set libs [concat [corner_libs [dict get $corner_patterns $corner]] [list [dict get $lane_views $corner]]]
+    define_scene ${mode}_$corner -mode $mode -liberty $libs
+    dict set scenes ${mode}_$corner [list $mode $corner]
+  }
 }
 set_mode func
 
@@ -41,7 +46,7 @@ set_mode func
 # load, so that port budgets count from the mean arrival as sign-off
 # finds it, and the parasitics are read again after them.
 proc time_extracted {spef} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  extract_routed
   write_spef $spef
   foreach scene [dict keys $::scenes] {
     read_spef -corner $scene $spef
@@ -108,15 +113,18 @@ if {$repaired} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 
-  # Setup first, on the extracted wires of both modes, then hold, which
+  # Setup first, on the extracted wires of every mode, then hold, which
   # may take back what the setup repair left too short.
   global_route -start_incremental
   if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
   }
   # Options of the router's own for this repair come from its settings.
+  # The hold repair keeps the setup margin, since the input stream's
+  # capture flops have both their setup and their hold within 25 ps, and
+  # a hold fix on their shared input net took setup below zero.
   set hold_options [expr {[info exists ::eco_hold_options] ? $::eco_hold_options : {}}]
-  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$hold_options
 
   # Only the new and resized cells are legalized. Every other placed cell
   # is locked for the legalizer and released after it.

@@ -126,16 +126,18 @@ set filler_masters      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_7
 # Hold ECO on the routed top
 # ------------------------------------------------------------------
 
-set sdc_shift           [setting TOP_SDC_SHIFT $flow_root/constraints/mfsr.shift.sdc]
-set eco_modes           [list func $sdc_func shift $sdc_shift]
-# The layout tools' timer reads hold on the routed top about 1 ps above
-# sign-off's (0.4 against -0.7 ps on layout top_route_14), so the ECO
-# repairs every path that has less than 5 ps, and only those.
+set sdc_shift           [setting TOP_SDC_SHIFT   $flow_root/constraints/mfsr.shift.sdc]
+set sdc_capture         [setting TOP_SDC_CAPTURE $flow_root/constraints/mfsr.capture.sdc]
+set eco_modes           [list func $sdc_func shift $sdc_shift capture $sdc_capture]
+# The layout tools' timer reads hold on the routed top within 1 ps of
+# sign-off's, so the ECO repairs every path that has less than 5 ps, and
+# only those.
 set eco_hold_margin     5
-# Sign-off takes the port budgets from another register near the mean
-# clock arrival than the layout tools do, and read the input-port paths
-# 5.3 ps lower (-3.2 against +2.1 ps on s_axis_tdata[94], run
-# signoff_top_05), so the ECO aims 8 ps past zero on setup.
+# The input stream's capture flops have about 25 ps between their setup
+# and hold limits. The hold repair keeps this much setup, which sign-off
+# then read up to 4 ps lower, and leaves a hold miss rather than a setup
+# miss. A hold margin of 10 ps took their setup to +6.7 ps, and 14 ps of
+# setup left one hold miss of -2.8 ps.
 set eco_setup_margin    8
 
 # ------------------------------------------------------------------
