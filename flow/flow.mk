@@ -104,14 +104,14 @@ STAMP_INPUTS_lane-cts      = flow/lane/4_cts.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE
 STAMP_INPUTS_lane-route    = flow/lane/5_route.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_DIR)/4_cts.odb
 STAMP_INPUTS_lane-final    = flow/lane/6_final.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_DIR)/5_route.odb
 STAMP_INPUTS_lane-views    = flow/lane/6_abstract.tcl $(LANE_FLOW) $(LANE_SDC) $(LANE_DIR)/6_final.odb \
-                             $(LANE_FINAL)/mfsr_lane.spef
+                             $(LANE_DIR)/6_final.def signoff/mfsr_lane.toml signoff/mfsr_lane.limits.toml
 STAMP_INPUTS_lane-gds      = scripts/stream_gds.py $(LANE_DIR)/6_final.def $(STAMPS)/kit.sha \
                              $(LANE_GDS_CELLS) $(PLATFORM)/KLayout/asap7.lyt
 STAMP_INPUTS_picture-final = scripts/layout_picture.tcl $(LANE_DIR)/6_final.def
 STAMP_SETTINGS_lane-cts      = $(PNR_VERSION) threads $(LANE_THREADS) corners slow fast
 STAMP_SETTINGS_lane-route    = $(PNR_VERSION) threads $(LANE_THREADS) corners slow fast
 STAMP_SETTINGS_lane-final    = $(PNR_VERSION) threads $(LANE_THREADS) corners slow fast
-STAMP_SETTINGS_lane-views    = $(PNR_VERSION) threads $(LANE_THREADS) corners slow typical fast, no port drivers
+STAMP_SETTINGS_lane-views    = $(PNR_VERSION) threads $(LANE_THREADS) corners slow typical fast, no port drivers, sign-off extraction
 STAMP_SETTINGS_lane-gds      = $(KLAYOUT_VERSION)
 STAMP_SETTINGS_picture-final = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN)
 
@@ -137,12 +137,22 @@ $(LANE_DIR)/6_final.odb: $(STAMPS)/lane-final.sha
 
 $(LANE_DIR)/6_final.def $(LANE_FINAL)/mfsr_lane.spef: $(LANE_DIR)/6_final.odb
 
-# One corner to a session, as for the placed views
-$(LANE_ROUTED_VIEWS) &: $(STAMPS)/lane-views.sha
+# The routed views are timed on the sign-off's own extraction of the
+# lane, one corner to a session as for the placed views. The layout
+# tools' extraction gave 9% more wire capacitance than the sign-off's on
+# the same lane, so views written on it timed the lane's boundary paths
+# apart from the lane's sign-off.
+LANE_EXTRACTION := $(LANE_DIR)/signoff_extraction
+
+$(LANE_ROUTED_VIEWS) &: $(STAMPS)/lane-views.sha $(LANE_FINAL)/mfsr_lane.gds
 	@mkdir -p $(LANE_DIR)/logs
-	@for corner in slow typical fast; do \
-	  echo "lane routed timing view, $$corner corner"; \
-	  $(LANE_STAGE_ENV) SDC_NO_DRIVERS=1 PNR_CORNER=$$corner $(PNR) -exit flow/lane/6_abstract.tcl \
+	signoff run signoff/mfsr_lane.toml --only parasitics --out $(LANE_EXTRACTION) \
+	  > $(LANE_DIR)/logs/signoff_extraction.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/signoff_extraction.log; exit 1; }
+	@for pair in slow:SS typical:TT fast:FF; do \
+	  corner=$${pair%:*}; spef=$(LANE_EXTRACTION)/parasitics/$${pair#*:}.spef; \
+	  test -s $$spef || { echo "no sign-off extraction $$spef"; exit 1; }; \
+	  echo "lane routed timing view, $$corner corner, from $$spef"; \
+	  $(LANE_STAGE_ENV) SDC_NO_DRIVERS=1 PNR_CORNER=$$corner VIEW_SPEF=$$spef $(PNR) -exit flow/lane/6_abstract.tcl \
 	    > $(LANE_DIR)/logs/6_abstract_$$corner.log 2>&1 || \
 	    { tail -n 30 $(LANE_DIR)/logs/6_abstract_$$corner.log; exit 1; }; \
 	done

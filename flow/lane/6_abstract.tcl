@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 end_on_faults
 
 set final_dir $pnr_dir/$level/final
-read_spef $final_dir/$design.spef
+read_spef [setting VIEW_SPEF $final_dir/$design.spef]
 
 # The lane's supply pins are its M5 straps, and nothing above M5 is
 # closed, so the top routes across it on M6 and M7.
