@@ -36,8 +36,11 @@ foreach master $macro_masters {
 # ------------------------------------------------------------------
 
 estimate_parasitics -placement
+# Leaf clusters are kept within 30 um, since a leaf that reached across
+# an SRAM pair left one clock pin at 72 ps of slew against the 60 ps limit.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_slew $clock_slew -max_skew $clock_skew
+  -max_slew $clock_slew -max_skew $clock_skew \
+  -sink_clustering_enable -sink_clustering_max_diameter $clock_leaf_diameter
 
 # Leaf nets below a source net, reached through the tree's buffers and
 # inverters, that drive a register clock pin

@@ -70,6 +70,7 @@ set clock_root_buffer   BUFx12_ASAP7_75t_L
 set sram_clock_buffer   BUFx8_ASAP7_75t_L
 set clock_slew          60
 set clock_skew          25
+set clock_leaf_diameter 30
 set setup_margin        10
 set hold_margin         20
 set slew_margin         10
