@@ -61,8 +61,11 @@ def main():
 
     # The first gate input in the D cone that a reset synchronizer drives
     # through buffers and inverters alone is tied to its level after reset.
+    # Every entry of the reset into the D cone is tied off, since the
+    # synthesized logic may bring the reset in on more than one gate.
     queue = deque([instances[flop][1]["D"]])
     seen = set()
+    entries = []
     while queue:
         gate, _ = source(queue.popleft(), instances, drivers)
         if gate is None or gate in seen or is_flop(instances[gate][0]):
@@ -74,22 +77,20 @@ def main():
                 continue
             origin, inversions = source(net, instances, drivers)
             if origin is not None and instances[origin][0].startswith("DFFASRHQN"):
-                # a synchronizer's QN is low once its reset has ended
                 level = "1'b1" if inversions % 2 else "1'b0"
                 old = f".{pin}({net})"
                 text = re.sub(r"\.%s\(\s*%s\s*\)" % (pin, re.escape(net)), f".{pin}({level})", statements[index])
                 if text == statements[index]:
                     sys.exit(f"drop_reset: could not rewrite {old} of {gate}")
                 statements[index] = text
-                open(copy, "w").write(";".join(statements))
-                print(f"drop_reset: {port} comes from flop {flop.strip()}, whose reset enters at pin {pin} "
-                      f"of {cell} {gate.strip()} from {origin.strip()}; {old} tied to {level}")
-                return
-        for pin, net in connections.items():
-            if pin not in OUTPUT_PINS:
-                queue.append(net)
-    sys.exit(f"drop_reset: no reset synchronizer found in the D cone of flop {flop.strip()}")
-
+                entries.append(f"pin {pin} of {cell} {gate.strip()} ({old} tied to {level})")
+                continue
+            queue.append(net)
+    if not entries:
+        sys.exit(f"drop_reset: no reset synchronizer found in the D cone of flop {flop.strip()}")
+    open(copy, "w").write(";".join(statements))
+    print(f"drop_reset: {port} comes from flop {flop.strip()}, whose reset enters at {len(entries)} pins: "
+          + "; ".join(entries))
 
 if __name__ == "__main__":
     main()
