@@ -108,7 +108,7 @@ proc read_constraints {sdc} {
 # The kit's technology LEF gives the cuts no resistance, so the via
 # resistances of the platform's RC settings (in ohms) are written into
 # the technology before each extraction, as the sign-off's extraction
-# does. Without them the lane's views were up to 15 ps off its sign-off.
+# does, and the routed stages' timing comes nearer to the sign-off's.
 set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 proc extract_routed {} {
