@@ -346,3 +346,134 @@ section 7.
        sign-off proves the ECO netlist equal to the patched synthesis, and
        the scan check reads chain 55 at 491 flops.
      - ECO sign-off, ``make eco1-scan-check``
+
+3. Release 2.0 change
+=====================
+
+Release 2.0 implements both levels again on the frozen outlines, with the
+release 1.1 ERROR response in the RTL, spare cell groups, a timed scan
+capture mode and lane views extracted as the sign-off extracts them. Its
+plan was reviewed twice. The first reading, against the requirements, the
+built design and the draft limits, gave R26 to R29, which were fixed in
+the plan. A second, independent reading of the requirements, the
+specification and the plan of the change alone gave R30 to R36. With the
+change in the RTL, R21 to R25 are covered by the release 2.0 top sign-off
+and the regular testbench run ``ahb_error`` in place of the ECO runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 33 33 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R26
+     - High
+     - Spare flip-flops with tied clock pins and on no chain are
+       unclocked registers to the timer, so the stage checks and the
+       sign-off's constrained check fail in every mode, and the scan and
+       floorplan checks find flip-flops on no chain.
+     - Spare flip-flops are clocked before the tree is built, are not
+       dont_touch, have their data input tied and are stitched into their
+       region's chain.
+     - Placed and routed stage checks, sign-off constrained check in all
+       three modes, scan shift through every chain
+   * - R27
+     - High
+     - A capture that pulses both clocks on one tester edge needs the
+       latency difference of the two trees (several hundred ps) as hold
+       on every crossing, which no stage repairs and which would load
+       paths that ``func`` bounds at 952 ps.
+     - A capture pulses one domain at a time. Crossings keep the ``func``
+       bound and have no hold check, the specification states it for the
+       test engineer, and ``capture`` joins the modes that the flow
+       repairs.
+     - Capture-mode sign-off at both levels, flat timing in capture
+   * - R28
+     - Medium
+     - The lane's shift port budget was 60% in the specification and 40%
+       in its constraints, and locked capture clocks match no mode until
+       the capture constraints exist.
+     - One lane port budget, 60% of the period outside the lane, in every
+       mode. The limits, both capture constraint files and both
+       configurations' ``capture`` modes land in one commit.
+     - Sign-off sdc and constrained checks at both levels, CI's early run
+   * - R29
+     - Low
+     - The spare group listed a MUX2, which the restricted kit lacks.
+     - AO22 with an inverter stands for a multiplexer.
+     - Layout stage that places the groups, routed counts of each spare
+       cell kind
+   * - R30
+     - High
+     - The lane's timing views are written under the functional case
+       analysis, one for each corner, so the top's shift and capture
+       sign-off times the lane's boundary from functional arcs, and the
+       checks of the lane's scan inputs are not in the views.
+     - Views written with the test ports free gave a model whose tied
+       pins the timer could not resolve at the top, and the sign-off
+       configuration takes one view for each corner, so the views stay
+       functional. The lane's own sign-off times its scan ports in shift
+       and capture, and the flat timing times both levels together in all
+       three modes, lane scan inputs included.
+     - Lane sign-off in shift and capture, flat timing in all three modes
+   * - R31
+     - High
+     - Spare flip-flops on the root of ``merge_clk`` join the ungated
+       tree, while the logic around them runs on a unit's gated branch. A
+       spare taken into a later change would keep clocking while the unit
+       is gated and sit at another insertion delay, which only a change of
+       the base layers could mend.
+     - Each spare flip-flop takes the clock net of the nearest functional
+       flip-flop of its domain before the tree is built, and so shares its
+       unit's branch.
+     - Global placement log (clock net of each group), sign-off clocks
+       check
+   * - R32
+     - Medium
+     - CI runs the flow only through global placement, so spares could be
+       first seen in the whole sign-off, and equivalence with spare
+       flip-flops that the RTL lacks would be checked late.
+     - The groups are inserted in the global placement stage, which CI
+       runs, and its floorplan check finds them there. The sign-off's
+       equivalence check compares the routed netlist, spares included,
+       with scan held off.
+     - CI floorplan check at global placement, sign-off equivalence
+   * - R33
+     - Medium
+     - A metal-only change needs the release 2.0 base layers exactly as
+       released, so a stage that differs between runs would leave it no
+       base.
+     - Every stage runs at a fixed thread count and is redone only when
+       its inputs change. The routed lane came out with the same DEF and
+       GDS hashes after a rerun from the floorplan, and the release run
+       compares every figure with the recorded run.
+     - Lane rerun (``runs/layout20_01.rst``), release run record check
+   * - R34
+     - Medium
+     - Spare flip-flops are not dont_touch, so a repair could resize
+       them, and each group's tie-low cell drives a dont_touch net of 27
+       inputs that no repair may buffer.
+     - The floorplan check accepts only the group's flip-flop kind and
+       reports any other, and the routed count lists every spare kind.
+       The constraints set no fanout limit, and the tie cell's Liberty
+       gives no capacitance limit.
+     - Floorplan check, routed counts, sign-off electrical check
+   * - R35
+     - Medium
+     - ``scan_en`` is held by case analysis in both test modes, so its
+       own network to the clock gates and scan multiplexers is timed in
+       no mode.
+     - No change. ``scan_en`` is a static test signal. The integration
+       notes ask the tester to hold it low for dead cycles before a
+       capture pulse and to pulse one domain at a time.
+     - Not timed; listed as a known limitation
+   * - R36
+     - Low
+     - The specification and the interface description gave the ERROR
+       response to release 1.1 alone and named two modes.
+     - Both documents state the response without a release qualifier, and
+       the specification gives the capture mode and its budgets.
+     - Bench run ``ahb_error``, sign-off of both levels in three modes

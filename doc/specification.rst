@@ -1154,7 +1154,7 @@ top     ``gate0`` to      merge   4 um east of lane clock gate
 
 A group covers 1.94 um2. A lane holds 20 groups (320 cells, 40
 flip-flops) and the top 25 groups (400 cells, 50 flip-flops), about 1% of
-the lane's cells and 1.8% of the top's. The synthesized netlists hold no
+the routed standard cells of each level. The synthesized netlists hold no
 spares, so the starting utilization of section 10.3 is measured without
 them. With its spares the lane's starting utilization of 52.17% becomes
 52.62% (38.8 um2 more on 8,551 um2 of free core). The routed cell counts

@@ -88,6 +88,19 @@ top_eco1_01        9_eco1, stopped    +13.0     0.0        n/r        n/a       
 top_eco1_02        9_eco1, stopped    +13.0     0.0        +8.6       n/a       0        n/r           eco1_01
 top_eco1_03        9_eco1             +13.0     0.0        +8.6       n/a       0        n/r           eco1_01
 signoff_eco1_01    whole, PASS        +10.1     n/a        +4.6       n/a       0        n/a           eco1_01
+lane_route_21      6_final            +40.2     0.0        +17.1      n/r       0        n/r           layout20_01
+signoff_lane_21    whole, PASS        +44.3     n/a        +15.5      n/a       0        n/a           layout20_01
+top_route_32       7_eco              +1.8      0.0        +5.2       n/r       0        n/r           layout20_01
+signoff_top_32     whole, FAIL        -1.7      n/a        +5.2       n/a       0        n/a           layout20_01
+top_route_33       7_eco              +19.7     0.0        +5.2       n/r       0        n/r           layout20_01
+signoff_top_33     whole, PASS        +15.6     n/a        +5.2       n/a       0        n/a           layout20_01
+top_route_34       7_eco              +9.8      0.0        +6.9       n/r       0        n/r           layout20_01
+lane_route_23      6_final            +22.8     0.0        +17.0      n/r       0        n/r           layout20_01
+signoff_lane_23    whole, FAIL        +30.9     n/a        +12.3      n/a       0        n/a           layout20_01
+lane_route_24      6_final            +43.9     0.0        +18.8      n/r       0        n/r           layout20_01
+signoff_lane_24    whole, PASS        +50.1     n/a        +17.2      n/a       0        n/a           layout20_01
+top_route_37       7_eco              +25.6     0.0        +6.8       n/r       0        n/r           layout20_01
+signoff_top_37     whole, PASS        +23.3     n/a        +6.5       n/a       0        n/a           layout20_01
 signoff_early_01   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_02   early, FAIL        n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_03   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
@@ -134,4 +147,7 @@ Record                 Content
 ``closure_01``         both levels rebuilt after the unit clock gates
 ``eco1_01``            the release 1.1 ECO on the routed top and its sign-off
 ``release_02``         the release run of version 1.1
+``layout20_01``        the release 2.0 layouts of both levels, their spare
+                       groups and sign-off
+``release_03``         the release run of version 2.0
 =====================  ======================================================
