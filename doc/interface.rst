@@ -398,22 +398,21 @@ fixed as listed below, or the order is stated to be free.
        change it to IDLE. A transfer that is still presented in the second
        cycle is taken there.
    * - An unmapped transfer directly after another unmapped transfer
-       (release 1.1)
      - The second address phase is taken in the second cycle of the first
        ERROR response, and the next cycle starts its own two-cycle ERROR
        response. ``ahb_hresp`` stays 1 over both responses.
-   * - A listed transfer directly after an unmapped one (release 1.1)
+   * - A listed transfer directly after an unmapped one
      - Taken in the second ERROR cycle, then served with zero wait states
        and OKAY in the cycle after it.
-   * - An unmapped transfer directly after a listed one (release 1.1)
+   * - An unmapped transfer directly after a listed one
      - The listed transfer completes with OKAY in the cycle in which the
        unmapped address phase is taken, and the ERROR response follows.
        A write to the listed register is stored as usual.
    * - An unmapped access in the first cycle in which the fabric domain
-       is out of reset (release 1.1)
+       is out of reset
      - Answered with ERROR like any other. The two edges before it are
        still in reset, and their address phases are ignored with OKAY.
-   * - ``fabric_rst_n`` asserted in either ERROR cycle (release 1.1)
+   * - ``fabric_rst_n`` asserted in either ERROR cycle
      - The response ends at the next rising edge of ``fabric_clk``, and
        ``ahb_hreadyout`` stays 1 and ``ahb_hresp`` 0 until the reset has
        ended. Where the reset falls in the first cycle, the second cycle
@@ -421,7 +420,7 @@ fixed as listed below, or the order is stated to be free.
        fabric, which resets the master too, so no master completes that
        transfer.
    * - An unmapped access while a register transfer between the clocks is
-       in flight (release 1.1)
+       in flight
      - ERROR response. The transfer in flight is not touched, and
        ``STATUS.APPLIED`` does not change, because an unmapped write
        changes nothing.
