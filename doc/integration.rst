@@ -17,7 +17,7 @@ registers and their outcomes are specified in the Windsock-MFSR interface,
 and the function in the Windsock-MFSR specification. These notes cover what
 the SoC needs beyond them, for an integrator who has only the hand-off
 folder. The measured figures, which each closure run replaces, are
-gathered in section 10 with the runs that made them.
+gathered in section 11 with the runs that made them.
 
 1. Hand-off folder
 ==================
@@ -49,15 +49,18 @@ File                                    Content                                 
 ``SHA256SUMS``                          checksum of every file above                ``make handoff``
 ======================================  ==========================================  ==========================
 
-The final database is the routed database of the lane's final stage and
-of the top's ECO stage (section 9). Both netlists leave out fill and tap
-cells, which carry no signal, and the database keeps them. The three SPEF
-files of a level are the same file, because the kit has one set of
-extraction rules for every corner. Each SDC is written flat, with the
-project's constraints resolved on the routed tree at the slow corner, so
-that it reads without the project's sources. The SRAM macros have no
-layout in the kit, so they are empty cells in the GDS and the SoC's GDS
-merge must supply them.
+The final database is the routed database of the lane's final stage and of
+the top's ECO stage (section 9). The lane's Liberty views are timed on the
+sign-off's own extraction of the lane (section 1.1), and the top's on the
+extraction of its ECO stage. Both netlists leave out fill and tap cells,
+which carry no signal, and the database keeps them. The spare cells
+(section 10) are in both netlists, the DEF, the database and the GDS, and
+are counted with the other cells. The three SPEF files of a level are the
+same file, because the kit has one set of extraction rules for every
+corner. Each SDC is written flat, with the project's constraints resolved
+on the routed tree at the slow corner, so that it reads without the
+project's sources. The SRAM macros have no layout in the kit, so they are
+empty cells in the GDS and the SoC's GDS merge must supply them.
 
 ``make handoff`` ends with a check that every file above exists, is not
 empty and names the right design, corner or mode (the GDS top cell, the
@@ -66,6 +69,49 @@ the netlist module, the SPEF and DEF design, and the clocks and periods of
 each SDC). It also checks that the GDS and DEF are those that the level's
 sign-off run judged, and that the top's run read the handed-off lane
 views. The check's output is kept in ``build/handoff/check.txt``.
+
+1.1 Lane timing views
+---------------------
+
+The top's layout stages, its sign-off and its Liberty views time the
+six lanes through the lane's Liberty views (``mfsr_lane.lib``,
+``mfsr_lane_typical.lib`` and ``mfsr_lane_fast.lib``). In release 2.0
+these are written from the sign-off's own extraction of the routed lane.
+The lane's view stage runs ``signoff run signoff/mfsr_lane.toml --only
+parasitics`` and times the lane on the SS, TT and FF parasitics of that
+run for the slow, typical and fast views. Each corner is written in a
+separate session, from the constraints without port drivers, under the
+functional case analysis (``scan_en`` and ``scan_mode`` held at 0).
+
+The layout tools' extraction of the same routed lane had given 9.3%
+more total wire capacitance and 1.8% less total resistance than the
+sign-off's, with the via resistances equal. Views written on it timed the
+paths across the lane boundary apart from the lane's sign-off, which is
+why the views now take the sign-off's parasitics. The flat timing of both
+levels (``make flat-timing``, on the layouts of sign-off runs
+signoff_lane_24 and signoff_top_37) differs from the top's sign-off
+through the views, path by path, as listed below. The differences hold at
+SS and FF, and alike in func, shift and capture. Release 1.0's views had
+differed by up to 15 ps on the same kind of path.
+
+=================================  ============  ==================  ==================
+Paths                              Check         Paths compared      Flat less sign-off
+=================================  ============  ==================  ==================
+Lane outputs into the top          setup         616 (SS), 591 (FF)  -0.7 to +2.5 ps
+Lane outputs into the top          hold          81                  -1.3 to +0.4 ps
+Top into the 12 worst lane inputs  setup, hold   12                  -0.2 to +0.3 ps
+=================================  ============  ==================  ==================
+
+Because the views are functional, the top's sign-off in shift and capture
+times the lane boundary from functional arcs. The lane's sign-off in
+shift and capture, and the flat timing of both levels in all three modes,
+cover the lane's scan inputs (Windsock-MFSR design review, finding R30).
+
+The layout stages of both levels write the platform's via resistances
+into the technology before they extract (17.2 ohm for V1 to V3, 11.8 ohm
+for V4 and V5, 8.2 ohm for V6 and V7, and 6.3 ohm for V8 and V9), because
+the kit's technology abstract gives the cuts none. The top's Liberty
+views and the layout stages' timing rest on that extraction.
 
 2. Physical data
 ================
@@ -165,7 +211,7 @@ VSS    50     56.08 um to 506.08 um, every 50    41.83, 91.83, 141.83, 191.83 an
 ``scripts/bump_sources.py`` writes these points from the top's DEF into
 the top's sign-off configuration. A coarser pitch, fewer bumps or bumps
 off these straps must be checked again, because the top's drop lies close
-to its share (section 10.4).
+to its share (section 11.4).
 
 3. Clocks
 =========
@@ -200,7 +246,7 @@ north-west corner and reaches only the register block. Each Liberty view
 carries the earliest and latest insertion delay of each clock as its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the SoC's
 tree should be balanced against them. The measured delays are listed in
-section 10.2.
+section 11.2.
 
 3.3 Lane clock gates
 --------------------
@@ -243,7 +289,7 @@ The unit gates stand inside the lane's clock tree. The lane's insertion
 delay, as its Liberty views give it, runs through them to the registers
 and SRAMs behind them, and the lane's port registers are balanced against
 those registers. The lane's tree is therefore deeper than one without unit
-gates, and the top's own registers are balanced against it (section 10.2).
+gates, and the top's own registers are balanced against it (section 11.2).
 
 4. Port timing
 ==============
@@ -352,8 +398,9 @@ so a change applies from the next unit on.
 Scan is full and every chain holds flip-flops of one clock domain. Chain
 ``8 k + i`` of the top is chain ``i`` of lane ``k``, passed from the top's
 pins straight through the lane, chains 48 to 54 hold the top's merge
-domain and chain 55 its fabric domain. The chain lengths are listed in
-section 10.5.
+domain and chain 55 its fabric domain. The spare flip-flops (section 10)
+are stitched into the chains of their regions like the other scan
+flip-flops. The chain lengths are listed in section 11.5.
 
 The shift protocol is as follows.
 
@@ -374,13 +421,21 @@ A stuck-at capture is applied after each load as follows.
 1. With both clocks low, set ``scan_en`` to 0 and keep ``scan_mode`` at 1.
    The reset synchronizers stay bypassed, and every clock gate follows its
    functional enable.
-2. Pulse one clock, ``merge_clk`` or ``fabric_clk``, once, with the 10 ns
+2. Leave at least two dead cycles of 10 ns, with both clocks low.
+3. Pulse one clock, ``merge_clk`` or ``fabric_clk``, once, with the 10 ns
    period of the capture SDC. The other clock stays low.
-3. Set ``scan_en`` to 1 again and shift the result out while the next
-   pattern shifts in.
+4. Set ``scan_en`` to 1 again, leave at least two more dead cycles with
+   both clocks low, and shift the result out while the next pattern
+   shifts in.
+
+The dead cycles are needed because ``scan_en`` is held by case analysis in
+every mode (0 in func and capture, 1 in shift), so its own network to the
+scan multiplexers and clock gates is timed in no mode (Windsock-MFSR
+design review, finding R35). They give that network whole test clock
+periods to settle before the next active edge.
 
 A capture must not pulse both clocks. Their trees differ by several
-hundred picoseconds of insertion delay (section 10.2), and the capture SDC
+hundred picoseconds of insertion delay (section 11.2), and the capture SDC
 times the paths between the clocks only against the functional bound of
 952 ps, with no hold check (Windsock-MFSR specification, section 15.1).
 The pattern generator must therefore be set to capture one clock domain at
@@ -391,31 +446,34 @@ a time.
 
 The block draws all its current on the one ``VDD`` rail and returns it on
 ``VSS``. The workload figure is that of the testbench's sustained workload
-run (496 pixels every 1000 cycles in run signoff_top_07), in functional
+run (496 pixels every 1000 cycles in run signoff_top_37), in functional
 mode at the typical corner, with activity from a simulation without cell
 delays, so glitch power is left out. Each lane counts with the power of
 its own sign-off run, and its unit clock gates close as the workload
 leaves its units idle (section 3.3). The figures are listed in section
-10.3. Static IR drop is limited to 3% a rail, of which the top takes 2.25%
+11.3. Static IR drop is limited to 3% a rail, of which the top takes 2.25%
 and the lane 0.75%, and is computed with the bump map of section 2.5.
 
 9. ECO stage
 ============
 
 The top's routed database is finished by a scripted ECO stage
-(``flow/top/7_eco.tcl``, target ``eco-top``), which ``make final-top`` runs
-after the final stage. The stage reads the routed top, extracts its
-parasitics and times it at SS and FF in both modes. When any path has less
-setup slack than the stage's setup aim or less hold slack than its hold
+(``flow/top/7_eco.tcl``, target ``eco-top``), which ``make final-top``
+runs after the final stage. The stage reads the routed top, extracts its
+parasitics and times it at SS and FF in all three modes (func, shift and
+capture), so that one repair sees every mode. When any path has less setup
+slack than the stage's setup aim or less hold slack than its hold
 threshold, it repairs setup, if that is short, and then hold, on the
-restricted kit.
-It then places only the new and resized cells, routes their nets again,
-fills the rows, checks placement, antennas and routing, and times the
-result. The stage stops with an error when a path still misses setup or
-hold. Its database (``build/pnr/top/7_eco.odb`` and ``7_eco.def``) is the
-top's final database. The top's GDS, abstract, Liberty views, netlist and
-SPEF in ``build/pnr/top/final`` are written from it, and ``make handoff``
-takes it through the make variable ``TOP_FINAL_DB``.
+restricted kit. The hold repair keeps 8 ps of setup on the paths that it
+changes. The stage then places only the new and resized cells, routes
+their nets again, fills the rows, checks placement, antennas and routing,
+and times the result. The stage stops with an error when a path still
+misses setup or hold. Its worst slacks in each mode and corner, before and
+after the repair, are kept in ``build/pnr/top/reports/7_eco.rpt``. Its
+database (``build/pnr/top/7_eco.odb`` and ``7_eco.def``) is the top's
+final database. The top's GDS, abstract, Liberty views, netlist and SPEF
+in ``build/pnr/top/final`` are written from it, and ``make handoff`` takes
+it through the make variable ``TOP_FINAL_DB``.
 
 The margins of the top's timing repairs are listed below. The input ports
 time against a reference register with no common clock path, so the 5%
@@ -431,14 +489,22 @@ Hold                                  12 ps    clock tree stage and global route
 Hold of the input-port paths          10 ps    global routes
 Setup aim of the ECO stage            8 ps     paths under it, on the routed top
 Hold threshold of the ECO stage       5 ps     only paths under it, on the routed top
+Setup kept by the ECO hold repair     8 ps     paths that the hold repair changes
 ====================================  =======  ===========================================
 
 The ECO stage aims 8 ps past zero on setup because the sign-off has read
 an input-port path 5.3 ps lower than the layout tools did (run
 signoff_top_05). Its hold threshold lies above zero because the layout
-tools read hold on the routed top about 1 ps above the sign-off. In layout
-run top_route_31 the stage found 13.0 ps of setup slack at SS and 8.8 ps
-of hold slack at FF, and so had nothing to repair.
+tools read hold on the routed top about 1 ps above the sign-off. The hold
+repair keeps the same 8 ps of setup because the input stream's capture
+flip-flops have only about 25 ps between their setup and hold limits, and
+a hold fix on their shared input net had taken their setup below zero.
+In release 2.0 (layout run top_route_37) the stage found 25.6 ps of setup
+slack at SS in func and -4.8 ps of hold slack at FF in all three modes. It
+added 10 buffers and routed 20 nets again, which took hold to +6.8 ps and
+left setup as it was. In release 1.0 (layout run top_route_31) the stage,
+which then timed func and shift only, found 13.0 ps of setup slack at SS
+and 8.8 ps of hold slack at FF, and so had nothing to repair.
 
 The stage is rerun from a checkout as follows.
 
@@ -449,114 +515,204 @@ The stage is rerun from a checkout as follows.
    stage included, and runs the sign-off).
 4. Write the hand-off folders again (``make handoff``).
 
-10. Measured figures
+10. Spare cells
+===============
+
+Both levels carry groups of sixteen RVT spare cells, so that a later
+change can be made in the metal layers alone. The cells of a group, the
+rule that places each group and the way its cells are tied and clocked
+are given in the Windsock-MFSR specification, section 16.
+
+Each lane holds 20 groups. Sixteen (``band0`` to ``band15``) stand on a
+grid of 8 columns by 2 rows over the standard-cell band below the SRAM
+row, and four (``mouth0`` to ``mouth3``) at the mouths of the four SRAM
+channels, beside the window fetcher's control logic. The top holds 25
+groups. Eight stand over the west strip (``west0`` to ``west7``), eight
+over the east strip (``east0`` to ``east7``), three in the register block
+(``regblock0`` to ``regblock2``) and one beside each lane clock gate
+(``gate0`` to ``gate5``). The register block's groups are on
+``fabric_clk`` and chain 55, and the others on ``merge_clk``.
+
+The groups of the lane and of the top are shown below on the release 2.0
+layouts, with the spare cells in yellow and the signal wires left out.
+
+.. image:: images/mfsr_lane_spares.png
+   :width: 600
+   :alt: spare cell groups in the lane
+
+.. image:: images/mfsr_spares.png
+   :width: 600
+   :alt: spare cell groups at the top
+
+The spare cells of the release 2.0 layouts (runs lane_route_24 and
+top_route_37) are counted below against the routed standard cells of each
+level, spares included.
+
+=============  ======  ===========  ==========  ==============  =======
+Level          Groups  Spare cells  Flip-flops  Standard cells  Share
+=============  ======  ===========  ==========  ==============  =======
+``mfsr_lane``  20      320          40          33,347          0.96%
+``mfsr``       25      400          50          38,609          1.04%
+=============  ======  ===========  ==========  ==============  =======
+
+The top's figures cover the cells outside the lanes, and each of the six
+lanes holds 320 more spare cells.
+
+A spare cell is named ``spare_<group>_<role>``, for example
+``spare_band3_xor2`` in a lane or ``spare_regblock1_xor2`` at the top.
+From the top, a lane's spare cell is reached through the lane's instance,
+as in ``u_lane3/spare_band3_xor2``. The tie net of a group is
+``spare_<group>_tie``. The spare cells are in both hand-off netlists, the
+DEF, the database and the GDS of their level. The lanes' groups are
+therefore in the lane's folder, and in the top's GDS through the merged
+lanes. Each level's cell counts (``D.counts.txt``) give the number of
+spare cells and groups and list the spare cells by kind. The spares are
+also included in the other figures of the counts, the SLVT share among
+them. The spare flip-flops are not kept from timing repair, which may size
+one up to ``SDFHx2_ASAP7_75t_R``, and the counts then list it under that
+cell.
+
+Every group is placed on legal sites right after global placement and
+locked there, so that legalization and the later stages move the other
+cells and leave the spares in place. The DEF gives each spare cell as
+``FIXED``. The floorplan check (``make check-floorplan``) finds each
+group, with the right cells, within its region on the placed and the final
+layout of each level, and fails on a missing or moved one. On the release
+2.0 layouts it found 20 of 20 groups in the lane and 25 of 25 at the top.
+The lane's starting utilization, measured without spares, is 52.17%, and
+52.63% with them.
+
+A metal-only change, such as release 2.1, uses only these cells and
+adds, removes or moves no cell, spare or not. It disconnects the inputs
+that it needs from the group's tie net, connects them and the outputs to
+the changed logic, and may take a constant 1 from the group's tie-high
+cell. A spare flip-flop taken into the change keeps its clock, scan enable
+and chain connections, and only its data input moves from the tie net to
+the new logic, so the chain lengths stay as they are. The sign-off of such
+a change checks the base layers against release 2.0 (the same cells in
+the same places, fill included).
+
+11. Measured figures
 ====================
 
-The figures below come from one run of ``make signoff`` from a clean
-checkout of commit ``b208df9``. It rebuilt the lane (layout run
-lane_route_11) and the top with its ECO stage (layout run top_route_31),
-signed them off (runs signoff_lane_07 and signoff_top_07), and ran the
-project's scan, flat timing, count and hand-off checks on the same
-layouts, all of which passed. The figures are replaced at each closure
-run. Figures that rest on the typical-only SRAM timing model or on the
-SRAM power estimates are marked as estimates, because the kit has no other
-SRAM views.
+The figures below are those of release 2.0. They come from the sign-off
+runs signoff_lane_24 and signoff_top_37, made with ``--record`` at commit
+``b78f150`` on the layouts of runs lane_route_24 and top_route_37 (the top
+with its ECO stage), and from the project's scan, flat timing, four-state
+reset, count, floorplan and hand-off checks on the same layouts, all of
+which passed. A figure that was not measured again for release 2.0 is
+given as release 1.0's and names its run. Those runs rebuilt both levels
+from a clean checkout of commit ``b208df9`` (layout runs lane_route_11 and
+top_route_31, sign-off runs signoff_lane_07 and signoff_top_07). Figures
+that rest on the typical-only SRAM timing model or on the SRAM power
+estimates are marked as estimates, because the kit has no other SRAM
+views.
 
-10.1 Sign-off status and cell counts
+11.1 Sign-off status and cell counts
 ------------------------------------
 
-Both levels are signed off. Run signoff_lane_07 gave SIGNOFF PASS with 28
-checks passed and signoff_top_07 with 29, among them the top's check that
+Both levels are signed off. Run signoff_lane_24 gave SIGNOFF PASS with 28
+checks passed and signoff_top_37 with 29, among them the top's check that
 the lane it holds is signed off. The frozen, rebuilt and faults checks
 apply at neither level, because the configurations list no frozen design,
 rebuilt view or fault, and neither does the antenna check, because the
-kit has no antenna rules. The record check wrote each run's figures
-instead of comparing them, and the levels check does not apply to the
-lane, which holds no hardened block. The worst slacks of each level are
-listed below.
+kit has no antenna rules. Both runs were made with ``--record``, so the
+record check wrote each run's figures instead of comparing them, and the
+levels check does not apply to the lane, which holds no hardened block.
+The worst slacks of each level are listed below, setup at SS and hold at
+FF.
 
-=============  ===============  =======  ===================  ==================  ==============
-Level          Sign-off run     Verdict  Setup slack, SS      Hold slack, FF      Layout run
-=============  ===============  =======  ===================  ==================  ==============
-``mfsr_lane``  signoff_lane_07  PASS     +40.9 ps (estimate)  +9.5 ps (estimate)  lane_route_11
-``mfsr``       signoff_top_07   PASS     +10.1 ps             +9.7 ps             top_route_31
-=============  ===============  =======  ===================  ==================  ==============
+=============  ===============  =======  ==============  ==================  ==============  ==============
+Level          Sign-off run     Verdict  Setup, func     Setup, shift and    Hold, every     Layout run
+                                                         capture             mode
+=============  ===============  =======  ==============  ==================  ==============  ==============
+``mfsr_lane``  signoff_lane_24  PASS     +50.1 ps        +3,696 ps           +17.2 ps        lane_route_24
+                                         (estimate)      (estimate)          (estimate)
+``mfsr``       signoff_top_37   PASS     +23.3 ps        +583 ps             +6.5 ps         top_route_37
+=============  ===============  =======  ==============  ==================  ==============  ==============
 
-The top's worst setup path runs from ``s_axis_tdata[98]`` into the capture
-register ``u_distributor.capture_data[98]`` in the functional mode, and its
-worst hold path from ``s_axis_tdata[26]`` into
-``u_distributor.capture_data[26]`` in both modes. Both assume the external
-delays of section 4. The project's flat timing across both levels, on the
-same layouts, found the same worst setup path and a worst hold slack of
-+9.5 ps at FF, the lane's own worst path inside ``u_lane4``.
+The top's worst setup path runs from ``s_axis_tuser[0]`` into the capture
+register ``u_distributor.capture_kind[0]`` in the functional mode, and
+assumes the external delays of section 4. Its worst hold path, the same
+in all three modes, is a scan hop inside the normalizer's divider, from
+``u_normalizer.g_channel[2].u_divider.partial[2][9]`` to the scan input
+of ``partial[2][7]``. The top's hold is thinner than release 1.0's
++9.7 ps, because the ECO stage repairs hold only below its 5 ps threshold
+and keeps 8 ps of setup (section 9). The project's flat timing across
+both levels, on the same layouts, passed in all three modes at SS and FF
+with the same worst slacks as the top's sign-off.
 
-The cell counts of the hand-off netlists are listed below (counted by
-``make handoff`` in the same run, against the list that
-``scripts/kit/restrict_kit.tcl`` writes).
+The routed cell counts are listed below (``make count-routed-lane`` and
+``make count-routed-top`` on the DEF of each level, against the list that
+``scripts/kit/restrict_kit.tcl`` writes). They include the spare cells
+(section 10), of which no flip-flop was resized.
 
-=============  ==============  =================  ==========  ===============
-Level          Standard cells  Outside the list   SLVT        SLVT limit
-=============  ==============  =================  ==========  ===============
-``mfsr_lane``  32,754          0 (limit 0)        5.48%       at most 25%
-``mfsr``       38,142          0 (limit 0)        15.31%      at most 25%
-=============  ==============  =================  ==========  ===============
+=============  ==============  ===========  =================  ==========  ===============
+Level          Standard cells  Spare cells  Outside the list   SLVT        SLVT limit
+=============  ==============  ===========  =================  ==========  ===============
+``mfsr_lane``  33,347          320          0 (limit 0)        4.36%       at most 25%
+``mfsr``       38,609          400          0 (limit 0)        16.28%      at most 25%
+=============  ==============  ===========  =================  ==========  ===============
 
-The same counts came from ``make count-routed-lane`` and ``make
-count-routed-top`` on the DEF of each level in the same run, which also
-found the 105,946 and 1,134,361 tap, fill and decap cells that the
-netlists leave out.
+The same counts found the 103,310 and 1,129,391 tap, fill and decap cells
+that the netlists leave out.
 
-10.2 Clock insertion delays
+11.2 Clock insertion delays
 ---------------------------
 
-The insertion delays of the routed trees are listed below. The mean
-arrival at the registers is that of the sign-off runs signoff_top_07 and
-signoff_lane_07. The range is the rise of the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of the hand-off Liberty views at a 20 ps input
-transition.
+The mean arrival of each clock at the registers is listed below, from
+the sign-off runs signoff_top_37 and signoff_lane_24 for release 2.0 and
+from signoff_top_07 and signoff_lane_07 for release 1.0. The range of the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs in the hand-off
+Liberty views, at a 20 ps input transition, was not measured again for
+release 2.0. The release 1.0 range is kept for reference, and the SoC's
+tree should be balanced against the arcs of the release 2.0 views
+themselves.
 
-=============================  ======  ====================  =========================
-Clock                          Corner  Mean at registers     Range in the Liberty view
-=============================  ======  ====================  =========================
-``merge_clk``, top             SS      602.3 ps              554.2 to 625.5 ps
-``merge_clk``, top             TT      447.0 ps              412.8 to 470.4 ps
-``merge_clk``, top             FF      358.2 ps              329.6 to 380.6 ps
-``fabric_clk``, top            SS      156.2 ps              147.9 to 155.8 ps
-``fabric_clk``, top            TT      118.2 ps              113.5 to 119.7 ps
-``fabric_clk``, top            FF      96.1 ps               92.9 to 98.2 ps
-``merge_clk``, lane alone      SS      333.2 ps              317.3 to 371.8 ps
-``merge_clk``, lane alone      TT      247.9 ps              236.2 to 281.3 ps
-``merge_clk``, lane alone      FF      198.9 ps              188.3 to 228.2 ps
-=============================  ======  ====================  =========================
+=============================  ======  =============  =============  =========================
+Clock                          Corner  Mean, 2.0      Mean, 1.0      Liberty range, 1.0
+=============================  ======  =============  =============  =========================
+``merge_clk``, top             SS      539.5 ps       602.3 ps       554.2 to 625.5 ps
+``merge_clk``, top             TT      404.7 ps       447.0 ps       412.8 to 470.4 ps
+``merge_clk``, top             FF      327.2 ps       358.2 ps       329.6 to 380.6 ps
+``fabric_clk``, top            SS      151.6 ps       156.2 ps       147.9 to 155.8 ps
+``fabric_clk``, top            TT      113.7 ps       118.2 ps       113.5 to 119.7 ps
+``fabric_clk``, top            FF      92.1 ps        96.1 ps        92.9 to 98.2 ps
+``merge_clk``, lane alone      SS      306.6 ps       333.2 ps       317.3 to 371.8 ps
+``merge_clk``, lane alone      TT      226.7 ps       247.9 ps       236.2 to 281.3 ps
+``merge_clk``, lane alone      FF      181.3 ps       198.9 ps       188.3 to 228.2 ps
+=============================  ======  =============  =============  =========================
 
-At the top, ``merge_clk`` reaches the lanes' clock pins, behind the lane
-clock gates, 227.6 to 269.3 ps after the port at SS and 135.7 to 161.7 ps
-at FF (final stage of top_route_31, which its ECO stage left unchanged).
-The lanes' own trees, through the unit clock gates, add the lane's delay
-above.
+The sign-off runs of release 2.0 also found 28.3 ps of clock skew at the
+top and 29.5 ps in the lane, and a worst clock pin slew at TT of 40.1 ps
+and 39.5 ps. The arrival of ``merge_clk`` at the lanes' clock pins was
+not measured again for release 2.0. In release 1.0 it reached them,
+behind the lane clock gates, 227.6 to 269.3 ps after the port at SS and
+135.7 to 161.7 ps at FF (final stage of top_route_31). The lanes' own
+trees, through the unit clock gates, add the lane's delay above.
 
-10.3 Workload power
+11.3 Workload power
 -------------------
 
-The workload power of run signoff_top_07, at 0.7 V, is listed below with
+The workload power of run signoff_top_37, at 0.7 V, is listed below with
 the current that it draws on ``VDD`` and returns on ``VSS``.
 
 ==========================================  ===================  =================
 Part                                        Power                Current a rail
 ==========================================  ===================  =================
-Top's own cells                             14.4 mW              20.6 mA
-One lane (run signoff_lane_07)              60.4 mW (estimate)   86.2 mA
-Six lanes                                   362.2 mW (estimate)  517.5 mA
-Whole block                                 376.7 mW (estimate)  538.1 mA
+Top's own cells                             14.8 mW              21.1 mA
+One lane (run signoff_lane_24)              60.5 mW (estimate)   86.5 mA
+Six lanes                                   363.2 mW (estimate)  518.8 mA
+Whole block                                 378.0 mW (estimate)  540.0 mA
 ==========================================  ===================  =================
 
-Of each lane's 60.4 mW, 47.0 mW are the SRAMs' and both parts of that are
+Of each lane's 60.5 mW, 47.0 mW are the SRAMs' and both parts of that are
 estimates: 25.5 mW come from the SRAMs' typical-only Liberty and 21.5 mW
 from the specification's figures of 2.5 mW for each 256 x 64 and 1.5 mW
 for the 128 x 64, which the sign-off adds on top. The lane's cells draw the
-remaining 13.3 mW, of which 3.1 mW are its clock network.
+remaining 13.5 mW, of which 3.2 mW are its clock network.
 
-10.4 IR drop
+11.4 IR drop
 ------------
 
 The static drop of each rail, with the bump map of section 2.5 at the top
@@ -566,36 +722,40 @@ power above is).
 =============  ====================  ====================  ==============  ================
 Level          ``VDD``               ``VSS``               Limit           Run
 =============  ====================  ====================  ==============  ================
-``mfsr``       1.79% (12.5 mV)       2.05% (14.3 mV)       2.25% a rail    signoff_top_07
-``mfsr_lane``  0.24% (1.71 mV)       0.22% (1.55 mV)       0.75% a rail    signoff_lane_07
+``mfsr``       1.79% (12.5 mV)       2.06% (14.4 mV)       2.25% a rail    signoff_top_37
+``mfsr_lane``  0.27% (1.90 mV)       0.24% (1.65 mV)       0.75% a rail    signoff_lane_24
 =============  ====================  ====================  ==============  ================
 
 The top's worst drop lies inside ``u_lane2`` on ``VDD`` and inside
 ``u_lane3`` on ``VSS``.
 
-10.5 Scan chains
+11.5 Scan chains
 ----------------
 
 The chain lengths were read by the scan shift check on the final layouts
-of lane_route_11 and top_route_31, the top's from its ECO stage (``make
+of lane_route_24 and top_route_37, the top's from its ECO stage (``make
 scan-check-lane`` with ``SCAN_STAGE=6_final`` and ``make scan-check-top``
-with ``SCAN_STAGE_TOP=7_eco``, in the same run). The check also shifted a
-pattern through every chain of both levels without a miss. The chains are
-listed below.
+with ``SCAN_STAGE_TOP=7_eco``). The check also shifted a pattern through
+every chain of both levels without a miss. The chains are listed below,
+with the output polarity that follows from the inversions that the check
+counted on each chain.
 
 ===================  ==========================  ===========  =====================
 Top chains           Domain                      Flip-flops   Output against input
 ===================  ==========================  ===========  =====================
-0 to 47 (lanes)      merge, inside ``u_lane*``   862 to 866   as shifted in
-48 to 53             merge, top                  910          as shifted in
-54                   merge, top                  906          as shifted in
-55                   fabric, top                 489          complemented
+0 to 47 (lanes)      merge, inside ``u_lane*``   867 to 871   complemented
+48 to 53             merge, top                  916          as shifted in
+54                   merge, top                  914          as shifted in
+55                   fabric, top                 497          complemented
 ===================  ==========================  ===========  =====================
 
-The longest chain has 910 flip-flops, so a full load takes 910 shift
-cycles, or 9.1 us at 100 MHz.
+Lane chains 0 to 6 hold 871 flip-flops and lane chain 7 holds 867. Chain
+55 holds the two response flip-flops of the register block and the six
+spare flip-flops of the register block's groups. The longest chain has
+916 flip-flops, so a full load takes 916 shift cycles, or 9.16 us at
+100 MHz.
 
-10.6 Figures that rest on estimates
+11.6 Figures that rest on estimates
 -----------------------------------
 
 The SRAM macros have a typical-only timing model (0.7 V, 25 C), which the
@@ -604,66 +764,80 @@ their early delays 10% shorter. The figures below rest on it or on the
 SRAM power estimates.
 
 * Every setup and hold slack of a path into or out of an SRAM, and so the
-  lane's worst slacks in section 10.1, which cover those paths.
-* The workload power of every level and the current a rail, section 10.3.
-* The IR drop of both levels, section 10.4.
+  lane's worst slacks in section 11.1, which cover those paths.
+* The workload power of every level and the current a rail, section 11.3.
+* The IR drop of both levels, section 11.4.
 
 The top's port timing, its clock insertion delays and the cell counts do
 not depend on the SRAM models.
 
-11. Release 1.1
-===============
+12. Release history
+===================
 
-11.1 Change
------------
+The releases of the block are listed below. Release 1.0 is commit
+``ce056ca``, release 1.1 commit ``9a706b2`` and release 2.0 commit
+``b78f150``. Each release is rebuilt from a clean checkout of its commit.
 
-Release 1.1 answers an AHB-Lite transfer to an unmapped register address
-with the two-cycle ERROR response (interface description, section 3.2).
-``ahb_hreadyout`` and ``ahb_hresp`` were constant in release 1.0 and now
-toggle. Every listed register behaves as before. Ports, pins, outline,
-power grid and the lanes are unchanged, so the release 1.0 floorplan data
-of section 2 and the lane views hold.
+=======  ======  ===============================================================
+Release  Tag     Change
+=======  ======  ===============================================================
+1.0      v1.0    first release of both levels
+1.1      v1.1    ERROR response on unmapped addresses, as an ECO on the routed
+                 release 1.0 top
+2.0      v2.0    both levels implemented again with the ERROR response in the
+                 RTL, spare cells, the capture mode and lane views on the
+                 sign-off's extraction
+=======  ======  ===============================================================
 
-The change is an ECO on the routed release 1.0 top. Its database is
-``build/pnr/top_eco1/9_eco1.odb`` (with ``9_eco1.def``), and its GDS,
-abstract, Liberty views, netlist and SPEF are in
-``build/pnr/top_eco1/final``. ``make handoff`` gathers them, with the
-release 1.0 lane, under ``build/handoff/release_1.1`` and checks them as
-in section 1. The release 1.0 folders stay where they were.
-
-11.2 ECO
---------
-
-The RTL and testbench changes are patches (``eco/eco1/rtl.patch`` and
-``eco/eco1/tb.patch``) that make applies to a copy under
-``build/eco1/src``. The patched top is synthesized on its own as the
-reference. ``scripts/eco_cone.py`` takes the two new registers and their
-fan-in cones from that netlist, and ``flow/top/9_eco1.tcl`` puts them into
-the routed release 1.0 top. The stage removes the ties and port buffers
-that held both outputs constant, legalizes the new cells with every start
-cell locked, hangs the flops on the nearest fabric clock leaf and stitches
-them into chain 55, repairs hold on extracted wires of both modes with
-buffers only, and routes the changed nets again. The cells added, removed
-and placed are listed in ``build/pnr/top_eco1/reports/9_eco1.rpt``.
-
-The ECO is rerun from a checkout as follows.
-
-1. Build both release 1.0 levels (``make final-lane final-top``).
-2. Build the ECO (``make eco1``). It patches the copy, synthesizes it,
-   takes the cones, runs the ECO stage and writes the GDS and views.
-3. Sign the lane off, then the ECO top
-   (``signoff run signoff/mfsr_eco1.toml``). ``make signoff`` runs all of
-   it, with the own checks of both releases.
-4. Write the hand-off folders (``make handoff``).
-
-11.3 Port timing
+12.1 Release 1.1
 ----------------
 
-``ahb_hreadyout`` is driven by the QN pin of a flop beside its pin. In the
-ECO stage's own timing at SS it reaches the port 424 ps after the
-``fabric_clk`` edge at the clock port, which leaves 910 ps of the
-1,250 ps output budget. The SoC returns it to ``ahb_hready`` through its
-HREADY multiplexer within the same 2.5 ns cycle, and ``ahb_hready`` enters
-the block under the ordinary 1,250 ps input budget. The two budgets
-together leave the multiplexer 75 ps at most, so the SoC should time this
-loop with the measured output delay rather than the budget.
+Release 1.1 answered an AHB-Lite transfer to an unmapped register address
+with the two-cycle ERROR response (Windsock-MFSR interface, section 3.2),
+and made ``ahb_hreadyout`` and ``ahb_hresp``, which were constant in
+release 1.0, toggle. It was an ECO on the routed release 1.0 top, with the
+release 1.0 lane. Its RTL and testbench changes were patches applied to a
+copy, whose synthesis gave the two response flip-flops and their fan-in
+cones, and a scripted stage put them into the routed top with every start
+cell locked.
+
+Release 1.1 is rebuilt only from its own commit ``9a706b2`` (tag v1.1).
+The integration notes of that commit, section 11, describe the release
+and its rebuild, and remain valid for it. Its files are no longer on main:
+the patches under ``eco/``, ``flow/top/9_eco1.tcl``,
+``signoff/mfsr_eco1.toml``, the ``make eco1`` targets and the database
+folder ``build/pnr/top_eco1``.
+
+12.2 Release 2.0
+----------------
+
+Release 2.0 implements both levels again on the frozen release 1.0
+outlines, pins, macro places and channels, so the physical data of
+section 2 are unchanged. The ERROR response of release 1.1 is now in the
+RTL of the register block, with no other change to the RTL, and the
+testbench runs it among its regular runs. ``ahb_hreadyout`` and
+``ahb_hresp`` are driven by the QN pins of the register block's two
+response flip-flops on ``fabric_clk``. Release 2.0 also adds the spare
+cells (section 10), the timed capture mode (sections 4 and 7) with its
+constraints in the hand-off folders, and the lane timing views on the
+sign-off's extraction (section 1.1). Its hand-off folders are those of
+section 1.
+
+12.3 AHB response timing
+------------------------
+
+``ahb_hreadyout`` has toggled since release 1.1, and the SoC returns it to
+``ahb_hready`` through its HREADY multiplexer within the same 2.5 ns
+cycle. ``ahb_hready`` enters the block under the ordinary 1,250 ps input
+budget. The output and input budgets together leave the multiplexer
+75 ps at most, so the SoC should time this loop with the measured
+clock-to-output of ``ahb_hreadyout`` rather than the budget.
+
+In release 1.1, ``ahb_hreadyout`` was driven by the QN pin of a flip-flop
+beside its pin, and reached the port 424 ps after the ``fabric_clk`` edge
+at the clock port in the ECO stage's own timing at SS, which left 910 ps
+of the 1,250 ps output budget. That figure is release 1.1's only. The
+clock-to-output of ``ahb_hreadyout`` was not measured again for release
+2.0. The SoC should take it from the arc of the top's slow Liberty view
+in the hand-off folder, which times the port from the ``fabric_clk``
+edge at the clock port.

@@ -1157,7 +1157,7 @@ flip-flops) and the top 25 groups (400 cells, 50 flip-flops), about 1% of
 the routed standard cells of each level. The synthesized netlists hold no
 spares, so the starting utilization of section 10.3 is measured without
 them. With its spares the lane's starting utilization of 52.17% becomes
-52.62% (38.8 um2 more on 8,551 um2 of free core). The routed cell counts
+52.63% (38.8 um2 more on about 8,550 um2 of free core). The routed cell counts
 and the SLVT share include the spares.
 
 A metal-only change uses only these cells. It disconnects the inputs it
