@@ -173,7 +173,12 @@ below show (spare cells in yellow, signal wires left out).
 
 The lane's views are written under the functional case analysis (review
 finding R30), and ``scan_en``'s own network is timed in no mode (R35).
-No mutant of the sign-off's draw fell in the ERROR logic; the ten planted
-faults of the testbench run ``ahb_error`` stand in for it. The margin
+No mutant of the sign-off's draw fell in the ERROR logic. Ten faults of
+it were planted by hand in a copy of the register block outside the
+repository (a missing second ERROR cycle, a lost reset, wrong reset
+values, three moved map boundaries, ``ahb_hready`` ignored, reads not
+answered with ERROR, ``ahb_htrans[0]`` used, and the two outputs
+swapped), and the testbench run ``ahb_error`` failed on each of them and
+passed on the unchanged copy. The copies were not kept. The margin
 trials of section 2 were judged on the layout flow's timing, and only the
 chosen margins were signed off.
