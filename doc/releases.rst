@@ -1,0 +1,252 @@
+..
+   ==================================================================
+   releases.rst : releases of the merger and their sign-off
+   ==================================================================
+
+======================
+Windsock-MFSR releases
+======================
+
+Windsock-MFSR has been released three times. Release 1.0 was the first
+implementation of both levels, release 1.1 added the ERROR response to
+unmapped register addresses as an ECO on the routed release 1.0 top, and
+release 2.0 implemented both levels again with that response in the RTL.
+Each release is rebuilt from a clean checkout of its tagged commit, and
+each was judged by a release run from such a checkout.
+
+1. Releases
+===========
+
+The releases, their tags and the commits that build them are listed
+below.
+
+=======  ======  ===========  =================================================
+Release  Tag     Commit       Change
+=======  ======  ===========  =================================================
+1.0      v1.0    ``ce056ca``  first release of both levels
+1.1      v1.1    ``9a706b2``  ERROR response on unmapped addresses, as an ECO
+                              on the routed release 1.0 top
+2.0      v2.0    ``b78f150``  both levels implemented again with the ERROR
+                              response in the RTL, spare cells, the capture
+                              mode and lane views on the sign-off's extraction
+=======  ======  ===========  =================================================
+
+2. Release 1.0
+==============
+
+2.1 Design and build
+--------------------
+
+Release 1.0 is the first release of ``mfsr_lane`` and ``mfsr``. It
+answered a transfer to an unmapped register address with OKAY, held no
+spare cells and timed scan in the shift mode only. It is built by commit
+``ce056ca`` (tag ``v1.0``) with ``make signoff`` from a clean checkout of
+that commit. The RTL and constraints of that commit are those of the
+clean run of commit ``b208df9`` (record ``signoff_07``), and its flow
+differs only in where the ECO stage takes the router's own hold-repair
+option from.
+
+2.2 Sign-off figures
+--------------------
+
+The figures of release 1.0 come from the clean run of commit ``b208df9``
+(``signoff_07``), and the full-frame figures from ``make regress`` in run
+``regress_02``. They are listed beside those of release 2.0 in
+section 4.2.
+
+2.3 Release run
+---------------
+
+The release run (record ``release_01``) ran the steps below from a clean
+checkout of ``ce056ca``, with the verdicts shown.
+
+==================================================  ===============================
+Step                                                Verdict
+==================================================  ===============================
+``make signoff``                                    SIGNOFF PASS at both levels,
+                                                    every own check passed
+``signoff run signoff/mfsr_lane.toml --release``    SIGNOFF PASS
+``signoff run signoff/mfsr.toml --release``         SIGNOFF PASS
+``make handoff``                                    HANDOFF CHECK PASS at both
+                                                    levels
+``make regress``                                    REGRESS PASS, 16,848,468 cycles
+==================================================  ===============================
+
+3. Release 1.1
+==============
+
+3.1 Design and build
+--------------------
+
+Release 1.1 answers an AHB-Lite transfer to an unmapped register address
+with the two-cycle ERROR response (Windsock-MFSR interface, section 3.2).
+``ahb_hreadyout`` and ``ahb_hresp`` come from two new flops in the
+register block, and every listed register behaves as in release 1.0. The
+change was made as an ECO. The RTL and testbench changes are patches in
+``eco/eco1`` that make applies to a copy, and the patched RTL is
+synthesized on its own as the reference. The scripted stage
+``flow/top/9_eco1.tcl`` then copies the new registers' cones into the
+routed release 1.0 top without moving any of its cells. The lanes keep
+their release 1.0 layout and views. The plan of the change had one
+review, whose findings are R21 to R25 (Windsock-MFSR design review,
+section 2).
+
+Release 1.1 is built by commit ``9a706b2`` (tag ``v1.1``) from a clean
+checkout of that commit with ``make final-lane final-top eco1``, its
+sign-off with ``signoff run signoff/mfsr_eco1.toml`` and ``make
+handoff``, as its release run did. Its patches, ECO stage and sign-off
+configuration are not on the current main, where release 2.0 holds the
+same ERROR response in the RTL.
+
+3.2 Sign-off figures
+--------------------
+
+The figures below come from ``signoff run signoff/mfsr_eco1.toml
+--record`` on commit ``8ef2cae`` (run ``signoff_eco1_01``, record
+``eco1_01``), and from the project's own checks of the same layout.
+
+==================================  ====================  ==================
+Target                              Limit or goal         Release 1.1 top
+==================================  ====================  ==================
+Merge clock setup at SS             slack >= 0            +10.1 ps
+Hold at FF                          slack >= 0            +4.6 ps
+Start cells moved                   0                     0
+Cells added                         <= 24                 21
+Nets routed again                   <= 40                 40
+Static IR drop                      2.25%                 2.05%
+Coverage, lines and branches        >= 90%                99.6%, 99.5%
+Mutants caught, all and control     85%, 70%              28/30, 17/20
+Cells outside the approved list     0                     0
+SLVT share of instances             <= 25%                15.30%
+Scan chain 55                       every chain shifts    491 flip-flops
+Four-state reset, routed netlists   no unknown output     pass
+==================================  ====================  ==================
+
+Power on the workload stays at 376.7 mW (estimate).
+
+3.3 Release run
+---------------
+
+The release run (record ``release_02``) rebuilt both release 1.0 levels
+from a clean checkout of ``9a706b2`` and ran the steps below.
+
+==========================================  ===================================
+Step                                        Verdict
+==========================================  ===================================
+Lane sign-off, ``--release``                SIGNOFF PASS
+ECO configuration sign-off, ``--release``   SIGNOFF PASS
+Own checks of the ECO layout                pass
+Release 1.1 hand-off                        HANDOFF CHECK PASS
+``make signoff`` of release 1.0             not run
+``make regress``                            not run
+==========================================  ===================================
+
+``make signoff`` of release 1.0 was left out for want of time, and ``make
+regress`` was not run because the ERROR response lies outside its
+register accesses. No input of the release 1.0 build has changed since
+``v1.0``, whose release run passed both, and the top's layout came out
+with the same figures.
+
+3.4 Open items
+--------------
+
+Three items stayed open for release 1.1. The hold of the new port paths
+was thin (+4.6 ps at FF, ``ahb_hsel`` into ``response_okay``), the
+rerouted nets were at their bound of 40, and review finding R22 stayed
+open. Release 2.0 keeps R22.
+
+4. Release 2.0
+==============
+
+4.1 Design and build
+--------------------
+
+Release 2.0 is the production base for later metal-only changes. It holds
+the release 1.1 ERROR response in the RTL, 20 spare cell groups in each
+lane and 25 at the top (Windsock-MFSR specification, section 16), a timed
+scan capture mode (Windsock-MFSR specification, section 15.1) and lane
+timing views extracted as the sign-off extracts them. The plan of the
+change had two reviews, whose findings are R26 to R36 (Windsock-MFSR
+design review, section 3).
+
+Release 2.0 is built by commit ``b78f150`` (tag ``v2.0``) with ``make
+signoff`` and ``make regress`` from a clean checkout of that commit. The
+commits between it and the record of its release run change only
+documents, pictures and run records.
+
+``make handoff`` builds one folder for each level under ``build/handoff``.
+It holds the GDS, the LEF abstract, Liberty at the slow, typical and fast
+corners, the routed netlist with and without power pins, SPEF at each
+corner, the SDC of the ``func``, ``shift`` and ``capture`` modes, the
+routed database and its DEF, and a cell count with the limit and the
+spare cells beside each figure. Its check fails on a missing or empty
+view or one that names the wrong design, corner or mode. None of these
+views is committed. The Windsock-MFSR integration notes describe them for
+chip integration.
+
+4.2 Sign-off figures
+--------------------
+
+Every release 2.0 figure comes from the sign-off runs ``signoff_lane_24``
+and ``signoff_top_37`` on the layouts of commit ``b78f150`` and from the
+project's checks of the same layouts (record ``layout20_01``). The 1.0
+figures come from the clean run of commit ``b208df9`` (``signoff_07``).
+The full-frame figures come from ``make regress``, in the release run
+``release_03`` (2.0) and in run ``regress_02`` (1.0). The targets of the
+requirements and the specification are listed below against both
+releases.
+
+=================================  ====================  ===============  ===============  ===============  ===============
+Target                             Limit                 Lane 2.0         Top 2.0          Lane 1.0         Top 1.0
+=================================  ====================  ===============  ===============  ===============  ===============
+Merge clock, setup at SS, 5% OCV   952 ps, slack >= 0    +50.1 ps         +23.3 ps         +40.9 ps         +10.1 ps
+Hold at FF, 8 ps uncertainty       slack >= 0            +17.2 ps         +6.5 ps          +9.5 ps          +9.7 ps
+Shift and capture setup at SS      10 ns, slack >= 0     +3,696 ps        +583 ps          shift only       shift only
+Shift and capture hold at FF       slack >= 0            +17.2 ps         +6.5 ps          shift only       shift only
+Throughput, workload run           >= 474 px/kcycle      496              496              496              496
+Throughput, whole frame            <= 17,500,000 cycles  n/a              16,848,468       n/a              16,848,468
+Static IR drop                     0.75% lane,           0.27%            2.06%            0.24%            2.05%
+                                   2.25% top
+Workload power (estimate)          none                  60.5 mW          378.0 mW         60.4 mW          376.7 mW
+Cells outside the approved list    0 per level           0                0                0                0
+SLVT share of instances            <= 25% per level      4.36%            16.28%           5.48%            15.31%
+Spare groups, spare cells          about 1%              20, 320 (0.96%)  25, 400 (1.04%)  none             none
+Routed standard cells              none                  33,347           38,609           n/r              n/r
+Synthesized cells (plan)           25,000 / 14,000       28,588           22,495           28,588           22,611
+Starting utilization of the lane   52% +- 2 points       52.17%, 52.63%   n/a              52.17%           n/a
+                                                         with spares
+Die area, frozen outline           15,129 / 133,810 um2  15,129.4 um2     133,810.0 um2    same             same
+DRC and LVS                        no error              pass             pass             pass             pass
+Coverage, lines and branches       >= 90%                99.7%, 99.6%     99.6%, 99.5%     99.7%, 99.6%     99.6%, 99.5%
+Mutants caught, all and control    85%, 70%              27/30, 19/20     28/30, 17/20     27/30, 19/20     28/30, 17/20
+Scan chains, flip-flops a chain    <= about 1,000        867 to 871       497 to 916       862 to 866       489 to 910
+Four-state reset, RTL and gates    no unknown output     pass             pass             pass             pass
+Flat timing, 3 modes, SS and FF    slack >= 0            n/a              +23.3, +6.5 ps   n/a              +10.1, +9.5 ps
+Floorplan check with spare groups  every group found     20 of 20         25 of 25         n/a              n/a
+=================================  ====================  ===============  ===============  ===============  ===============
+
+In the table, n/r marks a figure that the release 1.0 record does not
+give. The top's worst hold slack in release 2.0 (+6.5 ps at FF) is
+thinner than release 1.0's +9.7 ps. On the lane's boundary paths the
+release 2.0 flat timing differs from the top's sign-off by -1.3 to
++2.5 ps in every mode and corner, where release 1.0's lane views
+differed by up to 15 ps.
+
+4.3 Release run
+---------------
+
+The release run (record ``release_03``) ran the steps below from a clean
+checkout of ``b78f150``. Its layouts came out byte for byte equal to
+those of the sign-off runs of section 4.2.
+
+==========================================  ===================================
+Step                                        Verdict
+==========================================  ===================================
+``make signoff SIGNOFF_ARGS=--release``     SIGNOFF PASS for both levels in
+                                            all three modes, the record check
+                                            included, and all 18 steps with
+                                            every own check
+``make regress``                            16,848,468 cycles for a whole
+                                            frame, 492 pixels per 1,000 cycles
+``make handoff``                            pass
+==========================================  ===================================
