@@ -477,3 +477,93 @@ and the regular testbench run ``ahb_error`` in place of the ECO runs.
      - Both documents state the response without a release qualifier, and
        the specification gives the capture mode and its budgets.
      - Bench run ``ahb_error``, sign-off of both levels in three modes
+
+4. Release 2.1 change
+=====================
+
+Release 2.1 answers a write to a read-only register with the ERROR
+response, as a metal-only ECO with spare cells on the routed release 2.0
+top. The plan of the change was reviewed by reading, against the
+requirements, the interface description, the specification's section on
+spares and the register block, which gave R37 and R38. A second reading,
+of the requirements, the specification and the change alone, worked the
+read-only decode over every word address, the response flip-flops' next
+state for back-to-back transfers and resets, and the gates and hold of
+the new paths, and gave R39 to R42. The decode, the next-state cases and
+the effect of a read-only write on the registers and on
+``STATUS.APPLIED`` were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 33 33 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R37
+     - Medium
+     - The new term runs from ``ahb_hwrite`` and the address bits through
+       a port buffer and two or three spare gates to the response
+       flip-flops. The minimum input delay is 0 against 75 ps of fabric
+       hold uncertainty, and three RVT cells give 35 to 50 ps at FF, so
+       one spare buffer leaves a hold miss of about 25 ps in every mode.
+     - The term taps nets that already carry release 2.0 hold padding
+       (the taken write term at ``write_pending``, the address bits at
+       their ``word_address`` selectors) and joins ``error_start`` ahead
+       of both response flip-flops' hold buffers. The patched database
+       is timed at FF in all three modes before routing.
+     - ECO stage timing before and after routing, ECO sign-off hold at FF
+       in ``func``, ``shift`` and ``capture``, flat timing in three modes
+   * - R38
+     - Medium
+     - The detailed router on a routed database also moves neighbouring
+       nets and the ``fabric_clk`` trunk, so ``nets_rerouted`` exceeds a
+       goal derived from the changed nets, and a moved trunk shifts clock
+       arrival at fabric flip-flops that release 2.0 left with about 5 ps
+       of hold.
+     - Only the changed nets are routed, in a scratch session in which
+       every other net is held as special wiring, and their wiring is
+       spliced into the patched DEF. No clock net is routed again.
+     - ECO sign-off frozen check (``clock_tree``, ``base_layers``) and
+       ``nets_rerouted`` goal, fabric hold at FF against release 2.0
+   * - R39
+     - High
+     - The change came with an RTL patch and no testbench patch. The 2.0
+       bench expects OKAY for a write to ``ID`` and fails on the patched
+       RTL, and a bench that did not check the case would let a mutant
+       that drops ``STATUS`` from the decode survive.
+     - A testbench patch beside the RTL patch extends the ``ahb_error``
+       run to every read-only word by write and by read, every writable
+       register by write and the cases where requests meet. The 2.0
+       bench stays for the 2.0 sign-off.
+     - ECO sign-off bench, mutants and coverage on the patched RTL, the
+       four planted faults of the new term
+   * - R40
+     - Medium
+     - The specification's register section said that every listed
+       register is answered OKAY, and that ``STATUS.APPLIED`` is 1 once
+       every write has been carried, which read literally makes a write
+       to ``STATUS`` clear it.
+     - The register section gives OKAY to reads and to writes of writable
+       registers, ERROR to read-only writes from release 2.1, and counts
+       only writes to writable registers for ``STATUS.APPLIED``.
+     - Bench run ``ahb_error`` (``STATUS.APPLIED`` after each read-only
+       write)
+   * - R41
+     - Low
+     - A ``nets_rerouted`` goal of a count alone could be set after the
+       run and check nothing.
+     - The count is derived from the patch before the first run, net by
+       net, in the specification (section 16.1) and beside the goal, and
+       the ECO stage writes the list of changed nets that it routes.
+     - ECO sign-off goals, the ECO stage's changed-net list
+   * - R42
+     - Low
+     - The specification gave the AHB-Lite inputs one external delay and
+       no minimum, so the hold case that the change is signed off
+       against was not stated.
+     - The specification states the minimum input delay of 0 on every
+       input, with each clock's hold uncertainty.
+     - Sign-off sdc check against the locked limits

@@ -120,10 +120,10 @@ An address phase is taken at a rising edge of ``fabric_clk`` at which
 ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1. The data phase is
 the following cycle. A write updates its register at the end of the data
 phase, so a read whose address phase is that data phase returns the new
-value of a read-write register. A transfer to a listed register has zero
-wait states and an OKAY response. A transfer to an unlisted address gets
-an ERROR response (section 3.2). Release 1.0 answered it OKAY like the
-others, and releases 1.1 and 2.0 give the ERROR response. ``irq`` is 1 while some bit is 1 in both
+value of a read-write register. A read of a listed register, and a write
+to a writable one, has zero wait states and an OKAY response. A transfer to
+an unlisted address, and a write to a read-only register, gets an ERROR
+response (section 3.2). ``irq`` is 1 while some bit is 1 in both
 ``IRQ_STATUS`` and ``IRQ_ENABLE``, and is 0 during ``fabric_rst_n``.
 
 2. Lane ports
@@ -176,8 +176,9 @@ never takes a word or repeats a record.
 
 Every register is a 32-bit word, and bits not listed read 0 and ignore
 writes. Reads of an unlisted address return 0, and writes to one are
-ignored, and both get an ERROR response (section 3.2). The fields are
-listed below, with the value that each reads after
+ignored, and both get an ERROR response (section 3.2). A write to a
+register whose access is RO is ignored and gets the ERROR response too.
+The fields are listed below, with the value that each reads after
 ``fabric_rst_n``.
 
 ==========  =================  =====  ================  ======  ==============  ===================================
@@ -252,16 +253,25 @@ disabled, idle lane closes. A header is held in the capture register, with
 ``s_axis_tready`` low, until the merge domain has applied an image since
 the last reset of either domain.
 
-3.2 Unmapped addresses
-----------------------
+3.2 ERROR responses
+-------------------
 
 The listed word addresses are 0x000 to 0x018 and 0x020 to 0x04C. Bits 1:0
 of ``ahb_haddr`` are ignored, so a byte address inside a listed word is
 listed too. Every other word address (0x01C and 0x050 to 0xFFC) is
-unmapped. A transfer whose address phase is taken (``ahb_hsel``,
-``ahb_hready`` and ``ahb_htrans[1]`` all 1) on an unmapped address gets the
-two-cycle AHB-Lite ERROR response given below. IDLE and BUSY transfers, and
-cycles with ``ahb_hsel`` 0, get the OKAY zero-wait response as before.
+unmapped. The read-only words are ``ID`` (0x000), ``STATUS`` (0x00C) and
+every ``DONE_COUNT_k`` and ``STALL_COUNT_k`` (0x020 to 0x04C). The
+writable words are ``LANE_EN``, ``CFA``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and
+``ERROR``, the write-one-to-clear registers among them.
+
+A transfer whose address phase is taken (``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` all 1) gets the two-cycle AHB-Lite ERROR response given
+below in two cases: its address is unmapped, or ``ahb_hwrite`` is 1 and
+its address is a read-only word. The decision is made in the address phase
+from ``ahb_haddr[11:2]`` and ``ahb_hwrite`` alone. ``ahb_hsize``,
+``ahb_hprot``, ``ahb_hburst`` and ``ahb_hmastlock`` do not change it. IDLE
+and BUSY transfers, and cycles with ``ahb_hsel`` 0, get the OKAY zero-wait
+response.
 
 ==========================  ==================  ==============  ==============
 Data-phase cycle            ``ahb_hreadyout``   ``ahb_hresp``   ``ahb_hrdata``
@@ -272,13 +282,17 @@ Second                      1                   1               0
 
 The outputs of a cycle belong to the transfer in its data phase, whatever
 is presented in the address phase of that cycle. ``ahb_hrdata`` is 0 in
-both cycles, for reads and writes alike. A write to an unmapped address
-changes no register, does not clear ``STATUS.APPLIED`` and starts no
-transfer between the clocks, and a read returns 0. Listed addresses behave
-exactly as in release 1.0, with zero wait states and OKAY, and this includes writes to
-read-only registers, which are ignored. Both outputs are driven straight
-from flip-flops on ``fabric_clk``, so their port budget is that of the other
+both cycles, for reads and writes alike. A write that gets the ERROR
+response changes no register, does not clear ``STATUS.APPLIED`` and starts
+no transfer between the clocks. A read of an unmapped address returns 0.
+Reads of the read-only words, and reads and writes of the writable words,
+have zero wait states and OKAY. Both outputs are driven straight from
+flip-flops on ``fabric_clk``, so their port budget is that of the other
 AHB-Lite outputs.
+
+The ERROR response to a write to a read-only word is given from release
+2.1. Release 2.0 ignores such a write and answers it OKAY with zero wait
+states, and its unmapped addresses behave as above.
 
 The interconnect must return ``ahb_hreadyout`` to ``ahb_hready`` while this
 slave is in its data phase, as AHB-Lite requires. An address phase is then
@@ -397,33 +411,46 @@ fixed as listed below, or the order is stated to be free.
      - Not taken, because ``ahb_hready`` is 0. The master may hold it or
        change it to IDLE. A transfer that is still presented in the second
        cycle is taken there.
-   * - An unmapped transfer directly after another unmapped transfer
+   * - An ERROR transfer (an unmapped access, or a write to a read-only
+       word) directly after another ERROR transfer, in any combination
+       and order
      - The second address phase is taken in the second cycle of the first
        ERROR response, and the next cycle starts its own two-cycle ERROR
        response. ``ahb_hresp`` stays 1 over both responses.
-   * - A listed transfer directly after an unmapped one
+   * - A read-only write directly after a read-only write
+     - Both get the ERROR response, back to back as above, and neither
+       changes a register or ``STATUS.APPLIED``.
+   * - A listed transfer that gets OKAY (a read of any listed word, or a
+       write to a writable word) directly after an ERROR transfer
      - Taken in the second ERROR cycle, then served with zero wait states
-       and OKAY in the cycle after it.
-   * - An unmapped transfer directly after a listed one
+       and OKAY in the cycle after it. A write to a writable register is
+       stored as usual.
+   * - An ERROR transfer directly after a listed transfer that gets OKAY
      - The listed transfer completes with OKAY in the cycle in which the
-       unmapped address phase is taken, and the ERROR response follows.
-       A write to the listed register is stored as usual.
-   * - An unmapped access in the first cycle in which the fabric domain
-       is out of reset
+       ERROR transfer's address phase is taken, and the ERROR response
+       follows. A write to the writable register is stored as usual, and
+       clears ``STATUS.APPLIED`` as any such write does.
+   * - A read of a read-only word directly after a write to the same word
+     - The write gets the ERROR response and the read, taken in its second
+       cycle, returns the register's value as if the write had not been
+       made.
+   * - An ERROR transfer in the first cycle in which the fabric domain is
+       out of reset
      - Answered with ERROR like any other. The two edges before it are
        still in reset, and their address phases are ignored with OKAY.
-   * - ``fabric_rst_n`` asserted in either ERROR cycle
+   * - ``fabric_rst_n`` asserted in either cycle of an ERROR response,
+       whether to an unmapped access or to a read-only write
      - The response ends at the next rising edge of ``fabric_clk``, and
        ``ahb_hreadyout`` stays 1 and ``ahb_hresp`` 0 until the reset has
        ended. Where the reset falls in the first cycle, the second cycle
        therefore shows OKAY. ``fabric_rst_n`` is the bus reset of the
        fabric, which resets the master too, so no master completes that
        transfer.
-   * - An unmapped access while a register transfer between the clocks is
+   * - An ERROR transfer while a register transfer between the clocks is
        in flight
      - ERROR response. The transfer in flight is not touched, and
-       ``STATUS.APPLIED`` does not change, because an unmapped write
-       changes nothing.
+       ``STATUS.APPLIED`` does not change, because the write changes
+       nothing.
    * - An AHB access in the first cycle after ``merge_rst_n`` alone
      - Served. Snapshot registers return the snapshot taken before the
        reset until the first transfer after it has completed.

@@ -297,12 +297,17 @@ Bits       Field      Meaning
 ============
 
 The AHB-Lite slave on ``fabric_clk`` has zero wait states and answers OKAY
-to every listed register. Every register is a 32-bit word. Sub-word writes
-write the whole word, reads of an unlisted address return 0 and writes to
-one are ignored. An unlisted address gets the two-cycle ERROR response,
-with both outputs from flip-flops. Release 1.0 answered it OKAY, release
-1.1 added the response as an ECO on the routed release 1.0 top, and
-release 2.0 holds it in the RTL.
+to every read of a listed register and to every write of a writable one
+(RW or W1C). Every register is a 32-bit word. Sub-word writes write the
+whole word, reads of an unlisted address return 0 and writes to one are
+ignored. An unlisted address, and from release 2.1 a write to a read-only
+register, gets the two-cycle ERROR response, with both outputs from
+flip-flops. Such a write changes no register. Release 1.0 answered
+unlisted addresses OKAY, release 1.1 added their response as an ECO on the
+routed release 1.0 top, and release 2.0 holds it in the RTL. Release 2.1
+adds the read-only write term as a metal-only ECO on the routed release
+2.0 top (section 16.1), and release 2.0 answers such a write OKAY and
+ignores it.
 
 ==========  =================  ======  ========================================
 Offset      Name               Access  Fields
@@ -352,9 +357,10 @@ registers, applies the clears, and then returns a snapshot of every flag and
 counter, which the fabric domain holds for reads. A flag that hardware sets
 in the cycle in which a clear arrives stays set.
 
-``STATUS.APPLIED`` is 1 once every write has been carried by a completed
-transfer. A write during a transfer keeps it 0 until a later transfer has
-carried that write. It reads 0 from the start of either reset until a
+``STATUS.APPLIED`` is 1 once every write to a writable register has been
+carried by a completed transfer. Writes to read-only registers and to
+unlisted addresses do not count. A write during a transfer keeps it 0 until
+a later transfer has carried that write. It reads 0 from the start of either reset until a
 transfer that started after both domains left reset has completed.
 ``STATUS.MERGE_READY`` is 1 while the merge domain is out of reset and has
 applied an image since its last reset. A write is applied, and a clear is
@@ -863,6 +869,12 @@ every port (shift)      both       4,000 ps (40%)      5,925 to 5,970 ps
 every port (capture)    both       4,000 ps (40%)      5,925 to 5,970 ps
 ======================  =========  ==================  ====================
 
+Every input port has a minimum input delay of 0 in every mode, so a path
+from an input to a flip-flop of its clock must be at least the hold
+uncertainty (8 ps on ``merge_clk``, 75 ps on ``fabric_clk``) plus the
+flip-flop's hold time and its clock insertion delay long. The AHB-Lite
+inputs therefore carry hold buffers at their first flip-flops.
+
 The 303 ps of the input stream allow only a wire and a buffer from the west
 pins to the capture register, so the capture register sits in the west
 strip against the pins and ``s_axis_tready`` is driven straight from a
@@ -1165,3 +1177,89 @@ needs from the tie net, connects them and the outputs to the changed
 logic, and keeps every cell in its place. A flip-flop taken into the
 change keeps its clock, scan enable and chain connections, and its data
 input moves from the tie to the new logic.
+
+16.1 Release 2.1 change
+-----------------------
+
+Release 2.1 answers a write to a read-only register with the ERROR
+response (section 6). It is made on the routed release 2.0 top with
+spare cells alone, as a taped-out block is changed, and the lanes keep
+their release 2.0 layout and views. The release 2.0 RTL, constraints and
+scripts are unchanged, and the RTL change is a patch to a copy.
+
+The response flip-flops ``response_first`` and ``response_okay`` take the
+ERROR start term ``error_start``. The change adds the taken write to a
+read-only word to it. On a mapped word the read-only decode of the word
+address ``w = ahb_haddr[11:2]`` is ``w[3] | w[4] | (~w[2] & (w[1] == w[0]))``,
+and on an unmapped word the term may take any value, since the word gets
+the ERROR response anyway. The term is built from the spare cells listed
+below, all of group ``regblock0``.
+
+=========================  ===========  ===========================================
+Cell                       Function     Inputs
+=========================  ===========  ===========================================
+``spare_regblock0_xor2``   XOR2         word address bits 1 and 0
+``spare_regblock0_nor2``   NOR2         word address bit 2, the XOR2's output
+``spare_regblock0_ao22``   AO22         taken write with bit 3, taken write with
+                                        bit 4
+``spare_regblock0_ao21``   AO21         taken write with the NOR2's output, the
+                                        AO22's output
+``spare_regblock0_or2``    OR2          ``error_start``, the AO21's output
+=========================  ===========  ===========================================
+
+The OR2's output takes over every load of ``error_start``, which are the
+first hold buffer toward ``response_first`` and the gate that forms
+``response_okay``'s next state. The term therefore joins ahead of the hold
+buffers that release 2.0 gave both flip-flops, and needs no buffer of its
+own. Its inputs are nets that already carry release 2.0 hold padding: the
+taken write term at the data input of ``write_pending``, and each address
+bit at the data selector of its ``word_address`` register, 3 to 4 um from
+the group. The change touches 13 nets, which the ECO's sign-off holds as
+its ``nets_rerouted`` goal, derived as listed below.
+
+======================================================  =====
+Nets                                                    Count
+======================================================  =====
+Word address bits 0 to 4 at their register selectors     5
+Taken write term at ``write_pending``                    1
+Outputs of the five spare gates                          5
+``error_start``, whose loads move to the OR2             1
+Tie net of ``regblock0``                                 1
+Hold buffer chains                                       0
+Total                                                    13
+======================================================  =====
+
+The ECO stage finds the flip-flops, the nets and the spares by query,
+takes each kind from the register block's group nearest ``write_pending``
+and from the nearest west-strip group only where a kind runs out,
+disconnects the inputs from the tie net, connects the term, and times the
+patched database at SS and FF in ``func``, ``shift`` and ``capture``
+before routing. The detailed router moves routed neighbours and clock
+trunks to make way, so the changed nets are routed in a scratch session in
+which every other net is held as special wiring, and their wiring is
+spliced into the patched DEF. No cell is added, removed, moved or resized,
+fill stays, and no clock net is routed again.
+
+16.2 Spares used and left
+-------------------------
+
+The spare cells that each release uses, and those left, are listed below.
+The lanes use none.
+
+=========================  ===========  ================  ===============
+Level                      Release      Used              Left
+=========================  ===========  ================  ===============
+lane (each of six)         2.0, 2.1     none              320 cells, 20
+                                                          groups whole
+top                        2.0          none              400 cells, 25
+                                                          groups whole
+top                        2.1          5 of
+                                        ``regblock0``:    395 cells, 24
+                                        XOR2, NOR2,       groups whole;
+                                        AO22, AO21, OR2   ``regblock0``
+                                                          keeps 11 cells
+=========================  ===========  ================  ===============
+
+After release 2.1 the register block's groups hold 3 NAND2, 3 AND2, 3
+OA22, 6 INV, 6 BUF and 6 flip-flops, and 2 each of NOR2, OR2, XOR2, AO22
+and AO21, on ``fabric_clk``.
