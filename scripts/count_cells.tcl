@@ -167,6 +167,46 @@ proc spare_cells {text is_def} {
   return $spares
 }
 
+# Returns {instance {net ..} ..} of every spare cell named on a net of
+# the NETS section of a DEF
+proc spare_nets {text} {
+  if {![regexp -indices {(?n)^\s*NETS\s+\d+\s*;} $text header]} {
+    error "no NETS section"
+  }
+  set start [lindex $header 1]
+  if {![regexp -indices -start $start {(?n)^\s*END\s+NETS} $text ending]} {
+    error "NETS has no END"
+  }
+  set body [string range $text $start [lindex $ending 0]]
+  set nets [dict create]
+  foreach entry [split $body ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $entry -> net]} {
+      continue
+    }
+    set head [lindex [split $entry +] 0]
+    foreach {whole instance} [regexp -all -inline {\(\s*\\?(spare_\S+)\s+\S+\s*\)} $head] {
+      dict lappend nets [string map {\\ ""} $instance] [string map {\\ ""} $net]
+    }
+  }
+  return $nets
+}
+
+# A spare gate or flip-flop is used once none of its pins is left on its
+# group's tie net. A tie-high cell is used once it drives a net, and a
+# tie-low cell once it drives one other than the tie net.
+proc spare_used {instance nets} {
+  if {![regexp {^spare_([a-z]+\d+)_(\w+)$} $instance -> group role]} {
+    return 0
+  }
+  set on [expr {[dict exists $nets $instance] ? [dict get $nets $instance] : {}}]
+  set tie spare_${group}_tie
+  switch -- $role {
+    tiehi   { return [expr {[llength $on] > 0}] }
+    tielo   { return [expr {[llength [lsearch -all -inline -not -exact $on $tie]] > 0}] }
+    default { return [expr {$tie ni $on}] }
+  }
+}
+
 # Cell counts of the top module, with every level of hierarchy below it
 # expanded. Cells that the netlist does not define stay as they are.
 proc expand {modules module {seen {}}} {
@@ -192,6 +232,9 @@ if {[regexp {\.def(\.gz)?$} $source]} {
     fail "$source: $counts"
   }
   set spares [spare_cells $text 1]
+  if {[catch {spare_nets $text} spare_connections]} {
+    fail "$source: $spare_connections"
+  }
 } elseif {[regexp {\.v(\.gz)?$} $source]} {
   if {[catch {verilog_modules $text} modules]} {
     fail "$source: $modules"
@@ -248,9 +291,14 @@ if {$logic == 0} {
 
 # Spare cells are counted in every figure above as well
 set spare_by_cell [dict create]
+set spare_used_by_cell [dict create]
 set spare_groups [dict create]
 dict for {instance cell} $spares {
   dict incr spare_by_cell $cell
+  if {[info exists spare_connections] && [spare_used $instance $spare_connections]} {
+    dict incr spare_used_by_cell $cell
+    lappend spares_used $instance
+  }
   if {[regexp {^spare_([a-z]+\d+)_} $instance -> group]} {
     dict set spare_groups $group 1
   }
@@ -280,8 +328,21 @@ foreach cell [lsort [dict keys $outside]] {
 lappend lines "spare groups      [dict size $spare_groups]"
 lappend lines "spare cells       $spare_count"
 lappend lines [format "spare share       %.2f%% of standard cells" [expr {100.0 * $spare_count / $logic}]]
-foreach cell [lsort [dict keys $spare_by_cell]] {
-  lappend lines [format "  %-32s %d" $cell [dict get $spare_by_cell $cell]]
+if {[info exists spare_connections]} {
+  # Kinds of spare cell, with those in use and those left
+  lappend lines "spare cells used  [tcl::mathop::+ 0 {*}[dict values $spare_used_by_cell]]"
+  foreach cell [lsort [dict keys $spare_by_cell]] {
+    set all  [dict get $spare_by_cell $cell]
+    set used [expr {[dict exists $spare_used_by_cell $cell] ? [dict get $spare_used_by_cell $cell] : 0}]
+    lappend lines [format "  %-32s %3d  used %3d  left %3d" $cell $all $used [expr {$all - $used}]]
+  }
+  foreach instance [lsort [expr {[info exists spares_used] ? $spares_used : {}}]] {
+    lappend lines "  used $instance"
+  }
+} else {
+  foreach cell [lsort [dict keys $spare_by_cell]] {
+    lappend lines [format "  %-32s %d" $cell [dict get $spare_by_cell $cell]]
+  }
 }
 lappend lines "result            [expr {$pass ? "PASS" : "FAIL"}]"
 
