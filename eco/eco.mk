@@ -60,7 +60,8 @@ STAMP_INPUTS_eco2-route   = flow/top/9_eco2_route.tcl $(ECO2_FLOW) $(ECO2_PNR)/9
 STAMP_SETTINGS_eco2-route = $(PNR_VERSION) threads $(TOP_THREADS)
 STAMP_INPUTS_eco2-splice  = scripts/splice_def.py $(ECO2_PNR)/9_eco2_patched.def $(ECO2_PNR)/9_eco2_routed.def \
                             $(ECO2_PNR)/changed_nets.txt
-STAMP_INPUTS_eco2-final   = flow/top/9_eco2_final.tcl $(ECO2_FLOW) $(ECO2_SDC) $(TOP_LANE_VIEWS) $(ECO2_PNR)/9_eco2.def
+STAMP_INPUTS_eco2-final   = flow/top/9_eco2_final.tcl $(ECO2_FLOW) $(ECO2_SDC) $(TOP_LANE_VIEWS) $(ECO2_PNR)/9_eco2.def \
+                            $(ECO2_PNR)/spares_used.txt
 STAMP_SETTINGS_eco2-final = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast, modes func shift capture
 
 $(STAMPS)/eco2-patch.sha:  $(TOP_DIR)/7_eco.odb $(TOP_FINAL)/mfsr.spef

@@ -56,6 +56,11 @@ set endpoints {}
 foreach prefix {u_regblock.response_first u_regblock.response_okay u_regblock.write_pending} {
   lappend endpoints [[find_register $prefix] getName]/D
 }
+set channel [open $eco_dir/spares_used.txt]
+while {[gets $channel name] >= 0} {
+  lappend ::through_pins $name/Y
+}
+close $channel
 report_endpoints routed $endpoints $reports/9_eco2.endpoints_routed.rpt
 report_checks -path_delay min -scene fast -group_path_count 10 -digits 1 -format end > $reports/9_eco2.hold.rpt
 report_checks -path_delay max -scene slow -group_path_count 10 -digits 1 -format end > $reports/9_eco2.setup.rpt

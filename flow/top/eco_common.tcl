@@ -45,8 +45,9 @@ proc read_mode_parasitics {spef} {
   }
 }
 
-# Worst setup and hold of the whole block and of each named endpoint, in
-# every scene, written as a table and kept in ::endpoint_table
+# Worst setup and hold of the whole block, of each named endpoint and of
+# the paths through ::through_pins, in every scene, written as a table
+set ::through_pins {}
 proc report_endpoints {label endpoints file} {
   set report [open $file w]
   puts $report [format "%-13s %-8s %-6s %-46s %10s %10s" when mode corner endpoint "setup ps" "hold ps"]
@@ -59,6 +60,13 @@ proc report_endpoints {label endpoints file} {
       set late  [lindex [find_timing_paths -to $pin -path_delay max -scene $scene] 0]
       set early [lindex [find_timing_paths -to $pin -path_delay min -scene $scene] 0]
       lappend rows [list $endpoint [get_property $late slack] [get_property $early slack]]
+    }
+    # Paths through each given pin, the new term's gate outputs
+    foreach through $::through_pins {
+      set pin [get_pins $through]
+      set late  [lindex [find_timing_paths -through $pin -path_delay max -scene $scene] 0]
+      set early [lindex [find_timing_paths -through $pin -path_delay min -scene $scene] 0]
+      lappend rows [list "through $through" [get_property $late slack] [get_property $early slack]]
     }
     foreach row $rows {
       lassign $row name setup hold
