@@ -70,6 +70,13 @@ each SDC). It also checks that the GDS and DEF are those that the level's
 sign-off run judged, and that the top's run read the handed-off lane
 views. The check's output is kept in ``build/handoff/check.txt``.
 
+``make handoff`` also writes the release 2.1 folder
+``build/handoff/release_2.1`` beside the release 2.0 folders, with the
+same files for ``mfsr`` and ``mfsr_lane``. Its top comes from the ECO
+database ``build/pnr/top_eco2/9_eco2`` (section 12.4) and its sign-off
+run, and its lane is the release 2.0 lane, unchanged. The same check runs
+on it and is kept in ``build/handoff/release_2.1/check.txt``.
+
 1.1 Lane timing views
 ---------------------
 
@@ -774,9 +781,11 @@ not depend on the SRAM models.
 12. Release history
 ===================
 
-The releases of the block are listed below. Release 1.0 is commit
-``ce056ca``, release 1.1 commit ``9a706b2`` and release 2.0 commit
-``b78f150``. Each release is rebuilt from a clean checkout of its commit.
+The releases of the block are listed below, and the Windsock-MFSR
+releases document gives each one's commit, figures and release run.
+Release 1.0 is commit ``ce056ca``, release 1.1 commit ``9a706b2`` and
+release 2.0 commit ``b78f150``. Each release is rebuilt from a clean
+checkout of its commit.
 
 =======  ======  ===============================================================
 Release  Tag     Change
@@ -787,6 +796,8 @@ Release  Tag     Change
 2.0      v2.0    both levels implemented again with the ERROR response in the
                  RTL, spare cells, the capture mode and lane views on the
                  sign-off's extraction
+2.1      v2.1    ERROR response to writes to read-only registers, as a
+                 metal-only ECO with spare cells on the routed release 2.0 top
 =======  ======  ===============================================================
 
 12.1 Release 1.1
@@ -841,3 +852,29 @@ clock-to-output of ``ahb_hreadyout`` was not measured again for release
 2.0. The SoC should take it from the arc of the top's slow Liberty view
 in the hand-off folder, which times the port from the ``fabric_clk``
 edge at the clock port.
+
+12.4 Release 2.1
+----------------
+
+Release 2.1 answers an AHB-Lite write to a read-only register (``ID``,
+``STATUS``, every ``DONE_COUNT_k`` and ``STALL_COUNT_k``) with the
+two-cycle ERROR response (Windsock-MFSR interface, section 3.2). Such a
+write still changes nothing. Software that wrote a read-only register and
+relied on the OKAY response of release 2.0 now takes a bus fault there.
+Nothing else changes at the ports: pins, port timing, clocks, resets, scan
+chains and the register map are those of release 2.0.
+
+The change is a metal-only ECO on the routed release 2.0 top, made with
+five spare cells of group ``regblock0`` (Windsock-MFSR specification,
+section 16.1). Every cell, fill included, keeps its place and master, and
+only 13 signal nets differ from release 2.0, wired on M2 to M6 with vias
+from M1 up to M6. The base layers, and M7 to M9 with their vias, are
+those of release 2.0, so a mask set for release 2.1 differs from release
+2.0's in metal and via layers only. The lanes are the release 2.0 lanes.
+
+The release 2.1 top is built from the release 2.0 database by ``make
+eco2``, which applies the patches under ``eco/eco2`` to a copy of the RTL
+and testbench, synthesizes the patched RTL as the equivalence reference,
+and runs the ECO stages on ``build/pnr/top/7_eco.odb``. ``make handoff``
+gathers it into ``build/handoff/release_2.1``. Its sign-off configuration
+is ``signoff/mfsr_eco2.toml``.

@@ -29,6 +29,21 @@ mfsr_eco1,setup_slack_ns,0.01007
 mfsr_eco1,synth_cells,22495
 mfsr_eco1,timed_endpoints,28820
 mfsr_eco1,wire_length_um,381239
+mfsr_eco2,bench_cycles,41956
+mfsr_eco2,bench_pixels_per_kcycle,496
+mfsr_eco2,cell_area_um2,5324.91
+mfsr_eco2,core_area_um2,132139
+mfsr_eco2,die_area_um2,133810
+mfsr_eco2,excepted_endpoints,2734
+mfsr_eco2,exceptions,10
+mfsr_eco2,hold_slack_ns,0.006513
+mfsr_eco2,max_delays_ns,6.952
+mfsr_eco2,period_ns,0.952
+mfsr_eco2,power_mw,377.986
+mfsr_eco2,setup_slack_ns,0.023276
+mfsr_eco2,synth_cells,22629
+mfsr_eco2,timed_endpoints,43379
+mfsr_eco2,wire_length_um,383735
 mfsr_lane,bench_cycles,41956
 mfsr_lane,bench_pixels_per_kcycle,496
 mfsr_lane,cell_area_um2,4855.66
