@@ -50,17 +50,18 @@ bench-eco2: $(ECO2_DIR)/src.done
 # session with every other net held, the splice copies their wiring into
 # the patched DEF, and 9_eco2_final checks and times the result and
 # writes its database, netlist and SPEF.
-ECO2_STAGE_ENV = $(TOP_STAGE_ENV) ECO_DIR=$(ECO2_PNR)
+ECO2_ROUTER_SETTINGS := tools/eco_router_settings.tcl
+ECO2_STAGE_ENV = $(TOP_STAGE_ENV) ECO_DIR=$(ECO2_PNR) ECO_ROUTER_SETTINGS=$(ECO2_ROUTER_SETTINGS)
 
 STAMP_INPUTS_eco2-patch   = flow/top/9_eco2.tcl $(ECO2_FLOW) $(ECO2_SDC) $(TOP_ROUTER_SETTINGS) $(TOP_LANE_VIEWS) \
                             $(TOP_DIR)/7_eco.odb $(TOP_FINAL)/mfsr.spef
 STAMP_SETTINGS_eco2-patch = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast, modes func shift capture
-STAMP_INPUTS_eco2-route   = flow/top/9_eco2_route.tcl $(ECO2_FLOW) $(ECO2_PNR)/9_eco2_patched.def $(ECO2_PNR)/changed_nets.txt \
-                            $(LANE_FINAL)/mfsr_lane.lef
+STAMP_INPUTS_eco2-route   = flow/top/9_eco2_route.tcl $(ECO2_FLOW) $(ECO2_ROUTER_SETTINGS) $(ECO2_PNR)/9_eco2_patched.def \
+                            $(ECO2_PNR)/changed_nets.txt $(LANE_FINAL)/mfsr_lane.lef
 STAMP_SETTINGS_eco2-route = $(PNR_VERSION) threads $(TOP_THREADS)
 STAMP_INPUTS_eco2-splice  = scripts/splice_def.py $(ECO2_PNR)/9_eco2_patched.def $(ECO2_PNR)/9_eco2_routed.def \
                             $(ECO2_PNR)/changed_nets.txt
-STAMP_INPUTS_eco2-final   = flow/top/9_eco2_final.tcl $(ECO2_FLOW) $(ECO2_SDC) $(TOP_LANE_VIEWS) $(ECO2_PNR)/9_eco2.def \
+STAMP_INPUTS_eco2-final   = flow/top/9_eco2_final.tcl $(ECO2_FLOW) $(ECO2_SDC) $(ECO2_ROUTER_SETTINGS) $(TOP_LANE_VIEWS) $(ECO2_PNR)/9_eco2.def \
                             $(ECO2_PNR)/spares_used.txt
 STAMP_SETTINGS_eco2-final = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast, modes func shift capture
 

@@ -101,6 +101,8 @@ lane_route_24      6_final            +43.9     0.0        +18.8      n/r       
 signoff_lane_24    whole, PASS        +50.1     n/a        +17.2      n/a       0        n/a           layout20_01
 top_route_37       7_eco              +25.6     0.0        +6.8       n/r       0        n/r           layout20_01
 signoff_top_37     whole, PASS        +23.3     n/a        +6.5       n/a       0        n/a           layout20_01
+top_eco2_01        9_eco2_final       +25.6     0.0        +6.8       n/r       0        n/r           eco21_01
+signoff_eco2_01    whole, PASS        +23.3     n/a        +6.5       n/a       0        n/a           eco21_01
 signoff_early_01   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_02   early, FAIL        n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_03   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
@@ -146,6 +148,8 @@ Record                 Content
 ``handoff_counts_01``  the hand-off folders and their per-level cell counts
 ``closure_01``         both levels rebuilt after the unit clock gates
 ``eco1_01``            the release 1.1 ECO on the routed top and its sign-off
+``eco21_01``           the release 2.1 metal-only ECO with spare cells on the
+                       routed release 2.0 top, its sign-off and own checks
 ``release_02``         the release run of version 1.1
 ``layout20_01``        the release 2.0 layouts of both levels, their spare
                        groups and sign-off

@@ -20,6 +20,7 @@ read_lef $lane_final/$lane.lef
 read_def $eco_dir/9_eco2.def
 read_constraints $sdc_func
 define_mode_scenes
+source [setting ECO_ROUTER_SETTINGS ""]
 
 # ------------------------------------------------------------------
 # Checks
@@ -31,7 +32,10 @@ check_result "antenna violations" $antenna_faults "see [file tail $reports/9_eco
 set drc_count [detailed_route -check_only -output_drc $reports/9_eco2.drc_check.rpt]
 set drc_count [expr {$drc_count eq "" ? 0 : $drc_count}]
 check_result "routing violations" $drc_count "see [file tail $reports/9_eco2.drc_check.rpt]"
-set wiring_faults [check_wiring]
+if {[info procs wiring_faults] eq ""} {
+  error "no wiring check: the router settings must give wiring_faults"
+}
+set wiring_faults [wiring_faults]
 check_result "wiring faults" $wiring_faults "opens, dead ends or rings"
 puts "top 9_eco2: $drc_count routing violations, $antenna_faults antenna violations, $wiring_faults wiring faults"
 end_on_faults

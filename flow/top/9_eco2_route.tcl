@@ -86,9 +86,13 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -verbose
 
-# The router's antenna cure may add cells, and its timing mode may add
-# repeaters, so both are barred: antennas get metal bridges alone.
-detailed_route -no_timing -bridge_antennas -output_drc $reports/9_eco2_route.drc.rpt \
+# The router's antenna cure and timing repair may add cells, which the
+# router's own options for this route (ECO_ROUTER_SETTINGS) bar.
+source [setting ECO_ROUTER_SETTINGS ""]
+if {![info exists ::eco_route_options]} {
+  error "no ECO route options: the router settings must bar new cells"
+}
+detailed_route {*}$::eco_route_options -output_drc $reports/9_eco2_route.drc.rpt \
   -droute_end_iter 64 -verbose 1
 
 check_result "cells changed by the router" [cells_differ $cells_before [cell_snapshot]] "see the log"
