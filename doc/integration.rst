@@ -877,4 +877,13 @@ eco2``, which applies the patches under ``eco/eco2`` to a copy of the RTL
 and testbench, synthesizes the patched RTL as the equivalence reference,
 and runs the ECO stages on ``build/pnr/top/7_eco.odb``. ``make handoff``
 gathers it into ``build/handoff/release_2.1``. Its sign-off configuration
-is ``signoff/mfsr_eco2.toml``.
+is ``signoff/mfsr_eco2.toml``. Release 2.1 is commit ``302bb4d`` (tag
+``v2.1``), whose release run is recorded in ``runs/release_04.rst``.
+
+The measured figures of section 11 hold for release 2.1 too. Its
+sign-off run ``signoff_eco2_01`` gave the same worst setup and hold slack
+in every mode and corner as ``signoff_top_37``, 2.06% of static drop and
+378.0 mW on the workload, and the routed counts differ only in the five
+spare cells now in use. The worst hold on ``fabric_clk`` at FF went from
++10.2 ps to +10.0 ps. The new response paths keep at least 86 ps of hold
+at FF and 414 ps of setup at SS in the layout tools' timing.

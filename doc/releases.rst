@@ -7,10 +7,13 @@
 Windsock-MFSR releases
 ======================
 
-Windsock-MFSR has been released three times. Release 1.0 was the first
+Windsock-MFSR has been released four times. Release 1.0 was the first
 implementation of both levels, release 1.1 added the ERROR response to
-unmapped register addresses as an ECO on the routed release 1.0 top, and
-release 2.0 implemented both levels again with that response in the RTL.
+unmapped register addresses as an ECO on the routed release 1.0 top,
+release 2.0 implemented both levels again with that response in the RTL,
+and release 2.1 added the ERROR response to writes to read-only
+registers as a metal-only ECO with spare cells on the routed release 2.0
+top.
 Each release is rebuilt from a clean checkout of its tagged commit, and
 each was judged by a release run from such a checkout.
 
@@ -29,6 +32,9 @@ Release  Tag     Commit       Change
 2.0      v2.0    ``b78f150``  both levels implemented again with the ERROR
                               response in the RTL, spare cells, the capture
                               mode and lane views on the sign-off's extraction
+2.1      v2.1    ``302bb4d``  ERROR response to writes to read-only registers,
+                              as a metal-only ECO with spare cells on the
+                              routed release 2.0 top
 =======  ======  ===========  =================================================
 
 2. Release 1.0
@@ -250,3 +256,64 @@ Step                                        Verdict
                                             frame, 492 pixels per 1,000 cycles
 ``make handoff``                            pass
 ==========================================  ===================================
+
+5. Release 2.1
+==============
+
+5.1 Design and build
+--------------------
+
+Release 2.1 answers a write to a read-only register with the two-cycle
+ERROR response (Windsock-MFSR interface, section 3.2). The release 2.0
+RTL, constraints and layout scripts stay as they are, and the RTL and
+testbench changes are the patches under ``eco/eco2``, which ``make``
+applies to a copy. The top is the release 2.0 top with five spare cells of
+``regblock0`` wired into the register block's ERROR start term and 13
+nets routed again (Windsock-MFSR specification, section 16.1). The lanes
+are the release 2.0 lanes. Commit ``302bb4d`` (tag ``v2.1``) builds it
+with ``make signoff`` from a clean checkout, which also rebuilds release
+2.0, and ``make handoff`` gathers it into ``build/handoff/release_2.1``.
+
+5.2 Sign-off figures
+--------------------
+
+The ECO's sign-off run ``signoff_eco2_01`` gave the figures below (record
+``eco21_01``). The lane's are those of release 2.0.
+
+=================================  ===================  ====================
+Figure                             Release 2.0 top      Release 2.1 top
+=================================  ===================  ====================
+Setup at SS, func                  +23.3 ps             +23.3 ps
+Hold at FF, every mode             +6.5 ps              +6.5 ps
+Shift and capture setup at SS      +583 ps              +583 ps
+Fabric clock hold at FF            +10.2 ps             +10.0 ps
+Static IR drop, worst rail         2.06%                2.06%
+Workload power (estimate)          378.0 mW             378.0 mW
+Cells added, removed, resized,     n/a                  0, 0, 0, 0
+moved
+Nets routed again                  n/a                  13 (goal at most 13)
+Spare cells used                   none                 5 of 400
+Synthesized cells                  22,495               22,629 (reference
+                                                        only)
+Coverage, lines and branches       99.6%, 99.5%         99.6%, 99.5%
+Mutants caught, all and control    28/30, 17/20         28/30, 17/20
+Planted faults of the new term     n/a                  4 of 4 caught
+=================================  ===================  ====================
+
+5.3 Release run
+---------------
+
+The release run (record ``release_04``) ran the steps below from a clean
+checkout of commit ``302bb4d``, and every step passed.
+
+================================  =========================================
+Step                              Verdict
+================================  =========================================
+``make signoff``, ``--release``   25 passed, 0 failed: SIGNOFF PASS for
+                                  ``mfsr_lane``, ``mfsr`` and ``mfsr_eco2``
+                                  with their record checks, and every own
+                                  check on the 2.0 and ECO layouts
+``make regress``                  REGRESS PASS, 16,848,468 cycles
+``make handoff``                  HANDOFF CHECK PASS for releases 2.0 and
+                                  2.1 at both levels
+================================  =========================================

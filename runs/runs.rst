@@ -154,4 +154,5 @@ Record                 Content
 ``layout20_01``        the release 2.0 layouts of both levels, their spare
                        groups and sign-off
 ``release_03``         the release run of version 2.0
+``release_04``         the release run of version 2.1
 =====================  ======================================================
