@@ -142,4 +142,3 @@ include tools/tools.mk
 include scripts/handoff.mk
 include scripts/regress.mk
 include scripts/reset_x.mk
--include eco/eco.mk

@@ -274,6 +274,12 @@ are the release 2.0 lanes. Commit ``302bb4d`` (tag ``v2.1``) builds it
 with ``make signoff`` from a clean checkout, which also rebuilds release
 2.0, and ``make handoff`` gathers it into ``build/handoff/release_2.1``.
 
+After release 2.1 the change was written into the register block and the
+testbench as the patches gave it, and the patches, the ECO stages and the
+ECO's configuration left main. Release 2.1 is rebuilt from its own commit
+``302bb4d`` only, never from a later one. Its four planted faults of the
+read-only term stay in the top's sign-off configuration.
+
 5.2 Sign-off figures
 --------------------
 

@@ -21,8 +21,6 @@ signoff_step() {
 # ------------------------------------------------------------------
 step signoff-top-function  signoff_step signoff/mfsr.toml      build/ci/signoff_top      --only lock,design,bench,mutants,coverage
 step signoff-lane-function signoff_step signoff/mfsr_lane.toml build/ci/signoff_lane     --only lock,design,bench
-step eco2-src              make eco2-src
-step signoff-eco2-function signoff_step signoff/mfsr_eco2.toml build/ci/signoff_eco2     --only lock,design,bench
 
 # The fetcher checks and the gate check reach inside the lanes, which the
 # sign-off's bench may not, so they run in the project's own bench runs.

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# signoff_all.sh : both levels and the ECO, sign-off and own checks
+# signoff_all.sh : both levels, sign-off and own checks
 # ------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -22,14 +22,12 @@ whole_signoff() {
 # ------------------------------------------------------------------
 step lane-layout make final-lane
 step top-layout  make final-top
-step eco2-build  make eco2-synth eco2
 
 # ------------------------------------------------------------------
 # Sign-off, lane first
 # ------------------------------------------------------------------
 step signoff-lane whole_signoff signoff/mfsr_lane.toml build/signoff/mfsr_lane
 step signoff-top  whole_signoff signoff/mfsr.toml      build/signoff/mfsr
-step signoff-eco2 whole_signoff signoff/mfsr_eco2.toml build/signoff/mfsr_eco2
 
 # ------------------------------------------------------------------
 # Own checks on the routed layouts
@@ -46,15 +44,6 @@ step count-lane     make count-routed-lane
 step count-top      make count-routed-top
 step count-fails    make check-count-fails
 step floorplan      make check-floorplan
-
-# ------------------------------------------------------------------
-# Own checks on the release 2.1 ECO layout, with the 2.0 lanes
-# ------------------------------------------------------------------
-step eco2-scan        make eco2-scan-check
-step eco2-flat-timing make eco2-flat-timing
-step eco2-reset-x     make eco2-reset-x
-step eco2-count       make eco2-count
-step eco2-floorplan   make eco2-floorplan
 
 # ------------------------------------------------------------------
 # Hand-off

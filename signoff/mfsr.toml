@@ -229,3 +229,25 @@ scheme = "qualified"
 from   = ["u_regblock.u_crossing.snapshot_captured"]
 to     = ["u_regblock.u_crossing.snapshot_held"]
 reason = "the snapshot is held stable from before the acknowledge rises until the request falls, and the fabric side loads it only under the synchronized acknowledge"
+
+# ------------------------------------------------------------------
+# Planted faults of the read-only write term
+# ------------------------------------------------------------------
+# No drawn mutant falls in the read-only decode, so each of these
+# patches the register block in the build's copy and the bench's ERROR
+# run must fail on it.
+[[fault]]
+patch = "tests/cases/faults/regblock_ro_word_left_out.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/regblock_writable_taken_read_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/regblock_read_answered_error.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/regblock_hwrite_ignored.patch"
+fails = "bench"

@@ -33,6 +33,15 @@ module mfsr_ahb_master (
     hwdata    = '0;
   end
 
+  // Signals that the slave ignores, held for every later transfer. A
+  // transfer's own size argument still sets hsize.
+  function automatic void attributes(bit [2:0] size, bit [2:0] burst, bit [3:0] prot, bit lock);
+    hsize     = size;
+    hburst    = burst;
+    hprot     = prot;
+    hmastlock = lock;
+  endfunction
+
   // One single transfer, started by a caller that has just passed a rising
   // edge, so that the address phase falls in the cycle after that edge.
   // Signals are driven a little after the rising edge and sampled at the

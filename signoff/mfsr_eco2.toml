@@ -1,298 +1,0 @@
-# ------------------------------------------------------------------
-# mfsr_eco2.toml : release 2.1 top, metal-only ECO on the 2.0 top
-# ------------------------------------------------------------------
-
-# The locked top limits hold unchanged. The design is the patched RTL,
-# the reference netlist its own synthesis, and the layout the ECO's
-# spliced DEF on the routed 2.0 top.
-include = "signoff/mfsr.limits.toml"
-design  = "designs/mfsr_eco2.json"
-
-# The routed lane's views; the lanes keep their 2.0 layout
-[vars]
-lane_views = "build/pnr/lane/final"
-
-# ------------------------------------------------------------------
-# Implementation files
-# ------------------------------------------------------------------
-[files]
-synth = "build/eco2/synth/netlist.v"
-def   = "build/pnr/top_eco2/9_eco2.def"
-gds   = "build/pnr/top_eco2/final/mfsr.gds"
-
-# ------------------------------------------------------------------
-# Start database and the ECO's own targets
-# ------------------------------------------------------------------
-# A metal-only change: every cell, fill among them, stays in place with
-# its master, and the clock tree, ports and pins stay as they are.
-# netlist is not kept, since spare inputs leave their tie nets for the
-# new term. logic is not kept, since the read-only write term is new
-# function, where logic allows only sizing, buffering and swaps.
-[frozen]
-start  = "build/pnr/top/7_eco.def"
-keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-# Changed nets, derived from the patch before the first ECO run. The new
-# term is request_read_only and ahb_hwrite under the taken address phase,
-# joined to error_start (Windsock-MFSR specification, section 16.1):
-#   tapped nets: word address bits 0 to 4 at their register selectors,
-#     and the taken write term at write_pending                        6
-#   new gate outputs: XOR2, NOR2, AO22, AO21 and OR2 of one group       5
-#   changed flip-flop inputs: error_start, whose loads toward both
-#     response flip-flops move to the OR2's output                     1
-#   tie nets of the groups used: regblock0                             1
-#   buffer chains: none, since the term joins ahead of the response
-#     flip-flops' 2.0 hold buffers                                      0
-[[goal]]
-figure = "nets_rerouted"
-max    = 13
-
-# ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/mfsr.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/mfsr.shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/mfsr.capture.sdc"]
-
-# ------------------------------------------------------------------
-# Hardened lane and macros
-# ------------------------------------------------------------------
-[[macro]]
-name = "mfsr_lane"
-lef  = "$lane_views/mfsr_lane.lef"
-gds  = "$lane_views/mfsr_lane.gds"
-lib  = { slow = "$lane_views/mfsr_lane.lib", typical = "$lane_views/mfsr_lane_typical.lib", fast = "$lane_views/mfsr_lane_fast.lib" }
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["rtl/macros/fakeram7_128x64.v"]
-
-# ------------------------------------------------------------------
-# Supply bumps
-# ------------------------------------------------------------------
-# Each supply is fed at bumps 50 um apart, each bump modelled as the
-# points under its 16 um pad on one M9 strap of its net, 2 um apart,
-# with the rows of both nets alternating and centred on the die
-# (Windsock-MFSR specification, section 13). Written by
-# scripts/bump_sources.py from the top's DEF.
-[power]
-# VDD: 50 bumps, 8 points each
-sources.VDD = [
-  ["M9", 11.080, 9.830], ["M9", 11.080, 11.830], ["M9", 11.080, 13.830], ["M9", 11.080, 15.830], ["M9", 11.080, 17.830], ["M9", 11.080, 19.830], ["M9", 11.080, 21.830], ["M9", 11.080, 23.830],
-  ["M9", 61.080, 9.830], ["M9", 61.080, 11.830], ["M9", 61.080, 13.830], ["M9", 61.080, 15.830], ["M9", 61.080, 17.830], ["M9", 61.080, 19.830], ["M9", 61.080, 21.830], ["M9", 61.080, 23.830],
-  ["M9", 111.080, 9.830], ["M9", 111.080, 11.830], ["M9", 111.080, 13.830], ["M9", 111.080, 15.830], ["M9", 111.080, 17.830], ["M9", 111.080, 19.830], ["M9", 111.080, 21.830], ["M9", 111.080, 23.830],
-  ["M9", 161.080, 9.830], ["M9", 161.080, 11.830], ["M9", 161.080, 13.830], ["M9", 161.080, 15.830], ["M9", 161.080, 17.830], ["M9", 161.080, 19.830], ["M9", 161.080, 21.830], ["M9", 161.080, 23.830],
-  ["M9", 211.080, 9.830], ["M9", 211.080, 11.830], ["M9", 211.080, 13.830], ["M9", 211.080, 15.830], ["M9", 211.080, 17.830], ["M9", 211.080, 19.830], ["M9", 211.080, 21.830], ["M9", 211.080, 23.830],
-  ["M9", 261.080, 9.830], ["M9", 261.080, 11.830], ["M9", 261.080, 13.830], ["M9", 261.080, 15.830], ["M9", 261.080, 17.830], ["M9", 261.080, 19.830], ["M9", 261.080, 21.830], ["M9", 261.080, 23.830],
-  ["M9", 311.080, 9.830], ["M9", 311.080, 11.830], ["M9", 311.080, 13.830], ["M9", 311.080, 15.830], ["M9", 311.080, 17.830], ["M9", 311.080, 19.830], ["M9", 311.080, 21.830], ["M9", 311.080, 23.830],
-  ["M9", 361.080, 9.830], ["M9", 361.080, 11.830], ["M9", 361.080, 13.830], ["M9", 361.080, 15.830], ["M9", 361.080, 17.830], ["M9", 361.080, 19.830], ["M9", 361.080, 21.830], ["M9", 361.080, 23.830],
-  ["M9", 411.080, 9.830], ["M9", 411.080, 11.830], ["M9", 411.080, 13.830], ["M9", 411.080, 15.830], ["M9", 411.080, 17.830], ["M9", 411.080, 19.830], ["M9", 411.080, 21.830], ["M9", 411.080, 23.830],
-  ["M9", 461.080, 9.830], ["M9", 461.080, 11.830], ["M9", 461.080, 13.830], ["M9", 461.080, 15.830], ["M9", 461.080, 17.830], ["M9", 461.080, 19.830], ["M9", 461.080, 21.830], ["M9", 461.080, 23.830],
-  ["M9", 11.080, 59.830], ["M9", 11.080, 61.830], ["M9", 11.080, 63.830], ["M9", 11.080, 65.830], ["M9", 11.080, 67.830], ["M9", 11.080, 69.830], ["M9", 11.080, 71.830], ["M9", 11.080, 73.830],
-  ["M9", 61.080, 59.830], ["M9", 61.080, 61.830], ["M9", 61.080, 63.830], ["M9", 61.080, 65.830], ["M9", 61.080, 67.830], ["M9", 61.080, 69.830], ["M9", 61.080, 71.830], ["M9", 61.080, 73.830],
-  ["M9", 111.080, 59.830], ["M9", 111.080, 61.830], ["M9", 111.080, 63.830], ["M9", 111.080, 65.830], ["M9", 111.080, 67.830], ["M9", 111.080, 69.830], ["M9", 111.080, 71.830], ["M9", 111.080, 73.830],
-  ["M9", 161.080, 59.830], ["M9", 161.080, 61.830], ["M9", 161.080, 63.830], ["M9", 161.080, 65.830], ["M9", 161.080, 67.830], ["M9", 161.080, 69.830], ["M9", 161.080, 71.830], ["M9", 161.080, 73.830],
-  ["M9", 211.080, 59.830], ["M9", 211.080, 61.830], ["M9", 211.080, 63.830], ["M9", 211.080, 65.830], ["M9", 211.080, 67.830], ["M9", 211.080, 69.830], ["M9", 211.080, 71.830], ["M9", 211.080, 73.830],
-  ["M9", 261.080, 59.830], ["M9", 261.080, 61.830], ["M9", 261.080, 63.830], ["M9", 261.080, 65.830], ["M9", 261.080, 67.830], ["M9", 261.080, 69.830], ["M9", 261.080, 71.830], ["M9", 261.080, 73.830],
-  ["M9", 311.080, 59.830], ["M9", 311.080, 61.830], ["M9", 311.080, 63.830], ["M9", 311.080, 65.830], ["M9", 311.080, 67.830], ["M9", 311.080, 69.830], ["M9", 311.080, 71.830], ["M9", 311.080, 73.830],
-  ["M9", 361.080, 59.830], ["M9", 361.080, 61.830], ["M9", 361.080, 63.830], ["M9", 361.080, 65.830], ["M9", 361.080, 67.830], ["M9", 361.080, 69.830], ["M9", 361.080, 71.830], ["M9", 361.080, 73.830],
-  ["M9", 411.080, 59.830], ["M9", 411.080, 61.830], ["M9", 411.080, 63.830], ["M9", 411.080, 65.830], ["M9", 411.080, 67.830], ["M9", 411.080, 69.830], ["M9", 411.080, 71.830], ["M9", 411.080, 73.830],
-  ["M9", 461.080, 59.830], ["M9", 461.080, 61.830], ["M9", 461.080, 63.830], ["M9", 461.080, 65.830], ["M9", 461.080, 67.830], ["M9", 461.080, 69.830], ["M9", 461.080, 71.830], ["M9", 461.080, 73.830],
-  ["M9", 11.080, 109.830], ["M9", 11.080, 111.830], ["M9", 11.080, 113.830], ["M9", 11.080, 115.830], ["M9", 11.080, 117.830], ["M9", 11.080, 119.830], ["M9", 11.080, 121.830], ["M9", 11.080, 123.830],
-  ["M9", 61.080, 109.830], ["M9", 61.080, 111.830], ["M9", 61.080, 113.830], ["M9", 61.080, 115.830], ["M9", 61.080, 117.830], ["M9", 61.080, 119.830], ["M9", 61.080, 121.830], ["M9", 61.080, 123.830],
-  ["M9", 111.080, 109.830], ["M9", 111.080, 111.830], ["M9", 111.080, 113.830], ["M9", 111.080, 115.830], ["M9", 111.080, 117.830], ["M9", 111.080, 119.830], ["M9", 111.080, 121.830], ["M9", 111.080, 123.830],
-  ["M9", 161.080, 109.830], ["M9", 161.080, 111.830], ["M9", 161.080, 113.830], ["M9", 161.080, 115.830], ["M9", 161.080, 117.830], ["M9", 161.080, 119.830], ["M9", 161.080, 121.830], ["M9", 161.080, 123.830],
-  ["M9", 211.080, 109.830], ["M9", 211.080, 111.830], ["M9", 211.080, 113.830], ["M9", 211.080, 115.830], ["M9", 211.080, 117.830], ["M9", 211.080, 119.830], ["M9", 211.080, 121.830], ["M9", 211.080, 123.830],
-  ["M9", 261.080, 109.830], ["M9", 261.080, 111.830], ["M9", 261.080, 113.830], ["M9", 261.080, 115.830], ["M9", 261.080, 117.830], ["M9", 261.080, 119.830], ["M9", 261.080, 121.830], ["M9", 261.080, 123.830],
-  ["M9", 311.080, 109.830], ["M9", 311.080, 111.830], ["M9", 311.080, 113.830], ["M9", 311.080, 115.830], ["M9", 311.080, 117.830], ["M9", 311.080, 119.830], ["M9", 311.080, 121.830], ["M9", 311.080, 123.830],
-  ["M9", 361.080, 109.830], ["M9", 361.080, 111.830], ["M9", 361.080, 113.830], ["M9", 361.080, 115.830], ["M9", 361.080, 117.830], ["M9", 361.080, 119.830], ["M9", 361.080, 121.830], ["M9", 361.080, 123.830],
-  ["M9", 411.080, 109.830], ["M9", 411.080, 111.830], ["M9", 411.080, 113.830], ["M9", 411.080, 115.830], ["M9", 411.080, 117.830], ["M9", 411.080, 119.830], ["M9", 411.080, 121.830], ["M9", 411.080, 123.830],
-  ["M9", 461.080, 109.830], ["M9", 461.080, 111.830], ["M9", 461.080, 113.830], ["M9", 461.080, 115.830], ["M9", 461.080, 117.830], ["M9", 461.080, 119.830], ["M9", 461.080, 121.830], ["M9", 461.080, 123.830],
-  ["M9", 11.080, 159.830], ["M9", 11.080, 161.830], ["M9", 11.080, 163.830], ["M9", 11.080, 165.830], ["M9", 11.080, 167.830], ["M9", 11.080, 169.830], ["M9", 11.080, 171.830], ["M9", 11.080, 173.830],
-  ["M9", 61.080, 159.830], ["M9", 61.080, 161.830], ["M9", 61.080, 163.830], ["M9", 61.080, 165.830], ["M9", 61.080, 167.830], ["M9", 61.080, 169.830], ["M9", 61.080, 171.830], ["M9", 61.080, 173.830],
-  ["M9", 111.080, 159.830], ["M9", 111.080, 161.830], ["M9", 111.080, 163.830], ["M9", 111.080, 165.830], ["M9", 111.080, 167.830], ["M9", 111.080, 169.830], ["M9", 111.080, 171.830], ["M9", 111.080, 173.830],
-  ["M9", 161.080, 159.830], ["M9", 161.080, 161.830], ["M9", 161.080, 163.830], ["M9", 161.080, 165.830], ["M9", 161.080, 167.830], ["M9", 161.080, 169.830], ["M9", 161.080, 171.830], ["M9", 161.080, 173.830],
-  ["M9", 211.080, 159.830], ["M9", 211.080, 161.830], ["M9", 211.080, 163.830], ["M9", 211.080, 165.830], ["M9", 211.080, 167.830], ["M9", 211.080, 169.830], ["M9", 211.080, 171.830], ["M9", 211.080, 173.830],
-  ["M9", 261.080, 159.830], ["M9", 261.080, 161.830], ["M9", 261.080, 163.830], ["M9", 261.080, 165.830], ["M9", 261.080, 167.830], ["M9", 261.080, 169.830], ["M9", 261.080, 171.830], ["M9", 261.080, 173.830],
-  ["M9", 311.080, 159.830], ["M9", 311.080, 161.830], ["M9", 311.080, 163.830], ["M9", 311.080, 165.830], ["M9", 311.080, 167.830], ["M9", 311.080, 169.830], ["M9", 311.080, 171.830], ["M9", 311.080, 173.830],
-  ["M9", 361.080, 159.830], ["M9", 361.080, 161.830], ["M9", 361.080, 163.830], ["M9", 361.080, 165.830], ["M9", 361.080, 167.830], ["M9", 361.080, 169.830], ["M9", 361.080, 171.830], ["M9", 361.080, 173.830],
-  ["M9", 411.080, 159.830], ["M9", 411.080, 161.830], ["M9", 411.080, 163.830], ["M9", 411.080, 165.830], ["M9", 411.080, 167.830], ["M9", 411.080, 169.830], ["M9", 411.080, 171.830], ["M9", 411.080, 173.830],
-  ["M9", 461.080, 159.830], ["M9", 461.080, 161.830], ["M9", 461.080, 163.830], ["M9", 461.080, 165.830], ["M9", 461.080, 167.830], ["M9", 461.080, 169.830], ["M9", 461.080, 171.830], ["M9", 461.080, 173.830],
-  ["M9", 11.080, 209.830], ["M9", 11.080, 211.830], ["M9", 11.080, 213.830], ["M9", 11.080, 215.830], ["M9", 11.080, 217.830], ["M9", 11.080, 219.830], ["M9", 11.080, 221.830], ["M9", 11.080, 223.830],
-  ["M9", 61.080, 209.830], ["M9", 61.080, 211.830], ["M9", 61.080, 213.830], ["M9", 61.080, 215.830], ["M9", 61.080, 217.830], ["M9", 61.080, 219.830], ["M9", 61.080, 221.830], ["M9", 61.080, 223.830],
-  ["M9", 111.080, 209.830], ["M9", 111.080, 211.830], ["M9", 111.080, 213.830], ["M9", 111.080, 215.830], ["M9", 111.080, 217.830], ["M9", 111.080, 219.830], ["M9", 111.080, 221.830], ["M9", 111.080, 223.830],
-  ["M9", 161.080, 209.830], ["M9", 161.080, 211.830], ["M9", 161.080, 213.830], ["M9", 161.080, 215.830], ["M9", 161.080, 217.830], ["M9", 161.080, 219.830], ["M9", 161.080, 221.830], ["M9", 161.080, 223.830],
-  ["M9", 211.080, 209.830], ["M9", 211.080, 211.830], ["M9", 211.080, 213.830], ["M9", 211.080, 215.830], ["M9", 211.080, 217.830], ["M9", 211.080, 219.830], ["M9", 211.080, 221.830], ["M9", 211.080, 223.830],
-  ["M9", 261.080, 209.830], ["M9", 261.080, 211.830], ["M9", 261.080, 213.830], ["M9", 261.080, 215.830], ["M9", 261.080, 217.830], ["M9", 261.080, 219.830], ["M9", 261.080, 221.830], ["M9", 261.080, 223.830],
-  ["M9", 311.080, 209.830], ["M9", 311.080, 211.830], ["M9", 311.080, 213.830], ["M9", 311.080, 215.830], ["M9", 311.080, 217.830], ["M9", 311.080, 219.830], ["M9", 311.080, 221.830], ["M9", 311.080, 223.830],
-  ["M9", 361.080, 209.830], ["M9", 361.080, 211.830], ["M9", 361.080, 213.830], ["M9", 361.080, 215.830], ["M9", 361.080, 217.830], ["M9", 361.080, 219.830], ["M9", 361.080, 221.830], ["M9", 361.080, 223.830],
-  ["M9", 411.080, 209.830], ["M9", 411.080, 211.830], ["M9", 411.080, 213.830], ["M9", 411.080, 215.830], ["M9", 411.080, 217.830], ["M9", 411.080, 219.830], ["M9", 411.080, 221.830], ["M9", 411.080, 223.830],
-  ["M9", 461.080, 209.830], ["M9", 461.080, 211.830], ["M9", 461.080, 213.830], ["M9", 461.080, 215.830], ["M9", 461.080, 217.830], ["M9", 461.080, 219.830], ["M9", 461.080, 221.830], ["M9", 461.080, 223.830],
-]
-# VSS: 50 bumps, 8 points each
-sources.VSS = [
-  ["M9", 56.080, 34.830], ["M9", 56.080, 36.830], ["M9", 56.080, 38.830], ["M9", 56.080, 40.830], ["M9", 56.080, 42.830], ["M9", 56.080, 44.830], ["M9", 56.080, 46.830], ["M9", 56.080, 48.830],
-  ["M9", 106.080, 34.830], ["M9", 106.080, 36.830], ["M9", 106.080, 38.830], ["M9", 106.080, 40.830], ["M9", 106.080, 42.830], ["M9", 106.080, 44.830], ["M9", 106.080, 46.830], ["M9", 106.080, 48.830],
-  ["M9", 156.080, 34.830], ["M9", 156.080, 36.830], ["M9", 156.080, 38.830], ["M9", 156.080, 40.830], ["M9", 156.080, 42.830], ["M9", 156.080, 44.830], ["M9", 156.080, 46.830], ["M9", 156.080, 48.830],
-  ["M9", 206.080, 34.830], ["M9", 206.080, 36.830], ["M9", 206.080, 38.830], ["M9", 206.080, 40.830], ["M9", 206.080, 42.830], ["M9", 206.080, 44.830], ["M9", 206.080, 46.830], ["M9", 206.080, 48.830],
-  ["M9", 256.080, 34.830], ["M9", 256.080, 36.830], ["M9", 256.080, 38.830], ["M9", 256.080, 40.830], ["M9", 256.080, 42.830], ["M9", 256.080, 44.830], ["M9", 256.080, 46.830], ["M9", 256.080, 48.830],
-  ["M9", 306.080, 34.830], ["M9", 306.080, 36.830], ["M9", 306.080, 38.830], ["M9", 306.080, 40.830], ["M9", 306.080, 42.830], ["M9", 306.080, 44.830], ["M9", 306.080, 46.830], ["M9", 306.080, 48.830],
-  ["M9", 356.080, 34.830], ["M9", 356.080, 36.830], ["M9", 356.080, 38.830], ["M9", 356.080, 40.830], ["M9", 356.080, 42.830], ["M9", 356.080, 44.830], ["M9", 356.080, 46.830], ["M9", 356.080, 48.830],
-  ["M9", 406.080, 34.830], ["M9", 406.080, 36.830], ["M9", 406.080, 38.830], ["M9", 406.080, 40.830], ["M9", 406.080, 42.830], ["M9", 406.080, 44.830], ["M9", 406.080, 46.830], ["M9", 406.080, 48.830],
-  ["M9", 456.080, 34.830], ["M9", 456.080, 36.830], ["M9", 456.080, 38.830], ["M9", 456.080, 40.830], ["M9", 456.080, 42.830], ["M9", 456.080, 44.830], ["M9", 456.080, 46.830], ["M9", 456.080, 48.830],
-  ["M9", 506.080, 34.830], ["M9", 506.080, 36.830], ["M9", 506.080, 38.830], ["M9", 506.080, 40.830], ["M9", 506.080, 42.830], ["M9", 506.080, 44.830], ["M9", 506.080, 46.830], ["M9", 506.080, 48.830],
-  ["M9", 56.080, 84.830], ["M9", 56.080, 86.830], ["M9", 56.080, 88.830], ["M9", 56.080, 90.830], ["M9", 56.080, 92.830], ["M9", 56.080, 94.830], ["M9", 56.080, 96.830], ["M9", 56.080, 98.830],
-  ["M9", 106.080, 84.830], ["M9", 106.080, 86.830], ["M9", 106.080, 88.830], ["M9", 106.080, 90.830], ["M9", 106.080, 92.830], ["M9", 106.080, 94.830], ["M9", 106.080, 96.830], ["M9", 106.080, 98.830],
-  ["M9", 156.080, 84.830], ["M9", 156.080, 86.830], ["M9", 156.080, 88.830], ["M9", 156.080, 90.830], ["M9", 156.080, 92.830], ["M9", 156.080, 94.830], ["M9", 156.080, 96.830], ["M9", 156.080, 98.830],
-  ["M9", 206.080, 84.830], ["M9", 206.080, 86.830], ["M9", 206.080, 88.830], ["M9", 206.080, 90.830], ["M9", 206.080, 92.830], ["M9", 206.080, 94.830], ["M9", 206.080, 96.830], ["M9", 206.080, 98.830],
-  ["M9", 256.080, 84.830], ["M9", 256.080, 86.830], ["M9", 256.080, 88.830], ["M9", 256.080, 90.830], ["M9", 256.080, 92.830], ["M9", 256.080, 94.830], ["M9", 256.080, 96.830], ["M9", 256.080, 98.830],
-  ["M9", 306.080, 84.830], ["M9", 306.080, 86.830], ["M9", 306.080, 88.830], ["M9", 306.080, 90.830], ["M9", 306.080, 92.830], ["M9", 306.080, 94.830], ["M9", 306.080, 96.830], ["M9", 306.080, 98.830],
-  ["M9", 356.080, 84.830], ["M9", 356.080, 86.830], ["M9", 356.080, 88.830], ["M9", 356.080, 90.830], ["M9", 356.080, 92.830], ["M9", 356.080, 94.830], ["M9", 356.080, 96.830], ["M9", 356.080, 98.830],
-  ["M9", 406.080, 84.830], ["M9", 406.080, 86.830], ["M9", 406.080, 88.830], ["M9", 406.080, 90.830], ["M9", 406.080, 92.830], ["M9", 406.080, 94.830], ["M9", 406.080, 96.830], ["M9", 406.080, 98.830],
-  ["M9", 456.080, 84.830], ["M9", 456.080, 86.830], ["M9", 456.080, 88.830], ["M9", 456.080, 90.830], ["M9", 456.080, 92.830], ["M9", 456.080, 94.830], ["M9", 456.080, 96.830], ["M9", 456.080, 98.830],
-  ["M9", 506.080, 84.830], ["M9", 506.080, 86.830], ["M9", 506.080, 88.830], ["M9", 506.080, 90.830], ["M9", 506.080, 92.830], ["M9", 506.080, 94.830], ["M9", 506.080, 96.830], ["M9", 506.080, 98.830],
-  ["M9", 56.080, 134.830], ["M9", 56.080, 136.830], ["M9", 56.080, 138.830], ["M9", 56.080, 140.830], ["M9", 56.080, 142.830], ["M9", 56.080, 144.830], ["M9", 56.080, 146.830], ["M9", 56.080, 148.830],
-  ["M9", 106.080, 134.830], ["M9", 106.080, 136.830], ["M9", 106.080, 138.830], ["M9", 106.080, 140.830], ["M9", 106.080, 142.830], ["M9", 106.080, 144.830], ["M9", 106.080, 146.830], ["M9", 106.080, 148.830],
-  ["M9", 156.080, 134.830], ["M9", 156.080, 136.830], ["M9", 156.080, 138.830], ["M9", 156.080, 140.830], ["M9", 156.080, 142.830], ["M9", 156.080, 144.830], ["M9", 156.080, 146.830], ["M9", 156.080, 148.830],
-  ["M9", 206.080, 134.830], ["M9", 206.080, 136.830], ["M9", 206.080, 138.830], ["M9", 206.080, 140.830], ["M9", 206.080, 142.830], ["M9", 206.080, 144.830], ["M9", 206.080, 146.830], ["M9", 206.080, 148.830],
-  ["M9", 256.080, 134.830], ["M9", 256.080, 136.830], ["M9", 256.080, 138.830], ["M9", 256.080, 140.830], ["M9", 256.080, 142.830], ["M9", 256.080, 144.830], ["M9", 256.080, 146.830], ["M9", 256.080, 148.830],
-  ["M9", 306.080, 134.830], ["M9", 306.080, 136.830], ["M9", 306.080, 138.830], ["M9", 306.080, 140.830], ["M9", 306.080, 142.830], ["M9", 306.080, 144.830], ["M9", 306.080, 146.830], ["M9", 306.080, 148.830],
-  ["M9", 356.080, 134.830], ["M9", 356.080, 136.830], ["M9", 356.080, 138.830], ["M9", 356.080, 140.830], ["M9", 356.080, 142.830], ["M9", 356.080, 144.830], ["M9", 356.080, 146.830], ["M9", 356.080, 148.830],
-  ["M9", 406.080, 134.830], ["M9", 406.080, 136.830], ["M9", 406.080, 138.830], ["M9", 406.080, 140.830], ["M9", 406.080, 142.830], ["M9", 406.080, 144.830], ["M9", 406.080, 146.830], ["M9", 406.080, 148.830],
-  ["M9", 456.080, 134.830], ["M9", 456.080, 136.830], ["M9", 456.080, 138.830], ["M9", 456.080, 140.830], ["M9", 456.080, 142.830], ["M9", 456.080, 144.830], ["M9", 456.080, 146.830], ["M9", 456.080, 148.830],
-  ["M9", 506.080, 134.830], ["M9", 506.080, 136.830], ["M9", 506.080, 138.830], ["M9", 506.080, 140.830], ["M9", 506.080, 142.830], ["M9", 506.080, 144.830], ["M9", 506.080, 146.830], ["M9", 506.080, 148.830],
-  ["M9", 56.080, 184.830], ["M9", 56.080, 186.830], ["M9", 56.080, 188.830], ["M9", 56.080, 190.830], ["M9", 56.080, 192.830], ["M9", 56.080, 194.830], ["M9", 56.080, 196.830], ["M9", 56.080, 198.830],
-  ["M9", 106.080, 184.830], ["M9", 106.080, 186.830], ["M9", 106.080, 188.830], ["M9", 106.080, 190.830], ["M9", 106.080, 192.830], ["M9", 106.080, 194.830], ["M9", 106.080, 196.830], ["M9", 106.080, 198.830],
-  ["M9", 156.080, 184.830], ["M9", 156.080, 186.830], ["M9", 156.080, 188.830], ["M9", 156.080, 190.830], ["M9", 156.080, 192.830], ["M9", 156.080, 194.830], ["M9", 156.080, 196.830], ["M9", 156.080, 198.830],
-  ["M9", 206.080, 184.830], ["M9", 206.080, 186.830], ["M9", 206.080, 188.830], ["M9", 206.080, 190.830], ["M9", 206.080, 192.830], ["M9", 206.080, 194.830], ["M9", 206.080, 196.830], ["M9", 206.080, 198.830],
-  ["M9", 256.080, 184.830], ["M9", 256.080, 186.830], ["M9", 256.080, 188.830], ["M9", 256.080, 190.830], ["M9", 256.080, 192.830], ["M9", 256.080, 194.830], ["M9", 256.080, 196.830], ["M9", 256.080, 198.830],
-  ["M9", 306.080, 184.830], ["M9", 306.080, 186.830], ["M9", 306.080, 188.830], ["M9", 306.080, 190.830], ["M9", 306.080, 192.830], ["M9", 306.080, 194.830], ["M9", 306.080, 196.830], ["M9", 306.080, 198.830],
-  ["M9", 356.080, 184.830], ["M9", 356.080, 186.830], ["M9", 356.080, 188.830], ["M9", 356.080, 190.830], ["M9", 356.080, 192.830], ["M9", 356.080, 194.830], ["M9", 356.080, 196.830], ["M9", 356.080, 198.830],
-  ["M9", 406.080, 184.830], ["M9", 406.080, 186.830], ["M9", 406.080, 188.830], ["M9", 406.080, 190.830], ["M9", 406.080, 192.830], ["M9", 406.080, 194.830], ["M9", 406.080, 196.830], ["M9", 406.080, 198.830],
-  ["M9", 456.080, 184.830], ["M9", 456.080, 186.830], ["M9", 456.080, 188.830], ["M9", 456.080, 190.830], ["M9", 456.080, 192.830], ["M9", 456.080, 194.830], ["M9", 456.080, 196.830], ["M9", 456.080, 198.830],
-  ["M9", 506.080, 184.830], ["M9", 506.080, 186.830], ["M9", 506.080, 188.830], ["M9", 506.080, 190.830], ["M9", 506.080, 192.830], ["M9", 506.080, 194.830], ["M9", 506.080, 196.830], ["M9", 506.080, 198.830],
-  ["M9", 56.080, 234.830], ["M9", 56.080, 236.830], ["M9", 56.080, 238.830], ["M9", 56.080, 240.830], ["M9", 56.080, 242.830], ["M9", 56.080, 244.830], ["M9", 56.080, 246.830], ["M9", 56.080, 248.830],
-  ["M9", 106.080, 234.830], ["M9", 106.080, 236.830], ["M9", 106.080, 238.830], ["M9", 106.080, 240.830], ["M9", 106.080, 242.830], ["M9", 106.080, 244.830], ["M9", 106.080, 246.830], ["M9", 106.080, 248.830],
-  ["M9", 156.080, 234.830], ["M9", 156.080, 236.830], ["M9", 156.080, 238.830], ["M9", 156.080, 240.830], ["M9", 156.080, 242.830], ["M9", 156.080, 244.830], ["M9", 156.080, 246.830], ["M9", 156.080, 248.830],
-  ["M9", 206.080, 234.830], ["M9", 206.080, 236.830], ["M9", 206.080, 238.830], ["M9", 206.080, 240.830], ["M9", 206.080, 242.830], ["M9", 206.080, 244.830], ["M9", 206.080, 246.830], ["M9", 206.080, 248.830],
-  ["M9", 256.080, 234.830], ["M9", 256.080, 236.830], ["M9", 256.080, 238.830], ["M9", 256.080, 240.830], ["M9", 256.080, 242.830], ["M9", 256.080, 244.830], ["M9", 256.080, 246.830], ["M9", 256.080, 248.830],
-  ["M9", 306.080, 234.830], ["M9", 306.080, 236.830], ["M9", 306.080, 238.830], ["M9", 306.080, 240.830], ["M9", 306.080, 242.830], ["M9", 306.080, 244.830], ["M9", 306.080, 246.830], ["M9", 306.080, 248.830],
-  ["M9", 356.080, 234.830], ["M9", 356.080, 236.830], ["M9", 356.080, 238.830], ["M9", 356.080, 240.830], ["M9", 356.080, 242.830], ["M9", 356.080, 244.830], ["M9", 356.080, 246.830], ["M9", 356.080, 248.830],
-  ["M9", 406.080, 234.830], ["M9", 406.080, 236.830], ["M9", 406.080, 238.830], ["M9", 406.080, 240.830], ["M9", 406.080, 242.830], ["M9", 406.080, 244.830], ["M9", 406.080, 246.830], ["M9", 406.080, 248.830],
-  ["M9", 456.080, 234.830], ["M9", 456.080, 236.830], ["M9", 456.080, 238.830], ["M9", 456.080, 240.830], ["M9", 456.080, 242.830], ["M9", 456.080, 244.830], ["M9", 456.080, 246.830], ["M9", 456.080, 248.830],
-  ["M9", 506.080, 234.830], ["M9", 506.080, 236.830], ["M9", 506.080, 238.830], ["M9", 506.080, 240.830], ["M9", 506.080, 242.830], ["M9", 506.080, 244.830], ["M9", 506.080, 246.830], ["M9", 506.080, 248.830],
-]
-
-# ------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched after global placement"
-
-# ------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------
-[[allow]]
-what   = "constant_output"
-names  = ["m_axis_tdata[108]", "m_axis_tdata[109]", "m_axis_tdata[110]", "m_axis_tdata[111]", "m_axis_tdata[112]", "m_axis_tdata[113]", "m_axis_tdata[114]", "m_axis_tdata[115]", "m_axis_tdata[116]", "m_axis_tdata[117]", "m_axis_tdata[118]", "m_axis_tdata[119]", "m_axis_tdata[120]", "m_axis_tdata[121]", "m_axis_tdata[122]", "m_axis_tdata[123]", "m_axis_tdata[124]", "m_axis_tdata[125]", "m_axis_tdata[126]", "m_axis_tdata[127]"]
-reason = "bits 127:108 of an output beat are zero by the output format"
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hsize*", "ahb_hburst*", "ahb_hprot*", "ahb_hmastlock"]
-reason = "every register is a whole word, so the byte address and size, the burst kind, the protection and the lock do not change a transfer"
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "no writable field lies above bit 6"
-
-# ------------------------------------------------------------------
-# Clock-domain crossings
-# ------------------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["merge_rst_n"]
-to     = ["u_merge_reset_sync.stage"]
-reason = "the merge reset pin is asserted asynchronously and released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["fabric_rst_n"]
-to     = ["u_fabric_reset_sync.stage"]
-reason = "the fabric reset pin is asserted asynchronously and released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_fabric_reset_sync.stage[1]", "u_merge_reset_sync.stage[1]"]
-reason = "each domain sees the other's synchronized reset through a two-flop synchronizer, so that a transfer in flight returns to idle on both sides"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_regblock.u_crossing.request", "u_regblock.u_crossing.acknowledge", "u_regblock.u_crossing.merge_applied", "u_regblock.u_merge_status.irq_level"]
-reason = "four-phase request and acknowledge of the register transfer, the applied flag, and the interrupt as a level, each through two flops"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regblock.u_crossing.image_sent"]
-reason = "the register image and clear masks are held stable from before the request rises until the acknowledge returns, and the merge side loads them only under the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regblock.u_crossing.snapshot_captured"]
-to     = ["u_regblock.u_crossing.snapshot_held"]
-reason = "the snapshot is held stable from before the acknowledge rises until the request falls, and the fabric side loads it only under the synchronized acknowledge"
-
-# ------------------------------------------------------------------
-# Planted faults of the read-only write term
-# ------------------------------------------------------------------
-# Each patches the patched register block in the build's copy, and the
-# bench's ERROR run must fail on it.
-[[fault]]
-patch = "eco/eco2/faults/ro_word_left_out.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/eco2/faults/writable_taken_read_only.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/eco2/faults/read_answered_error.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/eco2/faults/hwrite_ignored.patch"
-fails = "bench"
