@@ -43,24 +43,6 @@ $(BUILD)/synth/%/netlist.v: $(STAMPS)/synth-%.sha
 	@grep -E '^(Warning|Error|Note): \[(FLOW-04[0-6]|PROOF|OUT|SV|SDC|SEQ|MAP)' $(@D)/synth.log > $(@D)/log_excerpt.txt || true
 	@cat $(@D)/log_excerpt.txt
 
-# The release 2.1 RTL, patched in a copy, is synthesized as the
-# reference for the ECO's equivalence and is never laid out itself.
-ECO2_SYNTH_DIR := $(BUILD)/eco2/synth
-ECO2_SYNTH_RTL  = $(addprefix $(BUILD)/eco2/src/,$(TOP_RTL))
-
-STAMP_INPUTS_synth-eco2   = tools/synth.tcl $(ECO2_SYNTH_RTL) $(TOP_SDC) $(APPROVED)
-STAMP_SETTINGS_synth-eco2 = $(SYNTH_VERSION) threads $(TOOL_THREADS) boxes mfsr_lane
-
-$(STAMPS)/synth-eco2.sha: $(BUILD)/eco2/src.done $(APPROVED)
-
-$(ECO2_SYNTH_DIR)/netlist.v: $(STAMPS)/synth-eco2.sha
-	@mkdir -p $(@D)
-	@printf '%s\n' $(ECO2_SYNTH_RTL) > $(@D)/files.f
-	$(SYNTH_TOOL) tools/synth.tcl mfsr $(KIT) constraints/mfsr.func.sdc $(@D) $(@D)/files.f mfsr_lane \
-	    > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
-	@grep -E '^(Warning|Error|Note): \[(FLOW-04[0-6]|PROOF|OUT|SV|SDC|SEQ|MAP)' $(@D)/synth.log > $(@D)/log_excerpt.txt || true
-	@cat $(@D)/log_excerpt.txt
-
 # ------------------------------------------------------------------
 # Equivalence of the lane netlist with its RTL
 # ------------------------------------------------------------------
