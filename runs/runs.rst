@@ -155,4 +155,7 @@ Record                 Content
                        groups and sign-off
 ``release_03``         the release run of version 2.0
 ``release_04``         the release run of version 2.1
+``power_01``           release 2.0 workload power by kind, unit and SRAM, the
+                       SRAM access shares, and the power expected with a
+                       clock gate per SRAM
 =====================  ======================================================
