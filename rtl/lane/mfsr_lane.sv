@@ -212,6 +212,7 @@ module mfsr_lane (
 
     mfsr_strip_memory u_memory (
         .clk            (fetch_clk),
+        .test_enable    (scan_en),
         .sample_read    (sample_read),
         .sample_address (sample_address),
         .record_read    (record_read),

@@ -4,6 +4,7 @@
 
 module mfsr_strip_memory (
     input  logic         clk,
+    input  logic         test_enable,
 
     input  logic [7:0]   sample_read,
     input  logic [63:0]  sample_address,
@@ -39,14 +40,28 @@ module mfsr_strip_memory (
     // Sample SRAMs, two per frame
     // ==============================================================
 
+    // Each macro's clock runs only in the cycles in which it is accessed,
+    // because its view charges every clock edge whatever ce_in is. The
+    // gate takes the same term as ce_in, so a stopped clock changes
+    // nothing that ce_in low would not.
     for (genvar k = 0; k < 8; k++) begin : g_sample
         logic [7:0] address;
+        logic       access;
+        logic       sram_clk;
 
         assign address = sample_read[k] ? sample_address[8*k +: 8] : write_address;
+        assign access  = sample_read[k] || sample_write[k];
+
+        mfsr_clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (access),
+            .test_enable (test_enable),
+            .gated_clk   (sram_clk)
+        );
 
         mfsr_sram_256x64 u_sram (
-            .clk   (clk),
-            .ce    (sample_read[k] || sample_write[k]),
+            .clk   (sram_clk),
+            .ce    (access),
             .we    (sample_write[k]),
             .addr  (address),
             .wdata (write_data),
@@ -59,16 +74,26 @@ module mfsr_strip_memory (
     // ==============================================================
 
     logic [6:0]  record_port_address;
+    logic        record_access;
+    logic        record_clk;
     // Bits 63:58 of a record are reserved.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [63:0] record_word;
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign record_port_address = record_read ? record_address : write_address[6:0];
+    assign record_access       = record_read || record_write;
+
+    mfsr_clock_gate u_record_clock_gate (
+        .clk         (clk),
+        .enable      (record_access),
+        .test_enable (test_enable),
+        .gated_clk   (record_clk)
+    );
 
     mfsr_sram_128x64 u_record_sram (
-        .clk   (clk),
-        .ce    (record_read || record_write),
+        .clk   (record_clk),
+        .ce    (record_access),
         .we    (record_write),
         .addr  (record_port_address),
         .wdata (write_data),
