@@ -14,20 +14,24 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # ------------------------------------------------------------------
 
-# The tree builder would give the SRAMs a tree of their own, clocked well
-# ahead of the registers, and their 50 ps input hold would then cost many
-# buffers. Their pins leave the clock net for the build, and are hung on
-# the register tree after it.
+# Each SRAM is clocked through a gate of its own, which the tree builder
+# would balance as a register sink and so land the macro clock a gate
+# delay late. The gates leave the clock net for the build, and are hung
+# on the register tree after it.
 set block      [ord::get_db_block]
-set sram_nets  {}
+set sram_gates {}
 foreach master $macro_masters {
   foreach sram [macros_of $master] {
-    set pin [$sram findITerm clk]
-    dict set sram_nets [$sram getName] [[$pin getNet] getName]
-    $pin disconnect
+    set gate [net_driver [[$sram findITerm clk] getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "the clock of [$sram getName] is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    dict set sram_gates [$sram getName] [list [$gate getName] [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
   }
 }
 
@@ -89,23 +93,26 @@ proc nearest_sink {net x y} {
   return $best
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# An SRAM clock pin loads as much as fifty flops, which would slow every
-# register on its leaf. Each SRAM gets a buffer of its own beside the
-# leaf buffer nearest to it, fed from the same net, so that it is
-# clocked with that leaf's registers.
+# Release 2.0 hung each SRAM's buffer on the net that feeds the register
+# leaf nearest to the SRAM. Each gate and its buffer are fed
+# sram_gate_levels tree buffers above that net, so that they stand in
+# for those buffers and the SRAM keeps its place against the leaf's
+# registers. The climb never passes the fetcher's own gate.
+#
+# The sample SRAMs' clock pins lie at the far end of their channels, up
+# to 60 um from the nearest leaf. The gate is a strong cell that drives
+# its pin directly, because the wrapper's ICGx2 gave the 25 fF pin about
+# 112 ps of slew at TT. The SRAM's buffer drives the gate's clock from
+# part of the way up, because the tree net alone reached 94 ps at the far
+# gates' clock pins at SS, and the ICGx2 driving a buffer at the pin up to
+# 115 ps at that buffer.
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set gate_master   [[ord::get_db] findMaster $sram_gate_master]
 set index 0
-dict for {name net_name} $sram_nets {
-  set pin [[$block findInst $name] findITerm clk]
+dict for {name gate_entry} $sram_gates {
+  lassign $gate_entry gate_name net_name
+  set gate [$block findInst $gate_name]
+  set pin  [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found px py
   set best ""
   foreach leaf [register_leaves $net_name] {
@@ -122,17 +129,34 @@ dict for {name net_name} $sram_nets {
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     error "leaf [$leaf getName] of $name is not driven by a buffer"
   }
+  set feed_net [[$driver findITerm A] getNet]
+  set skipped  $driver
+  for {set climbed 0} {$climbed < $sram_gate_levels} {incr climbed} {
+    set feed [net_driver $feed_net]
+    if {$feed eq "" || ![string match BUF* [[$feed getMaster] getName]]} {
+      error "the gate of $name climbs $climbed of $sram_gate_levels levels, up to [$feed_net getName]"
+    }
+    set skipped  $feed
+    set feed_net [[$feed findITerm A] getNet]
+  }
 
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
   set net    [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $px $py
+  [$gate findITerm CLK] connect $net
+  lassign [$skipped getLocation] skipped_x skipped_y
+  $buffer setLocation [expr {round($skipped_x + $sram_buffer_share * ($px - $skipped_x))}] \
+    [expr {round($skipped_y + $sram_buffer_share * ($py - $skipped_y))}]
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM %s clocked beside %s, %.1f um from its nearest register" \
-    $name [$driver getName] [microns [lindex $best 1]]]
+
+  $gate swapMaster $gate_master
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate setLocation $px $py
+  $gate setPlacementStatus PLACED
+  puts [format "SRAM %s gated by %s on %s, %.1f um from its nearest register" \
+    $name $gate_name [$feed_net getName] [microns [lindex $best 1]]]
   incr index
 }
 detailed_placement
@@ -179,6 +203,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage $level 4_cts
 report_clock_skew -digits 1
+report_sram_clocks 4_cts
 
 check_stage
 end_on_faults

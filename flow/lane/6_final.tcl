@@ -33,5 +33,9 @@ read_spef $final_dir/$design.spef
 
 report_stage $level 6_final
 report_clock_skew -digits 1
+report_sram_clocks 6_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 report_checks -path_delay min -group_path_count 10 -digits 1 -format end
+
+# The SRAM clock check above runs on the extracted layout
+end_on_faults

@@ -44,6 +44,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The input stream's capture flops against the mean register arrival,
+# from which the input ports are timed
+report_capture_clocks $reports/4_cts.capture_clocks.rpt
+
 report_clock_skew -digits 1 > $reports/4_cts.skew.rpt
 report_clock_skew -hold -digits 1 >> $reports/4_cts.skew.rpt
 report_lane_clocks $reports/4_cts.lane_clocks.rpt

@@ -130,14 +130,17 @@ set sdc_shift           [setting TOP_SDC_SHIFT   $flow_root/constraints/mfsr.shi
 set sdc_capture         [setting TOP_SDC_CAPTURE $flow_root/constraints/mfsr.capture.sdc]
 set eco_modes           [list func $sdc_func shift $sdc_shift capture $sdc_capture]
 # The layout tools' timer reads hold on the routed top within 1 ps of
-# sign-off's, so the ECO repairs every path that has less than 5 ps, and
-# only those.
-set eco_hold_margin     5
-# The input stream's capture flops have about 25 ps between their setup
-# and hold limits. The hold repair keeps this much setup, which sign-off
-# then read up to 4 ps lower, and leaves a hold miss rather than a setup
-# miss. A hold margin of 10 ps took their setup to +6.7 ps, and 14 ps of
-# setup left one hold miss of -2.8 ps.
+# sign-off's, so the ECO repairs every path that has less than this. The
+# input stream's capture flops limited it to 5 ps in release 2.0, where
+# 10 ps took their setup to +6.7 ps. On the release 3.0 top 10 ps took
+# their worst setup from +24.8 to +17.6 ps and their hold from +5.5 to
+# +8.7 ps (runs top_route_38 and top_route_40). Clocking them one tree
+# level earlier, nearer the mean arrival from which the ports are timed,
+# cost the s_axis_tvalid path to s_axis_tready 13.6 ps of setup and gained
+# no hold past the margin (run top_route_39).
+set eco_hold_margin     10
+# The hold repair keeps this much setup, which sign-off then read up to
+# 4 ps lower, and leaves a hold miss rather than a setup miss.
 set eco_setup_margin    8
 
 # ------------------------------------------------------------------
@@ -207,6 +210,84 @@ proc report_lane_clocks {file} {
       regexp {\(merge_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
       puts $report [format "%-8s %-20s arrival %s to %s ps" $corner $pin $early $late]
     }
+  }
+  close $report
+}
+
+# Flops that take the input stream, through any logic, or drive
+# s_axis_tready through its port buffers
+proc capture_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[string match s_axis_t* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set seen {}
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  set net [[$block findBTerm s_axis_tready] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      error "s_axis_tready has no driving register"
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      dict set found [$driver getName] $driver
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[dict size $found] == 0} {
+    error "no capture register of the input stream found"
+  }
+  return [dict values $found]
+}
+
+# Mean clock arrival of the capture flops against the mean register
+# arrival, at each repair corner
+proc report_capture_clocks {file} {
+  set report [open $file w]
+  set registers [capture_registers]
+  foreach corner $::repair_corners {
+    set sum 0.0
+    foreach register $registers {
+      set pin [string map {[ \\[ ] \\]} [$register getName]]/CLK
+      with_output_to_variable text {report_arrival -scene $corner -digits 1 [get_pins $pin]}
+      if {![regexp {\(merge_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no clock arrival at $pin"
+      }
+      set sum [expr {$sum + $late}]
+    }
+    set capture [expr {$sum / [llength $registers]}]
+    set mean    [mean_clock_arrival merge_clk $corner]
+    set line [format "%s corner: %d capture flops at %.1f ps, mean register arrival %.1f ps, %+.1f ps" \
+      $corner [llength $registers] $capture $mean [expr {$capture - $mean}]]
+    puts $report $line
+    puts "top 4_cts: $line"
   }
   close $report
 }
