@@ -239,3 +239,160 @@ check-flat-fails:
 	@grep -q "names the modes func shift, flat timing needs" $(FLAT_DIR)/faults/missing-mode/modes.log
 	@grep -q "constraints/mfsr.absent.sdc of capture is missing" $(FLAT_DIR)/faults/missing-sdc/modes.log
 	@echo "check-flat-fails: every fault was refused"
+
+# ------------------------------------------------------------------
+# SRAM clock slew
+# ------------------------------------------------------------------
+
+# The sign-off bounds clock slew at register clock pins at TT only. The
+# SRAM clock paths are held to the same limit at every pin and every
+# corner, because the tree is built to meet it at SS. One session for
+# each mode and corner reads the lane's sign-off run with the Liberty,
+# extraction and mode SDC files of that run.
+SRAM_SLEW_DIR     := $(BUILD)/sram_slew
+SRAM_SLEW_SIGNOFF ?= $(BUILD)/signoff/mfsr_lane
+SRAM_SLEW_CONFIG  := signoff/mfsr_lane.toml
+SRAM_SLEW_LIMIT   ?= 60
+SRAM_SLEW_SRAMS   := 9
+SRAM_SLEW_CORNERS := SS TT FF
+SRAM_SLEW_MODES   := func shift capture
+SRAM_SLEW_RUNS    := $(foreach mode,$(SRAM_SLEW_MODES),$(addprefix $(mode).,$(SRAM_SLEW_CORNERS)))
+
+# Result lines: pin, part of the path, corner, mode, slew and limit (ps),
+# verdict; or error, corner, mode, FAIL and the reason.
+SRAM_SLEW_LINE := ^([^ ]+ +(SRAM|buffer|gate|tree) +(SS|TT|FF) +[a-z]+ +[0-9]+\.[0-9]{2} +[0-9]+\.[0-9]{2} +(pass|FAIL)|error +(SS|TT|FF) +[a-z]+ +FAIL +.+)$$
+
+# sram_slew_session,sign-off folder,mode,corner,output prefix[,limit]
+sram_slew_session = SRAM_SLEW_SDC="$$($(FLAT_SDC_OF) $(SRAM_SLEW_CONFIG) $(2) 2>/dev/null)" SRAM_SLEW_MODE=$(2) \
+  SRAM_SLEW_CORNER=$(3) SRAM_SLEW_LIMIT=$(or $(5),$(SRAM_SLEW_LIMIT)) \
+  SRAM_SLEW_COUNT=$(SRAM_SLEW_SRAMS) SRAM_SLEW_SIGNOFF=$(1) SRAM_SLEW_OUT=$(4) \
+  $(STA) -no_splash -exit scripts/sram_clock_slew.tcl > $(4).log 2>&1
+
+.PHONY: sram-clock-slew check-sram-clock-slew-fails
+
+$(SRAM_SLEW_DIR)/%.status: FORCE
+	@mkdir -p $(@D)
+	@echo "SRAM clock slew, $(basename $*) at $(subst .,,$(suffix $*))"
+	@status=0; $(call sram_slew_session,$(SRAM_SLEW_SIGNOFF),$(basename $*),$(subst .,,$(suffix $*)),$(SRAM_SLEW_DIR)/$*) || status=$$?; \
+	echo $$status > $@
+
+# sram_slew_summary,folder,runs: every run's lines in one table, the
+# worst slew of each corner, and each run's status and lines checked
+sram_slew_summary = \
+	{ echo "SRAM clock slew of mfsr_lane from $(SRAM_SLEW_SIGNOFF), limit $(SRAM_SLEW_LIMIT) ps"; \
+	  echo "pin                                              part    cor mode     slew ps    limit  verdict"; \
+	  for run in $(2); do \
+	    cat $(1)/$$run.txt 2>/dev/null || echo "error  $${run\#*.}  $${run%.*}  FAIL  no result"; \
+	  done; } > $(1)/sram_clock_slew.txt; \
+	status=0; \
+	named="$$($(FLAT_MODES_OF) $(SRAM_SLEW_CONFIG) 2>/dev/null)"; \
+	[ "$$(echo $$named | tr ' ' '\n' | sort)" = "$$(echo $(SRAM_SLEW_MODES) | tr ' ' '\n' | sort)" ] || \
+	  { echo "sram-clock-slew: $(SRAM_SLEW_CONFIG) names the modes '$$named', the check runs $(SRAM_SLEW_MODES)"; status=1; }; \
+	for run in $(2); do \
+	  [ "$$(cat $(1)/$$run.status 2>/dev/null)" = 0 ] || \
+	    { echo "sram-clock-slew: $$run ended with status $$(cat $(1)/$$run.status 2>/dev/null || echo unknown), log $(1)/$$run.log"; status=1; }; \
+	  [ "$$(grep -Ec "^[^ ]+ +SRAM +$${run\#*.} +$${run%.*} " $(1)/$$run.txt 2>/dev/null)" = $(SRAM_SLEW_SRAMS) ] || \
+	    { echo "sram-clock-slew: $$run has no slew for each of the $(SRAM_SLEW_SRAMS) SRAM clock pins"; status=1; }; \
+	done; \
+	sed 1,2d $(1)/sram_clock_slew.txt | grep -Ev '$(SRAM_SLEW_LINE)' | sed 's/^/sram-clock-slew: unparsed line: /' | grep . && status=1; \
+	sed 1,2d $(1)/sram_clock_slew.txt | awk '$$1 != "error" { \
+	    if (!($$3 in path) || $$5 > path[$$3]) { path[$$3] = $$5; path_mode[$$3] = $$4; path_pin[$$3] = $$1 } \
+	    if ($$2 == "SRAM" && (!($$3 in sram) || $$5 > sram[$$3])) { sram[$$3] = $$5; sram_mode[$$3] = $$4; sram_pin[$$3] = $$1 } } \
+	  END { printf "%-4s %-5s %8s %8s  %-8s %s\n", "cor", "pins", "worst ps", "limit", "mode", "pin"; \
+	    for (i = 1; i <= 3; i++) { corner = substr("SS TT FF", 3 * i - 2, 2); \
+	      if (!(corner in path)) { printf "%-4s no slew read\n", corner; continue } \
+	      printf "%-4s %-5s %8.2f %8.2f  %-8s %s\n", corner, "path", path[corner], limit, path_mode[corner], path_pin[corner]; \
+	      printf "%-4s %-5s %8.2f %8.2f  %-8s %s\n", corner, "SRAM", sram[corner], limit, sram_mode[corner], sram_pin[corner] } }' \
+	  limit=$(SRAM_SLEW_LIMIT) > $(1)/summary.txt; \
+	cat $(1)/summary.txt; \
+	failures=$$(grep -Ec ' FAIL( |$$)' $(1)/sram_clock_slew.txt); \
+	grep -E ' FAIL( |$$)' $(1)/sram_clock_slew.txt | head -n 20 | sed 's/^/sram-clock-slew: /'; \
+	[ $$failures -gt 20 ] && echo "sram-clock-slew: $$failures failing lines, the first 20 shown"; \
+	[ $$failures -eq 0 ] || status=1; \
+	if [ $$status -ne 0 ]; then echo "sram-clock-slew: FAIL, table in $(1)/sram_clock_slew.txt"; exit 1; fi; \
+	echo "sram-clock-slew: PASS, every SRAM clock path within $(SRAM_SLEW_LIMIT) ps, table in $(1)/sram_clock_slew.txt"
+
+sram-clock-slew: $(SRAM_SLEW_RUNS:%=$(SRAM_SLEW_DIR)/%.status)
+	@$(call sram_slew_summary,$(SRAM_SLEW_DIR),$(SRAM_SLEW_RUNS))
+
+# Each fault is a copy of the sign-off run, made of links, with one input
+# spoiled, and its session must end with status 1 and give the expected
+# reason: a 200 fF load on the record SRAM's clock pin, a limit of 10 ps,
+# a corner's extraction gone, the record SRAM's gate fed past its buffer,
+# that SRAM clocked past its gate, and that SRAM taken out. The summary
+# must refuse a result line with a unit in it and a run with no result.
+SRAM_SLEW_FAULTS := spef-load low-limit missing-spef bypass ungated missing-sram
+SRAM_SLEW_RECORD := u_memory\.u_record_sram\.u_macro
+
+sram_slew_links = rm -rf $(1) && mkdir -p $(1)/layout $(1)/parasitics && \
+  ln -s $(abspath $(SRAM_SLEW_SIGNOFF))/report.json $(1)/ && \
+  ln -s $(abspath $(SRAM_SLEW_SIGNOFF))/layout/final.v $(1)/layout/ && \
+  for corner in $(SRAM_SLEW_CORNERS); do ln -s $(abspath $(SRAM_SLEW_SIGNOFF))/parasitics/$$corner.spef $(1)/parasitics/ || exit 1; done && \
+  cp -rs $(abspath $(SRAM_SLEW_SIGNOFF))/timing $(abspath $(SRAM_SLEW_SIGNOFF))/liberty $(1)/
+
+# sram_slew_rewire,fault,netlist,copy: the record SRAM's gate moved to
+# the net at its buffer's input (bypass), or the SRAM's clock pin moved to
+# the net at its gate's clock input (ungated). Statements are read whole,
+# since an instance spans several lines.
+sram_slew_rewire = awk -v fault=$(1) ' \
+  function net(text, pin) { return match(text, "\\." pin "\\([^)]*\\)") ? substr(text, RSTART + length(pin) + 2, RLENGTH - length(pin) - 3) : "" } \
+  function moved(text, pin, name) { match(text, "\\." pin "\\([^)]*\\)"); return substr(text, 1, RSTART - 1) "." pin "(" name ")" substr(text, RSTART + RLENGTH) } \
+  FNR == 1 { text = "" } \
+  { text = text $$0 "\n" } \
+  !/;[ \t]*$$/ { next } \
+  FNR == NR { if (text ~ /(^|\n)[ \t]*fakeram7_128x64 /) clock = net(text, "clk"); \
+    if (net(text, "Y") != "") fed[net(text, "Y")] = net(text, "A"); \
+    if (net(text, "GCLK") != "") gated[net(text, "GCLK")] = net(text, "CLK"); \
+    text = ""; next } \
+  fault == "ungated" && text ~ /(^|\n)[ \t]*fakeram7_128x64 / && gated[clock] != "" { text = moved(text, "clk", gated[clock]); done++ } \
+  fault == "bypass" && clock != "" && net(text, "GCLK") == clock && fed[net(text, "CLK")] != "" { text = moved(text, "CLK", fed[net(text, "CLK")]); done++ } \
+  { printf "%s", text; text = "" } \
+  END { printf "%s", text; exit done != 1 }' $(2) $(2) > $(3)
+
+check-sram-clock-slew-fails:
+	@for fault in $(SRAM_SLEW_FAULTS); do \
+	  copy=$(SRAM_SLEW_DIR)/faults/$$fault; limit=$(SRAM_SLEW_LIMIT); \
+	  $(call sram_slew_links,$$copy/signoff); \
+	  case $$fault in \
+	    spef-load) \
+	      run=func.TT; reason='^$(SRAM_SLEW_RECORD)/clk +SRAM +TT +func +[0-9.]+ +[0-9.]+ +FAIL$$'; \
+	      spef=$$copy/signoff/parasitics/TT.spef; rm $$spef; \
+	      grep -qx '\*C_UNIT 1 PF' $(SRAM_SLEW_SIGNOFF)/parasitics/TT.spef || { echo "check-sram-clock-slew-fails: the SPEF is not in pF"; exit 1; }; \
+	      awk '/^\*D_NET / { node = "" } /^\*I [^ ]+:clk I \*D fakeram7_128x64$$/ { node = $$2 } { print } \
+	        /^\*CAP$$/ && node != "" { print "999999 " node " 0.2" }' $(SRAM_SLEW_SIGNOFF)/parasitics/TT.spef > $$spef; \
+	      [ "$$(grep -c '^999999 ' $$spef)" = 1 ] || { echo "check-sram-clock-slew-fails: no single record SRAM clock net in the SPEF"; exit 1; } ;; \
+	    low-limit) \
+	      run=func.SS; limit=10; reason='^$(SRAM_SLEW_RECORD)/clk +SRAM +SS +func +[0-9.]+ +10\.00 +FAIL$$' ;; \
+	    missing-spef) \
+	      run=capture.FF; reason='^error +FF +capture +FAIL +missing .*/parasitics/FF\.spef$$'; \
+	      rm $$copy/signoff/parasitics/FF.spef ;; \
+	    bypass|ungated) \
+	      run=shift.TT; netlist=$$copy/signoff/layout/final.v; rm $$netlist; \
+	      reason='^error +TT +shift +FAIL +u_memory\.u_record_clock_gate\.u_icg/CLK is not driven by a clock buffer of its own '; \
+	      [ $$fault = bypass ] || { run=shift.SS; reason='^error +SS +shift +FAIL +the clock of $(SRAM_SLEW_RECORD) is not gated: '; }; \
+	      $(call sram_slew_rewire,$$fault,$(SRAM_SLEW_SIGNOFF)/layout/final.v,$$netlist) || \
+	        { echo "check-sram-clock-slew-fails: the record SRAM's clock path was not rewired"; exit 1; } ;; \
+	    missing-sram) \
+	      run=func.FF; reason="^error +FF +func +FAIL +$$(($(SRAM_SLEW_SRAMS) - 1)) SRAMs of .*, expected $(SRAM_SLEW_SRAMS)\$$"; \
+	      netlist=$$copy/signoff/layout/final.v; rm $$netlist; \
+	      awk '/^[ \t]*fakeram7_128x64 / { skip = 1; done++ } !skip { print } skip && /;[ \t]*$$/ { skip = 0 } END { exit done != 1 }' \
+	        $(SRAM_SLEW_SIGNOFF)/layout/final.v > $$netlist || { echo "check-sram-clock-slew-fails: no single record SRAM to take out"; exit 1; } ;; \
+	  esac; \
+	  echo "check-sram-clock-slew-fails: $$fault, $$run"; \
+	  if $(call sram_slew_session,$$copy/signoff,$${run%.*},$${run#*.},$$copy/$$run,$$limit); then \
+	    echo "check-sram-clock-slew-fails: $$fault was not refused"; exit 1; fi; \
+	  grep -Eq "$$reason" $$copy/$$run.txt || \
+	    { echo "check-sram-clock-slew-fails: $$fault ended without the expected reason"; tail -n 5 $$copy/$$run.txt $$copy/$$run.log; exit 1; }; \
+	  grep -E "$$reason" $$copy/$$run.txt | head -n 1 | sed 's/^/  /'; \
+	done
+	@copy=$(SRAM_SLEW_DIR)/faults/garbled; rm -rf $$copy; mkdir -p $$copy; \
+	grep -v ' FAIL' $(SRAM_SLEW_DIR)/faults/spef-load/func.TT.txt > $$copy/func.TT.txt; echo 0 > $$copy/func.TT.status; \
+	sed -i '1s/^\([^ ]* *SRAM *TT *func *[0-9.]*\) /\1 ps /' $$copy/func.TT.txt; \
+	echo "check-sram-clock-slew-fails: garbled and absent results, func.TT capture.TT"; \
+	if ( $(call sram_slew_summary,$$copy,func.TT capture.TT) ) > $$copy/summary.log 2>&1; then \
+	  echo "check-sram-clock-slew-fails: the garbled results were not refused"; exit 1; fi; \
+	grep "unparsed line\|capture\.TT\|capture  *FAIL" $$copy/summary.log | sed 's/^/  /'; \
+	grep -Eq "unparsed line: [^ ]+/clk +SRAM +TT +func +[0-9.]+ ps " $$copy/summary.log && \
+	  grep -Eq "^sram-clock-slew: error +TT +capture +FAIL +no result$$" $$copy/summary.log || \
+	  { echo "check-sram-clock-slew-fails: the garbled results ended without the expected reasons"; cat $$copy/summary.log; exit 1; }
+	@echo "check-sram-clock-slew-fails: every fault was refused"

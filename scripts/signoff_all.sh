@@ -44,6 +44,8 @@ step count-lane     make count-routed-lane
 step count-top      make count-routed-top
 step count-fails    make check-count-fails
 step floorplan      make check-floorplan
+step sram-slew      make sram-clock-slew
+step sram-fails     make check-sram-clock-slew-fails
 
 # ------------------------------------------------------------------
 # Hand-off
