@@ -126,6 +126,25 @@ if {$repaired} {
   set hold_options [expr {[info exists ::eco_hold_options] ? $::eco_hold_options : {}}]
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$hold_options
 
+  # The hold repair pads a net for all its loads, and leaves an endpoint
+  # short where that would take another load's setup under the margin, as
+  # on the s_axis_tvalid net into s_axis_tready and capture_valid. Each
+  # endpoint still under the hold margin whose own setup has room for one
+  # more buffer gets that buffer at its data pin alone.
+  set index 0
+  foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 100 -endpoint_path_count 1] {
+    set pin   [get_property $path endpoint]
+    set setup [get_property $pin slack_max]
+    if {[get_property $pin is_port] || $setup < $eco_setup_margin + $eco_pin_buffer_delay} {
+      continue
+    }
+    puts [format "top 7_eco: buffer at %s, hold slack %.1f ps, setup slack %.1f ps" \
+      [get_full_name $pin] [get_property $path slack] $setup]
+    insert_buffer -load_pins [list $pin] -buffer_cell $eco_pin_buffer \
+      -buffer_name eco_hold_pin_$index -net_name eco_hold_pin_$index
+    incr index
+  }
+
   # Only the new and resized cells are legalized. Every other placed cell
   # is locked for the legalizer and released after it.
   set locked {}

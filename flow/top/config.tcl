@@ -142,6 +142,10 @@ set eco_hold_margin     10
 # The hold repair keeps this much setup, which sign-off then read up to
 # 4 ps lower, and leaves a hold miss rather than a setup miss.
 set eco_setup_margin    8
+# A hold buffer put at a data pin alone, where the repair leaves it short,
+# and the setup that it takes at SS (about 20 ps for this cell)
+set eco_pin_buffer      BUFx2_ASAP7_75t_R
+set eco_pin_buffer_delay 20
 
 # ------------------------------------------------------------------
 # Stages after placement
