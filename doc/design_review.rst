@@ -567,3 +567,106 @@ the effect of a read-only write on the registers and on
      - The specification states the minimum input delay of 0 on every
        input, with each clock's hold uncertainty.
      - Sign-off sdc check against the locked limits
+
+5. Release 3.0 change
+=====================
+
+Release 3.0 implements both levels again with each of a lane's nine SRAMs
+clocked through a gate of its own, to lower the workload power, and with
+the release 2.1 change in the RTL. The plan of the release was reviewed
+before the work and gave R43 and R44. The specification text of the
+change then had one fresh review, of the requirements, the specification
+and the change alone, which gave R45 to R48. Its reviewer found the gates'
+edges right in every kind of SRAM access, in resets of each domain, in
+shift and in capture, and checked the power arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 33 33 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R43
+     - High
+     - The gate wrapper's ICGx2 drives the 25 fF SRAM clock pin on its own
+       and gives it 112 to 121 ps of slew at TT, over the sign-off's
+       60 ps, at all nine pins in every mode. Release 2.0 met the limit
+       only through a BUFx8 at each pin, added after lane_route_07 failed
+       at 144 ps. The release 2.0 tree stage looks for a register leaf on
+       the SRAM's clock net and finds none on the gate's one-pin output
+       net. Balanced as a register sink, the gate's 48 to 106 ps
+       of delay lands the macro clock late, which costs about five more
+       hold buffers on each of the 665 SRAM inputs at FF and about 106 ps
+       of setup on the one-cycle read path at SS.
+     - The gates leave the clock net while the tree is built. After it,
+       each SRAM's clock runs from the net one tree buffer above the one
+       that fed the release 2.0 buffer, never past the fetcher's gate,
+       through a BUFx12 of its own a quarter of the way up the channel
+       into the gate, which is placed at the SRAM's clock pin and resized
+       to ICGx8DC to drive it. The 2.0 layout with a buffer behind each
+       gate left the far gates' clock pins at up to 94 ps of slew at SS
+       (run lane_route_25). The enable paths are timed at SS on the
+       placed design (specification, sections 10.4 and 11.3).
+     - Lane sign-off clocks, slack and electrical checks in ``func``,
+       ``shift`` and ``capture``, the project's clock slew measurement at
+       every pin of each SRAM's clock path at each corner and mode
+       (``make sram-clock-slew``), the tree and final stages' report of
+       each SRAM pin's arrival against release 2.0
+   * - R44
+     - Low
+     - Locking the whole testbench folder before the power work would
+       also lock the bound fetcher check, which names fetcher registers,
+       and ``tb/files.f``, which the gate check compiles. A power change
+       that renames a fetcher register group would then break a check
+       that could not be mended.
+     - Only the files that the sign-off's bench compiles and the
+       reference model are locked. The bound checks and the file list
+       stay the project's own.
+     - The sign-off's lock check on every landing, the fetcher and gate
+       checks in CI
+   * - R45
+     - Medium
+     - The tree stage only printed a note when the climb from the leaf
+       stopped short at the fetcher's gate, and no figure bounded an SRAM
+       pin's arrival. A gate hung on the net that fed the leaf buffer
+       would clock its SRAM about 40 ps late at SS, and cost about 20 ps
+       more hold at FF on each of its 74 inputs, with every stage
+       passing.
+     - A short climb stops the stage. The tree and final stages fail
+       where an SRAM pin's lead over the mean register arrival at SS
+       exceeds its release 2.0 lead by more than 10 ps.
+     - The tree and final stages of every lane run
+       (``4_cts.sram_clocks.rpt``, ``6_final.sram_clocks.rpt``)
+   * - R46
+     - Low
+     - The specification said that an SRAM pin fed one level above the
+       2.0 net comes a buffer level later than its leaf's registers. The
+       gate and its buffer stand in for two buffer levels, so the pin
+       arrives with them, as in release 2.0, and the sentence would have
+       taken a 40 ps late pin as expected.
+     - Section 10.4 says the pin arrives with its leaf's registers and
+       states the 10 ps bound of R45.
+     - The SRAM clock reports of R45
+   * - R47
+     - Low
+     - The common point of an SRAM's clock and its registers' clocks
+       moves one buffer up the tree, so the unshared clock path grows
+       from about 76 to 154 ps at SS, and the 5% derate takes about 4 ps
+       more from the read path and about 2 ps more hold at FF. The
+       specification called the read path that of release 2.0.
+     - Sections 8.6 and 11.3 say that the logic of the read path is
+       unchanged and give the derate's cost.
+     - The lane sign-off's slack check at SS and FF in every mode
+   * - R48
+     - Low
+     - The specification said that the SRAM clocks stop in the first
+       cycle of a lane reset and that the macros keep their contents. The
+       enables take the reset at the end of that cycle, so a buffer write
+       set up in it still takes its edge and changes the macro.
+     - Section 7 says that the clocks stop from the second cycle and
+       that no read after a reset returns a word written before it.
+     - The testbench's resets and reset_min runs, which reset the merge
+       domain in mid-traffic and compare the next units with the model

@@ -429,6 +429,14 @@ gate of every lane is held open while ``merge_rst_n`` is active and for 16
 merge cycles after its release, so that the synchronous reset reaches every
 flip-flop of every lane.
 
+The SRAM clock gates inside a lane (section 8.6) have no reset term. The
+fetcher and strip writer flip-flops that form their enables take the
+lane's reset at the end of the first cycle of a lane reset, so an access
+set up in that cycle (a buffer write in flight, say) still takes its edge,
+and every SRAM clock is stopped from the second cycle until the first
+access after the reset. The macros are not cleared, and no read after the
+reset returns a word written before it (section 8.6).
+
 8. Lane pipeline
 ================
 
@@ -579,44 +587,50 @@ when the next output row starts. It writes relative input row ``i`` only
 while ``i`` is at most six above the rows started, and stores record tile row
 ``R`` only while ``R`` is at most two above the current relative tile row.
 
-8.5 Unit clock gates
---------------------
+8.5 Clock gates
+---------------
 
 Each unit of a lane runs on a clock of its own, which an integrated clock
 gate (``mfsr_clock_gate``) takes from the lane clock. The port registers,
 the input queue, the output register, the status flags and the gate control
-stay on the lane clock. The SRAMs are clocked with the window fetcher, whose
-registers address them and take their read data in the next cycle, and a
-buffer write of the strip writer opens the fetcher's gate as well. The gates
-are listed below.
+stay on the lane clock. Each of the nine SRAMs has a gate of its own, the
+same wrapper, and the SRAM gates take the fetcher's clock, because the
+fetcher's registers address the SRAMs and take their read data in the next
+cycle. A buffer write of the strip writer opens the fetcher's gate as well.
+The gates are listed below, with ``k`` from 0 to 7.
 
-===================  ================  ======================================
-Gate                 Clock             Units
-===================  ================  ======================================
-``u_writer_gate``    ``writer_clk``    strip writer
-``u_fetch_gate``     ``fetch_clk``     window fetcher and the SRAMs
-``u_datapath_gate``  ``datapath_clk``  kernel unit and accumulator
-===================  ================  ======================================
+=======================================  =============  ================  ===========================
+Gate                                     Input clock    Output clock      Behind the gate
+=======================================  =============  ================  ===========================
+``u_writer_gate``                        ``merge_clk``  ``writer_clk``    strip writer
+``u_fetch_gate``                         ``merge_clk``  ``fetch_clk``     window fetcher, SRAM gates
+``u_datapath_gate``                      ``merge_clk``  ``datapath_clk``  kernel unit and accumulator
+``u_memory.g_sample[k].u_clock_gate``    ``fetch_clk``  ``sram_clk``      sample SRAM ``k``
+``u_memory.u_record_clock_gate``         ``fetch_clk``  ``record_clk``    record SRAM
+=======================================  =============  ================  ===========================
 
 A gate latches its enable while the clock is low, so it passes the rising
 edge at the end of a cycle only when its enable is high in that cycle. An
-enable must therefore be high in every cycle at whose end a register behind
-the gate could change. The enables are listed below. Every enable is also
-high while the lane is in reset and for 16 cycles after it, as the lane
-gates at the top are (section 7).
+enable must therefore be high in every cycle at whose end a register or
+macro behind the gate could change. The enables are listed below. Every
+unit gate's enable is also high while the lane is in reset and for 16
+cycles after it, as the lane gates at the top are (section 7). The SRAM
+gates have no such term (section 8.6).
 
-===================  ============================================  ============
-Gate                 Enable high in a cycle with                   Timing
-===================  ============================================  ============
-``u_writer_gate``    ``word_pop``, ``write_valid``,                same cycle
-                     ``unit_start``, ``unit_done``,
-                     ``row_start``, or an error pulse (order,
-                     header or framing)
-``u_fetch_gate``     ``busy``, ``unit_start``, ``unit_done``,      same cycle
-                     ``win_valid`` or ``write_valid``
-``u_datapath_gate``  ``win_valid``, or in the cycle before either  one term a
-                     ``win_valid`` or a pixel pending              cycle late
-===================  ============================================  ============
+=======================================  ============================================  ============
+Gate                                     Enable high in a cycle with                   Timing
+=======================================  ============================================  ============
+``u_writer_gate``                        ``word_pop``, ``write_valid``,                same cycle
+                                         ``unit_start``, ``unit_done``,
+                                         ``row_start``, or an error pulse (order,
+                                         header or framing)
+``u_fetch_gate``                         ``busy``, ``unit_start``, ``unit_done``,      same cycle
+                                         ``win_valid`` or ``write_valid``
+``u_datapath_gate``                      ``win_valid``, or in the cycle before either  one term a
+                                         ``win_valid`` or a pixel pending              cycle late
+``u_memory.g_sample[k].u_clock_gate``    ``sample_read[k]`` or ``sample_write[k]``     same cycle
+``u_memory.u_record_clock_gate``         ``record_read`` or ``record_write``           same cycle
+=======================================  ============================================  ============
 
 The strip writer changes state only when it takes or drops the word at the
 head of the queue (``word_pop``), while a buffer write waits for its SRAM,
@@ -632,10 +646,10 @@ starts a unit, and in the first idle cycle, which still carries
 closes between units. Within a unit it stays open, also while the fetcher
 waits at a row turnaround or for the rows of a unit start, because its ports
 do not show the wait. It also opens for each buffer write (``write_valid``),
-which the SRAMs take on this clock. Buffer writes happen only in an open
-unit, while the fetcher is busy, so the term changes nothing under the
-stream order of section 4, and it keeps the SRAM writes independent of that
-order.
+which reaches the SRAMs through their gates on this clock. Buffer writes
+happen only in an open unit, while the fetcher is busy, so the term changes
+nothing under the stream order of section 4, and it keeps the SRAM writes
+independent of that order.
 
 The kernel unit and the accumulator share one gate, because they share its
 enable. A pixel occupies both from its first window row until its record
@@ -652,17 +666,44 @@ The enables take the lane's reset register directly, so every unit gate is
 open from the first cycle of a lane reset, and a unit flip-flop is reset
 one cycle after ``merge_rst_n`` reaches the lane, like every other lane
 flip-flop. The reset lengths of section 12 need no further step. The test
-enable of every unit gate is ``scan_en``, so all gates pass the clock in
-shift (section 15).
+enable of every gate, the SRAM gates included, is ``scan_en``, so all gates
+pass the clock in shift (section 15).
 
 The testbench runs a copy of each gated unit on the lane clock beside the
 unit, with the same inputs, and compares their outputs in every cycle
 (data outputs where they are valid), so a gate that closes while its unit
 would change fails the run. In the testbench's workload run the writer's
-gate is open in 11.8% of the lane cycles, the fetcher's in 97.7% and the
-datapath's in 66.2%. That run holds one unit of nine rows a lane, so the
-unit start, through which the fetcher waits with its gate open, takes
-about a third of it.
+gate is open in 11.8% of the lane cycles, the fetcher's in 97.6% and the
+datapath's in 66.2% (gate check on the workload run of signoff_lane_06).
+That run holds one unit of nine rows a lane, so the unit start, through
+which the fetcher waits with its gate open, takes about a third of it.
+
+8.6 SRAM clock gates
+--------------------
+
+Each SRAM is clocked through a gate of its own in the strip memory
+(``u_memory``), because the SRAM timing views charge every clock edge
+whether or not the macro is accessed (section 13.1). The gate takes
+``fetch_clk`` and is enabled by the term that drives its macro's ``ce`` in
+that cycle. With ``scan_en`` low, a macro's clock pin must see a rising
+edge at the end of exactly the cycles in which its ``ce`` is high.
+
+A macro whose clock is stopped does nothing, which is what it does with
+``ce`` low, and its read data stays as last read. Read data is used only in
+the cycle after its read (section 8.1), so the function, the logic of the one-cycle SRAM
+read path and the lane ports are those of release 2.0.
+
+The SRAM gates have no reset term, unlike the unit gates. A unit gate is
+held open in reset so that the synchronous reset reaches the flip-flops
+behind it, and no flip-flop stands behind an SRAM gate. The macros hold no
+state that a reset must clear, because the fetcher reads only rows and
+records that the strip writer has stored since the reset (section 8.3).
+The reset lengths of section 12 are unchanged.
+
+Each gate is placed at its macro's clock pin and takes its clock through
+a buffer of its own (section 10.4). Its enable comes from flip-flops of
+the fetcher and the strip writer and is timed to the gate's clock pin,
+which leads the macro's (section 11.3).
 
 9. Throughput
 =============
@@ -833,13 +874,55 @@ the west and east strips and the six lane clock gates, and is balanced
 against each lane's clock latency as given by the lane's timing view.
 Inside the lane, the clock reaches the port registers at both ends of the
 south edge and the three unit clock gates of section 8.5, which hold most
-of the lane's flip-flops behind them. The SRAM clock pins are on the
-fetcher's gated clock, and each is hung beside the leaf of that tree
-nearest to it, so that an SRAM is clocked with the registers that take its
-read data. ``fabric_clk``
-enters on the north edge beside the ``ahb_*`` pins and reaches only the
-register block. The two clocks are asynchronous, and every crossing has a
-bounded ``set_max_delay`` with a written reason.
+of the lane's flip-flops behind them. ``fabric_clk`` enters on the north
+edge beside the ``ahb_*`` pins and reaches only the register block. The two
+clocks are asynchronous, and every crossing has a bounded ``set_max_delay``
+with a written reason.
+
+Every SRAM clock pin must keep the clock arrival of the registers that
+launch the macro's inputs and take its read data, as in release 2.0,
+because the SRAM read path is fixed to one cycle (section 11.3) and every
+SRAM input needs 50 ps of hold (section 11.4). The SRAM gates of section
+8.6 are fitted into the fetcher's tree by this rule as listed below.
+
+* The gates leave the clock net while the tree is built. The tree builder
+  would otherwise balance each gate as a register sink and land the macro
+  clock a gate delay late.
+* After the build, each SRAM's clock runs from the net one tree buffer
+  (``sram_gate_levels``) above the one that feeds the register leaf buffer
+  nearest to the SRAM, on which release 2.0 hung that SRAM's buffer. The
+  climb never passes the fetcher's own gate, and a short climb stops the
+  stage.
+* From that net a ``BUFx12_ASAP7_75t_L`` of the SRAM's own
+  (``sram_clock_buffer_N``), placed a quarter of the way from the tree
+  buffer that it stands in for to the SRAM's clock pin, drives the gate's
+  clock pin.
+* The gate is placed at the SRAM's clock pin and is resized in layout to
+  ``ICGx8DC_ASAP7_75t_R``, which drives the 25 fF pin directly. The RTL's
+  ICGx2 alone gives that pin about 112 ps of slew at TT against the
+  sign-off's 60 ps.
+
+The sample SRAMs' clock pins lie at the far end of their channels, up to
+60 um from the nearest register leaf. Hung directly on the tree, the far
+gates' clock pins reached 94 ps of slew at SS, and with the ICGx2 driving
+a buffer at the pin, that buffer's input reached 115 ps. The buffer and
+the gate take about 80 ps at SS, two levels of the tree's buffers at 36 to
+40 ps each, so a pin fed this way arrives with its leaf's registers, as
+the 2.0 buffer alone did. Fed two levels up, the gates far from that net's
+driver took its wire delay too and came up to 88 ps later than in release
+2.0.
+
+The lane's own tree can come out deeper or shallower than in release 2.0,
+so each pin is judged by its lead over the mean register arrival. The
+clock tree stage and the final stage of the lane report the clock arrival
+at each SRAM gate and SRAM clock pin at every repair corner, the pin's
+lead over the mean register arrival, and that lead in release 2.0 at SS
+(``4_cts.sram_clocks.rpt`` and ``6_final.sram_clocks.rpt``), with the
+worst setup and hold slack of each gate's enable. A pin whose lead at SS
+exceeds its release 2.0 lead by more than 10 ps stops the stage, because
+a later SRAM clock costs hold buffers on each of its 74 inputs. An
+earlier one takes only from the inputs' setup, which has some 800 ps to
+spare (section 11.3).
 
 11. Timing budgets
 ==================
@@ -919,11 +1002,28 @@ SRAM clock to window         952 - 30 - 240 - setup                        about
 register                                                                   (estimate)
 Flip-flop to SRAM input      952 - 30 - 50 - clock-to-output               about 820 ps
                                                                            (estimate)
+Flip-flop to SRAM gate       952 - 30 - 110 - 25 - clock-to-output         about 740 ps
+enable                                                                     (estimate)
 ===========================  ============================================  ================
 
 The read path carries the macro select and the five-way extract and is
-fixed to one cycle, with no multicycle exception. The kernel and
+fixed to one cycle, with no multicycle exception. Because each SRAM's
+clock now leaves the register tree one buffer higher (section 10.4), the
+unshared part of the clock paths between an SRAM and its registers grows
+from about 76 to about 154 ps at SS, and the 5% derate takes about 4 ps
+more from the read path and, at FF, about 2 ps more from the hold of each
+SRAM input (estimates). The kernel and
 accumulator stages also take one cycle each.
+
+The enable of each SRAM gate (section 8.6) is formed from flip-flops of the
+fetcher and the strip writer. It must meet the gate's setup, about 110 ps in
+the ICGx8DC timing view at SS, at the gate's clock pin. That pin leads the
+macro's clock pin by the gate's delay of about 50 ps, and the macro's pin
+comes 25 to 50 ps after the mean register arrival (section 10.4), so the
+gate is clocked at most about 25 ps ahead of the flip-flops that launch
+its enable.
+These paths are short, and they are timed at SS on the placed design with
+every other path.
 
 11.4 Hold
 ---------
@@ -933,7 +1033,9 @@ Hold is checked at FF with 8 ps of uncertainty. Every SRAM input needs
 path into a macro must be at least 58 ps plus the clock skew to the macro,
 less the clock-to-output of its flip-flop. A lane has 8 x 74 + 73 = 665
 such inputs, and the hold buffers on them count in the lane's cells
-(estimate about five a pin).
+(estimate about five a pin). The enable of an SRAM gate is taken at a clock
+pin that leads the registers launching it by the same delay, so its hold
+check gains that lead.
 
 12. Reset lengths
 =================
@@ -1007,10 +1109,43 @@ and each bump is modelled as eight points, 2 um apart, under its 16 um pad
 on one M9 strap of its rail. The rows of the two rails alternate every
 25 um and the array is centred on the die. This assumption sets the top's
 IR drop, and the SoC must meet it. Over the routed top (517.32 x 258.66 um)
-it gives 50 bumps a rail. The sign-off power analysis reads 376.7 mW for
-the whole block on the workload (run signoff_top_07, an estimate, because
-the SRAM models are typical only and the SRAM figures above are estimates),
-of which 362.2 mW lies in the six lanes, or about 11 mA a bump at 0.7 V.
+it gives 50 bumps a rail. The release 2.0 sign-off power analysis reads
+378.0 mW for the whole block on the workload (run signoff_top_37) and
+60.5 mW for a lane (run signoff_lane_24), so about 363 mW lies in the six
+lanes, and the block draws about 11 mA a bump at 0.7 V. Both figures are
+estimates, because the SRAM models are typical only and the SRAM figures
+above are estimates.
+
+13.1 Workload power
+-------------------
+
+The SRAM timing views charge 1.345 pJ on each rising and each falling
+clock edge, whatever ``ce`` is, so a macro takes about 2.8 mW at 1.05 GHz
+while its clock runs. In release 2.0 all nine SRAMs of a lane ran on the
+fetcher's clock, which is open in nearly every cycle of the workload run
+(section 8.5), and their views took about 25 mW a lane beside the fixed
+21.5 mW. Release 3.0 clocks each macro only in the cycles in which it is
+accessed (section 8.6). Its goals for the workload power, on the workload
+run of the testbench, are derived from the release 2.0 figures as listed
+below.
+
+=====================  ================================================  ==========
+Goal                   Derivation                                        Value
+=====================  ================================================  ==========
+Lane workload power    75% of 60.5 mW is 45.4 mW, rounded down           45.0 mW
+Top workload power     75% of 378.0 mW is 283.5 mW, set to six lane      285.0 mW
+                       goals and the top's own 15.0 mW
+                       (378.0 - 6 x 60.5)
+=====================  ================================================  ==========
+
+A top whose lanes meet their goal and whose own logic keeps its release 2.0
+power therefore meets its goal, which lies 24.6% below release 2.0. Every
+release 2.0 target still holds at both levels. The SRAM part of every
+workload figure rests on the typical-only views and on the fixed estimates
+of section 13, so the figures measured against these goals are estimates.
+With each macro clocked in at most 15% of the cycles, the view power of a
+lane's SRAMs falls below 4 mW, which gives about 40 mW a lane and 250 mW at
+the top (estimates).
 
 14. Kit restriction
 ===================
@@ -1062,10 +1197,11 @@ stitched by location in layout.
 
 While ``scan_mode`` is 1 the reset synchronizers are held out of reset, so
 the reset pins are bypassed and cannot disturb a shift, and every clock gate
-takes its test enable from ``scan_en``. The synchronized reset always comes
-from the last synchronizer flip-flop, which keeps the raw reset pins off the
-synchronous reset nets in every mode. The three modes are listed
-below.
+takes its test enable from ``scan_en``, so that in shift every gate is
+forced open, the nine SRAM gates of each lane included. The synchronized
+reset always comes from the last synchronizer flip-flop, which keeps the
+raw reset pins off the synchronous reset nets in every mode. The three
+modes are listed below.
 
 =========  ================  ===========================  ===================
 Mode       Clock ports       ``scan_en``, ``scan_mode``   Use
@@ -1080,10 +1216,11 @@ capture    10 ns, 10 ns      0, 1                         scan capture
 
 A stuck-at capture follows each load of the chains. ``scan_en`` falls to
 0 while ``scan_mode`` stays at 1, so the reset synchronizers remain held
-out of reset and every clock gate follows its functional enable. Each
-capture then pulses one clock domain only, ``merge_clk`` or
-``fabric_clk``, with one pulse of the 10 ns period, while the other clock
-stays low. The next shift starts after that pulse.
+out of reset and every clock gate follows its functional enable. An SRAM
+therefore takes a capture pulse only when its ``ce`` is high. Each capture
+then pulses one clock domain only, ``merge_clk`` or ``fabric_clk``, with
+one pulse of the 10 ns period, while the other clock stays low. The next
+shift starts after that pulse.
 
 The test patterns must keep to one domain a capture, because the two
 clock trees differ by several hundred picoseconds of insertion delay. A

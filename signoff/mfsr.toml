@@ -231,6 +231,18 @@ to     = ["u_regblock.u_crossing.snapshot_held"]
 reason = "the snapshot is held stable from before the acknowledge rises until the request falls, and the fabric side loads it only under the synchronized acknowledge"
 
 # ------------------------------------------------------------------
+# Release 3.0 goal
+# ------------------------------------------------------------------
+# Workload power about 25% below release 2.0's 378.0 mW (run
+# signoff_top_37): six lanes at their goal of 45.0 mW and the top's own
+# 15.0 mW (378.0 - 6 x 60.5) give 285.0 mW, 24.6% below 2.0. The SRAM part
+# of the six lanes rests on typical-only views and the fixed estimate, so
+# the figure is an estimate (Windsock-MFSR specification, section 13.1).
+[[goal]]
+figure = "power_mw"
+max    = 285.0
+
+# ------------------------------------------------------------------
 # Planted faults of the read-only write term
 # ------------------------------------------------------------------
 # No drawn mutant falls in the read-only decode, so each of these

@@ -69,3 +69,14 @@ reason = "scan chains are stitched after global placement"
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the lane takes a synchronous reset from the top and has no reset synchronizer to bypass; the port keeps the lane's scan ports alike to the top's"
+
+# ------------------------------------------------------------------
+# Release 3.0 goal
+# ------------------------------------------------------------------
+# Workload power 25% below release 2.0's 60.5 mW (run signoff_lane_24):
+# 0.75 x 60.5 = 45.4 mW, rounded down to 45.0 mW. The SRAM part rests on
+# typical-only views and the fixed estimate, so the figure is an
+# estimate (Windsock-MFSR specification, section 13.1).
+[[goal]]
+figure = "power_mw"
+max    = 45.0
