@@ -9,7 +9,9 @@
 // unit's outputs. Outputs of registers without reset are compared only
 // where they are valid, since the two copies start from different values.
 // The strip writer's other registers are compared as well, so that every
-// register of the writer is checked.
+// register of the writer is checked. The nine SRAM gates are held to the
+// ce pin of their macro instead, since a macro without a clock edge does
+// nothing, exactly as with ce low.
 
 module mfsr_gate_check (
     input logic         merge_clk,
@@ -223,12 +225,20 @@ module mfsr_gate_check (
     // ==============================================================
 
     // Compared in the middle of each lane cycle, from the end of the
-    // first reset on, and never in shift.
-    logic armed = 1'b0;
-    int   misses = 0;
+    // first reset on, and never in shift. A run from a random start state
+    // shows random values on reset_n for its first few cycles, so the
+    // checks arm only after four lane cycles of reset in a row.
+    logic armed        = 1'b0;
+    int   reset_cycles = 0;
+    int   misses       = 0;
 
     always @(posedge merge_clk) begin
-        if (!reset_n) begin
+        if (reset_n) begin
+            reset_cycles <= 0;
+        end else if (reset_cycles < 4) begin
+            reset_cycles <= reset_cycles + 1;
+        end
+        if (!reset_n && reset_cycles >= 3) begin
             armed <= 1'b1;
         end
     end
@@ -338,17 +348,115 @@ module mfsr_gate_check (
         if (counting) datapath_edges++;
     end
 
+    // ==============================================================
+    // SRAM clock gates
+    // ==============================================================
+
+    // Index 8 is the record SRAM
+    logic [8:0] sram_clk;
+    logic [8:0] sram_ce;
+    logic [8:0] sram_we;
+
+    for (genvar k = 0; k < 8; k++) begin : g_sample_pins
+        assign sram_clk[k] = u_memory.g_sample[k].u_sram.clk;
+        assign sram_ce[k]  = u_memory.g_sample[k].u_sram.ce;
+        assign sram_we[k]  = u_memory.g_sample[k].u_sram.we;
+    end
+
+    assign sram_clk[8] = u_memory.u_record_sram.clk;
+    assign sram_ce[8]  = u_memory.u_record_sram.ce;
+    assign sram_we[8]  = u_memory.u_record_sram.we;
+
+    longint sram_edges  [9] = '{default: 0};
+    longint sram_writes [9] = '{default: 0};
+    int     sram_misses [9] = '{default: 0};
+
+    function automatic string sram_name(int k);
+        return k < 8 ? $sformatf("g_sample[%0d]", k) : "u_record_clock_gate";
+    endfunction
+
+    // Only the first miss of each SRAM is shown, so that a run with a
+    // raised error limit goes on to its counts.
+    function automatic void sram_miss(int k, string text);
+        sram_misses[k]++;
+        if (sram_misses[k] == 1) begin
+            $display("MISS gate sram %s: %s at %0t in %m", sram_name(k), text, $time);
+            $error("clock gate of SRAM %s does not follow the macro's ce", sram_name(k));
+        end
+    endfunction
+
+    // Edges at a macro's clock pin are counted as they come and held, in
+    // the middle of the next lane cycle, to ce as it stood before the edge.
+    // The first lane cycle has no ce before it and is not checked.
+    for (genvar k = 0; k < 9; k++) begin : g_sram
+        int unsigned seen      = 0;
+        int unsigned checked   = 0;
+        logic        sampled   = 1'b0;
+        logic        due       = 1'b0;
+        logic        due_write = 1'b0;
+
+        always @(posedge sram_clk[k]) begin
+            seen++;
+            if (counting) sram_edges[k]++;
+        end
+
+        always @(negedge merge_clk) begin
+            if (sampled && armed && reset_n && !scan_en) begin
+                if (due === 1'b1 && seen - checked != 1)
+                    sram_miss(k, $sformatf("%0d clock edges while ce was high", seen - checked));
+                else if (due !== 1'b1 && seen != checked)
+                    sram_miss(k, $sformatf("clock edge while ce was %b", due));
+                else if (counting && due === 1'b1 && due_write === 1'b1)
+                    sram_writes[k]++;
+            end
+            checked   = seen;
+            sampled   = 1'b1;
+            due       = sram_ce[k];
+            due_write = sram_we[k];
+        end
+    end
+
     function automatic real share(longint part, longint whole);
         return whole == 0 ? 0.0 : 100.0 * real'(part) / real'(whole);
     endfunction
 
+    function automatic string count_list(longint counts [9]);
+        string line = "";
+        for (int k = 0; k < 9; k++) line = {line, $sformatf(" %0d", counts[k])};
+        return line;
+    endfunction
+
+    function automatic string sample_shares();
+        string line = "";
+        for (int k = 0; k < 8; k++) line = {line, $sformatf(" %.1f%%", share(sram_edges[k], lane_edges))};
+        return line;
+    endfunction
+
+    function automatic longint sram_sum();
+        longint sum = 0;
+        for (int k = 0; k < 9; k++) sum += sram_edges[k];
+        return sum;
+    endfunction
+
+    function automatic void sram_miss_totals();
+        for (int k = 0; k < 9; k++) begin
+            if (sram_misses[k] > 1)
+                $display("MISS gate sram %s: %0d cycles missed in all in %m", sram_name(k), sram_misses[k]);
+        end
+    endfunction
+
     final begin
+        sram_miss_totals();
+
         if ($test$plusargs("gate_report")) begin
             $display("GATES %m merge %0d lane %0d writer %0d fetch %0d datapath %0d", merge_edges, lane_edges,
                      writer_edges, fetch_edges, datapath_edges);
             $display("GATES %m lane %.1f%% of merge cycles; writer %.1f%%, fetch %.1f%%, datapath %.1f%% of lane cycles",
                      share(lane_edges, merge_edges), share(writer_edges, lane_edges),
                      share(fetch_edges, lane_edges), share(datapath_edges, lane_edges));
+            $display("GATES %m sram edges%s writes%s", count_list(sram_edges), count_list(sram_writes));
+            $display("GATES %m sram samples%s, record %.1f%%, mean %.1f%% of lane cycles", sample_shares(),
+                     share(sram_edges[8], lane_edges), share(sram_sum(), 9 * lane_edges));
         end
     end
 

@@ -15,11 +15,19 @@ design_files() {
   ls rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv rtl/macros/*.v tests/models/ICGx2_ASAP7_75t_R.v
 }
 
-# build NAME LANE_FILE: the testbench with the gate check, with LANE_FILE
-# in place of rtl/lane/mfsr_lane.sv
+# build NAME [COPY ...]: the testbench with the gate check, with each COPY
+# in place of the lane file of the same name
 build() {
-  local name=$1 lane=$2 files
-  files=$(design_files | sed "s|^rtl/lane/mfsr_lane.sv\$|$lane|")
+  local name=$1 files copy
+  shift
+  files=$(design_files)
+  for copy in "$@"; do
+    files=$(echo "$files" | sed "s|^rtl/lane/$(basename "$copy")\$|$copy|")
+    if ! echo "$files" | grep -qx "$copy"; then
+      echo "GATE CHECK FAIL: $name replaces $(basename "$copy"), which is no lane file"
+      exit 1
+    fi
+  done
   verilator --binary --timing -j "${JOBS:-3}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique --top-module mfsr_tb --Mdir "$out/$name/obj" \
     $files $(cat tb/files.f) > "$out/$name/build.log" 2>&1
@@ -39,73 +47,144 @@ run() {
 
 # The workload's open shares may not pass these bounds, so that a gate
 # held open fails as well as one closed too early. They lie a few points
-# above the shares measured when the gates were added.
+# above the shares measured when the gates were added. The sample bound
+# holds for each of the eight sample SRAM gates.
 WRITER_BOUND=15
 FETCH_BOUND=99
 DATAPATH_BOUND=70
+SAMPLE_BOUND=6
+RECORD_BOUND=5
 
 # shares NAME: open shares of the workload run of build NAME, summed over
 # the lanes, against the bounds
 shares() {
-  awk -v writer_bound=$WRITER_BOUND -v fetch_bound=$FETCH_BOUND -v datapath_bound=$DATAPATH_BOUND '
+  awk -v writer_bound=$WRITER_BOUND -v fetch_bound=$FETCH_BOUND -v datapath_bound=$DATAPATH_BOUND \
+      -v sample_bound=$SAMPLE_BOUND -v record_bound=$RECORD_BOUND '
     /^GATES .* merge [0-9]+ lane/ {
       merge += $4; lane += $6; writer += $8; fetch += $10; datapath += $12; lanes++ }
+    /^GATES .* sram edges / {
+      if (NF != 23 || $14 != "writes") { print "GATE CHECK FAIL: unparsed line: " $0; bad = 1; next }
+      for (k = 0; k < 9; k++) {
+        if ($(5 + k) !~ /^[0-9]+$/ || $(15 + k) !~ /^[0-9]+$/) { print "GATE CHECK FAIL: unparsed line: " $0; bad = 1; next }
+        edges[k] += $(5 + k); writes[k] += $(15 + k)
+      }
+      srams++ }
     END {
-      if (lanes != 6 || lane == 0) { print "GATE CHECK FAIL: expected the counts of 6 lanes, found " lanes; exit 1 }
+      if (bad) exit 1
+      if (lanes != 6 || srams != 6 || lane == 0) {
+        print "GATE CHECK FAIL: expected the counts of 6 lanes, found " lanes " and SRAM counts of " srams; exit 1 }
       w = 100 * writer / lane; f = 100 * fetch / lane; d = 100 * datapath / lane
       printf "all lanes: lane %.1f%% of merge cycles; writer %.1f%%, fetch %.1f%%, datapath %.1f%% of lane cycles\n",
              100 * lane / merge, w, f, d
+      printf "SRAM gate             open   write\n"
+      for (k = 0; k < 9; k++) {
+        open_share[k] = 100 * edges[k] / lane; total += open_share[k]
+        if (k < 8 && open_share[k] > sample_bound || k == 8 && open_share[k] > record_bound) over = 1
+        printf "%-20s %5.2f%% %5.2f%%\n", (k < 8 ? "g_sample[" k "]" : "u_record_clock_gate"), open_share[k],
+               100 * writes[k] / lane
+      }
+      printf "mean of nine         %5.2f%%\n", total / 9
       if (w > writer_bound || f > fetch_bound || d > datapath_bound) {
         printf "GATE CHECK FAIL: open shares over the bounds of %d%%, %d%% and %d%%\n", writer_bound, fetch_bound, datapath_bound
+        exit 1
+      }
+      if (over) {
+        printf "GATE CHECK FAIL: SRAM gate open shares over the bounds of %d%% for each sample SRAM and %d%% for the record SRAM\n",
+               sample_bound, record_bound
         exit 1
       } }' "$out/$1/run.log"
 }
 
 # ------------------------------------------------------------------
-# Faults: one enable term taken out of each gate
+# Faults planted in copies of the lane files
 # ------------------------------------------------------------------
 
-# Each entry is a name, the unit that the check must name, the run that
-# shows the fault, and a sed expression applied to a copy of the lane. The
-# fetcher's write_valid term has no fault: buffer writes happen only in an
-# open unit, while the fetcher is busy, so no run can tell it missing.
+# Each entry is a name, the start of the miss that the check must print,
+# the run that shows the fault, the lane file and a sed expression applied
+# to a copy of it. The fetcher's write_valid term has no fault: buffer
+# writes happen only in an open unit, while the fetcher is busy, so no run
+# can tell it missing.
 faults=(
-  "writer_row_start|strip writer|+test=workload|s/ || unit_done || row_start\$/ || unit_done/"
-  "writer_error_pulses|strip writer|+test=order|s/ || order_error || header_error || framing_error;/;/"
-  "fetch_unit_start|window fetcher|+test=workload|s/fetch_busy || unit_start || unit_done/fetch_busy || unit_done/"
-  "fetch_last_row|window fetcher|+test=workload|s/ || unit_done || win_valid || write_valid;/ || write_valid;/"
-  "datapath_active|kernel unit and accumulator|+test=workload|s/ || win_valid || datapath_active;/ || win_valid;/"
-  "datapath_reset|kernel unit and accumulator|+test=workload|s/datapath_enable = gates_held || /datapath_enable = /"
+  "writer_row_start|strip writer:|+test=workload|mfsr_lane.sv|s/ || unit_done || row_start\$/ || unit_done/"
+  "writer_error_pulses|strip writer:|+test=order|mfsr_lane.sv|s/ || order_error || header_error || framing_error;/;/"
+  "fetch_unit_start|window fetcher:|+test=workload|mfsr_lane.sv|s/fetch_busy || unit_start || unit_done/fetch_busy || unit_done/"
+  "fetch_last_row|window fetcher:|+test=workload|mfsr_lane.sv|s/ || unit_done || win_valid || write_valid;/ || write_valid;/"
+  "datapath_active|kernel unit and accumulator:|+test=workload|mfsr_lane.sv|s/ || win_valid || datapath_active;/ || win_valid;/"
+  "datapath_reset|kernel unit and accumulator:|+test=workload|mfsr_lane.sv|s/datapath_enable = gates_held || /datapath_enable = /"
+  "sram_closed|sram g_sample[5]: 0 clock edges while ce was high|+test=workload|mfsr_strip_memory.sv|s/\.enable      (access),/.enable      (access \&\& k != 5),/"
+  "record_closed|sram u_record_clock_gate: 0 clock edges while ce was high|+test=workload|mfsr_strip_memory.sv|s/\.enable      (record_access),/.enable      (1'b0),/"
+  "sram_next_enable|sram g_sample[|+test=workload|mfsr_strip_memory.sv|s/\.enable      (access),/.enable      (sample_read[(k + 1) % 8] || sample_write[(k + 1) % 8]),/"
+  "record_sample_enable|sram u_record_clock_gate:|+test=workload|mfsr_strip_memory.sv|s/\.enable      (record_access),/.enable      (sample_read[0] || sample_write[0]),/"
 )
+
+# An SRAM gate held open changes no output either. The check must name it,
+# and with the error limit raised the run goes on to its counts, which
+# must then pass the SRAM bounds.
+held_faults=(
+  "sram_enable_high|sram g_sample[3]: clock edge while ce was 0|mfsr_strip_memory.sv|s/\.enable      (access),/.enable      (access || k == 3),/"
+  "record_test_enable_high|sram u_record_clock_gate: clock edge while ce was 0|mfsr_strip_memory.sv|/u_record_clock_gate/,/);/s/(test_enable)/(1'b1)/"
+)
+
+# plant NAME FILE EXPRESSION: a copy of the lane file FILE with the fault
+# in it, or a failure where the expression changes nothing
+plant() {
+  mkdir -p "$out/$1"
+  sed "$3" "rtl/lane/$2" > "$out/$1/$2"
+  if cmp -s "rtl/lane/$2" "$out/$1/$2"; then
+    echo "GATE CHECK FAIL: fault $1 changed nothing in $2"
+    return 1
+  fi
+}
+
+# first_miss NAME START: the first miss of the run, which must begin with START
+first_miss() {
+  awk -v want="MISS gate $2" '/^MISS gate / { found = 1; print; exit (index($0, want) != 1) }
+                              END { if (!found) exit 1 }' "$out/$1/run.log"
+}
 
 if [ "${1:-}" = "--fails" ]; then
   status=0
   for fault in "${faults[@]}"; do
-    IFS='|' read -r name unit plusargs expression <<< "$fault"
-    mkdir -p "$out/$name"
-    sed "$expression" rtl/lane/mfsr_lane.sv > "$out/$name/mfsr_lane.sv"
-    if cmp -s rtl/lane/mfsr_lane.sv "$out/$name/mfsr_lane.sv"; then
-      echo "GATE CHECK FAIL: fault $name changed nothing in the lane"
-      status=1
-      continue
-    fi
-    build "$name" "$out/$name/mfsr_lane.sv"
+    IFS='|' read -r name miss plusargs file expression <<< "$fault"
+    plant "$name" "$file" "$expression" || { status=1; continue; }
+    build "$name" "$out/$name/$file"
     if run "$name" $plusargs; then
       echo "GATE CHECK FAIL: fault $name was not refused"
       status=1
-    elif ! grep -q "^MISS gate $unit:" "$out/$name/run.log"; then
-      echo "GATE CHECK FAIL: fault $name failed without a gate miss of the $unit"
+    elif ! first=$(first_miss "$name" "$miss"); then
+      echo "GATE CHECK FAIL: fault $name failed without a first miss of MISS gate $miss"
       grep -m 3 "^MISS" "$out/$name/run.log"
       status=1
     else
-      echo "refused $name: $(grep -m 1 "^MISS gate" "$out/$name/run.log")"
+      echo "refused $name: $first"
+    fi
+  done
+
+  for fault in "${held_faults[@]}"; do
+    IFS='|' read -r name miss file expression <<< "$fault"
+    plant "$name" "$file" "$expression" || { status=1; continue; }
+    build "$name" "$out/$name/$file"
+    run "$name" +test=workload +gate_report +verilator+error+limit+100
+    if ! grep -q "^BENCH PASS" "$out/$name/run.log"; then
+      echo "GATE CHECK FAIL: fault $name failed in the testbench, not in the gate check"
+      status=1
+    elif ! first=$(first_miss "$name" "$miss"); then
+      echo "GATE CHECK FAIL: fault $name ran without a first miss of MISS gate $miss"
+      grep -m 3 "^MISS" "$out/$name/run.log"
+      status=1
+    elif shares "$name" > "$out/$name/shares.txt" || ! tail -n 1 "$out/$name/shares.txt" | grep -q "SRAM gate open shares over"; then
+      echo "GATE CHECK FAIL: fault $name passed the SRAM bounds"
+      tail -n 1 "$out/$name/shares.txt"
+      status=1
+    else
+      echo "refused $name: $first"
+      echo "refused $name: $(tail -n 1 "$out/$name/shares.txt")"
     fi
   done
 
   # Every gate held open changes no output, and only the bounds see it
   name=held_open
-  mkdir -p "$out/$name"
-  sed "s/assign gates_held = .*/assign gates_held = 1'b1;/" rtl/lane/mfsr_lane.sv > "$out/$name/mfsr_lane.sv"
+  plant "$name" mfsr_lane.sv "s/assign gates_held = .*/assign gates_held = 1'b1;/" || exit 1
   build "$name" "$out/$name/mfsr_lane.sv"
   run "$name" +test=workload +gate_report
   if ! grep -q "^BENCH PASS" "$out/$name/run.log"; then
@@ -130,7 +209,7 @@ fi
 # ------------------------------------------------------------------
 
 mkdir -p "$out/clean"
-build clean rtl/lane/mfsr_lane.sv
+build clean
 run clean +test=workload +gate_report
 status=$?
 grep -m 10 "^MISS" "$out/clean/run.log"
