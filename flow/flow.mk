@@ -31,8 +31,8 @@ export PNR_DIR LANE_NETLIST TOP_NETLIST PNR_THREADS
 PNR_VERSION = $(shell $(PNR) -version 2>&1 | head -n 1)
 
 FLOW_COMMON := flow/common/settings.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/spares.tcl
-LANE_FLOW   := flow/lane/config.tcl $(FLOW_COMMON)
-TOP_FLOW    := flow/top/config.tcl $(FLOW_COMMON)
+LANE_FLOW   := flow/lane/config.tcl flow/lane/pin_places.tcl $(FLOW_COMMON)
+TOP_FLOW    := flow/top/config.tcl flow/top/pin_places.tcl $(FLOW_COMMON)
 
 # Each stage runs one script under a content stamp, logs beside its
 # database and shows the tail of the log where it fails.
@@ -307,6 +307,14 @@ check-stage-fails: $(LANE_DIR)/1_floorplan.odb
 	@grep "^check: FAIL starting utilization" $(PNR_DIR)/faults/outline_short.log || \
 	  { echo "check-stage-fails: outline_short ended without the check's verdict"; \
 	    tail -n 5 $(PNR_DIR)/faults/outline_short.log; exit 1; }
+	@grep -v 'cfg_cfa\[0\]' flow/lane/pin_places.tcl > $(PNR_DIR)/faults/pin_place_missing.tcl
+	@echo 'set pin_places $(abspath $(PNR_DIR))/faults/pin_place_missing.tcl' > $(PNR_DIR)/faults/pin_place_missing_settings.tcl
+	@if PNR_DIR=$(PNR_DIR)/faults/pin_place_missing FLOW_OVERRIDES=$(PNR_DIR)/faults/pin_place_missing_settings.tcl \
+	  $(PNR) -exit flow/lane/1_floorplan.tcl > $(PNR_DIR)/faults/pin_place_missing.log 2>&1; then \
+	  echo "check-stage-fails: pin_place_missing was not refused"; exit 1; fi
+	@grep "^check: FAIL pins without a released place" $(PNR_DIR)/faults/pin_place_missing.log || \
+	  { echo "check-stage-fails: pin_place_missing ended without the check's verdict"; \
+	    tail -n 5 $(PNR_DIR)/faults/pin_place_missing.log; exit 1; }
 	@echo "check-stage-fails: every fault was refused"
 
 # The routing check must refuse the routed lane with one cell moved onto

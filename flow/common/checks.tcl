@@ -160,3 +160,30 @@ proc check_stage {} {
   check_macros
   check_constraints
 }
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+# The pins stand where the released layout had them: the file's place_pin
+# commands fix each one, a port that the file lacks stops the stage, and
+# so does a file entry for a port that the design lacks.
+proc apply_pin_places {file} {
+  if {![file exists $file]} {
+    error "pin place file $file not found"
+  }
+  source $file
+  set ports 0
+  set free  {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr ports
+    if {[$bterm getFirstPinPlacementStatus] ni {FIRM FIXED}} {
+      lappend free [$bterm getName]
+    }
+  }
+  check_result "pins without a released place" [llength $free] [lindex $free 0]
+  check_result "released pin places for no port" [expr {$pin_place_count - $ports}] [file tail $file]
+}

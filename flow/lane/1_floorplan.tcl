@@ -254,6 +254,9 @@ set_io_pin_constraint -pin_names $east_ports -region [format "bottom:%.3f-%.3f" 
 place_pins -hor_layers M4 -ver_layers $pin_layer \
   -exclude left:* -exclude right:* -exclude top:*
 
+# Release 3.0 keeps the pins of release 2.0, which these regions placed
+apply_pin_places $pin_places
+
 puts [format "lane floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%, %s" \
   [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] $core_w $core_h $utilization $arrangement]
 

@@ -36,6 +36,7 @@ set pin_layer           M5
 set west_pins           {merge_clk merge_rst_n in_* cfg_* scan_*}
 set east_pins           {out_* sts_*}
 set pin_spread          4
+set pin_places          [file join $flow_root flow lane pin_places.tcl]
 set scan_enable_port    scan_en
 set scan_chains         {merge_clk {0 1 2 3 4 5 6 7}}
 

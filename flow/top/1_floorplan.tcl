@@ -192,6 +192,9 @@ set_io_pin_constraint -pin_names $ports(south) \
   -region [format "bottom:%.3f-%.3f" $lanes_lx [expr {$lanes_lx + $lanes_w}]]
 place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
 
+# Release 3.0 keeps the pins of release 2.0, which these regions placed
+apply_pin_places $pin_places
+
 puts [format "top floorplan: die %.2f x %.2f um, strips %.2f um, widest lane channel %.3f um" \
   $die_w $die_h $strip_w $widest]
 

@@ -50,6 +50,7 @@ set north_west_pins     {ahb_* irq fabric_clk fabric_rst_n}
 set north_middle_pins   {merge_clk merge_rst_n}
 set south_pins          {scan_*}
 set pin_spread          4
+set pin_places          [file join $flow_root flow top pin_places.tcl]
 set scan_enable_port    scan_en
 set scan_chains         {merge_clk {48 49 50 51 52 53 54} fabric_clk {55}}
 
