@@ -189,6 +189,10 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 # timed here, since both test modes run at 10 ns.
 unset_case_analysis [get_ports $test_ports]
 set_false_path -setup -from [get_ports $test_ports]
+# Freed, the scan nets get their slew repaired too. Under case analysis
+# the repair passes them by, and the lane of lane_route_27 left 34 scan
+# enable pins at 363 ps of slew against 320 ps at SS.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 report_checks -path_delay min -group_path_count 5 -digits 1 -format end
 

@@ -34,6 +34,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_case_analysis [get_ports $test_ports]
 set_false_path -setup -from [get_ports $test_ports]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
