@@ -27,33 +27,7 @@ proc fail {text} {
   exit 1
 }
 
-proc need {path} {
-  if {![file isfile $path]} {
-    fail "missing $path"
-  }
-  return $path
-}
-
-proc read_file {path} {
-  set channel [open [need $path] rb]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
-proc captured {args} {
-  sta::redirect_string_begin
-  set broken [catch {uplevel 1 $args} message]
-  set text [sta::redirect_string_end]
-  if {$broken} {
-    fail "[lindex $args 0]: $message"
-  }
-  return $text
-}
-
-proc section {title} {
-  puts $::report "\n$title\n[string repeat - [string length $title]]"
-}
+source [file join [file dirname [info script]] sta_helpers.tcl]
 
 if {$corner ni {SS TT FF}} {
   fail "unknown corner $corner"
