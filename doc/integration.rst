@@ -70,20 +70,17 @@ each SDC). It also checks that the GDS and DEF are those that the level's
 sign-off run judged, and that the top's run read the handed-off lane
 views. The check's output is kept in ``build/handoff/check.txt``.
 
-``make handoff`` also writes the release 2.1 folder
-``build/handoff/release_2.1`` beside the release 2.0 folders, with the
-same files for ``mfsr`` and ``mfsr_lane``. Its top comes from the ECO
-database ``build/pnr/top_eco2/9_eco2`` (section 12.4) and its sign-off
-run, and its lane is the release 2.0 lane, unchanged. The same check runs
-on it and is kept in ``build/handoff/release_2.1/check.txt``.
+``make handoff`` writes the folders of the current release only. An
+earlier release is handed off again from a clean checkout of its own
+commit (section 12).
 
 1.1 Lane timing views
 ---------------------
 
 The top's layout stages, its sign-off and its Liberty views time the
 six lanes through the lane's Liberty views (``mfsr_lane.lib``,
-``mfsr_lane_typical.lib`` and ``mfsr_lane_fast.lib``). In release 2.0
-these are written from the sign-off's own extraction of the routed lane.
+``mfsr_lane_typical.lib`` and ``mfsr_lane_fast.lib``). Since release 2.0
+they are written from the sign-off's own extraction of the routed lane.
 The lane's view stage runs ``signoff run signoff/mfsr_lane.toml --only
 parasitics`` and times the lane on the SS, TT and FF parasitics of that
 run for the slow, typical and fast views. Each corner is written in a
@@ -99,7 +96,11 @@ levels (``make flat-timing``, on the layouts of sign-off runs
 signoff_lane_24 and signoff_top_37) differs from the top's sign-off
 through the views, path by path, as listed below. The differences hold at
 SS and FF, and alike in func, shift and capture. Release 1.0's views had
-differed by up to 15 ps on the same kind of path.
+differed by up to 15 ps on the same kind of path. On the release 3.0
+layouts (sign-off runs signoff_lane_28 and signoff_top_44) the flat
+timing gave the top's own worst slacks in every mode and corner, with no
+endpoint more than 5 ps from the levels' sign-off, and the path by path
+comparison below is release 2.0's.
 
 =================================  ============  ==================  ==================
 Paths                              Check         Paths compared      Flat less sign-off
@@ -217,8 +218,8 @@ VSS    50     56.08 um to 506.08 um, every 50    41.83, 91.83, 141.83, 191.83 an
 
 ``scripts/bump_sources.py`` writes these points from the top's DEF into
 the top's sign-off configuration. A coarser pitch, fewer bumps or bumps
-off these straps must be checked again, because the top's drop lies close
-to its share (section 11.4).
+off these straps must be checked again, because the top's drop was
+computed with these points only (section 11.4).
 
 3. Clocks
 =========
@@ -272,31 +273,51 @@ conditions below holds.
 A disabled, idle lane is thus stopped, and the top masks its handshakes
 with its own copy of the enable.
 
-Inside each lane the clock passes three more gates, the same wrapper
-(``mfsr_clock_gate``) around the same cell, in front of the lane's units as
-listed below (Windsock-MFSR specification, section 8.5). The lane's port
-registers, its input queue, its output register and its status flags stay
-on the lane's clock.
+Inside each lane the clock passes twelve more gates, all the same wrapper
+(``mfsr_clock_gate``). Three unit gates take the lane's clock and stand in
+front of the lane's units, and nine SRAM gates, one for each SRAM, take
+the window fetcher's clock (Windsock-MFSR specification, sections 8.5
+and 8.6). The lane's port registers, its input queue, its output register
+and its status flags stay on the lane's clock. The gates are listed below,
+with ``k`` from 0 to 7.
 
-===================  ============================================
-Gate in the lane     Registers and macros behind it
-===================  ============================================
-``u_writer_gate``    strip writer
-``u_fetch_gate``     window fetcher and the nine SRAMs
-``u_datapath_gate``  kernel unit and accumulator
-===================  ============================================
+=======================================  ===============  ====================================
+Gate in the lane                         Input clock      Registers and macros behind it
+=======================================  ===============  ====================================
+``u_writer_gate``                        lane clock       strip writer
+``u_fetch_gate``                         lane clock       window fetcher and the SRAM gates
+``u_datapath_gate``                      lane clock       kernel unit and accumulator
+``u_memory.g_sample[k].u_clock_gate``    fetcher clock    sample SRAM ``k``
+``u_memory.u_record_clock_gate``         fetcher clock    record SRAM
+=======================================  ===============  ====================================
 
 Each unit gate opens on the activity of its own units, and is open while
 the lane is in reset, for 16 cycles after it and whenever ``scan_en`` is 1.
 Between units, once the last pixel has left the lane and while no word
 arrives, all three are closed and only the registers on the lane's clock
-are clocked. None of these gates needs a signal from the SoC.
+are clocked. Each SRAM gate passes an edge only at the end of the cycles
+in which its macro's ``ce`` is high, that is, when the macro is read or
+written. The SRAM gates have no reset term, because no flip-flop stands
+behind them. None of these gates needs a signal from the SoC.
+
+In scan shift ``scan_en`` opens all twelve gates, so every SRAM takes
+every shift edge, as in release 2.0. In scan capture ``scan_en`` is 0 and
+every gate follows its functional enable, so an SRAM takes the capture
+pulse only when its ``ce`` is high (section 7).
 
 The unit gates stand inside the lane's clock tree. The lane's insertion
 delay, as its Liberty views give it, runs through them to the registers
-and SRAMs behind them, and the lane's port registers are balanced against
-those registers. The lane's tree is therefore deeper than one without unit
+behind them, and the lane's port registers are balanced against those
+registers. The lane's tree is therefore deeper than one without unit
 gates, and the top's own registers are balanced against it (section 11.2).
+Each SRAM gate is placed at its macro's clock pin and resized in layout to
+``ICGx8DC_ASAP7_75t_R``, and a ``BUFx12_ASAP7_75t_L`` of its own feeds it
+from the fetcher's tree (Windsock-MFSR specification, section 10.4). The
+lane's layout stops where an SRAM clock pin comes more than 10 ps later
+against the mean register arrival at SS than in release 2.0, because the
+SRAM read path is fixed to one cycle. In the final stage of layout run
+lane_route_28 the SRAM clock pins came 18.3 to 48.0 ps after the mean
+register arrival at SS, against 28.2 to 47.9 ps in release 2.0.
 
 4. Port timing
 ==============
@@ -453,13 +474,15 @@ a time.
 
 The block draws all its current on the one ``VDD`` rail and returns it on
 ``VSS``. The workload figure is that of the testbench's sustained workload
-run (496 pixels every 1000 cycles in run signoff_top_37), in functional
-mode at the typical corner, with activity from a simulation without cell
-delays, so glitch power is left out. Each lane counts with the power of
-its own sign-off run, and its unit clock gates close as the workload
-leaves its units idle (section 3.3). The figures are listed in section
-11.3. Static IR drop is limited to 3% a rail, of which the top takes 2.25%
-and the lane 0.75%, and is computed with the bump map of section 2.5.
+run (496 pixels every 1000 cycles in runs signoff_lane_28 and
+signoff_top_44), in functional mode at the typical corner, with activity
+from a simulation without cell delays, so glitch power is left out. Each
+lane counts with the power of its own sign-off run. Its unit clock gates
+close as the workload leaves its units idle, and each SRAM is clocked only
+in the cycles in which it is accessed (section 3.3). The figures are
+listed in section 11.3. Static IR drop is limited to 3% a rail, of which
+the top takes 2.25% and the lane 0.75%, and is computed with the bump map
+of section 2.5.
 
 9. ECO stage
 ============
@@ -472,15 +495,18 @@ capture), so that one repair sees every mode. When any path has less setup
 slack than the stage's setup aim or less hold slack than its hold
 threshold, it repairs setup, if that is short, and then hold, on the
 restricted kit. The hold repair keeps 8 ps of setup on the paths that it
-changes. The stage then places only the new and resized cells, routes
-their nets again, fills the rows, checks placement, antennas and routing,
-and times the result. The stage stops with an error when a path still
-misses setup or hold. Its worst slacks in each mode and corner, before and
-after the repair, are kept in ``build/pnr/top/reports/7_eco.rpt``. Its
-database (``build/pnr/top/7_eco.odb`` and ``7_eco.def``) is the top's
-final database. The top's GDS, abstract, Liberty views, netlist and SPEF
-in ``build/pnr/top/final`` are written from it, and ``make handoff`` takes
-it through the make variable ``TOP_FINAL_DB``.
+changes. An endpoint that the repair leaves under the hold threshold, and
+whose own setup has room for one more cell, then gets a
+``BUFx2_ASAP7_75t_R`` at its data pin alone. The stage then places only
+the new and resized cells, routes their nets again, fills the rows, checks
+placement, antennas and routing, and times the result. The stage stops
+with an error when a path still misses setup or hold. Its worst slacks in
+each mode and corner, before and after the repair, are kept in
+``build/pnr/top/reports/7_eco.rpt``. Its database
+(``build/pnr/top/7_eco.odb`` and ``7_eco.def``) is the top's final
+database. The top's GDS, abstract, Liberty views, netlist and SPEF in
+``build/pnr/top/final`` are written from it, and ``make handoff`` takes it
+through the make variable ``TOP_FINAL_DB``.
 
 The margins of the top's timing repairs are listed below. The input ports
 time against a reference register with no common clock path, so the 5%
@@ -495,7 +521,7 @@ Setup                                 10 ps    clock tree stage and global route
 Hold                                  12 ps    clock tree stage and global routes
 Hold of the input-port paths          10 ps    global routes
 Setup aim of the ECO stage            8 ps     paths under it, on the routed top
-Hold threshold of the ECO stage       5 ps     only paths under it, on the routed top
+Hold threshold of the ECO stage       10 ps    only paths under it, on the routed top
 Setup kept by the ECO hold repair     8 ps     paths that the hold repair changes
 ====================================  =======  ===========================================
 
@@ -506,12 +532,23 @@ tools read hold on the routed top about 1 ps above the sign-off. The hold
 repair keeps the same 8 ps of setup because the input stream's capture
 flip-flops have only about 25 ps between their setup and hold limits, and
 a hold fix on their shared input net had taken their setup below zero.
-In release 2.0 (layout run top_route_37) the stage found 25.6 ps of setup
-slack at SS in func and -4.8 ps of hold slack at FF in all three modes. It
-added 10 buffers and routed 20 nets again, which took hold to +6.8 ps and
-left setup as it was. In release 1.0 (layout run top_route_31) the stage,
-which then timed func and shift only, found 13.0 ps of setup slack at SS
-and 8.8 ps of hold slack at FF, and so had nothing to repair.
+For the same reason the threshold was 5 ps up to release 2.0. On the
+release 3.0 top a threshold of 10 ps left those flip-flops 17.6 ps of
+setup (layout run top_route_40), and it was raised. A pad on a shared net
+serves all its loads, so the repair can leave one endpoint short to keep
+the setup of another. The buffer at a single data pin covers that case,
+which took ``s_axis_tready`` from +3.4 to +10.1 ps of hold (layout runs
+top_route_41 and top_route_42).
+
+In release 3.0 (layout run top_route_44) the stage found 25.4 ps of setup
+slack at SS in func and 10.1 ps of hold slack at FF in all three modes,
+and so had nothing to repair. In release 2.0 (layout run top_route_37) the
+stage found 25.6 ps of setup slack at SS in func and -4.8 ps of hold slack
+at FF in all three modes. It added 10 buffers and routed 20 nets again,
+which took hold to +6.8 ps and left setup as it was. In release 1.0
+(layout run top_route_31) the stage, which then timed func and shift only,
+found 13.0 ps of setup slack at SS and 8.8 ps of hold slack at FF, and so
+had nothing to repair.
 
 The stage is rerun from a checkout as follows.
 
@@ -602,150 +639,209 @@ the same places, fill included).
 11. Measured figures
 ====================
 
-The figures below are those of release 2.0. They come from the sign-off
-runs signoff_lane_24 and signoff_top_37, made with ``--record`` at commit
-``b78f150`` on the layouts of runs lane_route_24 and top_route_37 (the top
-with its ECO stage), and from the project's scan, flat timing, four-state
-reset, count, floorplan and hand-off checks on the same layouts, all of
-which passed. A figure that was not measured again for release 2.0 is
-given as release 1.0's and names its run. Those runs rebuilt both levels
-from a clean checkout of commit ``b208df9`` (layout runs lane_route_11 and
-top_route_31, sign-off runs signoff_lane_07 and signoff_top_07). Figures
-that rest on the typical-only SRAM timing model or on the SRAM power
-estimates are marked as estimates, because the kit has no other SRAM
-views.
+The figures below are those of release 3.0. They come from the sign-off
+runs signoff_lane_28 and signoff_top_44, made with ``--record`` on the
+layouts of runs lane_route_28 and top_route_44 (the top with its ECO
+stage), and from the project's cell count, scan shift, four-state reset,
+SRAM clock slew, floorplan and flat timing checks on the same layouts, all
+of which passed. The hand-off check on them is part of the release run
+(Windsock-MFSR releases, section 6). A figure
+that was not measured again for release 3.0 is given as that of an
+earlier release and names its run. The release 2.0 figures come from the
+sign-off runs signoff_lane_24 and signoff_top_37, made at commit
+``b78f150`` on the layouts of runs lane_route_24 and top_route_37. The
+release 1.0 figures come from a clean checkout of commit ``b208df9``
+(layout runs lane_route_11 and top_route_31, sign-off runs
+signoff_lane_07 and signoff_top_07). Figures that rest on the
+typical-only SRAM timing model or on the SRAM power estimates are marked
+as estimates, because the kit has no other SRAM views.
 
 11.1 Sign-off status and cell counts
 ------------------------------------
 
-Both levels are signed off. Run signoff_lane_24 gave SIGNOFF PASS with 28
-checks passed and signoff_top_37 with 29, among them the top's check that
-the lane it holds is signed off. The frozen, rebuilt and faults checks
-apply at neither level, because the configurations list no frozen design,
-rebuilt view or fault, and neither does the antenna check, because the
-kit has no antenna rules. Both runs were made with ``--record``, so the
-record check wrote each run's figures instead of comparing them, and the
-levels check does not apply to the lane, which holds no hardened block.
+Both levels are signed off. Run signoff_lane_28 gave SIGNOFF PASS with 28
+checks passed and signoff_top_44 with 30, among them the top's check
+that the lane it holds is signed off and its check that the testbench
+catches each of the four faults planted in the read-only write term. The
+frozen and rebuilt checks apply at neither level, because the
+configurations list no frozen design or rebuilt view, and neither does
+the antenna check, because the kit has no antenna rules. The lane holds
+no hardened block and its configuration lists no fault, so the levels and
+faults checks do not apply to it. Both runs were made with ``--record``,
+so the record check wrote each run's figures instead of comparing them.
+The goals check held both levels to the release 3.0 power goals
+(section 11.3).
+
 The worst slacks of each level are listed below, setup at SS and hold at
-FF.
+FF, with those of release 2.0.
 
-=============  ===============  =======  ==============  ==================  ==============  ==============
-Level          Sign-off run     Verdict  Setup, func     Setup, shift and    Hold, every     Layout run
-                                                         capture             mode
-=============  ===============  =======  ==============  ==================  ==============  ==============
-``mfsr_lane``  signoff_lane_24  PASS     +50.1 ps        +3,696 ps           +17.2 ps        lane_route_24
-                                         (estimate)      (estimate)          (estimate)
-``mfsr``       signoff_top_37   PASS     +23.3 ps        +583 ps             +6.5 ps         top_route_37
-=============  ===============  =======  ==============  ==================  ==============  ==============
+=============  =======  ===============  =======  ===========  =================  ===========  =============
+Level          Release  Sign-off run     Verdict  Setup, func  Setup, shift and   Hold, every  Layout run
+                                                               capture            mode
+=============  =======  ===============  =======  ===========  =================  ===========  =============
+``mfsr_lane``  3.0      signoff_lane_28  PASS     +42.1 ps     +3,661 ps          +8.2 ps      lane_route_28
+                                                  (estimate)   (estimate)         (estimate)
+``mfsr``       3.0      signoff_top_44   PASS     +24.2 ps     +503 ps            +8.8 ps      top_route_44
+``mfsr_lane``  2.0      signoff_lane_24  PASS     +50.1 ps     +3,696 ps          +17.2 ps     lane_route_24
+                                                  (estimate)   (estimate)         (estimate)
+``mfsr``       2.0      signoff_top_37   PASS     +23.3 ps     +583 ps            +6.5 ps      top_route_37
+=============  =======  ===============  =======  ===========  =================  ===========  =============
 
-The top's worst setup path runs from ``s_axis_tuser[0]`` into the capture
-register ``u_distributor.capture_kind[0]`` in the functional mode, and
+The top's worst setup path runs from ``s_axis_tdata[63]`` into the capture
+register ``u_distributor.capture_data[63]`` in the functional mode, and
 assumes the external delays of section 4. Its worst hold path, the same
-in all three modes, is a scan hop inside the normalizer's divider, from
-``u_normalizer.g_channel[2].u_divider.partial[2][9]`` to the scan input
-of ``partial[2][7]``. The top's hold is thinner than release 1.0's
-+9.7 ps, because the ECO stage repairs hold only below its 5 ps threshold
-and keeps 8 ps of setup (section 9). The project's flat timing across
-both levels, on the same layouts, passed in all three modes at SS and FF
-with the same worst slacks as the top's sign-off.
+in all three modes, is a scan hop inside the normalizer, from
+``u_normalizer.m_axis_tdata[5]`` to the scan input of
+``u_normalizer.queue[0][44]``. The top's hold lies 2.3 ps above release
+2.0's and 0.9 ps below release 1.0's +9.7 ps. The ECO stage's own timing
+read +10.1 ps at FF, so it found nothing to repair (section 9).
+
+The lane's worst setup path runs from its ``out_ready`` port into
+``tail_data[41]`` in the functional mode. Its worst hold slack is 9.0 ps
+below release 2.0's, on a path that runs, in all three modes, from its
+``scan_in[4]`` port to the scan input of ``u_datapath.delay_row[2][14]``.
+Both paths assume the lane's port budgets
+(Windsock-MFSR specification, section 11.2). The project's flat timing
+across both levels (``make flat-timing``) passed on the same layouts in
+all three modes at SS and FF, with the top's worst slacks of +24.2 ps
+(setup) and +8.8 ps (hold), and no endpoint more than 5 ps from the
+levels' sign-off.
 
 The routed cell counts are listed below (``make count-routed-lane`` and
 ``make count-routed-top`` on the DEF of each level, against the list that
-``scripts/kit/restrict_kit.tcl`` writes). They include the spare cells
-(section 10), of which no flip-flop was resized.
+``scripts/kit/restrict_kit.tcl`` writes), with those of release 2.0. No
+cell may lie outside the list, and SLVT may take at most 25% of the
+standard cells of each level. The counts include the spare cells
+(section 10), of which none is in use and no flip-flop was resized.
 
-=============  ==============  ===========  =================  ==========  ===============
-Level          Standard cells  Spare cells  Outside the list   SLVT        SLVT limit
-=============  ==============  ===========  =================  ==========  ===============
-``mfsr_lane``  33,347          320          0 (limit 0)        4.36%       at most 25%
-``mfsr``       38,609          400          0 (limit 0)        16.28%      at most 25%
-=============  ==============  ===========  =================  ==========  ===============
+=============  =======  ==============  ===========  ================  ======  =============
+Level          Release  Standard cells  Spare cells  Outside the list  SLVT    Layout run
+=============  =======  ==============  ===========  ================  ======  =============
+``mfsr_lane``  3.0      31,656          320          0                 4.19%   lane_route_28
+``mfsr``       3.0      38,682          400          0                 12.53%  top_route_44
+``mfsr_lane``  2.0      33,347          320          0                 4.36%   lane_route_24
+``mfsr``       2.0      38,609          400          0                 16.28%  top_route_37
+=============  =======  ==============  ===========  ================  ======  =============
 
-The same counts found the 103,310 and 1,129,391 tap, fill and decap cells
-that the netlists leave out.
+The same counts found 106,546 tap, fill and decap cells in the lane and
+1,131,960 at the top, which the netlists leave out.
 
 11.2 Clock insertion delays
 ---------------------------
 
 The mean arrival of each clock at the registers is listed below, from
-the sign-off runs signoff_top_37 and signoff_lane_24 for release 2.0 and
-from signoff_top_07 and signoff_lane_07 for release 1.0. The range of the
+the sign-off runs signoff_top_44 and signoff_lane_28 for release 3.0,
+signoff_top_37 and signoff_lane_24 for release 2.0, and signoff_top_07
+and signoff_lane_07 for release 1.0. The range of the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs in the hand-off
-Liberty views, at a 20 ps input transition, was not measured again for
-release 2.0. The release 1.0 range is kept for reference, and the SoC's
-tree should be balanced against the arcs of the release 2.0 views
+Liberty views, at a 20 ps input transition, was not measured again after
+release 1.0. The release 1.0 range is kept for reference, and the SoC's
+tree should be balanced against the arcs of the release 3.0 views
 themselves.
 
-=============================  ======  =============  =============  =========================
-Clock                          Corner  Mean, 2.0      Mean, 1.0      Liberty range, 1.0
-=============================  ======  =============  =============  =========================
-``merge_clk``, top             SS      539.5 ps       602.3 ps       554.2 to 625.5 ps
-``merge_clk``, top             TT      404.7 ps       447.0 ps       412.8 to 470.4 ps
-``merge_clk``, top             FF      327.2 ps       358.2 ps       329.6 to 380.6 ps
-``fabric_clk``, top            SS      151.6 ps       156.2 ps       147.9 to 155.8 ps
-``fabric_clk``, top            TT      113.7 ps       118.2 ps       113.5 to 119.7 ps
-``fabric_clk``, top            FF      92.1 ps        96.1 ps        92.9 to 98.2 ps
-``merge_clk``, lane alone      SS      306.6 ps       333.2 ps       317.3 to 371.8 ps
-``merge_clk``, lane alone      TT      226.7 ps       247.9 ps       236.2 to 281.3 ps
-``merge_clk``, lane alone      FF      181.3 ps       198.9 ps       188.3 to 228.2 ps
-=============================  ======  =============  =============  =========================
+=============================  ======  ==========  ==========  ==========  ====================
+Clock                          Corner  Mean, 3.0   Mean, 2.0   Mean, 1.0   Liberty range, 1.0
+=============================  ======  ==========  ==========  ==========  ====================
+``merge_clk``, top             SS      534.8 ps    539.5 ps    602.3 ps    554.2 to 625.5 ps
+``merge_clk``, top             TT      403.8 ps    404.7 ps    447.0 ps    412.8 to 470.4 ps
+``merge_clk``, top             FF      329.5 ps    327.2 ps    358.2 ps    329.6 to 380.6 ps
+``fabric_clk``, top            SS      172.6 ps    151.6 ps    156.2 ps    147.9 to 155.8 ps
+``fabric_clk``, top            TT      128.7 ps    113.7 ps    118.2 ps    113.5 to 119.7 ps
+``fabric_clk``, top            FF      103.6 ps    92.1 ps     96.1 ps     92.9 to 98.2 ps
+``merge_clk``, lane alone      SS      331.3 ps    306.6 ps    333.2 ps    317.3 to 371.8 ps
+``merge_clk``, lane alone      TT      245.7 ps    226.7 ps    247.9 ps    236.2 to 281.3 ps
+``merge_clk``, lane alone      FF      196.8 ps    181.3 ps    198.9 ps    188.3 to 228.2 ps
+=============================  ======  ==========  ==========  ==========  ====================
 
-The sign-off runs of release 2.0 also found 28.3 ps of clock skew at the
-top and 29.5 ps in the lane, and a worst clock pin slew at TT of 40.1 ps
-and 39.5 ps. The arrival of ``merge_clk`` at the lanes' clock pins was
-not measured again for release 2.0. In release 1.0 it reached them,
-behind the lane clock gates, 227.6 to 269.3 ps after the port at SS and
-135.7 to 161.7 ps at FF (final stage of top_route_31). The lanes' own
-trees, through the unit clock gates, add the lane's delay above.
+The lane's tree was built again with the SRAM gates, and the lane's own
+registers see the clock later than in release 2.0, by 24.7 ps at SS,
+19.0 ps at TT and 15.5 ps at FF. The top's tree is balanced against the
+lane's views, and the top's own registers see ``merge_clk`` within 5 ps
+of their release 2.0 arrival at every corner.
+
+The sign-off runs of release 3.0 found 19.9 ps of clock skew at the top and
+16.6 ps in the lane, and a worst clock pin slew at TT of 39.7 ps and
+42.1 ps (release 2.0: 28.3 and 29.5 ps of skew, 40.1 and 39.5 ps of
+slew). The arrival of ``merge_clk`` at the lanes' clock pins, behind the
+lane clock gates, was read in the layout tools' own timing by the final
+stage of top_route_44. It reached them 192.4 to 237.8 ps after the port
+at SS and 117.1 to 146.8 ps at FF, and in release 1.0 227.6 to 269.3 ps
+at SS and 135.7 to 161.7 ps at FF (final stage of top_route_31). It was
+not measured for release 2.0. The lanes' own trees, through the unit
+clock gates, add the lane's delay above.
 
 11.3 Workload power
 -------------------
 
-The workload power of run signoff_top_37, at 0.7 V, is listed below with
-the current that it draws on ``VDD`` and returns on ``VSS``.
+The SoC's power budget for the block is the whole block's workload power
+below, from run signoff_top_44 at 0.7 V, with the current that it draws
+on ``VDD`` and returns on ``VSS``. Each lane counts with the power of its
+own run. The figures are listed against release 2.0 (runs signoff_top_37
+and signoff_lane_24) and the release 3.0 goals (Windsock-MFSR
+specification, section 13.1).
 
-==========================================  ===================  =================
-Part                                        Power                Current a rail
-==========================================  ===================  =================
-Top's own cells                             14.8 mW              21.1 mA
-One lane (run signoff_lane_24)              60.5 mW (estimate)   86.5 mA
-Six lanes                                   363.2 mW (estimate)  518.8 mA
-Whole block                                 378.0 mW (estimate)  540.0 mA
-==========================================  ===================  =================
+=====================================  ===================  ==============  ===================  ================
+Part                                   Release 3.0          Current a rail  Release 2.0          Goal
+=====================================  ===================  ==============  ===================  ================
+Top's own cells                        14.7 mW              21.0 mA         14.8 mW              none
+One lane (run signoff_lane_28)         36.7 mW (estimate)   52.5 mA         60.5 mW (estimate)   at most 45.0 mW
+Six lanes                              220.5 mW (estimate)  314.9 mA        363.2 mW (estimate)  none
+Whole block                            235.2 mW (estimate)  336.0 mA        378.0 mW (estimate)  at most 285.0 mW
+=====================================  ===================  ==============  ===================  ================
 
-Of each lane's 60.5 mW, 47.0 mW are the SRAMs' and both parts of that are
-estimates: 25.5 mW come from the SRAMs' typical-only Liberty and 21.5 mW
-from the specification's figures of 2.5 mW for each 256 x 64 and 1.5 mW
-for the 128 x 64, which the sign-off adds on top. The lane's cells draw the
-remaining 13.5 mW, of which 3.2 mW are its clock network.
+The lane's power is split below. Its SRAM part is an estimate in both
+releases. The Liberty part comes from the SRAMs' typical-only views, and
+the fixed part is the specification's 2.5 mW for each 256 x 64 and
+1.5 mW for the 128 x 64, which the sign-off adds on top. The Liberty part
+is the sign-off's macro power less the fixed part.
+
+=================================  ===================  ===================
+Part of one lane                   Release 3.0          Release 2.0
+=================================  ===================  ===================
+SRAMs, Liberty views               1.96 mW (estimate)   25.5 mW (estimate)
+SRAMs, fixed estimate              21.5 mW (estimate)   21.5 mW (estimate)
+Standard cells                     13.3 mW              13.5 mW
+Clock network, in the above        3.1 mW               3.2 mW
+Whole lane                         36.7 mW (estimate)   60.5 mW (estimate)
+=================================  ===================  ===================
+
+The SRAM views charge every clock edge, so clocking each SRAM only when
+it is accessed took their part from 25.5 to 1.96 mW. The fixed estimate
+does not depend on activity and is now 59% of the lane. The lane lies
+39.3% below release 2.0 and 8.3 mW inside its goal, and the whole block
+37.8% below release 2.0 and 49.8 mW inside its goal. The clock network
+counts the clock buffers and every clock gate, the SRAM gates included.
 
 11.4 IR drop
 ------------
 
 The static drop of each rail, with the bump map of section 2.5 at the top
-and the lane fed over its M5 pins, is listed below (estimates, since the
-power above is).
+and the lane fed over its M5 pins, is listed below with that of release
+2.0 (estimates, since the power above is).
 
-=============  ====================  ====================  ==============  ================
-Level          ``VDD``               ``VSS``               Limit           Run
-=============  ====================  ====================  ==============  ================
-``mfsr``       1.79% (12.5 mV)       2.06% (14.4 mV)       2.25% a rail    signoff_top_37
-``mfsr_lane``  0.27% (1.90 mV)       0.24% (1.65 mV)       0.75% a rail    signoff_lane_24
-=============  ====================  ====================  ==============  ================
+=============  =======  ====================  ====================  ==============  ================
+Level          Release  ``VDD``               ``VSS``               Limit           Run
+=============  =======  ====================  ====================  ==============  ================
+``mfsr``       3.0      1.09% (7.63 mV)       1.25% (8.74 mV)       2.25% a rail    signoff_top_44
+``mfsr_lane``  3.0      0.14% (1.01 mV)       0.14% (1.01 mV)       0.75% a rail    signoff_lane_28
+``mfsr``       2.0      1.79% (12.5 mV)       2.06% (14.4 mV)       2.25% a rail    signoff_top_37
+``mfsr_lane``  2.0      0.27% (1.90 mV)       0.24% (1.65 mV)       0.75% a rail    signoff_lane_24
+=============  =======  ====================  ====================  ==============  ================
 
 The top's worst drop lies inside ``u_lane2`` on ``VDD`` and inside
-``u_lane3`` on ``VSS``.
+``u_lane3`` on ``VSS``, as in release 2.0.
 
 11.5 Scan chains
 ----------------
 
 The chain lengths were read by the scan shift check on the final layouts
-of lane_route_24 and top_route_37, the top's from its ECO stage (``make
+of lane_route_28 and top_route_44, the top's from its ECO stage (``make
 scan-check-lane`` with ``SCAN_STAGE=6_final`` and ``make scan-check-top``
 with ``SCAN_STAGE_TOP=7_eco``). The check also shifted a pattern through
 every chain of both levels without a miss. The chains are listed below,
 with the output polarity that follows from the inversions that the check
-counted on each chain.
+counted on each chain. The lengths and polarities are those of release
+2.0 (layout runs lane_route_24 and top_route_37).
 
 ===================  ==========================  ===========  =====================
 Top chains           Domain                      Flip-flops   Output against input
@@ -772,10 +868,13 @@ SRAM power estimates.
 
 * Every setup and hold slack of a path into or out of an SRAM, and so the
   lane's worst slacks in section 11.1, which cover those paths.
-* The workload power of every level and the current a rail, section 11.3.
+* The workload power of a lane, of the six lanes and of the whole block,
+  the current a rail and the comparison with the release 3.0 goals,
+  section 11.3. The fixed SRAM estimate alone is 59% of a lane's power.
 * The IR drop of both levels, section 11.4.
 
-The top's port timing, its clock insertion delays and the cell counts do
+The top's port timing, its clock insertion delays, the arrival at the
+SRAM clock pins, the power of the top's own cells and the cell counts do
 not depend on the SRAM models.
 
 12. Release history
@@ -783,9 +882,10 @@ not depend on the SRAM models.
 
 The releases of the block are listed below, and the Windsock-MFSR
 releases document gives each one's commit, figures and release run.
-Release 1.0 is commit ``ce056ca``, release 1.1 commit ``9a706b2`` and
-release 2.0 commit ``b78f150``. Each release is rebuilt from a clean
-checkout of its commit.
+Release 1.0 is commit ``ce056ca``, release 1.1 commit ``9a706b2``,
+release 2.0 commit ``b78f150`` and release 2.1 commit ``302bb4d``. Each
+release is rebuilt from a clean checkout of its commit. Release 3.0 is
+built from main, and no release run has been made for it yet.
 
 =======  ======  ===============================================================
 Release  Tag     Change
@@ -798,6 +898,8 @@ Release  Tag     Change
                  sign-off's extraction
 2.1      v2.1    ERROR response to writes to read-only registers, as a
                  metal-only ECO with spare cells on the routed release 2.0 top
+3.0      none    both levels implemented again with the release 2.1 response in
+                 the RTL and a clock gate for each SRAM
 =======  ======  ===============================================================
 
 12.1 Release 1.1
@@ -831,8 +933,8 @@ testbench runs it among its regular runs. ``ahb_hreadyout`` and
 response flip-flops on ``fabric_clk``. Release 2.0 also adds the spare
 cells (section 10), the timed capture mode (sections 4 and 7) with its
 constraints in the hand-off folders, and the lane timing views on the
-sign-off's extraction (section 1.1). Its hand-off folders are those of
-section 1.
+sign-off's extraction (section 1.1). Its hand-off folders hold the files
+of section 1.
 
 12.3 AHB response timing
 ------------------------
@@ -849,7 +951,7 @@ beside its pin, and reached the port 424 ps after the ``fabric_clk`` edge
 at the clock port in the ECO stage's own timing at SS, which left 910 ps
 of the 1,250 ps output budget. That figure is release 1.1's only. The
 clock-to-output of ``ahb_hreadyout`` was not measured again for release
-2.0. The SoC should take it from the arc of the top's slow Liberty view
+2.0 or 3.0. The SoC should take it from the arc of the top's slow Liberty view
 in the hand-off folder, which times the port from the ``fabric_clk``
 edge at the clock port.
 
@@ -864,7 +966,7 @@ relied on the OKAY response of release 2.0 now takes a bus fault there.
 Nothing else changes at the ports: pins, port timing, clocks, resets, scan
 chains and the register map are those of release 2.0.
 
-The change is a metal-only ECO on the routed release 2.0 top, made with
+The change was a metal-only ECO on the routed release 2.0 top, made with
 five spare cells of group ``regblock0`` (Windsock-MFSR specification,
 section 16.1). Every cell, fill included, keeps its place and master, and
 only 13 signal nets differ from release 2.0, wired on M2 to M6 with vias
@@ -872,18 +974,47 @@ from M1 up to M6. The base layers, and M7 to M9 with their vias, are
 those of release 2.0, so a mask set for release 2.1 differs from release
 2.0's in metal and via layers only. The lanes are the release 2.0 lanes.
 
-The release 2.1 top is built from the release 2.0 database by ``make
-eco2``, which applies the patches under ``eco/eco2`` to a copy of the RTL
-and testbench, synthesizes the patched RTL as the equivalence reference,
-and runs the ECO stages on ``build/pnr/top/7_eco.odb``. ``make handoff``
-gathers it into ``build/handoff/release_2.1``. Its sign-off configuration
-is ``signoff/mfsr_eco2.toml``. Release 2.1 is commit ``302bb4d`` (tag
-``v2.1``), whose release run is recorded in ``runs/release_04.rst``.
+Release 2.1 is rebuilt only from its own commit ``302bb4d`` (tag
+``v2.1``), whose release run is kept as record ``release_04``. In that
+commit ``make eco2`` builds the release 2.1 top from the release 2.0
+database, and ``make handoff`` gathers it into
+``build/handoff/release_2.1``. These files are no longer on main: the
+patches under ``eco/eco2``, the ECO stages ``flow/top/9_eco2*.tcl``,
+``signoff/mfsr_eco2.toml``, the ``make eco2`` targets and the release 2.1
+hand-off folder.
 
-The measured figures of section 11 hold for release 2.1 too. Its
-sign-off run ``signoff_eco2_01`` gave the same worst setup and hold slack
-in every mode and corner as ``signoff_top_37``, 2.06% of static drop and
-378.0 mW on the workload, and the routed counts differ only in the five
-spare cells now in use. The worst hold on ``fabric_clk`` at FF went from
-+10.2 ps to +10.0 ps. The new response paths keep at least 86 ps of hold
-at FF and 414 ps of setup at SS in the layout tools' timing.
+The release 2.0 figures that section 11 keeps hold for release 2.1 too.
+Its sign-off run ``signoff_eco2_01`` gave the same worst setup and hold
+slack in every mode and corner as ``signoff_top_37``, 2.06% of static
+drop and 378.0 mW on the workload, and the routed counts differ only in
+the five spare cells now in use. The worst hold on ``fabric_clk`` at FF
+went from +10.2 ps to +10.0 ps. The new response paths keep at least
+86 ps of hold at FF and 414 ps of setup at SS in the layout tools'
+timing.
+
+12.5 Release 3.0
+----------------
+
+Release 3.0 implements both levels again. Its ports, port timing
+constraints (section 4), clocks, modes and resets are those of release
+2.0, and so are the outlines, the pin places of both levels, the macro
+places, the channels and the spare groups, so the physical data of
+section 2 are unchanged. The hand-off views are new, because the layouts
+are new, and have the same arcs and pins as those of release 2.0.
+
+Two changes reach the SoC. The register block answers an AHB-Lite write
+to a read-only register with the two-cycle ERROR response, as release 2.1
+did, now from the RTL instead of a metal-only ECO (section 12.4). Each
+SRAM of a lane is clocked through a clock gate of its own, which passes
+an edge only when the SRAM is accessed (section 3.3), and the whole
+block's workload power falls from 378.0 mW to 235.2 mW (section 11.3,
+estimates). The register map, the function and the one-cycle SRAM read
+path are those of release 2.0.
+
+Inside the lane, each SRAM gate is resized in layout and fed by a clock
+buffer of its own, and the lane's registers see the clock later than in
+release 2.0, which the top's tree takes up (section 11.2). The top's ECO
+stage now repairs hold to 10 ps (section 9). The scan chains are stitched
+by the same script as before and have the release 2.0 lengths
+(section 11.5). The measured figures of release 3.0 are those of
+section 11.

@@ -855,8 +855,9 @@ high against the estimated 66 um, which the 2:1 outline triples into width.
 The lanes' origins lie on the M5 track grid, and the track that gives the
 east column a 12 um channel leaves 12.006 um, so the column stands one track
 further west, 11.958 um from the west column. After the changes of the unit clock gates
-and the window fetcher, the lane's netlist gives a starting utilization of
-52.17% in the same outline.
+and the window fetcher, the lane's netlist gave a starting utilization of
+52.17% in the same outline, and with the SRAM gates of release 3.0 it
+gives 51.53% (layout run lane_route_28).
 
 The floorplan stages do not size the outlines. Each level's layout
 settings hold its die and core as numbers, and the top's settings also
@@ -1112,9 +1113,10 @@ IR drop, and the SoC must meet it. Over the routed top (517.32 x 258.66 um)
 it gives 50 bumps a rail. The release 2.0 sign-off power analysis reads
 378.0 mW for the whole block on the workload (run signoff_top_37) and
 60.5 mW for a lane (run signoff_lane_24), so about 363 mW lies in the six
-lanes, and the block draws about 11 mA a bump at 0.7 V. Both figures are
-estimates, because the SRAM models are typical only and the SRAM figures
-above are estimates.
+lanes, and the block draws about 11 mA a bump at 0.7 V. Release 3.0
+reads 235.2 mW and 36.7 mW (runs signoff_top_44 and signoff_lane_28),
+about 6.7 mA a bump. All these figures are estimates, because the SRAM
+models are typical only and the SRAM figures above are estimates.
 
 13.1 Workload power
 -------------------
@@ -1305,8 +1307,8 @@ A group covers 1.94 um2. A lane holds 20 groups (320 cells, 40
 flip-flops) and the top 25 groups (400 cells, 50 flip-flops), about 1% of
 the routed standard cells of each level. The synthesized netlists hold no
 spares, so the starting utilization of section 10.3 is measured without
-them. With its spares the lane's starting utilization of 52.17% becomes
-52.63% (38.8 um2 more on about 8,550 um2 of free core). The routed cell counts
+them. With its spares the lane's starting utilization of 51.53% becomes
+51.98% in release 3.0 (52.17% and 52.63% in release 2.0). The routed cell counts
 and the SLVT share include the spares.
 
 A metal-only change uses only these cells. It disconnects the inputs it

@@ -103,6 +103,24 @@ top_route_37       7_eco              +25.6     0.0        +6.8       n/r       
 signoff_top_37     whole, PASS        +23.3     n/a        +6.5       n/a       0        n/a           layout20_01
 top_eco2_01        9_eco2_final       +25.6     0.0        +6.8       n/r       0        n/r           eco21_01
 signoff_eco2_01    whole, PASS        +23.3     n/a        +6.5       n/a       0        n/a           eco21_01
+lane_route_25      6_final            +37.4     0.0        +10.9      n/r       0        4,803.1       layout30_01
+signoff_lane_25    whole, PASS        +28.7     n/a        +16.5      n/a       0        n/a           layout30_01
+top_route_38       7_eco              +24.8     0.0        +5.5       n/r       0        n/r           layout30_01
+top_route_39       7_eco              +11.1     0.0        +5.1       n/r       0        n/r           layout30_01
+top_route_40       7_eco              +17.6     0.0        +8.7       n/r       0        n/r           layout30_01
+signoff_top_40     whole, PASS        +16.0     n/a        +7.4       n/a       0        n/a           layout30_01
+lane_route_26      6_final            +24.2     0.0        +19.2      n/r       0        4,793.7       layout30_01
+signoff_lane_26    whole, PASS        +32.6     n/a        +17.0      n/a       0        n/a           layout30_01
+top_route_41       7_eco              +11.4     0.0        +3.4       n/r       0        n/r           layout30_01
+top_route_42       7_eco              +9.4      0.0        +10.1      n/r       0        n/r           layout30_01
+signoff_top_42     whole, PASS        +13.5     n/a        +7.8       n/a       0        n/a           layout30_01
+lane_route_27      6_final            +33.8     0.0        +10.7      n/r       0        4,813.0       layout30_01
+signoff_lane_27    whole, FAIL        +42.5     n/a        +8.2       n/a       0        n/a           layout30_01
+top_route_43       7_eco              +9.8      0.0        +6.5       n/r       0        n/r           layout30_01
+lane_route_28      6_final            +32.8     0.0        +11.5      n/r       0        4,813.4       layout30_01
+signoff_lane_28    whole, PASS        +42.1     n/a        +8.2       n/a       0        n/a           layout30_01
+top_route_44       7_eco              +25.4     0.0        +10.1      n/r       0        n/r           layout30_01
+signoff_top_44     whole, PASS        +24.2     n/a        +8.8       n/a       0        n/a           layout30_01
 signoff_early_01   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_02   early, FAIL        n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_03   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
@@ -155,6 +173,8 @@ Record                 Content
                        groups and sign-off
 ``release_03``         the release run of version 2.0
 ``release_04``         the release run of version 2.1
+``layout30_01``        the release 3.0 layouts of both levels, the SRAM clock
+                       trials, the pin places and the sign-off against 2.0
 ``power_01``           release 2.0 workload power by kind, unit and SRAM, the
                        SRAM access shares, and the power expected with a
                        clock gate per SRAM
