@@ -885,7 +885,7 @@ releases document gives each one's commit, figures and release run.
 Release 1.0 is commit ``ce056ca``, release 1.1 commit ``9a706b2``,
 release 2.0 commit ``b78f150`` and release 2.1 commit ``302bb4d``. Each
 release is rebuilt from a clean checkout of its commit. Release 3.0 is
-built from main, and no release run has been made for it yet.
+commit ``d2d2964``, whose release run is ``release_05``.
 
 =======  ======  ===============================================================
 Release  Tag     Change
@@ -898,7 +898,7 @@ Release  Tag     Change
                  sign-off's extraction
 2.1      v2.1    ERROR response to writes to read-only registers, as a
                  metal-only ECO with spare cells on the routed release 2.0 top
-3.0      none    both levels implemented again with the release 2.1 response in
+3.0      v3.0    both levels implemented again with the release 2.1 response in
                  the RTL and a clock gate for each SRAM
 =======  ======  ===============================================================
 

@@ -7,13 +7,15 @@
 Windsock-MFSR releases
 ======================
 
-Windsock-MFSR has been released four times. Release 1.0 was the first
+Windsock-MFSR has been released five times. Release 1.0 was the first
 implementation of both levels, release 1.1 added the ERROR response to
 unmapped register addresses as an ECO on the routed release 1.0 top,
 release 2.0 implemented both levels again with that response in the RTL,
-and release 2.1 added the ERROR response to writes to read-only
-registers as a metal-only ECO with spare cells on the routed release 2.0
-top.
+release 2.1 added the ERROR response to writes to read-only registers as
+a metal-only ECO with spare cells on the routed release 2.0 top, and
+release 3.0 implemented both levels again with a clock gate for each
+SRAM, to lower the workload power, and the release 2.1 response in the
+RTL.
 Each release is rebuilt from a clean checkout of its tagged commit, and
 each was judged by a release run from such a checkout.
 
@@ -35,6 +37,9 @@ Release  Tag     Commit       Change
 2.1      v2.1    ``302bb4d``  ERROR response to writes to read-only registers,
                               as a metal-only ECO with spare cells on the
                               routed release 2.0 top
+3.0      v3.0    ``d2d2964``  both levels implemented again with a clock gate
+                              for each SRAM and the release 2.1 response in
+                              the RTL, at the release 2.0 pin places
 =======  ======  ===========  =================================================
 
 2. Release 1.0
@@ -323,3 +328,74 @@ Step                              Verdict
 ``make handoff``                  HANDOFF CHECK PASS for releases 2.0 and
                                   2.1 at both levels
 ================================  =========================================
+
+6. Release 3.0
+==============
+
+6.1 Design and build
+--------------------
+
+Release 3.0 lowers the workload power. Each of a lane's nine SRAMs takes
+its clock from a clock gate of its own, enabled by the term that drives
+its ``ce`` (Windsock-MFSR specification, sections 8.6 and 10.4), because
+the SRAM views charge every clock edge whether or not the macro is
+accessed (record ``power_01``). The register block answers a write to a
+read-only word with the ERROR response in the RTL, as release 2.1 did by
+a metal-only ECO. The testbench and the reference model are those of
+release 2.1, locked before the work began. Outlines, pin places, macro
+places, channels, spare groups, clocks, modes and ports are those of
+release 2.0, and the timing views are new. The plan's review gave R43
+and R44 and a fresh review of the change R45 to R48 (Windsock-MFSR design
+review, section 5).
+
+Release 3.0 is built by commit ``d2d2964`` (tag ``v3.0``) with ``make
+signoff``, ``make regress`` and ``make handoff`` from a clean checkout of
+that commit. The commits between it and the record of its release run
+change only documents and run records.
+
+6.2 Sign-off figures
+--------------------
+
+The release 3.0 figures come from the sign-off runs ``signoff_lane_28``
+and ``signoff_top_44`` and from the project's checks on the layouts of
+runs ``lane_route_28`` and ``top_route_44`` (record ``layout30_01``), and
+release 2.0's from ``signoff_lane_24`` and ``signoff_top_37``. The
+figures that changed are listed below, and every other target of section
+4.2 holds at release 3.0 as the README lists it.
+
+=================================  ====================  ===============  ===============  ===============  ===============
+Figure                             Goal or limit         Lane 3.0         Top 3.0          Lane 2.0         Top 2.0
+=================================  ====================  ===============  ===============  ===============  ===============
+Workload power (estimate)          45.0 / 285.0 mW       36.7 mW          235.2 mW         60.5 mW          378.0 mW
+SRAMs, Liberty view part           none                  2.0 mW           n/a              25.5 mW          n/a
+Clock network power                none                  3.1 mW           3.5 mW           3.2 mW           3.3 mW
+Merge clock, setup at SS           slack >= 0            +42.1 ps         +24.2 ps         +50.1 ps         +23.3 ps
+Hold at FF, every mode             slack >= 0            +8.2 ps          +8.8 ps          +17.2 ps         +6.5 ps
+Static IR drop                     0.75% / 2.25%         0.14%            1.25%            0.27%            2.06%
+SLVT share of instances            <= 25%                4.19%            12.53%           4.36%            16.28%
+Routed standard cells              none                  31,656           38,682           33,347           38,609
+Synthesized cells                  25,000 / 14,000       27,404           22,629           28,588           22,495
+Starting utilization of the lane   52% +- 2 points       51.53%           n/a              52.17%           n/a
+Mutants caught, all and control    85%, 70%              28/30, 19/20     28/30, 17/20     27/30, 19/20     28/30, 17/20
+=================================  ====================  ===============  ===============  ===============  ===============
+
+6.3 Release run
+---------------
+
+The release run (record ``release_05``) ran the steps below from a clean
+checkout of ``d2d2964``. Its layouts came out byte for byte equal to
+those of the sign-off runs of section 6.2.
+
+==========================================  ===================================
+Step                                        Verdict
+==========================================  ===================================
+``make signoff SIGNOFF_ARGS=--release``     SIGNOFF PASS for both levels in
+                                            all three modes, the record check
+                                            included, and all 20 steps with
+                                            every own check
+``make regress``                            REGRESS PASS, 16,848,468 cycles
+                                            for a whole frame, 492 pixels per
+                                            1,000 cycles
+``make handoff``                            HANDOFF CHECK PASS at both levels
+==========================================  ===================================
+

@@ -175,6 +175,7 @@ Record                 Content
 ``release_04``         the release run of version 2.1
 ``layout30_01``        the release 3.0 layouts of both levels, the SRAM clock
                        trials, the pin places and the sign-off against 2.0
+``release_05``         the release run of version 3.0
 ``power_01``           release 2.0 workload power by kind, unit and SRAM, the
                        SRAM access shares, and the power expected with a
                        clock gate per SRAM
