@@ -53,7 +53,7 @@ set_timing_derate -late  1.05
 # pulses one domain at a time, because the two trees differ by several
 # hundred ps of latency, so no crossing launches and captures on one
 # tester edge.
-set crossing_bound 952
+set crossing_bound 869
 
 # Bound on configuration, snapshot and interrupt paths into the fabric domain
 set_max_delay -ignore_clock_latency -from [get_clocks merge_clk] -to [get_clocks fabric_clk] $crossing_bound

@@ -2,11 +2,11 @@
 # mfsr.func.sdc : top constraints, functional mode
 # ------------------------------------------------------------------
 
-set merge_period    952
+set merge_period    869
 set fabric_period   2500
 set scan_en_value   0
 set scan_mode_value 0
-set reset_bound     952
+set reset_bound     869
 
 source [file join [file dirname [info script]] mfsr.common.sdc]
 
@@ -45,9 +45,9 @@ set_output_delay {*}$fabric_outside -min 0    $ahb_out
 # Scan data (40% of each domain's period)
 # ------------------------------------------------------------------
 
-set_input_delay  {*}$merge_outside  -max 381  [get_ports $merge_scan_in]
+set_input_delay  {*}$merge_outside  -max 348  [get_ports $merge_scan_in]
 set_input_delay  {*}$merge_outside  -min 0    [get_ports $merge_scan_in]
-set_output_delay {*}$merge_outside  -max 381  [get_ports $merge_scan_out]
+set_output_delay {*}$merge_outside  -max 348  [get_ports $merge_scan_out]
 set_output_delay {*}$merge_outside  -min 0    [get_ports $merge_scan_out]
 set_input_delay  {*}$fabric_outside -max 1000 [get_ports $fabric_scan_in]
 set_input_delay  {*}$fabric_outside -min 0    [get_ports $fabric_scan_in]

@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "merge_clk",
-      "period_ns": 0.952,
-      "target_ns": 0.952
+      "period_ns": 0.869,
+      "target_ns": 0.869
     },
     {
       "port": "fabric_clk",

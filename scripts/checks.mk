@@ -396,3 +396,25 @@ check-sram-clock-slew-fails:
 	  grep -Eq "^sram-clock-slew: error +TT +capture +FAIL +no result$$" $$copy/summary.log || \
 	  { echo "check-sram-clock-slew-fails: the garbled results ended without the expected reasons"; cat $$copy/summary.log; exit 1; }
 	@echo "check-sram-clock-slew-fails: every fault was refused"
+
+# ------------------------------------------------------------------
+# Timing record
+# ------------------------------------------------------------------
+
+# Times the layouts of sign-off runs (RECORD_SIGNOFF holds mfsr_lane and
+# mfsr) against the func SDC of this checkout, setup at SS and hold at FF,
+# for the run records. It is a report, not a check.
+RECORD_SIGNOFF ?= $(BUILD)/signoff
+RECORD_DIR     ?= $(BUILD)/timing_record
+
+.PHONY: timing-record
+timing-record:
+	@mkdir -p $(RECORD_DIR)
+	@for level in mfsr_lane mfsr; do \
+	  for corner in SS FF; do \
+	    RECORD_SIGNOFF=$(RECORD_SIGNOFF)/$$level RECORD_CORNER=$$corner \
+	      RECORD_SDC=constraints/$$level.func.sdc RECORD_OUT=$(RECORD_DIR)/$$level.$$corner.txt \
+	      $(STA) -no_splash -exit scripts/timing_record.tcl > $(RECORD_DIR)/$$level.$$corner.log 2>&1 || exit 1; \
+	    tail -n 1 $(RECORD_DIR)/$$level.$$corner.log; \
+	  done; \
+	done

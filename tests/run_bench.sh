@@ -4,12 +4,13 @@
 # ------------------------------------------------------------------
 # Usage: tests/run_bench.sh ['+test=NAME +seed=N' ...]   (default: every run)
 #        DESIGN_FILES="a.sv b.sv" replaces the design file list,
-#        START_SEED=N picks another random initial state, and
-#        BENCH_JOBS=N sets the build threads (default 4).
+#        START_SEED=N picks another random initial state,
+#        BENCH_JOBS=N sets the build threads (default 4), and
+#        BENCH_DIR=DIR the build folder.
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench/verilator
+build=${BENCH_DIR:-build/bench/verilator}
 mkdir -p "$build"
 
 runs=("+test=workload" "+test=edges +seed=1" "+test=edges +seed=2" "+test=bands +seed=1"
@@ -46,7 +47,7 @@ for plusargs in "${runs[@]}"; do
   log="$build/${name//[=,]/_}.log"
   start=$(date +%s.%N)
   timeout 120 "$build/obj/Vmfsr_tb" $plusargs +verilator+rand+reset+2 +verilator+seed+"${START_SEED:-7}" \
-    +fetch_checks +period_ns=0.952 > "$log" 2>&1
+    +fetch_checks +period_ns=0.869 > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v "^- \|^\[.*\] %Error\|^%Error\|Aborting" "$log" | tail -n 1)

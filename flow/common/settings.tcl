@@ -247,4 +247,63 @@ proc report_stage {level stage} {
   set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated" : "ideal"}]
   puts [format "%s %s: worst hold slack %.1f ps (%s clocks), cell area %.1f um2, %d instances" \
     $level $stage [sta::worst_slack -min] $clocks [standard_cell_area] [llength [[ord::get_db_block] getInsts]]]
+  report_gate_enables $level $stage
+  report_stream_windows $level $stage
+}
+
+# Clock gate enables, against the gate's own clock pin
+proc report_gate_enables {level stage} {
+  foreach pin [get_pins -quiet -hierarchical */ENA] {
+    set ends [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+    if {![llength $ends]} {
+      puts [format "%s %s: gate %s enable untimed" $level $stage [get_full_name $pin]]
+      continue
+    }
+    set end [lindex $ends 0]
+    puts [format "%s %s: gate %s enable slack %.1f ps, clock pin at %.1f ps" $level $stage \
+      [get_full_name $pin] [get_property $end slack] [expr {1e12 * [[$end target_clk_path] arrival]}]]
+  }
+}
+
+# Input stream window: pin-to-register path against the mean register
+# arrival. Its 619 ps input delay and the 5% derate on both sides leave
+# an SS path of at most 202 - 0.10 L_SS and an FF path of at least
+# 24 + 0.10 L_FF, so the window is read once the tree is built.
+proc report_stream_windows {level stage} {
+  set ports [get_ports -quiet {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tdest* s_axis_tuser* m_axis_tready}]
+  if {![llength $ports] || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return
+  }
+  foreach side {max min} {
+    set worst_slack 1e9
+    set longest 0.0
+    set shortest 1e9
+    foreach port $ports {
+      set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+      if {![llength $ends]} {
+        continue
+      }
+      set end [lindex $ends 0]
+      set delay [expr {1e12 * ([$end data_arrival_time] - [[[$end path] start_path] arrival])}]
+      set worst_slack [expr {min($worst_slack, [get_property $end slack])}]
+      set longest [expr {max($longest, $delay)}]
+      set shortest [expr {min($shortest, $delay)}]
+    }
+    puts [format "%s %s: stream inputs %s, worst slack %.1f ps, pin to register %.1f to %.1f ps" \
+      $level $stage [dict get {max setup min hold} $side] $worst_slack $shortest $longest]
+  }
+  foreach corner {slow fast} {
+    puts [format "%s %s: merge_clk mean register arrival %.1f ps at the %s corner" $level $stage \
+      [mean_clock_arrival merge_clk $corner] $corner]
+  }
+  foreach side {max min} {
+    set worst_slack 1e9
+    foreach port [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tdest*}] {
+      set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1]
+      if {[llength $ends]} {
+        set worst_slack [expr {min($worst_slack, [get_property [lindex $ends 0] slack])}]
+      }
+    }
+    puts [format "%s %s: stream outputs %s, worst slack %.1f ps" $level $stage [dict get {max setup min hold} $side] $worst_slack]
+  }
 }

@@ -38,7 +38,7 @@ if [ ! -x "$out/obj/Vmfsr_tb" ]; then
 fi
 
 # Workload, with the plusargs of the sign-off's activity run
-(cd "$tree" && timeout 300 "$out/obj/Vmfsr_tb" +verilator+seed+1 +test=workload +period_ns=0.952) \
+(cd "$tree" && timeout 300 "$out/obj/Vmfsr_tb" +verilator+seed+1 +test=workload +period_ns=0.869) \
   > "$out/run.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$out/run.log"; then

@@ -39,7 +39,7 @@ module mfsr_frame_tb;
   // ================================================================
   // Clocks and resets
   // ================================================================
-  real    period_ns = 0.952;
+  real    period_ns = 0.869;
   logic   merge_clk = 0;
   logic   fabric_clk = 0;
   logic   merge_rst_n = 0;

@@ -40,7 +40,7 @@ fi
 # Run on one thread, from a random initial state
 start=$(date +%s.%N)
 timeout "$limit" "$build/obj/Vmfsr_frame_tb" +rows="$rows" +seed="$seed" "$@" \
-  +verilator+rand+reset+2 +verilator+seed+"${START_SEED:-7}" +period_ns=0.952 > "$log" 2>&1
+  +verilator+rand+reset+2 +verilator+seed+"${START_SEED:-7}" +period_ns=0.869 > "$log" 2>&1
 status=$?
 seconds=$(printf "%.0f" "$(echo "$(date +%s.%N) - $start" | bc)")
 
