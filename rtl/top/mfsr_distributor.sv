@@ -77,34 +77,98 @@ module mfsr_distributor (
   assign hold_open = hold_count != 5'd0;
 
   // ---------------------------------------------------------------
-  // Capture register
+  // Pin registers
   // ---------------------------------------------------------------
+  // The input delay leaves room for a wire and a buffer only, so every
+  // input goes straight to a plain flip-flop. A beat counts as transferred
+  // when the ready of its own cycle was high, which pin_ready records.
+  logic [255:0] pin_data;
+  logic         pin_valid;
+  logic         pin_last;
+  logic [2:0]   pin_dest;
+  logic [1:0]   pin_kind;
+  logic         pin_ready;
+  logic         pin_beat;
+
+  always_ff @(posedge clk) begin
+    pin_data  <= s_axis_tdata;
+    pin_valid <= s_axis_tvalid;
+    pin_last  <= s_axis_tlast;
+    pin_dest  <= s_axis_tdest;
+    pin_kind  <= s_axis_tuser;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pin_ready <= 1'b0;
+    end else begin
+      pin_ready <= s_axis_tready;
+    end
+  end
+
+  assign pin_beat = pin_valid & pin_ready;
+
+  // ---------------------------------------------------------------
+  // Skid buffer
+  // ---------------------------------------------------------------
+  logic [255:0] skid_data [2];
+  logic         skid_last [2];
+  logic [2:0]   skid_dest [2];
+  logic [1:0]   skid_kind [2];
+  logic         write_index;
+  logic         read_index;
+  logic [1:0]   skid_count;
+  logic [1:0]   skid_count_next;
+  logic         ready_next;
   logic         capture_valid;
-  logic         capture_valid_next;
   logic [255:0] capture_data;
   logic         capture_last;
   logic [2:0]   capture_dest;
   logic [1:0]   capture_kind;
   logic         capture_done;
 
-  assign capture_valid_next = (capture_valid & ~capture_done) | (s_axis_tvalid & s_axis_tready);
-
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      capture_valid <= 1'b0;
-      s_axis_tready <= 1'b0;
-    end else begin
-      capture_valid <= capture_valid_next;
-      s_axis_tready <= ~capture_valid_next;
+    if (pin_beat) begin
+      skid_data[write_index] <= pin_data;
+      skid_last[write_index] <= pin_last;
+      skid_dest[write_index] <= pin_dest;
+      skid_kind[write_index] <= pin_kind;
     end
   end
 
+  assign skid_count_next = skid_count + 2'(pin_beat) - 2'(capture_done);
+
+  // Ready is raised only if both entries would still be free after the
+  // beat that may be transferred in this cycle and the one that the new
+  // ready may admit. Neither reaches the buffer before the next cycle.
+  assign ready_next = 3'(skid_count_next) + 3'(s_axis_tready) < 3'd2;
+
   always_ff @(posedge clk) begin
-    if (s_axis_tready) begin
-      capture_data <= s_axis_tdata;
-      capture_last <= s_axis_tlast;
-      capture_dest <= s_axis_tdest;
-      capture_kind <= s_axis_tuser;
+    if (!reset_n) begin
+      write_index   <= 1'b0;
+      read_index    <= 1'b0;
+      skid_count    <= '0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      write_index   <= write_index ^ pin_beat;
+      read_index    <= read_index ^ capture_done;
+      skid_count    <= skid_count_next;
+      s_axis_tready <= ready_next;
+    end
+  end
+
+  // Buffer head
+  assign capture_valid = skid_count != 2'd0;
+  assign capture_data  = skid_data[read_index];
+  assign capture_last  = skid_last[read_index];
+  assign capture_dest  = skid_dest[read_index];
+  assign capture_kind  = skid_kind[read_index];
+
+  // Buffer checks
+  always @(posedge clk) begin
+    if (reset_n) begin
+      skid_room : assert (3'(skid_count) + 3'(pin_beat) + 3'(s_axis_tready) <= 3'd2);
+      beat_kept : assert (!pin_beat || skid_count != 2'd2 || capture_done);
     end
   end
 
