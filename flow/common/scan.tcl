@@ -119,8 +119,67 @@ proc flop_place {inst} {
   return [list [microns $x] [microns $y]]
 }
 
+proc pin_place {bterm} {
+  set box [$bterm getBBox]
+  return [list [microns [$box xMin]] [microns [$box yMin]]]
+}
+
+# Flops of a stripe, given as {inst x} pairs sorted by x, in bands from
+# south to north (or north to south), each band running the other way
+# from the one before.
+proc serpentine {stripe northward} {
+  set keyed {}
+  foreach entry $stripe {
+    set inst [lindex $entry 0]
+    lassign [flop_place $inst] x y
+    set band [expr {int($y / $::scan_band)}]
+    if {!$northward} {
+      set band [expr {-$band}]
+    }
+    set key [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $inst $band $key]
+  }
+  return [lmap entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {lindex $entry 0}]
+}
+
+# Flops sorted by x, in the west and the east half of the die where the
+# two scan ports stand in different halves, else in one group.
+proc split_halves {by_x scan_in scan_out} {
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "no scan ports for a chain"
+  }
+  set middle [expr {[microns [[[ord::get_db_block] getDieArea] xMax]] / 2.0}]
+  set in_west [expr {[lindex [pin_place $scan_in] 0] < $middle}]
+  set out_west [expr {[lindex [pin_place $scan_out] 0] < $middle}]
+  if {$in_west == $out_west} {
+    return [list $by_x]
+  }
+  set west {}
+  set east {}
+  foreach entry $by_x {
+    if {[lindex $entry 1] < $middle} {
+      lappend west $entry
+    } else {
+      lappend east $entry
+    }
+  }
+  return [list $west $east]
+}
+
+proc group_x {group} {
+  if {![llength $group]} {
+    return 0.0
+  }
+  set sum 0.0
+  foreach entry $group {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  return [expr {$sum / [llength $group]}]
+}
+
 proc stitch_scan_chains {domains} {
   set block [ord::get_db_block]
+  set ::scan_die_middle [expr {[microns [[$block getDieArea] yMax]] / 2.0}]
   dict for {clock chains} $domains {
     dict set flops $clock {}
   }
@@ -140,30 +199,44 @@ proc stitch_scan_chains {domains} {
     set count [llength $chains]
 
     # West to east into as many stripes as chains, each stripe a
-    # serpentine over bands from south to north.
+    # serpentine over bands. Where the scan inputs and outputs stand on
+    # opposite halves of the die (the top's), the flops are split at the
+    # middle, and each chain takes one stripe of each half, runs up the
+    # half on its scan input's side and down the other, so that it starts
+    # by its scan input and ends by its scan output. One stripe a chain
+    # over the whole width left a chain's end up to 450 um from its scan
+    # output, beyond the output's budget at 869 ps.
     set by_x [lsort -real -index 1 [lmap inst $members {list $inst [lindex [flop_place $inst] 0]}]]
-    set size [expr {int(ceil(double([llength $by_x]) / $count))}]
+    set first [lindex $chains 0]
+    set groups [split_halves $by_x [$block findBTerm "scan_in\[$first\]"] [$block findBTerm "scan_out\[$first\]"]]
     for {set chain 0} {$chain < $count} {incr chain} {
-      set stripe [lrange $by_x [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
-      set keyed {}
-      foreach entry $stripe {
-        set inst [lindex $entry 0]
-        lassign [flop_place $inst] x y
-        set band [expr {int($y / $::scan_band)}]
-        set key [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list $inst $band $key]
-      }
-      set order [lmap entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {lindex $entry 0}]
-      if {[llength $order] > 1 && [string match $::scan_chain_end_avoid [[lindex $order end] getName]]} {
-        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
-      }
-
       set index [lindex $chains $chain]
       set scan_in  [$block findBTerm "scan_in\[$index\]"]
       set scan_out [$block findBTerm "scan_out\[$index\]"]
       if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
         error "no scan ports for chain $index"
       }
+      lassign [pin_place $scan_in] in_x in_y
+      lassign [pin_place $scan_out] out_x out_y
+
+      set stripes {}
+      foreach group $groups {
+        set size [expr {int(ceil(double([llength $group]) / $count))}]
+        lappend stripes [lrange $group [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+      }
+      if {[llength $stripes] == 2} {
+        if {abs([group_x [lindex $groups 1]] - $in_x) < abs([group_x [lindex $groups 0]] - $in_x)} {
+          set stripes [lreverse $stripes]
+        }
+        set order [concat [serpentine [lindex $stripes 0] [expr {$in_y < $::scan_die_middle}]] \
+                          [serpentine [lindex $stripes 1] [expr {$out_y >= $::scan_die_middle}]]]
+      } else {
+        set order [serpentine [lindex $stripes 0] 1]
+      }
+      if {[llength $order] > 1 && [string match $::scan_chain_end_avoid [[lindex $order end] getName]]} {
+        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+      }
+
       set previous [$scan_in getNet]
       foreach inst $order {
         set si [$inst findITerm SI]

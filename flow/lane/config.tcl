@@ -66,18 +66,21 @@ set placement_density   0.65
 
 set repair_corners      {slow fast}
 set clock_wire_layer    M5
-set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer   BUFx12_ASAP7_75t_L
+# SLVT clock buffers, which took the mean register arrival at SS from
+# 344 to about 282 ps at the tree stage (LVT in release 3.0). The tree
+# holds a few hundred buffers, well inside the SLVT share.
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer   BUFx12_ASAP7_75t_SL
 # Each SRAM's clock: a buffer on the register tree drives the clock pin
 # of the SRAM's gate, which drives the SRAM. The buffer stands this share
 # of the way from the tree buffer that it replaces to the SRAM's pin,
 # which keeps both its input stub and its output wire short: at half way
 # its input reached 80 ps of slew at SS, and at the tree buffer the far
 # gates' clock pins 72 ps (estimates, tree stage). Buffer and gate take
-# about 80 ps at SS, two of the tree's buffer levels (36 to 40 ps each),
+# about 80 ps at SS, two of the tree's LVT buffer levels (36 to 40 ps each),
 # and stand in for one above the release 2.0 buffer's net. Hung two
 # levels up, far gates came 88 ps late on that net's wire.
-set sram_clock_buffer   BUFx12_ASAP7_75t_L
+set sram_clock_buffer   BUFx12_ASAP7_75t_SL
 set sram_gate_master    ICGx8DC_ASAP7_75t_R
 set sram_buffer_share   0.25
 set sram_gate_levels    1

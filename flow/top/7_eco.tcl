@@ -128,9 +128,9 @@ if {$repaired} {
 
   # The hold repair pads a net for all its loads, and leaves an endpoint
   # short where that would take another load's setup under the margin, as
-  # on the s_axis_tvalid net into s_axis_tready and capture_valid. Each
-  # endpoint still under the hold margin whose own setup has room for one
-  # more buffer gets that buffer at its data pin alone.
+  # on the s_axis_tvalid net into s_axis_tready and capture_valid in
+  # release 3.0. Each endpoint still under the hold margin whose own setup
+  # has room for one more buffer gets that buffer at its data pin alone.
   set index 0
   foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 100 -endpoint_path_count 1] {
     set pin   [get_property $path endpoint]

@@ -87,8 +87,12 @@ set placement_density   0.60
 
 set repair_corners      {slow fast}
 set clock_wire_layer    M5
-set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer   BUFx12_ASAP7_75t_L
+# SLVT clock buffers, which took the mean register arrival at SS from
+# 599 to about 515 ps at the tree stage (LVT in release 3.0), on lanes
+# whose own arrival fell by about 50 ps. Less insertion opens the input
+# stream's window and costs the lane boundary less derate.
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer   BUFx12_ASAP7_75t_SL
 set clock_slew          60
 set clock_skew          25
 set setup_margin        10
