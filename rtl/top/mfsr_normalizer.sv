@@ -66,7 +66,6 @@ module mfsr_normalizer (
   logic                    choice_valid;
   logic [CREDIT_WIDTH-1:0] credit_count;
   logic                    credit_free;
-  logic                    beat_pop;
 
   assign credit_free = credit_count != CREDIT_WIDTH'(CREDITS);
 
@@ -122,15 +121,25 @@ module mfsr_normalizer (
   // ---------------------------------------------------------------
   // Beat credits
   // ---------------------------------------------------------------
-  logic choice_completes;
+  logic                    choice_completes;
+  logic [CREDIT_WIDTH-1:0] credit_taken;
+  logic [CREDIT_WIDTH-1:0] credit_returned;
+  logic [CREDIT_WIDTH-1:0] credit_on_wait;
+  logic [CREDIT_WIDTH-1:0] credit_on_ready;
 
+  // The grant and m_axis_tready both come late, so they only select among
+  // counts formed from registers.
   assign choice_completes = (choice & completes) != 6'd0;
+  assign credit_taken     = credit_count + 1'b1;
+  assign credit_returned  = credit_count - CREDIT_WIDTH'(m_axis_tvalid);
+  assign credit_on_wait   = choice_completes ? credit_taken : credit_count;
+  assign credit_on_ready  = choice_completes ? (m_axis_tvalid ? credit_count : credit_taken) : credit_returned;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_count <= '0;
     end else begin
-      credit_count <= credit_count + CREDIT_WIDTH'(choice_completes) - CREDIT_WIDTH'(beat_pop);
+      credit_count <= m_axis_tready ? credit_on_ready : credit_on_wait;
     end
   end
 
@@ -292,27 +301,29 @@ module mfsr_normalizer (
   // ---------------------------------------------------------------
   // The head drives m_axis and six entries wait behind it. Credits taken
   // at the grant keep the queue from overflowing, so the divider pipeline
-  // never stalls. A credit is held for 18 cycles from its grant, and seven
-  // cover the beats that six lanes at full rate complete in that time.
+  // never stalls. A credit is held for 18 cycles, from its grant to the
+  // pop of its beat. At full rate one pixel is granted a cycle and every
+  // third grant completes a beat, so seven credits (18 / 3 + 1) cover the
+  // beats granted from one grant up to its pop.
   logic [111:0]            queue [QUEUE_DEPTH];
   logic [INDEX_WIDTH-1:0]  queue_read;
   logic [INDEX_WIDTH-1:0]  queue_write;
   logic [CREDIT_WIDTH-1:0] queue_count;
-  logic                    head_free;
-  logic                    queue_to_head;
-  logic                    push_to_head;
-  logic                    push_to_queue;
-  logic                    head_load;
-  logic [111:0]            head_next;
+  logic                    queue_filled;
+  logic                    queue_take;
   logic [111:0]            queue_head;
-
-  assign beat_pop      = m_axis_tvalid & m_axis_tready;
-  assign head_free     = ~m_axis_tvalid | m_axis_tready;
-  assign queue_to_head = head_free & (queue_count != '0);
-  assign push_to_head  = head_free & (queue_count == '0) & beat_push;
-  assign push_to_queue = beat_push & ~push_to_head;
-  assign head_load     = queue_to_head | push_to_head;
-  assign head_next     = queue_to_head ? queue_head : beat;
+  logic [INDEX_WIDTH-1:0]  read_step;
+  logic [INDEX_WIDTH-1:0]  write_step;
+  logic                    head_fill;
+  logic [111:0]            head;
+  logic [111:0]            head_next;
+  logic [111:0]            head_on_ready;
+  logic [111:0]            head_on_wait;
+  logic                    valid_on_wait;
+  logic [INDEX_WIDTH-1:0]  read_on_ready;
+  logic [INDEX_WIDTH-1:0]  read_on_wait;
+  logic [CREDIT_WIDTH-1:0] count_on_ready;
+  logic [CREDIT_WIDTH-1:0] count_on_wait;
 
   // Six entries are not a power of two, so the read select names each one
   // and never reads past the end.
@@ -325,26 +336,49 @@ module mfsr_normalizer (
     end
   end
 
+  assign queue_filled = queue_count != '0;
+  assign read_step    = (queue_read == INDEX_WIDTH'(QUEUE_DEPTH - 1)) ? '0 : queue_read + 1'b1;
+  assign write_step   = (queue_write == INDEX_WIDTH'(QUEUE_DEPTH - 1)) ? '0 : queue_write + 1'b1;
+
+  // A new beat that may have to wait is written at queue_write, and the
+  // pointer moves on, before m_axis_tready decides whether the beat goes
+  // to the head. The queue flops and the write pointer then never wait for
+  // the port, and a beat that goes straight to the head moves the read
+  // pointer past its entry. The entry is always free, because every beat
+  // in flight holds a credit.
+  assign queue_take = beat_push & (queue_filled | m_axis_tvalid);
+
+  // m_axis_tready arrives late, so both outcomes are formed from registers
+  // and the port only selects between them at each flop.
+  assign head          = {m_axis_tlast, m_axis_tdest, m_axis_tdata[107:0]};
+  assign head_fill     = queue_filled | beat_push;
+  assign head_next     = queue_filled ? queue_head : beat;
+  assign head_on_ready = head_fill ? head_next : head;
+  assign head_on_wait  = m_axis_tvalid ? head : head_on_ready;
+  assign valid_on_wait = m_axis_tvalid | head_fill;
+
+  // tready high
+  assign read_on_ready  = (queue_filled | queue_take) ? read_step : queue_read;
+  assign count_on_ready = queue_count + CREDIT_WIDTH'(queue_take) - CREDIT_WIDTH'(queue_filled | queue_take);
+
+  // tready low
+  assign read_on_wait  = m_axis_tvalid ? queue_read : read_on_ready;
+  assign count_on_wait = m_axis_tvalid ? queue_count + CREDIT_WIDTH'(queue_take) : count_on_ready;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast  <= 1'b0;
       m_axis_tdest  <= 3'd0;
     end else begin
-      if (head_free) begin
-        m_axis_tvalid <= head_load;
-      end
-      if (head_load) begin
-        m_axis_tlast <= head_next[111];
-        m_axis_tdest <= head_next[110:108];
-      end
+      m_axis_tvalid <= m_axis_tready ? head_fill : valid_on_wait;
+      m_axis_tlast  <= m_axis_tready ? head_on_ready[111] : head_on_wait[111];
+      m_axis_tdest  <= m_axis_tready ? head_on_ready[110:108] : head_on_wait[110:108];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      m_axis_tdata[107:0] <= head_next[107:0];
-    end
+    m_axis_tdata[107:0] <= m_axis_tready ? head_on_ready[107:0] : head_on_wait[107:0];
   end
 
   assign m_axis_tdata[127:108] = 20'd0;
@@ -355,18 +389,16 @@ module mfsr_normalizer (
       queue_write <= '0;
       queue_count <= '0;
     end else begin
-      if (queue_to_head) begin
-        queue_read <= (queue_read == INDEX_WIDTH'(QUEUE_DEPTH - 1)) ? '0 : queue_read + 1'b1;
+      queue_read  <= m_axis_tready ? read_on_ready : read_on_wait;
+      queue_count <= m_axis_tready ? count_on_ready : count_on_wait;
+      if (queue_take) begin
+        queue_write <= write_step;
       end
-      if (push_to_queue) begin
-        queue_write <= (queue_write == INDEX_WIDTH'(QUEUE_DEPTH - 1)) ? '0 : queue_write + 1'b1;
-      end
-      queue_count <= queue_count + CREDIT_WIDTH'(push_to_queue) - CREDIT_WIDTH'(queue_to_head);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push_to_queue) begin
+    if (queue_take) begin
       queue[queue_write] <= beat;
     end
   end
@@ -385,8 +417,8 @@ module mfsr_normalizer (
       done_event  <= '0;
       stall_event <= '0;
     end else begin
-      done_event  <= dest_onehot & {6{beat_pop & m_axis_tlast}};
-      stall_event <= dest_onehot & {6{m_axis_tvalid & ~m_axis_tready}};
+      done_event  <= m_axis_tready ? dest_onehot & {6{m_axis_tvalid & m_axis_tlast}} : 6'd0;
+      stall_event <= m_axis_tready ? 6'd0 : dest_onehot & {6{m_axis_tvalid}};
     end
   end
 

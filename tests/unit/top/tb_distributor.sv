@@ -173,10 +173,14 @@ module tb_distributor;
     if (gate_enable !== 6'h00) fail("gates of disabled idle lanes open");
 
     // a header waits for the image, then for the lane to take its enable
+    // The two-beat input buffer takes a second header while the first one
+    // waits, and only then holds the port.
     expect_beat(2, 0, 1'b0, 256'h1234);
     send_beat(2, 0, 1'b0, 256'h1234);
+    expect_beat(2, 0, 1'b0, 256'h5678);
+    send_beat(2, 0, 1'b0, 256'h5678);
     repeat (20) @(negedge clk);
-    if (s_axis_tready !== 1'b0 || lane_in_valid !== 6'h00) fail("header not held before the image");
+    if (s_axis_tready !== 1'b0 || lane_in_valid !== 6'h00) fail("headers not held before the image");
     image_valid = 1'b1;
     lane_enable = 6'h2F;
     header_cycle = 32'(cycle);
