@@ -270,27 +270,31 @@ proc report_gate_enables {level stage} {
 # an SS path of at most 202 - 0.10 L_SS and an FF path of at least
 # 24 + 0.10 L_FF, so the window is read once the tree is built.
 proc report_stream_windows {level stage} {
-  set ports [get_ports -quiet {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tdest* s_axis_tuser* m_axis_tready}]
-  if {![llength $ports] || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  if {![llength [get_ports -quiet s_axis_tvalid]] || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
     return
   }
-  foreach side {max min} {
-    set worst_slack 1e9
-    set longest 0.0
-    set shortest 1e9
-    foreach port $ports {
-      set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1]
-      if {![llength $ends]} {
-        continue
+  foreach {label patterns} {
+    "input stream"  {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tdest* s_axis_tuser*}
+    "m_axis_tready" {m_axis_tready}
+  } {
+    foreach side {max min} {
+      set worst_slack 1e9
+      set longest 0.0
+      set shortest 1e9
+      foreach port [get_ports $patterns] {
+        set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+        if {![llength $ends]} {
+          continue
+        }
+        set end [lindex $ends 0]
+        set delay [expr {1e12 * ([$end data_arrival_time] - [[[$end path] start_path] arrival])}]
+        set worst_slack [expr {min($worst_slack, [get_property $end slack])}]
+        set longest [expr {max($longest, $delay)}]
+        set shortest [expr {min($shortest, $delay)}]
       }
-      set end [lindex $ends 0]
-      set delay [expr {1e12 * ([$end data_arrival_time] - [[[$end path] start_path] arrival])}]
-      set worst_slack [expr {min($worst_slack, [get_property $end slack])}]
-      set longest [expr {max($longest, $delay)}]
-      set shortest [expr {min($shortest, $delay)}]
+      puts [format "%s %s: %s %s, worst slack %.1f ps, pin to register %.1f to %.1f ps" \
+        $level $stage $label [dict get {max setup min hold} $side] $worst_slack $shortest $longest]
     }
-    puts [format "%s %s: stream inputs %s, worst slack %.1f ps, pin to register %.1f to %.1f ps" \
-      $level $stage [dict get {max setup min hold} $side] $worst_slack $shortest $longest]
   }
   foreach corner {slow fast} {
     puts [format "%s %s: merge_clk mean register arrival %.1f ps at the %s corner" $level $stage \
@@ -304,6 +308,6 @@ proc report_stream_windows {level stage} {
         set worst_slack [expr {min($worst_slack, [get_property [lindex $ends 0] slack])}]
       }
     }
-    puts [format "%s %s: stream outputs %s, worst slack %.1f ps" $level $stage [dict get {max setup min hold} $side] $worst_slack]
+    puts [format "%s %s: output stream and s_axis_tready %s, worst slack %.1f ps" $level $stage [dict get {max setup min hold} $side] $worst_slack]
   }
 }

@@ -66,11 +66,12 @@ set placement_density   0.65
 
 set repair_corners      {slow fast}
 set clock_wire_layer    M5
-# SLVT clock buffers, which took the mean register arrival at SS from
-# 344 to about 282 ps at the tree stage (LVT in release 3.0). The tree
-# holds a few hundred buffers, well inside the SLVT share.
-set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_root_buffer   BUFx12_ASAP7_75t_SL
+# SLVT clock buffers up to BUFx16f, which took the mean register arrival
+# at SS from 344 to about 273 ps at the tree stage (LVT up to BUFx12 in
+# release 3.0). The tree holds a few hundred buffers, well inside the
+# SLVT share.
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer   BUFx16f_ASAP7_75t_SL
 # Each SRAM's clock: a buffer on the register tree drives the clock pin
 # of the SRAM's gate, which drives the SRAM. The buffer stands this share
 # of the way from the tree buffer that it replaces to the SRAM's pin,

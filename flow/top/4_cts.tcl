@@ -80,6 +80,7 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 # setup is left out, since both test modes run at 10 ns.
 unset_case_analysis [get_ports $test_ports]
 set_false_path -setup -from [get_ports $test_ports]
+deepen_port_hold
 repair_timing -hold -hold_margin $hold_margin
 report_checks -path_delay min -group_path_count 5 -digits 1 -format end > $reports/4_cts.hold.rpt
 

@@ -145,6 +145,42 @@ if {$repaired} {
     incr index
   }
 
+  # The input stream's pin paths have a window of a few ps, and a pin
+  # that the repairs left under the setup margin still holds more hold
+  # than it needs. Its hold buffers take the SLVT cell of the same drive, one at a
+  # time from the flop back, while the pin keeps eco_port_hold_floor of
+  # hold. A swap keeps the cell's footprint and pins.
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port] || ![string match s_axis_t* [get_full_name $start]]} {
+      continue
+    }
+    set pin [get_property $path endpoint]
+    set cells {}
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$point_pin instance]]
+      if {[regexp {^(BUFx[0-9a-z]+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} {
+        set cells [linsert $cells 0 [list $inst [[$inst getMaster] getName] ${stem}SL]]
+      }
+    }
+    foreach entry $cells {
+      lassign $entry inst old_master new_master
+      if {[get_property $pin slack_max] >= $eco_setup_margin} {
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $new_master]
+      if {[get_property $pin slack_min] < $eco_port_hold_floor} {
+        $inst swapMaster [[ord::get_db] findMaster $old_master]
+      }
+    }
+    puts [format "top 7_eco: %s, setup slack %.1f ps, hold slack %.1f ps after its hold buffers' swaps" \
+      [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+
   # Only the new and resized cells are legalized. Every other placed cell
   # is locked for the legalizer and released after it.
   set locked {}

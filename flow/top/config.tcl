@@ -87,12 +87,12 @@ set placement_density   0.60
 
 set repair_corners      {slow fast}
 set clock_wire_layer    M5
-# SLVT clock buffers, which took the mean register arrival at SS from
-# 599 to about 515 ps at the tree stage (LVT in release 3.0), on lanes
-# whose own arrival fell by about 50 ps. Less insertion opens the input
-# stream's window and costs the lane boundary less derate.
-set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_root_buffer   BUFx12_ASAP7_75t_SL
+# SLVT clock buffers up to BUFx16f, on lanes built the same way, which
+# took the top's mean register arrival at SS on the extracted layout from
+# 535 ps (release 3.0 sign-off) to about 458 ps. Less insertion opens the
+# input stream's window and costs the lane boundary less derate.
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer   BUFx16f_ASAP7_75t_SL
 set clock_slew          60
 set clock_skew          25
 set setup_margin        10
@@ -100,20 +100,14 @@ set setup_margin        10
 # hold at the fast corner.
 set hold_margin         12
 # Input ports have a minimum input delay of 0 from the mean clock
-# arrival, and the capture registers at the west pins are clocked about
-# 45 ps after it. From the tree stage to the extracted layout of
-# top_route_14 these paths lost up to 16 ps of hold, 13 ps of it after
-# global routing, where setup repair had moved their hold buffers to
-# faster cells. They are repaired to a port margin after that setup
-# repair, and hold is now repaired last on global routes. The same margin
-# in the tree stage broke setup on some input paths, which global routing
-# could not recover (run top_eco_01). At 25 ps the port paths kept 19.9 ps
-# at sign-off and missed setup by 3.2 ps behind their hold buffers (run
-# signoff_top_05). The ports time against a reference register with no
-# common clock path, so the 5% derates take about 10% of the clock
-# latency from both setup and hold, and the margin is kept at 10 ps, with
-# the ECO stage repairing what extraction leaves under 5 ps.
-set port_hold_margin    10
+# arrival, and the input stream's pin registers, clocked at the mean,
+# have a window of a few ps at 869 ps: every ps of hold padding at FF
+# takes about 2.35 ps of their SS path, whose room is 202 - 0.10 L_SS
+# less the flop's setup. Ports are therefore repaired to a margin of
+# their own, at the tree stage and on global routes, which extraction
+# then lowered by about 4 ps (run record layout40_01). The margins of
+# release 3.0 (10 ps) took the pin paths 30 ps past their setup.
+set port_hold_margin    6
 set slew_margin         10
 set cap_margin          10
 set test_ports          {scan_en scan_mode}
@@ -151,6 +145,10 @@ set eco_setup_margin    8
 # and the setup that it takes at SS (about 20 ps for this cell)
 set eco_pin_buffer      BUFx2_ASAP7_75t_R
 set eco_pin_buffer_delay 20
+# Hold that an input stream pin keeps when the ECO takes its hold buffers
+# to SLVT for setup. The router's timer reads hold within 1 ps of
+# sign-off's.
+set eco_port_hold_floor 2
 
 # ------------------------------------------------------------------
 # Stages after placement
@@ -277,7 +275,7 @@ proc capture_registers {} {
 }
 
 # Mean clock arrival of the capture flops against the mean register
-# arrival, at each repair corner
+# arrival, at each repair corner, both midway between early and late
 proc report_capture_clocks {file} {
   set report [open $file w]
   set registers [capture_registers]
@@ -289,7 +287,7 @@ proc report_capture_clocks {file} {
       if {![regexp {\(merge_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "no clock arrival at $pin"
       }
-      set sum [expr {$sum + $late}]
+      set sum [expr {$sum + ($early + $late) / 2.0}]
     }
     set capture [expr {$sum / [llength $registers]}]
     set mean    [mean_clock_arrival merge_clk $corner]
