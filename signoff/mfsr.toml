@@ -231,12 +231,20 @@ to     = ["u_regblock.u_crossing.snapshot_held"]
 reason = "the snapshot is held stable from before the acknowledge rises until the request falls, and the fabric side loads it only under the synchronized acknowledge"
 
 # ------------------------------------------------------------------
-# Release 3.0 goal
+# Release 4.0 goals
 # ------------------------------------------------------------------
-# Workload power about 25% below release 2.0's 378.0 mW (run
-# signoff_top_37): six lanes at their goal of 45.0 mW and the top's own
-# 15.0 mW (378.0 - 6 x 60.5) give 285.0 mW, 24.6% below 2.0. The SRAM part
-# of the six lanes rests on typical-only views and the fixed estimate, so
+# The 1.15 GHz speed grade: the merge clock's period in func is 1 / 1.15
+# GHz = 869.6 ps, taken down to 869 ps, with setup met at SS and hold at
+# FF (Windsock-MFSR specification, section 10.1).
+[[goal]]
+figure = "period_ns"
+max    = 0.869
+
+# Workload power, kept from release 3.0 at 1.15 GHz: six lanes at their
+# goal of 45.0 mW and the top's own 15.0 mW (release 2.0's 378.0 mW less
+# six lanes of 60.5 mW, run signoff_top_37) give 285.0 mW. The workload
+# runs at the 869 ps period of this configuration, and the SRAM part of
+# the six lanes rests on typical-only views and the fixed estimate, so
 # the figure is an estimate (Windsock-MFSR specification, section 13.1).
 [[goal]]
 figure = "power_mw"

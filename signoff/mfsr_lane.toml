@@ -33,7 +33,9 @@ sdc  = ["constraints/mfsr_lane.capture.sdc"]
 # ------------------------------------------------------------------
 # Every lane port is registered beside its pin and the top drives or
 # reads it from a flip-flop across up to 220 um of M6, so the top keeps
-# 60% of the period on each side, in every mode.
+# 60% of the period on each side, in every mode. At 869 ps that is
+# 521 ps, and the top's longest path into a lane took 452 ps after its
+# launch clock in the release 3.0 layout (run record speed_01).
 [[timing.port]]
 name       = ["*"]
 modes      = ["func", "shift", "capture"]
@@ -71,12 +73,21 @@ names  = ["scan_mode"]
 reason = "the lane takes a synchronous reset from the top and has no reset synchronizer to bypass; the port keeps the lane's scan ports alike to the top's"
 
 # ------------------------------------------------------------------
-# Release 3.0 goal
+# Release 4.0 goals
 # ------------------------------------------------------------------
-# Workload power 25% below release 2.0's 60.5 mW (run signoff_lane_24):
-# 0.75 x 60.5 = 45.4 mW, rounded down to 45.0 mW. The SRAM part rests on
-# typical-only views and the fixed estimate, so the figure is an
-# estimate (Windsock-MFSR specification, section 13.1).
+# The 1.15 GHz speed grade: the merge clock's period in func is 1 / 1.15
+# GHz = 869.6 ps, taken down to 869 ps, with setup met at SS and hold at
+# FF (Windsock-MFSR specification, section 10.1).
+[[goal]]
+figure = "period_ns"
+max    = 0.869
+
+# Workload power, kept from release 3.0 at 1.15 GHz: 25% below release
+# 2.0's 60.5 mW (run signoff_lane_24), 0.75 x 60.5 = 45.4 mW, rounded down
+# to 45.0 mW. The workload runs at the 869 ps period of this
+# configuration, and the SRAM part rests on typical-only views and the
+# fixed estimate, so the figure is an estimate (Windsock-MFSR
+# specification, section 13.1).
 [[goal]]
 figure = "power_mw"
 max    = 45.0
