@@ -76,10 +76,12 @@ module mfsr_lane (
     logic [1:0]  queue_read;
     logic [1:0]  queue_write;
     logic [2:0]  queue_count;
+    logic [2:0]  queue_count_next;
     logic        word_pop;
     logic [66:0] queue_head;
 
-    assign queue_head = queue[queue_read];
+    assign queue_head       = queue[queue_read];
+    assign queue_count_next = queue_count + {2'd0, pin_valid} - {2'd0, word_pop};
 
     always_ff @(posedge merge_clk) begin
         if (!reset_n) begin
@@ -94,7 +96,7 @@ module mfsr_lane (
             if (word_pop) begin
                 queue_read <= queue_read + 2'd1;
             end
-            queue_count <= queue_count + {2'd0, pin_valid} - {2'd0, word_pop};
+            queue_count <= queue_count_next;
             in_ready    <= {1'b0, queue_count} + {3'd0, pin_valid} + {3'd0, in_valid && in_ready} <= 4'd3;
         end
     end
@@ -114,6 +116,7 @@ module mfsr_lane (
 
     logic [4:0] gate_hold_count;
     logic       gates_held;
+    logic       gates_held_next;
 
     always_ff @(posedge merge_clk) begin
         if (!reset_n) begin
@@ -124,6 +127,10 @@ module mfsr_lane (
     end
 
     assign gates_held = !reset_n || gate_hold_count != 5'd0;
+
+    // Hold in the next cycle. Its reset_n term is the reset of the enable
+    // registers below.
+    assign gates_held_next = !merge_rst_n || gate_hold_count > 5'd1;
 
     // ==============================================================
     // Strip writer, buffers and window fetcher
@@ -138,6 +145,7 @@ module mfsr_lane (
     logic         unit_done;
     logic         fetch_busy;
     logic         row_start;
+    logic         row_end;
     logic [4:0]   tile_row;
     logic [31:0]  row_complete;
     logic [4:0]   record_rows;
@@ -158,20 +166,45 @@ module mfsr_lane (
     logic         order_error;
     logic         header_error;
     logic         framing_error;
-    logic         fetch_enable;
     logic         fetch_clk;
 
-    // Strip writer gate
-    // The writer changes state only when it takes or drops a word, while a
-    // buffer write or an error pulse is pending, and on the start and row
-    // events of the fetcher. The enable is combinational, because word_pop
-    // is decided from the queue head in the same cycle.
+    // Unit enable registers
+    // The writer and fetcher enables are flip-flops on merge_clk, set one
+    // cycle ahead. A unit gate sits high in the clock tree and its clock
+    // pin leads the registers behind it by about 150 ps, so an enable
+    // decoded from leaf flip-flops in the same cycle would reach it late.
     logic         writer_enable;
+    logic         writer_enable_next;
     logic         writer_clk;
+    logic         head_may_pop;
+    logic         fetch_enable;
+    logic         fetch_enable_next;
 
-    assign writer_enable = gates_held || word_pop || write_valid || unit_start || unit_done || row_start
-                           || order_error || header_error || framing_error;
+    // A word that waits at the head of the queue can be taken only after a
+    // word arrives in an empty queue, or after the writer or tile_row
+    // changes. The other terms open the gate for those changes, except for
+    // the ones that unit_done and row_start make.
+    assign head_may_pop = queue_count_next != 3'd0
+                          && (queue_count == 3'd0 || unit_done || row_start);
 
+    // Strip writer
+    assign writer_enable_next = gates_held_next || head_may_pop || word_pop || write_valid
+                                || unit_start || row_end;
+
+    // Window fetcher
+    assign fetch_enable_next = gates_held_next || fetch_busy || unit_start || word_pop || write_valid;
+
+    always_ff @(posedge merge_clk) begin
+        if (!reset_n) begin
+            writer_enable <= 1'b1;
+            fetch_enable  <= 1'b1;
+        end else begin
+            writer_enable <= writer_enable_next;
+            fetch_enable  <= fetch_enable_next;
+        end
+    end
+
+    // Strip writer gate
     mfsr_clock_gate u_writer_gate (
         .clk         (merge_clk),
         .enable      (writer_enable),
@@ -242,14 +275,7 @@ module mfsr_lane (
     logic [5:0]   win_ay;
     logic [151:0] win_terms;
 
-    // Window fetcher gate
-    // An idle fetcher changes state only on a unit start, and in the cycle
-    // after its last pixel, which still carries unit_done and the last
-    // window row. The SRAMs share this clock, so that they are clocked with
-    // the registers that take their read data, and a pending buffer write
-    // opens it too.
-    assign fetch_enable = gates_held || fetch_busy || unit_start || unit_done || win_valid || write_valid;
-
+    // Window fetcher gate, which also clocks the SRAM gates
     mfsr_clock_gate u_fetch_gate (
         .clk         (merge_clk),
         .enable      (fetch_enable),
@@ -270,6 +296,7 @@ module mfsr_lane (
         .row_complete   (row_complete),
         .record_rows    (record_rows),
         .row_start      (row_start),
+        .row_end        (row_end),
         .tile_row       (tile_row),
         .sample_read    (sample_read),
         .sample_address (sample_address),

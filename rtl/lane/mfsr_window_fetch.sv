@@ -17,6 +17,7 @@ module mfsr_window_fetch (
     input  logic [31:0]  row_complete,
     input  logic [4:0]   record_rows,
     output logic         row_start,
+    output logic         row_end,
     output logic [4:0]   tile_row,
 
     output logic [7:0]   sample_read,
@@ -122,7 +123,6 @@ module mfsr_window_fetch (
     logic [8:0]   next_column;
     logic         pixel_start;
     logic         pixel_end;
-    logic         row_end;
     logic         unit_end;
 
     logic [5:0]   plan_quotient;

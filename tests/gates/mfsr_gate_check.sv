@@ -18,6 +18,7 @@ module mfsr_gate_check (
     input logic         reset_n,
     input logic         scan_en,
 
+    input logic         gates_held,
     input logic         writer_enable,
     input logic         fetch_enable,
     input logic         datapath_enable,
@@ -52,6 +53,7 @@ module mfsr_gate_check (
     input logic         unit_done,
     input logic         fetch_busy,
     input logic         row_start,
+    input logic         row_end,
     input logic [4:0]   tile_row,
     input logic [7:0]   sample_read,
     input logic [63:0]  sample_address,
@@ -137,6 +139,7 @@ module mfsr_gate_check (
     logic         free_unit_done;
     logic         free_fetch_busy;
     logic         free_row_start;
+    logic         free_row_end;
     logic [4:0]   free_tile_row;
     logic [7:0]   free_sample_read;
     logic [63:0]  free_sample_address;
@@ -169,6 +172,7 @@ module mfsr_gate_check (
         .row_complete   (row_complete),
         .record_rows    (record_rows),
         .row_start      (free_row_start),
+        .row_end        (free_row_end),
         .tile_row       (free_tile_row),
         .sample_read    (free_sample_read),
         .sample_address (free_sample_address),
@@ -281,8 +285,8 @@ module mfsr_gate_check (
                 miss("strip writer", "buffer write flags");
 
             // window fetcher
-            if ({unit_done, fetch_busy, row_start, tile_row}
-                !== {free_unit_done, free_fetch_busy, free_row_start, free_tile_row})
+            if ({unit_done, fetch_busy, row_start, row_end, tile_row}
+                !== {free_unit_done, free_fetch_busy, free_row_start, free_row_end, free_tile_row})
                 miss("window fetcher", "row control");
             if (sample_read !== free_sample_read)
                 miss("window fetcher", "sample_read");
@@ -307,6 +311,35 @@ module mfsr_gate_check (
                 miss("kernel unit and accumulator", "ready and valid");
             if (result_valid && result_data !== free_result_data)
                 miss("kernel unit and accumulator", "pixel record");
+        end
+    end
+
+    // ==============================================================
+    // Registered enables
+    // ==============================================================
+
+    // The writer and fetcher enables are registers set a cycle ahead. Each
+    // must be high in every cycle in which a term of its unit's same-cycle
+    // enable is high, in reset as well, so that it opens at least as often.
+    logic writer_terms;
+    logic fetch_terms;
+
+    assign writer_terms = gates_held || word_pop || write_valid || unit_start || unit_done || row_start
+                          || order_error || header_error || framing_error;
+    assign fetch_terms  = gates_held || fetch_busy || unit_start || unit_done || win_valid || write_valid;
+
+    function automatic void enable_miss(string unit);
+        misses++;
+        $display("MISS gate %s: registered enable low in a cycle of its same-cycle terms at %0t in %m", unit, $time);
+        $error("registered enable of the %s gate is low where its same-cycle terms are high", unit);
+    endfunction
+
+    always @(negedge merge_clk) begin
+        if (armed && !scan_en) begin
+            if (writer_terms !== 1'b0 && writer_enable !== 1'b1)
+                enable_miss("strip writer");
+            if (fetch_terms !== 1'b0 && fetch_enable !== 1'b1)
+                enable_miss("window fetcher");
         end
     end
 

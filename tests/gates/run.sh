@@ -3,12 +3,13 @@
 # run.sh : lane clock gate check, activity and refused faults
 # ------------------------------------------------------------------
 # Usage: tests/gates/run.sh            workload run, gate check and open shares
-#        tests/gates/run.sh --fails    each fault below, and every gate held
-#                                      open, must be refused
+#        tests/gates/run.sh --fails    each fault below, and each unit gate
+#                                      held open, must be refused
+#        GATES_DIR=DIR sets the build folder, JOBS=N the build threads
 set -u
 cd "$(dirname "$0")/../.."
 
-out=build/gates
+out=${GATES_DIR:-build/gates}
 mkdir -p "$out"
 
 design_files() {
@@ -41,14 +42,14 @@ build() {
 run() {
   local name=$1
   shift
-  timeout 120 "$out/$name/obj/Vmfsr_tb" "$@" +verilator+rand+reset+2 +verilator+seed+7 +period_ns=0.952 \
+  timeout 120 "$out/$name/obj/Vmfsr_tb" "$@" +verilator+rand+reset+2 +verilator+seed+7 +period_ns=0.869 \
     > "$out/$name/run.log" 2>&1
 }
 
 # The workload's open shares may not pass these bounds, so that a gate
 # held open fails as well as one closed too early. They lie a few points
-# above the shares measured when the gates were added. The sample bound
-# holds for each of the eight sample SRAM gates.
+# above the shares measured with the registered writer and fetcher
+# enables. The sample bound holds for each of the eight sample SRAM gates.
 WRITER_BOUND=15
 FETCH_BOUND=99
 DATAPATH_BOUND=70
@@ -101,14 +102,19 @@ shares() {
 
 # Each entry is a name, the start of the miss that the check must print,
 # the run that shows the fault, the lane file and a sed expression applied
-# to a copy of it. The fetcher's write_valid term has no fault: buffer
-# writes happen only in an open unit, while the fetcher is busy, so no run
-# can tell it missing.
+# to a copy of it. The writer and fetcher faults take a term out of the
+# next-cycle enable, and the reset fault needs a lane reset after the
+# first. Two fetcher terms have no fault, because no run can tell them
+# missing. Buffer writes happen only in an open unit, while the fetcher is
+# busy, which covers write_valid. The three ignored words of a header beat
+# come right behind the header, and in every run their pops cover
+# unit_start.
 faults=(
-  "writer_row_start|strip writer:|+test=workload|mfsr_lane.sv|s/ || unit_done || row_start\$/ || unit_done/"
-  "writer_error_pulses|strip writer:|+test=order|mfsr_lane.sv|s/ || order_error || header_error || framing_error;/;/"
-  "fetch_unit_start|window fetcher:|+test=workload|mfsr_lane.sv|s/fetch_busy || unit_start || unit_done/fetch_busy || unit_done/"
-  "fetch_last_row|window fetcher:|+test=workload|mfsr_lane.sv|s/ || unit_done || win_valid || write_valid;/ || write_valid;/"
+  "writer_queue|strip writer:|+test=workload|mfsr_lane.sv|s/ || head_may_pop || / || /"
+  "writer_word_pop|strip writer:|+test=workload|mfsr_lane.sv|s/ || word_pop || write_valid\$/ || write_valid/"
+  "writer_row_end|strip writer:|+test=workload|mfsr_lane.sv|s/ || unit_start || row_end;/ || unit_start;/"
+  "fetch_word_pop|window fetcher:|+test=workload|mfsr_lane.sv|s/ || unit_start || word_pop || write_valid;/ || unit_start || write_valid;/"
+  "enable_reset|strip writer:|+test=resets|mfsr_lane.sv|s/gates_held_next = !merge_rst_n || /gates_held_next = /"
   "datapath_active|kernel unit and accumulator:|+test=workload|mfsr_lane.sv|s/ || win_valid || datapath_active;/ || win_valid;/"
   "datapath_reset|kernel unit and accumulator:|+test=workload|mfsr_lane.sv|s/datapath_enable = gates_held || /datapath_enable = /"
   "sram_closed|sram g_sample[5]: 0 clock edges while ce was high|+test=workload|mfsr_strip_memory.sv|s/\.enable      (access),/.enable      (access \&\& k != 5),/"
@@ -182,20 +188,27 @@ if [ "${1:-}" = "--fails" ]; then
     fi
   done
 
-  # Every gate held open changes no output, and only the bounds see it
-  name=held_open
-  plant "$name" mfsr_lane.sv "s/assign gates_held = .*/assign gates_held = 1'b1;/" || exit 1
-  build "$name" "$out/$name/mfsr_lane.sv"
-  run "$name" +test=workload +gate_report
-  if ! grep -q "^BENCH PASS" "$out/$name/run.log"; then
-    echo "GATE CHECK FAIL: fault $name failed in the testbench, not at the bounds"
-    status=1
-  elif shares "$name" > "$out/$name/shares.txt"; then
-    echo "GATE CHECK FAIL: fault $name was not refused"
-    status=1
-  else
-    echo "refused $name: $(tail -n 1 "$out/$name/shares.txt")"
-  fi
+  # A unit gate held open changes no output, and only its bound sees it
+  unit_held_faults=(
+    "writer_held_open|s/writer_enable_next = gates_held_next || /writer_enable_next = 1'b1 || /"
+    "fetch_held_open|s/fetch_enable_next = gates_held_next || /fetch_enable_next = 1'b1 || /"
+    "datapath_held_open|s/datapath_enable = gates_held || /datapath_enable = 1'b1 || /"
+  )
+  for fault in "${unit_held_faults[@]}"; do
+    IFS='|' read -r name expression <<< "$fault"
+    plant "$name" mfsr_lane.sv "$expression" || { status=1; continue; }
+    build "$name" "$out/$name/mfsr_lane.sv"
+    run "$name" +test=workload +gate_report
+    if ! grep -q "^BENCH PASS" "$out/$name/run.log"; then
+      echo "GATE CHECK FAIL: fault $name failed in the testbench, not at the bounds"
+      status=1
+    elif shares "$name" > "$out/$name/shares.txt"; then
+      echo "GATE CHECK FAIL: fault $name was not refused"
+      status=1
+    else
+      echo "refused $name: $(tail -n 1 "$out/$name/shares.txt")"
+    fi
+  done
 
   if [ $status -ne 0 ]; then
     exit 1
