@@ -670,3 +670,84 @@ shift and in capture, and checked the power arithmetic.
        that no read after a reset returns a word written before it.
      - The testbench's resets and reset_min runs, which reset the merge
        domain in mid-traffic and compare the next units with the model
+
+6. Release 4.0 change
+=====================
+
+Release 4.0 is the 1.15 GHz speed grade of release 3.0, with the merge
+clock at 869 ps at the same slow corner, uncertainty and derates, and with
+the outlines, pin and macro places, channels, spare groups and port delays
+of release 3.0. The plan of the release was reviewed before the work and
+gave R49 to R53. Record speed_01 times the release 3.0 layouts at 869 ps,
+and its figures give the failing cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 33 33 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R49
+     - High
+     - The 619 ps input delay counts from the mean register arrival
+       ``L``, with the 5% derate on both sides, so a capture register has
+       an SS path of at most 869 - 619 - 30 - 18 - 0.10 L_SS =
+       202 - 0.10 L_SS and an FF path of at least 24 + 0.10 L_FF. At the
+       release 3.0 top (534.6 ps at SS, 329.3 ps at FF) that is 148.5 ps
+       and 56.9 ps, and hold buffers, about 2.35 times slower at SS than
+       at FF, take about 134 ps at SS to give 56.9 ps at FF. The capture
+       registers, behind an enable multiplexer and three hold buffers,
+       missed by 56.8 ps, and ``s_axis_tready``, decided from
+       ``s_axis_tvalid`` in the same cycle, by 48.2 ps.
+     - Pin registers with no logic before them, and ``s_axis_tready``
+       registered from the count of a two-beat skid buffer. Both clock
+       trees built from SLVT buffers, which bring the top's mean arrival
+       at SS down toward 450 ps. The ports are judged at the clock tree
+       stage and repaired to a hold margin of their own (6 ps)
+       (specification, sections 8.7, 10.4 and 11.1).
+     - Record speed_01, the stream window lines of the top's clock tree
+       stage (``4_cts``), the top's sign-off setup at SS and hold at FF
+       on the ``s_axis`` paths
+   * - R50
+     - High
+     - The interpolator shares four lerp units over three steps of a job.
+       A register inside a lerp breaks that schedule, yet its multiply
+       was the lane's worst path at 869 ps (-40.8 ps, 17 cells, in the
+       netlist synthesized for 952 ps).
+     - No cut in the interpolator. The path is closed in layout. The
+       release 3.0 RTL synthesized at 869 ps met it, and in the frozen
+       floorplan its placement kept +29.1 ps and its tree +18.4 ps.
+     - The testbench against the model on RTL and netlists, the lane's
+       sign-off setup at SS
+   * - R51
+     - Medium
+     - The lane's starting utilization must stay within 2 points of 52%
+       in a frozen outline. The release 3.0 lane starts at 51.53%, and
+       211 um2 of added cells take it to 54%, where the floorplan stage
+       stops, so pipeline cuts in the lane cannot be afforded.
+     - No pipeline cut in the lane. The registered gate enables add 2
+       flip-flops.
+     - The floorplan stage's starting utilization check (51.99% for the
+       release 3.0 RTL synthesized at 869 ps)
+   * - R52
+     - Medium
+     - The locked testbench holds the output pace exactly. A cut that
+       changes a pixel's pace, the row turnaround, the credits or the
+       queue of the normalizer fails runs that cannot be changed.
+     - Only fixed latency is added, one input cycle. The pace, the
+       turnaround, the credits and the queue are unchanged
+       (specification, sections 8.7 and 8.8).
+     - The locked tile_edges and reset_min runs on RTL and netlists, the
+       workload figure of 496
+   * - R53
+     - Medium
+     - The writer's gate enable missed setup by 5.1 ps at 952 ps after
+       global routing. The gate's clock pin leads its registers by about
+       150 ps, and the enable held a term formed in the same cycle.
+     - The writer's and the fetcher's enables are flip-flops decoded one
+       cycle early (specification, section 8.5).
+     - The gating-check slack in the timing record and at sign-off, the
+       gate check with its planted faults

@@ -26,7 +26,7 @@ The clock, reset and scan ports of ``mfsr`` are listed below.
 =====================  =====  ======  ==========================================
 Port                   Dir    Width   Use
 =====================  =====  ======  ==========================================
-``merge_clk``          in     1       merge clock, 952 ps
+``merge_clk``          in     1       merge clock, 869 ps
 ``fabric_clk``         in     1       register clock, 2.5 ns, asynchronous to
                                       ``merge_clk``
 ``merge_rst_n``        in     1       merge domain reset, active low,
@@ -65,6 +65,18 @@ transfers is either delivered, as four words, to the ``in_*`` port of the
 lane in ``s_axis_tdest``, or dropped with an error flag. Beats reach one
 lane in the order in which they transfer. A header beat delivers only its
 word 0 as a header, and its other words are ignored by the lane.
+
+``s_axis_tready`` is driven from a flip-flop whose next value does not
+depend on ``s_axis_tvalid``, and every transferred beat passes through a
+two-beat input buffer. The port takes at most two beats in any three
+cycles. A beat
+that cannot be delivered or dropped at once waits at the head of the
+buffer, such as a header before the register image is applied or a beat
+for a lane whose beat buffer is full. While it waits, the port can take
+one more beat, and ``s_axis_tready`` is 0 from the cycle after that beat
+transfers until the waiting beat moves on. While one beat waits and no
+beat is offered, ``s_axis_tready`` is 1 in every other cycle. Each beat
+reaches its lane one cycle later than in release 3.0.
 
 1.3 Output stream
 -----------------
@@ -249,9 +261,10 @@ unlisted address leaves ``STATUS.APPLIED`` as it is.
 A lane takes ``LANE_EN`` from the shadow only while it is idle, and
 ``cfg_cfa`` with each header. A lane disabled during a unit therefore
 finishes the unit and keeps accepting its beats, and the clock gate of a
-disabled, idle lane closes. A header is held in the capture register, with
-``s_axis_tready`` low, until the merge domain has applied an image since
-the last reset of either domain.
+disabled, idle lane closes. A header waits at the head of the input
+buffer until the merge domain has applied an image since the last reset of
+either domain. The port takes one more beat behind it and then holds
+``s_axis_tready`` at 0 (section 1.2).
 
 3.2 ERROR responses
 -------------------
@@ -362,8 +375,9 @@ fixed as listed below, or the order is stated to be free.
      - Served round-robin, starting with the lane after the last one
        served. A ready lane waits for at most five records of other lanes.
    * - A beat for a lane whose beat buffer is full
-     - Held in the capture register with ``s_axis_tready`` 0. Every later
-       beat waits behind it.
+     - Held at the head of the input buffer. One more beat can transfer,
+       and ``s_axis_tready`` is then 0 until the held beat moves on. Every
+       later beat waits behind it.
    * - A beat for a lane that is not enabled
      - Dropped, ``ERROR.DISABLED`` set, and the input is not held.
    * - A beat for a lane whose ``LANE_EN`` bit was cleared during its unit
@@ -386,15 +400,16 @@ fixed as listed below, or the order is stated to be free.
      - ``ERROR.FRAMING`` set, and the beat is used as it is.
    * - A header after either reset, before the merge domain has applied an
        image since that reset
-     - Held in the capture register with ``s_axis_tready`` 0 until the
-       image is applied, then delivered.
+     - Held at the head of the input buffer until the image is applied,
+       then delivered. One more beat can transfer behind it, and
+       ``s_axis_tready`` is then 0 until the header is delivered.
    * - ``fabric_rst_n`` while units are in progress
      - The units finish with the settings that they started with, and
        their beats are accepted. Only the next headers wait for the new
        image.
    * - ``merge_rst_n`` while units are in progress
      - The units are lost, and the downstream sees no ``m_axis_tlast`` for
-       them. Beats in the capture register and the beat buffers are lost.
+       them. Beats in the input buffer and the beat buffers are lost.
    * - Both resets together, or one during the other
      - Each has its own effect. The image is sent after the later release,
        and headers wait until it is applied.

@@ -11,8 +11,10 @@ Windsock-MFSR merges each 3840 x 2160 Bayer frame with three aligned frames
 and writes one 36-bit RGB pixel for every output position at 60 frames per
 second. Every output pixel is the normalized sum of Gaussian-weighted 3 x 3
 Bayer neighborhoods taken from F = 4 frames. The merger is built as six
-copies of one merge lane (``mfsr_lane``) under a top (``mfsr``), closed in
-ASAP7 at 1.05 GHz on the restricted cell list.
+copies of one merge lane (``mfsr_lane``) under a top (``mfsr``), in ASAP7
+on the restricted cell list. Release 4.0 is the 1.15 GHz speed grade of
+the block, with the merge clock at 869 ps at the slow corner. Release 3.0,
+the same block at 1.05 GHz (952 ps), is signed off.
 
 1. Parameters
 =============
@@ -392,9 +394,9 @@ read 0 until the first transfer has completed.
 A lane takes ``LANE_EN`` from the shadow only while it is idle, so a lane
 disabled during a unit finishes that unit and keeps accepting its beats. The
 clock gate of a disabled, idle lane closes. ``cfg_cfa`` is taken with each
-header. A header beat is held in the capture register, with
-``s_axis_tready`` low, until the merge domain has applied an image since the
-last reset of either domain.
+header. A header beat waits at the head of the input buffer (section 8.7)
+until the merge domain has applied an image since the last reset of either
+domain.
 
 7. Resets
 =========
@@ -437,8 +439,8 @@ and every SRAM clock is stopped from the second cycle until the first
 access after the reset. The macros are not cleared, and no read after the
 reset returns a word written before it (section 8.6).
 
-8. Lane pipeline
-================
+8. Lane and top pipelines
+=========================
 
 8.1 Units
 ---------
@@ -579,7 +581,7 @@ frame that the next row needs are flagged complete and tile rows ``kt`` and
 ``kt + 1`` are stored. It then reads sixteen records, the motion records
 first, and plans the first pixel of every frame as soon as these have
 landed. With input on time the turnaround is 24 cycles from the last window
-row of a row to the first of the next, against the 168 cycles that section
+row of a row to the first of the next, against the 477 cycles that section
 9 allows.
 
 The strip writer releases the row slots of a row, and clears their flags,
@@ -612,20 +614,21 @@ Gate                                     Input clock    Output clock      Behind
 A gate latches its enable while the clock is low, so it passes the rising
 edge at the end of a cycle only when its enable is high in that cycle. An
 enable must therefore be high in every cycle at whose end a register or
-macro behind the gate could change. The enables are listed below. Every
-unit gate's enable is also high while the lane is in reset and for 16
-cycles after it, as the lane gates at the top are (section 7). The SRAM
-gates have no such term (section 8.6).
+macro behind the gate could change. The terms that must open each gate are
+listed below. Every unit gate's enable is also high while the lane is in
+reset and for 16 cycles after it, as the lane gates at the top are
+(section 7). The SRAM gates have no such term (section 8.6).
 
 =======================================  ============================================  ============
-Gate                                     Enable high in a cycle with                   Timing
+Gate                                     Enable high in every cycle with               Enable pin
 =======================================  ============================================  ============
-``u_writer_gate``                        ``word_pop``, ``write_valid``,                same cycle
-                                         ``unit_start``, ``unit_done``,
-                                         ``row_start``, or an error pulse (order,
+``u_writer_gate``                        ``word_pop``, ``write_valid``,                flip-flop,
+                                         ``unit_start``, ``unit_done``,                set a cycle
+                                         ``row_start``, or an error pulse (order,      ahead
                                          header or framing)
-``u_fetch_gate``                         ``busy``, ``unit_start``, ``unit_done``,      same cycle
-                                         ``win_valid`` or ``write_valid``
+``u_fetch_gate``                         ``busy``, ``unit_start``, ``unit_done``,      flip-flop,
+                                         ``win_valid`` or ``write_valid``              set a cycle
+                                                                                       ahead
 ``u_datapath_gate``                      ``win_valid``, or in the cycle before either  one term a
                                          ``win_valid`` or a pixel pending              cycle late
 ``u_memory.g_sample[k].u_clock_gate``    ``sample_read[k]`` or ``sample_write[k]``     same cycle
@@ -637,8 +640,7 @@ head of the queue (``word_pop``), while a buffer write waits for its SRAM,
 when its own ``unit_start`` or error pulse ends, and on the fetcher's
 ``row_start`` and ``unit_done``. A word that must wait at the head, such as
 a sample row more than six above the rows started or a header behind an
-open unit, leaves the gate closed. The writer decides ``word_pop`` from the
-queue head in the same cycle, so its enable is formed without a register.
+open unit, leaves the gate closed.
 
 An idle fetcher (``busy`` low) changes state only when ``unit_start``
 starts a unit, and in the first idle cycle, which still carries
@@ -651,6 +653,28 @@ happen only in an open unit, while the fetcher is busy, so the term changes
 nothing under the stream order of section 4, and it keeps the SRAM writes
 independent of that order.
 
+The enables of ``u_writer_gate`` and ``u_fetch_gate`` are flip-flops on
+``merge_clk``, set to 1 by the lane's reset, whose next value is decoded
+one cycle ahead. A unit gate sits high in the lane's clock tree, and its
+clock pin leads the registers behind it by about 150 ps. An enable decoded
+in the same cycle from leaf flip-flops, and from ``word_pop``, which the
+writer decides from the queue head, would reach the gate too late at
+869 ps.
+
+The next value of the writer's enable is 1 in a cycle with ``word_pop``,
+``write_valid``, ``unit_start`` or the fetcher's ``row_end``. It is also 1
+when the queue will hold a word after one arrives in an empty queue, or
+after ``unit_done`` or ``row_start``, because a waiting word can be taken
+only after one of these events. The next value of the fetcher's enable is
+1 in a cycle with ``busy``, ``unit_start``, ``word_pop`` or
+``write_valid``. Both are 1 when the hold of section 7 will apply in the
+next cycle, which is found from ``merge_rst_n`` and the hold counter.
+
+Each registered enable is high in every cycle in which a term of its row
+in the table above is high, so a gate opens at least as often as with
+enables formed in the same cycle. The gate check asserts this in every
+cycle of every testbench run.
+
 The kernel unit and the accumulator share one gate, because they share its
 enable. A pixel occupies both from its first window row until its record
 leaves for the output register, and their busy cycles differ only by the
@@ -662,21 +686,23 @@ record is handed to the output register, and the registered term keeps the
 gate open for one cycle longer, in which the accumulator's ready flag
 follows the last pop.
 
-The enables take the lane's reset register directly, so every unit gate is
-open from the first cycle of a lane reset, and a unit flip-flop is reset
-one cycle after ``merge_rst_n`` reaches the lane, like every other lane
-flip-flop. The reset lengths of section 12 need no further step. The test
-enable of every gate, the SRAM gates included, is ``scan_en``, so all gates
-pass the clock in shift (section 15).
+The datapath's enable takes the lane's reset register directly, and the
+writer's and fetcher's enable flip-flops take ``merge_rst_n`` one cycle
+ahead, so every unit gate is open from the first cycle of a lane reset. A
+unit flip-flop is reset one cycle after ``merge_rst_n`` reaches the lane,
+like every other lane flip-flop. The reset lengths of section 12 need no
+further step. The test enable of every gate, the SRAM gates included, is
+``scan_en``, so all gates pass the clock in shift (section 15).
 
 The testbench runs a copy of each gated unit on the lane clock beside the
-unit, with the same inputs, and compares their outputs in every cycle
-(data outputs where they are valid), so a gate that closes while its unit
-would change fails the run. In the testbench's workload run the writer's
+unit, with the same inputs, and compares their outputs in every cycle (data
+outputs where they are valid), so a gate that closes while its unit would
+change fails the run. In the testbench's workload run at 869 ps the writer's
 gate is open in 11.8% of the lane cycles, the fetcher's in 97.6% and the
-datapath's in 66.2% (gate check on the workload run of signoff_lane_06).
-That run holds one unit of nine rows a lane, so the unit start, through
-which the fetcher waits with its gate open, takes about a third of it.
+datapath's in 66.2%, the same to one decimal as the enables formed in the
+same cycle gave in the workload run of signoff_lane_06. That run holds one
+unit of nine rows a lane, so the unit start, through which the fetcher waits
+with its gate open, takes about a third of it.
 
 8.6 SRAM clock gates
 --------------------
@@ -705,12 +731,74 @@ a buffer of its own (section 10.4). Its enable comes from flip-flops of
 the fetcher and the strip writer and is timed to the gate's clock pin,
 which leads the macro's (section 11.3).
 
+8.7 Input capture
+-----------------
+
+Every ``s_axis_*`` input is taken by a plain flip-flop in the west strip,
+with no enable, reset or gate in front of it. Beside these pin registers a
+copy of ``s_axis_tready``, cleared by the merge reset, is registered, and a
+beat in the pin registers is a transfer only when its registered
+``s_axis_tvalid`` and the copy are both 1. ``s_axis_tready`` is driven by a
+flip-flop whose next value depends on registered state alone, never on an
+input port, so up to two beats can still transfer after ready falls. A
+two-beat skid buffer behind the pin registers takes them.
+
+Ready is set for the next cycle only when the beats that the buffer will
+hold, the one in the pin registers included, the beat that may transfer in
+the current cycle and one more beat fit in the two entries. The beat
+decision, which drops a beat with its error flag or moves it into its lane's
+beat buffer, reads the oldest entry. A beat that cannot move on waits there,
+such as a header before an image is applied (section 6.1) or a beat for a
+lane whose beat buffer is full. While it waits, the port can take one more
+beat into the second entry, and ``s_axis_tready`` is 0 once two beats wait.
+Assertions in the RTL check that the buffer never overflows and that no
+transferred beat is lost.
+
+A beat reaches the beat decision in the second cycle after its transfer,
+one cycle later than in release 3.0, and the port takes up to two beats in
+three cycles (one in two in release 3.0). The flip-flops of the input
+capture are listed below. They replace the 263 flip-flops of the release
+3.0 capture register and its valid flag, so the top gains 529.
+
+=========================  ==========
+Group                      Flip-flops
+=========================  ==========
+Pin registers              263
+Ready copy                 1
+Skid entries (2 x 262)     524
+Skid pointers and count    4
+Total                      792
+=========================  ==========
+
+8.8 Normalizer
+--------------
+
+The normalizer grants at most one pixel record a cycle, round-robin among
+the lanes, and divides its three channels in parallel, each in a divider of
+14 stages with one non-restoring step a stage. A record granted in cycle 0
+is transferred in cycle 1, loads the dividers in cycle 2 and gives its
+quotients in cycle 17, and a beat that it completes is offered on
+``m_axis`` from cycle 18.
+
+A credit is taken at the grant of a record that completes a beat and is
+returned when that beat leaves, at the earliest 18 cycles later. At full
+rate every third grant completes a beat, so 18 / 3 + 1 = 7 credits keep
+the grant running, and the output register and a queue of 6 beats hold
+every beat in flight.
+
+``m_axis_tready`` arrives with 380 ps of external delay, so it only selects
+between two next values formed from registers, at the last multiplexer of
+the output register, the queue read pointer and count, the credit count
+and the event registers. A beat that may have to wait is written into the
+queue before ``m_axis_tready`` is known. If it goes straight to the output
+register, the read pointer moves past its entry.
+
 9. Throughput
 =============
 
 An output frame holds 15 x 4 = 60 units of 256 x 540 pixels. At 60 frames a
 second each of the six lanes must finish 600 units a second. The figures
-that follow from this at 1.05 GHz are listed below.
+that follow from this at 1.15 GHz are listed below.
 
 ==========================================  ==============  ===================
 Figure                                      Value           Derivation
@@ -718,11 +806,11 @@ Figure                                      Value           Derivation
 Cycles a pixel                              12              ``3 F``
 Pixels a unit                               138,240         256 x 540
 Cycles a unit, never stalled                1,658,880       138,240 x 12
-Cycles a unit, available                    1,750,000       1.05 GHz / 600
-Spare cycles a unit                         91,120          5.2% of a unit
-Spare cycles an output row                  168             91,120 / 540
-Pixels per 1000 cycles, needed              474             497.7 Mpixel/s at
-                                                            1.05 GHz
+Cycles a unit, available                    1,916,667       1.15 GHz / 600
+Spare cycles a unit                         257,787         13.4% of a unit
+Spare cycles an output row                  477             257,787 / 540
+Pixels per 1000 cycles, needed              432.8           497.7 Mpixel/s at
+                                                            1.15 GHz
 Pixels per 1000 cycles, at best             500             6 lanes / 12 cycles
 ==========================================  ==============  ===================
 
@@ -732,8 +820,16 @@ rows arrive lane by lane (section 4.1), so one input row of all six lanes
 takes 6 x 256 = 1,536 cycles. A unit start therefore takes about
 80 x 6 + 7 x 1,536 = 11,232 cycles (an estimate, which leaves out the
 header words), or 21 cycles an output row. The row turnaround and the drain
-may then take at most about 147 cycles an output row. The workload run
-measures the figure ``bench_pixels_per_kcycle``, which must be at least 474.
+may then take at most about 456 cycles an output row.
+
+The workload run measures the figure ``bench_pixels_per_kcycle``, which
+must be at least 474, the need at 1.05 GHz, because that bound of the
+testbench is locked. It therefore keeps release 3.0's margin, although
+432.8 would serve at 1.15 GHz. The whole-frame regression likewise keeps
+release 3.0's bound of 17,500,000 cycles, ten units a lane at 3,072 cycles
+an output row and 91,120 spare cycles a unit (the spare cycles at
+1.05 GHz). Release 3.0 merged a whole frame in 16,848,468 cycles, which take
+14.7 ms at 1.15 GHz against the 16.7 ms of a frame.
 
 In steady state each output row of 3,072 cycles needs one input row a lane,
 which keeps the input stream busy for 1,536 cycles. While one lane's row is
@@ -817,7 +913,7 @@ Area                         width x height                      0.108 mm2
 
 The strip width is ``3 x lane height - 177 um``, so it grows or shrinks by
 3 um for each micron of lane height. It must hold the west strip's logic
-(the capture register, six beat buffers and the register block) at a
+(the input capture, six beat buffers and the register block) at a
 placeable density, which is checked at the first synthesis with ``A_top``
 (estimate 1,800 um2 for 14,000 cells).
 
@@ -870,15 +966,32 @@ moved further than a change after freeze should.
 10.4 Clocks
 -----------
 
-``merge_clk`` enters at the middle of the north edge. The top's tree drives
-the west and east strips and the six lane clock gates, and is balanced
-against each lane's clock latency as given by the lane's timing view.
-Inside the lane, the clock reaches the port registers at both ends of the
-south edge and the three unit clock gates of section 8.5, which hold most
-of the lane's flip-flops behind them. ``fabric_clk`` enters on the north
-edge beside the ``ahb_*`` pins and reaches only the register block. The two
-clocks are asynchronous, and every crossing has a bounded ``set_max_delay``
-with a written reason.
+``merge_clk`` runs at 1.15 GHz (869 ps) in the functional mode and
+``fabric_clk`` at 400 MHz (2.5 ns). ``merge_clk`` enters at the middle of
+the north edge. The top's tree drives the west and east strips and the six
+lane clock gates, and is balanced against each lane's clock latency as
+given by the lane's timing view. Inside the lane, the clock reaches the
+port registers at both ends of the south edge and the three unit clock
+gates of section 8.5, which hold most of the lane's flip-flops behind them.
+``fabric_clk`` enters on the north edge beside the ``ahb_*`` pins and
+reaches only the register block. The two clocks are asynchronous, and every
+crossing has a bounded ``set_max_delay`` with a written reason.
+
+Both levels build their trees from SLVT buffers (``BUFx4``, ``BUFx8``,
+``BUFx12`` and ``BUFx16f`` of the ``_ASAP7_75t_SL`` library, with
+``BUFx16f_ASAP7_75t_SL`` at the root), where release 3.0 used LVT. A shorter
+insertion delay widens the window of the input stream's pin registers,
+because the derate takes a tenth of the mean register arrival from each side
+of it (section 11.1), and leaves less clock path for the derate at the lane
+boundary. The mean register arrival at SS is listed below. The tree buffers
+count in the SLVT share of section 14.
+
+==========================================  ============  ===============
+Mean register arrival at SS                 Release 3.0   Release 4.0
+==========================================  ============  ===============
+Lane, at the clock tree stage               344 ps        about 273 ps
+Top, extracted                              535 ps        about 457 ps
+==========================================  ============  ===============
 
 Every SRAM clock pin must keep the clock arrival of the registers that
 launch the macro's inputs and take its read data, as in release 2.0,
@@ -894,7 +1007,7 @@ SRAM input needs 50 ps of hold (section 11.4). The SRAM gates of section
   nearest to the SRAM, on which release 2.0 hung that SRAM's buffer. The
   climb never passes the fetcher's own gate, and a short climb stops the
   stage.
-* From that net a ``BUFx12_ASAP7_75t_L`` of the SRAM's own
+* From that net a ``BUFx12_ASAP7_75t_SL`` of the SRAM's own
   (``sram_clock_buffer_N``), placed a quarter of the way from the tree
   buffer that it stands in for to the SRAM's clock pin, drives the gate's
   clock pin.
@@ -906,12 +1019,14 @@ SRAM input needs 50 ps of hold (section 11.4). The SRAM gates of section
 The sample SRAMs' clock pins lie at the far end of their channels, up to
 60 um from the nearest register leaf. Hung directly on the tree, the far
 gates' clock pins reached 94 ps of slew at SS, and with the ICGx2 driving
-a buffer at the pin, that buffer's input reached 115 ps. The buffer and
-the gate take about 80 ps at SS, two levels of the tree's buffers at 36 to
-40 ps each, so a pin fed this way arrives with its leaf's registers, as
-the 2.0 buffer alone did. Fed two levels up, the gates far from that net's
-driver took its wire delay too and came up to 88 ps later than in release
-2.0.
+a buffer at the pin, that buffer's input reached 115 ps. With the LVT
+buffers of release 3.0, the buffer and the gate took about 80 ps at SS, two
+levels of the tree's buffers at 36 to 40 ps each, so a pin fed this way
+arrived with its leaf's registers, as the 2.0 buffer alone did. Fed two
+levels up, the gates far from that net's driver took its wire delay too
+and came up to 88 ps later than in release 2.0. The SLVT buffers of release
+4.0 shorten both the SRAM's buffer and the tree's levels, and the stage
+check below holds each pin to its release 2.0 lead.
 
 The lane's own tree can come out deeper or shallower than in release 2.0,
 so each pin is judged by its lead over the mean register arrival. The
@@ -922,15 +1037,26 @@ lead over the mean register arrival, and that lead in release 2.0 at SS
 worst setup and hold slack of each gate's enable. A pin whose lead at SS
 exceeds its release 2.0 lead by more than 10 ps stops the stage, because
 a later SRAM clock costs hold buffers on each of its 74 inputs. An
-earlier one takes only from the inputs' setup, which has some 800 ps to
+earlier one takes only from the inputs' setup, which has about 740 ps to
 spare (section 11.3).
+
+10.5 RTL freeze of release 4.0
+------------------------------
+
+The RTL of release 4.0 is frozen at commit ``b888bfb``. The
+outlines, the pin places of both levels, the macro places, the channels
+and the spare groups stay those of release 3.0 (sections 10.3 and 16), and
+the lane's starting utilization is held by the rule of section 10.3. After
+the freeze the RTL changes only to mend a fault that a test or the sign-off
+shows.
 
 11. Timing budgets
 ==================
 
 Timing is signed off at SS, 0.63 V, 100 C with a 5% derate for setup, and at
-FF, 0.77 V, 0 C for hold, in every mode. The merge clock has 30 ps of setup
-and 8 ps of hold uncertainty, the fabric clock 75 ps of both.
+FF, 0.77 V, 0 C for hold, in every mode. The merge clock has a period of
+869 ps in the functional mode, with 30 ps of setup and 8 ps of hold
+uncertainty, and the fabric clock has 75 ps of both.
 
 11.1 Top ports
 --------------
@@ -943,26 +1069,58 @@ listed below.
 ======================  =========  ==================  ====================
 Ports                   Clock      External delay      Inside the block
 ======================  =========  ==================  ====================
-``s_axis_*`` inputs     merge      619 ps              303 ps
-``s_axis_tready``       merge      619 ps              303 ps
-``m_axis_*``            merge      380 ps              542 ps
+``s_axis_*`` inputs     merge      619 ps              220 ps
+``s_axis_tready``       merge      619 ps              220 ps
+``m_axis_*``            merge      380 ps              459 ps
 ``ahb_*``, ``irq``      fabric     1,250 ps            1,175 ps
-``scan_*`` (func)       merge      381 ps (40%)        541 ps
+``scan_*`` (func)       merge      348 ps (40%)        491 ps
 ``scan_*`` (func)       fabric     1,000 ps (40%)      1,425 ps
 every port (shift)      both       4,000 ps (40%)      5,925 to 5,970 ps
 every port (capture)    both       4,000 ps (40%)      5,925 to 5,970 ps
 ======================  =========  ==================  ====================
 
-Every input port has a minimum input delay of 0 in every mode, so a path
-from an input to a flip-flop of its clock must be at least the hold
-uncertainty (8 ps on ``merge_clk``, 75 ps on ``fabric_clk``) plus the
-flip-flop's hold time and its clock insertion delay long. The AHB-Lite
-inputs therefore carry hold buffers at their first flip-flops.
+The stream ports keep their delays of release 3.0 in picoseconds, so the
+time inside the block falls with the period. Every input port has a
+minimum input delay of 0 in every mode, so a path from an input to a
+flip-flop of its clock must be at least the hold uncertainty (8 ps on
+``merge_clk``, 75 ps on ``fabric_clk``) plus the flip-flop's hold time and
+the derate's part of its clock insertion delay long. The AHB-Lite inputs
+therefore carry hold buffers at their first flip-flops.
 
-The 303 ps of the input stream allow only a wire and a buffer from the west
-pins to the capture register, so the capture register sits in the west
-strip against the pins and ``s_axis_tready`` is driven straight from a
-flip-flop there.
+The input stream's delays count from the mean register arrival ``L`` of
+``merge_clk``, and the port paths share no clock path with their
+registers, so the 5% derate acts on the whole of ``L`` on both sides of
+each check. With the pin register's setup at SS (about 18 ps) and its hold
+at FF with the hold uncertainty (about 24 ps), a pin register clocked at
+the mean arrival has the window below.
+
+=====================  ======================================  =====================
+Limit                  Derivation                              At the release 4.0
+                                                               top
+=====================  ======================================  =====================
+Longest path at SS     869 - 619 - 30 - 18 - 0.10 L_SS         156 ps
+                       = 202 - 0.10 L_SS                       (L_SS about 457 ps)
+Shortest path at FF    24 + 0.10 L_FF                          54 ps
+                                                               (L_FF about 299 ps)
+=====================  ======================================  =====================
+
+The path from a pin to its register is a wire and the hold buffers that
+the FF limit needs, and hold buffers are about 2.35 times slower at SS than
+at FF. 54 ps at FF therefore takes about 127 ps at SS, which leaves about
+29 ps of the window for the difference between the register's clock and the
+mean arrival and for the repair's hold margin, which costs about 2.35 ps at
+SS for each picosecond at FF. At the release 3.0 top's arrivals (534.6 ps
+at SS, 329.3 ps at FF) the limits were 148.5 ps and 56.9 ps, about 15 ps of
+window, and its capture registers, behind an enable multiplexer and three
+hold buffers, missed setup by 56.8 ps at 869 ps (record speed_01).
+
+Every ``s_axis_*`` input therefore goes straight to a pin register in the
+west strip with no logic before it, and ``s_axis_tready`` is driven from a
+flip-flop whose next value is formed from registered state (section 8.7).
+The clock trees are built from SLVT buffers to bring ``L`` down
+(section 10.4), the window is read once the clock tree stage has built the
+top's tree, and the input ports are repaired to a hold margin of their own,
+6 ps at FF, below the 12 ps of every other path.
 
 11.2 Lane ports
 ---------------
@@ -976,20 +1134,22 @@ delay, in every mode. The resulting budgets are listed below.
 =========  ====================  =========================  =================
 Mode       External delay        Inside the lane            Outside the lane
 =========  ====================  =========================  =================
-func       571 ps (60% of 952)   952 - 571 - 30 = 351 ps    571 ps
+func       521 ps (60% of 869)   869 - 521 - 30 = 318 ps    521 ps
 shift      6,000 ps (60%)        10,000 - 6,000 - 30        6,000 ps
                                  = 3,970 ps
 capture    6,000 ps (60%)        10,000 - 6,000 - 30        6,000 ps
                                  = 3,970 ps
 =========  ====================  =========================  =================
 
-Outside the lane, 571 ps must carry the top flip-flop's clock-to-output, the
+Outside the lane, 521 ps must carry the top flip-flop's clock-to-output, the
 220 um of M6 with its repeaters and the clock skew between the top and the
 lane. At about 1 ps a micron for the repeated wire and 50 ps of
-clock-to-output (estimates), about 300 ps remain for skew.
+clock-to-output (estimates), about 250 ps remain for skew. The release 3.0
+top, timed at 869 ps, took at most 452 ps after its launch clock into a
+lane (record speed_01), so the 60% share is kept.
 
-11.3 SRAM paths
----------------
+11.3 SRAM paths and gate enables
+--------------------------------
 
 The macros have a typical-only timing model (0.7 V, 25 C), with 218 ps from
 clock to read data and 50 ps of setup and of hold on every input. The read
@@ -999,11 +1159,11 @@ it is an estimate. The budgets are listed below.
 ===========================  ============================================  ================
 Path                         Budget                                        Left for logic
 ===========================  ============================================  ================
-SRAM clock to window         952 - 30 - 240 - setup                        about 640 ps
+SRAM clock to window         869 - 30 - 240 - setup                        about 560 ps
 register                                                                   (estimate)
-Flip-flop to SRAM input      952 - 30 - 50 - clock-to-output               about 820 ps
+Flip-flop to SRAM input      869 - 30 - 50 - clock-to-output               about 740 ps
                                                                            (estimate)
-Flip-flop to SRAM gate       952 - 30 - 110 - 25 - clock-to-output         about 740 ps
+Flip-flop to SRAM gate       869 - 30 - 110 - 25 - clock-to-output         about 650 ps
 enable                                                                     (estimate)
 ===========================  ============================================  ================
 
@@ -1026,6 +1186,17 @@ its enable.
 These paths are short, and they are timed at SS on the placed design with
 every other path.
 
+The clock pin of a unit gate leads the registers behind it by about
+150 ps, because the gate sits high in the lane's tree (section 8.5). The
+enables of the writer's and the fetcher's gates are therefore driven
+straight from flip-flops on ``merge_clk``, so each path holds only the
+flip-flop's clock-to-output and a wire. In the release 3.0 layout timed at
+869 ps the same-cycle enables still passed, at +59.4 ps (writer) and
++61.9 ps (fetcher), only because their launching registers were clocked
+near the mean arrival, and the writer's ran through ``word_pop``
+(record speed_01). The datapath's enable, an OR of three registered terms,
+passed at +115.8 ps and is unchanged.
+
 11.4 Hold
 ---------
 
@@ -1047,22 +1218,22 @@ before the reset is released. It also counts the 16 cycles for which the
 lane clock gates stay open after the release, as a margin on the reset
 pipeline. The steps are counted one after the other, although several
 overlap, and a synchronizer is counted as three cycles of its receiving
-clock (two flip-flops and up to one cycle of phase). The steps for
-``merge_rst_n`` are listed below.
+clock (two flip-flops and up to one cycle of phase). The merge cycles are
+taken at 869 ps. The steps for ``merge_rst_n`` are listed below.
 
 ===================================================  ========  ======  ========
 Step                                                 Clock     Cycles  ns
 ===================================================  ========  ======  ========
-Merge reset synchronizer                             merge     2       1.90
-Lane clock gates forced open                         merge     1       0.95
-Reset pipeline to the deepest lane flip-flop         merge     16      15.23
+Merge reset synchronizer                             merge     2       1.74
+Lane clock gates forced open                         merge     1       0.87
+Reset pipeline to the deepest lane flip-flop         merge     16      13.90
 (at most 16 stages)
 Merge reset seen in the fabric domain                fabric    3       7.50
 Fabric side abandons the transfer, request low       fabric    1       2.50
-Request low seen in the merge domain                 merge     3       2.86
+Request low seen in the merge domain                 merge     3       2.61
 Acknowledge low seen in the fabric domain            fabric    3       7.50
-Clock gates held open after the release              merge     16      15.23
-Sum                                                                    53.68
+Clock gates held open after the release              merge     16      13.90
+Sum                                                                    50.52
 ===================================================  ========  ======  ========
 
 The steps for ``fabric_rst_n`` are listed below.
@@ -1071,20 +1242,24 @@ The steps for ``fabric_rst_n`` are listed below.
 Step                                                 Clock     Cycles  ns
 ===================================================  ========  ======  ========
 Fabric reset synchronizer                            fabric    2       5.00
-Fabric reset seen in the merge domain                merge     3       2.86
-Merge side abandons the transfer, acknowledge low    merge     1       0.95
+Fabric reset seen in the merge domain                merge     3       2.61
+Merge side abandons the transfer, acknowledge low    merge     1       0.87
 Acknowledge low seen in the fabric domain            fabric    3       7.50
-Request low seen in the merge domain                 merge     3       2.86
-Header hold set in the merge domain                  merge     1       0.95
-Sum                                                                    20.12
+Request low seen in the merge domain                 merge     3       2.61
+Header hold set in the merge domain                  merge     1       0.87
+Sum                                                                    19.46
 ===================================================  ========  ======  ========
 
-The merge reset needs 53.68 ns. Rounded up to whole fabric cycles with two
-cycles of margin, this is 24 fabric cycles (60.0 ns), and 60 ns is
-64 merge cycles (60.9 ns). Each reset must last both counts, with both clocks
-running, which is the minimum of section 7. The fabric reset alone needs
-only 9 fabric cycles but is given the same minimum, so that one length
-serves both resets, alone or together.
+The minimum of section 7 was derived at 952 ps, where the merge reset
+needed 53.68 ns. Rounded up to whole fabric cycles with two cycles of
+margin, this gave 24 fabric cycles (60.0 ns), and 60 ns gave 64 merge
+cycles. Each reset must last both counts, with both clocks running. At
+869 ps the merge reset needs 50.52 ns, and 64 merge cycles last 55.6 ns,
+so the minimum is kept. A reset of both counts lasts at least 60.0 ns,
+9.5 ns more than needed, and its 64 merge cycles alone cover the 38 merge
+cycles of the steps. The fabric reset alone needs only 8 fabric cycles but
+is given the same minimum, so that one length serves both resets, alone or
+together.
 
 13. Power and IR drop
 =====================
@@ -1121,15 +1296,16 @@ models are typical only and the SRAM figures above are estimates.
 13.1 Workload power
 -------------------
 
-The SRAM timing views charge 1.345 pJ on each rising and each falling
-clock edge, whatever ``ce`` is, so a macro takes about 2.8 mW at 1.05 GHz
-while its clock runs. In release 2.0 all nine SRAMs of a lane ran on the
-fetcher's clock, which is open in nearly every cycle of the workload run
-(section 8.5), and their views took about 25 mW a lane beside the fixed
-21.5 mW. Release 3.0 clocks each macro only in the cycles in which it is
-accessed (section 8.6). Its goals for the workload power, on the workload
-run of the testbench, are derived from the release 2.0 figures as listed
-below.
+The SRAM timing views charge 1.345 pJ on each rising and each falling clock
+edge, whatever ``ce`` is, so a macro takes about 3.1 mW at 1.15 GHz (2.8 mW
+at 1.05 GHz) while its clock runs. In release 2.0 all nine SRAMs of a lane
+ran on the fetcher's clock, which is open in nearly every cycle of the
+workload run (section 8.5), and their views took about 25 mW a lane beside
+the fixed 21.5 mW. Release 3.0 clocks each macro only in the cycles in which
+it is accessed (section 8.6). Its goals for the workload power, on the
+workload run of the testbench, are derived from the release 2.0 figures as
+listed below. Release 4.0 keeps both goals at 1.15 GHz, with the workload
+run at 869 ps.
 
 =====================  ================================================  ==========
 Goal                   Derivation                                        Value
@@ -1145,9 +1321,21 @@ power therefore meets its goal, which lies 24.6% below release 2.0. Every
 release 2.0 target still holds at both levels. The SRAM part of every
 workload figure rests on the typical-only views and on the fixed estimates
 of section 13, so the figures measured against these goals are estimates.
-With each macro clocked in at most 15% of the cycles, the view power of a
-lane's SRAMs falls below 4 mW, which gives about 40 mW a lane and 250 mW at
-the top (estimates).
+
+The fixed SRAM estimate does not depend on the clock. The rest of the
+release 3.0 figures is taken to scale with the clock, since it is mostly
+dynamic power, which gives the release 4.0 estimates below. They leave out
+the registers that release 4.0 adds (section 8.7).
+
+=====================  ===========  ============  ===============  ==========  ========
+Level                  Release 3.0  Fixed SRAM    Rest at          Release     Goal
+                       (1.05 GHz)   estimate      1.15 GHz         4.0
+=====================  ===========  ============  ===============  ==========  ========
+Lane                   36.7 mW      21.5 mW       15.2 x 1.15 /    about       45.0 mW
+                                                  1.05 = 16.6 mW   38 mW
+Top, whole block       235.2 mW     129.0 mW      106.2 x 1.15 /   about       285.0 mW
+                                                  1.05 = 116.3 mW  245 mW
+=====================  ===========  ============  ===============  ==========  ========
 
 14. Kit restriction
 ===================
@@ -1192,10 +1380,19 @@ Top chains         Lane chains         Flip-flops
 A chain is at most ``N / c`` long, with ``N`` the flip-flops of its domain and
 level and ``c`` its chains, which gives at most 8,000 flip-flops a lane,
 7,000 in the top's merge domain and 1,000 in its fabric domain. The top's
-merge domain has seven chains because the normalizer's fourteen-stage
-divider brings its flip-flops to about 6,400. The RTL
-declares the scan ports and ties ``scan_out`` to 0, and the chains are
-stitched by location in layout.
+merge domain holds about 6,950 flip-flops in release 4.0, with the 529
+that the input capture of section 8.7 adds, in seven chains of at most
+1,000. The RTL declares the scan ports and
+ties ``scan_out`` to 0, and the chains are stitched by location in layout.
+
+A lane's flip-flops are cut from west to east into one stripe a chain, and
+each chain runs over its stripe in bands from south to north. Every scan
+input of the top stands at the south-west and every scan output at the
+south-east. Each top chain therefore takes one stripe of the flip-flops in
+each half of the die, runs north through the west half and south through
+the east half, and ends by its scan output. A chain that took one stripe
+across the whole width ended 680 um from its output and missed the scan
+output's budget of 348 ps at 869 ps.
 
 While ``scan_mode`` is 1 the reset synchronizers are held out of reset, so
 the reset pins are bypassed and cannot disturb a shift, and every clock gate
@@ -1208,7 +1405,7 @@ modes are listed below.
 =========  ================  ===========================  ===================
 Mode       Clock ports       ``scan_en``, ``scan_mode``   Use
 =========  ================  ===========================  ===================
-func       952 ps, 2.5 ns    0, 0                         operation
+func       869 ps, 2.5 ns    0, 0                         operation
 shift      10 ns, 10 ns      1, 1                         scan shift
 capture    10 ns, 10 ns      0, 1                         scan capture
 =========  ================  ===========================  ===================
@@ -1228,7 +1425,7 @@ The test patterns must keep to one domain a capture, because the two
 clock trees differ by several hundred picoseconds of insertion delay. A
 capture edge on both clocks at once would need that difference as hold on
 every path between the clocks, which no layout stage repairs. The paths
-between the clocks therefore keep their functional bound of 952 ps in
+between the clocks therefore keep their functional bound of 869 ps in
 capture, with no hold check, as in func. A capture in one domain still
 samples the other domain's flip-flops as they were shifted in, so the
 logic of every crossing is tested.

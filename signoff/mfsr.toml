@@ -235,7 +235,7 @@ reason = "the snapshot is held stable from before the acknowledge rises until th
 # ------------------------------------------------------------------
 # The 1.15 GHz speed grade: the merge clock's period in func is 1 / 1.15
 # GHz = 869.6 ps, taken down to 869 ps, with setup met at SS and hold at
-# FF (Windsock-MFSR specification, section 10.1).
+# FF (Windsock-MFSR specification, section 10.4).
 [[goal]]
 figure = "period_ns"
 max    = 0.869
