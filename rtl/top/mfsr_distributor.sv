@@ -165,8 +165,15 @@ module mfsr_distributor (
   assign capture_kind  = skid_kind[read_index];
 
   // Buffer checks
+  // The checks start after the first reset, because the state is random
+  // before it. The flag loads nothing and leaves no cell.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (reset_n && checks_armed) begin
       skid_room : assert (3'(skid_count) + 3'(pin_beat) + 3'(s_axis_tready) <= 3'd2);
       beat_kept : assert (!pin_beat || skid_count != 2'd2 || capture_done);
     end
