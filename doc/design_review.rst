@@ -679,7 +679,12 @@ clock at 869 ps at the same slow corner, uncertainty and derates, and with
 the outlines, pin and macro places, channels, spare groups and port delays
 of release 3.0. The plan of the release was reviewed before the work and
 gave R49 to R53. Record speed_01 times the release 3.0 layouts at 869 ps,
-and its figures give the failing cases.
+and its figures give the failing cases. The specification text of the
+change then had one fresh review, of the requirements, the specification
+and the change alone, which gave R54 to R60. Its reviewer found the
+throughput, port, lane, SRAM and reset arithmetic at 869 ps right, the
+skid buffer free of lost, duplicated or reordered beats with the ready
+copy delayed by one cycle, and seven credits the least that serves.
 
 .. list-table::
    :header-rows: 1
@@ -751,3 +756,65 @@ and its figures give the failing cases.
        cycle early (specification, section 8.5).
      - The gating-check slack in the timing record and at sign-off, the
        gate check with its planted faults
+   * - R54
+     - High
+     - The specification named the fetcher's ``row_end`` as the writer
+       enable's term for ``row_start`` and ``unit_done`` without saying
+       which cycle it is. Read as any other cycle, the writer's gate stays
+       closed in the ``row_start`` cycle of a turnaround in which no word
+       moves, the writer misses the row start, and the lane stalls.
+     - No RTL change: ``row_end`` is the cycle of a row's last window
+       row, and the fetcher sets ``row_start`` and ``unit_done`` at the
+       edge that ends it. Section 8.5 now says so.
+     - The gate check's assertion that each registered enable is high in
+       every cycle of its same-cycle terms, in every testbench run, and
+       its planted fault without ``row_end``
+   * - R55
+     - Medium
+     - The input stream's window derated only the clock arrival. The 5%
+       derate acts on the pin path's hold buffers too, which takes about
+       13 ps from the window, so a pin register clocked after the mean or
+       padded to a wide hold margin misses setup.
+     - Section 11.1 says so. The input ports are repaired to 6 ps of hold,
+       and the ECO takes a short pin's hold buffers to SLVT cells while it
+       keeps 2 ps of hold.
+     - Top sign-off setup at SS and hold at FF on the ``s_axis_*`` paths
+   * - R56
+     - Low
+     - The reset asserts at once but ``s_axis_tready`` clears at the next
+       edge, so a beat can transfer at that edge and is then discarded,
+       while the interface said that nothing is accepted in a merge reset.
+       Release 3.0 behaved the same.
+     - No RTL change. The interface document states the discarded beat,
+       as R22 states the AHB-Lite case.
+     - The testbench's resets and reset_min runs against the model
+   * - R57
+     - Low
+     - The specification called the ready copy a copy of
+       ``s_axis_tready``. A copy taken in the same cycle loses one beat and
+       counts another twice.
+     - Section 8.7 says that the copy is ``s_axis_tready`` delayed by one
+       cycle, which the RTL does.
+     - The skid buffer's assertions and the distributor's unit test
+   * - R58
+     - Low
+     - The specification did not say over which cycles
+       ``bench_pixels_per_kcycle`` is taken. Over the whole workload run
+       of nine rows it would read about 354, under the 474 required.
+     - Section 9 says that the testbench measures over the steady state,
+       from every lane's first output beat to the first unit's last beat.
+     - The workload run's figure, 496
+   * - R59
+     - Low
+     - ``merge_rst_n`` now feeds the gate enable registers of the lane as
+       well as its own register, so the lane's reset pin has logic behind
+       it that the lane port section did not cover.
+     - Section 5 says so. The path is timed against the lane's 60% port
+       budget like every lane port.
+     - Lane sign-off setup at SS on the ``merge_rst_n`` paths
+   * - R60
+     - Low
+     - The specification called 348 ps the scan output's budget. That is
+       its external delay, and 491 ps remain inside the block.
+     - Section 15 gives both.
+     - Top sign-off setup at SS on the ``scan_out`` paths

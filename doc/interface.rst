@@ -340,6 +340,10 @@ Merge domain        lanes, distributor, normalizer,       shadows kept until the
 Fabric domain       unchanged                             registers to their reset values
 ==================  ====================================  ====================================
 
+``merge_rst_n`` is asserted at once, and ``s_axis_tready`` and the input
+buffer clear at the first ``merge_clk`` edge after it. A beat that
+transfers at that edge is discarded with the rest of the input buffer.
+
 5. Requests that meet
 =====================
 

@@ -252,7 +252,9 @@ one unit with the next on a lane without watching the output.
 =================
 
 Each lane port is registered inside the lane beside its pin, and the top
-drives or receives it from a flip-flop. A word transfers on ``in_*`` in each
+drives or receives it from a flip-flop. ``merge_rst_n`` also feeds the
+next values of the writer's and fetcher's gate enable registers
+(section 8.5), and is timed against the same 60% port budget. A word transfers on ``in_*`` in each
 cycle in which ``in_valid`` and ``in_ready`` are both high at the port, and a
 pixel record on ``out_*`` likewise.
 
@@ -662,7 +664,12 @@ writer decides from the queue head, would reach the gate too late at
 869 ps.
 
 The next value of the writer's enable is 1 in a cycle with ``word_pop``,
-``write_valid``, ``unit_start`` or the fetcher's ``row_end``. It is also 1
+``write_valid``, ``unit_start`` or the fetcher's ``row_end``, the cycle of
+the last window row of an output row. The fetcher sets ``row_start`` and,
+after the unit's last row, ``unit_done`` at the edge that ends a
+``row_end`` cycle, and ``row_start`` of a unit's first row at the edge
+that ends a ``unit_start`` cycle, so these terms open the writer's gate in
+every cycle that carries ``row_start`` or ``unit_done``. It is also 1
 when the queue will hold a word after one arrives in an empty queue, or
 after ``unit_done`` or ``row_start``, because a waiting word can be taken
 only after one of these events. The next value of the fetcher's enable is
@@ -736,11 +743,12 @@ which leads the macro's (section 11.3).
 
 Every ``s_axis_*`` input is taken by a plain flip-flop in the west strip,
 with no enable, reset or gate in front of it. Beside these pin registers a
-copy of ``s_axis_tready``, cleared by the merge reset, is registered, and a
-beat in the pin registers is a transfer only when its registered
-``s_axis_tvalid`` and the copy are both 1. ``s_axis_tready`` is driven by a
-flip-flop whose next value depends on registered state alone, never on an
-input port, so up to two beats can still transfer after ready falls. A
+copy of ``s_axis_tready`` delayed by one cycle, cleared by the merge
+reset, is registered, and a beat in the pin registers is a transfer only
+when its registered ``s_axis_tvalid`` and the copy are both 1.
+``s_axis_tready`` is driven by a flip-flop whose next value depends on
+registered state alone, never on an input port, so up to two beats already
+taken can still land in the pin registers after ready falls. A
 two-beat skid buffer behind the pin registers takes them.
 
 Ready is set for the next cycle only when the beats that the buffer will
@@ -822,8 +830,10 @@ takes 6 x 256 = 1,536 cycles. A unit start therefore takes about
 header words), or 21 cycles an output row. The row turnaround and the drain
 may then take at most about 456 cycles an output row.
 
-The workload run measures the figure ``bench_pixels_per_kcycle``, which
-must be at least 474, the need at 1.05 GHz, because that bound of the
+The workload run measures the figure ``bench_pixels_per_kcycle`` over its
+steady state, from the cycle in which every lane has sent its first output
+beat to the first cycle with a unit's last beat, which leaves out the unit
+start and the drain. The figure must be at least 474, the need at 1.05 GHz, because that bound of the
 testbench is locked. It therefore keeps release 3.0's margin, although
 432.8 would serve at 1.15 GHz. The whole-frame regression likewise keeps
 release 3.0's bound of 17,500,000 cycles, ten units a lane at 3,072 cycles
@@ -1048,7 +1058,9 @@ outlines, the pin places of both levels, the macro places, the channels
 and the spare groups stay those of release 3.0 (sections 10.3 and 16), and
 the lane's starting utilization is held by the rule of section 10.3. After
 the freeze the RTL changes only to mend a fault that a test or the sign-off
-shows.
+shows. The one change since is the guard of the distributor's skid
+buffer assertions, which start after the first reset, because the
+gate-level runs start from random state. It changes no netlist.
 
 11. Timing budgets
 ==================
@@ -1106,7 +1118,9 @@ Shortest path at FF    24 + 0.10 L_FF                          54 ps
 
 The path from a pin to its register is a wire and the hold buffers that
 the FF limit needs, and hold buffers are about 2.35 times slower at SS than
-at FF. 54 ps at FF therefore takes about 127 ps at SS, which leaves about
+at FF. The 5% derate acts on these buffers too, which takes the window
+below down by about 13 ps, so the register's clock must stand at the mean
+arrival or ahead of it, and the repair's margin must be small. 54 ps at FF therefore takes about 127 ps at SS, which leaves about
 29 ps of the window for the difference between the register's clock and the
 mean arrival and for the repair's hold margin, which costs about 2.35 ps at
 SS for each picosecond at FF. At the release 3.0 top's arrivals (534.6 ps
@@ -1392,7 +1406,8 @@ south-east. Each top chain therefore takes one stripe of the flip-flops in
 each half of the die, runs north through the west half and south through
 the east half, and ends by its scan output. A chain that took one stripe
 across the whole width ended 680 um from its output and missed the scan
-output's budget of 348 ps at 869 ps.
+output's 491 ps inside the block (an external delay of 348 ps) at
+869 ps.
 
 While ``scan_mode`` is 1 the reset synchronizers are held out of reset, so
 the reset pins are bypassed and cannot disturb a shift, and every clock gate
