@@ -24,10 +24,10 @@ CORNERS = {
 
 # Clock periods in ps, the time unit of the kit's Liberty
 CLOCKS = {
-    "mfsr_lane": {"func":  {"merge_clk": 952.0},
+    "mfsr_lane": {"func":  {"merge_clk": 869.0},
                   "shift": {"merge_clk": 10000.0},
                   "capture": {"merge_clk": 10000.0}},
-    "mfsr":      {"func":  {"merge_clk": 952.0, "fabric_clk": 2500.0},
+    "mfsr":      {"func":  {"merge_clk": 869.0, "fabric_clk": 2500.0},
                   "shift": {"merge_clk": 10000.0, "fabric_clk": 10000.0},
                   "capture": {"merge_clk": 10000.0, "fabric_clk": 10000.0}},
 }
