@@ -181,6 +181,40 @@ if {$repaired} {
       [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]]
   }
 
+  # A pin under the hold floor takes the other way: its SLVT hold buffers
+  # take the RVT cell of the same drive, from the port on, while its setup
+  # stays over eco_port_setup_floor.
+  foreach path [find_timing_paths -path_delay min -slack_max $eco_port_hold_floor -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port] || ![string match s_axis_t* [get_full_name $start]]} {
+      continue
+    }
+    set pin [get_property $path endpoint]
+    set cells {}
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$point_pin instance]]
+      if {[regexp {^(BUFx[0-9a-z]+_ASAP7_75t_)SL$} [[$inst getMaster] getName] -> stem]} {
+        lappend cells [list $inst [[$inst getMaster] getName] ${stem}R]
+      }
+    }
+    foreach entry $cells {
+      lassign $entry inst old_master new_master
+      if {[get_property $pin slack_min] >= $eco_port_hold_floor} {
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $new_master]
+      if {[get_property $pin slack_max] < $eco_port_setup_floor} {
+        $inst swapMaster [[ord::get_db] findMaster $old_master]
+      }
+    }
+    puts [format "top 7_eco: %s, setup slack %.1f ps, hold slack %.1f ps after its hold buffers' swaps to RVT" \
+      [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+
   # Only the new and resized cells are legalized. Every other placed cell
   # is locked for the legalizer and released after it.
   set locked {}

@@ -146,9 +146,11 @@ set eco_setup_margin    8
 set eco_pin_buffer      BUFx2_ASAP7_75t_R
 set eco_pin_buffer_delay 20
 # Hold that an input stream pin keeps when the ECO takes its hold buffers
-# to SLVT for setup. The router's timer reads hold within 1 ps of
-# sign-off's.
-set eco_port_hold_floor 2
+# to SLVT for setup, and the setup that it keeps when they go back to RVT
+# for hold. Sign-off read one pin's hold 3.3 ps lower than the router's
+# timer (-0.6 ps against +2.7 ps, run signoff_top_45).
+set eco_port_hold_floor 5
+set eco_port_setup_floor 3
 
 # ------------------------------------------------------------------
 # Stages after placement
