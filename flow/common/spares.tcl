@@ -297,6 +297,10 @@ proc top_spare_sites {core lane_master merge_clock fabric_clock} {
     set members [lrange $cells [expr {$index * $part}] [expr {($index + 1) * $part - 1}]]
     set x [expr {[tcl::mathop::+ {*}[lmap cell $members {lindex $cell 0}]] / [llength $members]}]
     set y [expr {[tcl::mathop::+ {*}[lmap cell $members {lindex $cell 1}]] / [llength $members]}]
+    # A group needs 10 um of row east of its site, and west of the lanes
+    # only the strip's own rows lie near it. A site closer to the lanes
+    # fell back to the rows of two channels 76 um apart.
+    set x [expr {min($x, $lanes_lx - 12.0)}]
     lappend sites [list regblock$index $x $y $fabric_clock]
   }
 
