@@ -94,6 +94,52 @@ lassign [report_modes before] setup_before hold_before
 report_checks -path_delay min -scene fast -group_path_count 10 -digits 1 -format end \
   > $reports/7_eco.hold_before.rpt
 
+# Threshold voltage steps of one input stream pin's hold buffers
+proc trim_port_path {path direction} {
+  set start [get_property $path startpoint]
+  if {![get_property $start is_port] || ![string match s_axis_t* [get_full_name $start]]} {
+    return
+  }
+  set pin [get_property $path endpoint]
+  set cells {}
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$point_pin instance]]
+    if {[string match BUFx*_ASAP7_75t_* [[$inst getMaster] getName]]} {
+      lappend cells $inst
+    }
+  }
+  set ladder [expr {$direction eq "faster" ? {R L SL} : {SL L R}}]
+  if {$direction eq "faster"} {
+    set cells [lreverse $cells]
+  }
+  foreach inst $cells {
+    foreach step {1 2} {
+      if {$direction eq "faster" && [get_property $pin slack_max] >= $::eco_setup_margin ||
+          $direction eq "slower" && [get_property $pin slack_min] >= $::eco_port_hold_floor} {
+        break
+      }
+      set master [[$inst getMaster] getName]
+      regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt
+      set next [lindex $ladder [expr {[lsearch $ladder $vt] + 1}]]
+      if {$next eq ""} {
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $stem$next]
+      if {$direction eq "faster" && [get_property $pin slack_min] < $::eco_port_hold_floor ||
+          $direction eq "slower" && [get_property $pin slack_max] < $::eco_port_setup_floor} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+    }
+  }
+  puts [format "top 7_eco: %s, setup slack %.1f ps, hold slack %.1f ps after its hold buffers went %s" \
+    [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min] $direction]
+}
+
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
@@ -145,74 +191,18 @@ if {$repaired} {
     incr index
   }
 
-  # The input stream's pin paths have a window of a few ps, and a pin
-  # that the repairs left under the setup margin still holds more hold
-  # than it needs. Its hold buffers take the SLVT cell of the same drive, one at a
-  # time from the flop back, while the pin keeps eco_port_hold_floor of
-  # hold. A swap keeps the cell's footprint and pins.
+  # The input stream's pin paths have a window of a few ps. A pin under
+  # the setup margin takes its hold buffers one threshold voltage faster,
+  # one cell and one step at a time (RVT, LVT, SLVT), from the flop back,
+  # while it keeps eco_port_hold_floor of hold. A pin under that floor
+  # takes them one step slower, from the port on, while it keeps
+  # eco_port_setup_floor of setup. A swap keeps the cell's footprint and
+  # pins.
   foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
-    set start [get_property $path startpoint]
-    if {![get_property $start is_port] || ![string match s_axis_t* [get_full_name $start]]} {
-      continue
-    }
-    set pin [get_property $path endpoint]
-    set cells {}
-    foreach point [get_property $path points] {
-      set point_pin [get_property $point pin]
-      if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "output"} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [$point_pin instance]]
-      if {[regexp {^(BUFx[0-9a-z]+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} {
-        set cells [linsert $cells 0 [list $inst [[$inst getMaster] getName] ${stem}SL]]
-      }
-    }
-    foreach entry $cells {
-      lassign $entry inst old_master new_master
-      if {[get_property $pin slack_max] >= $eco_setup_margin} {
-        break
-      }
-      $inst swapMaster [[ord::get_db] findMaster $new_master]
-      if {[get_property $pin slack_min] < $eco_port_hold_floor} {
-        $inst swapMaster [[ord::get_db] findMaster $old_master]
-      }
-    }
-    puts [format "top 7_eco: %s, setup slack %.1f ps, hold slack %.1f ps after its hold buffers' swaps" \
-      [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]]
+    trim_port_path $path faster
   }
-
-  # A pin under the hold floor takes the other way: its SLVT hold buffers
-  # take the RVT cell of the same drive, from the port on, while its setup
-  # stays over eco_port_setup_floor.
   foreach path [find_timing_paths -path_delay min -slack_max $eco_port_hold_floor -group_path_count 1000 -endpoint_path_count 1] {
-    set start [get_property $path startpoint]
-    if {![get_property $start is_port] || ![string match s_axis_t* [get_full_name $start]]} {
-      continue
-    }
-    set pin [get_property $path endpoint]
-    set cells {}
-    foreach point [get_property $path points] {
-      set point_pin [get_property $point pin]
-      if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "output"} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [$point_pin instance]]
-      if {[regexp {^(BUFx[0-9a-z]+_ASAP7_75t_)SL$} [[$inst getMaster] getName] -> stem]} {
-        lappend cells [list $inst [[$inst getMaster] getName] ${stem}R]
-      }
-    }
-    foreach entry $cells {
-      lassign $entry inst old_master new_master
-      if {[get_property $pin slack_min] >= $eco_port_hold_floor} {
-        break
-      }
-      $inst swapMaster [[ord::get_db] findMaster $new_master]
-      if {[get_property $pin slack_max] < $eco_port_setup_floor} {
-        $inst swapMaster [[ord::get_db] findMaster $old_master]
-      }
-    }
-    puts [format "top 7_eco: %s, setup slack %.1f ps, hold slack %.1f ps after its hold buffers' swaps to RVT" \
-      [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]]
+    trim_port_path $path slower
   }
 
   # Only the new and resized cells are legalized. Every other placed cell

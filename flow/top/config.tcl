@@ -146,11 +146,12 @@ set eco_setup_margin    8
 set eco_pin_buffer      BUFx2_ASAP7_75t_R
 set eco_pin_buffer_delay 20
 # Hold that an input stream pin keeps when the ECO takes its hold buffers
-# to SLVT for setup, and the setup that it keeps when they go back to RVT
-# for hold. Sign-off read one pin's hold 3.3 ps lower than the router's
-# timer (-0.6 ps against +2.7 ps, run signoff_top_45).
-set eco_port_hold_floor 5
-set eco_port_setup_floor 3
+# to faster cells for setup, and the setup that it keeps when they go to
+# slower cells for hold. On top_route_47 sign-off read these pins' hold
+# within 0.6 ps of the router's timer and their setup up to 3.7 ps lower
+# (run signoff_top_46).
+set eco_port_hold_floor 3
+set eco_port_setup_floor 4
 
 # ------------------------------------------------------------------
 # Stages after placement
