@@ -1,19 +1,19 @@
 name,figure,value
-mfsr,bench_cycles,41956
+mfsr,bench_cycles,41911
 mfsr,bench_pixels_per_kcycle,496
-mfsr,cell_area_um2,5248.35
+mfsr,cell_area_um2,5485.27
 mfsr,core_area_um2,132139
 mfsr,die_area_um2,133810
 mfsr,excepted_endpoints,2734
 mfsr,exceptions,10
-mfsr,hold_slack_ns,0.008817
-mfsr,max_delays_ns,6.952
-mfsr,period_ns,0.952
-mfsr,power_mw,235.193
-mfsr,setup_slack_ns,0.024175
-mfsr,synth_cells,22629
-mfsr,timed_endpoints,43379
-mfsr,wire_length_um,380247
+mfsr,hold_slack_ns,0.001317
+mfsr,max_delays_ns,6.869
+mfsr,period_ns,0.869
+mfsr,power_mw,247.817
+mfsr,setup_slack_ns,0.00151
+mfsr,synth_cells,23368
+mfsr,timed_endpoints,46553
+mfsr,wire_length_um,383792
 mfsr_eco1,bench_cycles,41956
 mfsr_eco1,bench_pixels_per_kcycle,496
 mfsr_eco1,cell_area_um2,5181.82
@@ -44,17 +44,17 @@ mfsr_eco2,setup_slack_ns,0.023276
 mfsr_eco2,synth_cells,22629
 mfsr_eco2,timed_endpoints,43379
 mfsr_eco2,wire_length_um,383735
-mfsr_lane,bench_cycles,41956
+mfsr_lane,bench_cycles,41911
 mfsr_lane,bench_pixels_per_kcycle,496
 mfsr_lane,cell_area_um2,4758.74
 mfsr_lane,core_area_um2,14530.4
 mfsr_lane,die_area_um2,15129.4
 mfsr_lane,excepted_endpoints,0
 mfsr_lane,exceptions,2
-mfsr_lane,hold_slack_ns,0.008241
-mfsr_lane,period_ns,0.952
-mfsr_lane,power_mw,36.7434
-mfsr_lane,setup_slack_ns,0.042075
-mfsr_lane,synth_cells,27404
+mfsr_lane,hold_slack_ns,0.012308
+mfsr_lane,period_ns,0.869
+mfsr_lane,power_mw,38.5034
+mfsr_lane,setup_slack_ns,0.030328
+mfsr_lane,synth_cells,27945
 mfsr_lane,timed_endpoints,44136
-mfsr_lane,wire_length_um,221380
+mfsr_lane,wire_length_um,226719
