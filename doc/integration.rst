@@ -12,7 +12,8 @@ delivered as one hard macro ``mfsr`` of 517.32 x 258.66 um, which holds six
 hardened merge lanes (``mfsr_lane``, instances ``u_lane0`` to ``u_lane5``)
 and 54 SRAM macros, in ASAP7 on the yield-approved cell list. It takes a
 256-bit AXI4-Stream of headers, tile records and samples, returns 36-bit RGB
-pixels on a 128-bit AXI4-Stream, and is programmed over AHB-Lite. The ports,
+pixels on a 128-bit AXI4-Stream, and is programmed over AHB-Lite. Release
+4.0 runs both streams on ``merge_clk`` at 1.15 GHz (869 ps). The ports,
 registers and their outcomes are specified in the Windsock-MFSR interface,
 and the function in the Windsock-MFSR specification. These notes cover what
 the SoC needs beyond them, for an integrator who has only the hand-off
@@ -233,13 +234,13 @@ for each mode.
 ==============  =============  ============  ==============  ================================  ===================
 Clock           func period    shift period  capture period  Uncertainty                       Reaches
 ==============  =============  ============  ==============  ================================  ===================
-``merge_clk``   952 ps         10 ns         10 ns           30 ps setup, 8 ps hold            lanes, distributor,
+``merge_clk``   869 ps         10 ns         10 ns           30 ps setup, 8 ps hold            lanes, distributor,
                                                                                                normalizer
 ``fabric_clk``  2.5 ns         10 ns         10 ns           75 ps setup and hold              register block
 ==============  =============  ============  ==============  ================================  ===================
 
 Every path between the clocks passes a two-flip-flop synchronizer or a
-handshake, and is bounded at 952 ps with no hold check in every mode. The
+handshake, and is bounded at 869 ps with no hold check in every mode. The
 SoC must keep ``merge_clk`` and ``fabric_clk`` running during either reset
 (section 5).
 
@@ -250,11 +251,12 @@ SoC must keep ``merge_clk`` and ``fabric_clk`` running during either reset
 the west and east strips and the six lane clock gates, and is balanced
 against each lane's own tree, so that the lanes' registers and the top's
 registers see nearly the same arrival. ``fabric_clk`` enters at the
-north-west corner and reaches only the register block. Each Liberty view
-carries the earliest and latest insertion delay of each clock as its
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the SoC's
-tree should be balanced against them. The measured delays are listed in
-section 11.2.
+north-west corner and reaches only the register block. From release 4.0 both
+trees are built from SLVT buffers, which shortens the insertion delay of
+``merge_clk`` (section 12.6). Each Liberty view carries the earliest and
+latest insertion delay of each clock as its ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, and the SoC's tree should be balanced against
+them. The measured delays are listed in section 11.2.
 
 3.3 Lane clock gates
 --------------------
@@ -311,7 +313,7 @@ behind them, and the lane's port registers are balanced against those
 registers. The lane's tree is therefore deeper than one without unit
 gates, and the top's own registers are balanced against it (section 11.2).
 Each SRAM gate is placed at its macro's clock pin and resized in layout to
-``ICGx8DC_ASAP7_75t_R``, and a ``BUFx12_ASAP7_75t_L`` of its own feeds it
+``ICGx8DC_ASAP7_75t_R``, and a ``BUFx12_ASAP7_75t_SL`` of its own feeds it
 from the fetcher's tree (Windsock-MFSR specification, section 10.4). The
 lane's layout stops where an SRAM clock pin comes more than 10 ps later
 against the mean register arrival at SS than in release 2.0, because the
@@ -327,8 +329,11 @@ clock as it arrives inside the block. Each input is driven by a
 ``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF, with a 5% derate
 on both sides. Every port has a minimum external delay of 0, which the
 SoC's side of each path must meet for hold, and the SoC must keep its side
-of each path within the maximum given. The time left inside the block is
-derived in the Windsock-MFSR specification, section 11.1.
+of each path within the maximum given. The stream and AHB-Lite delays are
+those of release 3.0 in picoseconds, so the SoC's side of each path is
+unchanged at 1.15 GHz, and the block closes its side in the shorter
+period. The time left inside the block is derived in the Windsock-MFSR
+specification, section 11.1.
 
 The functional mode's delays are listed below.
 
@@ -343,9 +348,9 @@ Ports                                                   Clock   Input delay     
 ``ahb_*`` inputs                                        fabric  1,250 ps          none
 ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``,       fabric  none              1,250 ps
 ``irq``
-``scan_in[54:0]``, ``scan_out[54:0]``                   merge   381 ps            381 ps
+``scan_in[54:0]``, ``scan_out[54:0]``                   merge   348 ps            348 ps
 ``scan_in[55]``, ``scan_out[55]``                       fabric  1,000 ps          1,000 ps
-``merge_rst_n``, ``fabric_rst_n``                       none    952 ps bound      none
+``merge_rst_n``, ``fabric_rst_n``                       none    869 ps bound      none
 ======================================================  ======  ================  =================
 
 In scan shift and scan capture every port of the merge domain has
@@ -465,7 +470,7 @@ periods to settle before the next active edge.
 A capture must not pulse both clocks. Their trees differ by several
 hundred picoseconds of insertion delay (section 11.2), and the capture SDC
 times the paths between the clocks only against the functional bound of
-952 ps, with no hold check (Windsock-MFSR specification, section 15.1).
+869 ps, with no hold check (Windsock-MFSR specification, section 15.1).
 The pattern generator must therefore be set to capture one clock domain at
 a time.
 
@@ -519,10 +524,11 @@ Margin                                Value    Repair
 ====================================  =======  ===========================================
 Setup                                 10 ps    clock tree stage and global routes
 Hold                                  12 ps    clock tree stage and global routes
-Hold of the input-port paths          10 ps    global routes
+Hold of the input-port paths          6 ps     clock tree stage and global routes
 Setup aim of the ECO stage            8 ps     paths under it, on the routed top
 Hold threshold of the ECO stage       10 ps    only paths under it, on the routed top
 Setup kept by the ECO hold repair     8 ps     paths that the hold repair changes
+Hold kept by the ECO's SLVT swaps     2 ps     input-stream pins short of setup
 ====================================  =======  ===========================================
 
 The ECO stage aims 8 ps past zero on setup because the sign-off has read
@@ -539,6 +545,15 @@ serves all its loads, so the repair can leave one endpoint short to keep
 the setup of another. The buffer at a single data pin covers that case,
 which took ``s_axis_tready`` from +3.4 to +10.1 ps of hold (layout runs
 top_route_41 and top_route_42).
+
+At 869 ps the input stream's pin registers have a narrow window between
+setup at SS and hold at FF (Windsock-MFSR specification, section 11.1), and
+every picosecond of hold buffering at FF costs about 2.35 ps at SS. The
+input ports are therefore repaired to a hold margin of 6 ps, and the ECO
+stage takes the hold buffers of an input pin that is still short of setup to
+the SLVT cell of the same drive, one at a time from the flip-flop back, as
+long as the pin keeps 2 ps of hold. A swap keeps the cell's footprint and
+pins.
 
 In release 3.0 (layout run top_route_44) the stage found 25.4 ps of setup
 slack at SS in func and 10.1 ps of hold slack at FF in all three modes,
@@ -773,12 +788,32 @@ clock gates, add the lane's delay above.
 11.3 Workload power
 -------------------
 
-The SoC's power budget for the block is the whole block's workload power
-below, from run signoff_top_44 at 0.7 V, with the current that it draws
-on ``VDD`` and returns on ``VSS``. Each lane counts with the power of its
-own run. The figures are listed against release 2.0 (runs signoff_top_37
-and signoff_lane_24) and the release 3.0 goals (Windsock-MFSR
-specification, section 13.1).
+The SoC's power budget for release 4.0, at 1.15 GHz, is the whole
+block's workload power below, from run signoff_top_47 at 0.7 V with the
+workload at 869 ps, with the current that it draws on ``VDD`` and returns
+on ``VSS``. Each lane counts with the power of its own run
+(signoff_lane_30). The SRAM part rests on typical-only views and the
+fixed estimate, so the figures are estimates.
+
+=====================================  ===================  ==============  ===================  ================
+Part                                   Release 4.0          Current a rail  Release 3.0          Goal
+=====================================  ===================  ==============  ===================  ================
+Top's own cells                        16.8 mW              24.0 mA         14.7 mW              none
+One lane                               38.5 mW (estimate)   55.0 mA         36.7 mW (estimate)   at most 45.0 mW
+Six lanes                              231.0 mW (estimate)  330.0 mA        220.5 mW (estimate)  none
+Whole block                            247.8 mW (estimate)  354.0 mA        235.2 mW (estimate)  at most 285.0 mW
+=====================================  ===================  ==============  ===================  ================
+
+The specification's estimate before the added registers was about 38 mW
+a lane and 245 mW for the whole block (Windsock-MFSR specification,
+section 13.1).
+
+For release 3.0, at 1.05 GHz, the SoC's power budget for the block was the
+whole block's workload power below, from run signoff_top_44 at 0.7 V, with
+the current that it draws on ``VDD`` and returns on ``VSS``. Each lane
+counts with the power of its own run. The figures are listed against release
+2.0 (runs signoff_top_37 and signoff_lane_24) and the release 3.0 goals
+(Windsock-MFSR specification, section 13.1).
 
 =====================================  ===================  ==============  ===================  ================
 Part                                   Release 3.0          Current a rail  Release 2.0          Goal
@@ -1018,3 +1053,46 @@ stage now repairs hold to 10 ps (section 9). The scan chains are stitched
 by the same script as before and have the release 2.0 lengths
 (section 11.5). The measured figures of release 3.0 are those of
 section 11.
+
+12.6 Release 4.0
+----------------
+
+Release 4.0 is the 1.15 GHz speed grade of release 3.0. ``merge_clk`` runs
+at 869 ps in the functional mode, at the same slow corner and with the
+same uncertainty and derates, and hold is checked at FF. The fabric clock,
+the shift and capture modes, the outlines, the pin places of both levels,
+the macro places, the channels and the spare groups are those of release
+3.0, so the physical data of section 2 are unchanged. The ports, the
+protocol, the register map and the port delays in picoseconds are
+unchanged as well (section 4). Only the merge-domain scan ports (348 ps,
+40% of the period) and the bounds on the resets and the crossings (869 ps)
+follow the period.
+
+The changes that reach the SoC are listed below.
+
+* ``s_axis_tready`` is driven from a flip-flop whose next value does not
+  depend on ``s_axis_tvalid``, behind a two-beat input buffer. The port
+  takes up to two beats in three cycles, where release 3.0 took one in
+  two. While a beat waits in the block, such as a header before the
+  register image is applied, the port still takes one more beat, and
+  ``s_axis_tready`` falls once two beats wait (Windsock-MFSR interface,
+  section 1.2).
+* Each input beat takes one more ``merge_clk`` cycle to reach its lane.
+  The output's pace and the lanes' latency are unchanged.
+* Both clock trees are built from SLVT buffers. The mean arrival of
+  ``merge_clk`` at the top's registers at SS falls from 534.8 ps to
+  435.9 ps in the release 4.0 sign-off (run signoff_top_47), and the SoC's tree must be
+  balanced against the insertion arcs of the release 4.0 Liberty views.
+* The top's merge domain holds about 6,950 flip-flops, so chains 48 to 54
+  grow toward 1,000 flip-flops each and a full load takes up to 1,000
+  shift cycles (10 us at 100 MHz). Each of these chains now starts at its
+  scan input in the south-west, runs north through the west half of the
+  die and south through the east half, and ends by its scan output.
+
+Both levels of release 4.0 gave SIGNOFF PASS at 869 ps (runs
+signoff_lane_30 and signoff_top_47). The input stream's pins keep about
+1.5 ps of setup at SS and 1.3 ps of hold at FF against the 619 ps input
+delay, so the SoC's read engine must meet that delay as specified, with
+no margin taken from it. The power of section 11.3 is that of release
+4.0, and the other measured figures of section 11 are those of
+release 3.0.

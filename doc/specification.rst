@@ -13,8 +13,8 @@ second. Every output pixel is the normalized sum of Gaussian-weighted 3 x 3
 Bayer neighborhoods taken from F = 4 frames. The merger is built as six
 copies of one merge lane (``mfsr_lane``) under a top (``mfsr``), in ASAP7
 on the restricted cell list. Release 4.0 is the 1.15 GHz speed grade of
-the block, with the merge clock at 869 ps at the slow corner. Release 3.0,
-the same block at 1.05 GHz (952 ps), is signed off.
+the block, with the merge clock at 869 ps at the slow corner, and is
+signed off at both levels, as release 3.0 at 1.05 GHz (952 ps) was.
 
 1. Parameters
 =============
@@ -1000,7 +1000,7 @@ count in the SLVT share of section 14.
 Mean register arrival at SS                 Release 3.0   Release 4.0
 ==========================================  ============  ===============
 Lane, at the clock tree stage               344 ps        about 273 ps
-Top, extracted                              535 ps        about 457 ps
+Top, at sign-off                            535 ps        436 ps
 ==========================================  ============  ===============
 
 Every SRAM clock pin must keep the clock arrival of the registers that
@@ -1110,20 +1110,21 @@ the mean arrival has the window below.
 Limit                  Derivation                              At the release 4.0
                                                                top
 =====================  ======================================  =====================
-Longest path at SS     869 - 619 - 30 - 18 - 0.10 L_SS         156 ps
-                       = 202 - 0.10 L_SS                       (L_SS about 457 ps)
-Shortest path at FF    24 + 0.10 L_FF                          54 ps
-                                                               (L_FF about 299 ps)
+Longest path at SS     869 - 619 - 30 - 18 - 0.10 L_SS         158 ps
+                       = 202 - 0.10 L_SS                       (L_SS 436 ps)
+Shortest path at FF    24 + 0.10 L_FF                          53 ps
+                                                               (L_FF 293 ps)
 =====================  ======================================  =====================
 
 The path from a pin to its register is a wire and the hold buffers that
 the FF limit needs, and hold buffers are about 2.35 times slower at SS than
-at FF. The 5% derate acts on these buffers too, which takes the window
-below down by about 13 ps, so the register's clock must stand at the mean
-arrival or ahead of it, and the repair's margin must be small. 54 ps at FF therefore takes about 127 ps at SS, which leaves about
-29 ps of the window for the difference between the register's clock and the
-mean arrival and for the repair's hold margin, which costs about 2.35 ps at
-SS for each picosecond at FF. At the release 3.0 top's arrivals (534.6 ps
+at FF. 53 ps at FF therefore takes about 125 ps at SS, which leaves about
+33 ps of the window. The 5% derate on those buffers takes about 13 ps of
+it, the sign-off's reference register stands up to 15 ps after the mean
+arrival at SS, and the repair's hold margin costs about 2.35 ps at SS for
+each picosecond at FF, so the register's clock must stand at the mean
+arrival and the margin must be small. On the signed-off top the worst pins
+keep 1.5 ps of setup and 1.3 ps of hold (run signoff_top_47). At the release 3.0 top's arrivals (534.6 ps
 at SS, 329.3 ps at FF) the limits were 148.5 ps and 56.9 ps, about 15 ps of
 window, and its capture registers, behind an enable multiplexer and three
 hold buffers, missed setup by 56.8 ps at 869 ps (record speed_01).
