@@ -121,6 +121,16 @@ lane_route_28      6_final            +32.8     0.0        +11.5      n/r       
 signoff_lane_28    whole, PASS        +42.1     n/a        +8.2       n/a       0        n/a           layout30_01
 top_route_44       7_eco              +25.4     0.0        +10.1      n/r       0        n/r           layout30_01
 signoff_top_44     whole, PASS        +24.2     n/a        +8.8       n/a       0        n/a           layout30_01
+lane_route_29      6_final            +24.6     0.0        +15.9      n/r       0        n/r           layout40_01
+signoff_lane_29    whole, FAIL        +30.3     n/a        +12.3      n/a       0        n/a           layout40_01
+signoff_lane_30    whole, PASS        +30.3     n/a        +12.3      n/a       0        n/a           layout40_01
+top_route_45       7_eco              +7.4      0.0        +2.7       n/r       0        n/r           layout40_01
+signoff_top_45     whole, FAIL        +8.4      n/a        -0.6       n/a       0        n/a           layout40_01
+top_route_46       7_eco              +3.7      0.0        +4.5       n/r       0        n/r           layout40_01
+top_route_47       7_eco              +0.9      0.0        +0.4       n/r       0        n/r           layout40_01
+signoff_top_46     whole, FAIL        -0.7      n/a        +0.3       n/a       0        n/a           layout40_01
+top_route_48       7_eco              +3.6      0.0        +1.2       n/r       0        n/r           layout40_01
+signoff_top_47     whole, PASS        +1.5      n/a        +1.3       n/a       0        n/a           layout40_01
 signoff_early_01   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_02   early, FAIL        n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_03   early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
@@ -176,6 +186,13 @@ Record                 Content
 ``layout30_01``        the release 3.0 layouts of both levels, the SRAM clock
                        trials, the pin places and the sign-off against 2.0
 ``release_05``         the release run of version 3.0
+``speed_01``           the release 3.0 layouts timed at 869 ps, before the
+                       release 4.0 change
+``synth40_01``         the trial synthesis of each release 4.0 change at
+                       869 ps, with the cuts not kept
+``layout40_01``        the release 4.0 layouts of both levels, the input
+                       stream window trials and the sign-off against 3.0
+``release_06``         the release run of version 4.0
 ``power_01``           release 2.0 workload power by kind, unit and SRAM, the
                        SRAM access shares, and the power expected with a
                        clock gate per SRAM
