@@ -40,6 +40,9 @@ Release  Tag     Commit       Change
 3.0      v3.0    ``d2d2964``  both levels implemented again with a clock gate
                               for each SRAM and the release 2.1 response in
                               the RTL, at the release 2.0 pin places
+4.0      v4.0    ``80f5f84``  the 1.15 GHz speed grade (869 ps): input pin
+                              registers behind a two-beat buffer, registered
+                              gate enables, SLVT clock trees
 =======  ======  ===========  =================================================
 
 2. Release 1.0
@@ -399,3 +402,74 @@ Step                                        Verdict
 ``make handoff``                            HANDOFF CHECK PASS at both levels
 ==========================================  ===================================
 
+7. Release 4.0
+==============
+
+7.1 Design and build
+--------------------
+
+Release 4.0 is the 1.15 GHz speed grade of release 3.0, with the merge
+clock at 869 ps at the same slow corner, uncertainty and derates. The
+release 3.0 layouts timed at 869 ps (record ``speed_01``) gave its changes
+(Windsock-MFSR specification, sections 8.5, 8.7, 8.8 and 11): the input
+stream's pin registers with a registered ready behind a two-beat skid
+buffer, the normalizer's ``m_axis_tready`` select, and the writer's and
+fetcher's gate enables registered a cycle early. One cycle of input
+latency is added, and the output pace, the ports, the register map and
+the testbench are unchanged. Both levels were laid out again at the
+release 3.0 outlines, pin places, macro places, channels and spare groups,
+with SLVT clock trees (record ``layout40_01``). The plan's review gave R49
+to R53 and a fresh review of the change R54 to R60 (Windsock-MFSR design
+review, section 6). RTL freeze is at ``b888bfb``.
+
+Release 4.0 is built by commit ``80f5f84`` (tag ``v4.0``) with ``make
+signoff``, ``make regress`` and ``make handoff`` from a clean checkout of
+that commit. Release 3.0 is rebuilt from its commit ``d2d2964`` (tag
+``v3.0``) in the same way. The commits between ``80f5f84`` and the
+record of its release run change only documents and run records.
+
+7.2 Sign-off figures
+--------------------
+
+The release 4.0 figures come from the sign-off runs ``signoff_lane_30``
+and ``signoff_top_47`` on the layouts of runs ``lane_route_29`` and
+``top_route_48``, and release 3.0's from ``signoff_lane_28`` and
+``signoff_top_44``. The figures that changed are listed below, and every
+other target holds at release 4.0 as the README lists it.
+
+=================================  ====================  ===============  ===============  ===============  ===============
+Figure                             Goal or limit         Lane 4.0         Top 4.0          Lane 3.0         Top 3.0
+=================================  ====================  ===============  ===============  ===============  ===============
+Merge clock period                 <= 0.869 ns (4.0)     0.869 ns         0.869 ns         0.952 ns         0.952 ns
+Setup at SS                        slack >= 0            +30.3 ps         +1.5 ps          +42.1 ps         +24.2 ps
+Hold at FF, every mode             slack >= 0            +12.3 ps         +1.3 ps          +8.2 ps          +8.8 ps
+Mean register arrival at SS        none                  256 ps           436 ps           331 ps           535 ps
+Workload power (estimate)          45.0 / 285.0 mW       38.5 mW          247.8 mW         36.7 mW          235.2 mW
+Static IR drop                     0.75% / 2.25%         0.18%            1.31%            0.14%            1.25%
+SLVT share of instances            <= 25%                7.26%            16.60%           4.19%            12.53%
+Synthesized cells                  25,000 / 14,000       27,945           23,368           27,404           22,629
+Starting utilization of the lane   52% +- 2 points       51.88%           n/a              51.53%           n/a
+SRAM clock slew, worst at SS       60 ps                 55.0 ps          n/a              59.4 ps          n/a
+Mutants caught, all and control    85%, 70%              27/30, 18/20     27/30, 16/20     28/30, 19/20     28/30, 17/20
+=================================  ====================  ===============  ===============  ===============  ===============
+
+7.3 Release run
+---------------
+
+The release run (record ``release_06``) ran the steps below from a clean
+checkout of ``80f5f84`` placed beside the locked files, so that the lock
+check ran. Its layouts came out byte for byte equal to those of the
+sign-off runs of section 7.2.
+
+==========================================  ===================================
+Step                                        Verdict
+==========================================  ===================================
+``make signoff SIGNOFF_ARGS=--release``     SIGNOFF PASS for both levels in
+                                            all three modes, the lock and
+                                            record checks included, and all
+                                            20 steps with every own check
+``make regress``                            REGRESS PASS, 16,848,041 cycles
+                                            for a whole frame, 492 pixels per
+                                            1,000 cycles
+``make handoff``                            HANDOFF CHECK PASS at both levels
+==========================================  ===================================
