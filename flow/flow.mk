@@ -336,9 +336,28 @@ check-route-fails: $(LANE_DIR)/5_route.odb $(LANE_DIR)/6_final.def
 	@echo "check-route-fails: every fault was refused"
 
 # ------------------------------------------------------------------
+# Area record
+# ------------------------------------------------------------------
+
+# A top's regions (strips, channels, margins) with their cells, density
+# and routing use at global route, its pins by edge and its spare groups.
+# It reads a stage's database as it stands and never starts the flow.
+AREA_STAGE ?= 4_cts
+AREA_ROUTE ?= global
+
+.PHONY: area-record
+area-record:
+	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
+	AREA_DB=$(TOP_DIR)/$(AREA_STAGE).odb AREA_ROUTE=$(AREA_ROUTE) AREA_OUT=$(TOP_DIR)/reports/$(AREA_STAGE).area.rpt \
+	  AREA_SPARE_LOG=$(TOP_DIR)/logs/2_place_global.log PNR_THREADS=$(TOP_THREADS) LANE_FINAL=$(LANE_FINAL) \
+	  $(PNR) -exit scripts/area_record.tcl > $(TOP_DIR)/logs/area_$(AREA_STAGE).log 2>&1 || \
+	  { tail -n 20 $(TOP_DIR)/logs/area_$(AREA_STAGE).log; exit 1; }
+	@echo "area record $(TOP_DIR)/reports/$(AREA_STAGE).area.rpt"
+
+# ------------------------------------------------------------------
 # Housekeeping
 # ------------------------------------------------------------------
 
 .PHONY: clean-pnr
 clean-pnr:
-	rm -rf $(PNR_DIR) $(STAMPS)/lane-*.sha $(STAMPS)/top-*.sha $(STAMPS)/picture-*.sha
+	rm -rf $(PNR_DIR) $(STAMPS)/lane-*.sha $(STAMPS)/top-*.sha $(STAMPS)/compact-*.sha $(STAMPS)/picture-*.sha
