@@ -9,9 +9,18 @@ MAGICK   ?= magick
 PYTHON   ?= python3
 KLAYOUT  ?= klayout
 
+# TOP_LEVEL=compact lays out the compact top from the top's scripts with
+# the settings of flow/compact, in a folder of its own
+TOP_LEVEL     ?= top
+ifeq ($(filter top compact,$(TOP_LEVEL)),)
+$(error TOP_LEVEL is top or compact, not '$(TOP_LEVEL)')
+endif
+TOP_CONFIG    := $(if $(filter compact,$(TOP_LEVEL)),mfsr_compact,mfsr)
+TOP_SETTINGS_FILES := $(if $(filter compact,$(TOP_LEVEL)),flow/compact/config.tcl $(wildcard flow/compact/pin_places.tcl))
+
 PNR_DIR       := $(BUILD)/pnr
 LANE_DIR      := $(PNR_DIR)/lane
-TOP_DIR       := $(PNR_DIR)/top
+TOP_DIR       := $(PNR_DIR)/$(TOP_LEVEL)
 LANE_NETLIST  := $(BUILD)/synth/mfsr_lane/netlist.v
 TOP_NETLIST   := $(BUILD)/synth/mfsr/netlist.v
 LANE_VIEWS    := $(LANE_DIR)/mfsr_lane.lef $(LANE_DIR)/mfsr_lane.lib \
@@ -27,12 +36,13 @@ PICTURE_DRAWN := 4800
 
 export KIT_DIR := $(KIT)
 export PNR_DIR LANE_NETLIST TOP_NETLIST PNR_THREADS
+export TOP_SETTINGS := $(if $(filter compact,$(TOP_LEVEL)),$(abspath flow/compact/config.tcl))
 
 PNR_VERSION = $(shell $(PNR) -version 2>&1 | head -n 1)
 
 FLOW_COMMON := flow/common/settings.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/spares.tcl
 LANE_FLOW   := flow/lane/config.tcl flow/lane/pin_places.tcl $(FLOW_COMMON)
-TOP_FLOW    := flow/top/config.tcl flow/top/pin_places.tcl $(FLOW_COMMON)
+TOP_FLOW    := flow/top/config.tcl flow/top/pin_places.tcl $(FLOW_COMMON) $(TOP_SETTINGS_FILES)
 
 # Each stage runs one script under a content stamp, logs beside its
 # database and shows the tail of the log where it fails.
@@ -41,7 +51,7 @@ define run_stage
 	@test -n "$(PNR)" || { echo "PNR is not set: the tool include defines it"; exit 1; }
 	$(2) $(PNR) -exit $(1) > $(dir $@)logs/$(basename $(notdir $(1))).log 2>&1 || \
 	  { tail -n 30 $(dir $@)logs/$(basename $(notdir $(1))).log; exit 1; }
-	@grep -E '^(lane|top) [0-9]_[a-z_]+: ' $(dir $@)logs/$(basename $(notdir $(1))).log || true
+	@grep -E '^(lane|top|compact) [0-9]_[a-z_]+: ' $(dir $@)logs/$(basename $(notdir $(1))).log || true
 endef
 
 .PHONY: place-lane-global place-lane abstract-lane place-top pictures
@@ -200,27 +210,27 @@ $(LANE_FINAL)/mfsr_lane_spares.png: $(STAMPS)/picture-lane-spares.sha
 
 place-top: $(TOP_DIR)/3_place.odb $(LANE_VIEWS)
 
-STAMP_INPUTS_top-floorplan     = flow/top/1_floorplan.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_NETLIST) $(STAMPS)/kit.sha \
+STAMP_INPUTS_$(TOP_LEVEL)-floorplan     = flow/top/1_floorplan.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_NETLIST) $(STAMPS)/kit.sha \
                                  $(LANE_DIR)/mfsr_lane.lef $(LANE_DIR)/mfsr_lane.lib
-STAMP_INPUTS_top-place_global  = flow/top/2_place_global.tcl $(TOP_FLOW) $(TOP_SDC) $(LANE_DIR)/mfsr_lane.lib \
+STAMP_INPUTS_$(TOP_LEVEL)-place_global  = flow/top/2_place_global.tcl $(TOP_FLOW) $(TOP_SDC) $(LANE_DIR)/mfsr_lane.lib \
                                  $(TOP_DIR)/1_floorplan.odb
-STAMP_INPUTS_top-place         = flow/top/3_place.tcl $(TOP_FLOW) $(TOP_SDC) $(LANE_DIR)/mfsr_lane.lib \
+STAMP_INPUTS_$(TOP_LEVEL)-place         = flow/top/3_place.tcl $(TOP_FLOW) $(TOP_SDC) $(LANE_DIR)/mfsr_lane.lib \
                                  $(TOP_DIR)/2_place_global.odb
-STAMP_SETTINGS_top-floorplan    = $(PNR_VERSION) threads $(TOP_THREADS)
-STAMP_SETTINGS_top-place_global = $(PNR_VERSION) threads $(TOP_THREADS)
-STAMP_SETTINGS_top-place        = $(PNR_VERSION) threads $(TOP_THREADS)
+STAMP_SETTINGS_$(TOP_LEVEL)-floorplan    = $(PNR_VERSION) threads $(TOP_THREADS)
+STAMP_SETTINGS_$(TOP_LEVEL)-place_global = $(PNR_VERSION) threads $(TOP_THREADS)
+STAMP_SETTINGS_$(TOP_LEVEL)-place        = $(PNR_VERSION) threads $(TOP_THREADS)
 
-$(STAMPS)/top-floorplan.sha:    $(TOP_NETLIST) $(APPROVED) $(LANE_DIR)/mfsr_lane.lef $(LANE_DIR)/mfsr_lane.lib
-$(STAMPS)/top-place_global.sha: $(TOP_DIR)/1_floorplan.odb
-$(STAMPS)/top-place.sha:        $(TOP_DIR)/2_place_global.odb
+$(STAMPS)/$(TOP_LEVEL)-floorplan.sha:    $(TOP_NETLIST) $(APPROVED) $(LANE_DIR)/mfsr_lane.lef $(LANE_DIR)/mfsr_lane.lib
+$(STAMPS)/$(TOP_LEVEL)-place_global.sha: $(TOP_DIR)/1_floorplan.odb
+$(STAMPS)/$(TOP_LEVEL)-place.sha:        $(TOP_DIR)/2_place_global.odb
 
-$(TOP_DIR)/1_floorplan.odb: $(STAMPS)/top-floorplan.sha
+$(TOP_DIR)/1_floorplan.odb: $(STAMPS)/$(TOP_LEVEL)-floorplan.sha
 	$(call run_stage,flow/top/1_floorplan.tcl)
 
-$(TOP_DIR)/2_place_global.odb: $(STAMPS)/top-place_global.sha
+$(TOP_DIR)/2_place_global.odb: $(STAMPS)/$(TOP_LEVEL)-place_global.sha
 	$(call run_stage,flow/top/2_place_global.tcl)
 
-$(TOP_DIR)/3_place.odb: $(STAMPS)/top-place.sha
+$(TOP_DIR)/3_place.odb: $(STAMPS)/$(TOP_LEVEL)-place.sha
 	$(call run_stage,flow/top/3_place.tcl)
 
 # ------------------------------------------------------------------
@@ -230,12 +240,12 @@ $(TOP_DIR)/3_place.odb: $(STAMPS)/top-place.sha
 pictures: $(LANE_DIR)/3_place.png $(TOP_DIR)/3_place.png
 
 STAMP_INPUTS_picture-lane   = scripts/layout_picture.tcl $(LANE_DIR)/3_place.def
-STAMP_INPUTS_picture-top    = scripts/layout_picture.tcl $(TOP_DIR)/3_place.def $(LANE_DIR)/mfsr_lane.lef
+STAMP_INPUTS_picture-$(TOP_LEVEL)    = scripts/layout_picture.tcl $(TOP_DIR)/3_place.def $(LANE_DIR)/mfsr_lane.lef
 STAMP_SETTINGS_picture-lane = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN)
-STAMP_SETTINGS_picture-top  = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN)
+STAMP_SETTINGS_picture-$(TOP_LEVEL)  = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN)
 
 $(STAMPS)/picture-lane.sha: $(LANE_DIR)/3_place.odb
-$(STAMPS)/picture-top.sha:  $(TOP_DIR)/3_place.odb $(LANE_DIR)/mfsr_lane.lef
+$(STAMPS)/picture-$(TOP_LEVEL).sha:  $(TOP_DIR)/3_place.odb $(LANE_DIR)/mfsr_lane.lef
 
 # The LEFs are listed when the picture is drawn, since the kit may not
 # exist yet when make reads this file. OpenROAD leaves out cells under a
@@ -243,7 +253,7 @@ $(STAMPS)/picture-top.sha:  $(TOP_DIR)/3_place.odb $(LANE_DIR)/mfsr_lane.lef
 # and cut to 32 colours by ImageMagick to stay small enough to commit.
 $(PNR_DIR)/%/3_place.png: $(STAMPS)/picture-%.sha
 	QT_QPA_PLATFORM=offscreen PICTURE_KIT=$(KIT) PICTURE_WIDTH=$(PICTURE_DRAWN) \
-	  PICTURE_BLOCKS="$(if $(filter top,$*),$(LANE_DIR)/mfsr_lane.lef)" \
+	  PICTURE_BLOCKS="$(if $(filter-out lane,$*),$(LANE_DIR)/mfsr_lane.lef)" \
 	  PICTURE_DEF=$(PNR_DIR)/$*/3_place.def PICTURE_PNG=$(@:.png=.full.png) \
 	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(PNR_DIR)/$*/logs/picture.log 2>&1 || \
 	  { tail -n 20 $(PNR_DIR)/$*/logs/picture.log; exit 1; }
@@ -273,12 +283,14 @@ endef
 # is finished, since the tree and repair stages may move their flip-flops.
 check-floorplan: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb $(LANE_DIR)/6_final.def $(TOP_DIR)/7_eco.def
 	$(PYTHON) scripts/check_floorplan.py lane --kit $(KIT) --pnr $(PNR_DIR)
-	$(PYTHON) scripts/check_floorplan.py top --kit $(KIT) --pnr $(PNR_DIR)
+	$(PYTHON) scripts/check_floorplan.py $(TOP_LEVEL) --kit $(KIT) --pnr $(PNR_DIR)
 	$(PYTHON) scripts/check_floorplan.py lane --kit $(KIT) --pnr $(PNR_DIR) --placed $(LANE_DIR)/6_final.def
-	$(PYTHON) scripts/check_floorplan.py top --kit $(KIT) --pnr $(PNR_DIR) --placed $(TOP_DIR)/7_eco.def
+	$(PYTHON) scripts/check_floorplan.py $(TOP_LEVEL) --kit $(KIT) --pnr $(PNR_DIR) --placed $(TOP_DIR)/7_eco.def
 	! $(PYTHON) scripts/check_floorplan.py lane --kit $(KIT) --pnr $(PNR_DIR) --placed tests/cases/lane_rotated_sram.def
 	$(call refuse_spare_fault,lane_spare_moved,lane,$(LANE_DIR)/3_place.def,--move mouth2 12 0,mouth2)
-	$(call refuse_spare_fault,top_spare_removed,top,$(TOP_DIR)/3_place.def,--remove spare_regblock1_xor2,regblock1)
+	$(call refuse_spare_fault,$(TOP_LEVEL)_spare_removed,$(TOP_LEVEL),$(TOP_DIR)/3_place.def,--remove spare_regblock1_xor2,regblock1)
+	$(call refuse_spare_fault,$(TOP_LEVEL)_regblock_moved,$(TOP_LEVEL),$(TOP_DIR)/3_place.def,--move regblock1 -10 0,regblock1)
+	$(call refuse_spare_fault,$(TOP_LEVEL)_strip_moved,$(TOP_LEVEL),$(TOP_DIR)/3_place.def,--move west3 0 12,west3)
 
 # CI stops after the lane's global placement, and checks it there
 check-floorplan-global: $(LANE_DIR)/2_place_global.odb check-stage-fails

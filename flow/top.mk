@@ -34,39 +34,39 @@ $(TOP_PLACE_STAGES): export LANE_LEF = $(LANE_FINAL)/mfsr_lane.lef
 $(TOP_PLACE_STAGES): export LANE_LIB = $(LANE_FINAL)/mfsr_lane.lib
 $(TOP_PLACE_STAGES): export PNR_THREADS = $(TOP_THREADS)
 
-STAMP_INPUTS_top-floorplan    += $(LANE_FINAL)/mfsr_lane.lef $(LANE_FINAL)/mfsr_lane.lib
-STAMP_INPUTS_top-place_global += $(LANE_FINAL)/mfsr_lane.lib
-STAMP_INPUTS_top-place        += $(LANE_FINAL)/mfsr_lane.lib
+STAMP_INPUTS_$(TOP_LEVEL)-floorplan    += $(LANE_FINAL)/mfsr_lane.lef $(LANE_FINAL)/mfsr_lane.lib
+STAMP_INPUTS_$(TOP_LEVEL)-place_global += $(LANE_FINAL)/mfsr_lane.lib
+STAMP_INPUTS_$(TOP_LEVEL)-place        += $(LANE_FINAL)/mfsr_lane.lib
 
-$(STAMPS)/top-floorplan.sha:    $(LANE_FINAL)/mfsr_lane.lef $(LANE_FINAL)/mfsr_lane.lib
-$(STAMPS)/top-place_global.sha: $(LANE_FINAL)/mfsr_lane.lib
-$(STAMPS)/top-place.sha:        $(LANE_FINAL)/mfsr_lane.lib
+$(STAMPS)/$(TOP_LEVEL)-floorplan.sha:    $(LANE_FINAL)/mfsr_lane.lef $(LANE_FINAL)/mfsr_lane.lib
+$(STAMPS)/$(TOP_LEVEL)-place_global.sha: $(LANE_FINAL)/mfsr_lane.lib
+$(STAMPS)/$(TOP_LEVEL)-place.sha:        $(LANE_FINAL)/mfsr_lane.lib
 
 # ------------------------------------------------------------------
 # Clock trees, routing and final database
 # ------------------------------------------------------------------
 
-STAMP_INPUTS_top-cts   = flow/top/4_cts.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_ROUTER_SETTINGS) $(TOP_LANE_VIEWS) \
+STAMP_INPUTS_$(TOP_LEVEL)-cts   = flow/top/4_cts.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_ROUTER_SETTINGS) $(TOP_LANE_VIEWS) \
                          $(TOP_DIR)/3_place.odb
-STAMP_INPUTS_top-route = flow/top/5_route.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_ROUTER_SETTINGS) $(TOP_LANE_VIEWS) \
+STAMP_INPUTS_$(TOP_LEVEL)-route = flow/top/5_route.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_ROUTER_SETTINGS) $(TOP_LANE_VIEWS) \
                          $(TOP_DIR)/4_cts.odb
-STAMP_INPUTS_top-final = flow/top/6_final.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_ROUTER_SETTINGS) $(TOP_LANE_VIEWS) \
+STAMP_INPUTS_$(TOP_LEVEL)-final = flow/top/6_final.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_ROUTER_SETTINGS) $(TOP_LANE_VIEWS) \
                          $(TOP_DIR)/5_route.odb
-STAMP_SETTINGS_top-cts   = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast
-STAMP_SETTINGS_top-route = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast
-STAMP_SETTINGS_top-final = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast
+STAMP_SETTINGS_$(TOP_LEVEL)-cts   = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast
+STAMP_SETTINGS_$(TOP_LEVEL)-route = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast
+STAMP_SETTINGS_$(TOP_LEVEL)-final = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast
 
-$(STAMPS)/top-cts.sha:   $(TOP_DIR)/3_place.odb $(TOP_LANE_VIEWS)
-$(STAMPS)/top-route.sha: $(TOP_DIR)/4_cts.odb
-$(STAMPS)/top-final.sha: $(TOP_DIR)/5_route.odb
+$(STAMPS)/$(TOP_LEVEL)-cts.sha:   $(TOP_DIR)/3_place.odb $(TOP_LANE_VIEWS)
+$(STAMPS)/$(TOP_LEVEL)-route.sha: $(TOP_DIR)/4_cts.odb
+$(STAMPS)/$(TOP_LEVEL)-final.sha: $(TOP_DIR)/5_route.odb
 
-$(TOP_DIR)/4_cts.odb: $(STAMPS)/top-cts.sha
+$(TOP_DIR)/4_cts.odb: $(STAMPS)/$(TOP_LEVEL)-cts.sha
 	$(call run_stage,flow/top/4_cts.tcl,$(TOP_STAGE_ENV))
 
-$(TOP_DIR)/5_route.odb: $(STAMPS)/top-route.sha
+$(TOP_DIR)/5_route.odb: $(STAMPS)/$(TOP_LEVEL)-route.sha
 	$(call run_stage,flow/top/5_route.tcl,$(TOP_STAGE_ENV))
 
-$(TOP_DIR)/6_final.odb: $(STAMPS)/top-final.sha
+$(TOP_DIR)/6_final.odb: $(STAMPS)/$(TOP_LEVEL)-final.sha
 	$(call run_stage,flow/top/6_final.tcl,$(TOP_STAGE_ENV))
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
@@ -79,13 +79,13 @@ $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 # is short. Where nothing is short it changes nothing, but it still
 # writes the database, the routed netlist and the extracted SPEF from
 # which the GDS and the views are made.
-STAMP_INPUTS_top-eco   = flow/top/7_eco.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) $(TOP_ROUTER_SETTINGS) \
+STAMP_INPUTS_$(TOP_LEVEL)-eco   = flow/top/7_eco.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) $(TOP_ROUTER_SETTINGS) \
                          $(TOP_LANE_VIEWS) $(TOP_DIR)/6_final.odb
-STAMP_SETTINGS_top-eco = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast, modes func shift capture
+STAMP_SETTINGS_$(TOP_LEVEL)-eco = $(PNR_VERSION) threads $(TOP_THREADS) corners slow fast, modes func shift capture
 
-$(STAMPS)/top-eco.sha: $(TOP_DIR)/6_final.odb
+$(STAMPS)/$(TOP_LEVEL)-eco.sha: $(TOP_DIR)/6_final.odb
 
-$(TOP_DIR)/7_eco.odb: $(STAMPS)/top-eco.sha
+$(TOP_DIR)/7_eco.odb: $(STAMPS)/$(TOP_LEVEL)-eco.sha
 	$(call run_stage,flow/top/7_eco.tcl,$(TOP_STAGE_ENV))
 
 $(TOP_DIR)/7_eco.def $(TOP_FINAL)/mfsr.v $(TOP_FINAL)/mfsr.spef: $(TOP_DIR)/7_eco.odb
@@ -94,13 +94,13 @@ $(TOP_DIR)/7_eco.def $(TOP_FINAL)/mfsr.v $(TOP_FINAL)/mfsr.spef: $(TOP_DIR)/7_ec
 # Abstract and timing views for the SoC
 # ------------------------------------------------------------------
 
-STAMP_INPUTS_top-views   = flow/top/8_views.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_LANE_VIEWS) $(TOP_DIR)/7_eco.odb \
+STAMP_INPUTS_$(TOP_LEVEL)-views   = flow/top/8_views.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_LANE_VIEWS) $(TOP_DIR)/7_eco.odb \
                            $(TOP_FINAL)/mfsr.spef
-STAMP_SETTINGS_top-views = $(PNR_VERSION) threads $(TOP_THREADS) corners slow typical fast, no port drivers
+STAMP_SETTINGS_$(TOP_LEVEL)-views = $(PNR_VERSION) threads $(TOP_THREADS) corners slow typical fast, no port drivers
 
-$(STAMPS)/top-views.sha: $(TOP_DIR)/7_eco.odb
+$(STAMPS)/$(TOP_LEVEL)-views.sha: $(TOP_DIR)/7_eco.odb
 
-$(TOP_VIEWS) &: $(STAMPS)/top-views.sha
+$(TOP_VIEWS) &: $(STAMPS)/$(TOP_LEVEL)-views.sha
 	@for corner in slow typical fast; do \
 	  echo "top routed timing view, $$corner corner"; \
 	  $(TOP_STAGE_ENV) SDC_NO_DRIVERS=1 PNR_CORNER=$$corner $(PNR) -exit flow/top/8_views.tcl \
@@ -115,14 +115,14 @@ $(TOP_VIEWS) &: $(STAMPS)/top-views.sha
 # The top is streamed with the lane and the SRAMs as empty cells, then
 # the lane's own GDS is merged in. The SRAMs have no layout in the kit
 # and stay empty, as in the lane.
-STAMP_INPUTS_top-gds   = scripts/stream_gds.py scripts/merge_gds.py $(TOP_DIR)/7_eco.def $(STAMPS)/kit.sha \
+STAMP_INPUTS_$(TOP_LEVEL)-gds   = scripts/stream_gds.py scripts/merge_gds.py $(TOP_DIR)/7_eco.def $(STAMPS)/kit.sha \
                          $(LANE_GDS_CELLS) $(PLATFORM)/KLayout/asap7.lyt $(LANE_FINAL)/mfsr_lane.lef \
                          $(LANE_FINAL)/mfsr_lane.gds
-STAMP_SETTINGS_top-gds = $(KLAYOUT_VERSION)
+STAMP_SETTINGS_$(TOP_LEVEL)-gds = $(KLAYOUT_VERSION)
 
-$(STAMPS)/top-gds.sha: $(TOP_DIR)/7_eco.odb $(LANE_FINAL)/mfsr_lane.gds
+$(STAMPS)/$(TOP_LEVEL)-gds.sha: $(TOP_DIR)/7_eco.odb $(LANE_FINAL)/mfsr_lane.gds
 
-$(TOP_FINAL)/mfsr.gds: $(STAMPS)/top-gds.sha
+$(TOP_FINAL)/mfsr.gds: $(STAMPS)/$(TOP_LEVEL)-gds.sha
 	@mkdir -p $(@D)
 	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd def=$(TOP_DIR)/7_eco.def -rd out=$(@:.gds=.cells.gds) \
 	  -rd lefs="$(wildcard $(KIT)/lef/*tech*.lef) $(wildcard $(KIT)/lef/asap7sc7p5t_28_*.lef) $(wildcard $(KIT)/lef/fakeram*.lef) $(LANE_FINAL)/mfsr_lane.lef" \
@@ -137,12 +137,12 @@ $(TOP_FINAL)/mfsr.gds: $(STAMPS)/top-gds.sha
 # Picture
 # ------------------------------------------------------------------
 
-STAMP_INPUTS_picture-top-final   = scripts/layout_picture.tcl $(TOP_DIR)/7_eco.def $(LANE_FINAL)/mfsr_lane.lef
-STAMP_SETTINGS_picture-top-final = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN)
+STAMP_INPUTS_picture-$(TOP_LEVEL)-final   = scripts/layout_picture.tcl $(TOP_DIR)/7_eco.def $(LANE_FINAL)/mfsr_lane.lef
+STAMP_SETTINGS_picture-$(TOP_LEVEL)-final = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN)
 
-$(STAMPS)/picture-top-final.sha: $(TOP_DIR)/7_eco.odb
+$(STAMPS)/picture-$(TOP_LEVEL)-final.sha: $(TOP_DIR)/7_eco.odb
 
-$(TOP_FINAL)/mfsr.png: $(STAMPS)/picture-top-final.sha
+$(TOP_FINAL)/mfsr.png: $(STAMPS)/picture-$(TOP_LEVEL)-final.sha
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_KIT=$(KIT) PICTURE_WIDTH=$(PICTURE_DRAWN) \
 	  PICTURE_BLOCKS=$(LANE_FINAL)/mfsr_lane.lef PICTURE_DEF=$(TOP_DIR)/7_eco.def PICTURE_PNG=$(@:.png=.full.png) \
@@ -152,12 +152,12 @@ $(TOP_FINAL)/mfsr.png: $(STAMPS)/picture-top-final.sha
 	@rm -f $(@:.png=.full.png)
 	@echo "picture $@, $$(stat -c %s $@) bytes"
 
-STAMP_INPUTS_picture-top-spares   = scripts/layout_picture.tcl $(TOP_DIR)/7_eco.def $(LANE_FINAL)/mfsr_lane.lef
-STAMP_SETTINGS_picture-top-spares = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN) mark spare_*
+STAMP_INPUTS_picture-$(TOP_LEVEL)-spares   = scripts/layout_picture.tcl $(TOP_DIR)/7_eco.def $(LANE_FINAL)/mfsr_lane.lef
+STAMP_SETTINGS_picture-$(TOP_LEVEL)-spares = width $(PICTURE_WIDTH) drawn $(PICTURE_DRAWN) mark spare_*
 
-$(STAMPS)/picture-top-spares.sha: $(TOP_DIR)/7_eco.odb
+$(STAMPS)/picture-$(TOP_LEVEL)-spares.sha: $(TOP_DIR)/7_eco.odb
 
-$(TOP_FINAL)/mfsr_spares.png: $(STAMPS)/picture-top-spares.sha
+$(TOP_FINAL)/mfsr_spares.png: $(STAMPS)/picture-$(TOP_LEVEL)-spares.sha
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_KIT=$(KIT) PICTURE_WIDTH=$(PICTURE_DRAWN) PICTURE_MARK='spare_*' \
 	  PICTURE_BLOCKS=$(LANE_FINAL)/mfsr_lane.lef PICTURE_DEF=$(TOP_DIR)/7_eco.def PICTURE_PNG=$(@:.png=.full.png) \

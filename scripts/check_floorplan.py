@@ -65,12 +65,12 @@ SPARE_FLOP_RESIZED = ("SDFHx2_ASAP7_75t_R",)
 # Spare sites and their reach, in um
 SPARE_REACH           = 10.0
 SPARE_GATE_REACH      = 15.0
-SPARE_BLOCK_SLACK     = 2.0
+SPARE_REGBLOCK_MARGIN = 12.0
+SPARE_REGBLOCK_REACH  = 6.0
 SPARE_BAND_COLUMNS    = 8
 SPARE_BAND_ROWS       = (0.25, 0.6)
 SPARE_MOUTHS          = 4
 SPARE_MOUTH_DEPTH     = 4.0
-SPARE_STRIP_ROWS      = 4
 SPARE_REGBLOCK_GROUPS = 3
 LANES                 = 6
 
@@ -460,28 +460,55 @@ def lane_spare_sites(placed, sizes, frames, records, core, misses):
     return sites
 
 
-# Strips west and east of the lanes on a grid of 2 by 4, the register
-# block, and each lane clock gate.
-def top_spare_sites(placed, sizes, boxes, core, misses):
+# The register block's cells from west to east in three parts, each
+# part's centre of lower-left corners, as global placement left them
+# when the groups were sited, and at least 12 um west of the lanes. A
+# site within four rows of one before it moves north past it. A group
+# spans about 4 um east of its site, so a reach of 6 um refuses a
+# group moved 10 um in any direction.
+def regblock_sites(global_placed, lanes_west, misses):
+    corners = [(component[1], component[2]) for name, component in global_placed["components"].items()
+               if component[1] is not None and re.match(r"u_regblock[./]", plain_name(name))]
+    corners.sort(key=lambda corner: corner[0])
+    part = len(corners) // SPARE_REGBLOCK_GROUPS
+    if not misses.check(part > 0 and lanes_west is not None,
+                        "no u_regblock cells in the global placement for the register block's spare groups"):
+        return [None] * SPARE_REGBLOCK_GROUPS
+    sites = []
+    for index in range(SPARE_REGBLOCK_GROUPS):
+        members = corners[index * part:(index + 1) * part]
+        x = sum(corner[0] for corner in members) / len(members)
+        y = sum(corner[1] for corner in members) / len(members)
+        x = min(x, lanes_west - SPARE_REGBLOCK_MARGIN)
+        for site in sites:
+            if abs(x - site["point"][0]) < 10.0 and abs(y - site["point"][1]) < 1.08:
+                y = site["point"][1] + 1.08
+        sites.append(point_site(x, y, SPARE_REGBLOCK_REACH))
+    return sites
+
+
+# Strips west and east of the lanes on the grid of the settings, the
+# register block, and each lane clock gate.
+def top_spare_sites(placed, global_placed, sizes, boxes, core, settings, misses):
     sites = {}
     misses.check(boxes, "spare sites need the lanes")
     lanes_west = min((box[0] for box in boxes.values()), default=None)
     lanes_east = max((box[2] for box in boxes.values()), default=None)
     core_height = core[3] - core[1]
+    columns = int(settings["spare_strip_columns"])
+    rows = int(settings["spare_strip_rows"])
     for strip, west, east in (("west", core[0], lanes_west), ("east", lanes_east, core[2])):
-        for row in range(SPARE_STRIP_ROWS):
-            for column in range(2):
+        for row in range(rows):
+            for column in range(columns):
                 site = None
                 if boxes:
-                    x = west + (0.25 + 0.5 * column) * (east - west)
-                    y = core[1] + (row + 0.5) / SPARE_STRIP_ROWS * core_height
+                    x = west + (column + 0.5) / columns * (east - west)
+                    y = core[1] + (row + 0.5) / rows * core_height
                     site = point_site(x, y, SPARE_REACH)
-                sites["%s%d" % (strip, row * 2 + column)] = site
+                sites["%s%d" % (strip, row * columns + column)] = site
 
-    regblock = cells_under(placed, sizes, "u_regblock")
-    misses.check(regblock, "no u_regblock cells for the register block's spare groups")
-    for index in range(SPARE_REGBLOCK_GROUPS):
-        sites["regblock%d" % index] = box_site(regblock, SPARE_BLOCK_SLACK) if regblock else None
+    for index, site in enumerate(regblock_sites(global_placed, lanes_west, misses)):
+        sites["regblock%d" % index] = site
 
     for index in range(LANES):
         name = "u_lane_gate%d" % index
@@ -572,7 +599,7 @@ def check_lane(floorplan, placed, sizes, classes, settings, misses):
 # Top
 # ------------------------------------------------------------------
 
-def check_top(floorplan, placed, sizes, classes, settings, misses):
+def check_top(floorplan, placed, global_placed, sizes, classes, settings, misses):
     halo = float(settings["lane_halo"])
     core = check_outline(floorplan, placed, settings, misses)
     die = placed["die"]
@@ -587,9 +614,13 @@ def check_top(floorplan, placed, sizes, classes, settings, misses):
         misses.check(component[1] is not None and abs(component[1] - x) < EPSILON and abs(component[2] - y) < EPSILON,
                      "%s at %s, not at its origin %.3f %.3f" % (name, component[1:3], x, y))
     boxes = {name: box_of(components[name], sizes) for name in lanes}
+    words = [word for word in settings.get("lane_orientations", []) if word not in "{}"]
+    wanted = dict(zip(words[0::2], words[1::2]))
+    misses.check(sorted(wanted) == sorted(origins(settings, "lane_origins")),
+                 "lane_orientations names %s" % sorted(wanted))
     for name in lanes:
         orient = ORIENT.get(components[name][3], components[name][3])
-        misses.check(orient == "R0", "%s is %s, not R0" % (name, orient))
+        misses.check(orient == wanted.get(name), "%s is %s, not %s" % (name, orient, wanted.get(name)))
     columns = sorted({round(box[0], 3) for box in boxes.values()})
     rows = sorted({round(box[1], 3) for box in boxes.values()})
     misses.check(len(columns) == 2 and len(rows) == 3, "lanes not in two columns of three")
@@ -637,7 +668,7 @@ def check_top(floorplan, placed, sizes, classes, settings, misses):
     flops = check_scan(placed, misses)
     chains = check_chains(placed, misses, CHAIN_MAX)
 
-    sites = top_spare_sites(placed, sizes, boxes, core, misses)
+    sites = top_spare_sites(placed, global_placed, sizes, boxes, core, settings, misses)
     groups = check_spares(placed, sizes, sites, misses)
     return ("die %.1f x %.1f um, %d scan flops on %d chains, %d of %d spare groups" %
             (die[2] - die[0], die[3] - die[1], flops, chains, groups, len(sites)))
@@ -649,7 +680,7 @@ def check_top(floorplan, placed, sizes, classes, settings, misses):
 
 def main():
     parser = argparse.ArgumentParser(description="Check a placed level against its floorplan targets.")
-    parser.add_argument("level", choices=["lane", "top"])
+    parser.add_argument("level", choices=["lane", "top", "compact"])
     parser.add_argument("--floorplan", help="DEF after the floorplan stage")
     parser.add_argument("--placed", help="DEF after placement")
     parser.add_argument("--global", dest="global_stage", action="store_true",
@@ -660,11 +691,15 @@ def main():
 
     floorplan_def = args.floorplan or os.path.join(args.pnr, args.level, "1_floorplan.def")
     placed_def = args.placed or os.path.join(args.pnr, args.level, "3_place.def")
-    settings_files = [os.path.join(ROOT, "flow", args.level, "config.tcl")]
+    global_def = os.path.join(args.pnr, args.level, "2_place_global.def")
+    top = args.level in ("top", "compact")
+    # The compact top's settings are read over the top's, as its flow reads them
+    settings_files = [os.path.join(ROOT, "flow", level, "config.tcl")
+                      for level in (["top", args.level] if args.level == "compact" else [args.level])]
     lefs = sorted(glob.glob(os.path.join(args.kit, "lef", "*.lef")))
-    if args.level == "top":
+    if top:
         lefs.append(os.path.join(args.pnr, "lane", "mfsr_lane.lef"))
-    for path in [floorplan_def, placed_def] + settings_files + lefs:
+    for path in [floorplan_def, placed_def] + ([global_def] if top else []) + settings_files + lefs:
         if not os.path.exists(path):
             print("check_floorplan: FAIL, %s not found" % path)
             return 1
@@ -676,8 +711,11 @@ def main():
     try:
         numbers(settings, "die_area", 4)
         numbers(settings, "core_area", 4)
-        if args.level == "top":
+        if top:
             origins(settings, "lane_origins")
+            for name in ("spare_strip_columns", "spare_strip_rows"):
+                if not str(settings.get(name, "")).isdigit():
+                    raise ValueError("setting %s is not a count: %r" % (name, settings.get(name)))
     except ValueError as error:
         print("check_floorplan: FAIL, %s" % error)
         return 1
@@ -695,7 +733,8 @@ def main():
     if args.level == "lane":
         summary = check_lane(floorplan, placed, sizes, classes, settings, misses)
     else:
-        summary = check_top(floorplan, placed, sizes, classes, settings, misses)
+        global_placed = placed if args.global_stage else read_def(global_def)
+        summary = check_top(floorplan, placed, global_placed, sizes, classes, settings, misses)
 
     for item in misses.notes:
         print("check_floorplan: note: %s" % item)

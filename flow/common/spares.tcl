@@ -255,7 +255,8 @@ proc lane_spare_sites {core clock} {
 
 # Eight groups on a grid over each strip beside the lanes, three in the
 # register block, where interface changes land, and one beside each
-# lane clock gate at the channel corners.
+# lane clock gate at the channel corners. A group needs 10 um of row
+# east of its site, so a narrow strip takes one column of them.
 proc top_spare_sites {core lane_master merge_clock fabric_clock} {
   lassign $core core_lx core_ly core_ux core_uy
   set block [ord::get_db_block]
@@ -271,11 +272,11 @@ proc top_spare_sites {core lane_master merge_clock fabric_clock} {
   set core_h [expr {$core_uy - $core_ly}]
   set sites {}
   foreach {strip lx ux} [list west $core_lx $lanes_lx east $lanes_ux $core_ux] {
-    for {set row 0} {$row < 4} {incr row} {
-      foreach column {0 1} {
-        set x [expr {$lx + (0.25 + 0.5 * $column) * ($ux - $lx)}]
-        set y [expr {$core_ly + (0.125 + 0.25 * $row) * $core_h}]
-        lappend sites [list $strip[expr {$row * 2 + $column}] $x $y $merge_clock]
+    for {set row 0} {$row < $::spare_strip_rows} {incr row} {
+      for {set column 0} {$column < $::spare_strip_columns} {incr column} {
+        set x [expr {$lx + ($column + 0.5) / $::spare_strip_columns * ($ux - $lx)}]
+        set y [expr {$core_ly + ($row + 0.5) / $::spare_strip_rows * $core_h}]
+        lappend sites [list $strip[expr {$row * $::spare_strip_columns + $column}] $x $y $merge_clock]
       }
     }
   }
@@ -301,6 +302,13 @@ proc top_spare_sites {core lane_master merge_clock fabric_clock} {
     # only the strip's own rows lie near it. A site closer to the lanes
     # fell back to the rows of two channels 76 um apart.
     set x [expr {min($x, $lanes_lx - 12.0)}]
+    # A site whose rows a group sited before it takes moves north past it
+    foreach site $sites {
+      lassign $site name site_x site_y
+      if {[string match regblock* $name] && abs($x - $site_x) < 10.0 && abs($y - $site_y) < 1.08} {
+        set y [expr {$site_y + 1.08}]
+      }
+    }
     lappend sites [list regblock$index $x $y $fabric_clock]
   }
 

@@ -53,14 +53,15 @@ set_routing_layers -signal $routing_layers
 # Lanes
 # ------------------------------------------------------------------
 
-# The lanes stay unrotated, so that their pins face the channel below
-# each of them. Their origins put every lane pin on the top's tracks,
-# which the router needs to reach them, so place_macro must leave them
-# where they are.
+# Every lane pin is on the lane's south edge, so an unrotated lane faces
+# the channel below it and a mirrored one (MX) the channel above it. The
+# origins put every lane pin on the top's tracks, which the router needs
+# to reach them, so place_macro must leave them where they are.
 set lanes_lx $core_ux
 foreach inst $lanes {
   lassign [dict get $lane_origins [$inst getName]] x y
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $x $y] \
+    -orientation [dict get $lane_orientations [$inst getName]]
   $inst setPlacementStatus FIRM
   lassign [$inst getLocation] placed_x placed_y
   if {$placed_x != [dbu $x] || $placed_y != [dbu $y]} {
@@ -96,8 +97,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Lane clock gates
 # ------------------------------------------------------------------
 
-# Each lane's clock gate stands in the channel under the lane's clock pin,
-# fixed there before the placer sees it.
+# Each lane's clock gate stands in the channel by the lane's clock pin,
+# two rows clear of the halo, fixed there before the placer sees it.
 foreach inst $lanes {
   set clock_net [[$inst findITerm merge_clk] getNet]
   set gate ""
@@ -113,7 +114,20 @@ foreach inst $lanes {
   set pin_x [expr {[microns [lindex [$inst getLocation] 0]] + [microns [[lindex $pin_box 0] xMin]]}]
   set lane_y [microns [lindex [$inst getLocation] 1]]
   set gate_x [expr {floor($pin_x / $site_width) * $site_width}]
-  set gate_y [expr {$core_ly + floor(($lane_y - $lane_halo - $core_ly) / $row_height - 2) * $row_height}]
+  if {[$inst getOrient] eq "MX"} {
+    set gate_y [expr {$core_ly + ceil(($lane_y + $lane_h + $lane_halo - $core_ly) / $row_height + 1) * $row_height}]
+  } else {
+    set gate_y [expr {$core_ly + floor(($lane_y - $lane_halo - $core_ly) / $row_height - 2) * $row_height}]
+  }
+  # Past a tap that stands there
+  set gate_w [[$gate getMaster] getWidth]
+  foreach tap [[ord::get_db_block] getInsts] {
+    set box [$tap getBBox]
+    if {[[$tap getMaster] getName] eq $tap_master && [$box yMin] == [dbu $gate_y] &&
+        [$box xMax] > [dbu $gate_x] && [$box xMin] < [dbu $gate_x] + $gate_w} {
+      set gate_x [microns [$box xMax]]
+    }
+  }
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
     if {[$box yMin] == [dbu $gate_y] && [$box xMin] <= [dbu $gate_x] && [$box xMax] > [dbu $gate_x]} {
@@ -192,10 +206,13 @@ set_io_pin_constraint -pin_names $ports(south) \
   -region [format "bottom:%.3f-%.3f" $lanes_lx [expr {$lanes_lx + $lanes_w}]]
 place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
 
-# Release 3.0 keeps the pins of release 2.0, which these regions placed
-apply_pin_places $pin_places
+# Release 3.0 keeps the pins of release 2.0, which these regions placed.
+# A new outline is placed by the regions alone until its places are frozen.
+if {$pin_places ne ""} {
+  apply_pin_places $pin_places
+}
 
-puts [format "top floorplan: die %.2f x %.2f um, strips %.2f um, widest lane channel %.3f um" \
+puts [format "$level floorplan: die %.2f x %.2f um, strips %.2f um, widest lane channel %.3f um" \
   $die_w $die_h $strip_w $widest]
 
 check_stage

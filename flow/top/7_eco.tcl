@@ -136,6 +136,25 @@ proc trim_port_path {path direction} {
       }
     }
   }
+
+  # A pin still under its setup floor with hold to spare loses the hold
+  # buffer nearest its flop. Both nets of the buffer are routed again.
+  if {$direction eq "faster" && [get_property $pin slack_max] < $::eco_port_setup_floor &&
+      [get_property $pin slack_min] >= $::eco_port_hold_floor + $::eco_port_removal_hold} {
+    foreach inst $cells {
+      if {[string match hold* [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend ::eco_rewired [[$iterm getNet] getName]
+          }
+        }
+        set name [$inst getName]
+        remove_buffers $name
+        puts [format "top 7_eco: %s, hold buffer %s removed" [get_full_name $pin] $name]
+        break
+      }
+    }
+  }
   puts [format "top 7_eco: %s, setup slack %.1f ps, hold slack %.1f ps after its hold buffers went %s" \
     [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min] $direction]
 }
@@ -145,6 +164,7 @@ proc trim_port_path {path direction} {
 # ------------------------------------------------------------------
 
 set block        [ord::get_db_block]
+set eco_rewired  {}
 set buffers      0
 set resized      0
 set moved        0
@@ -243,6 +263,12 @@ if {$repaired} {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  foreach name $eco_rewired {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
   foreach net [dict values $touched] {

@@ -33,6 +33,10 @@ set lane_origins        {
   u_lane4 {264.624 98.700}
   u_lane5 {264.624 13.260}
 }
+set lane_orientations   {
+  u_lane0 R0 u_lane1 R0 u_lane2 R0
+  u_lane3 R0 u_lane4 R0 u_lane5 R0
+}
 set lane_channel        12.0
 set lane_halo           1.0
 set lane_columns        2
@@ -80,6 +84,10 @@ set strap_pitch_m9      10.0
 
 set tap_distance        25
 set placement_density   0.60
+
+# Spare groups over each strip, in columns across it and rows up it
+set spare_strip_columns 2
+set spare_strip_rows    4
 
 # ------------------------------------------------------------------
 # Clock tree and repair
@@ -152,6 +160,10 @@ set eco_pin_buffer_delay 20
 # (run signoff_top_46).
 set eco_port_hold_floor 3
 set eco_port_setup_floor 4
+# Hold beyond the floor that such a pin must have, once its buffers are
+# all SLVT and its setup is still under the floor, to lose one of them
+# (about the fast corner's delay of an SLVT BUFx2 and its wire)
+set eco_port_removal_hold 12
 
 # ------------------------------------------------------------------
 # Stages after placement
@@ -297,7 +309,7 @@ proc report_capture_clocks {file} {
     set line [format "%s corner: %d capture flops at %.1f ps, mean register arrival %.1f ps, %+.1f ps" \
       $corner [llength $registers] $capture $mean [expr {$capture - $mean}]]
     puts $report $line
-    puts "top 4_cts: $line"
+    puts "$::level 4_cts: $line"
   }
   close $report
 }
@@ -349,4 +361,15 @@ proc check_top_stage {} {
   set_propagated_clock [all_clocks]
   check_stage
   set ::clock_tree_built $built
+}
+
+# ------------------------------------------------------------------
+# Derivative
+# ------------------------------------------------------------------
+
+# The compact top is laid out by these scripts with a file of its own
+# settings, read last
+set top_settings [setting TOP_SETTINGS ""]
+if {$top_settings ne ""} {
+  source $top_settings
 }
