@@ -26,6 +26,8 @@ step signoff-lane-function signoff_step signoff/mfsr_lane.toml build/ci/signoff_
 # sign-off's bench may not, so they run in the project's own bench runs.
 step bench-fetch-checks    tests/run_bench.sh
 step gate-check            tests/gates/run.sh
+step lane-mem-unit         tests/unit/lane_mem/run.sh
+step lane-mem-fails        tests/unit/lane_mem/run.sh --fails
 
 
 # ------------------------------------------------------------------

@@ -2,7 +2,8 @@
 # ------------------------------------------------------------------
 # run.sh : lane clock gate check, activity and refused faults
 # ------------------------------------------------------------------
-# Usage: tests/gates/run.sh            workload run, gate check and open shares
+# Usage: tests/gates/run.sh            workload run, gate check, open shares
+#                                      and every clock gate in shift
 #        tests/gates/run.sh --fails    each fault below, and each unit gate
 #                                      held open, must be refused
 #        GATES_DIR=DIR sets the build folder, JOBS=N the build threads
@@ -17,10 +18,16 @@ design_files() {
 }
 
 # build NAME [COPY ...]: the testbench with the gate check, with each COPY
-# in place of the lane file of the same name
+# in place of the lane file of the same name. SHIFT=1 builds the shift
+# bench instead.
 build() {
-  local name=$1 files copy
+  local name=$1 top=mfsr_tb bench files copy
   shift
+  bench=$(cat tb/files.f)
+  if [ "${SHIFT:-0}" = 1 ]; then
+    top=mfsr_gate_shift_tb
+    bench="tests/gates/mfsr_gate_shift_probe.sv tests/gates/mfsr_gate_shift_tb.sv"
+  fi
   files=$(design_files)
   for copy in "$@"; do
     files=$(echo "$files" | sed "s|^rtl/lane/$(basename "$copy")\$|$copy|")
@@ -29,10 +36,12 @@ build() {
       exit 1
     fi
   done
+  mkdir -p "$out/$name"
+  rm -f "$out/$name/obj/V$top"
   verilator --binary --timing -j "${JOBS:-3}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --x-initial unique --x-assign unique --top-module mfsr_tb --Mdir "$out/$name/obj" \
-    $files $(cat tb/files.f) > "$out/$name/build.log" 2>&1
-  if [ ! -x "$out/$name/obj/Vmfsr_tb" ]; then
+    --x-initial unique --x-assign unique --top-module $top --Mdir "$out/$name/obj" \
+    $files $bench > "$out/$name/build.log" 2>&1
+  if [ ! -x "$out/$name/obj/V$top" ]; then
     grep -m 10 "%Error" "$out/$name/build.log"
     echo "GATE CHECK FAIL: $name does not build (log in $out/$name/build.log)"
     exit 1
@@ -44,6 +53,11 @@ run() {
   shift
   timeout 120 "$out/$name/obj/Vmfsr_tb" "$@" +verilator+rand+reset+2 +verilator+seed+7 +period_ns=0.869 \
     > "$out/$name/run.log" 2>&1
+}
+
+run_shift() {
+  timeout 60 "$out/$1/obj/Vmfsr_gate_shift_tb" +verilator+rand+reset+2 +verilator+seed+7 \
+    > "$out/$1/run.log" 2>&1
 }
 
 # The workload's open shares may not pass these bounds, so that a gate
@@ -97,6 +111,49 @@ shares() {
 }
 
 # ------------------------------------------------------------------
+# Shift
+# ------------------------------------------------------------------
+
+# Every instance of the gate wrapper reports one line. Each of the 6 lane
+# gates, 18 unit gates and 54 SRAM gates must pass the clock in every
+# shift cycle with its functional enable low, and pass none in the cycles
+# with scan_en low.
+shift_gates() {
+  awk '
+    /^SHIFT BENCH DONE: / {
+      if (NF != 12 || $4 !~ /^[0-9]+$/ || $9 !~ /^[0-9]+$/) { print "GATE CHECK FAIL: unparsed line: " $0; bad = 1; next }
+      shift = $4; closed = $9; done = 1; next }
+    /^SHIFT BENCH / { next }
+    /^SHIFT / {
+      if (NF != 12 || $3 != "shift" || $5 != "edges" || $7 != "enable_low" || $9 != "closed" || $11 != "closed_edges") {
+        print "GATE CHECK FAIL: unparsed line: " $0; bad = 1; next }
+      gate = $2
+      if (gate ~ /^u_lane_gate[0-5]$/) lane++
+      else if (gate ~ /^u_lane[0-5]\.u_(writer|fetch|datapath)_gate$/) unit++
+      else if (gate ~ /^u_lane[0-5]\.u_memory\.(g_sample\[[0-7]\]\.u_clock_gate|u_record_clock_gate)$/) sram++
+      else { print "GATE CHECK FAIL: clock gate " gate " is not in the list of the check"; bad = 1; next }
+      if (seen[gate]++) { print "GATE CHECK FAIL: clock gate " gate " reported twice"; bad = 1 }
+      cycles[gate] = $4; edges[gate] = $6; low[gate] = $8; closed_cycles[gate] = $10; closed_edges[gate] = $12
+      next }
+    END {
+      if (bad) exit 1
+      if (!done || shift == 0) { print "GATE CHECK FAIL: the shift bench did not finish"; exit 1 }
+      if (lane != 6 || unit != 18 || sram != 54) {
+        print "GATE CHECK FAIL: expected 6 lane, 18 unit and 54 SRAM clock gates in shift, found " lane ", " unit " and " sram; exit 1 }
+      for (gate in seen) {
+        if (cycles[gate] != shift || edges[gate] != shift) {
+          print "GATE CHECK FAIL: " gate " passed " edges[gate] " clock edges in " cycles[gate] " of " shift " shift cycles"; bad = 1 }
+        else if (low[gate] != shift) {
+          print "GATE CHECK FAIL: " gate " had its functional enable high in " shift - low[gate] " shift cycles, so scan_en alone was not shown to open it"; bad = 1 }
+        if (closed_cycles[gate] != closed || closed_edges[gate] != 0) {
+          print "GATE CHECK FAIL: " gate " passed " closed_edges[gate] " clock edges in " closed_cycles[gate] " cycles with scan_en low"; bad = 1 }
+      }
+      if (bad) exit 1
+      printf "shift: 6 lane, 18 unit and 54 SRAM clock gates passed the clock in each of %d cycles with scan_en high and every functional enable low, and none in the %d cycles with scan_en low\n", shift, closed
+      print "shift: scan chains are stitched in the layout, so this RTL run checks clock passing only" }' "$out/$1/run.log"
+}
+
+# ------------------------------------------------------------------
 # Faults planted in copies of the lane files
 # ------------------------------------------------------------------
 
@@ -129,6 +186,12 @@ faults=(
 held_faults=(
   "sram_enable_high|sram g_sample[3]: clock edge while ce was 0|mfsr_strip_memory.sv|s/\.enable      (access),/.enable      (access || k == 3),/"
   "record_test_enable_high|sram u_record_clock_gate: clock edge while ce was 0|mfsr_strip_memory.sv|/u_record_clock_gate/,/);/s/(test_enable)/(1'b1)/"
+)
+
+# An SRAM gate with its test enable tied low works in function and must be
+# refused in shift, in every lane.
+shift_faults=(
+  "record_test_enable_low|shift u_lane0.u_memory.u_record_clock_gate: 0 clock edges in a shift cycle|mfsr_strip_memory.sv|/u_record_clock_gate/,/);/s/(test_enable)/(1'b0)/"
 )
 
 # plant NAME FILE EXPRESSION: a copy of the lane file FILE with the fault
@@ -188,6 +251,22 @@ if [ "${1:-}" = "--fails" ]; then
     fi
   done
 
+  for fault in "${shift_faults[@]}"; do
+    IFS='|' read -r name miss file expression <<< "$fault"
+    plant "$name" "$file" "$expression" || { status=1; continue; }
+    SHIFT=1 build "$name" "$out/$name/$file"
+    if run_shift "$name"; then
+      echo "GATE CHECK FAIL: fault $name was not refused in shift"
+      status=1
+    elif ! first=$(first_miss "$name" "$miss"); then
+      echo "GATE CHECK FAIL: fault $name failed without a first miss of MISS gate $miss"
+      grep -m 3 "^MISS" "$out/$name/run.log"
+      status=1
+    else
+      echo "refused $name: $first"
+    fi
+  done
+
   # A unit gate held open changes no output, and only its bound sees it
   unit_held_faults=(
     "writer_held_open|s/writer_enable_next = gates_held_next || /writer_enable_next = 1'b1 || /"
@@ -232,4 +311,18 @@ if [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$out/clean/run.log"; then
 fi
 grep "^GATES .* of lane cycles" "$out/clean/run.log" | sed 's/^GATES mfsr_tb.dut.\(u_lane[0-9]\).u_gate_check/\1/'
 shares clean || exit 1
+
+# ------------------------------------------------------------------
+# Every clock gate in shift
+# ------------------------------------------------------------------
+
+SHIFT=1 build shift
+run_shift shift
+status=$?
+grep -m 10 "^MISS" "$out/shift/run.log"
+if [ $status -ne 0 ]; then
+  echo "GATE CHECK FAIL: the shift bench failed (log in $out/shift/run.log)"
+  exit 1
+fi
+shift_gates shift || exit 1
 echo "GATE CHECK PASS"

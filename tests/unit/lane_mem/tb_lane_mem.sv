@@ -12,8 +12,9 @@ module tb_lane_mem;
     localparam int CFA    = 2;
     localparam int PIXELS = ROWS * 256;
 
-    logic clk;
-    logic rst_n = 1'b0;
+    logic        clk;
+    logic        rst_n = 1'b0;
+    int unsigned seed  = 1;
 
     initial begin
         clk = 1'b0;
@@ -145,6 +146,7 @@ module tb_lane_mem;
     logic         unit_done;
     logic         fetch_busy;
     logic         row_start;
+    logic         row_end;
     logic [4:0]   tile_row;
     logic [31:0]  row_complete;
     logic [4:0]   record_rows;
@@ -193,7 +195,7 @@ module tb_lane_mem;
     );
 
     mfsr_strip_memory u_memory (
-        .clk (clk),
+        .clk (clk), .test_enable (1'b0),
         .sample_read (sample_read), .sample_address (sample_address),
         .record_read (record_read), .record_address (record_address),
         .sample_rdata (sample_rdata), .record_rdata (record_rdata),
@@ -206,7 +208,7 @@ module tb_lane_mem;
         .unit_start (unit_start), .unit_y0 (unit_y0), .unit_rows (unit_rows),
         .unit_phase (unit_phase), .unit_cfa (unit_cfa), .unit_done (unit_done),
         .busy (fetch_busy), .row_complete (row_complete), .record_rows (record_rows),
-        .row_start (row_start), .tile_row (tile_row),
+        .row_start (row_start), .row_end (row_end), .tile_row (tile_row),
         .sample_read (sample_read), .sample_address (sample_address),
         .record_read (record_read), .record_address (record_address),
         .sample_rdata (sample_rdata), .record_rdata (record_rdata),
@@ -333,6 +335,8 @@ module tb_lane_mem;
     end
 
     initial begin
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
         checked        = 0;
         errors         = 0;
         orders         = 0;
