@@ -109,7 +109,7 @@ count-routed-lane:
 	    -report $(BUILD)/count/mfsr_lane_routed.txt $(BUILD)/pnr/lane/6_final.def
 count-routed-top:
 	tclsh scripts/count_cells.tcl -level mfsr -approved $(APPROVED) \
-	    -report $(BUILD)/count/mfsr_routed.txt $(BUILD)/pnr/top/7_eco.def
+	    -report $(BUILD)/count/$(TOP_CONFIG)_routed.txt $(TOP_DIR)/7_eco.def
 
 # ------------------------------------------------------------------
 # Whole sign-off (hand-off views in scripts/handoff.mk)

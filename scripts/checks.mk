@@ -28,12 +28,12 @@ SCAN_SOURCES := scripts/scan_shift_check.py scripts/def_to_verilog.tcl tools/sca
 # ------------------------------------------------------------------
 
 scan-check-lane: $(SCAN_DIR)/lane/passed
-scan-check-top:  $(SCAN_DIR)/top/passed $(SCAN_DIR)/lane/passed
+scan-check-top:  $(SCAN_DIR)/$(TOP_LEVEL)/passed $(SCAN_DIR)/lane/passed
 
 STAMP_INPUTS_scan-lane   = $(SCAN_SOURCES) $(LANE_DIR)/$(SCAN_STAGE_LANE).def $(STAMPS)/kit.sha
-STAMP_INPUTS_scan-top    = $(SCAN_SOURCES) $(TOP_DIR)/$(SCAN_STAGE_TOP).def $(SCAN_LANE_LEF) $(STAMPS)/kit.sha
+STAMP_INPUTS_scan-$(TOP_LEVEL) = $(SCAN_SOURCES) $(TOP_DIR)/$(SCAN_STAGE_TOP).def $(SCAN_LANE_LEF) $(STAMPS)/kit.sha
 STAMP_SETTINGS_scan-lane = $(SCAN_STAGE_LANE) $(SCAN_SIM_VERSION)
-STAMP_SETTINGS_scan-top  = $(SCAN_STAGE_TOP) $(SCAN_SIM_VERSION)
+STAMP_SETTINGS_scan-$(TOP_LEVEL) = $(SCAN_STAGE_TOP) $(SCAN_SIM_VERSION)
 
 $(SCAN_DIR)/lane/passed: $(STAMPS)/scan-lane.sha
 	@rm -f $@
@@ -43,9 +43,9 @@ $(SCAN_DIR)/lane/passed: $(STAMPS)/scan-lane.sha
 
 # The lanes are black boxes in the top's netlist, so their chains are
 # checked on the lane's own netlist and the top's wiring through them here.
-$(SCAN_DIR)/top/passed: $(STAMPS)/scan-top.sha
+$(SCAN_DIR)/$(TOP_LEVEL)/passed: $(STAMPS)/scan-$(TOP_LEVEL).sha
 	@rm -f $@
-	$(SCAN_CHECK) --level top --layout $(TOP_DIR)/$(SCAN_STAGE_TOP).def --out $(@D) \
+	$(SCAN_CHECK) --level $(TOP_LEVEL) --layout $(TOP_DIR)/$(SCAN_STAGE_TOP).def --out $(@D) \
 	  --clock merge_clk --clock fabric_clk --reset merge_rst_n --reset fabric_rst_n \
 	  --block-cell mfsr_lane --block-lef $(SCAN_LANE_LEF) --block-clock merge_clk --block-chains 8
 	@touch $@
@@ -77,9 +77,9 @@ scan-check-fails: $(SCAN_DIR)/lane/passed
 # The modes are fixed here and their SDC files are those of the top's
 # sign-off configuration, which must name exactly these modes. Each mode
 # and corner is one session, so make -j runs them side by side.
-FLAT_DIR      := $(BUILD)/flat
+FLAT_DIR      := $(BUILD)/flat$(if $(filter compact,$(TOP_LEVEL)),_compact)
 FLAT_SIGNOFF  ?= $(BUILD)/signoff
-FLAT_CONFIG   := signoff/mfsr.toml
+FLAT_CONFIG   := signoff/$(TOP_CONFIG).toml
 FLAT_CORNERS  := SS FF
 FLAT_MODES    := func shift capture
 FLAT_MODES_OF := $(PYTHON) -c 'import sys, tomllib; print(*(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))'
@@ -96,7 +96,7 @@ FLAT_LINE   := ^[a-z]+ +(SS|FF) +((setup|hold) +(pass|FAIL) +$(FLAT_NUMBER) +$(F
 
 # flat_session,sign-off folder,mode,corner,output prefix[,configuration]
 flat_session = FLAT_SDC="$$($(FLAT_SDC_OF) $(or $(5),$(FLAT_CONFIG)) $(2) 2>/dev/null)" FLAT_MODE=$(2) FLAT_CORNER=$(3) \
-  FLAT_LANES=6 FLAT_SIGNOFF=$(1) FLAT_OUT=$(4) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(4).log 2>&1
+  FLAT_LANES=6 FLAT_TOP=$(TOP_CONFIG) FLAT_SIGNOFF=$(1) FLAT_OUT=$(4) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(4).log 2>&1
 
 # flat_modes,configuration: the configuration names every mode of
 # FLAT_MODES and no other, each with SDC files that exist
@@ -129,7 +129,7 @@ $(FLAT_DIR)/%.status: FORCE | flat-modes
 # flat_summary,folder,runs: the results of every run in one table,
 # then each run's status, result lines and report sections checked
 flat_summary = \
-	{ echo "flat timing of mfsr with 6 lanes, from $(FLAT_SIGNOFF)"; \
+	{ echo "flat timing of $(TOP_CONFIG) with 6 lanes, from $(FLAT_SIGNOFF)"; \
 	  echo "mode    cor  check  verd   flat ns     top ns    lane ns   >5ps  worst path"; \
 	  for run in $(2); do \
 	    cat $(1)/$$run.txt 2>/dev/null || echo "$${run%.*} $${run\#*.}  error  FAIL  no result"; \

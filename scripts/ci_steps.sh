@@ -40,11 +40,12 @@ step lane-count     make count-lane
 step floorplan      make check-floorplan-global
 
 # ------------------------------------------------------------------
-# Early sign-off of both levels
+# Early sign-off of every level
 # ------------------------------------------------------------------
 step lane-abstract      make abstract-lane
 step signoff-lane-early signoff_step signoff/mfsr_lane.toml build/ci/signoff_lane_early --early build/pnr/lane/2_place_global.def
 step top-synth          make synth-top
 step signoff-top-early  signoff_step signoff/mfsr.toml      build/ci/signoff_top_early  --early build/synth/mfsr/netlist.v -D lane_views=build/pnr/lane
+step signoff-compact-early signoff_step signoff/mfsr_compact.toml build/ci/signoff_compact_early --early build/synth/mfsr/netlist.v -D lane_views=build/pnr/lane
 
 finish_steps

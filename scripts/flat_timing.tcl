@@ -13,7 +13,10 @@ set signoff [file normalize $::env(FLAT_SIGNOFF)]
 set out     $::env(FLAT_OUT)
 set root    [file dirname [file dirname [file normalize [info script]]]]
 
-set top_run  $signoff/mfsr
+# The top's run is that of its configuration (mfsr or mfsr_compact),
+# whose cell is mfsr in either
+set top_config [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "mfsr"}]
+set top_run  $signoff/$top_config
 set lane_run $signoff/mfsr_lane
 
 file delete -force $out.txt $out.rpt
@@ -155,7 +158,7 @@ foreach path $libs {
 section "Constraints"
 set sources [lmap path [dict get $top sdc] { local_path $top $path }]
 if {$sources ne [lmap path $modesdc { file join $root $path }]} {
-  fail "the top's $mode run read [dict get $top sdc], signoff/mfsr.toml names $modesdc"
+  fail "the top's $mode run read [dict get $top sdc], signoff/$top_config.toml names $modesdc"
 }
 set inputs [dict get [json::json2dict [read_file $top_run/report.json]] inputs]
 foreach path $modesdc {

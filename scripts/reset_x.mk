@@ -7,9 +7,9 @@
 # line.
 PYTHON ?= python3
 
-RESET_X_TOP   ?= $(BUILD)/pnr/top/final/mfsr.v
+RESET_X_TOP   ?= $(TOP_DIR)/final/mfsr.v
 RESET_X_LANE  ?= $(BUILD)/pnr/lane/final/mfsr_lane.v
-RESET_X_OUT   ?= $(BUILD)/reset_x_gates
+RESET_X_OUT   ?= $(BUILD)/reset_x_gates$(if $(filter compact,$(TOP_LEVEL)),_compact)
 RESET_X_FAILS := $(BUILD)/reset_x_gates_fails
 
 .PHONY: reset-x-gates check-reset-x-gates-fails

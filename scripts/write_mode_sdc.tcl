@@ -3,7 +3,12 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow common settings.tcl]
-source [file join $flow_root flow [setting HANDOFF_LEVEL lane] config.tcl]
+# The compact top reads the top's settings with its own over them (TOP_SETTINGS)
+set handoff_level [setting HANDOFF_LEVEL lane]
+source [file join $flow_root flow [expr {$handoff_level eq "compact" ? "top" : $handoff_level}] config.tcl]
+if {$level ne $handoff_level} {
+  error "settings of level $level read for $handoff_level, TOP_SETTINGS not given"
+}
 
 set mode     [setting HANDOFF_MODE func]
 set database [setting HANDOFF_DB   $pnr_dir/$level/6_final.odb]
@@ -13,7 +18,7 @@ set out      [setting HANDOFF_OUT  $flow_root/build/handoff/$design]
 # Kit, database and parasitics
 set ::clock_tree_built 1
 read_kit
-if {$level eq "top"} {
+if {$level in {top compact}} {
   read_liberty [dict get $lane_views $corner]
 }
 read_db $database
