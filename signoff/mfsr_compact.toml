@@ -59,7 +59,6 @@ model = ["rtl/macros/fakeram7_128x64.v"]
 # scripts/bump_sources.py from the compact top's DEF.
 [power]
 # VDD: 50 bumps, 8 points each
-# VDD: 50 bumps, 8 points each
 sources.VDD = [
   ["M9", 11.080, 3.755], ["M9", 11.080, 5.755], ["M9", 11.080, 7.755], ["M9", 11.080, 9.755], ["M9", 11.080, 11.755], ["M9", 11.080, 13.755], ["M9", 11.080, 15.755], ["M9", 11.080, 17.755],
   ["M9", 61.080, 3.755], ["M9", 61.080, 5.755], ["M9", 61.080, 7.755], ["M9", 61.080, 9.755], ["M9", 61.080, 11.755], ["M9", 61.080, 13.755], ["M9", 61.080, 15.755], ["M9", 61.080, 17.755],
