@@ -23,6 +23,8 @@ whole_signoff() {
 step lane-layout       make final-lane
 step top-layout        make final-top
 step compact-layout    make final-top TOP_LEVEL=compact
+step release40         make check-release40
+step release40-fails   make check-release40-fails
 
 # ------------------------------------------------------------------
 # Sign-off, lane first
