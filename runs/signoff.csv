@@ -14,6 +14,21 @@ mfsr,setup_slack_ns,0.00151
 mfsr,synth_cells,23368
 mfsr,timed_endpoints,46553
 mfsr,wire_length_um,383792
+mfsr_compact,bench_cycles,41911
+mfsr_compact,bench_pixels_per_kcycle,496
+mfsr_compact,cell_area_um2,5414.18
+mfsr_compact,core_area_um2,119942
+mfsr_compact,die_area_um2,121534
+mfsr_compact,excepted_endpoints,2734
+mfsr_compact,exceptions,10
+mfsr_compact,hold_slack_ns,0.001095
+mfsr_compact,max_delays_ns,6.869
+mfsr_compact,period_ns,0.869
+mfsr_compact,power_mw,247.958
+mfsr_compact,setup_slack_ns,0.005288
+mfsr_compact,synth_cells,23368
+mfsr_compact,timed_endpoints,46553
+mfsr_compact,wire_length_um,358550
 mfsr_lane,bench_cycles,41911
 mfsr_lane,bench_pixels_per_kcycle,496
 mfsr_lane,cell_area_um2,4758.74
