@@ -818,3 +818,68 @@ copy delayed by one cycle, and seven credits the least that serves.
        its external delay, and 491 ps remain inside the block.
      - Section 15 gives both.
      - Top sign-off setup at SS on the ``scan_out`` paths
+
+7. Release 5.0 compact top
+==========================
+
+Release 5.0 adds the compact top ``mfsr_compact``, the same module
+``mfsr`` with the release 4.0 lane in an outline of at most 124,000 um2
+in the same 2:1 shape, built beside the release 4.0 top. Its plan was
+reviewed before the work and gave R61 to R63.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 33 33 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R61
+     - High
+     - A 2:1 die of at most 124,000 um2 is at most 249.0 um high. With
+       the release 4.0 margins and three rows, each over a channel of its
+       own, the stack is 256.3 um, and a separation of a few um between
+       two rows that share a channel already overruns the slot.
+     - Rows 1 and 2 are mirrored, so that rows 0 and 1 face one shared
+       channel and row 2 faces the channel between rows 1 and 2, with no
+       channel at the south edge: 493.02 x 246.51 um (121,535 um2) on the
+       row and site grid. The arrangement with only the middle row
+       mirrored (497.34 x 248.67 um) was laid out first and left, since
+       its clock tree reached the south row's gates through the strips
+       and put the mean register arrival 60 ps later at SS.
+     - Records compact_01 and compact_02, the shared channel's use at
+       global route, the floorplan check's channel widths, the
+       ``die_area_um2`` goal of the compact sign-off
+   * - R62
+     - Medium
+     - The outline fixes the strips at about 33 to 36 um. The release 4.0
+       spare grid puts strip groups at a quarter and three quarters of
+       each strip, and a group needs 10 um of row east of its site, so
+       the outer column finds no strip row and its groups fall into
+       channel rows or are not placed at all.
+     - The compact top's strip groups stand in one column of eight in
+       each strip, and the floorplan check takes the columns and rows
+       from the same settings. Register block groups whose sites fall in
+       the same rows are moved north past each other, as the check
+       expects. The release 4.0 top keeps its grid and DEF.
+     - The floorplan check on the compact top, with a strip group moved
+       12 um and a register block group moved 10 um refused; the release
+       4.0 top's DEF equal to that of release 4.0 (``make
+       check-release40`` in ``make signoff``)
+   * - R63
+     - Medium
+     - The compact top keeps the cell name ``mfsr``, so both tops'
+       netlists, DEFs, abstracts, Liberty views and GDS name one cell
+       with two outlines. A hand-off folder named by the cell would be
+       overwritten, and a library holding both resolves ``mfsr`` to one
+       of two abstracts.
+     - The hand-off folder is named by the level (``mfsr_compact``) and
+       its files by the cell. The hand-off check compares every view's
+       cell name with the module and every physical view's outline with
+       the level's die. The integration notes say that the two macros
+       must never share one library.
+     - ``make handoff`` and its check on all three levels, and the
+       compact folder with the release 4.0 abstract in it refused on the
+       outline

@@ -23,12 +23,20 @@ gathered in section 11 with the runs that made them.
 1. Hand-off folder
 ==================
 
-``make handoff`` writes one folder a level, ``build/handoff/mfsr`` and
-``build/handoff/mfsr_lane``, from the routed database that the level's
-sign-off run judged. The SoC needs only the top's folder, because the top's
-GDS holds the lanes and its views time them. The lane's folder serves a
-check of the lane on its own. The files of a level are listed below, with
-``D`` standing for the level's name.
+``make handoff`` writes one folder a level, ``build/handoff/mfsr``,
+``build/handoff/mfsr_compact`` and ``build/handoff/mfsr_lane``, from the
+routed database that the level's sign-off run judged. The SoC needs only
+the folder of the top it places, because the top's GDS holds the lanes
+and its views time them. The lane's folder serves a check of the lane on
+its own. The files of a level are listed below, with ``D`` standing for
+the cell's name: ``mfsr`` in both top folders and ``mfsr_lane`` in the
+lane's.
+
+The compact top (section 2.6) keeps the cell name ``mfsr`` in every view,
+because it is the same module. The two ``mfsr`` macros differ in outline,
+pins and bump points, so they must never share one library or one
+search path: a library that holds both resolves ``mfsr`` to one of two
+abstracts, and the GDS merge to one of two layouts.
 
 ======================================  ==========================================  ==========================
 File                                    Content                                     Source
@@ -67,7 +75,8 @@ empty cells in the GDS and the SoC's GDS merge must supply them.
 empty and names the right design, corner or mode (the GDS top cell, the
 LEF macro, the Liberty library and its corner's voltage and temperature,
 the netlist module, the SPEF and DEF design, and the clocks and periods of
-each SDC). It also checks that the GDS and DEF are those that the level's
+each SDC), and that the outline of the GDS, the LEF and the DEF is the
+die of the folder's level, so that a view of the other top is refused. It also checks that the GDS and DEF are those that the level's
 sign-off run judged, and that the top's run read the handed-off lane
 views. The check's output is kept in ``build/handoff/check.txt``.
 
@@ -221,6 +230,47 @@ VSS    50     56.08 um to 506.08 um, every 50    41.83, 91.83, 141.83, 191.83 an
 the top's sign-off configuration. A coarser pitch, fewer bumps or bumps
 off these straps must be checked again, because the top's drop was
 computed with these points only (section 11.4).
+
+2.6 Compact top
+---------------
+
+Release 5.0 adds the compact top ``mfsr_compact``, for an SoC slot of at
+most 124,000 um2. It is the same module ``mfsr`` with the same ports,
+function, clocks, modes, port delays and release 4.0 lane, in its own
+outline, pin places and bump points. Rows 1 and 2 of lanes are mirrored
+about their horizontal axis, so that rows 0 and 1 face one shared
+channel and row 2 faces the channel between rows 1 and 2, and no
+channel lies along the south edge. Its physical data are listed below
+beside those of the release 4.0 top, and the rest of section 2 holds
+for both.
+
+=============================  ==================================  ==================================
+Figure                         ``mfsr`` (release 4.0)              ``mfsr_compact``
+=============================  ==================================  ==================================
+Outline                        517.32 x 258.66 um, 133,810 um2     493.02 x 246.51 um, 121,535 um2
+Lane rows (from the north),    184.140 R0, 98.700 R0, 13.260 R0    171.960 R0, 86.520 MX, 1.080 MX
+y of the lower edge, mirror
+Lane columns, x                46.656 and 264.624 um               34.560 and 252.528 um
+West and east strips           45.576 and 45.606 um                33.480 and 33.402 um
+``s_axis_*`` (264), west, M4   y = 73.06 to 118.20 um              y = 114.05 to 171.17 um
+``m_axis_*`` (134), east, M4   y = 28.61 to 173.78 um              y = 0.77 to 168.00 um
+``ahb_*``, ``irq``,            x = 1.15 to 21.62 um                x = 1.15 to 21.60 um
+``fabric_*`` (97), north, M5
+``merge_*`` (2), north, M5     x = 256.70 and 260.64 um            x = 244.51 and 244.61 um
+``scan_*`` (114), south, M5    x = 46.66 to 470.52 um              x = 34.66 to 458.50 um
+M9 straps, supply pins         y = 1.071 to 257.589 um             y = 1.071 to 245.439 um
+VDD bumps                      50: x = 11.08 to 461.08 um, rows    50: x = 11.08 to 461.08 um, rows
+                               16.83 to 216.83 um                  10.755 to 210.755 um
+VSS bumps                      50: x = 56.08 to 506.08 um, rows    45: x = 56.08 to 456.08 um, rows
+                               41.83 to 241.83 um                  35.755 to 235.755 um
+=============================  ==================================  ==================================
+
+Bumps stand every 50 um on each rail, with the rows of the two rails
+alternating every 25 um and centred on the die, as in section 2.5. The
+compact top's exact pin places are those of its LEF and of
+``flow/compact/pin_places.tcl``, and its bump points those of
+``signoff/mfsr_compact.toml``. The SoC's bump map must match the
+points of the top it places.
 
 3. Clocks
 =========
@@ -1096,3 +1146,29 @@ delay, so the SoC's read engine must meet that delay as specified, with
 no margin taken from it. The power of section 11.3 is that of release
 4.0, and the other measured figures of section 11 are those of
 release 3.0.
+
+12.7 Release 5.0
+----------------
+
+Release 5.0 adds the compact top ``mfsr_compact`` (section 2.6) beside
+the release 4.0 top, which is unchanged: its DEF is that of release run
+release_06, which ``make check-release40`` shows in every ``make
+signoff``. The compact top is laid out by the same scripts with settings
+of its own, from the same netlist, with the release 4.0 lane, and is
+signed off at 869 ps in the ``func``, ``shift`` and ``capture`` modes (sign-off run
+signoff_compact_03, on layout run compact_route_06). Its
+ports, protocol, register map, port delays, clocks and modes are those of
+release 4.0, so sections 3 to 8 hold for it unchanged, apart from the
+figures below.
+
+* The input stream's pins keep 5.3 ps of setup at SS and 1.1 ps of hold
+  at FF against the 619 ps input delay, so the SoC's read engine must
+  meet that delay exactly as specified.
+* The mean arrival of ``merge_clk`` at the top's registers at SS is
+  435.7 ps, as in release 4.0 (435.9 ps).
+* The workload power is 247.96 mW (247.82 mW in release 4.0), and the
+  static drop is 1.43% on VSS and 1.29% on VDD against the top's 2.25%
+  share, with the supply fed at the 95 bumps of section 2.6.
+* The scan chains, their ports and their lengths are those of release
+  4.0. The mirrored rows' lane scan pins face north, and their wiring
+  from the south edge crosses the lanes on M6 and M7.
