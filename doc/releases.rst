@@ -7,7 +7,7 @@
 Windsock-MFSR releases
 ======================
 
-Windsock-MFSR has been released five times. Release 1.0 was the first
+Windsock-MFSR has been released seven times. Release 1.0 was the first
 implementation of both levels, release 1.1 added the ERROR response to
 unmapped register addresses as an ECO on the routed release 1.0 top,
 release 2.0 implemented both levels again with that response in the RTL,
@@ -15,7 +15,8 @@ release 2.1 added the ERROR response to writes to read-only registers as
 a metal-only ECO with spare cells on the routed release 2.0 top, and
 release 3.0 implemented both levels again with a clock gate for each
 SRAM, to lower the workload power, and the release 2.1 response in the
-RTL.
+RTL, release 4.0 is the 1.15 GHz speed grade of release 3.0, and release
+5.0 adds the compact top ``mfsr_compact`` beside the release 4.0 top.
 Each release is rebuilt from a clean checkout of its tagged commit, and
 each was judged by a release run from such a checkout.
 
@@ -43,6 +44,9 @@ Release  Tag     Commit       Change
 4.0      v4.0    ``80f5f84``  the 1.15 GHz speed grade (869 ps): input pin
                               registers behind a two-beat buffer, registered
                               gate enables, SLVT clock trees
+5.0      v5.0    ``b1a7909``  the compact top ``mfsr_compact`` (493.02 x
+                              246.51 um, 121,535 um2) beside the unchanged
+                              release 4.0 top and lane
 =======  ======  ===========  =================================================
 
 2. Release 1.0
@@ -473,3 +477,66 @@ Step                                        Verdict
                                             1,000 cycles
 ``make handoff``                            HANDOFF CHECK PASS at both levels
 ==========================================  ===================================
+
+8. Release 5.0
+==============
+
+8.1 Design and build
+--------------------
+
+Release 5.0 adds the compact top ``mfsr_compact`` for an SoC slot of at
+most 124,000 um2 in the same 2:1 shape (Windsock-MFSR architecture,
+section 16). It is the release 4.0 netlist of module ``mfsr`` with the
+release 4.0 lane, its views unchanged, laid out by the top's scripts with
+settings of its own (``flow/compact/config.tcl``): an outline of 493.02 x
+246.51 um, rows 1 and 2 of lanes mirrored so that rows 0 and 1 share one
+12 um channel and row 2 faces the channel above it, strips of 33.48 and
+33.40 um with one column of eight spare groups each, frozen pin places
+and its own bump points. The RTL, ports, clocks, modes, port budgets and
+testbench are those of release 4.0, and the release 4.0 lane and top keep
+their layouts byte for byte. The record of the release 4.0 top's use of
+its area (record ``compact_01``) derived the outline, and the layout
+trials and sign-off are in record ``compact_02``. The plan's review gave
+R61 to R63 (Windsock-MFSR design review, section 7).
+
+Release 5.0 is built by commit ``b1a7909`` (tag ``v5.0``) with ``make
+signoff``, ``make regress`` and ``make handoff`` from a clean checkout of
+that commit. The commits after ``b1a7909`` change only documents and run
+records.
+
+8.2 Sign-off figures
+--------------------
+
+The compact top's figures come from sign-off run ``signoff_compact_03``
+on layout run ``compact_route_06``, and the release 4.0 top's from
+``signoff_top_47`` on ``top_route_48``. The lane is the release 4.0 lane
+(``signoff_lane_30``). Every other target of the top holds at the compact
+top as the README lists it.
+
+=================================  ====================  ===============  ===============
+Figure                             Goal or limit         Top 4.0          Compact 5.0
+=================================  ====================  ===============  ===============
+Die area                           124,000 um2 (5.0)     133,810.0 um2    121,534.4 um2
+Outline                            2:1                   517.32 x 258.66  493.02 x 246.51
+Setup at SS                        slack >= 0            +1.5 ps          +5.3 ps
+Hold at FF, every mode             slack >= 0            +1.3 ps          +1.1 ps
+Mean register arrival at SS        none                  436 ps           436 ps
+Workload power (estimate)          285.0 mW              247.8 mW         247.96 mW
+Static IR drop                     2.25%                 1.31%            1.43%
+SLVT share of instances            <= 25%                16.60%           16.57%
+Routed standard cells              none                  39,427           38,739
+Spare cells                        about 1%              400 (1.01%)      400 (1.03%)
+Wire length                        none                  383,792 um       358,550 um
+=================================  ====================  ===============  ===============
+
+8.3 Release run
+---------------
+
+The release run (record ``release_07``) ran ``make signoff
+SIGNOFF_ARGS=--release``, ``make regress`` and ``make handoff`` from a
+clean checkout of ``b1a7909`` placed beside the locked files, so that the
+lock check ran at all three levels. All three levels gave SIGNOFF PASS
+with ``--release``, the lane's and the release 4.0 top's DEF came out
+equal, byte for byte, to those of release 4.0, and the regression gave
+REGRESS PASS (16,848,041 cycles for a whole frame, 492 pixels per 1,000
+cycles). The record lists the verdict of every own check.
