@@ -532,11 +532,23 @@ Wire length                        none                  383,792 um       358,55
 8.3 Release run
 ---------------
 
-The release run (record ``release_07``) ran ``make signoff
-SIGNOFF_ARGS=--release``, ``make regress`` and ``make handoff`` from a
-clean checkout of ``b1a7909`` placed beside the locked files, so that the
-lock check ran at all three levels. All three levels gave SIGNOFF PASS
-with ``--release``, the lane's and the release 4.0 top's DEF came out
-equal, byte for byte, to those of release 4.0, and the regression gave
-REGRESS PASS (16,848,041 cycles for a whole frame, 492 pixels per 1,000
-cycles). The record lists the verdict of every own check.
+The release run (record ``release_07``) ran the steps below from a clean
+checkout of ``b1a7909`` placed beside the locked files, so that the lock
+check ran at all three levels. The lane's and the release 4.0 top's DEF
+came out equal, byte for byte, to those of release 4.0, and the compact
+top's to that of layout run ``compact_route_06``.
+
+==========================================  ===================================
+Step                                        Verdict
+==========================================  ===================================
+``make signoff SIGNOFF_ARGS=--release``     SIGNOFF PASS for all three levels
+                                            in all three modes, the lock and
+                                            record checks included, and all
+                                            29 steps with every own check
+                                            on both tops
+``make regress``                            REGRESS PASS, 16,848,041 cycles
+                                            for a whole frame, 492 pixels per
+                                            1,000 cycles
+``make handoff``                            HANDOFF CHECK PASS at all three
+                                            levels
+==========================================  ===================================

@@ -18,8 +18,8 @@ beside the first, and the third after them::
    make regress
    make handoff
 
-The sign-off run started at 02:05, and the regression ran beside it for
-its first six minutes, with the project's
+The sign-off run took 225 minutes, from 02:05 to 05:51, and the
+regression ran beside it for its first six minutes, with the project's
 CI in another clone of the same commit beside it from 02:16.
 ``make signoff`` rebuilt all three levels from synthesis. Its first own
 check, ``make check-release40``, found the lane's final DEF and the
@@ -41,8 +41,9 @@ tagged ``v5.0``.
 The results of every step of ``make signoff`` are listed below. ``make
 regress`` gave REGRESS PASS: 16,848,041 cycles for a whole frame against
 the bound of 17,500,000, 492 pixels per 1,000 cycles, 8,294,400 pixels
-checked with no miss. The later steps of ``make signoff`` and ``make
-handoff`` had not ended when this record was written.
+checked with no miss. ``make handoff`` on its own, after ``make
+signoff``, gave HANDOFF CHECK PASS for ``mfsr_lane``, ``mfsr`` and
+``mfsr_compact``. CI in the other clone gave 16 passed, 0 failed.
 
 ============================================  ======================================
 Step                                          Result
@@ -61,23 +62,25 @@ Scan shift, compact top                       SCAN CHECK PASS, 497 to 992, 25 s
 Scan check's faults                           every fault refused, 9 s
 Flat timing, 4.0 top, 3 modes, SS, FF         pass, +1.5 ps setup, +1.3 ps hold,
                                               1,540 s
-Flat timing, compact top                      not ended when this record was written
-Flat timing's faults                          not ended when this record was written
-Four-state reset, RTL                         not ended when this record was written
-Four-state reset, 4.0 top netlists            not ended when this record was written
-Four-state reset, compact netlists            not ended when this record was written
-Gate-level reset check's fault                not ended when this record was written
-Routed counts, lane                           not ended when this record was written
-Routed counts, 4.0 top                        not ended when this record was written
-Routed counts, compact top                    not ended when this record was written
-Count check's faults                          not ended when this record was written
-Floorplan check, lane and 4.0 top             not ended when this record was written
-Floorplan check, compact top                  not ended when this record was written
-SRAM clock slew, every pin                    not ended when this record was written
-SRAM clock slew check's faults                not ended when this record was written
-Hand-off of the three levels                  not ended when this record was written
-Hand-off check's faults                       not ended when this record was written
-``make signoff`` in all                       not ended when this record was written
+Flat timing, compact top                      pass, +5.3 ps setup, +1.1 ps hold,
+                                              1,666 s
+Flat timing's faults                          every fault refused, 436 s
+Four-state reset, RTL                         RESET X PASS, 0 s
+Four-state reset, 4.0 top netlists            RESET X GATES PASS, 4 s
+Four-state reset, compact netlists            RESET X GATES PASS, 3 s
+Gate-level reset check's fault                refused, 4 s
+Routed counts, lane                           PASS, 32,184 cells, SLVT 7.26%, 3 s
+Routed counts, 4.0 top                        PASS, 39,427 cells, SLVT 16.60%, 14 s
+Routed counts, compact top                    PASS, 38,739 cells, SLVT 16.57%, 10 s
+Count check's faults                          refused, 0 s
+Floorplan check, lane and 4.0 top             PASS, faults refused, 57 s
+Floorplan check, compact top                  PASS, 25 of 25 groups, faults refused,
+                                              47 s
+SRAM clock slew, every pin                    PASS, 55.0 ps worst at SS, 282 s
+SRAM clock slew check's faults                every fault refused, 148 s
+Hand-off of the three levels                  HANDOFF CHECK PASS at all three, 73 s
+Hand-off check's faults                       every fault refused, 21 s
+``make signoff`` in all                       29 passed, 0 failed
 ============================================  ======================================
 
 The last lines of the three sign-offs were::
