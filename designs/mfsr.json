@@ -70,13 +70,13 @@
       "+test=edges +seed=1",
       "+test=ahb_error",
       "+test=bands +seed=1",
-      "+test=bands +seed=2",
       "+test=order",
       "+test=disable",
       "+test=stall",
       "+test=resets",
       "+test=reset_min",
       "+test=errors",
+      "+test=errors +period_ns=5.0",
       "+test=tile_edges +seed=1"
     ]
   },

@@ -1090,6 +1090,33 @@ module mfsr_tb;
     poll_reg(REG_IRQ_STATUS, 32'h40);
     if (irq !== 1'b1)
       miss("irq low with an error enabled");
+
+    // irq is held low while STATUS.APPLIED is 0, from the edge after the
+    // data phase of a write, so a cleared enable or status bit never
+    // leaves it high
+    for (int step = 0; step < 4; step++) begin
+      case (step)
+        0:       ahb.write(REG_IRQ_ENABLE, 32'h40);
+        1:       ahb.write(REG_IRQ_ENABLE, 32'h00);
+        2:       ahb.write(REG_LANE_EN, 32'h1f);
+        default: ahb.write(REG_IRQ_STATUS, 32'h40);
+      endcase
+      for (int cycle = 1; cycle <= (step[0] ? 40 : 1); cycle++) begin
+        @(posedge fabric_clk);
+        @(negedge fabric_clk);
+        if (irq !== 1'b0)
+          miss($sformatf("irq high %0d fabric cycles after write %0d", cycle, step));
+      end
+      if (step < 3) begin
+        ahb.write(REG_IRQ_ENABLE, 32'h40);
+        wait_applied();
+        repeat (10)
+          @(posedge fabric_clk);
+        if (irq !== 1'b1)
+          miss("irq low with an error enabled");
+      end
+    end
+
     ahb.write(REG_ERROR, 32'h0);
     ahb.write(REG_ERROR, 32'(~ERROR_DEST));
     check_errors(ERROR_DEST);

@@ -15,7 +15,7 @@ mkdir -p "$build"
 
 runs=("+test=workload" "+test=edges +seed=1" "+test=edges +seed=2" "+test=bands +seed=1"
       "+test=bands +seed=2" "+test=order" "+test=disable" "+test=stall" "+test=resets"
-      "+test=reset_min" "+test=errors" "+test=tile_edges +seed=1" "+test=tile_edges +seed=2"
+      "+test=reset_min" "+test=errors" "+test=errors +period_ns=5.0" "+test=tile_edges +seed=1" "+test=tile_edges +seed=2"
       "+test=ahb_error")
 if [ $# -gt 0 ]; then
   runs=("$@")

@@ -89,11 +89,18 @@ module mfsr_merge_status (
     end
   end
 
+  // The level is taken from the next state, so that it leaves this
+  // domain at the same edge as the acknowledge of the image that
+  // changed it, and the fabric never sees a level from before that image.
+  logic [6:0] irq_enable_next;
+
+  assign irq_enable_next = apply ? image_irq_enable : irq_enable;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       irq_level <= 1'b0;
     end else begin
-      irq_level <= image_valid & |(irq_status & irq_enable);
+      irq_level <= (image_valid | apply) & |(irq_next & irq_enable_next);
     end
   end
 

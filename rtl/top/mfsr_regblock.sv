@@ -269,6 +269,9 @@ module mfsr_regblock (
   // ---------------------------------------------------------------
   // Levels into the fabric domain
   // ---------------------------------------------------------------
+  // irq is held low until the transfer that carries a write has
+  // completed, because the level still in the synchronizer belongs to
+  // the image from before the write.
   mfsr_sync #(.WIDTH(2)) u_level_sync (
     .clk (fabric_clk),
     .d   ({irq_level, merge_applied}),
@@ -279,7 +282,7 @@ module mfsr_regblock (
     if (!fabric_reset_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= irq_level_sync;
+      irq <= irq_level_sync & applied;
     end
   end
 
