@@ -432,10 +432,13 @@ sections 7 and 12). The power-on sequence is as follows.
 A merge reset alone clears the lanes, the distributor, the normalizer and
 the flags and counters, and loses the units in progress. A fabric reset
 alone returns the registers to their reset values and lets units in
-progress finish, and only the next headers wait for the new image. Either
-reset abandons a register transfer in flight, which is sent again after
-the release. ``scan_en`` and ``scan_mode`` must be 0 in functional
-operation, because ``scan_mode`` bypasses the reset synchronizers.
+progress finish. The first image after it holds the reset values, so every
+header that waits for it is dropped with ``ERROR.DISABLED``, and the sender
+sends those units again after the set-up of section 6.2 (Windsock-MFSR
+interface, section 5). Either reset abandons a register transfer in
+flight, which is sent again after the release. ``scan_en`` and
+``scan_mode`` must be 0 in functional operation, because ``scan_mode``
+bypasses the reset synchronizers.
 
 6. Register programming
 =======================

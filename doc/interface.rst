@@ -10,10 +10,11 @@ Windsock-MFSR interface
 The merger ``mfsr`` takes a 256-bit AXI4-Stream of headers, tile records and
 samples on ``merge_clk``, and returns 36-bit RGB pixels on a 128-bit
 AXI4-Stream on the same clock. Its registers are an AHB-Lite slave on
-``fabric_clk``. Inside, six merge lanes (``mfsr_lane``) each take one word a
-cycle from the distributor and return one pixel record every 12 cycles to
-the normalizer. Formats, arithmetic and the stream order are fixed in the
-Windsock-MFSR specification, sections 2 to 4, and are not repeated here.
+``fabric_clk``. Inside, six merge lanes (``mfsr_lane``) each take the four
+words of a beat in five cycles from the distributor and return one pixel
+record every 12 cycles to the normalizer. Formats, arithmetic and the
+stream order are fixed in the Windsock-MFSR specification, sections 2 to
+4, and are not repeated here.
 
 1. Top ports
 ============
@@ -40,6 +41,10 @@ Port                   Dir    Width   Use
                                       domain, 55 fabric domain)
 ``scan_out``           out    56      chain outputs, same numbering
 =====================  =====  ======  ==========================================
+
+The function holds at any ``merge_clk`` period from 869 ps and any
+``fabric_clk`` period from 2.5 ns. Figures given in ``fabric_clk`` cycles
+are those at 869 ps and 2.5 ns.
 
 1.2 Input stream
 ----------------
@@ -69,14 +74,14 @@ word 0 as a header, and its other words are ignored by the lane.
 ``s_axis_tready`` is driven from a flip-flop whose next value does not
 depend on ``s_axis_tvalid``, and every transferred beat passes through a
 two-beat input buffer. The port takes at most two beats in any three
-cycles. A beat
-that cannot be delivered or dropped at once waits at the head of the
-buffer, such as a header before the register image is applied or a beat
-for a lane whose beat buffer is full. While it waits, the port can take
-one more beat, and ``s_axis_tready`` is 0 from the cycle after that beat
-transfers until the waiting beat moves on. While one beat waits and no
-beat is offered, ``s_axis_tready`` is 1 in every other cycle. Each beat
-reaches its lane one cycle later than in release 3.0.
+cycles. A beat that cannot be delivered or dropped at once waits at the
+head of the buffer, such as a header for lanes 0 to 5 before the register
+image is applied or a beat for a lane whose beat buffer is full. While it
+waits, the port can take one more beat, and ``s_axis_tready`` is 0 from
+the cycle after that beat transfers until the waiting beat moves on. While
+one beat waits and no beat is offered, ``s_axis_tready`` is 1 in every
+other cycle. Each beat reaches its lane one cycle later than in release
+3.0.
 
 1.3 Output stream
 -----------------
@@ -136,7 +141,8 @@ value of a read-write register. A read of a listed register, and a write
 to a writable one, has zero wait states and an OKAY response. A transfer to
 an unlisted address, and a write to a read-only register, gets an ERROR
 response (section 3.2). ``irq`` is 1 while some bit is 1 in both
-``IRQ_STATUS`` and ``IRQ_ENABLE``, and is 0 during ``fabric_rst_n``.
+``IRQ_STATUS`` and ``IRQ_ENABLE``, and is 0 in every cycle that follows one
+in which ``STATUS.APPLIED`` is 0.
 
 2. Lane ports
 =============
@@ -201,10 +207,15 @@ Offset      Register           Bits   Field             Access  After reset     
 0x008       ``CFA``            1:0    ``PATTERN``       RW      0               CFA pattern (specification 2.2)
 0x00C       ``STATUS``         0      ``APPLIED``       RO      0               every write carried by a
                                                                                 completed transfer
-0x00C       ``STATUS``         1      ``MERGE_READY``   RO      0               merge domain out of reset and
+0x00C       ``STATUS``         1      ``MERGE_READY``   RO      not reset       merge domain out of reset and
                                                                                 an image applied since
+                                                                                ``merge_rst_n`` (0 after it)
 0x00C       ``STATUS``         13:8   ``BUSY``          RO      0               bit ``k`` is 1 while lane ``k``
-                                                                                is not idle (snapshot)
+                                                                                is not idle (snapshot). A
+                                                                                snapshot taken up to the ninth
+                                                                                ``merge_clk`` edge after
+                                                                                ``merge_rst_n`` rises shows
+                                                                                every lane busy
 0x010       ``IRQ_STATUS``     5:0    ``DONE``          W1C     0 (snapshot)    bit ``k`` set with each count of
                                                                                 ``DONE_COUNT_k``
 0x010       ``IRQ_STATUS``     6      ``ERROR``         W1C     0 (snapshot)    set whenever an error flag is
@@ -226,7 +237,9 @@ is cleared only by a write of 1 or by ``merge_rst_n``.
 Bit    Flag                Set when
 =====  ==================  ==================================================
 0      ``DEST``            a beat with ``s_axis_tdest`` above 5 is dropped
-1      ``DISABLED``        a beat for a lane that is not enabled is dropped
+1      ``DISABLED``        a beat for one of lanes 0 to 5 that is not enabled
+                           is dropped, so a beat with ``s_axis_tdest`` above
+                           5 sets ``DEST`` instead
 2      ``KIND``            a beat with ``s_axis_tuser`` 3 is dropped
 3      ``ORDER``           a lane drops a misordered beat
 4      ``HEADER``          a lane drops an illegal header
@@ -251,7 +264,8 @@ of every flag, counter and lane status. The shadow registers change
 together in one merge cycle. A read of a snapshot register returns the
 snapshot of the last completed transfer, so a cleared bit reads 1, and a
 counter its older value, until the transfer that carried the clear or
-followed the event has completed.
+followed the event has completed. A read of a snapshot register shows
+merge-domain state at most 32 fabric cycles old.
 
 A write to ``LANE_EN``, ``CFA``, ``IRQ_STATUS``, ``IRQ_ENABLE`` or
 ``ERROR`` clears ``STATUS.APPLIED``, whatever its data, until a transfer
@@ -261,10 +275,12 @@ unlisted address leaves ``STATUS.APPLIED`` as it is.
 A lane takes ``LANE_EN`` from the shadow only while it is idle, and
 ``cfg_cfa`` with each header. A lane disabled during a unit therefore
 finishes the unit and keeps accepting its beats, and the clock gate of a
-disabled, idle lane closes. A header waits at the head of the input
-buffer until the merge domain has applied an image since the last reset of
-either domain. The port takes one more beat behind it and then holds
-``s_axis_tready`` at 0 (section 1.2).
+disabled, idle lane closes. A header for lanes 0 to 5 waits at the head
+of the input buffer until the merge domain has applied an image since the
+last reset of either domain, and is then judged on that image (section 5).
+A header with ``s_axis_tdest`` above 5 is dropped at once with
+``ERROR.DEST``. The port takes one more beat behind a waiting header and
+then holds ``s_axis_tready`` at 0 (section 1.2).
 
 3.2 ERROR responses
 -------------------
@@ -327,12 +343,14 @@ listed below.
 Port group          During ``merge_rst_n``                During ``fabric_rst_n``
 ==================  ====================================  ====================================
 ``s_axis_*``        ``s_axis_tready`` 0, nothing          beats of units in progress accepted,
-                    accepted                              headers held
-``m_axis_*``        ``m_axis_tvalid`` 0                   units in progress continue
+                    accepted                              headers held and then dropped
+                                                          (section 5)
+``m_axis_*``        ``m_axis_tvalid`` 0 from the first    units in progress continue
+                    ``merge_clk`` edge
 ``ahb_*``           served, snapshot registers hold the   ``ahb_hreadyout`` 1, ``ahb_hresp`` 0
                     last snapshot                         from the first ``fabric_clk`` edge,
                                                           transfers ignored
-``irq``             0 once the cleared flags reach it     0
+``irq``             0 once the cleared flags reach it     0 from the first ``fabric_clk`` edge
 Transfer in flight  abandoned, image sent again after     abandoned, image sent again after
                     the release                           the release
 Merge domain        lanes, distributor, normalizer,       shadows kept until the new image
@@ -342,7 +360,9 @@ Fabric domain       unchanged                             registers to their res
 
 ``merge_rst_n`` is asserted at once, and ``s_axis_tready`` and the input
 buffer clear at the first ``merge_clk`` edge after it. A beat that
-transfers at that edge is discarded with the rest of the input buffer.
+transfers at that edge is discarded with the rest of the input buffer. A
+beat offered on ``m_axis`` in the cycle of the assertion can still
+transfer at that edge.
 
 5. Requests that meet
 =====================
@@ -393,7 +413,8 @@ fixed as listed below, or the order is stated to be free.
      - Dropped by the lane, ``ERROR.ORDER`` set. The lane goes on waiting
        for the beat that it expects.
    * - A header for a lane whose unit still expects input beats
-     - Dropped by the lane, ``ERROR.ORDER`` set.
+     - Dropped by the lane, with ``ERROR.ORDER`` only, whatever the
+       header's fields.
    * - A header for a lane that has taken every input beat of its unit
      - Held with the input until the lane has issued the unit's last
        window row, then starts the next unit.
@@ -401,16 +422,26 @@ fixed as listed below, or the order is stated to be free.
      - Dropped, ``ERROR.DISABLED`` set, because headers are judged on the
        shadow enable.
    * - ``s_axis_tlast`` on the wrong beat or missing
-     - ``ERROR.FRAMING`` set, and the beat is used as it is.
-   * - A header after either reset, before the merge domain has applied an
-       image since that reset
+     - ``ERROR.FRAMING`` set, and the beat is used as it is. Only beats
+       that a lane takes are judged, and a dropped beat never sets
+       ``ERROR.FRAMING``.
+   * - A header for lanes 0 to 5 after either reset, before the merge
+       domain has applied an image since that reset
      - Held at the head of the input buffer until the image is applied,
-       then delivered. One more beat can transfer behind it, and
-       ``s_axis_tready`` is then 0 until the header is delivered.
+       and then judged on it. After ``merge_rst_n`` alone a header for an
+       enabled lane is delivered. After ``fabric_rst_n`` alone the image
+       holds the reset values (``LANE_EN`` 0), so the header is dropped
+       with ``ERROR.DISABLED``. One more beat can transfer behind it, and
+       ``s_axis_tready`` is then 0 until the header moves on.
    * - ``fabric_rst_n`` while units are in progress
      - The units finish with the settings that they started with, and
-       their beats are accepted. Only the next headers wait for the new
-       image.
+       their beats are accepted. A header that transferred before the
+       reset and still waits behind its lane's unit when the reset
+       reaches the merge domain then waits for the image, and is dropped
+       as in the row above. The record and sample beats of its unit are
+       dropped with ``ERROR.DISABLED`` or ``ERROR.ORDER``. The sender
+       sends such units again after the set-up of the Windsock-MFSR
+       integration notes, section 6.2.
    * - ``merge_rst_n`` while units are in progress
      - The units are lost, and the downstream sees no ``m_axis_tlast`` for
        them. Beats in the input buffer and the beat buffers are lost.
@@ -423,8 +454,12 @@ fixed as listed below, or the order is stated to be free.
        lost.
    * - An AHB address phase at the first edge at which the fabric domain is
        out of reset (the third after ``fabric_rst_n`` rises)
-     - Served. A read returns the value after reset. A write is stored,
-       and the first transfer after the reset carries it.
+     - Served. A read returns the value after reset of section 3, so
+       ``STATUS.MERGE_READY`` shows the merge domain as it stands. A write
+       is stored. With the merge domain out of reset, the first transfer
+       takes the register image, with the reset values, at that same edge,
+       so the second transfer carries the write and ``STATUS.APPLIED``
+       stays 0 until it has completed.
    * - An address phase presented in the first cycle of an ERROR
        response
      - Not taken, because ``ahb_hready`` is 0. The master may hold it or

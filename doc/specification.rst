@@ -166,7 +166,9 @@ Bits       Field       Meaning
 =========  ==========  =====================================================
 
 A header whose ``x0`` is not a multiple of 32, or whose ``n`` breaks its
-rule, sets ERROR.HEADER and is dropped. The lane then stays idle.
+rule, sets ERROR.HEADER and is dropped. The lane then stays idle. Every
+``y0``, and every ``x0`` that is a multiple of 32, that the fields hold is
+legal, and a unit past the frame edge is merged like any other.
 
 3.3 Tile record
 ---------------
@@ -216,10 +218,12 @@ A tile row is ten record beats, frame by frame, each frame's records for tile
 columns ``x0 / 32 - 1`` to ``x0 / 32 + 8`` in order (record ``10 f + k + 1``
 of the tile row holds tile column ``x0 / 32 + k``).
 
-1. The headers of all enabled lanes.
+1. One header for each lane that takes a unit, which may be any of the
+   enabled lanes.
 2. For each lane, the records of tile rows ``T0`` and ``T0 + 1``.
-3. The input rows ``y0 - 3`` to ``y0 + n + 2`` in order. For each row, the 64
-   beats of lane 0 (frames 0 to 3, 16 beats each), then lane 1, and so on.
+3. The input rows ``y0 - 3`` to ``y0 + n + 2`` in order. Each row holds the
+   64 beats (frames 0 to 3, 16 beats each) of each of those lanes, in
+   ascending lane order.
 4. Tile row ``t + 1``, for ``T0 + 2 <= t + 1 <= T1``, of a lane directly after
    that lane's input row ``max(32 t, y0 - 3)``.
 
@@ -346,8 +350,7 @@ equal to ``k`` that ``m_axis`` transfers. ``STALL_COUNT_k`` counts the merge
 cycles in which ``m_axis_tvalid`` is high, ``m_axis_tready`` is low and
 ``m_axis_tdest`` is ``k``. Both are 32 bits and wrap. ``IRQ_STATUS`` bit
 ``k`` is set with each count of ``DONE_COUNT_k``, and bit 6 is set whenever
-an error flag is set. ``irq`` is high while any bit of ``IRQ_STATUS`` and
-``IRQ_ENABLE`` is set in both.
+an error flag is set.
 
 6.1 Transfer between the clocks
 -------------------------------
@@ -368,13 +371,18 @@ a later transfer has carried that write. It reads 0 from the start of either res
 transfer that started after both domains left reset has completed.
 ``STATUS.MERGE_READY`` is 1 while the merge domain is out of reset and has
 applied an image since its last reset. A write is applied, and a clear is
-seen in reads, within 32 fabric cycles of the write's data phase.
+seen in reads, within 32 fabric cycles of the write's data phase. With no
+write, ``STATUS.APPLIED`` and ``STATUS.MERGE_READY`` both read 1 within 32
+fabric cycles after the later reset ends.
 
-``irq`` is driven from a fabric flip-flop. It follows the synchronized
-merge-domain level of ``IRQ_STATUS`` and ``IRQ_ENABLE`` and is held low while
-``STATUS.APPLIED`` is 0, so that a stale enable in the merge domain never
-raises it. A counter event in the cycle in which a snapshot is taken may
-fall in that snapshot or the next one (the order is free).
+``irq`` is driven from a fabric flip-flop. The merge domain forms a level
+that is high while some bit is set in both ``IRQ_STATUS`` and the applied
+``IRQ_ENABLE``, and ``irq`` follows it within one merge cycle and four
+fabric cycles of a change of ``IRQ_STATUS`` or of the applied
+``IRQ_ENABLE``. It is held low while ``STATUS.APPLIED`` is 0, so that a
+stale enable in the merge domain never raises it. A counter event in the
+cycle in which a snapshot is taken may fall in that snapshot or the next
+one (the order is free).
 
 A merge reset clears the shadows, so every lane is disabled until the next
 image arrives. The normalizer serves lane 0 first after a merge reset and
@@ -396,9 +404,9 @@ read 0 until the first transfer has completed.
 A lane takes ``LANE_EN`` from the shadow only while it is idle, so a lane
 disabled during a unit finishes that unit and keeps accepting its beats. The
 clock gate of a disabled, idle lane closes. ``cfg_cfa`` is taken with each
-header. A header beat waits at the head of the input buffer (section 8.7)
-until the merge domain has applied an image since the last reset of either
-domain.
+header. A header beat for lanes 0 to 5 waits at the head of the input
+buffer (section 8.7) until the merge domain has applied an image since the
+last reset of either domain.
 
 7. Resets
 =========
@@ -416,7 +424,8 @@ Reset               Effect                                               Minimum
 ``fabric_rst_n``    fabric registers to their reset values, ``irq``      24 fabric_clk cycles
                     low, AHB transfers ignored; a transfer in flight is  and 64 merge_clk
                     abandoned; units in progress finish, and headers     cycles
-                    wait until the new image is applied
+                    wait for the first image, which holds the reset
+                    values
 ==================  ===================================================  ====================
 
 Each reset synchronizer has two flip-flops. During a fabric reset
@@ -583,7 +592,7 @@ frame that the next row needs are flagged complete and tile rows ``kt`` and
 ``kt + 1`` are stored. It then reads sixteen records, the motion records
 first, and plans the first pixel of every frame as soon as these have
 landed. With input on time the turnaround is 24 cycles from the last window
-row of a row to the first of the next, against the 477 cycles that section
+row of a row to the first of the next, against the 451 cycles that section
 9 allows.
 
 The strip writer releases the row slots of a row, and clears their flags,
@@ -823,12 +832,14 @@ Pixels per 1000 cycles, at best             500             6 lanes / 12 cycles
 ==========================================  ==============  ===================
 
 The spare cycles pay for the unit start, the row turnarounds and the drain
-at the end of a unit. A lane port takes one word a cycle, and the input
-rows arrive lane by lane (section 4.1), so one input row of all six lanes
-takes 6 x 256 = 1,536 cycles. A unit start therefore takes about
-80 x 6 + 7 x 1,536 = 11,232 cycles (an estimate, which leaves out the
-header words), or 21 cycles an output row. The row turnaround and the drain
-may then take at most about 456 cycles an output row.
+at the end of a unit. A lane's beat buffer takes the next beat only in the
+cycle after its fourth word has left, so a lane takes the four words of a
+beat in five cycles. The input rows arrive lane by lane (section 4.1), so
+one input row of all six lanes takes 6 x 320 = 1,920 cycles. A unit start
+therefore takes about 100 x 6 + 7 x 1,920 = 14,040 cycles (13,890 measured
+for the records and first seven rows of six lanes), or 26 cycles an output
+row. The row turnaround and the drain may then take at most about 451
+cycles an output row.
 
 The workload run measures the figure ``bench_pixels_per_kcycle`` over its
 steady state, from the cycle in which every lane has sent its first output
@@ -842,9 +853,8 @@ an output row and 91,120 spare cycles a unit (the spare cycles at
 14.7 ms at 1.15 GHz against the 16.7 ms of a frame.
 
 In steady state each output row of 3,072 cycles needs one input row a lane,
-which keeps the input stream busy for 1,536 cycles. While one lane's row is
-sent, the stream runs at one beat every four cycles, the rate at which the
-lane's beat buffer empties into ``in_*``.
+which keeps the input stream busy for 1,920 cycles. While one lane's row is
+sent, the stream takes one beat every five cycles.
 
 10. Floorplan and clocking
 ==========================
