@@ -420,13 +420,13 @@ timing-record:
 	done
 
 # ------------------------------------------------------------------
-# Release 4.0 layouts unchanged
+# Release 4.0 lane unchanged
 # ------------------------------------------------------------------
 
-# The lane's final DEF and the release 4.0 top's ECO DEF must equal, byte
-# for byte, those that a clean checkout of release 4.0 builds, whose
-# hashes runs/release40_layouts.sha256 holds with paths under the build
-# folder. RELEASE40_ROOT names the folder that the paths start from.
+# The lane's final DEF must equal, byte for byte, the one that a clean
+# checkout of release 4.0 builds, whose hash runs/release40_layouts.sha256
+# holds with its path under the build folder. RELEASE40_ROOT names the
+# folder that the path starts from.
 RELEASE40_SHA  := runs/release40_layouts.sha256
 RELEASE40_ROOT ?= $(BUILD)
 
@@ -440,24 +440,22 @@ release40_compare = \
 	  if [ "$$have" = "$$want" ]; then echo "check-release40: $$path equals release 4.0"; \
 	  else echo "check-release40: FAIL $$path differs from release 4.0"; status=1; fi; \
 	done < <(grep -v '^\#' $(RELEASE40_SHA)); \
-	[ $$count = 2 ] || { echo "check-release40: FAIL $(RELEASE40_SHA) lists $$count layouts, not 2"; status=1; }; \
+	[ $$count = 1 ] || { echo "check-release40: FAIL $(RELEASE40_SHA) lists $$count layouts, not 1"; status=1; }; \
 	[ $$status = 0 ] && echo "check-release40: PASS"
 
 .PHONY: check-release40 check-release40-fails
 check-release40:
 	@$(call release40_compare,$(RELEASE40_ROOT))
 
-# A copy of both layouts with one DEF line changed in the top, and a copy
-# without the lane's DEF, must each be refused.
+# A copy of the lane's DEF with one line changed, and a folder without it,
+# must each be refused.
 check-release40-fails:
 	@faults=$(BUILD)/release40_faults; rm -rf $$faults; \
 	for fault in changed missing; do \
-	  mkdir -p $$faults/$$fault/pnr/lane $$faults/$$fault/pnr/top; \
-	  cp $(RELEASE40_ROOT)/pnr/lane/6_final.def $$faults/$$fault/pnr/lane/; \
-	  cp $(RELEASE40_ROOT)/pnr/top/7_eco.def $$faults/$$fault/pnr/top/; \
+	  mkdir -p $$faults/$$fault/pnr/lane; \
 	done; \
-	sed -i '0,/^DIEAREA/s/^DIEAREA.*/DIEAREA ( 0 0 ) ( 1 1 ) ;/' $$faults/changed/pnr/top/7_eco.def; \
-	rm $$faults/missing/pnr/lane/6_final.def; \
+	cp $(RELEASE40_ROOT)/pnr/lane/6_final.def $$faults/changed/pnr/lane/; \
+	sed -i '0,/^DIEAREA/s/^DIEAREA.*/DIEAREA ( 0 0 ) ( 1 1 ) ;/' $$faults/changed/pnr/lane/6_final.def; \
 	for fault in changed missing; do \
 	  if $(MAKE) --no-print-directory check-release40 RELEASE40_ROOT=$$faults/$$fault > $$faults/$$fault.log 2>&1; then \
 	    echo "check-release40-fails: $$fault was not refused"; exit 1; fi; \

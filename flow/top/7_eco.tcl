@@ -198,7 +198,7 @@ if {$repaired} {
   # release 3.0. Each endpoint still under the hold margin whose own setup
   # has room for one more buffer gets that buffer at its data pin alone.
   set index 0
-  foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 100 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
     set pin   [get_property $path endpoint]
     set setup [get_property $pin slack_max]
     if {[get_property $pin is_port] || $setup < $eco_setup_margin + $eco_pin_buffer_delay} {
@@ -223,6 +223,47 @@ if {$repaired} {
   }
   foreach path [find_timing_paths -path_delay min -slack_max $eco_port_hold_floor -group_path_count 1000 -endpoint_path_count 1] {
     trim_port_path $path slower
+  }
+
+  # A pin still under either floor gets its hold from SLVT buffers, whose
+  # SS delay is about 2.1 times their FF delay against 2.5 for RVT, so
+  # that the same hold leaves more setup. Its hold buffers all go to SLVT,
+  # SLVT buffers are added at its flop while hold is short and setup has
+  # room for one, and it is then trimmed slower for hold as above.
+  set port_pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $eco_port_hold_floor -group_path_count 1000 -endpoint_path_count 1] {
+    dict set port_pins [get_full_name [get_property $path endpoint]] min
+  }
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_port_setup_floor -group_path_count 1000 -endpoint_path_count 1] {
+    dict set port_pins [get_full_name [get_property $path endpoint]] max
+  }
+  set index 0
+  dict for {name kind} $port_pins {
+    set pin  [get_pins $name]
+    set path [lindex [find_timing_paths -path_delay $kind -to $pin] 0]
+    if {![string match s_axis_t* [get_full_name [get_property $path startpoint]]]} {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$point_pin instance]]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUFx.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+        $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+      }
+    }
+    set added 0
+    while {$added < 4 && [get_property $pin slack_min] < $eco_port_hold_floor &&
+           [get_property $pin slack_max] >= $eco_port_setup_floor + $eco_port_buffer_delay} {
+      insert_buffer -load_pins [list $pin] -buffer_cell $eco_port_buffer \
+        -buffer_name eco_port_hold_$index -net_name eco_port_hold_$index
+      incr index
+      incr added
+    }
+    trim_port_path [lindex [find_timing_paths -path_delay min -to $pin] 0] slower
   }
 
   # Only the new and resized cells are legalized. Every other placed cell

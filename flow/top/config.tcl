@@ -164,6 +164,10 @@ set eco_port_setup_floor 4
 # all SLVT and its setup is still under the floor, to lose one of them
 # (about the fast corner's delay of an SLVT BUFx2 and its wire)
 set eco_port_removal_hold 12
+# SLVT buffer that an input stream pin under a floor gets for hold, and
+# its delay at SS (about 18 ps, with its wire)
+set eco_port_buffer     BUFx2_ASAP7_75t_SL
+set eco_port_buffer_delay 20
 
 # ------------------------------------------------------------------
 # Stages after placement
