@@ -82,8 +82,10 @@ proc plain_flops {} {
 # ------------------------------------------------------------------
 
 # A synchronizer's first stage never ends a chain, since the crossing
-# check then sees the scan output as a second, unsynchronized load.
-set scan_chain_end_avoid {*sync*.meta*}
+# check then sees the scan output as a second, unsynchronized load. Every
+# synchronizer's first stage is its register meta, whatever the instance
+# is called.
+set scan_chain_end_avoid {*.meta*}
 set scan_band            2.16
 
 proc clock_root {net} {
@@ -233,9 +235,12 @@ proc stitch_scan_chains {domains} {
       } else {
         set order [serpentine [lindex $stripes 0] 1]
       }
-      if {[llength $order] > 1 && [string match $::scan_chain_end_avoid [[lindex $order end] getName]]} {
-        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+      for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+        if {![string match $::scan_chain_end_avoid [[lindex $order $last] getName]]} {
+          break
+        }
       }
+      set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
       set previous [$scan_in getNet]
       foreach inst $order {
