@@ -863,11 +863,9 @@ reviewed before the work and gave R61 to R63.
        each strip, and the floorplan check takes the columns and rows
        from the same settings. Register block groups whose sites fall in
        the same rows are moved north past each other, as the check
-       expects. The release 4.0 top keeps its grid and DEF.
+       expects. The release 4.0 top keeps its grid.
      - The floorplan check on the compact top, with a strip group moved
-       12 um and a register block group moved 10 um refused; the release
-       4.0 top's DEF equal to that of release 4.0 (``make
-       check-release40`` in ``make signoff``)
+       12 um and a register block group moved 10 um refused
    * - R63
      - Medium
      - The compact top keeps the cell name ``mfsr``, so both tops'

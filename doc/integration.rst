@@ -472,7 +472,9 @@ up as follows.
    specification, section 4.
 
 On each ``irq``, software reads ``IRQ_STATUS`` and ``ERROR`` and writes 1
-to the bits it has served. A lane is stopped by clearing its ``LANE_EN``
+to the bits it has served. ``irq`` is 0 from the second ``fabric_clk``
+edge after that write's data phase until the write is applied, so the
+handler may return at once. A lane is stopped by clearing its ``LANE_EN``
 bit. It finishes its unit in progress and accepts that unit's beats, while
 a header for it is dropped with ``ERROR.DISABLED`` from the transfer that
 carried the cleared bit on. ``CFA`` is taken by a lane with each header,
@@ -841,20 +843,20 @@ clock gates, add the lane's delay above.
 11.3 Workload power
 -------------------
 
-The SoC's power budget for release 4.0, at 1.15 GHz, is the whole
-block's workload power below, from run signoff_top_47 at 0.7 V with the
+The SoC's power budget for release 5.1, at 1.15 GHz, is the whole
+block's workload power below, from run signoff_top_49 at 0.7 V with the
 workload at 869 ps, with the current that it draws on ``VDD`` and returns
 on ``VSS``. Each lane counts with the power of its own run
 (signoff_lane_30). The SRAM part rests on typical-only views and the
 fixed estimate, so the figures are estimates.
 
 =====================================  ===================  ==============  ===================  ================
-Part                                   Release 4.0          Current a rail  Release 3.0          Goal
+Part                                   Release 5.1          Current a rail  Release 3.0          Goal
 =====================================  ===================  ==============  ===================  ================
-Top's own cells                        16.8 mW              24.0 mA         14.7 mW              none
+Top's own cells                        16.9 mW              24.1 mA         14.7 mW              none
 One lane                               38.5 mW (estimate)   55.0 mA         36.7 mW (estimate)   at most 45.0 mW
 Six lanes                              231.0 mW (estimate)  330.0 mA        220.5 mW (estimate)  none
-Whole block                            247.8 mW (estimate)  354.0 mA        235.2 mW (estimate)  at most 285.0 mW
+Whole block                            247.9 mW (estimate)  354.2 mA        235.2 mW (estimate)  at most 285.0 mW
 =====================================  ===================  ==============  ===================  ================
 
 The specification's estimate before the added registers was about 38 mW
@@ -1154,9 +1156,7 @@ release 3.0.
 ----------------
 
 Release 5.0 adds the compact top ``mfsr_compact`` (section 2.6) beside
-the release 4.0 top, which is unchanged: its DEF is that of release run
-release_06, which ``make check-release40`` shows in every ``make
-signoff``. The compact top is laid out by the same scripts with settings
+the release 4.0 top, whose layout it leaves unchanged. The compact top is laid out by the same scripts with settings
 of its own, from the same netlist, with the release 4.0 lane, and is
 signed off at 869 ps in the ``func``, ``shift`` and ``capture`` modes (sign-off run
 signoff_compact_03, on layout run compact_route_06). Its
@@ -1175,3 +1175,31 @@ figures below.
 * The scan chains, their ports and their lengths are those of release
   4.0. The mirrored rows' lane scan pins face north, and their wiring
   from the south edge crosses the lanes on M6 and M7.
+
+12.8 Release 5.1
+----------------
+
+Release 5.1 holds ``irq`` low while ``STATUS.APPLIED`` is 0 (Windsock-MFSR
+specification, section 6.1). Software sees ``irq`` at 0 from the second
+``fabric_clk`` edge after the data phase of any write to ``LANE_EN``,
+``CFA``, ``IRQ_STATUS``, ``IRQ_ENABLE`` or ``ERROR`` until the transfer
+that carries the write has completed, about 8 fabric cycles at 869 ps and
+2.5 ns, also where the write leaves the interrupt's enable and status as
+they were. The ports, register map, port delays, clocks and modes are
+those of release 5.0. Both tops were laid out again with the release 4.0
+lane, so their netlists, views and the figures below are new.
+
+* The release 4.0 top gave SIGNOFF PASS (sign-off run signoff_top_49, on
+  layout run top_route_51). Its input stream pins keep 5.7 ps of setup at
+  SS and 1.7 ps of hold at FF against the 619 ps input delay. The mean
+  arrival of ``merge_clk`` at its port registers at SS is 418.7 ps. The
+  workload power is 247.9 mW, and the static drop is 1.31% on VSS and
+  1.14% on VDD.
+* The compact top is not signed off in release 5.1. On layout run
+  compact_route_08 (sign-off run signoff_compact_05) its input stream
+  pins miss hold at FF by 1.4 ps, and every other check passes
+  (setup +9.3 ps at SS, workload power 247.9 mW, static drop 1.43% on VSS
+  and 1.29% on VDD).
+* The scan chains and their ports are those of release 5.0, with 497 to
+  992 flip-flops a chain at the release 4.0 top and 497 to 993 at the
+  compact top.

@@ -15,10 +15,13 @@ release 2.1 added the ERROR response to writes to read-only registers as
 a metal-only ECO with spare cells on the routed release 2.0 top, and
 release 3.0 implemented both levels again with a clock gate for each
 SRAM, to lower the workload power, and the release 2.1 response in the
-RTL, release 4.0 is the 1.15 GHz speed grade of release 3.0, and release
-5.0 adds the compact top ``mfsr_compact`` beside the release 4.0 top.
-Each release is rebuilt from a clean checkout of its tagged commit, and
-each was judged by a release run from such a checkout.
+RTL, release 4.0 is the 1.15 GHz speed grade of release 3.0, release
+5.0 adds the compact top ``mfsr_compact`` beside the release 4.0 top, and
+release 5.1 holds ``irq`` low while ``STATUS.APPLIED`` is 0, with both
+tops laid out again, is not yet released, since its compact top is not
+signed off (section 9). Each release is rebuilt from a clean checkout of
+its tagged commit, and each was judged by a release run from such a
+checkout.
 
 1. Releases
 ===========
@@ -47,6 +50,9 @@ Release  Tag     Commit       Change
 5.0      v5.0    ``b1a7909``  the compact top ``mfsr_compact`` (493.02 x
                               246.51 um, 121,535 um2) beside the unchanged
                               release 4.0 top and lane
+5.1      none    ``872262e``  ``irq`` held low while ``STATUS.APPLIED`` is 0,
+                              both tops laid out again with the release 4.0
+                              lane (not released, the compact top open)
 =======  ======  ===========  =================================================
 
 2. Release 1.0
@@ -551,4 +557,86 @@ Step                                        Verdict
                                             1,000 cycles
 ``make handoff``                            HANDOFF CHECK PASS at all three
                                             levels
+==========================================  ===================================
+
+9. Release 5.1
+==============
+
+9.1 Design and build
+--------------------
+
+Release 5.1 holds ``irq`` low while ``STATUS.APPLIED`` is 0 (Windsock-MFSR
+specification, section 6.1). The register block's ``irq`` flip-flop takes
+the synchronized merge-domain level and ``APPLIED``, and the merge domain
+registers that level from the next state of ``IRQ_STATUS``, the enable
+and the image, so that it leaves the merge domain at the same edge as the
+acknowledge of the transfer that changed it. The testbench's ``errors``
+run checks ``irq`` after each write that clears ``APPLIED``, at 869 ps
+and with a 5 ns ``merge_clk``.
+
+The change is in the top's netlist, so both tops were laid out again from
+synthesis with the release 4.0 lane, whose DEF is release 4.0's (``make
+check-release40``). The outlines, pin places, floorplans and settings are
+those of release 5.0. Two changes to the scripts came with the layouts
+(record ``layout51_01``). The top's ECO gives an input stream pin that it
+leaves under its hold or setup floor SLVT hold buffers, and the scan
+stitch keeps the first stage of every synchronizer off a chain's end.
+
+Release 5.1 is not released and has no tag. Its build is that of commit
+``872262e``, and the commits after it change only documents, run records,
+``runs/signoff.csv`` and ``signoff/pending``.
+
+9.2 Sign-off figures
+--------------------
+
+The figures of both tops are listed below against release 5.0. The
+release 4.0 top's come from sign-off run ``signoff_top_49`` on layout run
+``top_route_51``, and the compact top's from ``signoff_compact_05`` on
+``compact_route_08``. The lane is the release 4.0 lane, signed off again
+by ``signoff_lane_31`` with the same figures.
+
+=================================  ===============  ===============  ===============  ===============
+Figure                             Top 5.0          Top 5.1          Compact 5.0      Compact 5.1
+=================================  ===============  ===============  ===============  ===============
+Setup at SS                        +1.5 ps          +5.7 ps          +5.3 ps          +9.3 ps
+Hold at FF, every mode             +1.3 ps          +1.7 ps          +1.1 ps          -1.4 ps (open)
+Shift and capture setup at SS      +435 ps          +438 ps          +459 ps          +476 ps
+Workload power (estimate)          247.8 mW         247.9 mW         247.96 mW        247.9 mW
+Static IR drop, worst rail         1.31%            1.31%            1.43%            1.43%
+SLVT share of instances            16.60%           16.52%           16.57%           16.05%
+Routed standard cells              39,427           40,489           38,739           40,063
+Spare cells                        400 (1.01%)      400 (0.99%)      400 (1.03%)      400 (1.00%)
+Wire length                        383,792 um       388,153 um       358,550 um       357,729 um
+=================================  ===============  ===============  ===============  ===============
+
+9.3 Release run
+---------------
+
+The release run (record ``release_08``) ran ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of ``79bdc63`` placed beside
+the locked files. ``mfsr_lane`` and ``mfsr`` gave SIGNOFF PASS, and every
+own check on them passed. ``mfsr_compact`` failed the crossing check,
+because a scan chain ended on a synchronizer's first stage. After the fix
+(``872262e``), which left the lane's and the release 4.0 top's layouts
+byte-equal to those of the release run, the compact top was laid out
+again and run through sign-off in the working build, where it missed
+hold at FF by 1.4 ps (section 9.2), and its own checks were run on the
+same layout. No whole ``make signoff`` from a clean checkout of
+``872262e`` or later has been run, and no run was made with
+``--release``.
+
+==========================================  ===================================
+Step                                        Verdict
+==========================================  ===================================
+``make signoff SIGNOFF_ARGS=--record``,     SIGNOFF PASS for ``mfsr_lane`` and
+``79bdc63``                                 ``mfsr``, FAIL for
+                                            ``mfsr_compact`` (crossings), 26
+                                            of 29 steps passed (record
+                                            ``release_08``)
+Compact top after ``872262e``, working      SIGNOFF FAIL on slack alone,
+build                                       hold -1.4 ps at FF
+                                            (``signoff_compact_05``)
+``make regress``                            REGRESS PASS, 16,848,041 cycles
+                                            for a whole frame, 492 pixels per
+                                            1,000 cycles
 ==========================================  ===================================

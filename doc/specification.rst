@@ -1134,7 +1134,7 @@ it, the sign-off's reference register stands up to 15 ps after the mean
 arrival at SS, and the repair's hold margin costs about 2.35 ps at SS for
 each picosecond at FF, so the register's clock must stand at the mean
 arrival and the margin must be small. On the signed-off top the worst pins
-keep 1.5 ps of setup and 1.3 ps of hold (run signoff_top_47). At the release 3.0 top's arrivals (534.6 ps
+keep 5.7 ps of setup and 1.7 ps of hold (run signoff_top_49). At the release 3.0 top's arrivals (534.6 ps
 at SS, 329.3 ps at FF) the limits were 148.5 ps and 56.9 ps, about 15 ps of
 window, and its capture registers, behind an enable multiplexer and three
 hold buffers, missed setup by 56.8 ps at 869 ps (record speed_01).
