@@ -140,6 +140,16 @@ signoff_compact_01  whole, FAIL        +8.0      n/a        +1.0       n/a      
 compact_route_06    7_eco              +3.1      0.0        +4.5       0         0        n/r           compact_02
 signoff_compact_02  whole, FAIL        +5.3      n/a        +1.1       n/a       0        n/a           compact_02
 signoff_compact_03  whole, PASS        +5.3      n/a        +1.1       n/a       0        n/a           compact_02
+top_route_49        7_eco, FAIL        +3.1      n/r        -7.1       n/r       0        n/r           layout51_01
+top_route_50        7_eco, FAIL        +3.1      n/r        -7.1       n/r       0        n/r           layout51_01
+top_route_51        7_eco              +3.9      0.0        +2.8       n/r       0        n/r           layout51_01
+compact_route_07    7_eco              +7.7      0.0        +4.9       n/r       0        n/r           layout51_01
+signoff_top_48      timing, PARTIAL    +5.7      n/a        +1.7       n/a       n/a      n/a           layout51_01
+signoff_lane_31     whole, PASS        +30.3     n/a        +12.3      n/a       0        n/a           layout51_01
+signoff_top_49      whole, PASS        +5.7      n/a        +1.7       n/a       0        n/a           layout51_01
+signoff_compact_04  whole, FAIL        +4.6      n/a        +4.1       n/a       0        n/a           layout51_01
+compact_route_08    7_eco              +6.6      0.0        +4.4       n/r       0        n/r           layout51_01
+signoff_compact_05  whole, FAIL        +9.3      n/a        -1.4       n/a       0        n/a           layout51_01
 signoff_early_01    early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_02    early, FAIL        n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_03    early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
@@ -207,6 +217,10 @@ Record                 Content
 ``compact_02``         the compact top's layout trials, shared channel,
                        sign-off and its figures against the release 4.0 top
 ``release_07``         the release run of version 5.0
+``layout51_01``        both tops laid out again for ``irq`` held low while
+                       ``STATUS.APPLIED`` is 0, the ECO's SLVT pass, the scan
+                       chain end fix and their sign-off
+``release_08``         the release run of version 5.1
 ``power_01``           release 2.0 workload power by kind, unit and SRAM, the
                        SRAM access shares, and the power expected with a
                        clock gate per SRAM
