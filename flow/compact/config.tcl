@@ -51,8 +51,8 @@ set spare_strip_rows    8
 # Hold ECO on the routed top
 # ------------------------------------------------------------------
 
-# On this outline sign-off read the input stream pins' hold 2.1 ps below
-# the router's timer and their setup 3.5 ps above it (run
-# signoff_compact_01, against 0.6 ps and -3.7 ps on the release 4.0 top),
+# On this outline sign-off read the input stream pins' hold up to 5.8 ps
+# below the router's timer and their setup 2.7 ps above it (run
+# signoff_compact_05, against 0.6 ps and -3.7 ps on the release 4.0 top),
 # so the pins keep more hold and the setup floor stays
-set eco_port_hold_floor 4.5
+set eco_port_hold_floor 8
