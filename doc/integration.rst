@@ -1197,7 +1197,10 @@ lane, so their netlists, views and the figures below are new.
   1.14% on VDD.
 * The compact top is not signed off in release 5.1. On layout run
   compact_route_08 (sign-off run signoff_compact_05) its input stream
-  pins miss hold at FF by 1.4 ps, and every other check passes
+  pins miss hold at FF by 1.4 ps, and every other check passes. On
+  compact_route_09, which the scripts now build, the sign-off's timing
+  checks alone read +5.2 ps of setup and +1.4 ps of hold, and its other
+  checks have not been run
   (setup +9.3 ps at SS, workload power 247.9 mW, static drop 1.43% on VSS
   and 1.29% on VDD).
 * The scan chains and their ports are those of release 5.0, with 497 to

@@ -621,7 +621,10 @@ because a scan chain ended on a synchronizer's first stage. After the fix
 byte-equal to those of the release run, the compact top was laid out
 again and run through sign-off in the working build, where it missed
 hold at FF by 1.4 ps (section 9.2), and its own checks were run on the
-same layout. No whole ``make signoff`` from a clean checkout of
+same layout. With the compact top's port hold floor raised from 4.5 to
+8 ps the scripts build ``compact_route_09``, on which only the
+sign-off's timing checks have run (``signoff_compact_06``, +5.2 ps setup
+and +1.4 ps hold). No whole ``make signoff`` from a clean checkout of
 ``872262e`` or later has been run, and no run was made with
 ``--release``.
 

@@ -137,6 +137,22 @@ The compact top's rows in ``runs/signoff.csv`` are those of
 ``signoff_compact_05``, and the lane's and the release 4.0 top's those of
 the release run.
 
-Not covered: no layout run tried to close the compact top's hold miss,
-and no whole ``make signoff`` was run from a clean checkout after the scan
-fix.
+4. Compact hold floor
+=====================
+
+The compact top's port hold floor went from 4.5 to 8 ps, by the 5.8 ps
+that sign-off read below the router's timer on ``pin_data[231]``, less
+the 2.7 ps by which it read setup above it. The layout up to the final
+stage was unchanged, and the ECO gave 157 SLVT hold buffers
+(``compact_route_09``, +3.3 ps setup and +7.7 ps hold on the router's
+timer). A sign-off run of the timing checks alone (``signoff_compact_06``)
+read::
+
+   figures: period_ns=0.869 setup_slack_ns=0.005217 hold_slack_ns=0.001434
+
+Every slack item passed. The run failed only because the pending row of
+the hold miss then matched nothing, and the row was removed.
+
+Not covered: no whole sign-off and none of the project's own checks ran
+on ``compact_route_09``, and no whole ``make signoff`` was run from a
+clean checkout after the scan fix.

@@ -150,6 +150,8 @@ signoff_top_49      whole, PASS        +5.7      n/a        +1.7       n/a      
 signoff_compact_04  whole, FAIL        +4.6      n/a        +4.1       n/a       0        n/a           layout51_01
 compact_route_08    7_eco              +6.6      0.0        +4.4       n/r       0        n/r           layout51_01
 signoff_compact_05  whole, FAIL        +9.3      n/a        -1.4       n/a       0        n/a           layout51_01
+compact_route_09    7_eco              +3.3      0.0        +7.7       n/r       0        n/r           layout51_01
+signoff_compact_06  timing, FAIL       +5.2      n/a        +1.4       n/a       n/a      n/a           layout51_01
 signoff_early_01    early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_02    early, FAIL        n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_03    early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
