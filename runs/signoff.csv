@@ -16,19 +16,19 @@ mfsr,timed_endpoints,46553
 mfsr,wire_length_um,388153
 mfsr_compact,bench_cycles,41911
 mfsr_compact,bench_pixels_per_kcycle,496
-mfsr_compact,cell_area_um2,5517.22
+mfsr_compact,cell_area_um2,5525.46
 mfsr_compact,core_area_um2,119942
 mfsr_compact,die_area_um2,121534
 mfsr_compact,excepted_endpoints,2740
 mfsr_compact,exceptions,10
-mfsr_compact,hold_slack_ns,-0.001444
+mfsr_compact,hold_slack_ns,0.001434
 mfsr_compact,max_delays_ns,6.869
 mfsr_compact,period_ns,0.869
-mfsr_compact,power_mw,247.885
-mfsr_compact,setup_slack_ns,0.009294
+mfsr_compact,power_mw,247.907
+mfsr_compact,setup_slack_ns,0.005217
 mfsr_compact,synth_cells,23368
 mfsr_compact,timed_endpoints,46553
-mfsr_compact,wire_length_um,357729
+mfsr_compact,wire_length_um,357880
 mfsr_lane,bench_cycles,41911
 mfsr_lane,bench_pixels_per_kcycle,496
 mfsr_lane,cell_area_um2,4790
