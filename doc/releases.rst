@@ -18,10 +18,11 @@ SRAM, to lower the workload power, and the release 2.1 response in the
 RTL, release 4.0 is the 1.15 GHz speed grade of release 3.0, release
 5.0 adds the compact top ``mfsr_compact`` beside the release 4.0 top, and
 release 5.1 holds ``irq`` low while ``STATUS.APPLIED`` is 0, with both
-tops laid out again, is not yet released, since its compact top is not
-signed off (section 9). Each release is rebuilt from a clean checkout of
-its tagged commit, and each was judged by a release run from such a
-checkout.
+tops laid out again (section 9). Each release is rebuilt from a clean
+checkout of its commit, and each was judged by a release run from such a
+checkout. Releases 1.0 to 5.0 are tagged after a run with ``--release``;
+release 5.1 has had its release runs with ``--record`` only and has no
+tag.
 
 1. Releases
 ===========
@@ -50,9 +51,10 @@ Release  Tag     Commit       Change
 5.0      v5.0    ``b1a7909``  the compact top ``mfsr_compact`` (493.02 x
                               246.51 um, 121,535 um2) beside the unchanged
                               release 4.0 top and lane
-5.1      none    ``872262e``  ``irq`` held low while ``STATUS.APPLIED`` is 0,
+5.1      none    ``e322c62``  ``irq`` held low while ``STATUS.APPLIED`` is 0,
                               both tops laid out again with the release 4.0
-                              lane (not released, the compact top open)
+                              lane (signed off with ``--record``, no
+                              ``--release`` run)
 =======  ======  ===========  =================================================
 
 2. Release 1.0
@@ -582,51 +584,52 @@ those of release 5.0. Two changes to the scripts came with the layouts
 leaves under its hold or setup floor SLVT hold buffers, and the scan
 stitch keeps the first stage of every synchronizer off a chain's end.
 
-Release 5.1 is not released and has no tag. Its build is that of commit
-``872262e``, and the commits after it change only documents, run records,
-``runs/signoff.csv`` and ``signoff/pending``.
+Release 5.1 is built by commit ``e322c62``, which set the compact top's
+port hold floor of 8 ps, and the commits after it change only documents,
+run records, pictures, ``runs/signoff.csv`` and ``signoff/pending``. It
+has no tag, since no sign-off with ``--release`` has been run on it.
 
 9.2 Sign-off figures
 --------------------
 
-The figures of both tops are listed below against release 5.0. The
-release 4.0 top's come from sign-off run ``signoff_top_49`` on layout run
-``top_route_51``, and the compact top's from ``signoff_compact_05`` on
-``compact_route_08``. The lane is the release 4.0 lane, signed off again
-by ``signoff_lane_31`` with the same figures.
+The figures of both tops are listed below against release 5.0. They come
+from sign-off runs ``signoff_top_50`` on layout run ``top_route_51`` and
+``signoff_compact_07`` on ``compact_route_09``, and from the project's
+counts on the same layouts, in the release run ``release_09``. The lane
+is the release 4.0 lane, signed off again by ``signoff_lane_32`` with the
+same figures.
 
 =================================  ===============  ===============  ===============  ===============
 Figure                             Top 5.0          Top 5.1          Compact 5.0      Compact 5.1
 =================================  ===============  ===============  ===============  ===============
-Setup at SS                        +1.5 ps          +5.7 ps          +5.3 ps          +9.3 ps
-Hold at FF, every mode             +1.3 ps          +1.7 ps          +1.1 ps          -1.4 ps (open)
+Setup at SS                        +1.5 ps          +5.7 ps          +5.3 ps          +5.2 ps
+Hold at FF, every mode             +1.3 ps          +1.7 ps          +1.1 ps          +1.4 ps
 Shift and capture setup at SS      +435 ps          +438 ps          +459 ps          +476 ps
 Workload power (estimate)          247.8 mW         247.9 mW         247.96 mW        247.9 mW
 Static IR drop, worst rail         1.31%            1.31%            1.43%            1.43%
-SLVT share of instances            16.60%           16.52%           16.57%           16.05%
-Routed standard cells              39,427           40,489           38,739           40,063
+SLVT share of instances            16.60%           16.52%           16.57%           16.32%
+Routed standard cells              39,427           40,489           38,739           40,176
 Spare cells                        400 (1.01%)      400 (0.99%)      400 (1.03%)      400 (1.00%)
-Wire length                        383,792 um       388,153 um       358,550 um       357,729 um
+Wire length                        383,792 um       388,153 um       358,550 um       357,880 um
 =================================  ===============  ===============  ===============  ===============
 
-9.3 Release run
----------------
+9.3 Release runs
+----------------
 
-The release run (record ``release_08``) ran ``make signoff
+The first release run (record ``release_08``) ran ``make signoff
 SIGNOFF_ARGS=--record`` from a clean checkout of ``79bdc63`` placed beside
 the locked files. ``mfsr_lane`` and ``mfsr`` gave SIGNOFF PASS, and every
 own check on them passed. ``mfsr_compact`` failed the crossing check,
-because a scan chain ended on a synchronizer's first stage. After the fix
-(``872262e``), which left the lane's and the release 4.0 top's layouts
-byte-equal to those of the release run, the compact top was laid out
-again and run through sign-off in the working build, where it missed
-hold at FF by 1.4 ps (section 9.2), and its own checks were run on the
-same layout. With the compact top's port hold floor raised from 4.5 to
-8 ps the scripts build ``compact_route_09``, on which only the
-sign-off's timing checks have run (``signoff_compact_06``, +5.2 ps setup
-and +1.4 ps hold). No whole ``make signoff`` from a clean checkout of
-``872262e`` or later has been run, and no run was made with
-``--release``.
+because a scan chain ended on a synchronizer's first stage. Commit
+``872262e`` keeps that stage off every chain's end, and commit
+``e322c62`` raises the compact top's port hold floor from 4.5 to 8 ps,
+after a layout of the compact top in the working build
+(``compact_route_08``) missed hold at FF by 1.4 ps at sign-off.
+
+The second release run (record ``release_09``) ran the same command from
+a clean checkout of ``c43d000``. It rebuilt all three levels from
+synthesis, and every level gave SIGNOFF PASS; every own check passed,
+both tops' flat timing included. CI passed 16 of 16 on ``c43d000``.
 
 ==========================================  ===================================
 Step                                        Verdict
@@ -636,10 +639,15 @@ Step                                        Verdict
                                             ``mfsr_compact`` (crossings), 26
                                             of 29 steps passed (record
                                             ``release_08``)
-Compact top after ``872262e``, working      SIGNOFF FAIL on slack alone,
-build                                       hold -1.4 ps at FF
-                                            (``signoff_compact_05``)
+``make signoff SIGNOFF_ARGS=--record``,     SIGNOFF PASS for all three levels
+``c43d000``                                 (``signoff_lane_32``,
+                                            ``signoff_top_50``,
+                                            ``signoff_compact_07``), 29 of 29
+                                            steps passed (record
+                                            ``release_09``)
 ``make regress``                            REGRESS PASS, 16,848,041 cycles
                                             for a whole frame, 492 pixels per
                                             1,000 cycles
+``make handoff``                            HANDOFF CHECK PASS at all three
+                                            levels (``release_09``)
 ==========================================  ===================================

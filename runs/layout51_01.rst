@@ -153,6 +153,7 @@ read::
 Every slack item passed. The run failed only because the pending row of
 the hold miss then matched nothing, and the row was removed.
 
-Not covered: no whole sign-off and none of the project's own checks ran
-on ``compact_route_09``, and no whole ``make signoff`` was run from a
-clean checkout after the scan fix.
+Within this record, no whole sign-off and none of the project's own
+checks ran on ``compact_route_09``. They ran in the release run of record
+``release_09``, from a clean checkout of ``c43d000``, where the compact
+top gave SIGNOFF PASS (``signoff_compact_07``) with the same slacks.

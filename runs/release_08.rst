@@ -94,5 +94,5 @@ build's streams of the same layouts differ from them only in their time
 stamps, and the hand-off check holds each GDS to the one its sign-off
 read.
 
-No whole ``make signoff`` from a clean checkout of ``872262e`` or later
-was run, and no run was made with ``--release``.
+The next whole ``make signoff`` from a clean checkout, of ``c43d000``,
+is record ``release_09``.

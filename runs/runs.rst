@@ -152,6 +152,9 @@ compact_route_08    7_eco              +6.6      0.0        +4.4       n/r      
 signoff_compact_05  whole, FAIL        +9.3      n/a        -1.4       n/a       0        n/a           layout51_01
 compact_route_09    7_eco              +3.3      0.0        +7.7       n/r       0        n/r           layout51_01
 signoff_compact_06  timing, FAIL       +5.2      n/a        +1.4       n/a       n/a      n/a           layout51_01
+signoff_lane_32     whole, PASS        +30.3     n/a        +12.3      n/a       0        n/a           release_09
+signoff_top_50      whole, PASS        +5.7      n/a        +1.7       n/a       0        n/a           release_09
+signoff_compact_07  whole, PASS        +5.2      n/a        +1.4       n/a       0        n/a           release_09
 signoff_early_01    early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_02    early, FAIL        n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_03    early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
@@ -223,6 +226,8 @@ Record                 Content
                        ``STATUS.APPLIED`` is 0, the ECO's SLVT pass, the scan
                        chain end fix and their sign-off
 ``release_08``         the release run of version 5.1
+``release_09``         the second release run of version 5.1, the first
+                       whole sign-off of ``compact_route_09``
 ``power_01``           release 2.0 workload power by kind, unit and SRAM, the
                        SRAM access shares, and the power expected with a
                        clock gate per SRAM
