@@ -7,7 +7,7 @@
 Windsock-MFSR releases
 ======================
 
-Windsock-MFSR has been released seven times. Release 1.0 was the first
+Windsock-MFSR has been released eight times. Release 1.0 was the first
 implementation of both levels, release 1.1 added the ERROR response to
 unmapped register addresses as an ECO on the routed release 1.0 top,
 release 2.0 implemented both levels again with that response in the RTL,
@@ -20,9 +20,7 @@ RTL, release 4.0 is the 1.15 GHz speed grade of release 3.0, release
 release 5.1 holds ``irq`` low while ``STATUS.APPLIED`` is 0, with both
 tops laid out again (section 9). Each release is rebuilt from a clean
 checkout of its commit, and each was judged by a release run from such a
-checkout. Releases 1.0 to 5.0 are tagged after a run with ``--release``;
-release 5.1 has had its release runs with ``--record`` only and has no
-tag.
+checkout, and tagged after its sign-off with ``--release``.
 
 1. Releases
 ===========
@@ -51,10 +49,9 @@ Release  Tag     Commit       Change
 5.0      v5.0    ``b1a7909``  the compact top ``mfsr_compact`` (493.02 x
                               246.51 um, 121,535 um2) beside the unchanged
                               release 4.0 top and lane
-5.1      none    ``e322c62``  ``irq`` held low while ``STATUS.APPLIED`` is 0,
+5.1      v5.1    ``971117a``  ``irq`` held low while ``STATUS.APPLIED`` is 0,
                               both tops laid out again with the release 4.0
-                              lane (signed off with ``--record``, no
-                              ``--release`` run)
+                              lane
 =======  ======  ===========  =================================================
 
 2. Release 1.0
@@ -584,10 +581,12 @@ those of release 5.0. Two changes to the scripts came with the layouts
 leaves under its hold or setup floor SLVT hold buffers, and the scan
 stitch keeps the first stage of every synchronizer off a chain's end.
 
-Release 5.1 is built by commit ``e322c62``, which set the compact top's
-port hold floor of 8 ps, and the commits after it change only documents,
-run records, pictures, ``runs/signoff.csv`` and ``signoff/pending``. It
-has no tag, since no sign-off with ``--release`` has been run on it.
+Release 5.1 is built by commit ``971117a`` (tag ``v5.1``) with ``make
+signoff`` from a clean checkout. Its layouts are those of commit
+``e322c62``, which set the compact top's port hold floor of 8 ps; the
+commits from there to ``971117a`` change only run records, documents,
+``runs/signoff.csv`` and ``signoff/pending``, and the commits after it
+only documents, pictures and run records.
 
 9.2 Sign-off figures
 --------------------
@@ -630,6 +629,8 @@ The second release run (record ``release_09``) ran the same command from
 a clean checkout of ``c43d000``. It rebuilt all three levels from
 synthesis, and every level gave SIGNOFF PASS; every own check passed,
 both tops' flat timing included. CI passed 16 of 16 on ``c43d000``.
+Each level's sign-off was then run again with ``--release`` on the same
+build, at commit ``971117a``, with the open items emptied.
 
 ==========================================  ===================================
 Step                                        Verdict
@@ -645,6 +646,11 @@ Step                                        Verdict
                                             ``signoff_compact_07``), 29 of 29
                                             steps passed (record
                                             ``release_09``)
+``signoff run ... --release`` for each      SIGNOFF PASS for all three levels
+level, ``971117a``                          (``signoff_lane_33``,
+                                            ``signoff_top_51``,
+                                            ``signoff_compact_08``), the
+                                            record check included
 ``make regress``                            REGRESS PASS, 16,848,041 cycles
                                             for a whole frame, 492 pixels per
                                             1,000 cycles

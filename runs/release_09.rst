@@ -82,5 +82,29 @@ whole ``make signoff`` from a clean checkout after the scan chain end fix
 (``872262e``) and the compact top's hold floor of 8 ps (``e322c62``).
 With it, each row of ``signoff/pending`` was met, and the file is empty
 from commit ``971117a``. The sign-offs were run with ``--record``, which
-writes the figures and compares none, so this run does not stand for the
-release bars (``--release``).
+writes the figures and compares none, so they did not stand for the
+release bars.
+
+4. Release bars
+===============
+
+The clone was then brought to commit ``971117a``, which empties
+``signoff/pending`` and holds the compact rows of ``runs/signoff.csv``
+(a change to no input of the layouts), and each level's sign-off was run
+again on the same build with ``--release``, one after the other::
+
+   signoff run signoff/mfsr_lane.toml --release --out build/signoff/mfsr_lane
+   signoff run signoff/mfsr.toml --release --out build/signoff/mfsr
+   signoff run signoff/mfsr_compact.toml --release --out build/signoff/mfsr_compact
+
+====================================  ======================================
+Run                                   Result
+====================================  ======================================
+Lane (signoff_lane_33)                SIGNOFF PASS, 29 checks, 1,560 s
+Release 4.0 top (signoff_top_51)      SIGNOFF PASS, 31 checks, 3,913 s
+Compact top (signoff_compact_08)      SIGNOFF PASS, 31 checks, 4,289 s
+====================================  ======================================
+
+The record check of each run compared every figure with the committed
+``runs/signoff.csv`` and found each within its bar, and each run read the
+same slacks as the run of section 2.

@@ -155,6 +155,9 @@ signoff_compact_06  timing, FAIL       +5.2      n/a        +1.4       n/a      
 signoff_lane_32     whole, PASS        +30.3     n/a        +12.3      n/a       0        n/a           release_09
 signoff_top_50      whole, PASS        +5.7      n/a        +1.7       n/a       0        n/a           release_09
 signoff_compact_07  whole, PASS        +5.2      n/a        +1.4       n/a       0        n/a           release_09
+signoff_lane_33     whole, PASS        +30.3     n/a        +12.3      n/a       0        n/a           release_09
+signoff_top_51      whole, PASS        +5.7      n/a        +1.7       n/a       0        n/a           release_09
+signoff_compact_08  whole, PASS        +5.2      n/a        +1.4       n/a       0        n/a           release_09
 signoff_early_01    early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_02    early, FAIL        n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
 signoff_early_03    early, PARTIAL     n/a       n/a        n/a        n/a       not run  n/a           signoff_early_01
