@@ -435,10 +435,11 @@ fixed as listed below, or the order is stated to be free.
        ``s_axis_tready`` is then 0 until the header moves on.
    * - ``fabric_rst_n`` while units are in progress
      - The units finish with the settings that they started with, and
-       their beats are accepted. A header that transferred before the
-       reset and still waits behind its lane's unit when the reset
-       reaches the merge domain then waits for the image, and is dropped
-       as in the row above. The record and sample beats of its unit are
+       their beats are accepted. A header still in the input buffer when
+       the reset reaches the merge domain waits for the image, and is
+       dropped as in the row above. A header that has left it for its
+       lane's beat buffer (section 1.2) is delivered, and its unit is
+       merged. The record and sample beats of a dropped header's unit are
        dropped with ``ERROR.DISABLED`` or ``ERROR.ORDER``. The sender
        sends such units again after the set-up of the Windsock-MFSR
        integration notes, section 6.2.

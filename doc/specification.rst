@@ -423,9 +423,9 @@ Reset               Effect                                               Minimum
                     image is sent again after the reset ends
 ``fabric_rst_n``    fabric registers to their reset values, ``irq``      24 fabric_clk cycles
                     low, AHB transfers ignored; a transfer in flight is  and 64 merge_clk
-                    abandoned; units in progress finish, and headers     cycles
-                    wait for the first image, which holds the reset
-                    values
+                    abandoned; units in progress finish, and headers in  cycles
+                    the input buffer wait for the first image, which
+                    holds the reset values
 ==================  ===================================================  ====================
 
 Each reset synchronizer has two flip-flops. During a fabric reset
